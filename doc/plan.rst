@@ -1,0 +1,443 @@
+ldpc_dec specification
+======================
+
+``ldpc_dec`` decodes one reverse-reconciliation frame of a continuous-variable QKD link at a
+time. A front end turns received quadratures and the far end's rotation coefficients into
+log-likelihood ratios (LLRs), a layered decoder runs a fixed number of iterations over a
+quasi-cyclic multi-edge-type LDPC code, and the hard decisions of the core variables leave on a
+stream. The block is hardened flat on ASAP7 at 1.0 GHz with nine fakeram7 macros. Ports and
+registers are specified in :doc:`interface`, and the review findings are in :doc:`design_review`.
+
+Sizes
+-----
+
+The circulant size Z equals the parameter ``LANES``, an even number from 24 to 32. Every
+size below follows from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - at Z = 32
+   * - core block-columns
+     - 64
+     - 64
+   * - layers (block-rows), each with one degree-one block
+     - 448
+     - 448
+   * - frame length
+     - 512 Z bits (64 Z core, 448 Z degree-one)
+     - 16,384
+   * - core circulants in the table
+     - 1 to 2,048 (the test code has 1,536)
+     - 1,536
+   * - core circulants in one layer
+     - 1 to 8
+     - 
+   * - vectors per frame
+     - 64 Z
+     - 2,048
+   * - syndrome beats
+     - 3.5 Z
+     - 112
+   * - decision beats (then one status beat)
+     - Z
+     - 32
+   * - iterations
+     - 1 to 500, set by register
+     - 
+
+Code
+----
+
+Check t of layer l (t from 0 to Z-1) is connected to one degree-one variable, number
+64 Z + l Z + t of the frame, and to one core variable for each core circulant of the layer.
+A core circulant names a block-column c (0 to 63) and a shift s (0 to Z-1), and connects check
+t to core variable c Z + ((t + s) mod Z). A layer's circulants are stored one after the other in
+the code table, and the last one carries the end-of-layer mark. A table is well formed when every
+layer has 1 to 8 circulants with distinct columns, every shift is below Z, and the table holds
+exactly 448 end-of-layer marks, the last on its final entry.
+
+The decoder is correct for any well-formed table. Its throughput figures assume the ordering
+that the test code follows: within a layer, a column shared with the next layer comes last, and
+a column shared with the previous layer does not come first.
+
+Number formats
+--------------
+
+All values are two's complement integers in units of a quarter nat. Every saturation is
+symmetric, so that negation never overflows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - bits
+     - range
+   * - quadrature q, coefficient c
+     - 12
+     - -2048 to 2047
+   * - core LLR, posterior P, variable-to-check Q
+     - 8
+     - -127 to 127
+   * - degree-one LLR L1, forward total F
+     - 6
+     - -31 to 31
+   * - check-to-variable message R
+     - 5
+     - -15 to 15
+
+``sat_w(x)`` clips x to the range of width w. ``rnd(x, k)`` divides by 2^k and rounds half
+away from zero: ``sign(x) * floor((|x| + 2^(k-1)) / 2^k)``.
+
+Front end
+---------
+
+Each vector carries eight quadratures q0 to q7 and arrives together with its eight coefficients
+c0 to c7. The front end forms the octonion product p = c q (coefficients on the left). The basis
+is e0 = 1 and e1 to e7, with ei ei = -1 for i > 0, and for each triple (i, j, k) of the list
+below ei ej = ek, ej ek = ei, ek ei = ej, and the reversed products negated.
+
+    (1, 2, 3), (1, 4, 5), (1, 7, 6), (2, 4, 6), (2, 5, 7), (3, 4, 7), (3, 6, 5)
+
+So p is the sum over i and j of ci qj (ei ej). Each pk is an exact 27-bit sum of eight 24-bit
+products. The scaling then uses the squared norm of the quadratures and the noise gain G of the
+register ``NOISE_GAIN`` (16 bits, unsigned, latched at frame start).
+
+- N = q0^2 + ... + q7^2, unsigned, 26 bits.
+- D = 65535 if G >= N (this covers N = 0), else floor(G 2^16 / N). D is computed by a 16-cycle
+  restoring division, once per vector.
+- The LLR of component k is ``sat_w(rnd(pk D, 24))``, with w = 8 for core variables and w = 6
+  for degree-one variables.
+
+Component k of vector v is variable 8 v + k of the frame. The first 8 Z vectors therefore
+carry the core variables, column by column, and the rest the degree-one variables, layer by
+layer. A degree-one LLR is stored negated when the syndrome bit of its check is 1.
+
+Decoder
+-------
+
+The decoder runs layered sum-product decoding. For each iteration, and for each layer l in
+table order with circulants k = 0 to d-1 (column ck, shift sk), every lane t computes:
+
+1. Qk = sat8(P[ck][(t + sk) mod Z] - Rold[k]), where Rold is the message stored for the
+   circulant, taken as 0 in the first iteration.
+2. Forward totals: F0 = L1[l][t], and Fk+1 = Fk ⊞ Qk.
+3. Backward totals: Bd-1 = Qd-1, and Bk = Qk ⊞ Bk+1.
+4. Extrinsics: Ed-1 = Fd-1, and Ek = Fk ⊞ Bk+1 for k < d-1.
+5. New message Rk = sat5(Ek), stored for the circulant.
+6. New posterior P[ck][(t + sk) mod Z] = sat8(Qk + Rk).
+
+The box-plus is exact forward-backward, with no box-minus anywhere. With integer operands a
+and b,
+
+    a ⊞ b = sgn(a) sgn(b) max(0, min(|a|, |b|) + f(|a| + |b|) - f(||a| - |b||))
+
+where sgn(x) is -1 for x < 0 and +1 otherwise, and f is the correction table, f(x) =
+round(4 ln(1 + exp(-x/4))) in quarter nats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4 to 8
+     - 9 and above
+   * - f(x)
+     - 3
+     - 2
+     - 2
+     - 2
+     - 1
+     - 0
+
+The magnitude of a ⊞ b never exceeds min(|a|, |b|), so every forward total fits in 6 bits.
+Posteriors start as the core LLRs. After the last iteration, the decision of core variable j is
+1 when its posterior is negative and 0 otherwise. There is no early stop, so a frame's length
+depends only on the table and the iteration count.
+
+Memories
+--------
+
+All nine macros are single-port fakeram7 with one address and no write mask, behind wrapper
+modules. Every write carries a whole word. A macro's read data is valid only in the cycle after
+the read, and is registered there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - address
+     - word layout
+   * - messages (``u_msg_mem``)
+     - 5 x fakeram7_2048x39, ``g_macro[0..4]``
+     - circulant index
+     - bit t of macro m is bit m of lane t's message (t < Z); macro 0 bits 37:32 column,
+       macro 1 bits 36:32 shift, macro 2 bit 32 end-of-layer mark; other bits 0
+   * - posteriors (``u_post_mem``)
+     - 2 x fakeram7_64x256, ``g_bank[0..1]``
+     - bank c mod 2, address c / 2
+     - bits 8t+7:8t hold the posterior of lane t, in the rotation of the column's last use
+   * - degree-one (``u_deg1_mem``)
+     - 2 x fakeram7_256x256, ``g_half[0..1]``
+     - l / 2, half l mod 2
+     - bits 6t+5:6t hold L1 of check (l, t) with the syndrome sign applied; bit 192+t holds the
+       syndrome bit
+
+The message word is rewritten with its own table fields at every decoder write, and a table
+write through the register port writes zero messages. Posteriors are kept in the rotation of
+their last use, so the decoder needs only one shifter. A 64-entry rotation table in
+``dec_ctrl`` holds rot[c]. Lane t of column c's stored word holds P[c][(t + rot[c]) mod Z].
+A read for shift s is rotated by (s - rot[c]) mod Z, and the written word has rotation s. The
+front end writes rotation 0, and the unload rotates each column back by -rot[c].
+
+Frame sequence
+--------------
+
+A frame starts when ``CONTROL.ENABLE`` is 1 and the first syndrome beat is accepted.
+``ITERATIONS``, ``NOISE_GAIN`` and ``CIRCULANTS`` are latched then. The frame runs four phases,
+and the next frame can start as soon as the status beat has been accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - what happens
+     - cycles at Z = 32
+   * - syndrome
+     - 3.5 Z side beats are packed into 224 degree-one words of 2 Z syndrome bits each (LLR
+       fields 0), one whole-word write per cycle; at Z = 32 ``s_side_tready`` is high every
+       other cycle
+     - 224
+   * - load
+     - 64 Z vectors, each a sample beat and a coefficient beat taken in the same cycle, at most
+       one per 16 cycles; core LLRs are packed into posterior words, degree-one LLRs into
+       degree-one words by read-modify-write
+     - 32,768
+   * - decode
+     - the latched number of iterations over the latched number of circulants
+     - 5 x 2.4 x 1,536 at most
+   * - unload
+     - each column read, rotated back and reduced to sign bits, packed into Z decision beats of
+       64 bits, then the status beat with ``tlast``
+     - about 100
+
+Table errors
+------------
+
+``dec_ctrl`` checks each circulant as it reads it in the decode phase. The first error in table
+order ends the frame: no further reads are issued, the pipeline drains, the decision beats
+carry zeros, and the status beat gives the code and the layer (the number of end-of-layer marks
+before the offending circulant). Codes are checked in the order of the table, and the lowest
+code that holds on a circulant is reported. The next frame decodes normally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - error
+     - found at
+   * - 0
+     - none
+     - 
+   * - 1
+     - a column repeated within a layer
+     - the repeating circulant
+   * - 2
+     - a layer with more than 8 core circulants
+     - the ninth circulant of the layer
+   * - 3
+     - a shift of Z or more
+     - that circulant
+   * - 4
+     - ``CIRCULANTS`` is 0 or above 2,048, a 449th end-of-layer mark, or a final entry without
+       the mark or with fewer than 448 marks
+     - frame start (layer field 0), the mark, or the final entry
+
+Decoder pipeline
+----------------
+
+Each core circulant costs one message read, one message write, one posterior read and one
+posterior write, so the floor is 2.0 cycles per circulant. Message reads use even cycles and
+message writes odd cycles. Posterior reads use odd cycles. A posterior write can issue in any
+cycle in which its bank is not read, so the two banks take up to one write per cycle. Cycle
+numbers below count from a circulant's message read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - message read of circulant i
+   * - 1
+     - table fields and old messages registered, posterior read of column c issued
+   * - 2
+     - posterior word through the bank mux, registered (or taken from the bypass)
+   * - 3
+     - shifter, rotation (s - rot[c]) mod Z, registered
+   * - 4
+     - Q = sat8(P - Rold), registered and pushed on the edge stack with the forward total
+   * - 5, 6
+     - forward box-plus F = F ⊞ Q, a two-stage pipeline, so the forward loop takes two cycles
+
+Each layer's forward total starts from its degree-one LLR, read one layer ahead. The lane keeps
+an edge stack of two halves of 8 entries (Q and F), one half per layer in flight. After a
+layer's last Q the edges leave in reverse order. The backward and extrinsic box-plus units are
+two-stage pipelines, and the backward passes of two layers interleave on alternate cycles, so
+the extrinsic pass reaches one edge per cycle. The layer's last-read column is written first,
+about five cycles after its posterior read. Each layer's first posterior write goes ahead of
+older layers' remaining writes. New messages wait in a queue for their odd write slots, since a
+circulant's message is not read again until the next iteration.
+
+Three rules keep the pipeline correct and hold the latency limit.
+
+- Column scoreboard. A 64-bit scoreboard marks each column with a posterior write pending. A
+  posterior read of a marked column waits until the write's data exists. When that data is
+  produced while the read is waiting, it is forwarded from the write register into the
+  posterior word register (the bypass), so the read needs no second memory access.
+- Stack halves. A layer's first message read waits until the backward pass of the layer two
+  before it has started its last edge, because that layer's half of the edge stack is the one
+  it will overwrite.
+- Return latency. A layer's first posterior write issues at most 13 cycles after its last
+  posterior read, whatever the sizes of the layers before it. An assertion in the RTL checks
+  this in every simulation.
+
+A write that meets a read of its own bank waits one cycle. These waits, the scoreboard waits
+and the stack-half waits are the only stalls, and all of them are counted in the throughput.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles at Z = 32
+   * - syndrome
+     - 224
+   * - load
+     - 32,768
+   * - decode, 200 iterations x 1,536 circulants x 2.4
+     - 737,280
+   * - unload
+     - about 100
+   * - total, against 800,000
+     - 770,372
+
+The requirement is at most 2.4 cycles per core circulant per iteration, stalls included, and a
+200-iteration frame within 800,000 cycles. The testbench's workload run decodes back-to-back
+frames at 5 iterations and prints ``FIGURE iteration_cycles``, ``FIGURE iterations`` and
+``FIGURE frame_cycles`` (frame start to the next frame start). Cycles per circulant are then
+iteration_cycles / 1536, and the 200-iteration frame is frame_cycles + (200 - iterations) x
+iteration_cycles.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 GHz) drives all logic except the register port's handshake and capture logic,
+which runs on ``clk_reg`` (200 MHz, asynchronous). Integrated clock gates (ICGx1_ASAP7_75t_R,
+in a wrapper) sit in front of the front end, the lanes and shifter, and the output packer. Their
+test enable is ``scan_en``, and a core reset forces every functional gate open, so that gated
+flops see their synchronous reset.
+
+Each reset enters through a synchronizer with asynchronous assertion and synchronous release,
+bypassed when ``test_mode`` is 1. Two further plain flops of the receiving clock follow it
+before the reset reaches synchronous-reset logic or a clock-gate enable, so both edges of the
+internal reset are timed. Flops outside the synchronizers use synchronous reset or none, since
+ASAP7 has no scan flop with an asynchronous reset. The stream ready outputs and ``reg_ack`` are
+also forced low by the asynchronous stage, so no port accepts a transfer while the logic behind
+it is in reset.
+
+The register handshake is described in :doc:`interface`. The request is captured in a
+``clk_reg`` flop at the port and crosses into ``clk`` through a two-flop synchronizer. The
+address, write flag and write data are captured in ``clk_reg`` flops beside it and are held
+stable by the protocol while the request is high, so they cross as qualified data with a
+maximum delay shorter than the synchronizer's latency. The acknowledge crosses back through a
+two-flop synchronizer in ``clk_reg``, and the read data, stable while the acknowledge is high,
+is captured in ``clk_reg`` flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it resets
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles and 8 ``clk_reg`` cycles, both clocks running
+     - every ``clk`` flop (registers to their reset values, the frame abandoned, streams not
+       ready, no decision beat valid) and the ``clk_reg`` side's acknowledge and read-data
+       flops; the code table in the message macros is kept
+   * - ``rst_reg_n`` alone
+     - 16 ``clk`` cycles and 8 ``clk_reg`` cycles, both clocks running
+     - the ``clk_reg`` capture, synchronizer and acknowledge flops, and the ``clk`` side's half
+       of the handshake; registers, the table and a frame in progress are kept
+
+An access cut by either reset is not acknowledged while that reset is asserted. If ``reg_req``
+is still high after both resets have been released, the access is performed as a new one and
+acknowledged. Every register access is safe to repeat. The block is ready for a new transfer on
+each port within 8 cycles of its clock after its reset is released.
+
+Floorplan
+---------
+
+The outline is an L: the bounding box is 1.3 wide to 1 high, and the north-east quarter is cut
+away for the privacy-amplification engine. The core is sized for 52% utilization (cells, taps
+and macros over the L-shaped core). The first synthesis sets the size.
+
+- West arm. The five message macros stand side by side, flush with the west and south core
+  edges, with pins facing east. Bit t of every macro belongs to lane t, so a lane's read pins lie
+  at one height in all five macros.
+- Lane block. Each lane and its shifter bits occupy one horizontal band, stacked in lane order
+  from the south edge, east of the message macros. Every register whose name contains
+  ``g_lane[t].`` (the lane ``g_lane[t].u_lane``, the shifter's ``u_shifter.g_lane[t]`` and the
+  message wrapper's ``u_msg_mem.g_lane[t]``) is placed in band t by the slice script.
+- ``dec_ctrl`` sits east of the macros' address pins, between the lane block and the notch.
+- North-west quarter, above the message macros: the front end, beside the sample pins on the
+  west edge.
+- South arm, east of the lane block: the two posterior banks with pins facing west and the bank
+  mux beside them, then the degree-one pair, with ``fe_pack`` between them. The side-information
+  and register pins lie on the south edge below them, with the register port and file.
+- The output packer sits at the notch's inner corner, with the decision pins on the notch's
+  inner edges.
+- Macros keep 4 um halos. Signals route on M1 to M7, and the power grid has M1 and M2 rails,
+  M5 and M6 straps, M5 straps over the macros' supply pins and an M8 and M9 mesh with the
+  block's supply pins on M9. Static drop must stay under 3% per rail with 3 mW per message macro
+  and 2 mW per other macro.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``smp_in``, ``side_in``
+     - stream skid buffers, syndrome packing and coefficient sequencing
+   * - ``fe_oct``
+     - octonion product with four 12 x 12 multipliers over the 16-cycle slot
+   * - ``fe_norm``, ``fe_scale``
+     - squared norm, 16-cycle division of gain over norm, eight rounded scalings per vector
+   * - ``fe_pack``
+     - core LLRs into posterior words, degree-one LLRs into degree-one words with the syndrome
+       sign applied
+   * - ``reg_port``, ``reg_file``
+     - handshake capture and synchronizers, registers and code-table access
+   * - ``dec_ctrl``
+     - iteration, layer and circulant sequencing, memory slots, write priority, column
+       scoreboard, rotation table and table checks
+   * - ``shifter``
+     - cyclic rotation of Z lanes of 8 bits by any amount mod Z, registered
+   * - ``lane`` x Z
+     - Q = P - R, check node with forward box-plus, edge stack and backward box-plus,
+       P = Q + R, message queue
+   * - ``dec_out``
+     - decision packing and the status beat
+   * - wrappers
+     - macros with their input registers and bank mux, clock gates, reset synchronizers
