@@ -1,0 +1,112 @@
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+# WRONG MODELS
+MUTANTS = [
+    ("round half down", "magnitude = (np.abs(x) + (1 << (k - 1))) >> k",
+     "magnitude = (np.abs(x) + (1 << (k - 1)) - 1) >> k"),
+    ("round half up", "    return np.where(x < 0, -magnitude, magnitude)",
+     "    return (x + (1 << (k - 1))) >> k"),
+    ("asymmetric saturation", "return np.clip(x, -limit, limit)", "return np.clip(x, -limit - 1, limit)"),
+    ("triple (3, 5, 6)", "(3, 4, 7), (3, 6, 5))", "(3, 4, 7), (3, 5, 6))"),
+    ("e_i e_i = -e_i", "sign[i][i], index[i][i] = -1, 0", "sign[i][i], index[i][i] = -1, i"),
+    ("reversed products not negated", "sign[b][a], index[b][a] = -1, c", "sign[b][a], index[b][a] = 1, c"),
+    ("samples on the left", "product = octonion_product(coeffs, samples)", "product = octonion_product(samples, coeffs)"),
+    ("D = 65535 only when G > N", "return np.where(gain >= norm, 65535, quotient)",
+     "return np.where(gain > norm, 65535, quotient)"),
+    ("D rounded", "quotient = (np.int64(gain) << 16) // np.maximum(norm, 1)",
+     "quotient = ((np.int64(gain) << 16) + norm // 2) // np.maximum(norm, 1)"),
+    ("scaling by 2^-23", "return rnd(product * divisor[..., None], 24)", "return rnd(product * divisor[..., None], 23)"),
+    ("no syndrome sign", "degree_one = np.where(syndrome == 1, -degree_one, degree_one)", "pass"),
+    ("degree-one LLR 8 bits", "degree_one = sat(raw[core_bits:], 6)", "degree_one = sat(raw[core_bits:], 8)"),
+    ("f(3) = 1", "CORRECTION = np.array([3, 2, 2, 2, 1,", "CORRECTION = np.array([3, 2, 2, 1, 1,"),
+    ("f(9) = 1", "1, 1, 1, 1, 1] + [0] * 247", "1, 1, 1, 1, 1, 1] + [0] * 246"),
+    ("no sign product", "return np.where(negative, -magnitude, magnitude)", "return magnitude"),
+    ("old message added", "q = sat(posterior[..., column, gather] - messages[..., index, :], 8)",
+     "q = sat(posterior[..., column, gather] + messages[..., index, :], 8)"),
+    ("Q not saturated", "q = sat(posterior[..., column, gather] - messages[..., index, :], 8)",
+     "q = posterior[..., column, gather] - messages[..., index, :]"),
+    ("last extrinsic is the layer total", "extrinsic = forward[k]\n", "extrinsic = forward[k + 1]\n"),
+    ("extrinsic from the total", "extrinsic = boxplus(forward[k], backward)",
+     "extrinsic = boxplus(forward[degree], edges[k])"),
+    ("backward total misses Q", "backward = boxplus(edges[k], backward)", "backward = backward"),
+    ("message 6 bits", "message = sat(extrinsic, 5)", "message = sat(extrinsic, 6)"),
+    ("posterior not saturated", "posterior[..., column, gather] = sat(edges[k] + message, 8)",
+     "posterior[..., column, gather] = edges[k] + message"),
+    ("shift the other way", "(lane + shift) % lanes", "(lane - shift) % lanes"),
+    ("zero decides 1", "return (np.asarray(posterior) < 0)", "return (np.asarray(posterior) <= 0)"),
+    ("beats bit-reversed", "weights = [1 << i for i in range(64)]", "weights = [1 << (63 - i) for i in range(64)]"),
+    ("count of 2048 rejected", "if count == 0 or count > MAX_CIRCULANTS:", "if count == 0 or count >= MAX_CIRCULANTS:"),
+    ("nine circulants allowed", "if len(columns) == MAX_LAYER_DEGREE:", "if len(columns) > MAX_LAYER_DEGREE:"),
+    ("shift of Z allowed", "if shift >= lanes:", "if shift > lanes:"),
+    ("449th mark allowed", "if mark and layer == LAYERS:", "if False:"),
+    ("final mark not checked", "if final and (not mark or layer != LAYERS - 1):", "if final and layer != LAYERS - 1:"),
+    ("highest code wins", "return min(codes), layer", "return max(codes), layer"),
+    ("layer counted after the mark", "            layer += 1\n            columns = set()\n",
+     "            layer += 1\n            columns = set()\n            layer += index == 0\n"),
+    ("decisions kept on error", "beats = [0] * lanes\n", "beats = [1] * lanes\n"),
+    ("iterations reported on error", '"iterations": 0}', '"iterations": iterations}'),
+    ("status layer field at bit 31", 'word |= result["layer"] << 32', 'word |= result["layer"] << 31'),
+]
+
+
+def run_tests(directory):
+    environment = dict(os.environ, OMP_NUM_THREADS="1", OPENBLAS_NUM_THREADS="1", MKL_NUM_THREADS="1")
+    process = subprocess.run([sys.executable, "test_model.py", "-v"], cwd=directory, env=environment,
+                             capture_output=True, text=True, timeout=600)
+    failed = set()
+    for line in process.stderr.splitlines():
+        match = re.match(r"(test_\w+) \(\S+\) \.\.\. (FAIL|ERROR)", line)
+        if match:
+            failed.add(match.group(1))
+    names = set(re.findall(r"^(test_\w+) \(", process.stderr, re.MULTILINE))
+    return process.returncode, failed, names
+
+
+def main():
+    parser = argparse.ArgumentParser(description="run the model's unit tests on deliberately wrong models")
+    parser.add_argument("--work", default=os.path.join(HERE, "..", "build", "model", "mutants"))
+    arguments = parser.parse_args()
+
+    source = open(os.path.join(HERE, "ldpc_model.py")).read()
+    code, failed, names = run_tests(HERE)
+    if code != 0 or failed or not names:
+        print("unit tests fail on the model itself")
+        return 1
+
+    # each test must fail on at least one mutant, each mutant must fail a test
+    caught = {name: [] for name in names}
+    escaped = []
+    for number, (label, old, new) in enumerate(MUTANTS):
+        if source.count(old) != 1:
+            print(f"mutant {number} ({label}): pattern found {source.count(old)} times")
+            return 1
+        directory = os.path.join(arguments.work, f"m{number:02d}")
+        os.makedirs(directory, exist_ok=True)
+        with open(os.path.join(directory, "ldpc_model.py"), "w") as handle:
+            handle.write(source.replace(old, new))
+        shutil.copy(os.path.join(HERE, "test_model.py"), directory)
+        code, failed, _ = run_tests(directory)
+        print(f"{number:2d} {label:34s} {len(failed):2d} failing  {' '.join(sorted(failed))}")
+        if code == 0:
+            escaped.append(label)
+        for name in failed:
+            caught.setdefault(name, []).append(number)
+
+    never = sorted(name for name, numbers in caught.items() if not numbers)
+    print(f"{len(MUTANTS)} mutants, {len(MUTANTS) - len(escaped)} caught; {len(names)} tests, {len(names) - len(never)} seen to fail")
+    for label in escaped:
+        print(f"mutant not caught: {label}")
+    for name in never:
+        print(f"test never failed: {name}")
+    return 1 if escaped or never else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

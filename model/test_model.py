@@ -1,0 +1,364 @@
+import math
+import os
+import sys
+import unittest
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ldpc_model as model
+
+
+def float_boxplus(a, b):
+    return 2.0 * math.atanh(math.tanh(a / 2.0) * math.tanh(b / 2.0))
+
+
+def one_layer(degree_one, edges):
+    """Decode one lane of a single layer, one iteration, first-iteration messages."""
+    layer = [(k, column, 0) for k, column in enumerate(range(len(edges)))]
+    core = np.zeros((model.CORE_COLUMNS, 1), dtype=np.int64)
+    for k, q in enumerate(edges):
+        core[k, 0] = q
+    l1 = np.zeros((model.LAYERS, 1), dtype=np.int64)
+    l1[0, 0] = degree_one
+    posterior, _ = model.decode(core, l1, [layer], 1, 1)
+    return [int(posterior[k, 0]) - q for k, q in enumerate(edges)]
+
+
+class NumberFormats(unittest.TestCase):
+
+    def test_round_half_away_from_zero(self):
+        cases = {
+            (3 << 23, 24): 2, (-(3 << 23), 24): -2,
+            ((1 << 23) - 1, 24): 0, (1 << 23, 24): 1, (-(1 << 23), 24): -1,
+            (5, 1): 3, (-5, 1): -3, (6, 2): 2, (-6, 2): -2, (-2, 2): -1, (0, 24): 0,
+        }
+        for (x, k), expected in cases.items():
+            self.assertEqual(int(model.rnd(x, k)), expected, (x, k))
+
+    def test_symmetric_saturation(self):
+        for width, limit in ((8, 127), (6, 31), (5, 15)):
+            self.assertEqual(int(model.sat(1000, width)), limit)
+            self.assertEqual(int(model.sat(-1000, width)), -limit)
+            self.assertEqual(int(model.sat(-(limit + 1), width)), -limit)
+            self.assertEqual(int(model.sat(limit, width)), limit)
+            values = np.arange(-300, 301)
+            np.testing.assert_array_equal(model.sat(-values, width), -model.sat(values, width))
+
+    def test_llr_saturates_symmetrically(self):
+        samples = np.array([[2047, 0, 0, 0, 0, 0, 0, 0], [-2047, 0, 0, 0, 0, 0, 0, 0]])
+        coeffs = np.array([[2047, 0, 0, 0, 0, 0, 0, 0]] * 2)
+        raw = model.front_end_llr(samples, coeffs, 0xFFFF)
+        self.assertEqual(int(model.sat(raw[0, 0], 8)), 127)
+        self.assertEqual(int(model.sat(raw[1, 0], 8)), -127)
+        self.assertEqual(int(model.sat(raw[1, 0], 6)), -31)
+
+
+SPEC_TRIPLES = ((1, 2, 3), (1, 4, 5), (1, 7, 6), (2, 4, 6), (2, 5, 7), (3, 4, 7), (3, 6, 5))
+
+
+class Octonions(unittest.TestCase):
+
+    def basis(self, i):
+        vector = np.zeros(8, dtype=np.int64)
+        vector[i] = 1
+        return vector
+
+    def test_triples(self):
+        for i, j, k in SPEC_TRIPLES:
+            for a, b, c in ((i, j, k), (j, k, i), (k, i, j)):
+                np.testing.assert_array_equal(model.octonion_product(self.basis(a), self.basis(b)), self.basis(c))
+                np.testing.assert_array_equal(model.octonion_product(self.basis(b), self.basis(a)), -self.basis(c))
+        for i in range(1, 8):
+            np.testing.assert_array_equal(model.octonion_product(self.basis(i), self.basis(i)), -self.basis(0))
+            np.testing.assert_array_equal(model.octonion_product(self.basis(0), self.basis(i)), self.basis(i))
+
+    def test_every_product_is_a_unit(self):
+        sign, index = model.OCT_SIGN, model.OCT_INDEX
+        for i in range(8):
+            self.assertEqual(sorted(index[i].tolist()), list(range(8)))
+            self.assertEqual(sorted(index[:, i].tolist()), list(range(8)))
+        self.assertTrue(np.all(np.abs(sign) == 1))
+
+    def test_norm_is_multiplicative(self):
+        generator = np.random.default_rng(11)
+        left = generator.integers(-2048, 2048, size=(2000, 8))
+        right = generator.integers(-2048, 2048, size=(2000, 8))
+        product = model.octonion_product(left, right)
+        np.testing.assert_array_equal(
+            np.sum(product.astype(object) ** 2, axis=1),
+            np.sum(left.astype(object) ** 2, axis=1) * np.sum(right.astype(object) ** 2, axis=1))
+
+    def test_rotation_recovers_code_word(self):
+        # c x is about 2047 |x| u when c = 2047 u conj(x) / |x|
+        generator = np.random.default_rng(12)
+        x = generator.normal(size=(500, 8))
+        u = np.where(generator.integers(0, 2, size=(500, 8)) == 1, -1.0, 1.0) / math.sqrt(8.0)
+        norm = np.linalg.norm(x, axis=1, keepdims=True)
+        conj = x * np.array([1, -1, -1, -1, -1, -1, -1, -1])
+        c = model.octonion_product(np.round(u * 1e6).astype(np.int64), np.round(conj * 1e6).astype(np.int64))
+        rotated = model.octonion_product(c, np.round(x * 1e6).astype(np.int64)) / 1e18
+        np.testing.assert_allclose(rotated, u * norm ** 2, atol=1e-4)
+
+    def test_front_end_scaling(self):
+        samples = np.array([[100, 0, 0, 0, 0, 0, 0, 0], [0, 0, 0, 0, 0, 0, 0, 0], [3, 4, 0, 0, 0, 0, 0, 0]])
+        coeffs = np.array([[2047, 0, 0, 0, 0, 0, 0, 0], [5, 0, 0, 0, 0, 0, 0, 0], [-1000, 0, 0, 0, 0, 0, 0, 0]])
+        self.assertEqual(model.scale_divisor(10000, 5000).tolist(), 32768)
+        self.assertEqual(model.scale_divisor(0, 0).tolist(), 65535)
+        self.assertEqual(model.scale_divisor(25, 25).tolist(), 65535)
+        self.assertEqual(model.scale_divisor(26, 25).tolist(), 63015)
+        self.assertEqual(model.scale_divisor(3, 2).tolist(), 43690)
+        raw = model.front_end_llr(samples, coeffs, 5000)
+        self.assertEqual(raw[0].tolist(), [int(model.rnd(204700 * 32768, 24)), 0, 0, 0, 0, 0, 0, 0])
+        self.assertEqual(raw[1].tolist(), [0] * 8)
+        self.assertEqual(raw[2, :2].tolist(), [int(model.rnd(-3000 * 65535, 24)), int(model.rnd(-4000 * 65535, 24))])
+
+
+    def test_coefficients_multiply_from_the_left(self):
+        samples = np.array([[0, 0, 100, 0, 0, 0, 0, 0]])
+        coeffs = np.array([[0, 1000, 0, 0, 0, 0, 0, 0]])
+        raw = model.front_end_llr(samples, coeffs, 0xFFFF)
+        self.assertEqual(raw[0].tolist(), [0, 0, 0, int(model.rnd(100000 * 65535, 24)), 0, 0, 0, 0])
+
+    def test_frame_layout_and_syndrome(self):
+        lanes = 24
+        samples = np.full((64 * lanes, 8), 700, dtype=np.int64)
+        coeffs = np.zeros((64 * lanes, 8), dtype=np.int64)
+        coeffs[:, 0] = 1000
+        samples[4, 5] = -700
+        samples[198, 5] = -700
+        syndrome = np.zeros(448 * lanes, dtype=np.int64)
+        syndrome[2 * lanes + 5] = 1
+        syndrome[3 * lanes] = 1
+        core, degree_one = model.front_end(samples, coeffs, 0xFFFF, syndrome, lanes)
+
+        divisor = (0xFFFF << 16) // (8 * 700 * 700)
+        llr = (700000 * divisor + (1 << 23)) >> 24
+        self.assertEqual(core.shape, (64, lanes))
+        self.assertEqual(degree_one.shape, (448, lanes))
+        self.assertEqual(int(core[0, 0]), llr)
+        self.assertEqual(int(core[37 // lanes, 37 % lanes]), -llr)
+        self.assertEqual(int(np.sum(core < 0)), 1)
+
+        # degree-one variable 64 Z + 2 Z + 5 is component 5 of vector 198
+        self.assertEqual(int(degree_one[2, 5]), 31)
+        self.assertEqual(int(degree_one[3, 0]), -31)
+        self.assertEqual(int(np.sum(degree_one < 0)), 1)
+
+
+class BoxPlus(unittest.TestCase):
+
+    def test_correction_table(self):
+        expected = {0: 3, 1: 2, 2: 2, 3: 2, 4: 1, 8: 1, 9: 0, 200: 0}
+        for x, value in expected.items():
+            self.assertEqual(int(model.correction(x)), value)
+            self.assertEqual(value, round(4 * math.log1p(math.exp(-x / 4))))
+
+    def test_examples(self):
+        cases = {(0, 0): 0, (4, 4): 2, (4, -4): -2, (-4, -4): 2, (10, 3): 2, (31, 127): 31, (1, 1): 0, (0, -9): 0}
+        for (a, b), expected in cases.items():
+            self.assertEqual(int(model.boxplus(a, b)), expected, (a, b))
+            self.assertEqual(int(model.boxplus(b, a)), expected, (b, a))
+
+    def test_bounded_by_weaker_operand(self):
+        values = np.arange(-127, 128)
+        table = model.BOXPLUS_TABLE
+        self.assertTrue(np.all(np.abs(table) <= np.minimum(np.abs(values)[:, None], np.abs(values)[None, :])))
+        np.testing.assert_array_equal(table, table.T)
+        np.testing.assert_array_equal(table[::-1, :], -table)
+
+    def test_close_to_exact(self):
+        for a in range(-40, 41):
+            for b in range(-40, 41):
+                exact = 4 * float_boxplus(a / 4, b / 4)
+                self.assertLessEqual(abs(int(model.boxplus(a, b)) - exact), 1.5, (a, b))
+
+
+class WeakEdge(unittest.TestCase):
+    """A zero and a near-zero Q among strong edges, first iteration."""
+
+    l1 = 12
+    strong = [9, -14, 20]
+
+    def direct(self, values):
+        total = values[0]
+        for value in values[1:]:
+            total = int(model.boxplus(total, value))
+        return total
+
+    def test_weak_edge_keeps_extrinsic(self):
+        for weak in (0, 1, -1):
+            edges = [self.strong[0], weak] + self.strong[1:]
+            messages = one_layer(self.l1, edges)
+
+            # edge 1 sees F1 = L1 + Q0 and B2 = Q2 + Q3
+            others = int(model.boxplus(self.direct([self.l1, self.strong[0]]),
+                                       int(model.boxplus(self.strong[1], self.strong[2]))))
+            self.assertEqual(messages[1], int(model.sat(others, 5)), weak)
+            exact = 4 * float_boxplus(float_boxplus(self.l1 / 4, 9 / 4), float_boxplus(-14 / 4, 20 / 4))
+            self.assertLessEqual(abs(messages[1] - exact), 1.5)
+            self.assertLessEqual(messages[1], -4)
+
+            # total-minus-edge would start from the layer total, which the weak edge pulls to 0 or 1
+            total = self.direct([self.l1] + edges)
+            self.assertLessEqual(abs(total), 1)
+
+    def test_strong_edges_see_the_weak_one(self):
+        messages = one_layer(self.l1, [9, 0, -14, 20])
+        self.assertEqual(messages[0], 0)
+        self.assertEqual(messages[2], 0)
+        self.assertEqual(messages[3], 0)
+        messages = one_layer(self.l1, [9, 4, -14, 20])
+        backward = int(model.boxplus(4, model.boxplus(-14, 20)))
+        self.assertEqual(messages[0], int(model.sat(model.boxplus(self.l1, backward), 5)))
+        self.assertEqual(messages[3], int(model.sat(self.direct([self.l1, 9, 4, -14]), 5)))
+
+    def test_single_edge_layer_gets_degree_one_llr(self):
+        self.assertEqual(one_layer(-20, [5]), [-15])
+        self.assertEqual(one_layer(7, [0]), [7])
+
+
+class Decoder(unittest.TestCase):
+
+    def test_second_iteration_subtracts_old_message(self):
+        layer = [(0, 3, 1), (1, 5, 0)]
+        core = np.zeros((model.CORE_COLUMNS, 2), dtype=np.int64)
+        core[3] = [10, -6]
+        core[5] = [8, 30]
+        l1 = np.zeros((model.LAYERS, 2), dtype=np.int64)
+        l1[0] = [20, -20]
+        after_one, _ = model.decode(core, l1, [layer], 1, 2)
+        after_two, _ = model.decode(core, l1, [layer], 2, 2)
+
+        # lane 0 reads column 3 position 1 and column 5 position 0
+        q3, q5 = -6, 8
+        r3 = int(model.sat(model.boxplus(20, q5), 5))
+        r5 = int(model.sat(model.boxplus(20, q3), 5))
+        self.assertEqual(int(after_one[3, 1]), q3 + r3)
+        self.assertEqual(int(after_one[5, 0]), q5 + r5)
+        q3 = int(model.sat(after_one[3, 1] - r3, 8))
+        q5 = int(model.sat(after_one[5, 0] - r5, 8))
+        self.assertEqual(int(after_two[3, 1]), int(model.sat(q3 + model.sat(model.boxplus(20, q5), 5), 8)))
+        self.assertEqual(int(after_two[5, 0]), int(model.sat(q5 + model.sat(model.boxplus(20, q3), 5), 8)))
+
+    def test_posterior_saturates(self):
+        self.assertEqual(one_layer(31, [127, 127]), [0, 0])
+        layer = [(0, 0, 0)]
+        core = np.full((model.CORE_COLUMNS, 1), -120, dtype=np.int64)
+        l1 = np.full((model.LAYERS, 1), -31, dtype=np.int64)
+        posterior, _ = model.decode(core, l1, [layer], 1, 1)
+        self.assertEqual(int(posterior[0, 0]), -127)
+
+    def test_q_saturates(self):
+        # layers 0 and 2 share column 0 and pull it apart with opposite degree-one LLRs
+        layers = [[(0, 0, 0)], [(1, 1, 0)], [(2, 0, 0)]]
+        core = np.zeros((model.CORE_COLUMNS, 1), dtype=np.int64)
+        core[0, 0] = -127
+        l1 = np.zeros((model.LAYERS, 1), dtype=np.int64)
+        l1[0, 0] = 31
+        l1[2, 0] = -31
+        first, _ = model.decode(core, l1, layers, 1, 1)
+        self.assertEqual(int(first[0, 0]), -127)
+
+        # iteration 2 reads Q = sat8(-127 - 15) = -127 in layer 0, so layer 2 ends at -112
+        second, _ = model.decode(core, l1, layers, 2, 1)
+        self.assertEqual(int(second[0, 0]), -112)
+
+    def test_shift_direction(self):
+        lanes = 8
+        core = np.zeros((model.CORE_COLUMNS, lanes), dtype=np.int64)
+        core[4] = np.arange(10, 10 + lanes)
+        l1 = np.zeros((model.LAYERS, lanes), dtype=np.int64)
+        l1[0] = np.arange(1, 1 + lanes)
+        posterior, _ = model.decode(core, l1, [[(0, 4, 3)]], 1, lanes)
+
+        # lane t reads and writes P[4][(t + 3) mod Z] and adds L1 of lane t
+        for t in range(lanes):
+            self.assertEqual(int(posterior[4, (t + 3) % lanes]), 10 + (t + 3) % lanes + min(t + 1, 15))
+
+    def test_decision_beats(self):
+        posterior = np.ones((model.CORE_COLUMNS, 32), dtype=np.int64)
+        posterior[0, 0] = -1
+        posterior[1, 31] = -5
+        posterior[2, 0] = 0
+        posterior[63, 31] = -127
+        beats = model.decision_beats(model.decisions(posterior))
+        self.assertEqual(len(beats), 32)
+        self.assertEqual(beats[0], 1 | (1 << 63))
+        self.assertEqual(beats[31], 1 << 63)
+        self.assertTrue(all(beat == 0 for beat in beats[1:31]))
+
+
+class Frames(unittest.TestCase):
+
+    def test_table_error_gives_zero_decisions(self):
+        lanes = 24
+        words = [model.table_word(0, 0, 1)] * 448
+        samples = np.full((64 * lanes, 8), -500, dtype=np.int64)
+        coeffs = np.full((64 * lanes, 8), 0, dtype=np.int64)
+        coeffs[:, 0] = 2000
+        syndrome = np.zeros(448 * lanes, dtype=np.int64)
+        good = model.run_frame(words, 448, samples, coeffs, syndrome, 0x4000, 3, lanes)
+        self.assertEqual(good["beats"], [(1 << 64) - 1] * lanes)
+        self.assertEqual((good["code"], good["layer"], good["iterations"]), (0, 0, 3))
+        bad = model.run_frame(words, 447, samples, coeffs, syndrome, 0x4000, 3, lanes)
+        self.assertEqual(bad["beats"], [0] * lanes)
+        self.assertEqual((bad["code"], bad["layer"], bad["iterations"]), (4, 446, 0))
+
+    def test_status_word(self):
+        result = {"code": 2, "layer": 300, "iterations": 0, "beats": []}
+        self.assertEqual(model.status_word(result, framing=1, frame_number=0x12345), 0x2345_012C_0000_0012)
+        result = {"code": 0, "layer": 0, "iterations": 500, "beats": []}
+        self.assertEqual(model.status_word(result, dropped=1), 0x01F4_0020)
+
+
+class TableChecks(unittest.TestCase):
+
+    def table(self, degrees, lanes=32):
+        words = []
+        for degree in degrees:
+            for k in range(degree):
+                words.append(model.table_word(k, k % lanes, k == degree - 1))
+        return words
+
+    def test_well_formed(self):
+        words = self.table([1] * 448)
+        self.assertEqual(model.check_table(words, 448, 32), (0, 0))
+        words = self.table([8] * 2 + [1] * 446)
+        self.assertEqual(model.check_table(words, len(words), 32), (0, 0))
+        words = self.table([8] * 228 + [2] * 4 + [1] * 216)
+        self.assertEqual(len(words), 2048)
+        self.assertEqual(model.check_table(words, 2048, 32), (0, 0))
+
+    def test_errors(self):
+        words = self.table([1] * 448)
+        self.assertEqual(model.check_table(words, 0, 32), (4, 0))
+        self.assertEqual(model.check_table(words + [0] * 2000, 2049, 32), (4, 0))
+        self.assertEqual(model.check_table(words, 447, 32), (4, 446))
+        self.assertEqual(model.check_table(words + [model.table_word(1, 0, 1)], 449, 32), (4, 448))
+        extra = [model.table_word(1, 0, 1), model.table_word(2, 0, 1)]
+        self.assertEqual(model.check_table(words + extra, 450, 32), (4, 448))
+        unmarked = list(words)
+        unmarked[447] = model.table_word(0, 0, 0)
+        self.assertEqual(model.check_table(unmarked, 448, 32), (4, 447))
+
+        repeat = self.table([1, 1, 1])
+        repeat[1] = model.table_word(5, 0, 0)
+        repeat.insert(2, model.table_word(5, 3, 1))
+        self.assertEqual(model.check_table(repeat, 4, 32), (1, 1))
+
+        long_layer = self.table([1, 9, 1])
+        self.assertEqual(model.check_table(long_layer, 11, 32), (2, 1))
+        self.assertEqual(model.check_table(self.table([1, 1]) + [model.table_word(2, 24, 1)], 3, 24), (3, 2))
+
+    def test_lowest_code_wins(self):
+        words = [model.table_word(k, 0, 0) for k in range(8)] + [model.table_word(3, 31, 1)]
+        self.assertEqual(model.check_table(words, 9, 24), (1, 0))
+        words[8] = model.table_word(9, 31, 1)
+        self.assertEqual(model.check_table(words, 9, 24), (2, 0))
+        self.assertEqual(model.check_table(words, 9, 32), (2, 0))
+
+
+if __name__ == "__main__":
+    unittest.main()
