@@ -16,10 +16,13 @@ decodes those cases again from their own files, and a cycle model of the decoder
      - front end, layered decoder, table checks, decision and status packing
      - imported by the others
    * - ``model/test_model.py``
-     - unit tests (unittest, so no pytest is needed)
+     - unit tests of the model (unittest, so no pytest is needed)
+     - ``make model-test``
+   * - ``model/test_cycle_model.py``
+     - unit tests of the cycle model
      - ``make model-test``
    * - ``model/mutants.py``
-     - the unit tests rerun on 35 deliberately wrong models
+     - the unit tests rerun on 44 deliberately wrong models
      - ``make model-mutants``
    * - ``model/gen_cases.py``
      - test code, small table, frames, expected decisions, malformed tables
@@ -65,7 +68,8 @@ specification in the following way, and the testbench should do the same.
 Unit tests
 ----------
 
-``make model-test`` runs 27 tests in under a second.
+``make model-test`` runs the 27 tests of the model below and the 12 tests of the cycle model
+(see the cycle model section), in under a second.
 
 .. list-table::
    :header-rows: 1
@@ -101,13 +105,13 @@ of the exact value. The serial total of the layer, which a box-minus decoder wou
 is 0 for w = 0 and ∓1 for w = ±1, so no box-minus can recover -6 from it.
 A second test shows that the strong edges see the weak one: with w = 0 all their messages are 0.
 
-Every test has been seen to fail. ``make model-mutants`` copies the model to
-``build/model/mutants``, applies one wrong change at a time (35 in all, from rounding half down
-to a layer field moved to bit 31), and reruns the tests on each copy. It fails unless every
-mutant fails at least one test and every test fails on at least one mutant. Its last run ended
-with::
+Every test has been seen to fail. ``make model-mutants`` copies both models to
+``build/model/mutants``, applies one wrong change at a time (35 to the model, from rounding half
+down to a layer field moved to bit 31, and 9 to the cycle model), and reruns both test files
+on each copy. It fails unless every mutant fails at least one test and every test fails on at
+least one mutant. Its last run ended with::
 
-    35 mutants, 35 caught; 27 tests, 27 seen to fail
+    44 mutants, 44 caught; 39 tests, 39 seen to fail
 
 The weak-edge test fails on three of them: the extrinsic taken from the layer total, the
 backward total that misses Q, and the box-plus without its sign product.
@@ -372,10 +376,18 @@ given here, and the RTL must match it.
 - A stall that both the scoreboard and the stack-half rule cause is counted as a stack-half
   stall.
 
-We showed that the checks fail on bad input. ``--sequence 8,2`` exits with
-``FAIL 3.203 cycles per circulant exceeds 2.4``. ``--sequence 8,1 --shared early`` also prints
-``FAIL first-posterior return of 21 cycles exceeds 13``. A repeated column within a layer ends
-in the model's deadlock assertion, which is the hang of DR4. Changing ``GAIN2`` in the
+The cycle model has its own tests. They pin the timing of a single layer (writes 5, 7 and 9
+cycles after the last read), the bypass of a shared column in second place, the wait of one in
+first place or written last, the 8-cycle stack-half wait of 8, 4, 4, the bank-read wait of a
+write, the first-write priority and the return limit on the sequences above. Two of them show
+the assertions at work: with the stack-half rule switched off, 8, 4, 4 overwrites a stack
+entry, and a column repeated within a layer ends in the deadlock assertion, which is the hang
+of DR4. The nine cycle-model mutants above include a backward pass at one edge a cycle, the
+stack rule applied to the previous layer, and a write port that ignores bank reads.
+
+The limits were also seen to fail from the command line. ``--sequence 8,2`` exits with
+``FAIL 3.203 cycles per circulant exceeds 2.4``, and ``--sequence 8,1 --shared early`` also
+prints ``FAIL first-posterior return of 21 cycles exceeds 13``. Changing ``GAIN2`` in the
 generator made ``make cases`` fail on eight changed files, and ``check_cases.py`` failed on a
 copy of the cases with one decision digit and one expected error code changed.
 

@@ -5,6 +5,7 @@ PYTHON ?= python3
 
 model-test:
 	$(PYTHON) model/test_model.py
+	$(PYTHON) model/test_cycle_model.py
 
 model-mutants:
 	$(PYTHON) model/mutants.py

@@ -41,7 +41,7 @@ class Layer:
         self.last_started = None
 
 
-def simulate(sequence, iterations, halves=2):
+def simulate(sequence, iterations, halves=2, stack_rule=True):
     """Run the decoder pipeline over the layers of sequence (lists of columns) for a number of iterations."""
     circulants, layers = [], []
     for iteration in range(iterations):
@@ -134,7 +134,7 @@ def simulate(sequence, iterations, halves=2):
             blocked = None
             if previous is not None and (previous.word is None or previous.word > cycle):
                 blocked = "scoreboard"
-            if circulant.first and circulant.layer >= halves:
+            if stack_rule and circulant.first and circulant.layer >= halves:
                 older = layers[circulant.layer - halves]
                 if older.last_started is None or older.last_started > cycle:
                     blocked = "stack half"

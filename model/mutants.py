@@ -8,7 +8,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 # WRONG MODELS
-MUTANTS = [
+MODEL_MUTANTS = [
     ("round half down", "magnitude = (np.abs(x) + (1 << (k - 1))) >> k",
      "magnitude = (np.abs(x) + (1 << (k - 1)) - 1) >> k"),
     ("round half up", "    return np.where(x < 0, -magnitude, magnitude)",
@@ -55,18 +55,42 @@ MUTANTS = [
     ("status layer field at bit 31", 'word |= result["layer"] << 32', 'word |= result["layer"] << 31'),
 ]
 
+CYCLE_MUTANTS = [
+    ("last edge written a cycle late", "last.data = layer.ready + 1", "last.data = layer.ready + 2"),
+    ("backward pass one edge a cycle", "layer.next_ready = cycle + 2", "layer.next_ready = cycle + 1"),
+    ("extrinsic result a cycle early", "edge.data = cycle + 3", "edge.data = cycle + 2"),
+    ("stack rule on the previous layer", "older = layers[circulant.layer - halves]",
+     "older = layers[circulant.layer - halves + 1]"),
+    ("writes ignore bank reads", "if edge.column % 2 == bank_read:", "if False:"),
+    ("no bypass while waiting", "waiting.word = max(waiting.post_read + 1, waiting.writer.data)",
+     "waiting.word = max(waiting.post_read + 1, waiting.writer.data + 2)"),
+    ("no first-write priority", "key=lambda edge: (not edge.last, edge.data, edge.number)",
+     "key=lambda edge: (edge.data, edge.number)"),
+    ("scoreboard ignores its own layer", "if writer is not None and (writer.issue is None or writer.issue >= cycle):",
+     "if writer is not None and writer.layer != circulant.layer and (writer.issue is None or writer.issue >= cycle):"),
+    ("best return reported", "worst_layer = max(result[\"returns\"], key=result[\"returns\"].get)",
+     "worst_layer = min(result[\"returns\"], key=result[\"returns\"].get)"),
+]
+
+MUTANTS = [("ldpc_model.py",) + mutant for mutant in MODEL_MUTANTS] + \
+          [("cycle_model.py",) + mutant for mutant in CYCLE_MUTANTS]
+SOURCES = ("ldpc_model.py", "cycle_model.py")
+TESTS = ("test_model.py", "test_cycle_model.py")
+
 
 def run_tests(directory):
     environment = dict(os.environ, OMP_NUM_THREADS="1", OPENBLAS_NUM_THREADS="1", MKL_NUM_THREADS="1")
-    process = subprocess.run([sys.executable, "test_model.py", "-v"], cwd=directory, env=environment,
-                             capture_output=True, text=True, timeout=600)
-    failed = set()
-    for line in process.stderr.splitlines():
-        match = re.match(r"(test_\w+) \(\S+\) \.\.\. (FAIL|ERROR)", line)
-        if match:
-            failed.add(match.group(1))
-    names = set(re.findall(r"^(test_\w+) \(", process.stderr, re.MULTILINE))
-    return process.returncode, failed, names
+    failed, names, code = set(), set(), 0
+    for test in TESTS:
+        process = subprocess.run([sys.executable, test, "-v"], cwd=directory, env=environment,
+                                 capture_output=True, text=True, timeout=600)
+        code |= process.returncode
+        for line in process.stderr.splitlines():
+            match = re.match(r"(test_\w+) \(\S+\) \.\.\. (FAIL|ERROR)", line)
+            if match:
+                failed.add(match.group(1))
+        names |= set(re.findall(r"^(test_\w+) \(", process.stderr, re.MULTILINE))
+    return code, failed, names
 
 
 def main():
@@ -74,7 +98,7 @@ def main():
     parser.add_argument("--work", default=os.path.join(HERE, "..", "build", "model", "mutants"))
     arguments = parser.parse_args()
 
-    source = open(os.path.join(HERE, "ldpc_model.py")).read()
+    sources = {name: open(os.path.join(HERE, name)).read() for name in SOURCES}
     code, failed, names = run_tests(HERE)
     if code != 0 or failed or not names:
         print("unit tests fail on the model itself")
@@ -83,15 +107,17 @@ def main():
     # each test must fail on at least one mutant, each mutant must fail a test
     caught = {name: [] for name in names}
     escaped = []
-    for number, (label, old, new) in enumerate(MUTANTS):
-        if source.count(old) != 1:
-            print(f"mutant {number} ({label}): pattern found {source.count(old)} times")
+    for number, (target, label, old, new) in enumerate(MUTANTS):
+        if sources[target].count(old) != 1:
+            print(f"mutant {number} ({label}): pattern found {sources[target].count(old)} times in {target}")
             return 1
         directory = os.path.join(arguments.work, f"m{number:02d}")
         os.makedirs(directory, exist_ok=True)
-        with open(os.path.join(directory, "ldpc_model.py"), "w") as handle:
-            handle.write(source.replace(old, new))
-        shutil.copy(os.path.join(HERE, "test_model.py"), directory)
+        for name, text in sources.items():
+            with open(os.path.join(directory, name), "w") as handle:
+                handle.write(text.replace(old, new) if name == target else text)
+        for test in TESTS:
+            shutil.copy(os.path.join(HERE, test), directory)
         code, failed, _ = run_tests(directory)
         print(f"{number:2d} {label:34s} {len(failed):2d} failing  {' '.join(sorted(failed))}")
         if code == 0:
