@@ -14,6 +14,7 @@ CASES = os.path.join(HERE, "..", "tests", "cases")
 
 CIRCULANTS = 1536
 CODE_SEED = 20
+SMALL_SEED = 30
 FRAME_SEED = 40
 
 # LAYER DEGREES AND COLUMN DEGREES
@@ -109,29 +110,32 @@ def build_code(seed=CODE_SEED, lanes=32):
     return [list(zip(layer, layer_shifts)) for layer, layer_shifts in zip(columns, shifts)]
 
 
+def pair_difference(layer, shifts, a, b, lanes):
+    if layer[a] > layer[b]:
+        a, b = b, a
+    return (layer[a], layer[b]), (shifts[a] - shifts[b]) % lanes
+
+
 def assign_shifts(generator, columns, lanes):
     """Random shifts, avoiding repeated shift differences (four-cycles) where it can."""
     differences = {}
     result = []
     for layer in columns:
+        pairs = [(a, b) for a in range(len(layer)) for b in range(a + 1, len(layer))]
         best, best_clashes = None, None
         for _ in range(200):
             shifts = generator.integers(0, lanes, size=len(layer)).tolist()
             clashes = 0
-            for a in range(len(layer)):
-                for b in range(a + 1, len(layer)):
-                    key = (layer[a], layer[b]) if layer[a] < layer[b] else (layer[b], layer[a])
-                    delta = (shifts[a] - shifts[b]) % lanes if layer[a] < layer[b] else (shifts[b] - shifts[a]) % lanes
-                    clashes += delta in differences.get(key, set())
+            for a, b in pairs:
+                key, delta = pair_difference(layer, shifts, a, b, lanes)
+                clashes += delta in differences.get(key, set())
             if best is None or clashes < best_clashes:
                 best, best_clashes = shifts, clashes
             if clashes == 0:
                 break
-        for a in range(len(layer)):
-            for b in range(a + 1, len(layer)):
-                key = (layer[a], layer[b]) if layer[a] < layer[b] else (layer[b], layer[a])
-                delta = (best[a] - best[b]) % lanes if layer[a] < layer[b] else (best[b] - best[a]) % lanes
-                differences.setdefault(key, set()).add(delta)
+        for a, b in pairs:
+            key, delta = pair_difference(layer, best, a, b, lanes)
+            differences.setdefault(key, set()).add(delta)
         result.append(best)
     return result
 
@@ -200,9 +204,6 @@ def make_frame(layers, lanes, generator, snr_db=SNR_DB, scale=SCALE, core_coeff_
 
 
 # SMALL TABLE
-SMALL_SEED = 30
-
-
 def small_code(lanes=32, seed=SMALL_SEED):
     """One circulant a layer, neighbouring layers on different columns."""
     generator = np.random.default_rng(seed)
@@ -303,6 +304,11 @@ def main():
         parser.error("--lanes must be even, 24 to 32")
     out = arguments.out or (CASES if lanes == 32 else os.path.join(HERE, "..", "build", "model", f"cases_z{lanes}"))
     os.makedirs(out, exist_ok=True)
+
+    # a file that is no longer generated must show up as deleted
+    for name in os.listdir(out):
+        if name.endswith(".hex"):
+            os.remove(os.path.join(out, name))
 
     # CODE TABLES
     layers = build_code(lanes=lanes)
