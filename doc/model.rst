@@ -51,8 +51,8 @@ many frames together.
 A layer is decoded exactly as the specification lists it. Q is saturated to 8 bits, the
 forward totals start from the signed degree-one LLR, the backward totals run from the last
 edge, and the extrinsic of edge k is F_k ⊞ B_k+1 (F_d-1 for the last edge). The box-plus is a
-255 x 255 table filled from the formula with the integer correction table f, so operands are
-always 8-bit values. Messages are taken as 0 in the first iteration of every frame.
+255 x 255 table filled from the formula with the integer correction table f. It covers every
+operand, since Q, F and B all lie within ±127. Messages are taken as 0 in the first iteration of every frame.
 
 The table check walks the first ``CIRCULANTS`` entries in order and returns the lowest code
 that holds on the first failing circulant, with the number of end-of-layer marks before it as
@@ -293,11 +293,11 @@ appeared. Message writes take odd cycles from a queue. A read of a column with a
 takes the write data in cycle 2 if it exists by then, and otherwise holds the pipeline until it
 does. A layer's first message read waits until the backward pass of the layer two before has
 started its last edge, and the model asserts that no stack entry is overwritten before it is
-read. It also asserts that no message is read again before it is written, that writes to one
-column stay in read order, and that the pipeline never stops.
+read. It keeps the writes to one column in read order, and asserts that no message is read
+again before it is written and that the pipeline does not hang.
 
-``make cycles`` prints the test code over five iterations, then the required sequences. It
-fails above 2.4 cycles per circulant or a return above 13 cycles.
+``make cycles`` prints the test code over five iterations, then the sequences below. It fails
+above 2.4 cycles per circulant on the test code or a return above 13 cycles on any of them.
 
 .. list-table::
    :header-rows: 1
