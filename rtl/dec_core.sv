@@ -1,0 +1,284 @@
+// Layered decoder core: lanes, shifter, control and the three memories.
+module dec_core #(
+  parameter int LANES = 32
+) (
+  input  logic                 clk,
+  input  logic                 rst,             // synchronous core reset, active high
+  input  logic                 scan_en,         // clock-gate test enable
+
+  // FRAME CONTROL
+  input  logic                 decode_start,    // one-cycle pulse: load phase finished, last load write issued
+  input  logic [8:0]           iterations,      // stable for the whole frame (1 to 500)
+  input  logic [11:0]          circulants,      // stable for the whole frame; 0 or above 2048 is table error 4 at decode start
+  output logic                 decoding,        // high from decode_start until the last column is accepted
+
+  // LOAD WRITES (load phase only; always accepted, at most one per cycle)
+  input  logic                 post_load_valid,
+  input  logic [5:0]           post_load_column,
+  input  logic [8*LANES-1:0]   post_load_data,  // lane t in bits 8t+7:8t, rotation 0; dec_core resets rot[column] to 0
+
+  // DEGREE-ONE ACCESS (syndrome and load phases only; always accepted, at most one per cycle)
+  input  logic                 deg1_valid,
+  input  logic                 deg1_write,
+  input  logic [7:0]           deg1_address,
+  input  logic [511:0]         deg1_wdata,      // half 0 in 255:0, half 1 in 511:256
+  output logic                 deg1_rvalid,     // read data valid, a fixed number of cycles after the read request
+  output logic [511:0]         deg1_rdata,
+
+  // CODE TABLE ACCESS (only requested while no frame is busy; one at a time)
+  input  logic                 table_valid,     // one-cycle request
+  input  logic                 table_write,
+  input  logic [10:0]          table_index,
+  input  logic [11:0]          table_wfields,   // {end mark, shift[4:0], column[5:0]}
+  output logic                 table_done,      // one-cycle pulse, within 8 cycles of the request
+  output logic [11:0]          table_rfields,   // valid with table_done on a read
+
+  // UNLOAD (columns 0 to 63 in order after decoding; all zero after a table error)
+  output logic                 column_valid,
+  output logic [LANES-1:0]     column_bits,     // bit t = decision of core variable column*Z + t
+  input  logic                 column_ready,
+
+  // STATUS (valid from the first column_valid of a frame until the next decode_start)
+  output logic [3:0]           error_code,
+  output logic [8:0]           error_layer,
+  output logic [8:0]           iterations_done
+);
+
+  localparam int MSG_DEPTH = 10;
+  localparam int POST_DEPTH = 4;
+  localparam int POST_STALL = 2;
+  localparam int MP = $clog2(MSG_DEPTH);
+  localparam int PP = $clog2(POST_DEPTH);
+
+  // CONTROL SIGNALS
+  logic          lanes_enable;
+  logic          msg_ce;
+  logic          msg_we;
+  logic [10:0]   msg_address;
+  logic          msg_read_load;
+  logic          msg_write_load;
+  logic          msg_write_zero;
+  logic [11:0]   msg_write_fields;
+  logic [11:0]   msg_read_fields;
+  logic          post_write_load;
+  logic          post_write_port;
+  logic [1:0]    post_ce;
+  logic [1:0]    post_we;
+  logic [5:0]    post_address_0;
+  logic [5:0]    post_address_1;
+  logic          post_bypass;
+  logic          post_bank;
+  logic          d1_read;
+  logic [7:0]    d1_address;
+  logic [4:0]    shift_amount;
+  logic          rold_zero;
+  logic          q_load;
+  logic          push;
+  logic          push_half;
+  logic [2:0]    push_slot;
+  logic          f_update;
+  logic          f_init;
+  logic          f_init_half;
+  logic          step_half;
+  logic [2:0]    step_slot;
+  logic          step_seed;
+  logic          first_hold;
+  logic [1:0]    post_source;
+  logic          post_push;
+  logic [PP-1:0] post_write_slot;
+  logic [PP-1:0] post_read_slot;
+  logic          msg_push_first;
+  logic [MP-1:0] msg_first_slot;
+  logic          msg_push_step;
+  logic [MP-1:0] msg_step_slot;
+  logic [MP-1:0] msg_read_slot;
+
+  // DATAPATH WORDS
+  logic [5*LANES-1:0]  read_messages;
+  logic [5*LANES-1:0]  write_messages;
+  logic [8*LANES-1:0]  post_word;
+  logic [8*LANES-1:0]  lane_word;
+  logic [8*LANES-1:0]  shifted;
+  logic [12*LANES-1:0] l1;
+  logic [LANES-1:0]    unload_signs;
+
+  dec_ctrl #(
+    .LANES      (LANES),
+    .MSG_DEPTH  (MSG_DEPTH),
+    .POST_DEPTH (POST_DEPTH),
+    .POST_STALL (POST_STALL)
+  ) u_dec_ctrl (
+    .clk              (clk),
+    .rst              (rst),
+    .decode_start     (decode_start),
+    .iterations       (iterations),
+    .circulants       (circulants),
+    .decoding         (decoding),
+    .lanes_enable     (lanes_enable),
+    .post_load_valid  (post_load_valid),
+    .post_load_column (post_load_column),
+    .table_valid      (table_valid),
+    .table_write      (table_write),
+    .table_index      (table_index),
+    .table_wfields    (table_wfields),
+    .table_done       (table_done),
+    .table_rfields    (table_rfields),
+    .unload_signs     (unload_signs),
+    .column_valid     (column_valid),
+    .column_bits      (column_bits),
+    .column_ready     (column_ready),
+    .error_code       (error_code),
+    .error_layer      (error_layer),
+    .iterations_done  (iterations_done),
+    .msg_ce           (msg_ce),
+    .msg_we           (msg_we),
+    .msg_address      (msg_address),
+    .msg_read_load    (msg_read_load),
+    .msg_write_load   (msg_write_load),
+    .msg_write_zero   (msg_write_zero),
+    .msg_write_fields (msg_write_fields),
+    .msg_read_fields  (msg_read_fields),
+    .post_write_load  (post_write_load),
+    .post_write_port  (post_write_port),
+    .post_ce          (post_ce),
+    .post_we          (post_we),
+    .post_address_0   (post_address_0),
+    .post_address_1   (post_address_1),
+    .post_bypass      (post_bypass),
+    .post_bank        (post_bank),
+    .d1_read          (d1_read),
+    .d1_address       (d1_address),
+    .shift_amount     (shift_amount),
+    .rold_zero        (rold_zero),
+    .q_load           (q_load),
+    .push             (push),
+    .push_half        (push_half),
+    .push_slot        (push_slot),
+    .f_update         (f_update),
+    .f_init           (f_init),
+    .f_init_half      (f_init_half),
+    .step_half        (step_half),
+    .step_slot        (step_slot),
+    .step_seed        (step_seed),
+    .first_hold       (first_hold),
+    .post_source      (post_source),
+    .post_push        (post_push),
+    .post_write_slot  (post_write_slot),
+    .post_read_slot   (post_read_slot),
+    .msg_push_first   (msg_push_first),
+    .msg_first_slot   (msg_first_slot),
+    .msg_push_step    (msg_push_step),
+    .msg_step_slot    (msg_step_slot),
+    .msg_read_slot    (msg_read_slot)
+  );
+
+  // MEMORIES
+  msg_mem #(
+    .LANES (LANES)
+  ) u_msg_mem (
+    .clk            (clk),
+    .ce             (msg_ce),
+    .we             (msg_we),
+    .address        (msg_address),
+    .read_load      (msg_read_load),
+    .read_messages  (read_messages),
+    .read_fields    (msg_read_fields),
+    .write_load     (msg_write_load),
+    .write_zero     (msg_write_zero),
+    .write_messages (write_messages),
+    .write_fields   (msg_write_fields)
+  );
+
+  post_mem #(
+    .LANES (LANES)
+  ) u_post_mem (
+    .clk        (clk),
+    .write_load (post_write_load),
+    .write_port (post_write_port),
+    .port_word  (post_load_data),
+    .lane_word  (lane_word),
+    .ce         (post_ce),
+    .we         (post_we),
+    .address_0  (post_address_0),
+    .address_1  (post_address_1),
+    .bypass     (post_bypass),
+    .bank       (post_bank),
+    .word       (post_word)
+  );
+
+  deg1_mem #(
+    .LANES (LANES)
+  ) u_deg1_mem (
+    .clk             (clk),
+    .rst             (rst),
+    .port_valid      (deg1_valid),
+    .port_write      (deg1_write),
+    .port_address    (deg1_address),
+    .port_wdata      (deg1_wdata),
+    .port_rvalid     (deg1_rvalid),
+    .port_rdata      (deg1_rdata),
+    .decoder_read    (d1_read),
+    .decoder_address (d1_address),
+    .l1              (l1)
+  );
+
+  // LANE CLOCK
+  // Reset holds the gate open so that the lanes and shifter see every reset edge.
+  logic lane_clk;
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lanes_enable | rst),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  // SHIFTER
+  shifter #(
+    .LANES (LANES)
+  ) u_shifter (
+    .clk      (lane_clk),
+    .word_in  (post_word),
+    .amount   (shift_amount),
+    .word_out (shifted)
+  );
+
+  // LANES
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    lane #(
+      .MSG_DEPTH  (MSG_DEPTH),
+      .POST_DEPTH (POST_DEPTH)
+    ) u_lane (
+      .clk             (lane_clk),
+      .post_in         (shifted[8*lane +: 8]),
+      .rold_in         (read_messages[5*lane +: 5]),
+      .l1_in           (l1[12*lane +: 12]),
+      .rold_zero       (rold_zero),
+      .q_load          (q_load),
+      .push            (push),
+      .push_half       (push_half),
+      .push_slot       (push_slot),
+      .f_update        (f_update),
+      .f_init          (f_init),
+      .f_init_half     (f_init_half),
+      .step_half       (step_half),
+      .step_slot       (step_slot),
+      .step_seed       (step_seed),
+      .first_hold      (first_hold),
+      .post_source     (post_source),
+      .post_push       (post_push),
+      .post_write_slot (post_write_slot),
+      .post_read_slot  (post_read_slot),
+      .msg_push_first  (msg_push_first),
+      .msg_first_slot  (msg_first_slot),
+      .msg_push_step   (msg_push_step),
+      .msg_step_slot   (msg_step_slot),
+      .msg_read_slot   (msg_read_slot),
+      .post_wdata      (lane_word[8*lane +: 8]),
+      .msg_wdata       (write_messages[5*lane +: 5])
+    );
+
+    assign unload_signs[lane] = shifted[8*lane + 7];
+  end
+
+endmodule

@@ -1,0 +1,61 @@
+// Posterior store: two 64x256 banks by column parity, write register, bank mux and bypass.
+module post_mem #(
+  parameter int LANES = 32
+) (
+  input  logic                 clk,
+
+  // WRITE REGISTER
+  input  logic                 write_load,
+  input  logic                 write_port,     // take the load word, not the lanes' word
+  input  logic [8*LANES-1:0]   port_word,
+  input  logic [8*LANES-1:0]   lane_word,
+
+  // BANK PORTS
+  input  logic [1:0]           ce,
+  input  logic [1:0]           we,
+  input  logic [5:0]           address_0,
+  input  logic [5:0]           address_1,
+
+  // READ WORD
+  input  logic                 bypass,         // registered: take the write register
+  input  logic                 bank,           // registered: bank read in the previous cycle
+  output logic [8*LANES-1:0]   word
+);
+
+  logic [8*LANES-1:0] write_word;
+  logic [255:0]       read_data [2];
+
+  always_ff @(posedge clk)
+    if (write_load)
+      write_word <= write_port ? port_word : lane_word;
+
+  // BANKS
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [255:0] write_data;
+
+    if (LANES < 32) begin : g_pad
+      assign write_data = {{(256 - 8*LANES){1'b0}}, write_word};
+    end else begin : g_full
+      assign write_data = write_word;
+    end
+
+    fakeram7_64x256 u_ram (
+      .rd_out  (read_data[b]),
+      .addr_in (b == 0 ? address_0 : address_1),
+      .we_in   (we[b]),
+      .wd_in   (write_data),
+      .clk     (clk),
+      .ce_in   (ce[b])
+    );
+  end
+
+  // BANK MUX AND WORD REGISTER
+  // Loaded every cycle, since the read data exists only in the cycle after the read.
+  logic [8*LANES-1:0] word_register;
+
+  always_ff @(posedge clk)
+    word_register <= bypass ? write_word : (bank ? read_data[1][8*LANES-1:0] : read_data[0][8*LANES-1:0]);
+
+  assign word = word_register;
+
+endmodule

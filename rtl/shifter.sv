@@ -1,0 +1,37 @@
+// Cyclic rotation of LANES posteriors by any amount below LANES, registered per lane.
+module shifter #(
+  parameter int LANES = 32
+) (
+  input  logic                 clk,
+  input  logic [8*LANES-1:0]   word_in,
+  input  logic [4:0]           amount,    // lane t receives lane (t + amount) mod LANES
+  output logic [8*LANES-1:0]   word_out
+);
+
+  // ROTATION NETWORK
+  // Level s rotates by 2^s mod LANES, so any LANES works, not only powers of two.
+  logic [8*LANES-1:0] level [6];
+
+  assign level[0] = word_in;
+
+  for (genvar s = 0; s < 5; s++) begin : g_level
+    logic [8*LANES-1:0] rotated_level;
+
+    for (genvar t = 0; t < LANES; t++) begin : g_mux
+      assign rotated_level[8*t +: 8] = level[s][8*((t + (1 << s)) % LANES) +: 8];
+    end
+
+    assign level[s+1] = amount[s] ? rotated_level : level[s];
+  end
+
+  // OUTPUT REGISTERS
+  for (genvar t = 0; t < LANES; t++) begin : g_lane
+    logic [7:0] rotated;
+
+    always_ff @(posedge clk)
+      rotated <= level[5][8*t +: 8];
+
+    assign word_out[8*t +: 8] = rotated;
+  end
+
+endmodule
