@@ -22,7 +22,7 @@ decodes those cases again from their own files, and a cycle model of the decoder
      - unit tests of the cycle model
      - ``make model-test``
    * - ``model/mutants.py``
-     - the unit tests rerun on 44 deliberately wrong models
+     - the unit tests rerun on 45 deliberately wrong models
      - ``make model-mutants``
    * - ``model/gen_cases.py``
      - test code, small table, frames, expected decisions, malformed tables
@@ -68,7 +68,7 @@ specification in the following way, and the testbench should do the same.
 Unit tests
 ----------
 
-``make model-test`` runs the 27 tests of the model below and the 12 tests of the cycle model
+``make model-test`` runs the 29 tests of the model below and the 12 tests of the cycle model
 (see the cycle model section), in under a second.
 
 .. list-table::
@@ -95,6 +95,9 @@ Unit tests
    * - decoder
      - the second iteration subtracts the stored message, Q and P saturate, the shift runs in
        the direction (t + s) mod Z, decision packing
+   * - reference
+     - three iterations of a random 448-layer table at Z = 6 against a plain loop over checks
+       written from the specification, and a batch of two frames against each frame alone
    * - frames and tables
      - zero decisions and 0 iterations on a table error, status word packing, every table error
        code and layer, and the lowest code winning
@@ -106,12 +109,12 @@ is 0 for w = 0 and ∓1 for w = ±1, so no box-minus can recover -6 from it.
 A second test shows that the strong edges see the weak one: with w = 0 all their messages are 0.
 
 Every test has been seen to fail. ``make model-mutants`` copies both models to
-``build/model/mutants``, applies one wrong change at a time (35 to the model, from rounding half
+``build/model/mutants``, applies one wrong change at a time (36 to the model, from rounding half
 down to a layer field moved to bit 31, and 9 to the cycle model), and reruns both test files
 on each copy. It fails unless every mutant fails at least one test and every test fails on at
 least one mutant. Its last run ended with::
 
-    44 mutants, 44 caught; 39 tests, 39 seen to fail
+    45 mutants, 45 caught; 41 tests, 41 seen to fail
 
 The weak-edge test fails on three of them: the extrinsic taken from the layer total, the
 backward total that misses Q, and the box-plus without its sign product.

@@ -290,6 +290,75 @@ class Decoder(unittest.TestCase):
         self.assertTrue(all(beat == 0 for beat in beats[1:31]))
 
 
+def scalar_boxplus(a, b):
+    f = [3, 2, 2, 2, 1, 1, 1, 1, 1]
+    table = lambda x: f[x] if x < len(f) else 0
+    magnitude = max(0, min(abs(a), abs(b)) + table(abs(a) + abs(b)) - table(abs(abs(a) - abs(b))))
+    return -magnitude if (a < 0) != (b < 0) else magnitude
+
+
+def scalar_sat(x, width):
+    limit = (1 << (width - 1)) - 1
+    return max(-limit, min(limit, x))
+
+
+def scalar_decode(core, degree_one, layers, iterations, lanes):
+    """The decoder steps of the specification, one check at a time."""
+    posterior = [list(row) for row in core]
+    messages = {}
+    for iteration in range(iterations):
+        for number, layer in enumerate(layers):
+            for t in range(lanes):
+                places = [(column, (t + shift) % lanes) for _, column, shift in layer]
+                old = [messages.get((index, t), 0) if iteration else 0 for index, _, _ in layer]
+                q = [scalar_sat(posterior[c][j] - r, 8) for (c, j), r in zip(places, old)]
+                forward = [degree_one[number][t]]
+                for value in q:
+                    forward.append(scalar_boxplus(forward[-1], value))
+                backward = [0] * len(q)
+                backward[-1] = q[-1]
+                for k in range(len(q) - 2, -1, -1):
+                    backward[k] = scalar_boxplus(q[k], backward[k + 1])
+                for k, (index, _, _) in enumerate(layer):
+                    extrinsic = forward[k] if k == len(q) - 1 else scalar_boxplus(forward[k], backward[k + 1])
+                    message = scalar_sat(extrinsic, 5)
+                    messages[(index, t)] = message
+                    c, j = places[k]
+                    posterior[c][j] = scalar_sat(q[k] + message, 8)
+    return posterior
+
+
+class Reference(unittest.TestCase):
+
+    def random_case(self, seed, lanes):
+        generator = np.random.default_rng(seed)
+        layers, index = [], 0
+        for _ in range(model.LAYERS):
+            columns = generator.choice(model.CORE_COLUMNS, size=int(generator.integers(1, 5)), replace=False)
+            layers.append([(index + k, int(column), int(generator.integers(0, lanes))) for k, column in enumerate(columns)])
+            index += len(columns)
+        core = generator.integers(-40, 41, size=(model.CORE_COLUMNS, lanes))
+        degree_one = generator.integers(-31, 32, size=(model.LAYERS, lanes))
+        return core, degree_one, layers
+
+    def test_matches_scalar_decoder(self):
+        lanes = 6
+        core, degree_one, layers = self.random_case(21, lanes)
+        posterior, _ = model.decode(core, degree_one, layers, 3, lanes)
+        self.assertEqual(posterior.tolist(), scalar_decode(core.tolist(), degree_one.tolist(), layers, 3, lanes))
+
+    def test_batch_matches_single_frames(self):
+        lanes = 4
+        first = self.random_case(22, lanes)
+        second = self.random_case(23, lanes)
+        layers = first[2]
+        batch, history = model.decode(np.array([first[0], second[0]]), np.array([first[1], second[1]]), layers, 2, lanes)
+        for number, case in enumerate((first, second)):
+            single, _ = model.decode(case[0], case[1], layers, 2, lanes)
+            np.testing.assert_array_equal(batch[number], single)
+        self.assertEqual(len(history), 2)
+
+
 class Frames(unittest.TestCase):
 
     def test_table_error_gives_zero_decisions(self):
