@@ -1,0 +1,63 @@
+source $::env(FLOW_ROOT)/flow/ldpc_dec/setup.tcl
+
+read_db [flow_env FLOW_INPUT_DB]
+flow_dont_use
+flow_read_sdc impl
+flow_set_rc
+set block [flow_block]
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell $io_buffer
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# LANE BANDS
+lassign [slice_pull] pulled pull_distance
+global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
+slice_release
+slice_create_regions
+
+# SCAN CHAINS
+set chains [scan_chains $scan_core_chains clk 15 clk_reg $scan_strip]
+set lengths [scan_stitch $chains $io_buffer]
+remove_unloaded_ties
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+set adopted [slice_adopt]
+
+# LEGALIZATION
+# The placer leaves a few gates over the message macros, at the centroid of their five
+# pins; the legalizer may carry them up to the width of the message arm.
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement {150 100}
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# PLACED TIMING
+estimate_parasitics -placement
+flow_report timing {
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+    report_checks -path_delay max -group_path_count 20 -format end
+    report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+    report_checks -path_delay min -format end -group_path_count 10
+}
+flow_report units {
+    report_unit_slack 1000
+}
+flow_report setup {
+    check_setup -verbose
+}
+flow_report place {
+    puts "scan chains (chain length): $lengths"
+    puts "lane registers pulled into bands: $pulled, mean move [format %.1f $pull_distance] um"
+    puts "cells joined to lane bands: $adopted"
+    report_design_area
+    report_cell_usage
+}
+flow_save $design.odb

@@ -1,0 +1,66 @@
+source $::env(FLOW_ROOT)/flow/lib/kit.tcl
+source $::env(FLOW_ROOT)/flow/ldpc_dec/config.tcl
+set out $::env(FLOW_STAGE_DIR)
+file mkdir $out/lib
+
+# LIBERTY
+# Run-time copies without gzip, since dfflibmap and ABC read plain files.
+set cell_libs {}
+foreach lib [kit_cell_libs SS $synth_vts] {
+    set plain $out/lib/[file rootname [file tail $lib]]
+    if {[file extension $lib] eq ".gz"} {
+        exec gzip -dc $lib > $plain
+    } else {
+        file copy -force $lib $plain
+    }
+    lappend cell_libs $plain
+}
+set seq_lib [lsearch -inline $cell_libs *SEQ*]
+set lib_args {}
+foreach lib $cell_libs {
+    lappend lib_args -liberty $lib
+    yosys read_liberty -lib -overwrite $lib
+}
+# The RTL instantiates clock gates and synchronizer flops of any flavour.
+foreach vt {R SL} {
+    yosys read_liberty -lib -overwrite [lindex [kit_cell_libs SS $vt] end]
+}
+foreach master $macro_masters {
+    yosys read_liberty -lib $kit_dir/lib/NLDM/$master.lib
+}
+set dont_use_args {}
+foreach pattern $synth_dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+
+# ELABORATION
+yosys read_slang -top $design -G LANES=$lanes {*}$::env(FLOW_RTL)
+yosys hierarchy -check -top $design
+yosys synth -top $design -booth -run :fine
+yosys tee -q -o $out/modules.rpt stat
+
+# FLATTEN AND MAP
+yosys flatten
+yosys synth -top $design -booth -noabc -run fine:check
+yosys opt_clean -purge
+yosys splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+yosys dfflibmap -liberty $seq_lib {*}$dont_use_args
+yosys opt -purge
+
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell [lindex $synth_buffer 0]"
+puts $constraints "set_load 3.9"
+close $constraints
+yosys abc -D $synth_period_ps -constr $out/abc.constr {*}$lib_args {*}$dont_use_args
+
+yosys opt_clean -purge
+yosys hilomap -singleton -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
+yosys insbuf -buf {*}$synth_buffer
+yosys opt_clean -purge
+
+# REPORTS
+yosys tee -q -o $out/check.rpt check -mapped
+yosys tee -q -o $out/area.rpt stat {*}$lib_args {*}[concat {*}[lmap m $macro_masters {list -liberty $kit_dir/lib/NLDM/$m.lib}]]
+yosys write_verilog -noattr -noexpr -nohex -nodec $out/$design.v.tmp
+file rename -force $out/$design.v.tmp $out/$design.v

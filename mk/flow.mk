@@ -1,0 +1,115 @@
+# SETTINGS
+FLOW_DESIGN := ldpc_dec
+FLOW_DIR ?= build/flow
+FLOW_LANES ?= $(or $(LANES),32)
+FLOW_THREADS ?= $(or $(THREADS),4)
+FLOW_SIGNOFF_CONFIG ?= signoff/ldpc_dec.toml
+
+# The RTL list comes from design.json. Macro models are for simulation only, since the
+# flow takes the fakeram views from the kit.
+FLOW_RTL_MODELS ?= $(wildcard rtl/fakeram*.sv)
+FLOW_RTL ?= $(filter-out $(FLOW_RTL_MODELS),$(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv)))
+
+FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_LANES=$(FLOW_LANES) FLOW_THREADS=$(FLOW_THREADS)
+FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) flow/ldpc_dec/config.tcl
+FLOW_SETUP := $(FLOW_LIBRARY) flow/ldpc_dec/setup.tcl constraints/ldpc_dec.sdc
+
+# STAGE INPUTS
+# Each stage is redone when the hash of its inputs changes, never because of file dates:
+# the stamp file is rewritten only when its content differs. A stage's hash takes in the
+# previous stage's, so a change ripples down the flow.
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/ldpc_dec/synth.tcl $(FLOW_LIBRARY)
+FLOW_FLOORPLAN_INPUTS = $(FLOW_DIR)/synth/inputs.sha flow/ldpc_dec/floorplan.tcl flow/ldpc_dec/pins.tcl flow/ldpc_dec/pdn.tcl $(FLOW_SETUP)
+FLOW_PLACE_INPUTS = $(FLOW_DIR)/floorplan/inputs.sha flow/ldpc_dec/place.tcl $(FLOW_SETUP)
+
+define flow_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(2) | sed 's/ .*//'; echo "$(3)"; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(1) inputs changed"; fi
+endef
+
+define flow_run
+@mkdir -p $(FLOW_DIR)/$(1)
+@echo "flow: $(1)"
+@$(FLOW_ENV) FLOW_STAGE=$(1) FLOW_STAGE_DIR=$(FLOW_DIR)/$(1) $(2) > $(FLOW_DIR)/$(1)/$(1).log 2>&1 \
+	|| { tail -n 30 $(FLOW_DIR)/$(1)/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/$(1)/$(1).log"; exit 1; }
+endef
+
+.PHONY: synth floorplan place flow-checks ci-place check-slices check-slvt check-floorplan \
+	check-scan check-placed check-faults flow-pictures flow-clean FORCE
+FORCE:
+
+# SYNTHESIS
+$(FLOW_DIR)/synth/inputs.sha: FORCE
+	$(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS),LANES=$(FLOW_LANES) $(FLOW_RTL) $(shell yosys -V))
+
+$(FLOW_DIR)/synth/$(FLOW_DESIGN).v: $(FLOW_DIR)/synth/inputs.sha
+	@test -n "$(FLOW_RTL)" || { echo "flow: no RTL (design.json or rtl/*.sv)"; exit 1; }
+	$(call flow_run,synth,FLOW_RTL="$(FLOW_RTL)" yosys -c flow/ldpc_dec/synth.tcl)
+
+synth: $(FLOW_DIR)/synth/$(FLOW_DESIGN).v
+
+# FLOORPLAN
+$(FLOW_DIR)/floorplan/inputs.sha: $(FLOW_DIR)/synth/$(FLOW_DESIGN).v FORCE
+	$(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),$(shell openroad -version))
+
+$(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb: $(FLOW_DIR)/floorplan/inputs.sha
+	$(call flow_run,floorplan,FLOW_NETLIST=$(FLOW_DIR)/synth/$(FLOW_DESIGN).v $(FLOW_OPENROAD) flow/ldpc_dec/floorplan.tcl)
+
+floorplan: $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb
+
+# PLACEMENT
+$(FLOW_DIR)/place/inputs.sha: $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb FORCE
+	$(call flow_stamp,place,$(FLOW_PLACE_INPUTS),)
+
+$(FLOW_DIR)/place/$(FLOW_DESIGN).odb: $(FLOW_DIR)/place/inputs.sha
+	$(call flow_run,place,FLOW_INPUT_DB=$(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/place.tcl)
+
+place: $(FLOW_DIR)/place/$(FLOW_DESIGN).odb
+
+# CHECKS
+# Each check reads CHECK_DB, the placed database unless given.
+CHECK_DB ?= $(FLOW_DIR)/place/$(FLOW_DESIGN).odb
+FLOW_CHECK = CHECK_DB=$(CHECK_DB) $(FLOW_OPENROAD)
+
+check-slices:
+	@$(FLOW_CHECK) scripts/check_slices.tcl 2>&1 | grep -v '^\[' ; exit $${PIPESTATUS[0]}
+
+check-slvt:
+	@$(FLOW_CHECK) scripts/check_slvt.tcl 2>&1 | grep -v '^\[' ; exit $${PIPESTATUS[0]}
+
+check-floorplan:
+	@$(FLOW_CHECK) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[' ; exit $${PIPESTATUS[0]}
+
+check-scan:
+	@$(FLOW_CHECK) scripts/check_scan.tcl 2>&1 | grep -v '^\[' ; exit $${PIPESTATUS[0]}
+
+check-placed:
+	@for mode in impl func shift; do \
+		CHECK_MODE=$$mode $(FLOW_CHECK) scripts/check_placed.tcl 2>&1 | grep -v '^\[' ; \
+		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+flow-checks: check-placed check-floorplan check-scan check-slices check-slvt
+
+# CI
+# Synthesis through placement, the project's own checks, then the early sign-off run.
+ci-place: place
+	@$(MAKE) --no-print-directory flow-checks
+	signoff run $(FLOW_SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(FLOW_DESIGN).odb --out $(FLOW_DIR)/signoff-early
+
+# Every check must fail on a database damaged on purpose.
+check-faults: place
+	@$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/place/$(FLOW_DESIGN).odb FLOW_FAULT_DIR=$(FLOW_DIR)/faults \
+		$(FLOW_OPENROAD) scripts/flow_faults.tcl > $(FLOW_DIR)/faults.log 2>&1 || { tail -n 20 $(FLOW_DIR)/faults.log; exit 1; }
+	@bash scripts/flow_faults.sh $(FLOW_DIR)/faults
+
+# PICTURES
+flow-pictures: place
+	@$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/place/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) scripts/flow_picture.tcl \
+		> $(FLOW_DIR)/place/picture.txt 2> $(FLOW_DIR)/place/picture.log
+	python3 scripts/flow_picture.py $(FLOW_DIR)/place/picture.txt $(FLOW_DIR)/place
+
+flow-clean:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place
