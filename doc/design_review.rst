@@ -155,3 +155,15 @@ that covers it. The status column says where that test or run stands on the curr
        acknowledged; every access is safe to repeat.
      - bench reset runs check that the master completes
      - see :doc:`verification`
+   * - R6
+     - Found by the model's convergence run, not by a reading. The front end divides the
+       product by the squared norm of the quadratures, so a low-norm vector, whose bits are the
+       least reliable, gets the largest LLRs. At 1.0 dB about one frame in 40 keeps one or two
+       wrong core bits for good, while a floating-point weighting by the norm itself clears
+       the same 128 frames.
+     - medium
+     - None yet. The requirements and the plan fix gain over norm, and the design follows
+       them bit for bit. The scaling should be settled with the far end's coefficient
+       convention before tape-out.
+     - ``model/convergence.py`` (the figures in :doc:`model`)
+     - open

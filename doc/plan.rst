@@ -305,8 +305,11 @@ Three rules keep the pipeline correct and hold the latency limit.
   before it has started its last edge, because that layer's half of the edge stack is the one
   it will overwrite.
 - Return latency. A layer's first posterior write issues at most 13 cycles after its last
-  posterior read, whatever the sizes of the layers before it. An assertion in the RTL checks
-  this in every simulation.
+  posterior read, whatever the sizes of the layers before it, for every table that follows the
+  ordering rule. An assertion in the RTL checks this in every simulation. A table outside the
+  rule still decodes correctly, but a layer whose shared column comes first can return later
+  (the cycle model gives 21 cycles for alternating layers of 8 and 1 with the shared column
+  first in both).
 
 A write that meets a read of its own bank waits one cycle. These waits, the scoreboard waits
 and the stack-half waits are the only stalls, and all of them are counted in the throughput.
