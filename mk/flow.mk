@@ -101,9 +101,8 @@ ci-place: place
 
 # Every check must fail on a database damaged on purpose.
 check-faults: place
-	@$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/place/$(FLOW_DESIGN).odb FLOW_FAULT_DIR=$(FLOW_DIR)/faults \
-		$(FLOW_OPENROAD) scripts/flow_faults.tcl > $(FLOW_DIR)/faults.log 2>&1 || { tail -n 20 $(FLOW_DIR)/faults.log; exit 1; }
-	@bash scripts/flow_faults.sh $(FLOW_DIR)/faults
+	@rm -rf $(FLOW_DIR)/faults
+	@$(FLOW_ENV) bash scripts/flow_faults.sh $(FLOW_DIR)/place/$(FLOW_DESIGN).odb $(FLOW_DIR)/faults
 
 # PICTURES
 flow-pictures: place

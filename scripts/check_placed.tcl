@@ -13,7 +13,8 @@ set mode [flow_env CHECK_MODE impl]
 # CONSTRAINTS
 # Any warning while the SDC is read, such as a name that matches nothing, fails.
 set ::sdc_mode $mode
-if {[catch {capture {read_sdc $root/constraints/ldpc_dec.sdc}} text]} {
+set sdc [flow_env CHECK_SDC $root/constraints/ldpc_dec.sdc]
+if {[catch {capture [list read_sdc $sdc]} text]} {
     fail "read_sdc stopped: $text"
     set text ""
 }

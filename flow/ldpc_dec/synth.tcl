@@ -42,7 +42,9 @@ yosys tee -q -o $out/modules.rpt stat
 # FLATTEN AND MAP
 yosys flatten
 yosys synth -top $design -booth -noabc -run fine:check
-yosys opt_clean -purge
+# Plain opt_clean keeps the RTL names of registers that drive output ports, which
+# rename needs; with -purge every bit of such a port would name its flop alike.
+yosys opt_clean
 yosys splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 yosys dfflibmap -liberty $seq_lib {*}$dont_use_args
