@@ -1,0 +1,131 @@
+// Output packer: decision columns into 64-bit beats, then the status beat.
+module dec_out #(
+  parameter int LANES = 32
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             stage_n,
+  input  logic             column_valid,
+  input  logic [LANES-1:0] column_bits,
+  output logic             column_ready,
+  input  logic [3:0]       error_code,
+  input  logic [8:0]       error_layer,
+  input  logic [8:0]       iterations_done,
+  input  logic             framing,
+  input  logic             table_dropped,
+  input  logic [15:0]      frame_number,
+  output logic [63:0]      m_dec_tdata,
+  output logic             m_dec_tvalid,
+  input  logic             m_dec_tready,
+  output logic             m_dec_tlast,
+  output logic             status_taken
+);
+
+  function automatic int gcd(input int a, input int b);
+    int x;
+    int y;
+    int t;
+    x = a;
+    y = b;
+    while (y != 0) begin
+      t = x % y;
+      x = y;
+      y = t;
+    end
+    return x;
+  endfunction
+
+  // Fill levels count units of STEP bits, as in the syndrome gearbox.
+  localparam int STEP        = gcd(LANES, 64);
+  localparam int COLUMN_UNITS = LANES / STEP;
+  localparam int BEAT_UNITS  = 64 / STEP;
+  localparam int DEPTH_UNITS = BEAT_UNITS + COLUMN_UNITS - 1;
+  localparam int DEPTH       = DEPTH_UNITS * STEP;
+  localparam int LEVEL_BITS  = $clog2(DEPTH_UNITS + 1);
+  localparam int BEAT_BITS   = $clog2(LANES + 1);
+
+  logic [DEPTH-1:0]      buffer;
+  logic [LEVEL_BITS-1:0] level;
+  logic [6:0]            columns;        // columns taken in this frame
+  logic [BEAT_BITS-1:0]  beats;          // decision beats loaded in this frame
+  logic                  status_sent;
+  logic                  out_free;
+  logic                  beat_load;
+  logic                  status_load;
+  logic                  column_take;
+  logic [LEVEL_BITS-1:0] remaining;
+  logic [DEPTH-1:0]      shifted;
+  logic [DEPTH-1:0]      placed;
+  logic [DEPTH-1:0]      mask;
+  logic [63:0]           status_word;
+  logic                  tvalid_q;
+
+  // GEARBOX
+  assign column_ready = (level < LEVEL_BITS'(BEAT_UNITS)) & (columns != 7'd64);
+  assign column_take  = column_valid & column_ready;
+  assign out_free     = ~tvalid_q | m_dec_tready;
+  assign beat_load    = out_free & (level >= LEVEL_BITS'(BEAT_UNITS));
+  assign remaining    = beat_load ? level - LEVEL_BITS'(BEAT_UNITS) : level;
+  assign shifted      = beat_load ? DEPTH'({64'd0, buffer} >> 64) : buffer;
+  assign placed       = DEPTH'(column_bits) << (STEP * remaining);
+  assign mask         = {DEPTH{1'b1}} << (STEP * remaining);
+
+  always_ff @(posedge clk) begin
+    if (column_take) begin
+      buffer <= (shifted & ~mask) | placed;
+    end else begin
+      buffer <= shifted;
+    end
+  end
+
+  // STATUS WORD
+  assign status_word = {frame_number, 7'd0, error_layer, 7'd0, iterations_done, 10'd0,
+                        table_dropped, framing, error_code};
+  assign status_load = out_free & ~status_sent & (beats == BEAT_BITS'(LANES)) & ~beat_load;
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      m_dec_tdata <= buffer[63:0];
+    end else if (status_load) begin
+      m_dec_tdata <= status_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level       <= '0;
+      columns     <= 7'd0;
+      beats       <= '0;
+      status_sent <= 1'b0;
+      tvalid_q    <= 1'b0;
+      m_dec_tlast <= 1'b0;
+    end else if (status_taken) begin
+      level       <= '0;
+      columns     <= 7'd0;
+      beats       <= '0;
+      status_sent <= 1'b0;
+      tvalid_q    <= 1'b0;
+      m_dec_tlast <= 1'b0;
+    end else begin
+      level <= remaining + (column_take ? LEVEL_BITS'(COLUMN_UNITS) : '0);
+      if (column_take) begin
+        columns <= columns + 7'd1;
+      end
+      if (beat_load) begin
+        beats <= beats + 1'b1;
+      end
+      if (status_load) begin
+        status_sent <= 1'b1;
+      end
+      if (out_free) begin
+        tvalid_q    <= beat_load | status_load;
+        m_dec_tlast <= status_load;
+      end
+    end
+  end
+
+  assign status_taken = m_dec_tvalid & m_dec_tlast & m_dec_tready;
+  assign m_dec_tvalid = tvalid_q & stage_n;
+
+endmodule

@@ -1,0 +1,111 @@
+// Side stream input: syndrome gearbox into degree-one words and coefficient capture.
+module side_in #(
+  parameter int LANES = 32
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 stage_n,
+  input  logic                 enable,
+  input  logic                 phase_idle,
+  input  logic                 phase_syndrome,
+  input  logic [127:0]         s_side_tdata,
+  input  logic                 s_side_tvalid,
+  output logic                 s_side_tready,
+  input  logic                 s_side_tlast,
+  input  logic                 vector_take,
+  input  logic                 vector_last,
+  output logic                 frame_start,
+  output logic                 syndrome_valid,
+  output logic [2*LANES-1:0]   syndrome_bits,
+  output logic                 syndrome_done,
+  output logic [95:0]          coefficients,
+  output logic                 framing_error
+);
+
+  function automatic int gcd(input int a, input int b);
+    int x;
+    int y;
+    int t;
+    x = a;
+    y = b;
+    while (y != 0) begin
+      t = x % y;
+      x = y;
+      y = t;
+    end
+    return x;
+  endfunction
+
+  // Fill levels are kept in units of STEP bits, the largest unit that divides both a beat and
+  // a word, so that the insertion shifter only has the offsets that can occur.
+  localparam int WORD        = 2 * LANES;
+  localparam int STEP        = gcd(128, WORD);
+  localparam int WORD_UNITS  = WORD / STEP;
+  localparam int BEAT_UNITS  = 128 / STEP;
+  localparam int DEPTH_UNITS = BEAT_UNITS + WORD_UNITS - 1;
+  localparam int DEPTH       = DEPTH_UNITS * STEP;
+  localparam int LEVEL_BITS  = $clog2(DEPTH_UNITS + 1);
+  localparam int BEATS       = 7 * LANES / 2;
+  localparam int BEAT_BITS   = $clog2(BEATS + 1);
+
+  logic [DEPTH-1:0]      buffer;
+  logic [LEVEL_BITS-1:0] level;
+  logic [BEAT_BITS-1:0]  beats;
+  logic                  room;
+  logic                  syndrome_open;
+  logic                  syndrome_take;
+  logic                  insert;
+  logic [LEVEL_BITS-1:0] remaining;
+  logic [LEVEL_BITS-1:0] level_next;
+  logic [BEAT_BITS-1:0]  beats_next;
+  logic [DEPTH-1:0]      shifted;
+  logic [DEPTH-1:0]      placed;
+  logic [DEPTH-1:0]      mask;
+
+  // HANDSHAKE
+  assign syndrome_open = stage_n & ((phase_idle & enable) | (phase_syndrome & room));
+  assign syndrome_take = syndrome_open & s_side_tvalid;
+  assign s_side_tready = syndrome_open | vector_take;
+  assign frame_start   = syndrome_take & phase_idle;
+  assign insert        = syndrome_take | vector_take;
+
+  // GEARBOX
+  // One word leaves in every cycle in which a whole word is held. A beat enters at the fill
+  // level left after that word, and a coefficient beat enters the empty buffer at offset 0.
+  assign syndrome_valid = level >= LEVEL_BITS'(WORD_UNITS);
+  assign syndrome_bits  = buffer[WORD-1:0];
+  assign remaining      = syndrome_valid ? level - LEVEL_BITS'(WORD_UNITS) : level;
+  assign shifted        = syndrome_valid ? buffer >> WORD : buffer;
+  assign placed         = DEPTH'(s_side_tdata) << (STEP * remaining);
+  assign mask           = {DEPTH{1'b1}} << (STEP * remaining);
+  assign level_next     = remaining + (syndrome_take ? LEVEL_BITS'(BEAT_UNITS) : '0);
+  assign beats_next     = (phase_idle ? '0 : beats) + BEAT_BITS'(syndrome_take);
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      buffer <= (shifted & ~mask) | placed;
+    end else begin
+      buffer <= shifted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level <= '0;
+      beats <= '0;
+      room  <= 1'b0;
+    end else begin
+      level <= level_next;
+      beats <= beats_next;
+      room  <= (level_next < LEVEL_BITS'(2 * WORD_UNITS)) & (beats_next < BEAT_BITS'(BEATS));
+    end
+  end
+
+  assign syndrome_done = phase_syndrome & (beats == BEAT_BITS'(BEATS)) & (level == '0);
+  assign coefficients  = buffer[95:0];
+
+  // FRAMING
+  assign framing_error = (syndrome_take & (s_side_tlast != (beats_next == BEAT_BITS'(BEATS))))
+                       | (vector_take & (s_side_tlast != vector_last));
+
+endmodule
