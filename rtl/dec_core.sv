@@ -45,10 +45,9 @@ module dec_core #(
 );
 
   localparam int MSG_DEPTH = 10;
-  localparam int POST_DEPTH = 4;
-  localparam int POST_STALL = 2;
-  localparam int MP = $clog2(MSG_DEPTH);
-  localparam int PP = $clog2(POST_DEPTH);
+  localparam int MSG_DRAIN = 6;
+  localparam int POST_DEPTH = 6;
+  localparam int POST_STALL = 3;
 
   // CONTROL SIGNALS
   logic          lanes_enable;
@@ -56,42 +55,34 @@ module dec_core #(
   logic          msg_we;
   logic [10:0]   msg_address;
   logic          msg_read_load;
-  logic          msg_write_load;
-  logic          msg_write_zero;
   logic [11:0]   msg_write_fields;
   logic [11:0]   msg_read_fields;
   logic          post_write_load;
-  logic          post_write_port;
+  logic          post_take_port;
+  logic          post_take_lanes;
   logic [1:0]    post_ce;
   logic [1:0]    post_we;
   logic [5:0]    post_address_0;
   logic [5:0]    post_address_1;
-  logic          post_bypass;
-  logic          post_bank;
+  logic [2:0]    post_word_select;
   logic          d1_read;
   logic [7:0]    d1_address;
   logic [4:0]    shift_amount;
-  logic          rold_zero;
-  logic          q_load;
-  logic          push;
-  logic          push_half;
-  logic [2:0]    push_slot;
-  logic          f_update;
-  logic          f_init;
-  logic          f_init_half;
-  logic          step_half;
-  logic [2:0]    step_slot;
-  logic          step_seed;
-  logic          first_hold;
-  logic [1:0]    post_source;
-  logic          post_push;
-  logic [PP-1:0] post_write_slot;
-  logic [PP-1:0] post_read_slot;
-  logic          msg_push_first;
-  logic [MP-1:0] msg_first_slot;
-  logic          msg_push_step;
-  logic [MP-1:0] msg_step_slot;
-  logic [MP-1:0] msg_read_slot;
+  logic [4:0]    shift_keep;
+  logic                  rold_zero;
+  logic                  q_load;
+  logic [13:0]           push;
+  logic                  f_load;
+  logic                  f_init;
+  logic                  f_init_half;
+  logic [13:0]           step_select;
+  logic                  step_seed;
+  logic                  first_hold;
+  logic [POST_DEPTH-1:0] post_push;
+  logic [POST_DEPTH+2:0] post_select;
+  logic [MSG_DEPTH-1:0]  msg_load;
+  logic [MSG_DEPTH-1:0]  msg_take_first;
+  logic [MSG_DEPTH-1:0]  msg_select;
 
   // DATAPATH WORDS
   logic [5*LANES-1:0]  read_messages;
@@ -105,11 +96,13 @@ module dec_core #(
   dec_ctrl #(
     .LANES      (LANES),
     .MSG_DEPTH  (MSG_DEPTH),
+    .MSG_DRAIN  (MSG_DRAIN),
     .POST_DEPTH (POST_DEPTH),
     .POST_STALL (POST_STALL)
   ) u_dec_ctrl (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .decode_start     (decode_start),
     .iterations       (iterations),
     .circulants       (circulants),
@@ -134,42 +127,34 @@ module dec_core #(
     .msg_we           (msg_we),
     .msg_address      (msg_address),
     .msg_read_load    (msg_read_load),
-    .msg_write_load   (msg_write_load),
-    .msg_write_zero   (msg_write_zero),
     .msg_write_fields (msg_write_fields),
     .msg_read_fields  (msg_read_fields),
     .post_write_load  (post_write_load),
-    .post_write_port  (post_write_port),
+    .post_take_port   (post_take_port),
+    .post_take_lanes  (post_take_lanes),
     .post_ce          (post_ce),
     .post_we          (post_we),
     .post_address_0   (post_address_0),
     .post_address_1   (post_address_1),
-    .post_bypass      (post_bypass),
-    .post_bank        (post_bank),
+    .post_word_select (post_word_select),
     .d1_read          (d1_read),
     .d1_address       (d1_address),
     .shift_amount     (shift_amount),
+    .shift_keep       (shift_keep),
     .rold_zero        (rold_zero),
     .q_load           (q_load),
     .push             (push),
-    .push_half        (push_half),
-    .push_slot        (push_slot),
-    .f_update         (f_update),
+    .f_load           (f_load),
     .f_init           (f_init),
     .f_init_half      (f_init_half),
-    .step_half        (step_half),
-    .step_slot        (step_slot),
+    .step_select      (step_select),
     .step_seed        (step_seed),
     .first_hold       (first_hold),
-    .post_source      (post_source),
     .post_push        (post_push),
-    .post_write_slot  (post_write_slot),
-    .post_read_slot   (post_read_slot),
-    .msg_push_first   (msg_push_first),
-    .msg_first_slot   (msg_first_slot),
-    .msg_push_step    (msg_push_step),
-    .msg_step_slot    (msg_step_slot),
-    .msg_read_slot    (msg_read_slot)
+    .post_select      (post_select),
+    .msg_load         (msg_load),
+    .msg_take_first   (msg_take_first),
+    .msg_select       (msg_select)
   );
 
   // MEMORIES
@@ -177,14 +162,13 @@ module dec_core #(
     .LANES (LANES)
   ) u_msg_mem (
     .clk            (clk),
+    .scan_en        (scan_en),
     .ce             (msg_ce),
     .we             (msg_we),
     .address        (msg_address),
     .read_load      (msg_read_load),
     .read_messages  (read_messages),
     .read_fields    (msg_read_fields),
-    .write_load     (msg_write_load),
-    .write_zero     (msg_write_zero),
     .write_messages (write_messages),
     .write_fields   (msg_write_fields)
   );
@@ -192,18 +176,19 @@ module dec_core #(
   post_mem #(
     .LANES (LANES)
   ) u_post_mem (
-    .clk        (clk),
-    .write_load (post_write_load),
-    .write_port (post_write_port),
-    .port_word  (post_load_data),
-    .lane_word  (lane_word),
-    .ce         (post_ce),
-    .we         (post_we),
-    .address_0  (post_address_0),
-    .address_1  (post_address_1),
-    .bypass     (post_bypass),
-    .bank       (post_bank),
-    .word       (post_word)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .write_load  (post_write_load),
+    .take_port   (post_take_port),
+    .take_lanes  (post_take_lanes),
+    .port_word   (post_load_data),
+    .lane_word   (lane_word),
+    .ce          (post_ce),
+    .we          (post_we),
+    .address_0   (post_address_0),
+    .address_1   (post_address_1),
+    .word_select (post_word_select),
+    .word        (post_word)
   );
 
   deg1_mem #(
@@ -211,6 +196,7 @@ module dec_core #(
   ) u_deg1_mem (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .port_valid      (deg1_valid),
     .port_write      (deg1_write),
     .port_address    (deg1_address),
@@ -240,6 +226,7 @@ module dec_core #(
     .clk      (lane_clk),
     .word_in  (post_word),
     .amount   (shift_amount),
+    .keep     (shift_keep),
     .word_out (shifted)
   );
 
@@ -249,33 +236,27 @@ module dec_core #(
       .MSG_DEPTH  (MSG_DEPTH),
       .POST_DEPTH (POST_DEPTH)
     ) u_lane (
-      .clk             (lane_clk),
-      .post_in         (shifted[8*lane +: 8]),
-      .rold_in         (read_messages[5*lane +: 5]),
-      .l1_in           (l1[12*lane +: 12]),
-      .rold_zero       (rold_zero),
-      .q_load          (q_load),
-      .push            (push),
-      .push_half       (push_half),
-      .push_slot       (push_slot),
-      .f_update        (f_update),
-      .f_init          (f_init),
-      .f_init_half     (f_init_half),
-      .step_half       (step_half),
-      .step_slot       (step_slot),
-      .step_seed       (step_seed),
-      .first_hold      (first_hold),
-      .post_source     (post_source),
-      .post_push       (post_push),
-      .post_write_slot (post_write_slot),
-      .post_read_slot  (post_read_slot),
-      .msg_push_first  (msg_push_first),
-      .msg_first_slot  (msg_first_slot),
-      .msg_push_step   (msg_push_step),
-      .msg_step_slot   (msg_step_slot),
-      .msg_read_slot   (msg_read_slot),
-      .post_wdata      (lane_word[8*lane +: 8]),
-      .msg_wdata       (write_messages[5*lane +: 5])
+      .clk            (lane_clk),
+      .scan_en        (scan_en),
+      .post_in        (shifted[8*lane +: 8]),
+      .rold_in        (read_messages[5*lane +: 5]),
+      .l1_in          (l1[12*lane +: 12]),
+      .rold_zero      (rold_zero),
+      .q_load         (q_load),
+      .push           (push),
+      .f_load         (f_load),
+      .f_init         (f_init),
+      .f_init_half    (f_init_half),
+      .step_select    (step_select),
+      .step_seed      (step_seed),
+      .first_hold     (first_hold),
+      .post_push      (post_push),
+      .post_select    (post_select),
+      .msg_load       (msg_load),
+      .msg_take_first (msg_take_first),
+      .msg_select     (msg_select),
+      .post_wdata     (lane_word[8*lane +: 8]),
+      .msg_wdata      (write_messages[5*lane +: 5])
     );
 
     assign unload_signs[lane] = shifted[8*lane + 7];

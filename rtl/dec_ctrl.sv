@@ -2,96 +2,91 @@
 module dec_ctrl #(
   parameter int LANES = 32,
   parameter int MSG_DEPTH = 10,
-  parameter int POST_DEPTH = 4,
-  parameter int POST_STALL = 2
+  parameter int MSG_DRAIN = 6,
+  parameter int POST_DEPTH = 6,
+  parameter int POST_STALL = 3
 ) (
-  input  logic                          clk,
-  input  logic                          rst,
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
 
   // FRAME CONTROL
-  input  logic                          decode_start,
-  input  logic [8:0]                    iterations,
-  input  logic [11:0]                   circulants,
-  output logic                          decoding,
-  output logic                          lanes_enable,
+  input  logic                  decode_start,
+  input  logic [8:0]            iterations,
+  input  logic [11:0]           circulants,
+  output logic                  decoding,
+  output logic                  lanes_enable,
 
   // LOAD WRITES
-  input  logic                          post_load_valid,
-  input  logic [5:0]                    post_load_column,
+  input  logic                  post_load_valid,
+  input  logic [5:0]            post_load_column,
 
   // CODE TABLE ACCESS
-  input  logic                          table_valid,
-  input  logic                          table_write,
-  input  logic [10:0]                   table_index,
-  input  logic [11:0]                   table_wfields,
-  output logic                          table_done,
-  output logic [11:0]                   table_rfields,
+  input  logic                  table_valid,
+  input  logic                  table_write,
+  input  logic [10:0]           table_index,
+  input  logic [11:0]           table_wfields,
+  output logic                  table_done,
+  output logic [11:0]           table_rfields,
 
   // UNLOAD
-  input  logic [LANES-1:0]              unload_signs,
-  output logic                          column_valid,
-  output logic [LANES-1:0]              column_bits,
-  input  logic                          column_ready,
+  input  logic [LANES-1:0]      unload_signs,
+  output logic                  column_valid,
+  output logic [LANES-1:0]      column_bits,
+  input  logic                  column_ready,
 
   // STATUS
-  output logic [3:0]                    error_code,
-  output logic [8:0]                    error_layer,
-  output logic [8:0]                    iterations_done,
+  output logic [3:0]            error_code,
+  output logic [8:0]            error_layer,
+  output logic [8:0]            iterations_done,
 
   // MESSAGE MEMORY
-  output logic                          msg_ce,
-  output logic                          msg_we,
-  output logic [10:0]                   msg_address,
-  output logic                          msg_read_load,
-  output logic                          msg_write_load,
-  output logic                          msg_write_zero,
-  output logic [11:0]                   msg_write_fields,
-  input  logic [11:0]                   msg_read_fields,
+  output logic                  msg_ce,
+  output logic                  msg_we,
+  output logic [10:0]           msg_address,
+  output logic                  msg_read_load,
+  output logic [11:0]           msg_write_fields,
+  input  logic [11:0]           msg_read_fields,
 
   // POSTERIOR MEMORY
-  output logic                          post_write_load,
-  output logic                          post_write_port,
-  output logic [1:0]                    post_ce,
-  output logic [1:0]                    post_we,
-  output logic [5:0]                    post_address_0,
-  output logic [5:0]                    post_address_1,
-  output logic                          post_bypass,
-  output logic                          post_bank,
+  output logic                  post_write_load,
+  output logic                  post_take_port,
+  output logic                  post_take_lanes,
+  output logic [1:0]            post_ce,
+  output logic [1:0]            post_we,
+  output logic [5:0]            post_address_0,
+  output logic [5:0]            post_address_1,
+  output logic [2:0]            post_word_select,
 
   // DEGREE-ONE MEMORY
-  output logic                          d1_read,
-  output logic [7:0]                    d1_address,
+  output logic                  d1_read,
+  output logic [7:0]            d1_address,
 
   // SHIFTER
-  output logic [4:0]                    shift_amount,
+  output logic [4:0]            shift_amount,
+  output logic [4:0]            shift_keep,
 
   // LANE CONTROL
-  output logic                          rold_zero,
-  output logic                          q_load,
-  output logic                          push,
-  output logic                          push_half,
-  output logic [2:0]                    push_slot,
-  output logic                          f_update,
-  output logic                          f_init,
-  output logic                          f_init_half,
-  output logic                          step_half,
-  output logic [2:0]                    step_slot,
-  output logic                          step_seed,
-  output logic                          first_hold,
-  output logic [1:0]                    post_source,
-  output logic                          post_push,
-  output logic [$clog2(POST_DEPTH)-1:0] post_write_slot,
-  output logic [$clog2(POST_DEPTH)-1:0] post_read_slot,
-  output logic                          msg_push_first,
-  output logic [$clog2(MSG_DEPTH)-1:0]  msg_first_slot,
-  output logic                          msg_push_step,
-  output logic [$clog2(MSG_DEPTH)-1:0]  msg_step_slot,
-  output logic [$clog2(MSG_DEPTH)-1:0]  msg_read_slot
+  // Clock-gate enables are forced high during reset.
+  output logic                  rold_zero,
+  output logic                  q_load,
+  output logic [13:0]           push,
+  output logic                  f_load,
+  output logic                  f_init,
+  output logic                  f_init_half,
+  output logic [13:0]           step_select,
+  output logic                  step_seed,
+  output logic                  first_hold,
+  output logic [POST_DEPTH-1:0] post_push,
+  output logic [POST_DEPTH+2:0] post_select,
+  output logic [MSG_DEPTH-1:0]  msg_load,
+  output logic [MSG_DEPTH-1:0]  msg_take_first,
+  output logic [MSG_DEPTH-1:0]  msg_select
 );
 
   localparam int MP = $clog2(MSG_DEPTH);
   localparam int PP = $clog2(POST_DEPTH);
-  localparam int UNLOAD_DEPTH = 4;
+  localparam int UNLOAD_DEPTH = 2;
   localparam int LAYERS = 448;
 
   localparam logic [1:0] SOURCE_HELD = 2'd0;
@@ -105,12 +100,12 @@ module dec_ctrl #(
     UNLOAD
   } state_t;
 
-  function automatic logic [MP-1:0] msg_next(input logic [MP-1:0] slot_number);
-    return (slot_number == MP'(MSG_DEPTH - 1)) ? '0 : slot_number + 1'b1;
+  function automatic logic [MP-1:0] msg_next(input logic [MP-1:0] entry);
+    return (entry == MP'(MSG_DEPTH - 1)) ? '0 : entry + 1'b1;
   endfunction
 
-  function automatic logic [PP-1:0] post_next(input logic [PP-1:0] slot_number);
-    return (slot_number == PP'(POST_DEPTH - 1)) ? '0 : slot_number + 1'b1;
+  function automatic logic [PP-1:0] post_next(input logic [PP-1:0] entry);
+    return (entry == PP'(POST_DEPTH - 1)) ? '0 : entry + 1'b1;
   endfunction
 
   function automatic logic [4:0] rotation(input logic [4:0] shift, input logic [4:0] current);
@@ -194,11 +189,180 @@ module dec_ctrl #(
     end
   end
 
-  // TABLE CHECKS
-  logic [5:0]  layer_columns [8];
-  logic        repeated;
-  logic [3:0]  s1_code;
+  // POSTERIOR READ PIPELINE (v1 is the cycle after the read)
+  logic        v_valid [1:5];
+  logic [5:0]  v_column [1:4];
+  logic [4:0]  v_shift [1:4];
+  logic        v_last [1:5];
+  logic [2:0]  v_k [1:4];
+  logic        v_half [1:4];
+  logic [10:0] v_index [1:4];
+  logic [4:0]  amount_next;
+
+  // BACKWARD PASS
+  logic        back_active [2];
+  logic [2:0]  back_k [2];
+  logic        back_seed [2];
+  logic        step_go;
+  logic        push_go;
+  logic        x_valid [1:2];
+  logic [5:0]  x_column [1:2];
+  logic [4:0]  x_shift [1:2];
+  logic [10:0] x_index [1:2];
+
+  // POSTERIOR WRITES
+  logic          w_valid;
+  logic [5:0]    w_column;
+  logic          w_issue;
+  logic          w_load;
+  logic [1:0]    w_source;
+  logic [5:0]    w_load_column;
+  logic          held_valid;
+  logic [5:0]    held_column;
+  logic [5:0]    post_columns [POST_DEPTH];
+  logic [5:0]    post_head_column;
+  logic [PP-1:0] post_rptr;
+  logic [PP-1:0] post_wptr;
+  logic [PP:0]   post_count;
+  logic          fast_valid;
+  logic          first_wait;
+  logic          queue_push;
+  logic          bypass;
+
+  // MESSAGE WRITES
+  logic [MP-1:0] msg_rptr;
+  logic [MP-1:0] msg_wptr;
+  logic [MP:0]   msg_count;
+  logic [MP-1:0] msg_step_slot;
+  logic [10:0]   msg_head_index;
+  logic [11:0]   msg_head_fields;
+  logic          msg_pop;
+  logic          msg_drain;
+  logic          msg_read_pending;
+  logic          mw_valid;
+  logic [10:0]   mw_address;
+
+  // CODE TABLE ACCESS
+  logic        table_pending;
+  logic        table_is_write;
+  logic [10:0] table_index_q;
+  logic [11:0] table_fields_q;
+  logic        table_go;
+  logic        table_step;
+
+  // UNLOAD
+  logic [6:0]  unload_column;
+  logic [5:0]  unload_accepted;
+  logic [1:0]  unload_outstanding;
+  logic        unload_issue;
+  logic        unload_pop;
+  logic        u_valid [1:3];
+  logic [LANES-1:0] unload_entries [UNLOAD_DEPTH];
+  logic        unload_rptr;
+  logic        unload_wptr;
+  logic [1:0]  unload_count;
+
+  // DEGREE-ONE READS
+  logic [7:0]  d1_next;
+
+  // READ ISSUE
+  logic        r0_final_next;
+  logic        read_go;
+  logic        s1_issue;
   logic        s1_error;
+  logic        column_clear;
+  logic        post_room;
+  logic        pending_hit;
+  logic        s1_waiting;
+
+  // COLUMN DECODE
+  // One decoder serves the load writes (idle), the read in S1 (decoding) and
+  // the unload, which never overlap. A load clears its rotation one cycle after
+  // the write, from registers, to keep the load port off the read-issue paths.
+  logic        load_valid;
+  logic [5:0]  load_column;
+  logic [5:0]  access_column;
+  logic [63:0] access;
+  logic [63:0] clear;
+  logic [63:0] pending;
+
+  always_comb begin
+    case (state)
+      IDLE:    access_column = load_column;
+      UNLOAD:  access_column = unload_column[5:0];
+      default: access_column = s1_column;
+    endcase
+    for (int c = 0; c < 64; c++) begin
+      access[c] = (access_column == 6'(c));
+      clear[c] = w_load && (w_load_column == 6'(c));
+    end
+  end
+
+  assign pending_hit = |(pending & access);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      load_valid <= 1'b0;
+    else
+      load_valid <= post_load_valid;
+    load_column <= post_load_column;
+  end
+
+  // SCOREBOARD
+  always_ff @(posedge clk)
+    if (rst || start)
+      pending <= '0;
+    else
+      pending <= (pending & ~clear) | (access & {64{s1_issue}});
+
+  // ROTATION TABLE
+  logic [4:0] rot_values [64];
+  logic [4:0] rot_read;
+
+  for (genvar c = 0; c < 64; c++) begin : g_rot
+    logic       rot_clk;
+    logic [4:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (((load_valid || s1_issue) && access[c]) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (rot_clk)
+    );
+
+    always_ff @(posedge rot_clk)
+      value <= load_valid ? 5'd0 : s1_shift;
+
+    assign rot_values[c] = value;
+  end
+
+  always_comb begin
+    rot_read = '0;
+    for (int c = 0; c < 64; c++)
+      rot_read |= rot_values[c] & {5{access[c]}};
+  end
+
+  // TABLE CHECKS
+  logic [5:0] layer_columns [8];
+  logic       repeated;
+  logic [3:0] s1_code;
+
+  for (genvar j = 0; j < 8; j++) begin : g_layer_column
+    logic       column_clk;
+    logic [5:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((s1_issue && s1_k[2:0] == 3'(j)) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk)
+      value <= s1_column;
+
+    assign layer_columns[j] = value;
+  end
 
   always_comb begin
     repeated = 1'b0;
@@ -219,110 +383,25 @@ module dec_ctrl #(
 
   assign s1_error = s1_valid && (s1_code != 4'd0);
 
-  // SCOREBOARD AND ROTATIONS
-  logic [63:0] pending;
-  logic [4:0]  rot [64];
-
-  // POSTERIOR READ PIPELINE (v1 is the cycle after the read)
-  logic        v_valid [1:5];
-  logic [5:0]  v_column [1:4];
-  logic [4:0]  v_shift [1:4];
-  logic        v_last [1:5];
-  logic [2:0]  v_k [1:4];
-  logic        v_half [1:4];
-  logic [10:0] v_index [1:4];
-  logic [4:0]  amount_next;
-
-  // EDGE STACK MIRROR
-  logic [5:0]  mirror_column [2][7];
-  logic [4:0]  mirror_shift [2][7];
-  logic [10:0] mirror_base [2];
-
-  // BACKWARD PASS
-  logic        back_active [2];
-  logic [2:0]  back_k [2];
-  logic        back_seed [2];
-  logic        step_go;
-  logic        x_valid [1:2];
-  logic [5:0]  x_column [1:2];
-  logic [4:0]  x_shift [1:2];
-  logic [10:0] x_index [1:2];
-
-  // POSTERIOR WRITES
-  logic        w_valid;
-  logic [5:0]  w_column;
-  logic        w_issue;
-  logic        w_load;
-  logic [1:0]  w_source;
-  logic [5:0]  w_load_column;
-  logic        held_valid;
-  logic [5:0]  held_column;
-  logic [5:0]  post_columns [POST_DEPTH];
-  logic [PP-1:0] post_rptr;
-  logic [PP-1:0] post_wptr;
-  logic [PP:0]   post_count;
-  logic        fast_valid;
-  logic        read_candidate;
-
-  // MESSAGE WRITES
-  logic [10:0] msg_index [MSG_DEPTH];
-  logic [11:0] msg_fields [MSG_DEPTH];
-  logic [MP-1:0] msg_rptr;
-  logic [MP-1:0] msg_wptr;
-  logic [MP:0]   msg_count;
-  logic        msg_pop;
-  logic        mw_valid;
-  logic [10:0] mw_address;
-
-  // CODE TABLE ACCESS
-  logic        table_pending;
-  logic        table_is_write;
-  logic [10:0] table_index_q;
-  logic [11:0] table_fields_q;
-  logic        table_go;
-  logic        table_step;
-
-  // UNLOAD
-  logic [6:0]  unload_column;
-  logic [5:0]  unload_accepted;
-  logic [2:0]  unload_outstanding;
-  logic        unload_issue;
-  logic        unload_pop;
-  logic        u_valid [1:3];
-  logic [LANES-1:0] unload_fifo [UNLOAD_DEPTH];
-  logic [1:0]  unload_rptr;
-  logic [1:0]  unload_wptr;
-  logic [2:0]  unload_count;
-
-  // DEGREE-ONE READS
-  logic [7:0]  d1_next;
-
   // READ ISSUE
-  logic        r0_final_next;
-  logic        read_go;
-  logic        s1_issue;
-  logic        column_clear;
-  logic        post_room;
-
   assign r0_final_next = ({1'b0, read_index} == circulants - 12'd1);
   assign post_room = post_count < (PP+1)'(POST_STALL);
-  assign column_clear = !pending[s1_column]
-                        || (w_load && w_load_column == s1_column && !(w_valid && w_column[0] == s1_column[0]));
-  assign s1_issue = s1_valid && slot && !s1_error && column_clear && post_room;
+  assign column_clear = !pending_hit || (w_load && w_load_column == s1_column);
+  assign s1_issue = s1_valid && slot && !s1_error && column_clear && post_room
+                    && !(w_issue && w_column[0] == s1_column[0]);
 
   // A layer's first read waits for its stack half (see half_wait).
-  assign read_go = slot && (state == RUN) && reading && !failed && (!s1_valid || s1_issue)
+  assign read_go = slot && (state == RUN) && reading && !failed && !msg_drain && !mw_valid && (!s1_valid || s1_issue)
                    && (next_k != 4'd0 || half_wait[next_half] == 4'd0);
 
   // POSTERIOR WRITE ARBITRATION
-  // A write register whose bank meets a read waits for the next (write) edge.
-  // The candidate read is taken from the scoreboard alone, so a read that waits
-  // for its column does not hold up the write register. A read that takes its
-  // word from the register being loaded (column_clear) must then avoid the bank
-  // of the write leaving the register at the same edge.
+  // At a read edge the write register waits while S1 holds a column of its
+  // bank, so the write arbitration and the lanes' write data depend on
+  // registers only. Two registered hints let it go ahead: S1 stopped by the
+  // posterior queue, or S1 already waiting for its column since the last edge.
+  // In the second case S1 then gives way to the write.
   assign fast_valid = v_valid[4] && v_last[4];
-  assign read_candidate = slot && s1_valid && !s1_error && post_room && !pending[s1_column];
-  assign w_issue = w_valid && !(read_candidate && s1_column[0] == w_column[0]);
+  assign w_issue = w_valid && !(slot && s1_valid && post_room && !s1_waiting && s1_column[0] == w_column[0]);
 
   always_comb begin
     w_load = 1'b0;
@@ -340,7 +419,7 @@ module dec_ctrl #(
       end else if (post_count != '0) begin
         w_load = 1'b1;
         w_source = SOURCE_QUEUE;
-        w_load_column = post_columns[post_rptr];
+        w_load_column = post_head_column;
       end else if (x_valid[2]) begin
         w_load = 1'b1;
         w_source = SOURCE_STEP;
@@ -349,13 +428,44 @@ module dec_ctrl #(
     end
   end
 
-  assign first_hold = fast_valid && !(w_load && w_source == SOURCE_FIRST);
-  assign post_push = x_valid[2] && !(w_load && w_source == SOURCE_STEP);
-  assign post_source = w_source;
-  assign post_write_slot = post_wptr;
-  assign post_read_slot = post_rptr;
-  assign post_write_load = w_load || post_load_valid;
-  assign post_write_port = post_load_valid;
+  assign bypass = (w_load && w_load_column == s1_column) || (w_valid && !w_issue && w_column == s1_column);
+  assign first_wait = fast_valid && !(w_load && w_source == SOURCE_FIRST);
+  assign queue_push = x_valid[2] && !(w_load && w_source == SOURCE_STEP);
+  assign first_hold = first_wait || rst;
+  assign post_write_load = w_load || post_load_valid || rst;
+  assign post_take_port = post_load_valid;
+  assign post_take_lanes = w_load;
+
+  always_comb begin
+    post_select = '0;
+    post_select[0] = (w_source == SOURCE_HELD);
+    post_select[1] = (w_source == SOURCE_FIRST);
+    post_select[POST_DEPTH+2] = (w_source == SOURCE_STEP);
+    post_head_column = '0;
+    for (int i = 0; i < POST_DEPTH; i++) begin
+      post_push[i] = (queue_push && post_wptr == PP'(i)) || rst;
+      post_select[i+2] = (w_source == SOURCE_QUEUE) && post_rptr == PP'(i);
+      if (post_rptr == PP'(i))
+        post_head_column = post_columns[i];
+    end
+  end
+
+  for (genvar i = 0; i < POST_DEPTH; i++) begin : g_post_column
+    logic       column_clk;
+    logic [5:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (post_push[i]),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk)
+      value <= x_column[2];
+
+    assign post_columns[i] = value;
+  end
 
   // POSTERIOR BANK PORTS
   logic       bank_read;
@@ -363,9 +473,9 @@ module dec_ctrl #(
   logic [4:0] bank_read_address;
 
   always_comb begin
-    bank_read = (s1_issue || (unload_issue && !failed));
-    bank_read_bank = s1_issue ? s1_column[0] : unload_column[0];
-    bank_read_address = s1_issue ? s1_column[5:1] : unload_column[5:1];
+    bank_read = s1_issue || (unload_issue && !failed);
+    bank_read_bank = access_column[0];
+    bank_read_address = access_column[5:1];
     for (int b = 0; b < 2; b++) begin
       post_ce[b] = (bank_read && bank_read_bank == 1'(b)) || (w_issue && w_column[0] == 1'(b));
       post_we[b] = w_issue && w_column[0] == 1'(b);
@@ -375,43 +485,94 @@ module dec_ctrl #(
   end
 
   // MESSAGE PORT
-  assign msg_pop = slot && (state == RUN) && (msg_count != '0);
+  // Messages are written at write edges. Once the queue holds MSG_DRAIN or more,
+  // message reads stop and the queue is written at every edge until it is below
+  // MSG_DRAIN again. Only the reads already issued still add messages then, at
+  // most one more than are written in each cycle and for at most three cycles,
+  // so the queue never exceeds MSG_DRAIN + 4 (MSG_DEPTH).
+  assign msg_drain = msg_count >= (MP+1)'(MSG_DRAIN);
+  assign msg_pop = (slot || msg_drain) && (state == RUN) && (msg_count != '0);
   assign table_go = slot && table_pending && (state == IDLE);
-  assign msg_address = slot ? ((state == RUN) ? read_index : table_index_q) : mw_address;
-  assign msg_ce = slot ? (read_go || (table_go && !table_is_write)) : mw_valid;
-  assign msg_we = !slot && mw_valid;
-  assign msg_write_load = msg_pop || (table_go && table_is_write);
-  assign msg_write_zero = !msg_pop;
-  assign msg_write_fields = msg_pop ? msg_fields[msg_rptr] : table_fields_q;
-  assign msg_read_slot = msg_rptr;
-  assign msg_push_first = fast_valid;
-  assign msg_first_slot = msg_wptr;
-  assign msg_push_step = x_valid[2];
-  assign msg_step_slot = fast_valid ? msg_next(msg_wptr) : msg_wptr;
+  assign msg_address = mw_valid ? mw_address : ((state == RUN) ? read_index : table_index_q);
+  assign msg_ce = mw_valid || (slot && (read_go || (table_go && !table_is_write)));
+  assign msg_we = mw_valid;
+  assign msg_write_fields = msg_head_fields | (table_fields_q & {12{table_go && table_is_write}});
   assign table_rfields = msg_read_fields;
+  assign msg_read_load = msg_read_pending || rst;
+  assign msg_step_slot = fast_valid ? msg_next(msg_wptr) : msg_wptr;
+
+  // MESSAGE WRITE QUEUE
+  // The lanes hold the messages, this queue their addresses and fields. Only
+  // the entry being written is selected, so the write registers take zero
+  // messages for a table write.
+  logic [10:0] msg_indexes [MSG_DEPTH];
+  logic [11:0] msg_fields [MSG_DEPTH];
+
+  always_comb
+    for (int i = 0; i < MSG_DEPTH; i++) begin
+      msg_take_first[i] = fast_valid && msg_wptr == MP'(i);
+      msg_load[i] = msg_take_first[i] || (x_valid[2] && msg_step_slot == MP'(i)) || rst;
+      msg_select[i] = msg_pop && (msg_rptr == MP'(i));
+    end
+
+  for (genvar i = 0; i < MSG_DEPTH; i++) begin : g_msg
+    logic        entry_clk;
+    logic [10:0] index;
+    logic [11:0] fields;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (msg_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      if (msg_take_first[i]) begin
+        index <= v_index[4];
+        fields <= {1'b1, v_shift[4], v_column[4]};
+      end else begin
+        index <= x_index[2];
+        fields <= {1'b0, x_shift[2], x_column[2]};
+      end
+
+    assign msg_indexes[i] = index;
+    assign msg_fields[i] = fields;
+  end
+
+  always_comb begin
+    msg_head_index = '0;
+    msg_head_fields = '0;
+    for (int i = 0; i < MSG_DEPTH; i++) begin
+      msg_head_index |= msg_indexes[i] & {11{msg_select[i]}};
+      msg_head_fields |= msg_fields[i] & {12{msg_select[i]}};
+    end
+  end
 
   // LANE CONTROL
   assign rold_zero = (s1_iteration == 9'd0);
-  assign q_load = v_valid[3];
-  assign push = v_valid[4] && !v_last[4] && (v_k[4] != 3'd7);
-  assign push_half = v_half[4];
-  assign push_slot = v_k[4];
-  assign f_update = v_valid[5] && !v_last[5];
+  assign q_load = v_valid[3] || rst;
+  assign push_go = v_valid[4] && !v_last[4] && (v_k[4] != 3'd7);
   assign f_init = init[2] || fast_valid;
+  assign f_load = f_init || (v_valid[5] && !v_last[5]) || rst;
   assign f_init_half = !init[2] && !v_half[4];
   assign step_go = back_active[slot];
-  assign step_half = slot;
-  assign step_slot = back_k[slot];
   assign step_seed = back_seed[slot];
+
+  always_comb
+    for (int e = 0; e < 14; e++) begin
+      push[e] = (push_go && 4'(e) == {1'b0, v_k[4]} + (v_half[4] ? 4'd7 : 4'd0)) || rst;
+      step_select[e] = step_go && 4'(e) == {1'b0, back_k[slot]} + (slot ? 4'd7 : 4'd0);
+    end
 
   // The next pair of layers is read when the odd layer of the current pair takes its LLR.
   assign d1_read = init[0] || (fast_valid && v_half[4] == 1'b0);
   assign d1_address = init[0] ? 8'd0 : d1_next;
 
   // UNLOAD
-  assign unload_issue = (state == UNLOAD) && !unload_column[6] && (unload_outstanding < 3'(UNLOAD_DEPTH));
-  assign column_valid = unload_count != 3'd0;
-  assign column_bits = unload_fifo[unload_rptr];
+  assign unload_issue = (state == UNLOAD) && !unload_column[6] && (unload_outstanding < 2'(UNLOAD_DEPTH));
+  assign column_valid = unload_count != 2'd0;
+  assign column_bits = unload_entries[unload_rptr];
   assign unload_pop = column_valid && column_ready;
 
   assign drained = (!reading || failed) && !r0_valid && !s1_valid
@@ -468,7 +629,7 @@ module dec_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (start) begin
       code <= start_bad ? 4'd4 : 4'd0;
       code_layer <= 9'd0;
@@ -478,17 +639,18 @@ module dec_ctrl #(
       code_layer <= s1_layer;
       code_iteration <= s1_iteration;
     end
-  end
 
   // READ SEQUENCE
   always_ff @(posedge clk) begin
     if (rst) begin
       r0_valid <= 1'b0;
       s1_valid <= 1'b0;
+      s1_waiting <= 1'b0;
       half_wait[0] <= 4'd0;
       half_wait[1] <= 4'd0;
     end else begin
       r0_valid <= read_go;
+      s1_waiting <= s1_valid && !s1_issue && pending_hit && !(w_load && w_load_column == s1_column);
       if (r0_valid)
         s1_valid <= 1'b1;
       else if (s1_issue || s1_error)
@@ -508,12 +670,19 @@ module dec_ctrl #(
       position_k <= 4'd0;
       position_layer <= 9'd0;
       position_half <= 1'b0;
-    end else if (read_go) begin
-      if (r0_final_next) begin
-        read_index <= 11'd0;
-        read_iteration <= read_iteration + 9'd1;
-      end else begin
-        read_index <= read_index + 11'd1;
+    end else begin
+      if (read_go) begin
+        if (r0_final_next) begin
+          read_index <= 11'd0;
+          read_iteration <= read_iteration + 9'd1;
+        end else begin
+          read_index <= read_index + 11'd1;
+        end
+      end
+      if (s1_issue) begin
+        position_k <= next_k;
+        position_layer <= next_layer;
+        position_half <= next_half;
       end
     end
 
@@ -534,41 +703,23 @@ module dec_ctrl #(
       s1_iteration <= r0_iteration;
       s1_final <= r0_final;
     end
-
-    if (s1_issue) begin
-      position_k <= next_k;
-      position_layer <= next_layer;
-      position_half <= next_half;
-      layer_columns[s1_k[2:0]] <= s1_column;
-    end
   end
 
-  // SCOREBOARD, ROTATIONS AND READ PIPELINE
+  // POSTERIOR READ PIPELINE
   always_ff @(posedge clk) begin
-    if (rst || start) begin
-      pending <= '0;
-    end else begin
-      if (w_load && !post_load_valid)
-        pending[w_load_column] <= 1'b0;
-      if (s1_issue)
-        pending[s1_column] <= 1'b1;
-    end
-
-    if (post_load_valid)
-      rot[post_load_column] <= 5'd0;
-    else if (s1_issue)
-      rot[s1_column] <= s1_shift;
-
-    if (s1_issue) begin
-      amount_next <= rotation(s1_shift, rot[s1_column]);
-      post_bank <= s1_column[0];
-      post_bypass <= (w_load && w_load_column == s1_column) || (w_valid && !w_issue && w_column == s1_column);
-    end else if (unload_issue) begin
-      amount_next <= rotation(5'd0, rot[unload_column[5:0]]);
-      post_bank <= unload_column[0];
-      post_bypass <= 1'b0;
-    end
+    if (s1_issue)
+      amount_next <= rotation(s1_shift, rot_read);
+    else if (unload_issue)
+      amount_next <= rotation(5'd0, rot_read);
     shift_amount <= amount_next;
+    shift_keep <= ~amount_next;
+
+    if (s1_issue)
+      post_word_select <= bypass ? 3'b100 : (s1_column[0] ? 3'b010 : 3'b001);
+    else if (unload_issue && !failed)
+      post_word_select <= unload_column[0] ? 3'b010 : 3'b001;
+    else
+      post_word_select <= 3'b000;
 
     if (rst) begin
       for (int i = 1; i <= 5; i++)
@@ -595,15 +746,58 @@ module dec_ctrl #(
       v_last[i] <= v_last[i-1];
   end
 
-  // EDGE STACK MIRROR AND BACKWARD PASS
-  always_ff @(posedge clk) begin
-    if (push) begin
-      mirror_column[v_half[4]][v_k[4]] <= v_column[4];
-      mirror_shift[v_half[4]][v_k[4]] <= v_shift[4];
-      if (v_k[4] == 3'd0)
-        mirror_base[v_half[4]] <= v_index[4];
+  // EDGE STACK MIRROR
+  // Columns and shifts of the stacked edges, written with the lanes' pushes.
+  logic [10:0] mirror_sum [14];
+  logic [10:0] mirror_base [2];
+  logic [5:0]  step_column;
+  logic [4:0]  step_shift;
+
+  for (genvar e = 0; e < 14; e++) begin : g_mirror
+    logic       entry_clk;
+    logic [5:0] column;
+    logic [4:0] shift;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      column <= v_column[4];
+      shift <= v_shift[4];
     end
 
+    assign mirror_sum[e] = {column, shift};
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_base
+    logic        base_clk;
+    logic [10:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push_go && v_half[4] == 1'(h) && v_k[4] == 3'd0) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk)
+      value <= v_index[4];
+
+    assign mirror_base[h] = value;
+  end
+
+  always_comb begin
+    {step_column, step_shift} = '0;
+    for (int e = 0; e < 14; e++)
+      {step_column, step_shift} |= mirror_sum[e] & {11{step_select[e]}};
+  end
+
+  // BACKWARD PASS
+  always_ff @(posedge clk) begin
     if (rst) begin
       back_active[0] <= 1'b0;
       back_active[1] <= 1'b0;
@@ -626,8 +820,8 @@ module dec_ctrl #(
       x_valid[2] <= x_valid[1];
     end
 
-    x_column[1] <= mirror_column[slot][back_k[slot]];
-    x_shift[1] <= mirror_shift[slot][back_k[slot]];
+    x_column[1] <= step_column;
+    x_shift[1] <= step_shift;
     x_index[1] <= mirror_base[slot] + 11'(back_k[slot]);
     x_column[2] <= x_column[1];
     x_shift[2] <= x_shift[1];
@@ -647,34 +841,32 @@ module dec_ctrl #(
         w_valid <= 1'b1;
       else if (w_issue)
         w_valid <= 1'b0;
-      if (first_hold)
+      if (first_wait)
         held_valid <= 1'b1;
       else if (w_load && w_source == SOURCE_HELD)
         held_valid <= 1'b0;
-      if (post_push)
+      if (queue_push)
         post_wptr <= post_next(post_wptr);
       if (w_load && w_source == SOURCE_QUEUE)
         post_rptr <= post_next(post_rptr);
-      post_count <= post_count + (PP+1)'(post_push) - (PP+1)'(w_load && w_source == SOURCE_QUEUE);
+      post_count <= post_count + (PP+1)'(queue_push) - (PP+1)'(w_load && w_source == SOURCE_QUEUE);
     end
     if (post_load_valid)
       w_column <= post_load_column;
     else if (w_load)
       w_column <= w_load_column;
-    if (first_hold)
+    if (first_wait)
       held_column <= v_column[4];
-    if (post_push)
-      post_columns[post_wptr] <= x_column[2];
   end
 
-  // MESSAGE WRITE QUEUE AND TABLE ACCESS
+  // MESSAGE QUEUE POINTERS AND TABLE ACCESS
   always_ff @(posedge clk) begin
     if (rst) begin
       msg_rptr <= '0;
       msg_wptr <= '0;
       msg_count <= '0;
       mw_valid <= 1'b0;
-      msg_read_load <= 1'b0;
+      msg_read_pending <= 1'b0;
       table_pending <= 1'b0;
       table_step <= 1'b0;
       table_done <= 1'b0;
@@ -686,11 +878,8 @@ module dec_ctrl #(
       if (msg_pop)
         msg_rptr <= msg_next(msg_rptr);
       msg_count <= msg_count + (MP+1)'(fast_valid) + (MP+1)'(x_valid[2]) - (MP+1)'(msg_pop);
-      if (msg_write_load)
-        mw_valid <= 1'b1;
-      else if (!slot)
-        mw_valid <= 1'b0;
-      msg_read_load <= slot && msg_ce;
+      mw_valid <= msg_pop || (table_go && table_is_write);
+      msg_read_pending <= msg_ce && !msg_we;
       if (table_valid)
         table_pending <= 1'b1;
       else if (table_go)
@@ -699,16 +888,8 @@ module dec_ctrl #(
       table_done <= table_step;
     end
 
-    if (fast_valid) begin
-      msg_index[msg_wptr] <= v_index[4];
-      msg_fields[msg_wptr] <= {1'b1, v_shift[4], v_column[4]};
-    end
-    if (x_valid[2]) begin
-      msg_index[msg_step_slot] <= x_index[2];
-      msg_fields[msg_step_slot] <= {1'b0, x_shift[2], x_column[2]};
-    end
-    if (msg_write_load)
-      mw_address <= msg_pop ? msg_index[msg_rptr] : table_index_q;
+    // loaded every cycle, used at the write edge after a pop or table write
+    mw_address <= msg_head_index | (table_index_q & {11{table_go && table_is_write}});
 
     if (table_valid) begin
       table_is_write <= table_write;
@@ -725,29 +906,43 @@ module dec_ctrl #(
       d1_next <= (d1_next == 8'(LAYERS / 2 - 1)) ? 8'd0 : d1_next + 8'd1;
 
   // UNLOAD
+  for (genvar i = 0; i < UNLOAD_DEPTH; i++) begin : g_unload
+    logic             entry_clk;
+    logic [LANES-1:0] entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((u_valid[3] && unload_wptr == 1'(i)) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry <= unload_signs & {LANES{!failed}};
+
+    assign unload_entries[i] = entry;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       u_valid[1] <= 1'b0;
       u_valid[2] <= 1'b0;
       u_valid[3] <= 1'b0;
-      unload_rptr <= 2'd0;
-      unload_wptr <= 2'd0;
-      unload_count <= 3'd0;
-      unload_outstanding <= 3'd0;
+      unload_rptr <= 1'b0;
+      unload_wptr <= 1'b0;
+      unload_count <= 2'd0;
+      unload_outstanding <= 2'd0;
     end else begin
       u_valid[1] <= unload_issue;
       u_valid[2] <= u_valid[1];
       u_valid[3] <= u_valid[2];
       if (u_valid[3])
-        unload_wptr <= unload_wptr + 2'd1;
+        unload_wptr <= ~unload_wptr;
       if (unload_pop)
-        unload_rptr <= unload_rptr + 2'd1;
-      unload_count <= unload_count + 3'(u_valid[3]) - 3'(unload_pop);
-      unload_outstanding <= unload_outstanding + 3'(unload_issue) - 3'(unload_pop);
+        unload_rptr <= ~unload_rptr;
+      unload_count <= unload_count + 2'(u_valid[3]) - 2'(unload_pop);
+      unload_outstanding <= unload_outstanding + 2'(unload_issue) - 2'(unload_pop);
     end
-
-    if (u_valid[3])
-      unload_fifo[unload_wptr] <= failed ? '0 : unload_signs;
 
     if (state != UNLOAD) begin
       unload_column <= 7'd0;
@@ -781,8 +976,8 @@ module dec_ctrl #(
     end else begin
       if (step_go)
         unread[slot][back_k[slot]] <= 1'b0;
-      if (push)
-        unread[push_half][push_slot] <= 1'b1;
+      if (push_go)
+        unread[v_half[4]][v_k[4]] <= 1'b1;
       if (w_load) begin
         w_first <= (w_source == SOURCE_FIRST) || (w_source == SOURCE_HELD);
         w_age <= (w_source == SOURCE_HELD) ? held_age + 5'd1 : 5'd4;
@@ -792,15 +987,15 @@ module dec_ctrl #(
         w_age <= w_age + 5'd1;
       end
     end
-    if (first_hold)
+    if (first_wait)
       held_age <= 5'd4;
     else
       held_age <= held_age + 5'd1;
 
     if (!rst) begin
-      if (push)
-        assert (!unread[push_half][push_slot] || (step_go && slot == push_half && back_k[slot] == push_slot))
-          else $error("edge stack entry %0d of half %0d overwritten before its backward step", push_slot, push_half);
+      if (push_go)
+        assert (!unread[v_half[4]][v_k[4]] || (step_go && slot == v_half[4] && back_k[slot] == v_k[4]))
+          else $error("edge stack entry %0d of half %0d overwritten before its backward step", v_k[4], v_half[4]);
       if (step_go)
         assert (unread[slot][back_k[slot]])
           else $error("backward step reads an empty stack entry");
@@ -819,12 +1014,14 @@ module dec_ctrl #(
         else $error("message write queue overflow");
       assert (post_count <= (PP+1)'(POST_DEPTH))
         else $error("posterior write queue overflow");
-      if (first_hold)
+      if (first_wait)
         assert (!held_valid || (w_load && w_source == SOURCE_HELD))
           else $error("held first write overwritten");
       if (v_valid[3] && v_last[3] && v_k[3] != 3'd0)
         assert (!back_active[v_half[3]] || (step_go && slot == v_half[3] && back_k[slot] == 3'd0))
           else $error("backward pass started on a busy half");
+      assert (unload_count <= 2'(UNLOAD_DEPTH))
+        else $error("unload queue overflow");
     end
   end
 

@@ -4,6 +4,7 @@ module deg1_mem #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // PORT ACCESS
   input  logic                 port_valid,
@@ -73,7 +74,15 @@ module deg1_mem #(
   logic            read_pending;
   logic            port_pending;
   logic            rvalid;
+  logic            read_clk;
   logic [USED-1:0] read_fields [2];
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending | rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,10 +94,11 @@ module deg1_mem #(
       port_pending <= request_valid & ~request_write;
       rvalid <= port_pending;
     end
-    if (read_pending) begin
-      read_fields[0] <= {read_data[0][192 +: LANES], read_data[0][6*LANES-1:0]};
-      read_fields[1] <= {read_data[1][192 +: LANES], read_data[1][6*LANES-1:0]};
-    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_fields[0] <= {read_data[0][192 +: LANES], read_data[0][6*LANES-1:0]};
+    read_fields[1] <= {read_data[1][192 +: LANES], read_data[1][6*LANES-1:0]};
   end
 
   assign port_rvalid = rvalid;

@@ -3,67 +3,74 @@ module lane #(
   parameter int MSG_DEPTH = 10,
   parameter int POST_DEPTH = 4
 ) (
-  input  logic                          clk,
+  input  logic                  clk,
+  input  logic                  scan_en,
 
   // DATA IN
-  input  logic [7:0]                    post_in,        // shifter register of this lane
-  input  logic [4:0]                    rold_in,        // message read register of this lane
-  input  logic [11:0]                   l1_in,          // degree-one LLRs of both halves
+  input  logic [7:0]            post_in,        // shifter register of this lane
+  input  logic [4:0]            rold_in,        // message read register of this lane
+  input  logic [11:0]           l1_in,          // degree-one LLRs of both halves
 
   // Q AND FORWARD PASS
-  input  logic                          rold_zero,
-  input  logic                          q_load,
-  input  logic                          push,
-  input  logic                          push_half,
-  input  logic [2:0]                    push_slot,
-  input  logic                          f_update,
-  input  logic                          f_init,
-  input  logic                          f_init_half,
+  input  logic                  rold_zero,
+  input  logic                  q_load,
+  input  logic [13:0]           push,           // one-hot stack entry 7h + k
+  input  logic                  f_load,
+  input  logic                  f_init,         // take the degree-one LLR, not the forward total
+  input  logic                  f_init_half,
 
   // BACKWARD PASS
-  input  logic                          step_half,
-  input  logic [2:0]                    step_slot,
-  input  logic                          step_seed,
+  input  logic [13:0]           step_select,    // one-hot stack entry
+  input  logic                  step_seed,
 
   // POSTERIOR WRITES
-  input  logic                          first_hold,
-  input  logic [1:0]                    post_source,
-  input  logic                          post_push,
-  input  logic [$clog2(POST_DEPTH)-1:0] post_write_slot,
-  input  logic [$clog2(POST_DEPTH)-1:0] post_read_slot,
+  input  logic                  first_hold,
+  input  logic [POST_DEPTH-1:0] post_push,      // one-hot queue entry
+  input  logic [POST_DEPTH+2:0] post_select,    // one-hot: held, first, queue entries, step
 
   // MESSAGE WRITES
-  input  logic                          msg_push_first,
-  input  logic [$clog2(MSG_DEPTH)-1:0]  msg_first_slot,
-  input  logic                          msg_push_step,
-  input  logic [$clog2(MSG_DEPTH)-1:0]  msg_step_slot,
-  input  logic [$clog2(MSG_DEPTH)-1:0]  msg_read_slot,
+  input  logic [MSG_DEPTH-1:0]  msg_load,       // one-hot queue entry
+  input  logic [MSG_DEPTH-1:0]  msg_take_first,
+  input  logic [MSG_DEPTH-1:0]  msg_select,     // one-hot queue entry
 
   // DATA OUT
-  output logic [7:0]                    post_wdata,
-  output logic [4:0]                    msg_wdata
+  output logic [7:0]            post_wdata,
+  output logic [4:0]            msg_wdata
 );
 
-  localparam logic [1:0] SOURCE_HELD = 2'd0;
-  localparam logic [1:0] SOURCE_FIRST = 2'd1;
-  localparam logic [1:0] SOURCE_QUEUE = 2'd2;
-
-  function automatic logic signed [7:0] sat8(input logic signed [8:0] x);
-    if (x > 9'sd127)
-      return 8'sd127;
-    else if (x < -9'sd127)
-      return -8'sd127;
-    else
-      return x[7:0];
+  // Q, F and the backward and extrinsic totals are kept as sign and magnitude,
+  // the form the box-plus takes, and the messages as two's complement.
+  function automatic logic [7:0] magnitude8(input logic signed [8:0] x);
+    logic [8:0] negated;
+    logic [6:0] magnitude;
+    negated = -x;
+    magnitude = (x[8] ? (negated > 9'd127) : (x > 9'sd127)) ? 7'd127 : (x[8] ? negated[6:0] : x[6:0]);
+    return {x[8], magnitude};
   endfunction
 
-  function automatic logic signed [4:0] sat5(input logic signed [5:0] x);
-    if (x > 6'sd15)
-      return 5'sd15;
-    else if (x < -6'sd15)
-      return -5'sd15;
+  function automatic logic [5:0] magnitude6(input logic signed [5:0] x);
+    logic [5:0] negated;
+    negated = -x;
+    return {x[5], x[5] ? negated[4:0] : x[4:0]};
+  endfunction
+
+  // sat5 of a sign-and-magnitude total, as two's complement
+  function automatic logic signed [4:0] message(input logic [5:0] x);
+    logic [4:0] magnitude;
+    magnitude = (x[4:0] > 5'd15) ? 5'd15 : x[4:0];
+    return x[5] ? -magnitude : magnitude;
+  endfunction
+
+  // sat8(Q + R) for Q as sign and magnitude
+  function automatic logic signed [7:0] posterior(input logic [7:0] q, input logic signed [4:0] r);
+    logic signed [8:0] sum;
+    sum = 9'(r) + (q[7] ? -9'({2'b0, q[6:0]}) : 9'({2'b0, q[6:0]}));
+    if (sum > 9'sd127)
+      return 8'sd127;
+    else if (sum < -9'sd127)
+      return -8'sd127;
     else
-      return x[4:0];
+      return sum[7:0];
   endfunction
 
   // OLD MESSAGE DELAY
@@ -79,18 +86,27 @@ module lane #(
   end
 
   // Q STAGE
-  logic signed [7:0] q;
-  logic signed [7:0] q_reg;
+  logic       q_clk;
+  logic [7:0] q_reg;
 
-  assign q = sat8(9'(signed'(post_in)) - 9'(rold_shift));
+  clock_gate u_q_gate (
+    .clk         (clk),
+    .enable      (q_load),
+    .test_enable (scan_en),
+    .gated_clk   (q_clk)
+  );
 
-  always_ff @(posedge clk)
-    if (q_load)
-      q_reg <= q;
+  // sat8(P - Rold), kept as sign and magnitude
+  always_ff @(posedge q_clk)
+    q_reg <= magnitude8(9'(signed'(post_in)) - 9'(rold_shift));
 
   // FORWARD PASS
-  logic signed [5:0] f_reg;
-  logic signed [5:0] f_next;
+  // r_last holds sat5(F) beside F, ready for a layer's first write.
+  logic              f_clk;
+  logic [5:0]        f_reg;
+  logic [5:0]        f_next;
+  logic [5:0]        f_value;
+  logic signed [4:0] r_last;
 
   box_plus #(.A_WIDTH(6), .B_WIDTH(8), .Y_WIDTH(6)) u_forward (
     .clk (clk),
@@ -99,32 +115,61 @@ module lane #(
     .y   (f_next)
   );
 
-  always_ff @(posedge clk)
-    if (f_init)
-      f_reg <= f_init_half ? l1_in[11:6] : l1_in[5:0];
-    else if (f_update)
-      f_reg <= f_next;
+  clock_gate u_f_gate (
+    .clk         (clk),
+    .enable      (f_load),
+    .test_enable (scan_en),
+    .gated_clk   (f_clk)
+  );
+
+  assign f_value = f_init ? magnitude6(f_init_half ? l1_in[11:6] : l1_in[5:0]) : f_next;
+
+  always_ff @(posedge f_clk) begin
+    f_reg <= f_value;
+    r_last <= message(f_value);
+  end
 
   // EDGE STACK
   // Seven entries per half are enough, since a layer's last Q stays in q_reg.
-  logic [13:0] stack [2][7];   // {Q, F}
+  // Every entry has its own clock gate, so a push needs no multiplexer.
+  logic [13:0] stack [14];   // {Q, F}
 
-  always_ff @(posedge clk)
-    if (push)
-      stack[push_half][push_slot] <= {q_reg, f_reg};
+  for (genvar e = 0; e < 14; e++) begin : g_entry
+    logic        entry_clk;
+    logic [13:0] entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry <= {q_reg, f_reg};
+
+    assign stack[e] = entry;
+  end
 
   // BACKWARD AND EXTRINSIC PASS
-  logic signed [7:0] step_q;
-  logic signed [5:0] step_f;
-  logic signed [7:0] b_in;
-  logic signed [7:0] b_next;
-  logic signed [5:0] e_next;
-  logic signed [7:0] b_reg;
-  logic signed [5:0] e_reg;
-  logic signed [7:0] q_stage;
-  logic signed [7:0] q_out;
+  logic [13:0]       step_entry;
+  logic [7:0]        step_q;
+  logic [5:0]        step_f;
+  logic [7:0]        b_in;
+  logic [7:0]        b_next;
+  logic [5:0]        e_next;
+  logic [7:0]        b_reg;
+  logic signed [4:0] r_step;
+  logic [7:0]        q_stage;
+  logic [7:0]        q_out;
 
-  assign {step_q, step_f} = stack[step_half][step_slot];
+  always_comb begin
+    step_entry = '0;
+    for (int e = 0; e < 14; e++)
+      step_entry |= stack[e] & {14{step_select[e]}};
+  end
+
+  assign {step_q, step_f} = step_entry;
   assign b_in = step_seed ? q_reg : b_reg;
 
   box_plus #(.A_WIDTH(8), .B_WIDTH(8), .Y_WIDTH(8)) u_backward (
@@ -145,49 +190,81 @@ module lane #(
     q_stage <= step_q;
     q_out <= q_stage;
     b_reg <= b_next;
-    e_reg <= e_next;
+    r_step <= message(e_next);
   end
 
   // NEW MESSAGES AND POSTERIORS
   logic signed [4:0] r_first;
   logic signed [7:0] p_first;
-  logic signed [4:0] r_step;
   logic signed [7:0] p_step;
 
-  assign r_first = sat5(f_reg);
-  assign p_first = sat8(9'(q_reg) + 9'(r_first));
-  assign r_step = sat5(e_reg);
-  assign p_step = sat8(9'(q_out) + 9'(r_step));
+  assign r_first = r_last;
+  assign p_first = posterior(q_reg, r_last);
+  assign p_step = posterior(q_out, r_step);
 
   // POSTERIOR WRITE QUEUE
+  logic              held_clk;
   logic signed [7:0] p_held;
-  logic signed [7:0] post_queue [POST_DEPTH];
+  logic [7:0]        post_queue [POST_DEPTH];
 
-  always_ff @(posedge clk) begin
-    if (first_hold)
-      p_held <= p_first;
-    if (post_push)
-      post_queue[post_write_slot] <= p_step;
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (first_hold),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk)
+    p_held <= p_first;
+
+  for (genvar i = 0; i < POST_DEPTH; i++) begin : g_post
+    logic       entry_clk;
+    logic [7:0] entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (post_push[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry <= p_step;
+
+    assign post_queue[i] = entry;
   end
 
-  always_comb
-    case (post_source)
-      SOURCE_HELD:  post_wdata = p_held;
-      SOURCE_FIRST: post_wdata = p_first;
-      SOURCE_QUEUE: post_wdata = post_queue[post_read_slot];
-      default:      post_wdata = p_step;
-    endcase
+  always_comb begin
+    post_wdata = (p_held & {8{post_select[0]}}) | (p_first & {8{post_select[1]}})
+                 | (p_step & {8{post_select[POST_DEPTH+2]}});
+    for (int i = 0; i < POST_DEPTH; i++)
+      post_wdata |= post_queue[i] & {8{post_select[i+2]}};
+  end
 
   // MESSAGE WRITE QUEUE
-  logic signed [4:0] msg_queue [MSG_DEPTH];
+  logic [4:0] msg_queue [MSG_DEPTH];
 
-  always_ff @(posedge clk) begin
-    if (msg_push_first)
-      msg_queue[msg_first_slot] <= r_first;
-    if (msg_push_step)
-      msg_queue[msg_step_slot] <= r_step;
+  for (genvar i = 0; i < MSG_DEPTH; i++) begin : g_msg
+    logic       entry_clk;
+    logic [4:0] entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (msg_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry <= msg_take_first[i] ? r_first : r_step;
+
+    assign msg_queue[i] = entry;
   end
 
-  assign msg_wdata = msg_queue[msg_read_slot];
+  always_comb begin
+    msg_wdata = '0;
+    for (int i = 0; i < MSG_DEPTH; i++)
+      msg_wdata |= msg_queue[i] & {5{msg_select[i]}};
+  end
 
 endmodule

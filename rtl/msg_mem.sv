@@ -3,6 +3,7 @@ module msg_mem #(
   parameter int LANES = 32
 ) (
   input  logic                 clk,
+  input  logic                 scan_en,
 
   // MACRO PORT
   input  logic                 ce,
@@ -10,13 +11,12 @@ module msg_mem #(
   input  logic [10:0]          address,
 
   // READ
-  input  logic                 read_load,     // cycle after a read
-  output logic [5*LANES-1:0]   read_messages, // lane t in bits 5t+4:5t
-  output logic [11:0]          read_fields,   // {end mark, shift, column}
+  input  logic                 read_load,       // clock-gate enable, cycle after a read
+  output logic [5*LANES-1:0]   read_messages,   // lane t in bits 5t+4:5t
+  output logic [11:0]          read_fields,     // {end mark, shift, column}
 
   // WRITE
-  input  logic                 write_load,
-  input  logic                 write_zero,
+  // The write registers load every cycle and are written at the next edge with we.
   input  logic [5*LANES-1:0]   write_messages,
   input  logic [11:0]          write_fields
 );
@@ -24,6 +24,14 @@ module msg_mem #(
   logic [38:0] read_data  [5];
   logic [38:0] write_data [5];
   logic [4:0]  lane_write [LANES];
+  logic        read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
 
   // PER-LANE REGISTERS
   // Both registers of lane t sit in the lane's band beside the macro pins of bit t.
@@ -31,12 +39,11 @@ module msg_mem #(
     logic [4:0] read_message;
     logic [4:0] write_message;
 
-    always_ff @(posedge clk) begin
-      if (read_load)
-        read_message <= {read_data[4][t], read_data[3][t], read_data[2][t], read_data[1][t], read_data[0][t]};
-      if (write_load)
-        write_message <= write_zero ? 5'd0 : write_messages[5*t +: 5];
-    end
+    always_ff @(posedge read_clk)
+      read_message <= {read_data[4][t], read_data[3][t], read_data[2][t], read_data[1][t], read_data[0][t]};
+
+    always_ff @(posedge clk)
+      write_message <= write_messages[5*t +: 5];
 
     assign read_messages[5*t +: 5] = read_message;
     assign lane_write[t] = write_message;
@@ -46,12 +53,11 @@ module msg_mem #(
   logic [11:0] field_register;
   logic [11:0] write_field_register;
 
-  always_ff @(posedge clk) begin
-    if (read_load)
-      field_register <= {read_data[2][32], read_data[1][36:32], read_data[0][37:32]};
-    if (write_load)
-      write_field_register <= write_fields;
-  end
+  always_ff @(posedge read_clk)
+    field_register <= {read_data[2][32], read_data[1][36:32], read_data[0][37:32]};
+
+  always_ff @(posedge clk)
+    write_field_register <= write_fields;
 
   assign read_fields = field_register;
 

@@ -3,10 +3,12 @@ module post_mem #(
   parameter int LANES = 32
 ) (
   input  logic                 clk,
+  input  logic                 scan_en,
 
   // WRITE REGISTER
-  input  logic                 write_load,
-  input  logic                 write_port,     // take the load word, not the lanes' word
+  input  logic                 write_load,     // clock-gate enable
+  input  logic                 take_port,      // one-hot with take_lanes
+  input  logic                 take_lanes,
   input  logic [8*LANES-1:0]   port_word,
   input  logic [8*LANES-1:0]   lane_word,
 
@@ -17,19 +19,27 @@ module post_mem #(
   input  logic [5:0]           address_1,
 
   // READ WORD
-  input  logic                 bypass,         // registered: take the write register
-  input  logic                 bank,           // registered: bank read in the previous cycle
+  input  logic [2:0]           word_select,    // registered, one-hot: bank 0, bank 1, write register
   output logic [8*LANES-1:0]   word
 );
 
+  // WRITE REGISTER
+  logic               write_clk;
   logic [8*LANES-1:0] write_word;
-  logic [255:0]       read_data [2];
 
-  always_ff @(posedge clk)
-    if (write_load)
-      write_word <= write_port ? port_word : lane_word;
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk)
+    write_word <= (port_word & {8*LANES{take_port}}) | (lane_word & {8*LANES{take_lanes}});
 
   // BANKS
+  logic [255:0] read_data [2];
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [255:0] write_data;
 
@@ -54,7 +64,9 @@ module post_mem #(
   logic [8*LANES-1:0] word_register;
 
   always_ff @(posedge clk)
-    word_register <= bypass ? write_word : (bank ? read_data[1][8*LANES-1:0] : read_data[0][8*LANES-1:0]);
+    word_register <= (read_data[0][8*LANES-1:0] & {8*LANES{word_select[0]}})
+                     | (read_data[1][8*LANES-1:0] & {8*LANES{word_select[1]}})
+                     | (write_word & {8*LANES{word_select[2]}});
 
   assign word = word_register;
 

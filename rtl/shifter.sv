@@ -5,11 +5,14 @@ module shifter #(
   input  logic                 clk,
   input  logic [8*LANES-1:0]   word_in,
   input  logic [4:0]           amount,    // lane t receives lane (t + amount) mod LANES
+  input  logic [4:0]           keep,      // complement of amount, from its own register
   output logic [8*LANES-1:0]   word_out
 );
 
   // ROTATION NETWORK
   // Level s rotates by 2^s mod LANES, so any LANES works, not only powers of two.
+  // The amount comes in both polarities from separate registers, so that every
+  // level maps to one AO22 a bit (ASAP7 has no multiplexer cell).
   logic [8*LANES-1:0] level [6];
 
   assign level[0] = word_in;
@@ -21,7 +24,7 @@ module shifter #(
       assign rotated_level[8*t +: 8] = level[s][8*((t + (1 << s)) % LANES) +: 8];
     end
 
-    assign level[s+1] = amount[s] ? rotated_level : level[s];
+    assign level[s+1] = (rotated_level & {8*LANES{amount[s]}}) | (level[s] & {8*LANES{keep[s]}});
   end
 
   // OUTPUT REGISTERS

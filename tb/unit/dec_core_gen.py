@@ -108,6 +108,23 @@ def build_table(case, generator, lanes):
         while degrees.sum() > 2048:
             degrees[generator.integers(0, LAYERS)] = 1
         layers = disjoint_layers(degrees.tolist(), generator, lanes)
+    elif case == "mixed":
+        # random sizes, each layer sharing 0 to 2 columns with the previous one at random places
+        degrees = generator.integers(1, 9, size=LAYERS)
+        while degrees.sum() > 2048:
+            degrees[generator.integers(0, LAYERS)] = 1
+        previous = []
+
+        def columns_for(number, degree):
+            nonlocal previous
+            shared = [c for c in previous if generator.random() < 0.3][:degree]
+            pool = [c for c in range(64) if c not in shared and c not in previous]
+            chosen = shared + generator.choice(pool, size=degree - len(shared), replace=False).tolist()
+            generator.shuffle(chosen)
+            previous = chosen
+            return chosen
+
+        layers = layers_from_degrees(degrees.tolist(), generator, lanes, columns_for)
     elif case == "shared_first":
         layers = shared_layers(pattern([3, 2, 4, 1, 5, 3, 2, 8, 2]), generator, lanes, first=True)
     elif case == "shared_second":

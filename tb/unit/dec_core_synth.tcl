@@ -33,5 +33,6 @@ foreach file $cells {
 }
 abc {*}$liberty_args -dont_use *x1p* -dont_use *xp*
 opt_clean -purge
+autoname
 tee -q -o $out.stat stat {*}$liberty_args -liberty {*}$seq
 write_verilog -noattr $out.v

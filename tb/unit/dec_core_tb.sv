@@ -55,6 +55,11 @@ module dec_core_tb;
   int iteration_start [0:511];
   int worst_return = 0;
   int most_messages = 0;
+  int stall_scoreboard = 0;
+  int stall_queue = 0;
+  int stall_bank = 0;
+  int stall_half = 0;
+  int stall_drain = 0;
   int most_posteriors = 0;
   int first_column_cycle;
 
@@ -66,6 +71,21 @@ module dec_core_tb;
       iteration_start[dut.u_dec_ctrl.read_iteration] = cycle;
     if (dut.u_dec_ctrl.w_issue && dut.u_dec_ctrl.w_first && dut.u_dec_ctrl.w_age + 1 > worst_return)
       worst_return = dut.u_dec_ctrl.w_age + 1;
+    if (dut.u_dec_ctrl.slot && dut.u_dec_ctrl.s1_valid && !dut.u_dec_ctrl.s1_error && !dut.u_dec_ctrl.s1_issue) begin
+      if (!dut.u_dec_ctrl.column_clear)
+        stall_scoreboard++;
+      else if (!dut.u_dec_ctrl.post_room)
+        stall_queue++;
+      else
+        stall_bank++;
+    end
+    if (dut.u_dec_ctrl.slot && dut.u_dec_ctrl.state == 1 && dut.u_dec_ctrl.reading && !dut.u_dec_ctrl.failed
+        && (!dut.u_dec_ctrl.s1_valid || dut.u_dec_ctrl.s1_issue) && !dut.u_dec_ctrl.read_go) begin
+      if (dut.u_dec_ctrl.msg_drain || dut.u_dec_ctrl.mw_valid)
+        stall_drain++;
+      else
+        stall_half++;
+    end
     if (dut.u_dec_ctrl.msg_count > most_messages)
       most_messages = dut.u_dec_ctrl.msg_count;
     if (dut.u_dec_ctrl.post_count > most_posteriors)
@@ -80,8 +100,8 @@ module dec_core_tb;
       $display("%0d rd=%0d/%0d s1=%0d[k%0d h%0d c%0d e%0d] iss=%0d push=%0d h%0d k%0d step=%0d h%0d k%0d seed%0d bw=%0d%0d wait=%0d,%0d v4=%0d last%0d | W%0d c%0d iss%0d ld%0d src%0d lc%0d held%0d pq%0d pend%0d",
         cycle, dut.u_dec_ctrl.read_go, dut.u_dec_ctrl.read_index, dut.u_dec_ctrl.s1_valid, dut.u_dec_ctrl.s1_k, dut.u_dec_ctrl.s1_half,
         dut.u_dec_ctrl.s1_column, dut.u_dec_ctrl.s1_end, dut.u_dec_ctrl.s1_issue,
-        dut.u_dec_ctrl.push, dut.u_dec_ctrl.push_half, dut.u_dec_ctrl.push_slot,
-        dut.u_dec_ctrl.step_go, dut.u_dec_ctrl.step_half, dut.u_dec_ctrl.step_slot, dut.u_dec_ctrl.step_seed,
+        dut.u_dec_ctrl.push_go, dut.u_dec_ctrl.v_half[4], dut.u_dec_ctrl.v_k[4],
+        dut.u_dec_ctrl.step_go, dut.u_dec_ctrl.slot, dut.u_dec_ctrl.back_k[dut.u_dec_ctrl.slot], dut.u_dec_ctrl.step_seed,
         dut.u_dec_ctrl.back_active[0], dut.u_dec_ctrl.back_active[1], dut.u_dec_ctrl.half_wait[0], dut.u_dec_ctrl.half_wait[1],
         dut.u_dec_ctrl.v_valid[4], dut.u_dec_ctrl.v_last[4],
         dut.u_dec_ctrl.w_valid, dut.u_dec_ctrl.w_column, dut.u_dec_ctrl.w_issue, dut.u_dec_ctrl.w_load, dut.u_dec_ctrl.w_source,
@@ -236,6 +256,8 @@ module dec_core_tb;
                i - 1, real'(iteration_start[i] - iteration_start[i-1]) / real'(circulants));
     $display("FIGURE worst_return %0d", worst_return);
     $display("FIGURE queue_peak messages %0d posteriors %0d", most_messages, most_posteriors);
+    $display("FIGURE read_edges_lost scoreboard %0d posterior_queue %0d bank %0d stack_half %0d message_queue %0d (frame)",
+             stall_scoreboard, stall_queue, stall_bank, stall_half, stall_drain);
     if (errors == 0)
       $display("PASS %s", CASE_DIR);
     else
