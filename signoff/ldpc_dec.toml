@@ -1,0 +1,37 @@
+include = "signoff/ldpc_dec.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/ldpc_dec.v"
+odb = "build/flow/final/ldpc_dec.odb"
+gds = "build/flow/final/ldpc_dec.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_dec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_dec.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
