@@ -94,12 +94,6 @@ module dec_ctrl #(
   localparam logic [1:0] SOURCE_QUEUE = 2'd2;
   localparam logic [1:0] SOURCE_STEP = 2'd3;
 
-  typedef enum logic [1:0] {
-    IDLE,
-    RUN,
-    UNLOAD
-  } state_t;
-
   function automatic logic [MP-1:0] msg_next(input logic [MP-1:0] entry);
     return (entry == MP'(MSG_DEPTH - 1)) ? '0 : entry + 1'b1;
   endfunction
@@ -126,7 +120,10 @@ module dec_ctrl #(
       slot <= ~slot;
 
   // FRAME STATE
-  state_t      state;
+  // One flag per phase, so that the read issue tests a single register.
+  logic        idle;
+  logic        running;
+  logic        unloading;
   logic        start;
   logic [2:0]  init;           // first degree-one read, then the first forward total
   logic        reading;        // message reads left in this frame
@@ -283,22 +280,25 @@ module dec_ctrl #(
   logic [5:0]  load_column;
   logic [5:0]  access_column;
   logic [63:0] access;
+  logic [63:0] s1_access;
   logic [63:0] clear;
   logic [63:0] pending;
 
   always_comb begin
-    case (state)
-      IDLE:    access_column = load_column;
-      UNLOAD:  access_column = unload_column[5:0];
-      default: access_column = s1_column;
-    endcase
+    if (idle)
+      access_column = load_column;
+    else if (unloading)
+      access_column = unload_column[5:0];
+    else
+      access_column = s1_column;
     for (int c = 0; c < 64; c++) begin
       access[c] = (access_column == 6'(c));
+      s1_access[c] = (s1_column == 6'(c));
       clear[c] = w_load && (w_load_column == 6'(c));
     end
   end
 
-  assign pending_hit = |(pending & access);
+  assign pending_hit = |(pending & s1_access);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -313,7 +313,7 @@ module dec_ctrl #(
     if (rst || start)
       pending <= '0;
     else
-      pending <= (pending & ~clear) | (access & {64{s1_issue}});
+      pending <= (pending & ~clear) | (s1_access & {64{s1_issue}});
 
   // ROTATION TABLE
   logic [4:0] rot_values [64];
@@ -387,11 +387,14 @@ module dec_ctrl #(
   assign r0_final_next = ({1'b0, read_index} == circulants - 12'd1);
   assign post_room = post_count < (PP+1)'(POST_STALL);
   assign column_clear = !pending_hit || (w_load && w_load_column == s1_column);
-  assign s1_issue = s1_valid && slot && !s1_error && column_clear && post_room
+  // A circulant with a table error may still take its posterior read and one
+  // more message read may follow, which keeps the checks off the read-issue
+  // paths. Neither enters the pipeline, and both stop once failed is set.
+  assign s1_issue = s1_valid && slot && !failed && column_clear && post_room
                     && !(w_issue && w_column[0] == s1_column[0]);
 
   // A layer's first read waits for its stack half (see half_wait).
-  assign read_go = slot && (state == RUN) && reading && !failed && !msg_drain && !mw_valid && (!s1_valid || s1_issue)
+  assign read_go = slot && running && reading && !failed && !msg_drain && !mw_valid && (!s1_valid || s1_issue)
                    && (next_k != 4'd0 || half_wait[next_half] == 4'd0);
 
   // POSTERIOR WRITE ARBITRATION
@@ -491,9 +494,9 @@ module dec_ctrl #(
   // most one more than are written in each cycle and for at most three cycles,
   // so the queue never exceeds MSG_DRAIN + 4 (MSG_DEPTH).
   assign msg_drain = msg_count >= (MP+1)'(MSG_DRAIN);
-  assign msg_pop = (slot || msg_drain) && (state == RUN) && (msg_count != '0);
-  assign table_go = slot && table_pending && (state == IDLE);
-  assign msg_address = mw_valid ? mw_address : ((state == RUN) ? read_index : table_index_q);
+  assign msg_pop = (slot || msg_drain) && running && (msg_count != '0);
+  assign table_go = slot && table_pending && idle;
+  assign msg_address = mw_valid ? mw_address : (running ? read_index : table_index_q);
   assign msg_ce = mw_valid || (slot && (read_go || (table_go && !table_is_write)));
   assign msg_we = mw_valid;
   assign msg_write_fields = msg_head_fields | (table_fields_q & {12{table_go && table_is_write}});
@@ -557,20 +560,61 @@ module dec_ctrl #(
   assign f_load = f_init || (v_valid[5] && !v_last[5]) || rst;
   assign f_init_half = !init[2] && !v_half[4];
   assign step_go = back_active[slot];
-  assign step_seed = back_seed[slot];
 
-  always_comb
-    for (int e = 0; e < 14; e++) begin
-      push[e] = (push_go && 4'(e) == {1'b0, v_k[4]} + (v_half[4] ? 4'd7 : 4'd0)) || rst;
-      step_select[e] = step_go && 4'(e) == {1'b0, back_k[slot]} + (slot ? 4'd7 : 4'd0);
+  // The stack selects go to every lane, so they come straight from registers,
+  // loaded a cycle ahead from the next state of the pipeline and the passes.
+  logic [13:0] push_next;
+  logic [13:0] step_next;
+  logic        seed_next;
+  logic [13:0] push_q;
+  logic        back_active_next [2];
+  logic [2:0]  back_k_next [2];
+  logic        back_seed_next [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      back_active_next[h] = back_active[h];
+      back_k_next[h] = back_k[h];
+      back_seed_next[h] = back_seed[h];
+      if (step_go && slot == 1'(h)) begin
+        back_k_next[h] = back_k[h] - 3'd1;
+        back_seed_next[h] = 1'b0;
+        if (back_k[h] == 3'd0)
+          back_active_next[h] = 1'b0;
+      end
+      // The pass starts with Q of the last edge in q_reg as the first backward total.
+      if (v_valid[3] && v_last[3] && v_k[3] != 3'd0 && v_half[3] == 1'(h)) begin
+        back_active_next[h] = 1'b1;
+        back_k_next[h] = v_k[3] - 3'd1;
+        back_seed_next[h] = 1'b1;
+      end
     end
+    seed_next = back_seed_next[!slot];
+    for (int e = 0; e < 14; e++) begin
+      push_next[e] = v_valid[3] && !v_last[3] && v_k[3] != 3'd7 && 4'(e) == {1'b0, v_k[3]} + (v_half[3] ? 4'd7 : 4'd0);
+      step_next[e] = back_active_next[!slot] && 4'(e) == {1'b0, back_k_next[!slot]} + (slot ? 4'd0 : 4'd7);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      push_q <= '0;
+      step_select <= '0;
+      step_seed <= 1'b0;
+    end else begin
+      push_q <= push_next;
+      step_select <= step_next;
+      step_seed <= seed_next;
+    end
+
+  assign push = push_q | {14{rst}};
 
   // The next pair of layers is read when the odd layer of the current pair takes its LLR.
   assign d1_read = init[0] || (fast_valid && v_half[4] == 1'b0);
   assign d1_address = init[0] ? 8'd0 : d1_next;
 
   // UNLOAD
-  assign unload_issue = (state == UNLOAD) && !unload_column[6] && (unload_outstanding < 2'(UNLOAD_DEPTH));
+  assign unload_issue = unloading && !unload_column[6] && (unload_outstanding < 2'(UNLOAD_DEPTH));
   assign column_valid = unload_count != 2'd0;
   assign column_bits = unload_entries[unload_rptr];
   assign unload_pop = column_valid && column_ready;
@@ -580,12 +624,14 @@ module dec_ctrl #(
                    && !back_active[0] && !back_active[1] && !x_valid[1] && !x_valid[2]
                    && !w_valid && !held_valid && (post_count == '0) && (msg_count == '0) && !mw_valid;
 
-  assign lanes_enable = (state != IDLE) || start;
+  assign lanes_enable = !idle || start;
 
   // FRAME SEQUENCE
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
+      idle <= 1'b1;
+      running <= 1'b0;
+      unloading <= 1'b0;
       start <= 1'b0;
       init <= 3'd0;
       reading <= 1'b0;
@@ -597,35 +643,32 @@ module dec_ctrl #(
     end else begin
       start <= decode_start;
       init <= {init[1:0], 1'b0};
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= RUN;
-            decoding <= 1'b1;
-            reading <= !start_bad;
-            failed <= start_bad;
-            init[0] <= !start_bad;
-          end
+      if (idle && start) begin
+        idle <= 1'b0;
+        running <= 1'b1;
+        decoding <= 1'b1;
+        reading <= !start_bad;
+        failed <= start_bad;
+        init[0] <= !start_bad;
+      end
+      if (running) begin
+        if (read_go && r0_final_next && read_iteration + 9'd1 == iterations)
+          reading <= 1'b0;
+        if (s1_error)
+          failed <= 1'b1;
+        if (drained) begin
+          running <= 1'b0;
+          unloading <= 1'b1;
+          error_code <= code;
+          error_layer <= code_layer;
+          iterations_done <= failed ? code_iteration : iterations;
         end
-        RUN: begin
-          if (read_go && r0_final_next && read_iteration + 9'd1 == iterations)
-            reading <= 1'b0;
-          if (s1_error)
-            failed <= 1'b1;
-          if (drained) begin
-            state <= UNLOAD;
-            error_code <= code;
-            error_layer <= code_layer;
-            iterations_done <= failed ? code_iteration : iterations;
-          end
-        end
-        default: begin
-          if (unload_pop && unload_accepted == 6'd63) begin
-            state <= IDLE;
-            decoding <= 1'b0;
-          end
-        end
-      endcase
+      end
+      if (unloading && unload_pop && unload_accepted == 6'd63) begin
+        unloading <= 1'b0;
+        idle <= 1'b1;
+        decoding <= 1'b0;
+      end
     end
   end
 
@@ -634,7 +677,7 @@ module dec_ctrl #(
       code <= start_bad ? 4'd4 : 4'd0;
       code_layer <= 9'd0;
       code_iteration <= 9'd0;
-    end else if (s1_error) begin
+    end else if (s1_error && !failed) begin
       code <= s1_code;
       code_layer <= s1_layer;
       code_iteration <= s1_iteration;
@@ -651,9 +694,9 @@ module dec_ctrl #(
     end else begin
       r0_valid <= read_go;
       s1_waiting <= s1_valid && !s1_issue && pending_hit && !(w_load && w_load_column == s1_column);
-      if (r0_valid)
+      if (r0_valid && !failed)
         s1_valid <= 1'b1;
-      else if (s1_issue || s1_error)
+      else if (s1_issue || s1_error || failed)
         s1_valid <= 1'b0;
       for (int h = 0; h < 2; h++)
         if (half_wait[h] != 4'd0)
@@ -725,7 +768,7 @@ module dec_ctrl #(
       for (int i = 1; i <= 5; i++)
         v_valid[i] <= 1'b0;
     end else begin
-      v_valid[1] <= s1_issue;
+      v_valid[1] <= s1_issue && !s1_error;
       for (int i = 2; i <= 5; i++)
         v_valid[i] <= v_valid[i-1];
     end
@@ -804,21 +847,12 @@ module dec_ctrl #(
       x_valid[1] <= 1'b0;
       x_valid[2] <= 1'b0;
     end else begin
-      if (step_go) begin
-        back_k[slot] <= back_k[slot] - 3'd1;
-        back_seed[slot] <= 1'b0;
-        if (back_k[slot] == 3'd0)
-          back_active[slot] <= 1'b0;
-      end
-      // The pass starts with Q of the last edge in q_reg as the first backward total.
-      if (v_valid[3] && v_last[3] && v_k[3] != 3'd0) begin
-        back_active[v_half[3]] <= 1'b1;
-        back_k[v_half[3]] <= v_k[3] - 3'd1;
-        back_seed[v_half[3]] <= 1'b1;
-      end
+      back_active <= back_active_next;
       x_valid[1] <= step_go;
       x_valid[2] <= x_valid[1];
     end
+    back_k <= back_k_next;
+    back_seed <= back_seed_next;
 
     x_column[1] <= step_column;
     x_shift[1] <= step_shift;
@@ -944,7 +978,7 @@ module dec_ctrl #(
       unload_outstanding <= unload_outstanding + 2'(unload_issue) - 2'(unload_pop);
     end
 
-    if (state != UNLOAD) begin
+    if (!unloading) begin
       unload_column <= 7'd0;
       unload_accepted <= 6'd0;
     end else begin

@@ -79,7 +79,7 @@ module dec_core_tb;
       else
         stall_bank++;
     end
-    if (dut.u_dec_ctrl.slot && dut.u_dec_ctrl.state == 1 && dut.u_dec_ctrl.reading && !dut.u_dec_ctrl.failed
+    if (dut.u_dec_ctrl.slot && dut.u_dec_ctrl.running && dut.u_dec_ctrl.reading && !dut.u_dec_ctrl.failed
         && (!dut.u_dec_ctrl.s1_valid || dut.u_dec_ctrl.s1_issue) && !dut.u_dec_ctrl.read_go) begin
       if (dut.u_dec_ctrl.msg_drain || dut.u_dec_ctrl.mw_valid)
         stall_drain++;
@@ -96,7 +96,7 @@ module dec_core_tb;
   bit trace = 0;
   initial trace = $test$plusargs("trace");
   always @(posedge clk)
-    if (trace && dut.u_dec_ctrl.state != 0)
+    if (trace && !dut.u_dec_ctrl.idle)
       $display("%0d rd=%0d/%0d s1=%0d[k%0d h%0d c%0d e%0d] iss=%0d push=%0d h%0d k%0d step=%0d h%0d k%0d seed%0d bw=%0d%0d wait=%0d,%0d v4=%0d last%0d | W%0d c%0d iss%0d ld%0d src%0d lc%0d held%0d pq%0d pend%0d",
         cycle, dut.u_dec_ctrl.read_go, dut.u_dec_ctrl.read_index, dut.u_dec_ctrl.s1_valid, dut.u_dec_ctrl.s1_k, dut.u_dec_ctrl.s1_half,
         dut.u_dec_ctrl.s1_column, dut.u_dec_ctrl.s1_end, dut.u_dec_ctrl.s1_issue,
@@ -111,7 +111,7 @@ module dec_core_tb;
   bit wtrace = 0;
   initial wtrace = $test$plusargs("wtrace");
   always @(posedge clk)
-    if (wtrace && dut.u_dec_ctrl.w_issue && dut.u_dec_ctrl.state != 0)
+    if (wtrace && dut.u_dec_ctrl.w_issue && !dut.u_dec_ctrl.idle)
       $display("W %0d %0d %0d", dut.u_dec_ctrl.w_column, $signed(dut.u_post_mem.write_word[7:0]), $signed(dut.u_post_mem.write_word[15:8]));
 
   task automatic table_access(input logic write, input int index, input logic [11:0] fields, output logic [11:0] rfields);
@@ -195,58 +195,64 @@ module dec_core_tb;
         errors++;
       end
 
-    // POSTERIORS, IN A SCRAMBLED COLUMN ORDER
-    for (int c = 0; c < 64; c++) begin
-      column = (c * 37 + 11) % 64;
+    // TWO FRAMES BACK TO BACK
+    // The second frame reloads the posteriors and must decode exactly as the first.
+    for (int frame = 0; frame < 2; frame++) begin
+      // POSTERIORS, IN A SCRAMBLED COLUMN ORDER
+      for (int c = 0; c < 64; c++) begin
+        column = (c * 37 + 11) % 64;
+        @(negedge clk);
+        post_load_valid = 1'b1;
+        post_load_column = 6'(column);
+        post_load_data = post_words[column];
+      end
       @(negedge clk);
-      post_load_valid = 1'b1;
-      post_load_column = 6'(column);
-      post_load_data = post_words[column];
-    end
-    @(negedge clk);
-    post_load_valid = 1'b0;
-    repeat (3) @(negedge clk);
+      post_load_valid = 1'b0;
+      // the second frame starts right after its last load write
+      if (frame == 0)
+        repeat (3) @(negedge clk);
 
-    // DECODE
-    decode_start = 1'b1;
-    start_cycle = cycle;
-    @(negedge clk);
-    decode_start = 1'b0;
+      // DECODE
+      decode_start = 1'b1;
+      start_cycle = cycle;
+      @(negedge clk);
+      decode_start = 1'b0;
 
-    column = 0;
-    first_column_cycle = 0;
-    while (column < 64) begin
-      column_ready = ($urandom_range(99) >= ready_percent);
-      @(posedge clk);
-      if (column_valid && column_ready) begin
-        if (column == 0)
-          first_column_cycle = cycle;
-        if (column_bits !== expect_words[column]) begin
-          $display("ERROR column %0d decisions %h, expected %h", column, column_bits, expect_words[column]);
-          errors++;
+      column = 0;
+      first_column_cycle = 0;
+      while (column < 64) begin
+        column_ready = ($urandom_range(99) >= ready_percent);
+        @(posedge clk);
+        if (column_valid && column_ready) begin
+          if (column == 0)
+            first_column_cycle = cycle;
+          if (column_bits !== expect_words[column]) begin
+            $display("ERROR frame %0d column %0d decisions %h, expected %h", frame, column, column_bits, expect_words[column]);
+            errors++;
+          end
+          column++;
         end
-        column++;
-      end
-      if (column == 1) begin
-        if (error_code !== config_words[3][3:0] || error_layer !== config_words[4][8:0]
-            || iterations_done !== config_words[5][8:0]) begin
-          $display("ERROR status code %0d layer %0d iterations %0d, expected %0d %0d %0d", error_code,
-                   error_layer, iterations_done, config_words[3], config_words[4], config_words[5]);
-          errors++;
+        if (column == 1) begin
+          if (error_code !== config_words[3][3:0] || error_layer !== config_words[4][8:0]
+              || iterations_done !== config_words[5][8:0]) begin
+            $display("ERROR status code %0d layer %0d iterations %0d, expected %0d %0d %0d", error_code,
+                     error_layer, iterations_done, config_words[3], config_words[4], config_words[5]);
+            errors++;
+          end
         end
+        if (cycle - start_cycle > 200000) begin
+          $display("ERROR timeout in the decode phase");
+          errors++;
+          break;
+        end
+        @(negedge clk);
       end
-      if (cycle - start_cycle > 200000) begin
-        $display("ERROR timeout in the decode phase");
+      column_ready = 1'b0;
+      repeat (4) @(negedge clk);
+      if (decoding !== 1'b0) begin
+        $display("ERROR decoding still high after the last column");
         errors++;
-        break;
       end
-      @(negedge clk);
-    end
-    column_ready = 1'b0;
-    repeat (4) @(negedge clk);
-    if (decoding !== 1'b0) begin
-      $display("ERROR decoding still high after the last column");
-      errors++;
     end
 
     // FIGURES
