@@ -20,9 +20,15 @@ module fe_norm (
   logic [25:0]        remainder;
   logic [15:0]        quotient;
   logic               saturate;
+  logic [2:0][25:0]   norm_rows;
+  logic [25:0]        norm_sum;
+  logic [25:0]        norm_carry;
+  logic [25:0]        norm_next;
+  logic               first;         // first division step
   logic [26:0]        doubled;
   logic [27:0]        difference;
   logic               quotient_bit;
+  logic [26:0]        gain_less_norm;
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -34,6 +40,14 @@ module fe_norm (
       square_step <= 3'd0;
     end else if (square_step != 3'd0) begin
       square_step <= square_step + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first <= 1'b0;
+    end else begin
+      first <= square_step == 3'd6;
     end
   end
 
@@ -68,29 +82,72 @@ module fe_norm (
     .product (square_odd)
   );
 
+  assign norm_rows[0] = 26'(square_even[22:0]);
+  assign norm_rows[1] = 26'(square_odd[22:0]);
+  assign norm_rows[2] = (square_step == 3'd3) ? '0 : norm;
+
+  fe_csa #(
+    .ROWS  (3),
+    .WIDTH (26)
+  ) u_norm_csa (
+    .rows  (norm_rows),
+    .sum   (norm_sum),
+    .carry (norm_carry)
+  );
+
+  fe_add #(
+    .WIDTH (26)
+  ) u_norm_add (
+    .a        (norm_sum),
+    .b        (norm_carry),
+    .carry_in (1'b0),
+    .sum      (norm_next)
+  );
+
   always_ff @(posedge clk) begin
-    if (square_step == 3'd3) begin
-      norm <= 26'(square_even[22:0]) + 26'(square_odd[22:0]);
-    end else if (square_step >= 3'd4) begin
-      norm <= norm + 26'(square_even[22:0]) + 26'(square_odd[22:0]);
+    if (square_step >= 3'd3) begin
+      norm <= norm_next;
     end
   end
 
   // RESTORING DIVISION
-  // The first step reads the gain and the fresh norm directly, so that the factor is ready
-  // 23 cycles after the vector is taken, one cycle before the first product needs it.
-  assign doubled      = (divide_step == 5'd1) ? {10'd0, gain, 1'b0} : {remainder, 1'b0};
-  assign difference   = {1'b0, doubled} - {2'b00, (divide_step == 5'd1) ? norm : divisor};
+  // The gain and the norm are loaded in the cycle in which the norm is summed, which is also
+  // the last step of the previous division. That step needs only its quotient bit, so its
+  // remainder is not kept, and the factor is ready 23 cycles after the vector is taken.
+  assign doubled = {remainder, 1'b0};
+
+  fe_add #(
+    .WIDTH (28)
+  ) u_step (
+    .a        ({1'b0, doubled}),
+    .b        (~{2'b00, divisor}),
+    .carry_in (1'b1),
+    .sum      (difference)
+  );
+
   assign quotient_bit = ~difference[27];
 
+  fe_add #(
+    .WIDTH (27)
+  ) u_compare (
+    .a        ({11'd0, gain}),
+    .b        (~{1'b0, divisor}),
+    .carry_in (1'b1),
+    .sum      (gain_less_norm)
+  );
+
   always_ff @(posedge clk) begin
-    if (divide_step != 5'd0) begin
+    if (square_step == 3'd6) begin
+      remainder <= 26'(gain);
+      divisor   <= norm_next;
+    end else if (divide_step != 5'd0) begin
       remainder <= quotient_bit ? difference[25:0] : doubled[25:0];
-      quotient  <= {quotient[14:0], quotient_bit};
     end
-    if (divide_step == 5'd1) begin
-      divisor  <= norm;
-      saturate <= {10'd0, gain} >= norm;
+    if (divide_step != 5'd0) begin
+      quotient <= {quotient[14:0], quotient_bit};
+    end
+    if (first) begin
+      saturate <= ~gain_less_norm[26];
     end
   end
 

@@ -22,8 +22,13 @@ module fe_oct (
   logic [4:1]         token_valid;
   logic [4:1]         token_half;
   logic [4:1]         token_core;
+  logic [3:0][25:0]   terms;
+  logic [25:0]        terms_sum;
+  logic [25:0]        terms_carry;
+  logic [25:0]        four_terms;
   logic signed [25:0] term_sum;
   logic signed [25:0] first_half;
+  logic [26:0]        component;
 
   // WORKING COPY
   always_ff @(posedge clk) begin
@@ -91,16 +96,47 @@ module fe_oct (
   end
 
   // SUMS
-  always_ff @(posedge clk) begin
-    term_sum <= 26'(g_mul[0].term) + 26'(g_mul[1].term) + 26'(g_mul[2].term) + 26'(g_mul[3].term);
+  for (genvar m = 0; m < 4; m++) begin : g_term
+    assign terms[m] = 26'(g_mul[m].term);
   end
+
+  fe_csa #(
+    .ROWS  (4),
+    .WIDTH (26)
+  ) u_terms (
+    .rows  (terms),
+    .sum   (terms_sum),
+    .carry (terms_carry)
+  );
+
+  fe_add #(
+    .WIDTH (26)
+  ) u_terms_add (
+    .a        (terms_sum),
+    .b        (terms_carry),
+    .carry_in (1'b0),
+    .sum      (four_terms)
+  );
+
+  always_ff @(posedge clk) begin
+    term_sum <= four_terms;
+  end
+
+  fe_add #(
+    .WIDTH (27)
+  ) u_halves_add (
+    .a        (27'(first_half)),
+    .b        (27'(term_sum)),
+    .carry_in (1'b0),
+    .sum      (component)
+  );
 
   always_ff @(posedge clk) begin
     if (token_valid[4] && !token_half[4]) begin
       first_half <= term_sum;
     end
     if (token_valid[4] && token_half[4]) begin
-      product      <= first_half + term_sum;
+      product      <= component;
       product_core <= token_core[4];
     end
   end

@@ -4,7 +4,6 @@ module fe_pack #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
-  input  logic                 phase_syndrome,
   input  logic                 phase_load,
   input  logic                 load_start,
   input  logic                 syndrome_valid,
@@ -128,6 +127,6 @@ module fe_pack #(
   assign deg1_valid   = syndrome_valid | load_write | read_issue;
   assign deg1_write   = syndrome_valid | load_write;
   assign deg1_address = address;
-  assign deg1_wdata   = phase_syndrome ? syndrome_word : llr_word;
+  assign deg1_wdata   = load_write ? llr_word : syndrome_word;
 
 endmodule

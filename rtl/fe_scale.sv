@@ -11,17 +11,25 @@ module fe_scale (
   output logic signed [7:0]  llr
 );
 
-  logic [3:1]  stage_valid;
-  logic [3:1]  stage_core;
-  logic [3:1]  stage_negative;
-  logic [25:0] magnitude;
-  logic [15:0] factor_hold;
-  logic [33:0] upper;          // magnitude * factor[15:8]
-  logic [33:0] lower;          // magnitude * factor[7:0]
-  logic [41:0] total;
-  logic [17:0] rounded;
-  logic [6:0]  limit;
-  logic [6:0]  clipped;
+  logic [3:1]        stage_valid;
+  logic [3:1]        stage_core;
+  logic [3:1]        stage_negative;
+  logic [26:0]       absolute;
+  logic [25:0]       magnitude;
+  logic [15:0]       factor_hold;
+  logic [15:0][41:0] rows;
+  logic [41:0]       row_sum;
+  logic [41:0]       row_carry;
+  logic [41:0]       sum_q;
+  logic [41:0]       carry_q;
+  logic [2:0][41:0]  round_rows;
+  logic [41:0]       round_sum;
+  logic [41:0]       round_carry;
+  logic [41:0]       total;
+  logic [17:0]       rounded;
+  logic              over;
+  logic [6:0]        limit;
+  logic [6:0]        clipped;
 
   // TOKENS
   always_ff @(posedge clk) begin
@@ -40,21 +48,63 @@ module fe_scale (
   end
 
   // MAGNITUDE
+  fe_add #(
+    .WIDTH (27)
+  ) u_absolute (
+    .a        (product ^ {27{product[26]}}),
+    .b        ('0),
+    .carry_in (product[26]),
+    .sum      (absolute)
+  );
+
   // The factor is copied here because the next vector's division replaces it one cycle after
   // the last component of this vector arrives.
   always_ff @(posedge clk) begin
-    magnitude   <= product[26] ? 26'(-product) : 26'(product);
+    magnitude   <= absolute[25:0];
     factor_hold <= factor;
   end
 
-  // PRODUCT
+  // PRODUCT, PARTIAL PRODUCTS TO CARRY-SAVE
+  for (genvar j = 0; j < 16; j++) begin : g_row
+    assign rows[j] = factor_hold[j] ? 42'(magnitude) << j : '0;
+  end
+
+  fe_csa #(
+    .ROWS  (16),
+    .WIDTH (42)
+  ) u_csa (
+    .rows  (rows),
+    .sum   (row_sum),
+    .carry (row_carry)
+  );
+
   always_ff @(posedge clk) begin
-    upper <= magnitude * factor_hold[15:8];
-    lower <= magnitude * factor_hold[7:0];
+    sum_q   <= row_sum;
+    carry_q <= row_carry;
   end
 
   // ROUNDING, HALF AWAY FROM ZERO ON THE MAGNITUDE
-  assign total = {upper, 8'd0} + 42'(lower) + 42'h0000080_0000;
+  assign round_rows[0] = sum_q;
+  assign round_rows[1] = carry_q;
+  assign round_rows[2] = 42'h0000080_0000;
+
+  fe_csa #(
+    .ROWS  (3),
+    .WIDTH (42)
+  ) u_round_csa (
+    .rows  (round_rows),
+    .sum   (round_sum),
+    .carry (round_carry)
+  );
+
+  fe_add #(
+    .WIDTH (42)
+  ) u_round_add (
+    .a        (round_sum),
+    .b        (round_carry),
+    .carry_in (1'b0),
+    .sum      (total)
+  );
 
   always_ff @(posedge clk) begin
     rounded <= total[41:24];
@@ -62,7 +112,8 @@ module fe_scale (
 
   // SATURATION AND SIGN
   assign limit   = stage_core[3] ? 7'd127 : 7'd31;
-  assign clipped = (rounded > 18'(limit)) ? limit : rounded[6:0];
+  assign over    = stage_core[3] ? |rounded[17:7] : |rounded[17:5];
+  assign clipped = over ? limit : rounded[6:0];
 
   always_ff @(posedge clk) begin
     llr      <= stage_negative[3] ? -$signed({1'b0, clipped}) : $signed({1'b0, clipped});

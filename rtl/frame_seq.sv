@@ -17,6 +17,8 @@ module frame_seq #(
   output logic phase_load,
   output logic phase_decode,
   output logic load_start,
+  output logic vector_open,
+  output logic vector_ready,      // next value of the vector ready flop
   output logic vector_take,
   output logic vector_last,
   output logic vector_core,
@@ -40,7 +42,8 @@ module frame_seq #(
   logic                  slot_run;
   logic [3:0]            slot;
   logic                  slot_free;
-  logic                  vector_open;
+  logic                  vectors_left;
+  logic                  ready_q;
 
   // PHASES
   always_ff @(posedge clk) begin
@@ -71,13 +74,27 @@ module frame_seq #(
   end
 
   // VECTOR SLOTS
+  // Both ready outputs come from one flop, set when both tvalid inputs were high in the cycle
+  // before. A stream master keeps tvalid high until its beat moves, so the two beats always
+  // move together, and the ready outputs do not wait on the tvalid inputs of the same cycle.
   // A vector is taken at most once in 16 cycles. The slot counter also marks the cycle in which
   // the octonion unit copies the captured vector, 16 cycles after the take.
-  assign slot_free   = ~slot_run | (slot == 4'd15);
-  assign vector_open = phase_load & slot_free & (vectors != COUNT_BITS'(VECTORS));
-  assign vector_take = vector_open & s_smp_tvalid & s_side_tvalid & stage_n;
-  assign vector_last = vectors == COUNT_BITS'(VECTORS - 1);
-  assign oct_start   = slot_run & (slot == 4'd15);
+  assign slot_free    = ~vector_take & (~slot_run | (slot >= 4'd14));
+  assign vectors_left = (vectors != COUNT_BITS'(VECTORS)) & ~(vector_take & vector_last);
+  assign vector_open  = ready_q & stage_n;
+  assign vector_take  = vector_open & s_smp_tvalid & s_side_tvalid;
+  assign vector_last  = vectors == COUNT_BITS'(VECTORS - 1);
+  assign oct_start    = slot_run & (slot == 4'd15);
+
+  assign vector_ready = phase_load & slot_free & vectors_left & s_smp_tvalid & s_side_tvalid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= vector_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

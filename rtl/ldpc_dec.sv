@@ -64,6 +64,8 @@ module ldpc_dec #(
   logic [15:0] frame_number;
 
   // FRONT END
+  logic               vector_ready;
+  logic               vector_open;
   logic               vector_take;
   logic               vector_last;
   logic               vector_core;
@@ -180,6 +182,8 @@ module ldpc_dec #(
     .phase_load     (phase_load),
     .phase_decode   (phase_decode),
     .load_start     (load_start),
+    .vector_ready   (vector_ready),
+    .vector_open    (vector_open),
     .vector_take    (vector_take),
     .vector_last    (vector_last),
     .vector_core    (vector_core),
@@ -193,6 +197,7 @@ module ldpc_dec #(
     .s_smp_tdata   (s_smp_tdata),
     .s_smp_tlast   (s_smp_tlast),
     .s_smp_tready  (s_smp_tready),
+    .vector_open   (vector_open),
     .vector_take   (vector_take),
     .vector_last   (vector_last),
     .samples       (samples),
@@ -212,6 +217,8 @@ module ldpc_dec #(
     .s_side_tvalid  (s_side_tvalid),
     .s_side_tready  (s_side_tready),
     .s_side_tlast   (s_side_tlast),
+    .vector_ready   (vector_ready),
+    .vector_open    (vector_open),
     .vector_take    (vector_take),
     .vector_last    (vector_last),
     .frame_start    (frame_start),
@@ -261,7 +268,6 @@ module ldpc_dec #(
   ) u_fe_pack (
     .clk              (fe_clk),
     .rst              (rst),
-    .phase_syndrome   (phase_syndrome),
     .phase_load       (phase_load),
     .load_start       (load_start),
     .syndrome_valid   (syndrome_valid),

@@ -54,7 +54,7 @@ module reg_file #(
   assign table_blocked  = busy | frame_start;
   assign drop           = access_start & table_hit & table_blocked & access_write;
   assign register_write = access_start & access_write & ~table_hit;
-  assign bad_iterations = (access_wdata == 32'd0) | (access_wdata > 32'd500);
+  assign bad_iterations = (access_wdata == 32'd0) | (|access_wdata[31:9]) | (access_wdata[8:0] > 9'd500);
 
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin

@@ -12,6 +12,8 @@ module side_in #(
   input  logic                 s_side_tvalid,
   output logic                 s_side_tready,
   input  logic                 s_side_tlast,
+  input  logic                 vector_ready,
+  input  logic                 vector_open,
   input  logic                 vector_take,
   input  logic                 vector_last,
   output logic                 frame_start,
@@ -51,6 +53,9 @@ module side_in #(
   logic [DEPTH-1:0]      buffer;
   logic [LEVEL_BITS-1:0] level;
   logic [BEAT_BITS-1:0]  beats;
+  logic                  ready_q;
+  logic                  ready_next;
+  logic                  port_ready;      // drives the port only
   logic                  room;
   logic                  syndrome_open;
   logic                  syndrome_take;
@@ -58,16 +63,21 @@ module side_in #(
   logic [LEVEL_BITS-1:0] remaining;
   logic [LEVEL_BITS-1:0] level_next;
   logic [BEAT_BITS-1:0]  beats_next;
+  logic                  last_beat;
   logic [DEPTH-1:0]      shifted;
   logic [DEPTH-1:0]      placed;
   logic [DEPTH-1:0]      mask;
 
   // HANDSHAKE
-  assign syndrome_open = stage_n & ((phase_idle & enable) | (phase_syndrome & room));
+  // The syndrome ready output is set only after tvalid was seen high, so in every cycle in
+  // which it is high a beat moves, and the buffer can be written on the ready flop alone. A
+  // beat is never taken in two cycles in a row, which costs nothing because a beat holds more
+  // than two words.
+  assign syndrome_open = stage_n & ready_q;
   assign syndrome_take = syndrome_open & s_side_tvalid;
-  assign s_side_tready = syndrome_open | vector_take;
+  assign s_side_tready = stage_n & port_ready;
   assign frame_start   = syndrome_take & phase_idle;
-  assign insert        = syndrome_take | vector_take;
+  assign insert        = syndrome_open | vector_open;
 
   // GEARBOX
   // One word leaves in every cycle in which a whole word is held. A beat enters at the fill
@@ -89,15 +99,23 @@ module side_in #(
     end
   end
 
+  // The ready flop is only set in a cycle without a take, so its room check leaves the take out.
+  assign room = (remaining < LEVEL_BITS'(2 * WORD_UNITS)) & (beats < BEAT_BITS'(BEATS));
+
+  assign ready_next = s_side_tvalid & ~syndrome_take & ((phase_idle & enable) | (phase_syndrome & room));
+
+  // The port has a flop of its own, because the internal ready flops drive the buffer enables.
   always_ff @(posedge clk) begin
     if (rst) begin
-      level <= '0;
-      beats <= '0;
-      room  <= 1'b0;
+      level      <= '0;
+      beats      <= '0;
+      ready_q    <= 1'b0;
+      port_ready <= 1'b0;
     end else begin
-      level <= level_next;
-      beats <= beats_next;
-      room  <= (level_next < LEVEL_BITS'(2 * WORD_UNITS)) & (beats_next < BEAT_BITS'(BEATS));
+      level      <= level_next;
+      beats      <= beats_next;
+      ready_q    <= ready_next;
+      port_ready <= ready_next | vector_ready;
     end
   end
 
@@ -105,7 +123,8 @@ module side_in #(
   assign coefficients  = buffer[95:0];
 
   // FRAMING
-  assign framing_error = (syndrome_take & (s_side_tlast != (beats_next == BEAT_BITS'(BEATS))))
+  assign last_beat     = ~phase_idle & (beats == BEAT_BITS'(BEATS - 1));
+  assign framing_error = (syndrome_take & (s_side_tlast != last_beat))
                        | (vector_take & (s_side_tlast != vector_last));
 
 endmodule

@@ -4,18 +4,18 @@ module smp_in (
   input  logic [95:0] s_smp_tdata,
   input  logic        s_smp_tlast,
   output logic        s_smp_tready,
+  input  logic        vector_open,
   input  logic        vector_take,
   input  logic        vector_last,
   output logic [95:0] samples,
   output logic        framing_error
 );
 
-  // The ready output is the vector handshake itself, because a sample beat only moves together
-  // with its coefficient beat.
-  assign s_smp_tready = vector_take;
+  assign s_smp_tready = vector_open;
 
+  // Captured on the ready flop alone, which is high only while both tvalid inputs are.
   always_ff @(posedge clk) begin
-    if (vector_take) begin
+    if (vector_open) begin
       samples <= s_smp_tdata;
     end
   end
