@@ -50,8 +50,13 @@ module dec_out #(
   logic [BEAT_BITS-1:0]  beats;          // decision beats loaded in this frame
   logic                  status_sent;
   logic                  out_free;
-  logic                  beat_load;
-  logic                  status_load;
+  logic                  push_beat;
+  logic                  push_status;
+  logic                  push;
+  logic [63:0]           push_data;
+  logic [63:0]           skid_data;
+  logic                  skid_last;
+  logic                  skid_valid;
   logic                  column_take;
   logic [LEVEL_BITS-1:0] remaining;
   logic [DEPTH-1:0]      shifted;
@@ -63,10 +68,9 @@ module dec_out #(
   // GEARBOX
   assign column_ready = (level < LEVEL_BITS'(BEAT_UNITS)) & (columns != 7'd64);
   assign column_take  = column_valid & column_ready;
-  assign out_free     = ~tvalid_q | m_dec_tready;
-  assign beat_load    = out_free & (level >= LEVEL_BITS'(BEAT_UNITS));
-  assign remaining    = beat_load ? level - LEVEL_BITS'(BEAT_UNITS) : level;
-  assign shifted      = beat_load ? DEPTH'({64'd0, buffer} >> 64) : buffer;
+  assign push_beat    = ~skid_valid & (level >= LEVEL_BITS'(BEAT_UNITS));
+  assign remaining    = push_beat ? level - LEVEL_BITS'(BEAT_UNITS) : level;
+  assign shifted      = push_beat ? DEPTH'({64'd0, buffer} >> 64) : buffer;
   assign placed       = DEPTH'(column_bits) << (STEP * remaining);
   assign mask         = {DEPTH{1'b1}} << (STEP * remaining);
 
@@ -81,14 +85,26 @@ module dec_out #(
   // STATUS WORD
   assign status_word = {frame_number, 7'd0, error_layer, 7'd0, iterations_done, 10'd0,
                         table_dropped, framing, error_code};
-  assign status_load = out_free & ~status_sent & (beats == BEAT_BITS'(LANES)) & ~beat_load;
+  assign push_status = ~skid_valid & ~status_sent & (beats == BEAT_BITS'(LANES));
+  assign push        = push_beat | push_status;
+  assign push_data   = push_beat ? buffer[63:0] : status_word;
 
-  // OUTPUT REGISTER
+  // OUTPUT REGISTER AND SKID
+  // Beats are pushed on the skid flag alone, so m_dec_tready only reaches the output register.
+  assign out_free = ~tvalid_q | m_dec_tready;
+
   always_ff @(posedge clk) begin
-    if (beat_load) begin
-      m_dec_tdata <= buffer[63:0];
-    end else if (status_load) begin
-      m_dec_tdata <= status_word;
+    if (push) begin
+      skid_data <= push_data;
+      skid_last <= push_status;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free && skid_valid) begin
+      m_dec_tdata <= skid_data;
+    end else if (out_free && push) begin
+      m_dec_tdata <= push_data;
     end
   end
 
@@ -98,6 +114,7 @@ module dec_out #(
       columns     <= 7'd0;
       beats       <= '0;
       status_sent <= 1'b0;
+      skid_valid  <= 1'b0;
       tvalid_q    <= 1'b0;
       m_dec_tlast <= 1'b0;
     end else if (status_taken) begin
@@ -105,6 +122,7 @@ module dec_out #(
       columns     <= 7'd0;
       beats       <= '0;
       status_sent <= 1'b0;
+      skid_valid  <= 1'b0;
       tvalid_q    <= 1'b0;
       m_dec_tlast <= 1'b0;
     end else begin
@@ -112,20 +130,23 @@ module dec_out #(
       if (column_take) begin
         columns <= columns + 7'd1;
       end
-      if (beat_load) begin
+      if (push_beat) begin
         beats <= beats + 1'b1;
       end
-      if (status_load) begin
+      if (push_status) begin
         status_sent <= 1'b1;
       end
       if (out_free) begin
-        tvalid_q    <= beat_load | status_load;
-        m_dec_tlast <= status_load;
+        tvalid_q    <= skid_valid | push;
+        m_dec_tlast <= skid_valid ? skid_last : push_status;
+        skid_valid  <= 1'b0;
+      end else if (push) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
-  assign status_taken = m_dec_tvalid & m_dec_tlast & m_dec_tready;
+  assign status_taken = tvalid_q & m_dec_tlast & m_dec_tready;
   assign m_dec_tvalid = tvalid_q & stage_n;
 
 endmodule

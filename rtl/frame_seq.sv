@@ -4,7 +4,6 @@ module frame_seq #(
 ) (
   input  logic clk,
   input  logic rst,
-  input  logic stage_n,
   input  logic s_smp_tvalid,
   input  logic s_side_tvalid,
   input  logic frame_start,
@@ -81,7 +80,7 @@ module frame_seq #(
   // the octonion unit copies the captured vector, 16 cycles after the take.
   assign slot_free    = ~vector_take & (~slot_run | (slot >= 4'd14));
   assign vectors_left = (vectors != COUNT_BITS'(VECTORS)) & ~(vector_take & vector_last);
-  assign vector_open  = ready_q & stage_n;
+  assign vector_open  = ready_q;
   assign vector_take  = vector_open & s_smp_tvalid & s_side_tvalid;
   assign vector_last  = vectors == COUNT_BITS'(VECTORS - 1);
   assign oct_start    = slot_run & (slot == 4'd15);

@@ -169,7 +169,6 @@ module ldpc_dec #(
   ) u_frame_seq (
     .clk            (clk),
     .rst            (rst),
-    .stage_n        (stage_n),
     .s_smp_tvalid   (s_smp_tvalid),
     .s_side_tvalid  (s_side_tvalid),
     .frame_start    (frame_start),
@@ -194,6 +193,7 @@ module ldpc_dec #(
   // STREAM INPUTS
   smp_in u_smp_in (
     .clk           (fe_clk),
+    .stage_n       (stage_n),
     .s_smp_tdata   (s_smp_tdata),
     .s_smp_tlast   (s_smp_tlast),
     .s_smp_tready  (s_smp_tready),

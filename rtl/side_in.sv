@@ -73,7 +73,7 @@ module side_in #(
   // which it is high a beat moves, and the buffer can be written on the ready flop alone. A
   // beat is never taken in two cycles in a row, which costs nothing because a beat holds more
   // than two words.
-  assign syndrome_open = stage_n & ready_q;
+  assign syndrome_open = ready_q;
   assign syndrome_take = syndrome_open & s_side_tvalid;
   assign s_side_tready = stage_n & port_ready;
   assign frame_start   = syndrome_take & phase_idle;

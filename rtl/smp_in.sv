@@ -1,6 +1,7 @@
 // Sample stream input: vector capture and tlast check.
 module smp_in (
   input  logic        clk,
+  input  logic        stage_n,
   input  logic [95:0] s_smp_tdata,
   input  logic        s_smp_tlast,
   output logic        s_smp_tready,
@@ -11,7 +12,7 @@ module smp_in (
   output logic        framing_error
 );
 
-  assign s_smp_tready = vector_open;
+  assign s_smp_tready = stage_n & vector_open;
 
   // Captured on the ready flop alone, which is high only while both tvalid inputs are.
   always_ff @(posedge clk) begin
