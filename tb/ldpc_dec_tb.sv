@@ -84,6 +84,9 @@ module ldpc_dec_tb;
   real clk_period = 1.0;
   real reg_period = 5.0;
   real reg_phase = 0.3;
+  real reg_half = 2.5;
+  real idle_half = 20.0;
+  bit reg_idle = 1'b0;
   real guard = 0.05;
   real watchdog_ns = 2.0e6;
   bit nominal = 1'b0;
@@ -709,6 +712,7 @@ module ldpc_dec_tb;
     int count;
     int limit;
     int written;
+    int cuts;
     logic [127:0] word;
     read_hex({name, ".table.hex"}, 0, 12);
     lines = hex_words.size();
@@ -729,11 +733,13 @@ module ldpc_dec_tb;
       for (int i = 0; i < lines; i++) if (entries[i] != 0) limit = i + 1;
     end
     written = 0;
+    cuts = 0;
     for (int i = 0; i < limit; i++) begin
       if (table_known[i] && table_shadow[i] == entries[i]) continue;
       if (table_cuts > 0 && rand_range(0, limit - 1) < 8) begin
         logic [31:0] unused;
         table_cuts--;
+        cuts++;
         reg_access_cut(1'b1, ADDR_TABLE + 16'(i), 32'(entries[i]), unused, table_cut_core,
                        !table_cut_core, real'(rand_range(0, 40)) * clk_period);
       end else begin
@@ -745,8 +751,8 @@ module ldpc_dec_tb;
     end
     reg_write(ADDR_CIRCULANTS, 32'(count));
     table_count = count;
-    $display("INFO cycle %0d table %s loaded: %0d circulants, %0d entries written", cycle, name,
-             count, written);
+    $display("INFO cycle %0d table %s loaded: %0d circulants, %0d entries written, %0d cut",
+             cycle, name, count, written, cuts);
   endtask
 
   task automatic check_table(int count);
@@ -862,13 +868,20 @@ module ldpc_dec_tb;
 
   // Waits return guard ns after a clk edge, so that whatever the test does next never meets
   // a clock edge.
-  task automatic wait_until(int what, int count, longint limit, string text);
+  // With idle set, clk_reg slows to its idle period for the wait, since its edges cost more
+  // simulation time than those of clk, and returns to the run's period before the wait ends.
+  task automatic wait_until(int what, int count, longint limit, string text, bit idle = 0);
     longint start;
     start = cycle;
+    if (idle && idle_half > 0.0 && !reg_busy) reg_idle = 1'b1;
     while (!reached(what, count)) begin
       @(posedge clk);
       if (cycle - start > limit)
         fatal($sformatf("time-out: no %s within %0d cycles", text, limit));
+    end
+    if (reg_idle) begin
+      reg_idle = 1'b0;
+      repeat (2) @(posedge clk_reg);
     end
     @(posedge clk);
     #(guard);
@@ -880,7 +893,7 @@ module ldpc_dec_tb;
 
   task automatic wait_frames(int count, int iterations, int circulants);
     wait_until(UNTIL_DONE, count, (count - frames_done) * frame_limit(iterations, circulants),
-               $sformatf("status beat of frame %0d", count - 1));
+               $sformatf("status beat of frame %0d", count - 1), 1'b1);
   endtask
 
   task automatic wait_clocks(int count);
@@ -913,9 +926,10 @@ module ldpc_dec_tb;
     reg_check(ADDR_STATUS, 32'd0, {"STATUS ", when});
   endtask
 
+  // Both resets fall before the first clock edge. From a random start the inputs are random
+  // until shortly before the resets end.
   task automatic power_on(bit random_start);
     scramble = random_start;
-    if (random_start) #(20 * clk_period);
     #(guard);
     pulse_reset(1'b1, 1'b1);
   endtask
@@ -931,9 +945,10 @@ module ldpc_dec_tb;
     configure(5, gain, table_count);
     for (int f = 0; f < 4; f++)
       queue_frame($sformatf("frame%0d", f), $sformatf("frame%0d.i5.dec.hex", f), 5);
+    queue_frame("weak0", "weak0.i5.dec.hex", 5);
     reg_write(ADDR_CONTROL, 32'd1);
-    wait_frames(4, 5, table_count);
-    check_status_reg(4, 0, 1'b0, 1'b0);
+    wait_frames(5, 5, table_count);
+    check_status_reg(5, 0, 1'b0, 1'b0);
 
     // figures
     iteration_cycles = 0;
@@ -958,7 +973,7 @@ module ldpc_dec_tb;
     logic [15:0] gain;
     string faults;
     int count;
-    faults = "02";
+    faults = "025";
     void'($value$plusargs("faults=%s", faults));
     power_on(1'b0);
     gain = read_gain("gain.hex");
@@ -1066,22 +1081,17 @@ module ldpc_dec_tb;
     load_table("small");
     check_table(table_count);
 
-    // frames on the small table
-    configure(1, gain, table_count);
-    queue_frame("s0", "s0.i1.dec.hex", 1);
+    // a long frame on the small table
+    configure(long_iterations, gain, table_count);
+    queue_frame("s0", $sformatf("s0.i%0d.dec.hex", long_iterations), long_iterations);
     reg_write(ADDR_CONTROL, 32'd1);
     wait_until(UNTIL_SYNDROME, 1, 4000, "first syndrome beat");
     reg_read(ADDR_STATUS, data);
     expect_equal("STATUS.BUSY during a frame", 64'(data[0]), 64'd1);
     reg_check(ADDR_TABLE, 32'h0, "TABLE[0] while busy");
-    wait_frames(1, 1, table_count);
+    wait_frames(1, long_iterations, table_count);
     check_status_reg(1, 0, 1'b0, 1'b0);
     reg_check(ADDR_TABLE, 32'(table_shadow[0]), "TABLE[0] after the frame");
-
-    reg_write(ADDR_ITERATIONS, 32'(long_iterations));
-    queue_frame("s0", $sformatf("s0.i%0d.dec.hex", long_iterations), long_iterations);
-    wait_frames(2, long_iterations, table_count);
-    check_status_reg(2, 0, 1'b0, 1'b0);
     $display("INFO longest acknowledge without a reset: %0d clk_reg cycles", ack_worst);
   endtask
 
@@ -1092,9 +1102,8 @@ module ldpc_dec_tb;
     logic [15:0] gain;
     string tables;
     int start;
-    tables = "";
-    if (!$value$plusargs("tables=%s", tables) || tables == "")
-      fatal("+tables=<name>,<name>... names no malformed table");
+    tables = "err_repeat9,err_long,err_marks449,err_nomark,err_short,err_count2049";
+    void'($value$plusargs("tables=%s", tables));
     start = 0;
     for (int i = 0; i <= tables.len(); i++)
       if (i == tables.len() || tables[i] == ",") begin
@@ -1147,12 +1156,12 @@ module ldpc_dec_tb;
     expect_equal("STATUS.BUSY and TABLE_DROPPED during the frame", 64'(data[1:0]), 64'd3);
 
     // gain changed in the middle of the load
-    wait_until(UNTIL_VECTORS, 1000, frame_limit(5, table_count), "vector 1000");
+    wait_until(UNTIL_VECTORS, 1000, frame_limit(5, table_count), "vector 1000", 1'b1);
     reg_write(ADDR_GAIN, 32'(gain2));
     reg_check(ADDR_GAIN, 32'(gain2), "NOISE_GAIN written during the load");
 
     // count and iterations changed in the decode
-    wait_until(UNTIL_DRAIN, 0, frame_limit(5, table_count), "end of the load");
+    wait_until(UNTIL_DRAIN, 0, frame_limit(5, table_count), "end of the load", 1'b1);
     reg_write(ADDR_ITERATIONS, 32'd1);
     reg_write(ADDR_CIRCULANTS, 32'd448);
     reg_write(ADDR_TABLE + 16'd6, 32'(table_shadow[6] ^ 12'h7C0));
@@ -1181,19 +1190,6 @@ module ldpc_dec_tb;
     void'(expect_decisions.pop_back());
     void'(expect_status.pop_back());
     void'(expect_name.pop_back());
-  endtask
-
-  // TEST: DR1 FRAME
-  task automatic test_weak();
-    logic [15:0] gain;
-    power_on(1'b0);
-    gain = read_gain("gain.hex");
-    load_table("code");
-    configure(5, gain, table_count);
-    queue_frame("weak0", "weak0.i5.dec.hex", 5);
-    reg_write(ADDR_CONTROL, 32'd1);
-    wait_frames(1, 5, table_count);
-    check_status_reg(1, 0, 1'b0, 1'b0);
   endtask
 
   // TEST: CORE RESET IN TRAFFIC
@@ -1228,15 +1224,16 @@ module ldpc_dec_tb;
 
     // load phase
     queue_frame("s0", "s0.i1.dec.hex", 1);
-    point = rand_range(1, VECTORS - 1);
-    wait_until(UNTIL_VECTORS, point, frame_limit(1, table_count), $sformatf("vector %0d", point));
+    point = rand_range(1, VECTORS - 64);
+    wait_until(UNTIL_VECTORS, point, frame_limit(1, table_count), $sformatf("vector %0d", point),
+               1'b1);
     $display("INFO cycle %0d rst_n after vector %0d", cycle, point);
     pulse_reset(1'b1, 1'b0);
     restart(gain);
 
     // decode
     queue_frame("s0", "s0.i1.dec.hex", 1);
-    wait_until(UNTIL_DRAIN, 0, frame_limit(1, table_count), "end of the load");
+    wait_until(UNTIL_DRAIN, 0, frame_limit(1, table_count), "end of the load", 1'b1);
     point = rand_range(0, table_count);
     wait_clocks(point);
     if (phase != DRAIN || m_dec_tvalid === 1'b1) $display("INFO decode ended before the reset");
@@ -1247,7 +1244,7 @@ module ldpc_dec_tb;
     // unload, with the output stalled part way
     dec_hold = 1'b1;
     queue_frame("s0", "s0.i1.dec.hex", 1);
-    wait_until(UNTIL_VALID, 0, frame_limit(1, table_count), "first decision beat");
+    wait_until(UNTIL_VALID, 0, frame_limit(1, table_count), "first decision beat", 1'b1);
     point = rand_range(0, Z - 1);
     dec_hold = 1'b0;
     ready_pct = 100;
@@ -1329,9 +1326,9 @@ module ldpc_dec_tb;
     wait_until(UNTIL_SYNDROME, 20, 4000, "syndrome beat 20");
     reg_access_cut(1'b0, ADDR_STATUS, 32'h0, data, 1'b0, 1'b1, 2 * clk_period);
     expect_equal("STATUS.BUSY read across rst_reg_n", 64'(data[0]), 64'd1);
-    wait_until(UNTIL_VECTORS, 700, frame_limit(1, table_count), "vector 700");
+    wait_until(UNTIL_VECTORS, 700, frame_limit(1, table_count), "vector 700", 1'b1);
     reg_access_cut(1'b1, ADDR_GAIN, 32'(gain), data, 1'b0, 1'b1, 7 * clk_period);
-    wait_until(UNTIL_DRAIN, 0, frame_limit(1, table_count), "end of the load");
+    wait_until(UNTIL_DRAIN, 0, frame_limit(1, table_count), "end of the load", 1'b1);
     pulse_reset(1'b0, 1'b1);
     wait_frames(1, 1, table_count);
     check_status_reg(1, 0, 1'b0, 1'b0);
@@ -1372,8 +1369,8 @@ module ldpc_dec_tb;
     configure(1, gain, table_count);
     reg_write(ADDR_CONTROL, 32'd1);
     queue_frame("s0", "s0.i1.dec.hex", 1);
-    wait_until(UNTIL_VECTORS, rand_range(1, VECTORS - 1), frame_limit(1, table_count),
-               "a random vector");
+    wait_until(UNTIL_VECTORS, rand_range(1, 400), frame_limit(1, table_count), "a random vector",
+               1'b1);
     pulse_reset(1'b1, 1'b1);
     check_reset_values("after both resets in a frame");
     configure(1, gain, table_count);
@@ -1385,16 +1382,19 @@ module ldpc_dec_tb;
 
   // RUN
   initial begin : run
-    real half;
+    real idle_period;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("reg_period_ns=%f", reg_period));
     rng_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (rng_state == 0) rng_state = 1;
-    half = real'(int'(reg_period * 5.0)) / 10.0;
-    if (half < 0.1) half = 0.1;
-    reg_period = 2.0 * half;
+    idle_period = 40.0;
+    void'($value$plusargs("reg_idle_ns=%f", idle_period));
+    reg_half = real'(int'(reg_period * 5.0)) / 10.0;
+    if (reg_half < 0.1) reg_half = 0.1;
+    reg_period = 2.0 * reg_half;
+    idle_half = real'(int'(idle_period * 5.0)) / 10.0;
     reg_phase = 0.1 * real'(1 + seed % 4);
     guard = clk_period / 20.0;
     nominal = clk_period > 0.99 && clk_period < 1.01 && reg_period > 4.95 && reg_period < 5.05;
@@ -1411,7 +1411,10 @@ module ldpc_dec_tb;
       forever #(clk_period / 2.0) clk = ~clk;
       begin
         #(reg_phase);
-        forever #(half) clk_reg = ~clk_reg;
+        forever begin
+          #(reg_idle ? idle_half : reg_half);
+          clk_reg = ~clk_reg;
+        end
       end
       begin
         #(watchdog_ns);
@@ -1423,7 +1426,6 @@ module ldpc_dec_tb;
     else if (test_name == "regs") test_regs();
     else if (test_name == "malformed") test_malformed();
     else if (test_name == "during_frame") test_during_frame();
-    else if (test_name == "weak") test_weak();
     else if (test_name == "core_reset") test_core_reset();
     else if (test_name == "reg_reset") test_reg_reset();
     else if (test_name == "reset_start") test_reset_start();

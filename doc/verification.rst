@@ -1,0 +1,260 @@
+ldpc_dec verification
+=====================
+
+The top-level testbench ``tb/ldpc_dec_tb.sv`` drives ``ldpc_dec`` at its ports and checks it
+against :doc:`interface`, :doc:`plan` and the case files in ``tests/cases``, which the model
+writes. The block is instantiated once as ``dut`` with ``LANES`` at 32. The bench uses no DPI,
+writes no file and never looks inside the design, so the same runs serve RTL, gate-level and
+mutant simulation. Verilator builds it with ``--binary --timing``, and every run is one entry
+of plusargs, started from the project root with ``+period_ns`` appended.
+
+``make bench`` builds into ``build/bench/obj`` and runs every entry, three at a time, with a
+log per run in ``build/bench/logs``. The entries and RTL files are taken from
+``design.json``, so that the sign-off and the make target run the same thing. ``make
+bench-icarus`` is a four-state smoke run of the reset test.
+
+Testbench
+---------
+
+Two stream masters take beats from queues. The side master sends the syndrome beats and then
+the coefficient beats of each frame on ``s_side``, and the sample master sends the vectors on
+``s_smp``. A master keeps its beat while ``tvalid`` is high and ``tready`` low, as AXI4-Stream
+requires, and drives random data and ``tlast`` whenever ``tvalid`` is low. Runs with stalls add
+random gaps of 0 to 39 cycles before a beat, random ``m_dec_tready`` and a hold that offers one
+input of a vector alone for 48 cycles. The register master runs the four-phase handshake on
+``clk_reg`` and randomizes the address, data and write flag while ``reg_req`` is low.
+
+Each queued frame carries its expected output: the 32 decision beats from the case file (zero
+for a table error) and the status word. We build the status word from the specification as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - expected value
+   * - code, layer
+     - 0 and 0, or the ``expect.hex`` values of a malformed table
+   * - framing
+     - 1 only in a frame where the bench misplaces a ``tlast``
+   * - dropped
+     - 1 only in the frame during which a table write was issued
+   * - iterations completed
+     - the latched ``ITERATIONS``, or 0 for a table error (all are found in the first
+       iteration)
+   * - frame number
+     - the count of status beats accepted since the last core reset
+
+The monitors below run in every cycle of every run, from the moment a reset has acted. A
+failure prints ``BENCH FAIL`` with the cycle, the time and what was expected and seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - stream phases
+     - ``s_smp_tready`` only in the load phase; ``s_side_tready`` only in the syndrome and load
+       phases, and between frames only while ``CONTROL.ENABLE`` is set; neither from the last
+       vector to the acceptance of the status beat (that cycle included)
+   * - vector transfer
+     - both ready outputs equal in the load phase and high only when both ``tvalid`` inputs
+       are; two vectors at least 16 cycles apart
+   * - output stream
+     - ``m_dec_tvalid`` only after the frame's last vector; a stalled beat and its ``tlast``
+       held until accepted; 32 decision beats without ``tlast``, then the status beat with it;
+       every beat equal to its expected value
+   * - register handshake
+     - ``reg_ack`` rises only on a request and falls only after ``reg_req`` has; ``reg_rdata``
+       stable while ``reg_ack`` is high; acknowledge within 16 ``clk_reg`` cycles of the
+       request, or within 24 of a reset release when a reset cut the access or ended less
+       than 8 cycles before it
+   * - resets
+     - ready outputs and ``m_dec_tvalid`` low while ``rst_n`` is low, also 0.025 ns after it
+       falls; ``reg_ack`` low while either reset is low; no X on the handshake outputs, nor on
+       ``m_dec_tdata`` while valid
+   * - time-outs
+     - every wait has a cycle limit and every run a watchdog; either ends the run with
+       ``BENCH FAIL``
+   * - case files
+     - a missing file, a line that is not one hex word, a word too wide or a wrong line count
+       ends the run with ``BENCH FAIL``
+
+The acknowledge bound of 24 cycles adds the 8 cycles within which the port must be ready
+after a reset to the 16 cycles of an access. Both bounds are checked only when ``clk`` runs at
+1.0 ns and ``clk_reg`` at 5.0 ns, since the specification gives them at nominal periods. At
+other periods a hang is still caught after 400 ``clk_reg`` cycles.
+
+Clocks and resets
+-----------------
+
+``clk`` toggles every half ``+period_ns``. ``clk_reg`` runs at ``+reg_period_ns`` (5.0 ns
+unless set) from a phase of 0.1 to 0.4 ns chosen by the seed. Runs that load the 1,536-entry
+code table or several tables use 1.2 ns, and the core reset run 1.8 ns, as listed below. A
+table load is about 1,500 register accesses, and on the simulator a ``clk_reg`` edge costs
+about twice a ``clk`` edge, so the faster register clock roughly halves the load time.
+
+For the same reason ``clk_reg`` slows to a 40 ns period (``+reg_idle_ns``) while the bench
+waits for a frame and has no access outstanding. The wait returns only after two edges at the
+run's own period, so no access and no reset pulse sees the slow clock.
+
+Every reset pulse is exactly at the minimum length: it is released 0.05 ns after the later of
+the 16th ``clk`` and the 8th ``clk_reg`` rising edge seen while it is low. At 5.0 ns the
+``clk_reg`` count decides (40 ns), and at 1.8 ns the ``clk`` count does (16 ns). Both clocks
+toggle on a 0.1 ns grid and every bench input, reset included, changes 0.05 ns after an edge,
+so nothing the bench drives meets a clock edge.
+
+Runs
+----
+
+Times are single runs on this machine with the default Verilator build, against the RTL named
+under Results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 14 8
+
+   * - run
+     - what it checks
+     - finding
+     - time (s)
+   * - ``+test=workload +reg_period_ns=1.2``
+     - Code table, gain G, 5 iterations. Frames 0 to 3 back to back with both inputs always
+       valid and ``m_dec_tready`` high, every beat against ``frameN.i5``; then frame weak0, whose
+       core LLRs are mostly 0 and ±1, bit for bit against ``weak0.i5``. ``STATUS`` after.
+       Prints the figures.
+     - DR1, DR3, DR11, R2
+     - 8.0
+   * - ``+test=stalls +seed=1 +reg_period_ns=1.2``
+     - Small table, 1 iteration, three s0 frames with random gaps on both inputs, random
+       ``m_dec_tready`` and random bits 127:96 in the coefficient beats. The first frame also
+       offers vector 100's sample without its coefficient beat for 48 cycles, and vector 200's
+       coefficient beat without its sample. The second has ``tlast`` on syndrome beat 55 as
+       well, and the third no ``tlast`` on the last sample beat; both must raise only the
+       framing flag. ``+faults=`` picks other ``tlast`` faults.
+     - DR11
+     - 3.9
+   * - ``+test=regs``
+     - At nominal clocks. ID, reset values, every RW register read back with patterns, unused
+       bits, STATUS W1C of ``BAD_WRITE`` (and that writing 0 or RO bits does nothing),
+       ``ITERATIONS`` 1, 50, 500, 341 and 170 accepted and 0, 501 and 511 refused with the
+       value kept, eight unused addresses reading 0 and ignoring writes, TABLE words 1024 and
+       2047, the small table written and read back. Then s0 at 50 iterations against
+       ``s0.i50``, with ``STATUS.BUSY`` and a TABLE read returning 0 during it.
+       ``+long=500`` runs s0 at 500 iterations instead.
+     - 
+     - 3.9
+   * - ``+test=malformed +reg_period_ns=1.2``
+     - Six malformed tables in turn, each with an s0 frame: status code and layer, zero
+       decision beats, 33 beats with ``tlast`` on the last, 0 iterations, ``STATUS[7:4]``.
+       Tables err_repeat9 (code 1 ahead of 2), err_long, err_marks449, err_nomark, err_short
+       and err_count2049; ``+tables=`` names others. Then the small table and s0 against
+       ``s0.i1``.
+     - DR4
+     - 6.5
+   * - ``+test=during_frame +reg_period_ns=1.2``
+     - Frame 0 at 5 iterations with gain G, 1,536 circulants. During it: a TABLE write in the
+       syndrome phase and another in the decode, both acknowledged; a TABLE read returning 0;
+       ``NOISE_GAIN`` set to G2 at vector 1000; ``ITERATIONS`` 1 and ``CIRCULANTS`` 448 in the
+       decode, read back. The frame must match ``frame0.i5`` with status bit 5 set, and after
+       it ``TABLE_DROPPED`` is set and both table words are unchanged. With count and
+       iterations restored, the next frame must match ``frame0.i5.g2``. ``ENABLE`` is cleared
+       during that frame, which must complete, and a third frame offered after it must not
+       start within 2,000 cycles.
+     - DR7
+     - 3.8
+   * - ``+test=core_reset +seed=1 +reg_period_ns=1.8``
+     - The small table written with ``rst_n`` cutting random writes, then read back whole.
+       ``rst_n`` alone during the syndrome phase, the load, the decode and the unload (with the
+       output stalled after a random number of beats), each followed by an access in the first
+       ``clk_reg`` cycle after release and a check of every reset value. The table is kept, and
+       a last s0 frame must match ``s0.i1`` with frame number 0.
+     - DR5, R3, R5
+     - 3.5
+   * - ``+test=reg_reset +seed=2``
+     - At nominal clocks. ``rst_reg_n`` alone asserted at every 1 ns step across a whole
+       access, then ``rst_n`` alone and both together at 3 ns steps; each point cuts a write
+       and a read of ``NOISE_GAIN``, and the next access starts in the first cycle after
+       release. The outcome must be that of one access (see below). Then the small table
+       written with ``rst_reg_n`` cutting writes, and an s0 frame with ``rst_reg_n`` pulses
+       in its syndrome phase, load and decode that must match ``s0.i1``, with the registers
+       kept.
+     - DR6, R3, R5
+     - 3.4
+   * - ``+test=reset_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
+     - Every flop and memory from a random value, and every input random before and during
+       the first reset. Then ID in the first ``clk_reg`` cycle after it and every reset value;
+       a write cut by both resets; a write raised while ``rst_reg_n`` and then ``rst_n`` are
+       low, performed after both end; both resets in a frame; a last s0 frame against
+       ``s0.i1``.
+     - DR5, DR6
+     - 1.7 (without the random state)
+
+The outcome of a cut access follows from the interface. A write cut by ``rst_reg_n`` alone
+leaves the written value, since it is performed once or twice. A write cut by ``rst_n`` leaves
+the written value when ``reg_req`` was still high at the release, because it is then performed
+again, and the reset value otherwise. A cut read returns the register's value, or its reset
+value when ``rst_n`` cut it and ``reg_req`` was still high at the release.
+
+Figures
+-------
+
+The workload run prints three figures.
+
+- ``iteration_cycles`` is the largest, over frames 0 to 3, of the cycles from the last vector
+  accepted to the first decision beat valid, divided by the 5 iterations and rounded up. The
+  pipeline fill and drain, the last posterior writes and the reads of the first output column
+  all count against the decoder, so the figure is conservative.
+- ``iterations`` is 5.
+- ``frame_cycles`` is the larger of the frame 1 and frame 2 starts to the next start, a start
+  being the cycle in which the first syndrome beat is accepted.
+
+The locked goals take ``iteration_cycles`` / 1536 as cycles per circulant and
+``frame_cycles`` + 195 x ``iteration_cycles`` as the 200-iteration frame.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - goal
+   * - ``iteration_cycles``
+     - 3,276 (2.13 cycles per circulant)
+     - 2.4 x 1,536 = 3,686
+   * - ``frame_cycles``
+     - 49,514
+     - 
+   * - 200-iteration frame
+     - 49,514 + 195 x 3,276 = 688,334
+     - 800,000
+
+Every run passes except the random-state start. There the RTL assertions in ``dec_ctrl``
+(message write queue overflow, or an edge stack entry overwritten) fire at 1.0 ns from the
+random state while ``rst_n`` has been low since 0.05 ns, and stop the simulation. The run stays
+in the list as a miss until the assertions are held off during reset. The same run without
+the random state passes.
+
+The runs take 34.7 s together, against 40 s.
+
+Not checked
+-----------
+
+- Frames at 500 iterations (``s0.i500``) and frame 0 at 1 and 50 iterations are left out for
+  time. ``+test=regs +long=500`` runs the first by hand (about 17 s).
+- Three malformed tables (err_repeat, err_marks447, err_count0) are left out for time; their
+  codes and detection points are each covered by another table.
+- Only two ``tlast`` faults run by default (an extra one on the syndrome, a missing one on the
+  samples). Missing on the syndrome, on the coefficients, and extra on the samples or
+  coefficients are in the bench as ``+faults=1``, ``3``, ``4`` and ``6``.
+- A STATUS W1C in the cycle in which the block sets the same bit, and a table write in the
+  cycle of a frame's first syndrome beat, need cycle alignment across the two clock domains
+  that the port does not offer. Neither is checked.
+- The stream ready outputs within 8 cycles of a core reset are not checked, because
+  ``ENABLE`` is 0 after that reset and the block must not take a frame then.
+- Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is held at 0 and not checked.
+- Code 3 cannot be written at Z = 32, so no table has it.
+- The RTL's own assertions (13-cycle return, stack overwrite) run in every simulation; the
+  bench does not restate them.
