@@ -81,7 +81,8 @@ bench: $(BENCH_BIN)
 bench-icarus: $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_MODELS)
 	@mkdir -p $(BENCH_DIR)/icarus
 	iverilog -g2012 -o $(BENCH_DIR)/icarus/$(BENCH_TOP).vvp -s $(BENCH_TOP) \
-	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/icarus/build.log 2>&1 \
+	  || { grep -m 20 'error' $(BENCH_DIR)/icarus/build.log; exit 1; }
 	vvp -n $(BENCH_DIR)/icarus/$(BENCH_TOP).vvp +test=reset_start +seed=3 +quick \
 	  +period_ns=$(BENCH_PERIOD_NS) | tee $(BENCH_DIR)/icarus/reset_start.log
 	@grep -v '^- ' $(BENCH_DIR)/icarus/reset_start.log | grep -v 'finish called' | tail -n 1 \

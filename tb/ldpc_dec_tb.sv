@@ -145,6 +145,11 @@ module ldpc_dec_tb;
     finish_run();
   endfunction
 
+  // An X or Z anywhere makes the XOR reduction X.
+  function automatic bit unknown(logic [127:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
   function automatic void expect_equal(string what, logic [63:0] seen, logic [63:0] expected);
     checks++;
     if (seen !== expected) fail($sformatf("%s: expected %0h, seen %0h", what, expected, seen));
@@ -388,9 +393,9 @@ module ldpc_dec_tb;
       beat_misses = 0;
       out_pending = 1'b0;
     end else if (judge) begin
-      if ($isunknown({s_smp_tready, s_side_tready, m_dec_tvalid}))
+      if (unknown({s_smp_tready, s_side_tready, m_dec_tvalid}))
         fail("unknown value on a stream handshake output");
-      if (m_dec_tvalid === 1'b1 && $isunknown({m_dec_tdata, m_dec_tlast}))
+      if (m_dec_tvalid === 1'b1 && unknown({m_dec_tdata, m_dec_tlast}))
         fail("unknown value on m_dec_tdata or m_dec_tlast while valid");
       side_fire = s_side_tvalid && s_side_tready;
       smp_fire = s_smp_tvalid && s_smp_tready;
@@ -522,7 +527,7 @@ module ldpc_dec_tb;
       if (rst_n !== 1'b1 || rst_reg_n !== 1'b1) begin
         if (reg_ack !== 1'b0) fail("reg_ack not low while a reset is asserted");
       end else begin
-        if ($isunknown(reg_ack)) fail("unknown value on reg_ack");
+        if (unknown(reg_ack)) fail("unknown value on reg_ack");
         if (reg_ack === 1'b1 && prev_ack !== 1'b1 && prev_req !== 1'b1)
           fail("reg_ack rose without a request");
         if (reg_ack === 1'b0 && prev_ack === 1'b1 && prev_req === 1'b1)
