@@ -552,8 +552,9 @@ module ldpc_dec_tb;
   end
 
   // RESETS
-  // Reset edges fall guard ns after a clock edge. Both clocks toggle on a 0.1 ns grid, so no
-  // reset edge meets a clock edge and every pulse spans an exact number of edges.
+  // Resets, like every other input, change guard ns after a clock edge. Both clocks toggle
+  // on a 0.1 ns grid, so no input change meets a clock edge and every pulse spans an exact
+  // number of edges.
   bit req_at_release = 1'b0;
   bit control_in_flight = 1'b0;
   bit reg_busy = 1'b0;
@@ -872,9 +873,9 @@ module ldpc_dec_tb;
   endfunction
 
   // Waits return guard ns after a clk edge, so that whatever the test does next never meets
-  // a clock edge.
-  // With idle set, clk_reg slows to its idle period for the wait, since its edges cost more
-  // simulation time than those of clk, and returns to the run's period before the wait ends.
+  // a clock edge. With idle set, clk_reg slows to its idle period for the wait, because its
+  // edges cost more simulation time than those of clk, and is back at the run's period
+  // before the wait ends.
   task automatic wait_until(int what, int count, longint limit, string text, bit idle = 0);
     longint start;
     start = cycle;
@@ -1181,7 +1182,7 @@ module ldpc_dec_tb;
     reg_write(ADDR_STATUS, 32'h0000_0002);
     check_status_reg(1, 0, 1'b0, 1'b0);
 
-    // the next frame takes the new gain; ENABLE cleared while it runs
+    // next frame with the new gain, ENABLE cleared while it runs
     reg_write(ADDR_ITERATIONS, 32'd5);
     reg_write(ADDR_CIRCULANTS, 32'(table_count));
     queue_frame("frame0", "frame0.i5.g2.dec.hex", 5);
@@ -1262,7 +1263,7 @@ module ldpc_dec_tb;
     dec_hold = 1'b0;
     restart(gain);
 
-    // a whole frame after all that
+    // full frame after the resets
     queue_frame("s0", "s0.i1.dec.hex", 1);
     wait_frames(frames_done + 1, 1, table_count);
     check_status_reg(1, 0, 1'b0, 1'b0);
@@ -1319,7 +1320,7 @@ module ldpc_dec_tb;
     reset_sweep(1'b1, 1'b1, span, 3 * clk_period);
     check_reset_values("after the sweeps");
 
-    // table load cut by register resets; the frame below needs every entry intact
+    // table load cut by register resets, checked by the frame below
     table_cuts = 3;
     table_cut_core = 1'b0;
     load_table("small");
