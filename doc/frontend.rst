@@ -300,7 +300,8 @@ The unit benches run with Verilator 5.046 (``--binary --timing``) and Icarus 13,
        model, bit for bit, over 64 Z vectors with 360 planted ones (N = 0, G >= N, 960 rounding
        ties, full-scale inputs); decisions after 2 and 3 iterations and both status words
        against the model; a table write and read dropped during a frame; ``ITERATIONS``
-       latched at frame start; ``STATUS``; vectors never closer than 16 cycles
+       latched at frame start; ``STATUS``; a misplaced syndrome ``tlast`` setting only the
+       framing bit; vectors never closer than 16 cycles
      - pass
    * - ``top_reg_tb``, ``clk_reg`` half period 2.5 and 2.37 ns
      - register map and reset values, ``ITERATIONS`` range and ``BAD_WRITE``, W1C, table while
@@ -320,6 +321,12 @@ At full rate the syndrome phase takes 225 cycles and the load phase 32,797 cycle
 The Icarus bench no longer elaborates with the current ``dec_ctrl.sv`` (lines 850 to 855 assign
 whole unpacked arrays, which Icarus 13 rejects). It passes with a behavioural stand-in for
 ``dec_core`` and passed with the earlier ``dec_ctrl.sv``.
+
+The top-level bench (``tb/ldpc_dec_tb.sv``) was also run on this RTL with all of ``rtl/``. Eight
+of its nine runs pass (workload, stalls, regs, malformed, during_frame, core_reset, reg_reset,
+reset_start). The ninth, ``test=weak``, fails at cycle 0 because the bench does not know that
+test yet. The workload run printed 3,276 cycles per iteration (2.13 per circulant) and 49,514
+cycles per frame at 5 iterations, which gives 688,334 cycles for a 200-iteration frame.
 
 Not covered here: ``scan_en`` and ``test_mode`` at 1, gate-level simulation, Z = 28 and 30 in
 ``top_fe_tb`` (Z = 30 passed with a stand-in core before the real one was wired), and a frame

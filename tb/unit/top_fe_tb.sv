@@ -127,7 +127,7 @@ module top_fe_tb;
   // STREAMS
   // Inputs change just after the rising edge and the handshake is sampled at the falling edge.
   // A tvalid that is up stays up until its beat moves, as AXI4-Stream requires.
-  task automatic drive_syndrome();
+  task automatic drive_syndrome(input int wrong_last);
     int  beat;
     bit  taken;
     @(posedge clk);
@@ -136,7 +136,7 @@ module top_fe_tb;
     while (beat < BEATS) begin
       s_side_tvalid = s_side_tvalid || full_rate || (($urandom % 8) != 0);
       s_side_tdata  = syn_mem[beat];
-      s_side_tlast  = beat == BEATS - 1;
+      s_side_tlast  = (beat == BEATS - 1) != (beat == wrong_last);
       @(negedge clk);
       taken = s_side_tvalid && s_side_tready;
       @(posedge clk);
@@ -271,7 +271,8 @@ module top_fe_tb;
 
   // TEST
   // Two frames back to back. During the first, a table write is dropped, a table read returns 0
-  // and ITERATIONS is changed for the second frame.
+  // and ITERATIONS is changed for the second frame. The second has a tlast in the middle of its
+  // syndrome, which must set only the framing bit.
   initial begin
     logic [31:0] data;
     logic [63:0] want;
@@ -308,7 +309,7 @@ module top_fe_tb;
     repeat (10) @(posedge clk);
     fork
       begin
-        drive_syndrome();
+        drive_syndrome(-1);
         drive_vectors();
       end
       begin
@@ -326,7 +327,7 @@ module top_fe_tb;
     reg_access(1'b1, 16'h0005, 32'h0000_0002, data);
     expect_read(16'h0005, 32'h0001_0000);
 
-    drive_syndrome();
+    drive_syndrome(BEATS / 2);
     drive_vectors();
     wait_status(2);
     expect_read(16'h0005, 32'h0002_0000);
@@ -336,7 +337,7 @@ module top_fe_tb;
       $display("ERROR first status %h, want %h", status[0], want);
       errors++;
     end
-    want = (64'd1 << 48) | (64'(frame_mem[3]) << 16);
+    want = (64'd1 << 48) | (64'(frame_mem[3]) << 16) | 64'h10;
     if (statuses != 2 || status[1] !== want) begin
       $display("ERROR second status %h, want %h", status[1], want);
       errors++;
