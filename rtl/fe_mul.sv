@@ -6,23 +6,22 @@ module fe_mul (
   output logic signed [23:0] product
 );
 
-  // Rows 0 to 11 are a 2^j where b[j] is set. Bit 12 of b weighs -2^12, so its row holds the
-  // inverted multiplicand and row 13 the +1 that completes the negation.
+  // Rows are 12 bits wide instead of sign-extended. The row of b[j] holds a with its sign bit
+  // inverted, which adds 2^(11+j). The row of the sign bit of b holds a with the other 11 bits
+  // inverted, which is -a less 1 plus 2^11. The constant row 0x001800 takes all of these
+  // offsets back modulo 2^24.
   logic [13:0][23:0] rows;
   logic [23:0]       row_sum;
   logic [23:0]       row_carry;
   logic [23:0]       sum_q;
   logic [23:0]       carry_q;
-  logic [23:0]       extended;
   logic [23:0]       total;
 
-  assign extended = {{12{a[11]}}, a};
-
   for (genvar j = 0; j < 12; j++) begin : g_row
-    assign rows[j] = b[j] ? extended << j : '0;
+    assign rows[j] = 24'({~(b[j] & a[11]), b[j] ? a[10:0] : 11'd0}) << j;
   end
-  assign rows[12] = b[12] ? ~extended << 12 : '0;
-  assign rows[13] = b[12] ? 24'h001000 : '0;
+  assign rows[12] = 24'({b[12] & a[11], b[12] ? ~a[10:0] : 11'h7ff}) << 12;
+  assign rows[13] = 24'h001800;
 
   // PARTIAL PRODUCTS TO CARRY-SAVE
   fe_csa #(
