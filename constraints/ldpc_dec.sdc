@@ -42,61 +42,48 @@ if {$mode eq "func"} {
 }
 
 # PORT ELECTRICALS
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
 # PORT DELAYS
+# The interface budgets hold in func. In shift every port gets a fifth of the 10 ns
+# period, and in func the scan ports get a fifth of their chain's clock period.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set reg_edge [at_mean_arrival clk_reg]
-
-set samples_in [get_ports {s_smp_tdata[*] s_smp_tvalid s_smp_tlast}]
-set_input_delay {*}$core_edge -max 400 $samples_in
-set_input_delay {*}$core_edge -min 0 $samples_in
-set_output_delay {*}$core_edge -max 400 [get_ports s_smp_tready]
-set_output_delay {*}$core_edge -min 0 [get_ports s_smp_tready]
-
-set side_in [get_ports {s_side_tdata[*] s_side_tvalid s_side_tlast}]
-set_input_delay {*}$core_edge -max 550 $side_in
-set_input_delay {*}$core_edge -min 0 $side_in
-set_output_delay {*}$core_edge -max 550 [get_ports s_side_tready]
-set_output_delay {*}$core_edge -min 0 [get_ports s_side_tready]
-
-set decisions_out [get_ports {m_dec_tdata[*] m_dec_tvalid m_dec_tlast}]
-set_output_delay {*}$core_edge -max 450 $decisions_out
-set_output_delay {*}$core_edge -min 0 $decisions_out
-set_input_delay {*}$core_edge -max 450 [get_ports m_dec_tready]
-set_input_delay {*}$core_edge -min 0 [get_ports m_dec_tready]
-
-set register_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set register_out [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}$reg_edge -max 2000 $register_in
-set_input_delay {*}$reg_edge -min 0 $register_in
-set_output_delay {*}$reg_edge -max 2000 $register_out
-set_output_delay {*}$reg_edge -min 0 $register_out
-
-# Scan ports carry a fifth of their chain's period outside. Chain 15 shifts on clk_reg.
-set core_scan_in {}
-set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
-    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
-    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+if {$shift} {
+    lassign {2000 2000 2000 2000 2000 2000} samples_ps side_ps decisions_ps register_ps scan_core_ps scan_reg_ps
+} else {
+    lassign {400 550 450 2000 200 1000} samples_ps side_ps decisions_ps register_ps scan_core_ps scan_reg_ps
 }
-set reg_scan_in [get_ports {scan_in[15]}]
-set reg_scan_out [get_ports {scan_out[15]}]
-set_input_delay {*}$core_edge -max [expr {0.2 * $clk_period}] $core_scan_in
-set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max [expr {0.2 * $clk_period}] $core_scan_out
-set_output_delay {*}$core_edge -min 0 $core_scan_out
-set_input_delay {*}$reg_edge -max [expr {0.2 * $clk_reg_period}] $reg_scan_in
-set_input_delay {*}$reg_edge -min 0 $reg_scan_in
-set_output_delay {*}$reg_edge -max [expr {0.2 * $clk_reg_period}] $reg_scan_out
-set_output_delay {*}$reg_edge -min 0 $reg_scan_out
+
+proc port_delay {edge direction max ports} {
+    set_${direction}_delay {*}$edge -max $max $ports
+    set_${direction}_delay {*}$edge -min 0 $ports
+}
+
+port_delay $core_edge input $samples_ps [get_ports {s_smp_tdata[*] s_smp_tvalid s_smp_tlast}]
+port_delay $core_edge output $samples_ps [get_ports s_smp_tready]
+
+port_delay $core_edge input $side_ps [get_ports {s_side_tdata[*] s_side_tvalid s_side_tlast}]
+port_delay $core_edge output $side_ps [get_ports s_side_tready]
+
+port_delay $core_edge output $decisions_ps [get_ports {m_dec_tdata[*] m_dec_tvalid m_dec_tlast}]
+port_delay $core_edge input $decisions_ps [get_ports m_dec_tready]
+
+port_delay $reg_edge input $register_ps [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+port_delay $reg_edge output $register_ps [get_ports {reg_ack reg_rdata[*]}]
+
+# Chains 0 to 14 shift on clk, chain 15 on clk_reg.
+for {set chain 0} {$chain < 15} {incr chain} {
+    port_delay $core_edge input $scan_core_ps [get_ports "scan_in\[$chain\]"]
+    port_delay $core_edge output $scan_core_ps [get_ports "scan_out\[$chain\]"]
+}
+port_delay $reg_edge input $scan_reg_ps [get_ports {scan_in[15]}]
+port_delay $reg_edge output $scan_reg_ps [get_ports {scan_out[15]}]
 
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_edge -max [expr {0.2 * $clk_period}] $test_controls
-set_input_delay {*}$core_edge -min 0 $test_controls
+port_delay $core_edge input $scan_core_ps $test_controls
 if {$mode eq "impl"} {
     # Both controls are held by case analysis in every sign-off mode. In implementation
     # they get the scan shift period, so their fanout trees are built for 100 MHz while
@@ -106,12 +93,16 @@ if {$mode eq "impl"} {
 
 # RESETS
 # Both resets assert asynchronously and are released through synchronizers in each clock
-# domain. Their port paths are bounded to one core period and carry no hold check.
+# domain. Their port paths, through the synchronizers' clear arcs too, are bounded to two
+# core cycles, well inside the reset's minimum length, and carry no hold check.
 set resets [get_ports {rst_n rst_reg_n}]
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$reg_edge 0 [get_ports rst_reg_n]
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay 2000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+# Reset assertion also drops reg_ack without a clock edge. That path gets the same two
+# cycles after the port's own output budget.
+set_max_delay 4000 -ignore_clock_latency -from $resets -to [get_ports reg_ack]
 
 # CLOCK CROSSINGS
 # Register address and data cross from clk_reg flops into clk logic, qualified by the

@@ -3,6 +3,7 @@ FLOW_DESIGN := ldpc_dec
 FLOW_DIR ?= build/flow
 FLOW_LANES ?= $(or $(LANES),32)
 FLOW_THREADS ?= $(or $(THREADS),4)
+FLOW_TIMING_DRIVEN ?= 1
 FLOW_SIGNOFF_CONFIG ?= signoff/ldpc_dec.toml
 
 # The RTL list comes from design.json. Macro models are for simulation only, since the
@@ -10,7 +11,7 @@ FLOW_SIGNOFF_CONFIG ?= signoff/ldpc_dec.toml
 FLOW_RTL_MODELS ?= $(wildcard rtl/fakeram*.sv)
 FLOW_RTL ?= $(filter-out $(FLOW_RTL_MODELS),$(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv)))
 
-FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_LANES=$(FLOW_LANES) FLOW_THREADS=$(FLOW_THREADS)
+FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_LANES=$(FLOW_LANES) FLOW_THREADS=$(FLOW_THREADS) FLOW_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN)
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) flow/ldpc_dec/config.tcl
 FLOW_SETUP := $(FLOW_LIBRARY) flow/ldpc_dec/setup.tcl constraints/ldpc_dec.sdc
@@ -61,7 +62,7 @@ floorplan: $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb
 
 # PLACEMENT
 $(FLOW_DIR)/place/inputs.sha: $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb FORCE
-	$(call flow_stamp,place,$(FLOW_PLACE_INPUTS),)
+	$(call flow_stamp,place,$(FLOW_PLACE_INPUTS),timing_driven=$(FLOW_TIMING_DRIVEN))
 
 $(FLOW_DIR)/place/$(FLOW_DESIGN).odb: $(FLOW_DIR)/place/inputs.sha
 	$(call flow_run,place,FLOW_INPUT_DB=$(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/place.tcl)
@@ -94,10 +95,13 @@ check-placed:
 flow-checks: check-placed check-floorplan check-scan check-slices check-slvt
 
 # CI
-# Synthesis through placement, the project's own checks, then the early sign-off run.
-ci-place: place
-	@$(MAKE) --no-print-directory flow-checks
-	signoff run $(FLOW_SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(FLOW_DESIGN).odb --out $(FLOW_DIR)/signoff-early
+# Synthesis through placement in a folder of its own, placed by wirelength to keep
+# within CI's time, then the project's checks and the early sign-off run on it.
+FLOW_CI_DIR ?= build/flow/ci
+ci-place:
+	@$(MAKE) --no-print-directory place FLOW_DIR=$(FLOW_CI_DIR) FLOW_TIMING_DRIVEN=0
+	@$(MAKE) --no-print-directory -j 4 flow-checks CHECK_DB=$(FLOW_CI_DIR)/place/$(FLOW_DESIGN).odb
+	signoff run $(FLOW_SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(FLOW_CI_DIR)/place/$(FLOW_DESIGN).odb --out build/flow/signoff-early
 
 # Every check must fail on a database damaged on purpose.
 check-faults: place

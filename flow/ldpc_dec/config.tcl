@@ -35,6 +35,7 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* ICG*}
 
 # PLACEMENT
 set place_density 0.62
+set lane_register_spacing 2.0
 set slvt_share_max 0.28
 set io_buffer BUFx2_ASAP7_75t_L
 

@@ -167,9 +167,15 @@ source $::env(FLOW_ROOT)/flow/ldpc_dec/pins.tcl
 source $::env(FLOW_ROOT)/flow/ldpc_dec/pdn.tcl
 
 # SCAN REPLACEMENT
-lassign [scan_swap scan_en $scan_exclude] swapped kept
+lassign [scan_swap $scan_exclude] swapped kept
 
 # REPORTS
+set units [dict create]
+foreach inst [$block getInsts] {
+    if {[is_register $inst]} {
+        dict incr units [unit_of [$inst getName]]
+    }
+}
 set sizes [list \
     "macro area          [format %.0f $macro_area] um2" \
     "cell area           [format %.0f $cell_area] um2 (flops [format %.0f $flop_area])" \
@@ -186,6 +192,10 @@ set sizes [list \
 flow_report floorplan {
     puts [join $sizes \n]
     puts "kept out of scan: [join $kept {, }]"
+    puts "\nregisters by unit"
+    dict for {unit count} $units {
+        puts [format "  %-28s %6d" $unit $count]
+    }
     report_design_area
 }
 flow_save $design.odb

@@ -10,17 +10,20 @@ set block [flow_block]
 buffer_ports -inputs -outputs -buffer_cell $io_buffer
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
-
-# LANE BANDS
-lassign [slice_pull] pulled pull_distance
-global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# A wirelength-driven pass finds where each lane register sits along its band. The
+# registers are then moved into their bands and held, and the timing-driven pass
+# places everything else around them.
+global_placement -density $place_density -pad_left 1 -pad_right 1
+lassign [slice_pull $lane_register_spacing] pulled pull_distance
+# CI places by wirelength alone to stay within its time; the build places by timing.
+set timing_driven [expr {[flow_env FLOW_TIMING_DRIVEN 1] ? "-timing_driven" : ""}]
+global_placement {*}$timing_driven -density $place_density -pad_left 1 -pad_right 1
 slice_release
 slice_create_regions
 
 # SCAN CHAINS
 set chains [scan_chains $scan_core_chains clk 15 clk_reg $scan_strip]
-set lengths [scan_stitch $chains $io_buffer]
+set lengths [scan_stitch $chains $io_buffer scan_en]
 remove_unloaded_ties
 
 # ELECTRICAL REPAIR
@@ -48,7 +51,7 @@ flow_report timing {
     report_checks -path_delay min -format end -group_path_count 10
 }
 flow_report units {
-    report_unit_slack 1000
+    report_unit_slack 20000
 }
 flow_report setup {
     check_setup -verbose

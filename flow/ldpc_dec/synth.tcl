@@ -40,8 +40,12 @@ yosys synth -top $design -booth -run :fine
 yosys tee -q -o $out/modules.rpt stat
 
 # FLATTEN AND MAP
+# Assertions and prints belong to simulation.
+yosys chformal -remove
+yosys delete t:\$print
 yosys flatten
-yosys synth -top $design -booth -noabc -run fine:check
+# Kogge-Stone carry trees in place of ripple carries, for the 1 GHz clock at SS.
+yosys synth -top $design -booth -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 # Plain opt_clean keeps the RTL names of registers that drive output ports, which
 # rename needs; with -purge every bit of such a port would name its flop alike.
 yosys opt_clean
@@ -63,6 +67,10 @@ yosys opt_clean -purge
 
 # REPORTS
 yosys tee -q -o $out/check.rpt check -mapped
-yosys tee -q -o $out/area.rpt stat {*}$lib_args {*}[concat {*}[lmap m $macro_masters {list -liberty $kit_dir/lib/NLDM/$m.lib}]]
+set stat_libs $lib_args
+foreach lib [concat [lmap vt {R SL} {lindex [kit_cell_libs SS $vt] end}] [lmap m $macro_masters {string cat $kit_dir/lib/NLDM/$m.lib}]] {
+    lappend stat_libs -liberty $lib
+}
+yosys tee -q -o $out/area.rpt stat {*}$stat_libs
 yosys write_verilog -noattr -noexpr -nohex -nodec $out/$design.v.tmp
 file rename -force $out/$design.v.tmp $out/$design.v

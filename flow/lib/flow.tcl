@@ -106,11 +106,16 @@ proc block_property {name {value ""}} {
 }
 
 # TIMING BY UNIT
-# The unit is the first level of the register's name (g_lane[t] counts as one unit).
+# A unit is the first level of a register's name, or the first two where the second is
+# itself an instance (u_dec.u_dec_ctrl). Lanes count as one unit.
 proc unit_of {pin_name} {
-    set first [lindex [split [plain_name $pin_name] ./] 0]
-    regsub {\[[0-9]+\]$} $first {[*]} first
-    return $first
+    set levels [split [plain_name $pin_name] ./]
+    set unit [lindex $levels 0]
+    if {[llength $levels] > 2 && [regexp {^(u|g)_} [lindex $levels 1]]} {
+        append unit . [lindex $levels 1]
+    }
+    regsub -all {\[[0-9]+\]} $unit {[*]} unit
+    return $unit
 }
 
 proc report_unit_slack {count} {

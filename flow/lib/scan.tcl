@@ -31,11 +31,11 @@ proc register_domain {inst} {
 
 # SCAN REPLACEMENT
 # ASAP7 scan flops differ from DFFHQN only by SE and SI, but odb cannot swap masters
-# with extra pins, so each flop is rebuilt under its own name.
-proc scan_swap {scan_en exclude} {
+# with extra pins, so each flop is rebuilt under its own name. SE and SI stay open
+# until stitching, which keeps the 20,000-load enable out of global placement.
+proc scan_swap {exclude} {
     set block [flow_block]
     set db [ord::get_db]
-    set enable [[$block findBTerm $scan_en] getNet]
     set swapped 0
     set kept {}
     foreach inst [$block getInsts] {
@@ -62,7 +62,6 @@ proc scan_swap {scan_en exclude} {
         dict for {pin net} $nets {
             [$scan findITerm $pin] connect $net
         }
-        [$scan findITerm SE] connect $enable
         incr swapped
     }
     return [list $swapped $kept]
@@ -130,9 +129,14 @@ proc port_buffer {net} {
     return ""
 }
 
-proc scan_stitch {chains buffer} {
+proc scan_stitch {chains buffer scan_en} {
     set block [flow_block]
     set master [[ord::get_db] findMaster $buffer]
+    set enable [port_net [$block findBTerm $scan_en]]
+    set enable_buffer [port_buffer $enable]
+    if {$enable_buffer ne ""} {
+        set enable [[$enable_buffer findITerm Y] getNet]
+    }
     set report {}
     foreach {chain flops} $chains {
         set in_net [port_net [$block findBTerm "scan_in\[$chain\]"]]
@@ -145,6 +149,7 @@ proc scan_stitch {chains buffer} {
             set previous [[$in_buffer findITerm Y] getNet]
         }
         foreach flop $flops {
+            [$flop findITerm SE] connect $enable
             [$flop findITerm SI] connect $previous
             set output [$flop findITerm QN]
             set previous [$output getNet]

@@ -101,24 +101,72 @@ proc slice_create_regions {} {
 }
 
 # The placer has no use for plain fences, so lane registers are moved into their bands
-# after a first placement and held there while a second pass settles the rest.
-proc slice_pull {} {
-    set moved 0
-    set distance 0.0
+# after a first placement and held there while a second pass places the rest. In its
+# band each register takes the free spot nearest to where the first pass put it, and
+# reserves spacing times its width, so the held registers neither overlap nor pack
+# denser than the second pass can fill around them.
+proc free_spot {taken x width left right} {
+    set best ""
+    set from $left
+    foreach interval [concat $taken [list [list $right $right]]] {
+        lassign $interval start end
+        if {$start - $from >= $width} {
+            set spot [expr {min(max($x, $from), $start - $width)}]
+            if {$best eq "" || abs($spot - $x) < abs($best - $x)} {
+                set best $spot
+            }
+        }
+        set from [expr {max($from, $end)}]
+    }
+    return $best
+}
+
+proc slice_pull {spacing} {
     set bands [slice_bands]
+    set site [[lindex [[flow_block] getRows] 0] getSite]
+    set row_height [$site getHeight]
+    set site_width [$site getWidth]
     foreach inst [[flow_block] getInsts] {
         if {![is_register $inst]} continue
         set lane [lane_of_name [$inst getName]]
         if {$lane < 0} continue
-        lassign [dict get $bands $lane] x0 y0 x1 y1
         lassign [$inst getLocation] x y
-        set master [$inst getMaster]
-        set new_x [expr {min(max($x, [dbu $x0]), [dbu $x1] - [$master getWidth])}]
-        set new_y [expr {min(max($y, [dbu $y0]), [dbu $y1] - [$master getHeight])}]
-        $inst setLocation $new_x $new_y
-        $inst setPlacementStatus FIRM
-        set distance [expr {$distance + [um [expr {abs($new_x - $x) + abs($new_y - $y)}]]}]
-        incr moved
+        dict lappend wanted $lane [list $x $y $inst]
+    }
+    set moved 0
+    set distance 0.0
+    dict for {lane registers} $wanted {
+        lassign [dict get $bands $lane] x0 y0 x1 y1
+        set left [dbu $x0]
+        set right [dbu $x1]
+        set bottom [dbu $y0]
+        set rows [expr {int(round(([dbu $y1] - $bottom) / double($row_height)))}]
+        set taken [lrepeat $rows {}]
+        foreach item [lsort -integer -index 0 $registers] {
+            lassign $item x y inst
+            set width [[$inst getMaster] getWidth]
+            set grid_x [expr {$left + round(($x - $left) / double($site_width)) * $site_width}]
+            set best ""
+            set reserved [expr {$site_width * int(ceil($spacing * $width / double($site_width)))}]
+            for {set row 0} {$row < $rows} {incr row} {
+                set spot [free_spot [lindex $taken $row] $grid_x $reserved $left $right]
+                if {$spot eq ""} continue
+                set row_y [expr {$bottom + $row * $row_height}]
+                set cost [expr {abs($spot - $x) + abs($row_y - $y)}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $row $spot $row_y]
+                }
+            }
+            if {$best eq ""} {
+                error "slices: band $lane has no room for [plain_name [$inst getName]]"
+            }
+            lassign $best cost row spot row_y
+            lset taken $row [lsort -integer -index 0 [concat [lindex $taken $row] [list [list $spot [expr {$spot + $reserved}]]]]]
+            $inst setLocation $spot $row_y
+            $inst setPlacementStatus FIRM
+            set distance [expr {$distance + [um $cost]}]
+            incr moved
+        }
     }
     return [list $moved [expr {$moved ? $distance / $moved : 0.0}]]
 }
