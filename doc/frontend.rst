@@ -328,9 +328,9 @@ reset_start). The ninth, ``test=weak``, fails at cycle 0 because the bench does 
 test yet. The workload run printed 3,276 cycles per iteration (2.13 per circulant) and 49,514
 cycles per frame at 5 iterations, which gives 688,334 cycles for a 200-iteration frame.
 
-Not covered here: ``scan_en`` and ``test_mode`` at 1, gate-level simulation, Z = 28 and 30 in
-``top_fe_tb`` (Z = 30 passed with a stand-in core before the real one was wired), and a frame
-ended by a table error.
+``top_fe_tb`` also passed once at Z = 28 and 30 (``RTL_LANES_LIST="28 30"``). Not covered
+here: ``scan_en`` and ``test_mode`` at 1, gate-level simulation, and a frame ended by a table
+error, which the top-level bench covers.
 
 Synthesis and timing
 --------------------
@@ -346,15 +346,15 @@ Paths into and out of ``u_dec`` are not timed there.
    * - unit
      - cells at Z = 32
    * - ``fe_oct`` (four ``fe_mul``)
-     - 6,620
+     - 6,360
    * - ``fe_norm`` (two ``fe_mul``)
-     - 3,081
+     - 2,903
    * - ``fe_pack``
      - 2,921
    * - ``fe_scale``
      - 2,769
    * - ``fe_mul``
-     - 1,099
+     - 1,020
    * - ``dec_out``
      - 749
    * - ``side_in``
@@ -370,14 +370,14 @@ Paths into and out of ``u_dec`` are not timed there.
    * - ``reset_sync``, ``sync_2ff``, ``clock_gate``
      - 8, 5, 1
    * - ``ldpc_dec`` without ``dec_core``
-     - 18,373 (18,295 to 19,795 for Z = 24 to 30)
+     - 17,828 (17,831 to 19,338 for Z = 24 to 30)
 
 The ``keep`` on the prefix adders costs about 15% of these cells. Before that change and the
 carry-save multipliers, the worst path was 0.79 ns late (the 26 x 16 scaling product), the
 division step 0.55 ns and a 27-bit sum 0.36 ns, all through ripple chains. With them, and with
 the stream readies registered, the top meets 1.0 ns after sizing. Before sizing, the worst
-paths are high fanouts that sizing buffers: ``m_dec_tready`` and the skid flag into the 64
-output flops (0.26 ns late).
+path is a high fanout that sizing buffers: ``llr_valid`` into the 512 shift-register enables
+of ``fe_pack`` (0.14 ns late).
 
 .. list-table::
    :header-rows: 1
