@@ -73,8 +73,8 @@ module frame_seq #(
   end
 
   // VECTOR SLOTS
-  // Both ready outputs come from one flop, set when both tvalid inputs were high in the cycle
-  // before. A stream master keeps tvalid high until its beat moves, so the two beats always
+  // Both ready outputs follow vector_ready one cycle later, which is set when both tvalid inputs
+  // are high. A stream master keeps tvalid high until its beat moves, so the two beats always
   // move together, and the ready outputs do not wait on the tvalid inputs of the same cycle.
   // A vector is taken at most once in 16 cycles. The slot counter also marks the cycle in which
   // the octonion unit copies the captured vector, 16 cycles after the take.

@@ -54,7 +54,8 @@ module reg_file #(
   assign table_blocked  = busy | frame_start;
   assign drop           = access_start & table_hit & table_blocked & access_write;
   assign register_write = access_start & access_write & ~table_hit;
-  assign bad_iterations = (access_wdata == 32'd0) | (|access_wdata[31:9]) | (access_wdata[8:0] > 9'd500);
+  assign bad_iterations = (access_wdata == 32'd0) | (|access_wdata[31:9])
+                        | (access_wdata[8:0] > 9'd500);
 
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin
@@ -134,7 +135,8 @@ module reg_file #(
       ITERATIONS_ADDRESS: register_data = {23'd0, iterations};
       GAIN_ADDRESS:       register_data = {16'd0, gain};
       CIRCULANTS_ADDRESS: register_data = {20'd0, circulants};
-      STATUS_ADDRESS:     register_data = {frame_number, 8'd0, last_error, 1'b0, bad_write, table_dropped, busy};
+      STATUS_ADDRESS:     register_data = {frame_number, 8'd0, last_error, 1'b0, bad_write,
+                                       table_dropped, busy};
       default:            register_data = 32'd0;
     endcase
   end

@@ -102,7 +102,8 @@ module side_in #(
   // The ready flop is only set in a cycle without a take, so its room check leaves the take out.
   assign room = (remaining < LEVEL_BITS'(2 * WORD_UNITS)) & (beats < BEAT_BITS'(BEATS));
 
-  assign ready_next = s_side_tvalid & ~syndrome_take & ((phase_idle & enable) | (phase_syndrome & room));
+  assign ready_next = s_side_tvalid & ~syndrome_take
+                    & ((phase_idle & enable) | (phase_syndrome & room));
 
   // The port has a flop of its own, because the internal ready flops drive the buffer enables.
   always_ff @(posedge clk) begin
