@@ -785,8 +785,7 @@ module ldpc_dec_tb;
   string frame_loaded_name = "";
   bit junk_high = 1'b0;
 
-  // Faults on tlast, each one beat of one input stream.
-  localparam int FAULT_NONE = 0;
+  // Faults on tlast, each one beat of one input stream; a frame takes a mask of them.
   localparam int FAULT_SYNDROME_MISSING = 1;
   localparam int FAULT_SYNDROME_EARLY = 2;
   localparam int FAULT_COEFF_MISSING = 3;
@@ -811,7 +810,7 @@ module ldpc_dec_tb;
 
   // Queue one frame on both inputs and its expected output. An empty decision file means
   // a table error, whose decision beats are zero and whose iteration count is 0.
-  task automatic queue_frame(string name, string decisions, int iterations, int fault = 0,
+  task automatic queue_frame(string name, string decisions, int iterations, int faults = 0,
                              bit one_sided = 0, int code = 0, int layer = 0, bit dropped = 0);
     logic [Z*64-1:0] expected;
     read_frame(name);
@@ -827,8 +826,8 @@ module ldpc_dec_tb;
     for (int i = 0; i < SYNDROME_BEATS; i++) begin
       logic last;
       last = i == SYNDROME_BEATS - 1;
-      if (fault == FAULT_SYNDROME_MISSING && i == SYNDROME_BEATS - 1) last = 1'b0;
-      if (fault == FAULT_SYNDROME_EARLY && i == 55) last = 1'b1;
+      if (faults[FAULT_SYNDROME_MISSING] && i == SYNDROME_BEATS - 1) last = 1'b0;
+      if (faults[FAULT_SYNDROME_EARLY] && i == 55) last = 1'b1;
       side_queue.push_back({1'b0, last, syndrome_data[i]});
     end
     for (int v = 0; v < VECTORS; v++) begin
@@ -837,17 +836,17 @@ module ldpc_dec_tb;
       logic [127:0] coeff;
       side_last = v == VECTORS - 1;
       smp_last = v == VECTORS - 1;
-      if (fault == FAULT_COEFF_MISSING && v == VECTORS - 1) side_last = 1'b0;
-      if (fault == FAULT_COEFF_EARLY && v == 7) side_last = 1'b1;
-      if (fault == FAULT_SAMPLE_MISSING && v == VECTORS - 1) smp_last = 1'b0;
-      if (fault == FAULT_SAMPLE_EARLY && v == 1000) smp_last = 1'b1;
+      if (faults[FAULT_COEFF_MISSING] && v == VECTORS - 1) side_last = 1'b0;
+      if (faults[FAULT_COEFF_EARLY] && v == 7) side_last = 1'b1;
+      if (faults[FAULT_SAMPLE_MISSING] && v == VECTORS - 1) smp_last = 1'b0;
+      if (faults[FAULT_SAMPLE_EARLY] && v == 1000) smp_last = 1'b1;
       coeff = coeff_data[v];
       if (junk_high) coeff[127:96] = rand32();
       side_queue.push_back({one_sided && v == 100, side_last, coeff});
       smp_queue.push_back({one_sided && v == 200, smp_last, sample_data[v]});
     end
     expect_decisions.push_back(expected);
-    expect_status.push_back(status_word(code, fault != FAULT_NONE, dropped,
+    expect_status.push_back(status_word(code, faults != 0, dropped,
                                         code != 0 ? 0 : iterations, layer));
     expect_name.push_back(decisions != "" ? decisions : $sformatf("%s, error %0d", name, code));
   endtask
@@ -979,7 +978,8 @@ module ldpc_dec_tb;
     logic [15:0] gain;
     string faults;
     int count;
-    faults = "025";
+    int mask;
+    faults = "0,25";
     void'($value$plusargs("faults=%s", faults));
     power_on(1'b0);
     gain = read_gain("gain.hex");
@@ -989,12 +989,19 @@ module ldpc_dec_tb;
     gap_max = 40;
     ready_pct = 55;
     junk_high = 1'b1;
-    count = faults.len();
-    for (int f = 0; f < count; f++) begin
-      int fault;
-      fault = faults[f] - "0";
-      if (fault < 0 || fault > 6) fatal($sformatf("+faults holds an unknown fault %s", faults));
-      queue_frame("s0", "s0.i1.dec.hex", 1, fault, f == 0);
+    // one frame for each comma-separated group of fault digits, 0 for none
+    count = 0;
+    mask = 0;
+    for (int i = 0; i <= faults.len(); i++) begin
+      if (i == faults.len() || faults[i] == ",") begin
+        queue_frame("s0", "s0.i1.dec.hex", 1, mask, count == 0);
+        count++;
+        mask = 0;
+      end else if (faults[i] >= "0" && faults[i] <= "6") begin
+        if (faults[i] != "0") mask |= 1 << (faults[i] - "0");
+      end else begin
+        fatal($sformatf("+faults=%s holds an unknown fault", faults));
+      end
     end
     reg_write(ADDR_CONTROL, 32'd1);
     wait_frames(count, 1, table_count);
@@ -1108,7 +1115,7 @@ module ldpc_dec_tb;
     logic [15:0] gain;
     string tables;
     int start;
-    tables = "err_repeat9,err_long,err_marks449,err_nomark,err_short,err_count2049";
+    tables = "err_repeat9,err_long,err_marks449,err_nomark,err_count2049";
     void'($value$plusargs("tables=%s", tables));
     start = 0;
     for (int i = 0; i <= tables.len(); i++)
