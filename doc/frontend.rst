@@ -337,8 +337,10 @@ Synthesis and timing
 
 ``make rtl-synth`` maps each unit with Yosys (``synth -booth``, ABC) on the ASAP7 RVT SS
 libraries, with ``dec_core`` as a black box. ``make rtl-sta`` times the unplaced top at 1.0 ns
-with the port budgets of the limits file, after OpenROAD buffering and sizing with no wire load.
-Paths into and out of ``u_dec`` are not timed there.
+with the port budgets of the limits file and the register crossing bounded to 1.0 ns, after
+OpenROAD buffering and sizing with no wire load. Paths into and out of ``u_dec`` are not timed
+there. The longest crossing path, from the captured address into the ``NOISE_GAIN`` enable,
+takes 0.52 ns before sizing.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,11 @@ set_cmd_units -time ns -capacitance pF
 create_clock -name clk -period 1.0 [get_ports clk]
 create_clock -name clk_reg -period 5.0 [get_ports clk_reg]
 set_clock_uncertainty 0.030 [all_clocks]
-set_clock_groups -asynchronous -group clk -group clk_reg
+# Register address and data cross as qualified data, bounded below the synchronizer latency
+set_max_delay 1.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set_false_path -from [get_ports {rst_n rst_reg_n}]
