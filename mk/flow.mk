@@ -1,7 +1,7 @@
 # SETTINGS
 FLOW_DESIGN := ldpc_dec
 FLOW_DIR ?= build/flow
-FLOW_LANES ?= $(or $(LANES),32)
+FLOW_LANES ?= $(or $(LANES),24)
 FLOW_THREADS ?= $(or $(THREADS),4)
 FLOW_TIMING_DRIVEN ?= 1
 FLOW_SIGNOFF_CONFIG ?= signoff/ldpc_dec.toml

@@ -8,6 +8,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases
 import ldpc_model as model
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -25,7 +26,7 @@ def signed12(word, count):
 def main():
     parser = argparse.ArgumentParser(description="decode tests/cases from its own files and compare with the expected files")
     parser.add_argument("--cases", default=os.path.join(HERE, "..", "tests", "cases"))
-    parser.add_argument("--lanes", type=int, default=32)
+    parser.add_argument("--lanes", type=int, default=gen_cases.LANES)
     arguments = parser.parse_args()
     cases, lanes = arguments.cases, arguments.lanes
     gains = {"": words(os.path.join(cases, "gain.hex"))[0], ".g2": words(os.path.join(cases, "gain2.hex"))[0]}

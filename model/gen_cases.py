@@ -11,6 +11,8 @@ import ldpc_model as model
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
+# LANES of the RTL top; the committed cases are for it
+LANES = 24
 
 CIRCULANTS = 1536
 CODE_SEED = 20
@@ -296,13 +298,13 @@ def first_slow_seed(layers, lanes):
 
 def main():
     parser = argparse.ArgumentParser(description="write the test cases of ldpc_dec")
-    parser.add_argument("--lanes", type=int, default=32)
-    parser.add_argument("--out", help="output folder, tests/cases at 32 lanes")
+    parser.add_argument("--lanes", type=int, default=LANES)
+    parser.add_argument("--out", help=f"output folder, tests/cases at {LANES} lanes")
     arguments = parser.parse_args()
     lanes = arguments.lanes
     if lanes < 24 or lanes > 32 or lanes % 2:
         parser.error("--lanes must be even, 24 to 32")
-    out = arguments.out or (CASES if lanes == 32 else os.path.join(HERE, "..", "build", "model", f"cases_z{lanes}"))
+    out = arguments.out or (CASES if lanes == LANES else os.path.join(HERE, "..", "build", "model", f"cases_z{lanes}"))
     os.makedirs(out, exist_ok=True)
 
     # a file that is no longer generated must show up as deleted

@@ -1,6 +1,6 @@
 // LDPC decoder block: front end, decoder core, output packer and register port.
 module ldpc_dec #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

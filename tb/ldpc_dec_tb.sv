@@ -3,8 +3,8 @@
 module ldpc_dec_tb;
 
   // SIZES
-  localparam int Z = 32;
-  localparam int SYNDROME_BEATS = 112;
+  localparam int Z = 24;
+  localparam int SYNDROME_BEATS = 7 * Z / 2;
   localparam int VECTORS = 64 * Z;
   localparam int TABLE_WORDS = 2048;
   localparam int SLOT = 16;
@@ -1115,7 +1115,7 @@ module ldpc_dec_tb;
     logic [15:0] gain;
     string tables;
     int start;
-    tables = "err_repeat9,err_long,err_marks449,err_nomark,err_count2049";
+    tables = "err_repeat9,err_long,err_marks449,err_nomark,err_count2049,err_shift";
     void'($value$plusargs("tables=%s", tables));
     start = 0;
     for (int i = 0; i <= tables.len(); i++)

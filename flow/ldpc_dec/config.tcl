@@ -1,6 +1,6 @@
 # DESIGN
 set design ldpc_dec
-set lanes [expr {[info exists ::env(FLOW_LANES)] ? $::env(FLOW_LANES) : 32}]
+set lanes [expr {[info exists ::env(FLOW_LANES)] ? $::env(FLOW_LANES) : 24}]
 set macro_masters {fakeram7_2048x39 fakeram7_64x256 fakeram7_256x256}
 
 # SYNTHESIS
