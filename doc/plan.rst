@@ -12,14 +12,16 @@ Sizes
 -----
 
 The circulant size Z equals the parameter ``LANES``, an even number from 24 to 32. Every
-size below follows from it.
+size below follows from it. The block is built at Z = 24: the first synthesis at 32 lanes gave
+76,032 cells, well above the planned 48,000, so the smallest accepted lane count comes nearest
+(runs/lanes.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-     - at Z = 32
+     - at Z = 24
    * - core block-columns
      - 64
      - 64
@@ -28,7 +30,7 @@ size below follows from it.
      - 448
    * - frame length
      - 512 Z bits (64 Z core, 448 Z degree-one)
-     - 16,384
+     - 12,288
    * - core circulants in the table
      - 1 to 2,048 (the test code has 1,536)
      - 1,536
@@ -37,13 +39,13 @@ size below follows from it.
      - 
    * - vectors per frame
      - 64 Z
-     - 2,048
+     - 1,536
    * - syndrome beats
      - 3.5 Z
-     - 112
+     - 84
    * - decision beats (then one status beat)
      - Z
-     - 32
+     - 24
    * - iterations
      - 1 to 500, set by register
      - 
@@ -208,17 +210,17 @@ and the next frame can start as soon as the status beat has been accepted.
 
    * - phase
      - what happens
-     - cycles at Z = 32
+     - cycles at Z = 24
    * - syndrome
      - 3.5 Z side beats are packed into 224 degree-one words of 2 Z syndrome bits each (LLR
        fields 0), one whole-word write per cycle; at Z = 32 ``s_side_tready`` is high every
        other cycle
-     - 224
+     - 224 at least
    * - load
      - 64 Z vectors, each a sample beat and a coefficient beat taken in the same cycle, at most
        one per 16 cycles; core LLRs are packed into posterior words, degree-one LLRs into
        degree-one words by read-modify-write
-     - 32,768
+     - 24,576
    * - decode
      - the latched number of iterations over the latched number of circulants
      - 5 x 2.4 x 1,536 at most
@@ -322,16 +324,22 @@ Throughput
 
    * - phase
      - cycles at Z = 32
+     - cycles at Z = 24
    * - syndrome
+     - 224
      - 224
    * - load
      - 32,768
+     - 24,576
    * - decode, 200 iterations x 1,536 circulants x 2.4
+     - 737,280
      - 737,280
    * - unload
      - about 100
+     - about 100
    * - total, against 800,000
      - 770,372
+     - 762,180
 
 The requirement is at most 2.4 cycles per core circulant per iteration, stalls included, and a
 200-iteration frame within 800,000 cycles. The testbench's workload run decodes back-to-back
