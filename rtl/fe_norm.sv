@@ -10,7 +10,7 @@ module fe_norm (
 
   logic [2:0]         square_step;   // 1 to 4 select, 3 to 6 accumulate
   logic [4:0]         divide_step;   // 1 to 16
-  logic [1:0]         pair;
+  logic [3:0]         pick;          // one-hot pair of samples, steps 1 to 4
   logic signed [11:0] q_even;
   logic signed [11:0] q_odd;
   logic signed [23:0] square_even;
@@ -64,9 +64,24 @@ module fe_norm (
   end
 
   // SQUARES
-  assign pair   = 2'(square_step - 3'd1);
-  assign q_even = samples[24*pair +: 12];
-  assign q_odd  = samples[24*pair + 12 +: 12];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick <= 4'd0;
+    end else if (start) begin
+      pick <= 4'b0001;
+    end else begin
+      pick <= {pick[2:0], 1'b0};
+    end
+  end
+
+  always_comb begin
+    q_even = '0;
+    q_odd  = '0;
+    for (int k = 0; k < 4; k++) begin
+      q_even = q_even | (pick[k] ? samples[24*k +: 12] : 12'd0);
+      q_odd  = q_odd | (pick[k] ? samples[24*k + 12 +: 12] : 12'd0);
+    end
+  end
 
   fe_mul u_square_even (
     .clk     (clk),

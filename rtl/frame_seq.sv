@@ -83,7 +83,6 @@ module frame_seq #(
   assign vector_open  = ready_q;
   assign vector_take  = vector_open & s_smp_tvalid & s_side_tvalid;
   assign vector_last  = vectors == COUNT_BITS'(VECTORS - 1);
-  assign oct_start    = slot_run & (slot == 4'd15);
 
   assign vector_ready = phase_load & slot_free & vectors_left & s_smp_tvalid & s_side_tvalid;
 
@@ -92,6 +91,15 @@ module frame_seq #(
       ready_q <= 1'b0;
     end else begin
       ready_q <= vector_ready;
+    end
+  end
+
+  // Registered, since it enables the 193 flops of the working copy.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oct_start <= 1'b0;
+    end else begin
+      oct_start <= slot_run & (slot == 4'd14);
     end
   end
 
