@@ -350,7 +350,7 @@ takes 0.52 ns before sizing.
    * - ``fe_oct`` (four ``fe_mul``)
      - 6,360
    * - ``fe_norm`` (two ``fe_mul``)
-     - 2,903
+     - 2,914
    * - ``fe_pack``
      - 2,921
    * - ``fe_scale``
@@ -372,14 +372,17 @@ takes 0.52 ns before sizing.
    * - ``reset_sync``, ``sync_2ff``, ``clock_gate``
      - 8, 5, 1
    * - ``ldpc_dec`` without ``dec_core``
-     - 17,828 (17,831 to 19,338 for Z = 24 to 30)
+     - 17,792 (17,672 to 19,325 for Z = 24 to 30)
 
 The ``keep`` on the prefix adders costs about 15% of these cells. Before that change and the
 carry-save multipliers, the worst path was 0.79 ns late (the 26 x 16 scaling product), the
 division step 0.55 ns and a 27-bit sum 0.36 ns, all through ripple chains. With them, and with
-the stream readies registered, the top meets 1.0 ns after sizing. Before sizing, the worst
-path is a high fanout that sizing buffers: ``llr_valid`` into the 512 shift-register enables
-of ``fe_pack`` (0.14 ns late).
+the stream readies registered, the top meets 1.0 ns after sizing. Before sizing, only high
+fanouts that sizing buffers are late: ``m_dec_tready`` into the 64 output flops (0.26 ns, with
+0.45 ns of the cycle taken outside), ``llr_valid`` into the 512 shift-register enables of
+``fe_pack`` (0.14 ns) and ``vector_take`` into the vector counter (0.08 ns). If placement leaves
+the first one late, the output register can become a two-entry FIFO whose read pointer is the
+only flop that ``m_dec_tready`` reaches.
 
 .. list-table::
    :header-rows: 1
