@@ -3,9 +3,11 @@
 module ldpc_dec_tb;
 
   // SIZES
-  localparam int Z = 24;
-  localparam int SYNDROME_BEATS = 7 * Z / 2;
-  localparam int VECTORS = 64 * Z;
+  // The bench takes Z from the ID register after the first reset, so that it follows LANES
+  // without a parameter of its own. The case files must have the matching line counts.
+  localparam int MAX_Z = 32;
+  localparam int MAX_SYNDROME_BEATS = 7 * MAX_Z / 2;
+  localparam int MAX_VECTORS = 64 * MAX_Z;
   localparam int TABLE_WORDS = 2048;
   localparam int SLOT = 16;
   localparam int MAX_FRAMES = 256;
@@ -19,7 +21,6 @@ module ldpc_dec_tb;
   localparam logic [15:0] ADDR_STATUS = 16'h0005;
   localparam logic [15:0] ADDR_TABLE = 16'h8000;
 
-  localparam logic [31:0] ID_VALUE = {16'h4C44, 8'h01, 8'(Z)};
   localparam logic [31:0] RESET_ITERATIONS = 32'd50;
   localparam logic [31:0] RESET_GAIN = 32'h0100;
   localparam logic [31:0] RESET_CIRCULANTS = 32'd1536;
@@ -77,6 +78,10 @@ module ldpc_dec_tb;
     .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata)
   );
+
+  int lanes = MAX_Z;
+  int syndrome_beats = MAX_SYNDROME_BEATS;
+  int vectors = MAX_VECTORS;
 
   // RUN SETTINGS
   string test_name = "workload";
@@ -224,6 +229,10 @@ module ldpc_dec_tb;
     return word[15:0];
   endfunction
 
+  function automatic logic [31:0] id_value();
+    return {16'h4C44, 8'h01, 8'(lanes)};
+  endfunction
+
   // STATUS WORD
   function automatic logic [63:0] status_word(int code, bit framing, bit dropped, int iterations,
                                               int layer);
@@ -362,7 +371,7 @@ module ldpc_dec_tb;
   longint frame_first_valid [MAX_FRAMES];
   longint frame_end [MAX_FRAMES];
 
-  logic [Z*64-1:0] expect_decisions [$];
+  logic [MAX_Z*64-1:0] expect_decisions [$];
   logic [63:0] expect_status [$];
   string expect_name [$];
   int out_beat = 0;
@@ -437,7 +446,7 @@ module ldpc_dec_tb;
                              vector_count, cycle - last_vector_cycle));
             last_vector_cycle = cycle;
             vector_count++;
-            if (vector_count == VECTORS) begin
+            if (vector_count == vectors) begin
               phase = DRAIN;
               if (frames_started <= MAX_FRAMES) frame_loaded[frames_started - 1] = cycle;
             end
@@ -448,7 +457,7 @@ module ldpc_dec_tb;
             fail("stream ready high between the last vector and the status beat");
         end
       endcase
-      if (phase == SYNDROME && syndrome_count == SYNDROME_BEATS) phase = LOAD;
+      if (phase == SYNDROME && syndrome_count == syndrome_beats) phase = LOAD;
 
       // output beats
       if (out_pending) begin
@@ -466,8 +475,8 @@ module ldpc_dec_tb;
       if (out_fire && phase == DRAIN) begin
         if (expect_status.size() == 0) begin
           fail("output beat with no frame expected");
-        end else if (out_beat < Z) begin
-          logic [Z*64-1:0] decisions;
+        end else if (out_beat < lanes) begin
+          logic [MAX_Z*64-1:0] decisions;
           logic [63:0] expected;
           decisions = expect_decisions[0];
           expected = decisions[out_beat*64 +: 64];
@@ -489,7 +498,7 @@ module ldpc_dec_tb;
           checks++;
           if (beat_misses > 4)
             $display("BENCH FAIL frame %0d (%s): %0d of %0d decision beats differ",
-                     frames_since_reset, expect_name[0], beat_misses, Z);
+                     frames_since_reset, expect_name[0], beat_misses, lanes);
           if (m_dec_tlast !== 1'b1) fail("status beat without m_dec_tlast");
           if (m_dec_tdata !== expected)
             fail($sformatf("frame %0d (%s) status: expected %h (%s), seen %h (%s)",
@@ -779,9 +788,9 @@ module ldpc_dec_tb;
   endtask
 
   // FRAMES
-  logic [127:0] syndrome_data [SYNDROME_BEATS];
-  logic [95:0] sample_data [VECTORS];
-  logic [127:0] coeff_data [VECTORS];
+  logic [127:0] syndrome_data [MAX_SYNDROME_BEATS];
+  logic [95:0] sample_data [MAX_VECTORS];
+  logic [127:0] coeff_data [MAX_VECTORS];
   string frame_loaded_name = "";
   bit junk_high = 1'b0;
 
@@ -796,15 +805,15 @@ module ldpc_dec_tb;
   task automatic read_frame(string name);
     logic [127:0] word;
     if (name == frame_loaded_name) return;
-    read_hex({name, ".syndrome.hex"}, SYNDROME_BEATS, 128);
-    for (int i = 0; i < SYNDROME_BEATS; i++) syndrome_data[i] = hex_words[i];
-    read_hex({name, ".samples.hex"}, VECTORS, 96);
-    for (int i = 0; i < VECTORS; i++) begin
+    read_hex({name, ".syndrome.hex"}, syndrome_beats, 128);
+    for (int i = 0; i < syndrome_beats; i++) syndrome_data[i] = hex_words[i];
+    read_hex({name, ".samples.hex"}, vectors, 96);
+    for (int i = 0; i < vectors; i++) begin
       word = hex_words[i];
       sample_data[i] = word[95:0];
     end
-    read_hex({name, ".coeffs.hex"}, VECTORS, 128);
-    for (int i = 0; i < VECTORS; i++) coeff_data[i] = hex_words[i];
+    read_hex({name, ".coeffs.hex"}, vectors, 128);
+    for (int i = 0; i < vectors; i++) coeff_data[i] = hex_words[i];
     frame_loaded_name = name;
   endtask
 
@@ -812,33 +821,33 @@ module ldpc_dec_tb;
   // a table error, whose decision beats are zero and whose iteration count is 0.
   task automatic queue_frame(string name, string decisions, int iterations, int faults = 0,
                              bit one_sided = 0, int code = 0, int layer = 0, bit dropped = 0);
-    logic [Z*64-1:0] expected;
+    logic [MAX_Z*64-1:0] expected;
     read_frame(name);
     expected = '0;
     if (decisions != "") begin
-      read_hex(decisions, Z, 64);
-      for (int m = 0; m < Z; m++) begin
+      read_hex(decisions, lanes, 64);
+      for (int m = 0; m < lanes; m++) begin
         logic [127:0] word;
         word = hex_words[m];
         expected[m*64 +: 64] = word[63:0];
       end
     end
-    for (int i = 0; i < SYNDROME_BEATS; i++) begin
+    for (int i = 0; i < syndrome_beats; i++) begin
       logic last;
-      last = i == SYNDROME_BEATS - 1;
-      if (faults[FAULT_SYNDROME_MISSING] && i == SYNDROME_BEATS - 1) last = 1'b0;
+      last = i == syndrome_beats - 1;
+      if (faults[FAULT_SYNDROME_MISSING] && i == syndrome_beats - 1) last = 1'b0;
       if (faults[FAULT_SYNDROME_EARLY] && i == 55) last = 1'b1;
       side_queue.push_back({1'b0, last, syndrome_data[i]});
     end
-    for (int v = 0; v < VECTORS; v++) begin
+    for (int v = 0; v < vectors; v++) begin
       logic side_last;
       logic smp_last;
       logic [127:0] coeff;
-      side_last = v == VECTORS - 1;
-      smp_last = v == VECTORS - 1;
-      if (faults[FAULT_COEFF_MISSING] && v == VECTORS - 1) side_last = 1'b0;
+      side_last = v == vectors - 1;
+      smp_last = v == vectors - 1;
+      if (faults[FAULT_COEFF_MISSING] && v == vectors - 1) side_last = 1'b0;
       if (faults[FAULT_COEFF_EARLY] && v == 7) side_last = 1'b1;
-      if (faults[FAULT_SAMPLE_MISSING] && v == VECTORS - 1) smp_last = 1'b0;
+      if (faults[FAULT_SAMPLE_MISSING] && v == vectors - 1) smp_last = 1'b0;
       if (faults[FAULT_SAMPLE_EARLY] && v == 1000) smp_last = 1'b1;
       coeff = coeff_data[v];
       if (junk_high) coeff[127:96] = rand32();
@@ -893,7 +902,7 @@ module ldpc_dec_tb;
   endtask
 
   function automatic longint frame_limit(int iterations, int circulants);
-    return longint'(4 * SYNDROME_BEATS + 3 * SLOT * VECTORS + 4 * iterations * circulants + 4000);
+    return longint'(4 * syndrome_beats + 3 * SLOT * vectors + 4 * iterations * circulants + 4000);
   endfunction
 
   task automatic wait_frames(int count, int iterations, int circulants);
@@ -923,7 +932,7 @@ module ldpc_dec_tb;
   endtask
 
   task automatic check_reset_values(string when);
-    reg_check(ADDR_ID, ID_VALUE, {"ID ", when});
+    reg_check(ADDR_ID, id_value(), {"ID ", when});
     reg_check(ADDR_CONTROL, 32'd0, {"CONTROL ", when});
     reg_check(ADDR_ITERATIONS, RESET_ITERATIONS, {"ITERATIONS ", when});
     reg_check(ADDR_GAIN, RESET_GAIN, {"NOISE_GAIN ", when});
@@ -934,9 +943,20 @@ module ldpc_dec_tb;
   // Both resets fall before the first clock edge. From a random start the inputs are random
   // until shortly before the resets end.
   task automatic power_on(bit random_start);
+    logic [31:0] id;
     scramble = random_start;
     #(guard);
     pulse_reset(1'b1, 1'b1);
+
+    // sizes from ID, read in the first clk_reg cycle after the resets
+    reg_read(ADDR_ID, id);
+    checks++;
+    if (id[31:8] !== 24'h4C4401 || id[7:0] < 24 || id[7:0] > MAX_Z || id[0] !== 1'b0)
+      fatal($sformatf("ID reads %h, not 4c4401 with an even LANES from 24 to %0d", id, MAX_Z));
+    lanes = int'(id[7:0]);
+    syndrome_beats = 7 * lanes / 2;
+    vectors = 64 * lanes;
+    $display("INFO LANES %0d from ID", lanes);
   endtask
 
   // TEST: WORKLOAD
@@ -1037,7 +1057,7 @@ module ldpc_dec_tb;
     reg_write(ADDR_CIRCULANTS, 32'h0000_0AAA);
     reg_check(ADDR_CIRCULANTS, 32'h0000_0AAA, "CIRCULANTS");
     reg_write(ADDR_ID, 32'h0000_0000);
-    reg_check(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_check(ADDR_ID, id_value(), "ID after a write");
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     check_status_reg(0, 0, 1'b0, 1'b0);
 
@@ -1115,7 +1135,9 @@ module ldpc_dec_tb;
     logic [15:0] gain;
     string tables;
     int start;
-    tables = "err_repeat9,err_long,err_marks449,err_nomark,err_count2049,err_shift";
+    power_on(1'b0);
+    tables = "err_repeat9,err_long,err_marks449,err_nomark,err_count2049";
+    if (lanes < 32) tables = {tables, ",err_shift"};
     void'($value$plusargs("tables=%s", tables));
     start = 0;
     for (int i = 0; i <= tables.len(); i++)
@@ -1123,7 +1145,6 @@ module ldpc_dec_tb;
         if (i > start) names.push_back(tables.substr(start, i - 1));
         start = i + 1;
       end
-    power_on(1'b0);
     gain = read_gain("gain.hex");
     configure(1, gain, 448);
     reg_write(ADDR_CONTROL, 32'd1);
@@ -1229,7 +1250,7 @@ module ldpc_dec_tb;
 
     // syndrome phase
     queue_frame("s0", "s0.i1.dec.hex", 1);
-    point = rand_range(1, SYNDROME_BEATS - 1);
+    point = rand_range(1, syndrome_beats - 1);
     wait_until(UNTIL_SYNDROME, point, 4000, $sformatf("syndrome beat %0d", point));
     $display("INFO cycle %0d rst_n after syndrome beat %0d", cycle, point);
     pulse_reset(1'b1, 1'b0);
@@ -1237,7 +1258,7 @@ module ldpc_dec_tb;
 
     // load phase
     queue_frame("s0", "s0.i1.dec.hex", 1);
-    point = rand_range(1, VECTORS - 64);
+    point = rand_range(1, vectors - 64);
     wait_until(UNTIL_VECTORS, point, frame_limit(1, table_count), $sformatf("vector %0d", point),
                1'b1);
     $display("INFO cycle %0d rst_n after vector %0d", cycle, point);
@@ -1258,7 +1279,7 @@ module ldpc_dec_tb;
     dec_hold = 1'b1;
     queue_frame("s0", "s0.i1.dec.hex", 1);
     wait_until(UNTIL_VALID, 0, frame_limit(1, table_count), "first decision beat", 1'b1);
-    point = rand_range(0, Z - 1);
+    point = rand_range(0, lanes - 1);
     dec_hold = 1'b0;
     ready_pct = 100;
     while (out_beat < point) @(posedge clk);
@@ -1356,7 +1377,7 @@ module ldpc_dec_tb;
     logic [15:0] gain;
     logic [31:0] data;
     power_on(1'b1);
-    reg_check(ADDR_ID, ID_VALUE, "ID in the first clk_reg cycle after reset");
+    reg_check(ADDR_ID, id_value(), "ID after a random start");
     check_reset_values("after a random start");
 
     // both resets at once, then rst_reg_n ending before rst_n with a request waiting
