@@ -3,10 +3,10 @@ ldpc_dec verification
 
 The top-level testbench ``tb/ldpc_dec_tb.sv`` drives ``ldpc_dec`` at its ports and checks it
 against :doc:`interface`, :doc:`plan` and the case files in ``tests/cases``, which the model
-writes. The block is instantiated once as ``dut`` with ``LANES`` at 32. The bench uses no DPI,
-writes no file and never looks inside the design, so the same runs serve RTL, gate-level and
-mutant simulation. Verilator builds it with ``--binary --timing``, and every run is one entry
-of plusargs, started from the project root with ``+period_ns`` appended.
+writes. The block is instantiated once as ``dut`` with its own ``LANES``. The bench uses no
+DPI, writes no file and never looks inside the design, so the same runs serve RTL, gate-level
+and mutant simulation. Verilator builds it with ``--binary --timing``, and every run is one
+entry of plusargs, started from the project root with ``+period_ns`` appended.
 
 ``make bench`` builds into ``build/bench/obj`` and runs every entry, three at a time, with a
 log per run in ``build/bench/logs``. The entries and RTL files are taken from
@@ -16,6 +16,12 @@ bench-icarus`` is a four-state smoke run of the reset test.
 Testbench
 ---------
 
+The bench reads ``ID`` in the first ``clk_reg`` cycle after the first reset and takes Z from
+its ``LANES`` field, which must be even and from 24 to 32. Every count below follows from it
+(3.5 Z syndrome beats, 64 Z vectors, Z decision beats), and a case file whose line count does
+not match stops the run. The bench therefore follows a change of ``LANES`` without a
+parameter of its own.
+
 Two stream masters take beats from queues. The side master sends the syndrome beats and then
 the coefficient beats of each frame on ``s_side``, and the sample master sends the vectors on
 ``s_smp``. A master keeps its beat while ``tvalid`` is high and ``tready`` low, as AXI4-Stream
@@ -24,7 +30,7 @@ random gaps of 0 to 39 cycles before a beat, random ``m_dec_tready`` and a hold 
 input of a vector alone for 48 cycles. The register master runs the four-phase handshake on
 ``clk_reg`` and randomizes the address, data and write flag while ``reg_req`` is low.
 
-Each queued frame carries its expected output: the 32 decision beats from the case file (zero
+Each queued frame carries its expected output: the Z decision beats from the case file (zero
 for a table error) and the status word. We build the status word from the specification as
 follows.
 
@@ -62,7 +68,7 @@ failure prints ``BENCH FAIL`` with the cycle, the time and what was expected and
        are; two vectors at least 16 cycles apart
    * - output stream
      - ``m_dec_tvalid`` only after the frame's last vector; a stalled beat and its ``tlast``
-       held until accepted; 32 decision beats without ``tlast``, then the status beat with it;
+       held until accepted; Z decision beats without ``tlast``, then the status beat with it;
        every beat equal to its expected value
    * - register handshake
      - ``reg_ack`` rises only on a request and falls only after ``reg_req`` has; ``reg_rdata``
@@ -90,9 +96,9 @@ Clocks and resets
 
 ``clk`` toggles every half ``+period_ns``. ``clk_reg`` runs at ``+reg_period_ns`` (5.0 ns
 unless set) from a phase of 0.1 to 0.4 ns chosen by the seed. Runs that load the 1,536-entry
-code table or several tables use 1.2 ns, and the core reset run 1.8 ns, as listed below. A
-table load is about 1,500 register accesses, and on the simulator a ``clk_reg`` edge costs
-about twice a ``clk`` edge, so the faster register clock roughly halves the load time.
+code table or several tables use 1.2 ns, and one core reset run 1.8 ns, as listed below. A
+register access costs about 1.3 ms of simulation whatever the period, but a ``clk_reg`` edge
+costs about twice a ``clk`` edge, and 1.2 ns came out fastest for table loads.
 
 For the same reason ``clk_reg`` slows to a 40 ns period (``+reg_idle_ns``) while the bench
 waits for a frame and has no access outstanding. The wait returns only after two edges at the
@@ -107,8 +113,8 @@ so nothing the bench drives meets a clock edge.
 Runs
 ----
 
-Times are single runs on this machine with the default Verilator build, against the RTL named
-under Results.
+Times are single runs of the sign-off's own build of the bench, one after the other, against
+the RTL named under Results.
 
 .. list-table::
    :header-rows: 1
@@ -120,20 +126,26 @@ under Results.
      - time (s)
    * - ``+test=workload +reg_period_ns=1.2``
      - Code table, gain G, 5 iterations. Frames 0 to 3 back to back with both inputs always
-       valid and ``m_dec_tready`` high, every beat against ``frameN.i5``; then frame weak0, whose
-       core LLRs are mostly 0 and ±1, bit for bit against ``weak0.i5``. ``STATUS`` after.
-       Prints the figures.
+       valid and ``m_dec_tready`` high, every beat against ``frameN.i5``. Then frame weak0,
+       whose core LLRs are mostly 0 and ±1, bit for bit against ``weak0.i5``. ``STATUS``
+       after. Prints the figures.
      - DR1, DR3, DR11, R2
-     - 8.0
+     - 6.0
    * - ``+test=stalls +seed=1 +reg_period_ns=1.2``
-     - Small table, 1 iteration, three s0 frames with random gaps on both inputs, random
+     - Small table, 1 iteration, s0 frames with random gaps on both inputs, random
        ``m_dec_tready`` and random bits 127:96 in the coefficient beats. The first frame also
        offers vector 100's sample without its coefficient beat for 48 cycles, and vector 200's
-       coefficient beat without its sample. The second has ``tlast`` on syndrome beat 55 as
-       well, and the third no ``tlast`` on the last sample beat; both must raise only the
-       framing flag. ``+faults=`` picks other ``tlast`` faults.
+       coefficient beat without its sample, and must not raise the framing flag. The second
+       has ``tlast`` on syndrome beat 55 as well and none on the last sample beat, which must
+       raise the framing flag and change nothing else.
      - DR11
-     - 3.9
+     - 1.8
+   * - ``+test=stalls +seed=2 +faults=13,46 +reg_period_ns=1.2``
+     - As above with other gaps, a frame with no ``tlast`` on the last syndrome beat nor on
+       the last coefficient beat, and a frame with an extra ``tlast`` on sample 1000 and on
+       coefficient beat 7.
+     - DR11
+     - 1.8
    * - ``+test=regs``
      - At nominal clocks. ID, reset values, every RW register read back with patterns, unused
        bits, STATUS W1C of ``BAD_WRITE`` (and that writing 0 or RO bits does nothing),
@@ -143,13 +155,12 @@ under Results.
        ``s0.i50``, with ``STATUS.BUSY`` and a TABLE read returning 0 during it.
        ``+long=500`` runs s0 at 500 iterations instead.
      - 
-     - 3.9
+     - 3.1
    * - ``+test=malformed +reg_period_ns=1.2``
-     - Six malformed tables in turn, each with an s0 frame: status code and layer, zero
-       decision beats, 33 beats with ``tlast`` on the last, 0 iterations, ``STATUS[7:4]``.
-       Tables err_repeat9 (code 1 ahead of 2), err_long, err_marks449, err_nomark, err_short
-       and err_count2049; ``+tables=`` names others. Then the small table and s0 against
-       ``s0.i1``.
+     - Every malformed table in turn, each with an s0 frame: status code and layer, zero
+       decision beats, Z + 1 beats with ``tlast`` on the last only, 0 iterations and
+       ``STATUS[7:4]``. The ten tables of the case set (err_shift only below Z = 32), then the
+       small table and s0 against ``s0.i1``. ``+tables=`` names a subset.
      - DR4
      - 6.5
    * - ``+test=during_frame +reg_period_ns=1.2``
@@ -162,15 +173,20 @@ under Results.
        during that frame, which must complete, and a third frame offered after it must not
        start within 2,000 cycles.
      - DR7
-     - 3.8
+     - 3.2
    * - ``+test=core_reset +seed=1 +reg_period_ns=1.8``
      - The small table written with ``rst_n`` cutting random writes, then read back whole.
        ``rst_n`` alone during the syndrome phase, the load, the decode and the unload (with the
        output stalled after a random number of beats), each followed by an access in the first
        ``clk_reg`` cycle after release and a check of every reset value. The table is kept, and
-       a last s0 frame must match ``s0.i1`` with frame number 0.
+       a last s0 frame must match ``s0.i1`` with frame number 0. Reset pulses of 16 ``clk``
+       cycles.
      - DR5, R3, R5
-     - 3.5
+     - 3.3
+   * - ``+test=core_reset +seed=2``
+     - The same at nominal clocks, with other reset points and pulses of 8 ``clk_reg`` cycles.
+     - DR5, R3, R5
+     - 4.1
    * - ``+test=reg_reset +seed=2``
      - At nominal clocks. ``rst_reg_n`` alone asserted at every 1 ns step across a whole
        access, then ``rst_n`` alone and both together at 3 ns steps; each point cuts a write
@@ -180,7 +196,7 @@ under Results.
        in its syndrome phase, load and decode that must match ``s0.i1``, with the registers
        kept.
      - DR6, R3, R5
-     - 3.4
+     - 2.6
    * - ``+test=reset_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
      - Every flop and memory from a random value, and every input random before and during
        the first reset. Then ID in the first ``clk_reg`` cycle after it and every reset value;
@@ -188,7 +204,7 @@ under Results.
        low, performed after both end; both resets in a frame; a last s0 frame against
        ``s0.i1``.
      - DR5, DR6
-     - 1.7 (without the random state)
+     - 1.4 (without the random state)
 
 The outcome of a cut access follows from the interface. A write cut by ``rst_reg_n`` alone
 leaves the written value, since it is performed once or twice. A write cut by ``rst_n`` leaves
@@ -215,6 +231,8 @@ The locked goals take ``iteration_cycles`` / 1536 as cycles per circulant and
 Results
 -------
 
+The figures below are from the RTL at ``LANES`` = 24 as of commit ``fc6dfa6``.
+
 .. list-table::
    :header-rows: 1
 
@@ -222,39 +240,37 @@ Results
      - value
      - goal
    * - ``iteration_cycles``
-     - 3,276 (2.13 cycles per circulant)
+     - 3,277 (2.13 cycles per circulant)
      - 2.4 x 1,536 = 3,686
    * - ``frame_cycles``
-     - 49,514
+     - 41,324
      - 
    * - 200-iteration frame
-     - 49,514 + 195 x 3,276 = 688,334
+     - 41,324 + 195 x 3,277 = 680,339
      - 800,000
 
 Every run passes except the random-state start. There the RTL assertions in ``dec_ctrl``
-(message write queue overflow, or an edge stack entry overwritten) fire at 1.0 ns from the
-random state while ``rst_n`` has been low since 0.05 ns, and stop the simulation. The run stays
-in the list as a miss until the assertions are held off during reset. The same run without
-the random state passes.
+(message or posterior write queue overflow, an edge stack entry overwritten, a backward step
+reading an empty entry) fire at 1.0 ns from the random state, while ``rst_n`` has been low
+since 0.05 ns, and stop the simulation. Three seeds of six (2, 3 and 4) fail this way. With
+the error limit raised, the rest of the run passes, so only the assertions need holding off
+while the core is in reset. The run stays in the list as a miss until then.
 
-The runs take 34.7 s together, against 40 s.
+The ten runs take 33.7 s together, against 40 s. ``+test=regs +long=500`` passed once by hand
+at ``LANES`` = 32 (17 s).
 
 Not checked
 -----------
 
-- Frames at 500 iterations (``s0.i500``) and frame 0 at 1 and 50 iterations are left out for
-  time. ``+test=regs +long=500`` runs the first by hand (about 17 s).
-- Three malformed tables (err_repeat, err_marks447, err_count0) are left out for time; their
-  codes and detection points are each covered by another table.
-- Only two ``tlast`` faults run by default (an extra one on the syndrome, a missing one on the
-  samples). Missing on the syndrome, on the coefficients, and extra on the samples or
-  coefficients are in the bench as ``+faults=1``, ``3``, ``4`` and ``6``.
+- Frame 0 at 1 and 50 iterations (``frame0.i1``, ``frame0.i50``) and s0 at 500 iterations
+  run only by hand, for time.
 - A STATUS W1C in the cycle in which the block sets the same bit, and a table write in the
   cycle of a frame's first syndrome beat, need cycle alignment across the two clock domains
   that the port does not offer. Neither is checked.
 - The stream ready outputs within 8 cycles of a core reset are not checked, because
   ``ENABLE`` is 0 after that reset and the block must not take a frame then.
+- ``s_side_tready`` every other cycle in the syndrome phase is not checked beyond its effect
+  on ``frame_cycles``.
 - Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is held at 0 and not checked.
-- Code 3 cannot be written at Z = 32, so no table has it.
 - The RTL's own assertions (13-cycle return, stack overwrite) run in every simulation; the
   bench does not restate them.

@@ -21,10 +21,12 @@ BENCH_MODELS ?= $(wildcard models/*.sv)
 define BENCH_RUNS
 +test=workload +reg_period_ns=1.2
 +test=stalls +seed=1 +reg_period_ns=1.2
++test=stalls +seed=2 +faults=13,46 +reg_period_ns=1.2
 +test=regs
 +test=malformed +reg_period_ns=1.2
 +test=during_frame +reg_period_ns=1.2
 +test=core_reset +seed=1 +reg_period_ns=1.8
++test=core_reset +seed=2
 +test=reg_reset +seed=2
 +test=reset_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3
 endef

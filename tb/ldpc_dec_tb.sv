@@ -1136,7 +1136,8 @@ module ldpc_dec_tb;
     string tables;
     int start;
     power_on(1'b0);
-    tables = "err_repeat9,err_long,err_marks449,err_nomark,err_count2049";
+    tables = {"err_repeat,err_long,err_repeat9,err_marks447,err_marks449,err_nomark,",
+              "err_short,err_count0,err_count2049"};
     if (lanes < 32) tables = {tables, ",err_shift"};
     void'($value$plusargs("tables=%s", tables));
     start = 0;
