@@ -256,14 +256,14 @@ since 0.05 ns, and stop the simulation. Three seeds of six (2, 3 and 4) fail thi
 the error limit raised, the rest of the run passes, so only the assertions need holding off
 while the core is in reset. The run stays in the list as a miss until then.
 
-The ten runs take 33.7 s together, against 40 s. ``+test=regs +long=500`` passed once by hand
-at ``LANES`` = 32 (17 s).
+The ten runs take 33.7 s together, against 40 s. By hand, ``+test=regs +long=500`` (s0 at
+500 iterations against ``s0.i500``) passes in 12.8 s.
 
 Not checked
 -----------
 
-- Frame 0 at 1 and 50 iterations (``frame0.i1``, ``frame0.i50``) and s0 at 500 iterations
-  run only by hand, for time.
+- Frame 0 at 1 and 50 iterations (``frame0.i1``, ``frame0.i50``) is not run, and s0 at 500
+  iterations only by hand, for time.
 - A STATUS W1C in the cycle in which the block sets the same bit, and a table write in the
   cycle of a frame's first syndrome beat, need cycle alignment across the two clock domains
   that the port does not offer. Neither is checked.

@@ -11,7 +11,8 @@ BENCH_PERIOD_NS ?= 1.0
 
 # RTL files as design.json lists them (else all of rtl/), and the macro and cell models
 BENCH_DESIGN ?= design.json
-BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))' 2>/dev/null)
+BENCH_RTL ?= $(shell python3 -c 'import json; \
+  print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(BENCH_RTL)),)
 override BENCH_RTL := $(wildcard rtl/*.sv)
 endif
@@ -68,7 +69,8 @@ bench-build: $(BENCH_BIN)
 $(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_MODELS)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  -j $(BENCH_JOBS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
+	  -Itb -Irtl -I. -j $(BENCH_JOBS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+	  -o $(BENCH_TOP) \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
