@@ -188,14 +188,14 @@ Output packer
 -------------
 
 ``dec_out`` packs the Z-bit columns into 64-bit beats with a gearbox of the same kind (units of
-gcd(Z, 64) bits, 64 + Z - gcd bits deep). A column is taken while less than one beat is held, and
-a beat is pushed whenever the skid register is empty. The output register takes the skid
-register or the pushed beat when it is free or being accepted, so ``m_dec_tready`` only
-reaches the 66 output flops and the skid flag. At Z = 32 this moves two columns every three
-cycles, about 96 cycles for the unload. After Z beats
-the status word is loaded with ``tlast``. Its fields are read from ``u_dec`` (code, layer,
-iterations), ``frame_seq`` (framing), ``reg_file`` (table-dropped bit and frame number), and the
-frame number is the count of status beats accepted since the core reset.
+gcd(Z, 64) bits, 64 + Z - gcd bits deep). A column is taken while less than one beat is held,
+and a beat is pushed into a two-entry output FIFO whenever the FIFO is not full. The port data
+come from a two-way select on the FIFO's read pointer, so ``m_dec_tready`` reaches only that
+pointer and the entry count. The free entry is written in every cycle and counts once the write
+pointer moves. At Z = 32 this moves two columns every three cycles, about 96 cycles for the
+unload. After Z beats the status word is pushed with ``tlast``. Its fields are read from
+``u_dec`` (code, layer, iterations), ``frame_seq`` (framing), ``reg_file`` (table-dropped bit and
+frame number), and the frame number is the count of status beats accepted since the core reset.
 
 Register port
 -------------
@@ -358,7 +358,7 @@ takes 0.52 ns before sizing.
    * - ``fe_mul``
      - 1,020
    * - ``dec_out``
-     - 749
+     - 874
    * - ``side_in``
      - 706
    * - ``reg_file``
@@ -372,17 +372,15 @@ takes 0.52 ns before sizing.
    * - ``reset_sync``, ``sync_2ff``, ``clock_gate``
      - 8, 5, 1
    * - ``ldpc_dec`` without ``dec_core``
-     - 17,792 (17,672 to 19,325 for Z = 24 to 30)
+     - 17,803 (17,824 to 19,314 for Z = 24 to 30)
 
 The ``keep`` on the prefix adders costs about 15% of these cells. Before that change and the
 carry-save multipliers, the worst path was 0.79 ns late (the 26 x 16 scaling product), the
 division step 0.55 ns and a 27-bit sum 0.36 ns, all through ripple chains. With them, and with
 the stream readies registered, the top meets 1.0 ns after sizing. Before sizing, only high
-fanouts that sizing buffers are late: ``m_dec_tready`` into the 64 output flops (0.26 ns, with
-0.45 ns of the cycle taken outside), ``llr_valid`` into the 512 shift-register enables of
-``fe_pack`` (0.14 ns) and ``vector_take`` into the vector counter (0.08 ns). If placement leaves
-the first one late, the output register can become a two-entry FIFO whose read pointer is the
-only flop that ``m_dec_tready`` reaches.
+fanouts that sizing buffers are late: ``llr_valid`` into the 512 shift-register enables of
+``fe_pack`` (0.14 ns), ``vector_take`` into the vector counter (0.09 ns) and the status
+acceptance into the frame counter (0.06 ns).
 
 .. list-table::
    :header-rows: 1

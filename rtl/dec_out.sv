@@ -49,26 +49,27 @@ module dec_out #(
   logic [6:0]            columns;        // columns taken in this frame
   logic [BEAT_BITS-1:0]  beats;          // decision beats loaded in this frame
   logic                  status_sent;
-  logic                  out_free;
   logic                  push_beat;
   logic                  push_status;
   logic                  push;
+  logic                  pop;
   logic [63:0]           push_data;
-  logic [63:0]           skid_data;
-  logic                  skid_last;
-  logic                  skid_valid;
+  logic [63:0]           entry_data [2];
+  logic [1:0]            entry_last;
+  logic [1:0]            held;           // entries in the output FIFO, 0 to 2
+  logic                  write_pointer;
+  logic                  read_pointer;
   logic                  column_take;
   logic [LEVEL_BITS-1:0] remaining;
   logic [DEPTH-1:0]      shifted;
   logic [DEPTH-1:0]      placed;
   logic [DEPTH-1:0]      mask;
   logic [63:0]           status_word;
-  logic                  tvalid_q;
 
   // GEARBOX
   assign column_ready = (level < LEVEL_BITS'(BEAT_UNITS)) & (columns != 7'd64);
   assign column_take  = column_valid & column_ready;
-  assign push_beat    = ~skid_valid & (level >= LEVEL_BITS'(BEAT_UNITS));
+  assign push_beat    = (held != 2'd2) & (level >= LEVEL_BITS'(BEAT_UNITS));
   assign remaining    = push_beat ? level - LEVEL_BITS'(BEAT_UNITS) : level;
   assign shifted      = push_beat ? DEPTH'({64'd0, buffer} >> 64) : buffer;
   assign placed       = DEPTH'(column_bits) << (STEP * remaining);
@@ -85,46 +86,37 @@ module dec_out #(
   // STATUS WORD
   assign status_word = {frame_number, 7'd0, error_layer, 7'd0, iterations_done, 10'd0,
                         table_dropped, framing, error_code};
-  assign push_status = ~skid_valid & ~status_sent & (beats == BEAT_BITS'(LANES));
+  assign push_status = (held != 2'd2) & ~status_sent & (beats == BEAT_BITS'(LANES));
   assign push        = push_beat | push_status;
-  assign push_data   = push_beat ? buffer[63:0] : status_word;
+  assign push_data   = status_sent | (beats != BEAT_BITS'(LANES)) ? buffer[63:0] : status_word;
 
-  // OUTPUT REGISTER AND SKID
-  // Beats are pushed on the skid flag alone, so m_dec_tready only reaches the output register.
-  assign out_free = ~tvalid_q | m_dec_tready;
+  // OUTPUT FIFO
+  // Two entries, pushed while not full. m_dec_tready only moves the read pointer and the count,
+  // and the port data come from a two-way select on that pointer. The free entry at the write
+  // pointer is written in every cycle and only counts once the pointer moves, so its enable
+  // does not wait for the push decision.
+  assign pop          = (held != 2'd0) & m_dec_tready;
+  assign m_dec_tdata  = entry_data[read_pointer];
+  assign m_dec_tlast  = entry_last[read_pointer];
+  assign m_dec_tvalid = (held != 2'd0) & stage_n;
+  assign status_taken = pop & m_dec_tlast;
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      skid_data <= push_data;
-      skid_last <= push_status;
+    if (held != 2'd2) begin
+      entry_data[write_pointer] <= push_data;
+      entry_last[write_pointer] <= push_status;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_free && skid_valid) begin
-      m_dec_tdata <= skid_data;
-    end else if (out_free && push) begin
-      m_dec_tdata <= push_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      level       <= '0;
-      columns     <= 7'd0;
-      beats       <= '0;
-      status_sent <= 1'b0;
-      skid_valid  <= 1'b0;
-      tvalid_q    <= 1'b0;
-      m_dec_tlast <= 1'b0;
-    end else if (status_taken) begin
-      level       <= '0;
-      columns     <= 7'd0;
-      beats       <= '0;
-      status_sent <= 1'b0;
-      skid_valid  <= 1'b0;
-      tvalid_q    <= 1'b0;
-      m_dec_tlast <= 1'b0;
+    if (rst || status_taken) begin
+      level         <= '0;
+      columns       <= 7'd0;
+      beats         <= '0;
+      status_sent   <= 1'b0;
+      held          <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
     end else begin
       level <= remaining + (column_take ? LEVEL_BITS'(COLUMN_UNITS) : '0);
       if (column_take) begin
@@ -136,17 +128,14 @@ module dec_out #(
       if (push_status) begin
         status_sent <= 1'b1;
       end
-      if (out_free) begin
-        tvalid_q    <= skid_valid | push;
-        m_dec_tlast <= skid_valid ? skid_last : push_status;
-        skid_valid  <= 1'b0;
-      end else if (push) begin
-        skid_valid <= 1'b1;
+      if (push) begin
+        write_pointer <= ~write_pointer;
       end
+      if (pop) begin
+        read_pointer <= ~read_pointer;
+      end
+      held <= held + 2'(push) - 2'(pop);
     end
   end
-
-  assign status_taken = tvalid_q & m_dec_tlast & m_dec_tready;
-  assign m_dec_tvalid = tvalid_q & stage_n;
 
 endmodule

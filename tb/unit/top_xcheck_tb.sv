@@ -84,7 +84,7 @@ module top_xcheck_tb;
            dut.u_fe_oct.running, dut.u_fe_oct.token_valid, dut.u_fe_oct.product_valid,
            dut.u_fe_scale.stage_valid, dut.u_fe_scale.llr_valid, dut.u_fe_pack.fill, dut.u_fe_pack.address,
            dut.u_fe_pack.read_pending, dut.u_fe_pack.load_write, dut.u_fe_pack.decode_start,
-           dut.u_fe_pack.post_load_valid, dut.u_dec_out.level, dut.u_dec_out.beats, dut.u_dec_out.tvalid_q,
+           dut.u_fe_pack.post_load_valid, dut.u_dec_out.level, dut.u_dec_out.beats, dut.u_dec_out.held,
            dut.u_dec_out.status_sent, dut.u_reg_port.pending, dut.u_reg_port.acked, dut.u_reg_port.req_q,
            dut.u_reg_port.ack_q, dut.u_reg_file.access_done, dut.u_reg_file.table_valid,
            dut.u_reg_file.table_wait, dut.u_reg_file.enable}) === 1'bx) begin
