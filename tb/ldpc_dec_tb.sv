@@ -1009,6 +1009,7 @@ module ldpc_dec_tb;
     gap_max = 40;
     ready_pct = 55;
     junk_high = 1'b1;
+
     // one frame for each comma-separated group of fault digits, 0 for none
     count = 0;
     mask = 0;
