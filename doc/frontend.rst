@@ -87,10 +87,10 @@ ready output depends on a ``tvalid`` of the same cycle. Each ready is a flop tha
 after the ``tvalid`` inputs it needs were seen high, and the block relies on the AXI4-Stream
 rule that a raised ``tvalid`` stays high until its beat moves.
 
-- Vectors. ``frame_seq`` sets one flop when both ``tvalid`` inputs are high, the load phase has
-  vectors left and the 16-cycle slot of the previous vector ends by the next cycle. Both ready
-  outputs follow that flop, so the sample and the coefficient beat always move together, and
-  back-to-back vectors still move every 16 cycles.
+- Vectors. ``frame_seq`` decides in each cycle whether both ``tvalid`` inputs are high, the load
+  phase has vectors left and the 16-cycle slot of the previous vector ends by the next cycle.
+  Both ready outputs follow that decision one cycle later, so the sample and the coefficient
+  beat always move together, and back-to-back vectors still move every 16 cycles.
 - Syndrome. ``side_in`` sets its ready flop when ``s_side_tvalid`` is high and the gearbox will
   have room, in idle only while ``CONTROL.ENABLE`` is 1. It never takes two beats in a row,
   which costs nothing because a beat carries more than one word.
@@ -164,7 +164,8 @@ summed, which is also the last step of the previous division. That step only nee
 bit, so the step has no input mux, and back-to-back vectors share the one divider.
 
 ``fe_scale`` has four stages: the magnitude of p_k and a copy of D (the next vector's division
-replaces D one cycle after the last component needs it), the 26 x 16 product in carry-save form,
+replaces D right after the product stage of the last component), the 26 x 16 product in
+carry-save form,
 the rounding sum (|p_k| D + 2^23) / 2^24, and the saturation to 127 or 31 with the sign. Rounding
 on the magnitude gives half away from zero. The core flag of a vector travels with its tokens,
 since it changes while its last components are still in the pipeline.
@@ -322,11 +323,13 @@ The Icarus bench no longer elaborates with the current ``dec_ctrl.sv`` (lines 85
 whole unpacked arrays, which Icarus 13 rejects). It passes with a behavioural stand-in for
 ``dec_core`` and passed with the earlier ``dec_ctrl.sv``.
 
-The top-level bench (``tb/ldpc_dec_tb.sv``) was also run on this RTL with all of ``rtl/``. Eight
-of its nine runs pass (workload, stalls, regs, malformed, during_frame, core_reset, reg_reset,
-reset_start). The ninth, ``test=weak``, fails at cycle 0 because the bench does not know that
-test yet. The workload run printed 3,276 cycles per iteration (2.13 per circulant) and 49,514
-cycles per frame at 5 iterations, which gives 688,334 cycles for a 200-iteration frame.
+The top-level bench (``tb/ldpc_dec_tb.sv``) was also run on this RTL with all of ``rtl/``. Nine
+of its ten runs pass (workload, two stalls runs, one with faults, regs, malformed, during_frame,
+two core_reset runs, reg_reset). The tenth, ``reset_start`` with random initial values, stops
+at 1 ns on an assertion in ``dec_ctrl.sv`` (message write queue overflow) that fires before the
+core reset has reached ``u_dec``, which takes two ``clk`` cycles by design. The workload run
+printed 3,276 cycles per iteration (2.13 per circulant) and 49,514 cycles per frame at 5
+iterations, which gives 688,334 cycles for a 200-iteration frame.
 
 ``top_fe_tb`` also passed once at Z = 28 and 30 (``RTL_LANES_LIST="28 30"``). Not covered
 here: ``scan_en`` and ``test_mode`` at 1, gate-level simulation, and a frame ended by a table

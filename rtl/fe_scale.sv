@@ -57,8 +57,8 @@ module fe_scale (
     .sum      (absolute)
   );
 
-  // The factor is copied here because the next vector's division replaces it one cycle after
-  // the last component of this vector arrives.
+  // The factor travels with its component, because the next vector's division replaces it
+  // right after the product stage of this vector's last component.
   always_ff @(posedge clk) begin
     magnitude   <= absolute[25:0];
     factor_hold <= factor;
