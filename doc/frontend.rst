@@ -323,13 +323,13 @@ The Icarus bench no longer elaborates with the current ``dec_ctrl.sv`` (lines 85
 whole unpacked arrays, which Icarus 13 rejects). It passes with a behavioural stand-in for
 ``dec_core`` and passed with the earlier ``dec_ctrl.sv``.
 
-The top-level bench (``tb/ldpc_dec_tb.sv``) was also run on this RTL with all of ``rtl/``. Nine
-of its ten runs pass (workload, two stalls runs, one with faults, regs, malformed, during_frame,
-two core_reset runs, reg_reset). The tenth, ``reset_start`` with random initial values, stops
-at 1 ns on an assertion in ``dec_ctrl.sv`` (message write queue overflow) that fires before the
-core reset has reached ``u_dec``, which takes two ``clk`` cycles by design. The workload run
-printed 3,276 cycles per iteration (2.13 per circulant) and 49,514 cycles per frame at 5
-iterations, which gives 688,334 cycles for a 200-iteration frame.
+The top-level bench (``tb/ldpc_dec_tb.sv``, at the project's LANES = 24) was also run on this
+RTL with all of ``rtl/``. Nine of its ten runs pass (workload, two stalls runs, one with faults,
+regs, malformed, during_frame, two core_reset runs, reg_reset). The tenth, ``reset_start`` with
+random initial values, stops at 1 ns on an assertion in ``dec_ctrl.sv`` (message write queue
+overflow) that fires before the core reset has reached ``u_dec``, which takes two ``clk`` cycles
+by design. The workload run printed 3,277 cycles per iteration (2.13 per circulant) and 41,324
+cycles per frame at 5 iterations, which gives 680,339 cycles for a 200-iteration frame.
 
 ``top_fe_tb`` also passed once at Z = 28 and 30 (``RTL_LANES_LIST="28 30"``). Not covered
 here: ``scan_en`` and ``test_mode`` at 1, gate-level simulation, and a frame ended by a table
@@ -349,33 +349,50 @@ takes 0.52 ns before sizing.
    :header-rows: 1
 
    * - unit
+     - cells at Z = 24
      - cells at Z = 32
    * - ``fe_oct`` (four ``fe_mul``)
      - 6,360
+     - 6,360
    * - ``fe_norm`` (two ``fe_mul``)
      - 2,914
-   * - ``fe_pack``
-     - 2,921
+     - 2,914
    * - ``fe_scale``
      - 2,769
+     - 2,769
+   * - ``fe_pack``
+     - 2,314
+     - 2,921
+   * - ``side_in``
+     - 1,172
+     - 706
+   * - ``dec_out``
+     - 1,050
+     - 874
    * - ``fe_mul``
      - 1,020
-   * - ``dec_out``
-     - 874
-   * - ``side_in``
-     - 706
+     - 1,020
    * - ``reg_file``
+     - 572
      - 576
    * - ``smp_in``
      - 292
+     - 292
    * - ``reg_port``
      - 272
+     - 272
    * - ``frame_seq``
+     - 109
      - 113
    * - ``reset_sync``, ``sync_2ff``, ``clock_gate``
      - 8, 5, 1
+     - 8, 5, 1
    * - ``ldpc_dec`` without ``dec_core``
-     - 17,803 (17,824 to 19,314 for Z = 24 to 30)
+     - 17,824
+     - 17,803
+
+The gearboxes cost more at Z = 24 than at Z = 32, because g falls from 64 to 16 in ``side_in``
+and from 32 to 8 in ``dec_out``, so their shifters have more offsets.
 
 The ``keep`` on the prefix adders costs about 15% of these cells. Before that change and the
 carry-save multipliers, the worst path was 0.79 ns late (the 26 x 16 scaling product), the
