@@ -847,12 +847,15 @@ module dec_ctrl #(
       x_valid[1] <= 1'b0;
       x_valid[2] <= 1'b0;
     end else begin
-      back_active <= back_active_next;
+      for (int h = 0; h < 2; h++)
+        back_active[h] <= back_active_next[h];
       x_valid[1] <= step_go;
       x_valid[2] <= x_valid[1];
     end
-    back_k <= back_k_next;
-    back_seed <= back_seed_next;
+    for (int h = 0; h < 2; h++) begin
+      back_k[h] <= back_k_next[h];
+      back_seed[h] <= back_seed_next[h];
+    end
 
     x_column[1] <= step_column;
     x_shift[1] <= step_shift;

@@ -60,11 +60,17 @@ module deg1_mem #(
   assign address = request_valid ? request_address : decoder_address;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [255:0] write_data;
+    logic [255:0] half_data;
+
+    assign write_data = unpack(request_data[h]);
+    assign read_data[h] = half_data;
+
     fakeram7_256x256 u_ram (
-      .rd_out  (read_data[h]),
+      .rd_out  (half_data),
       .addr_in (address),
       .we_in   (we),
-      .wd_in   (unpack(request_data[h])),
+      .wd_in   (write_data),
       .clk     (clk),
       .ce_in   (ce)
     );

@@ -63,6 +63,12 @@ module msg_mem #(
 
   // MACROS
   for (genvar m = 0; m < 5; m++) begin : g_macro
+    logic [38:0] macro_read;
+    logic [38:0] macro_write;
+
+    assign read_data[m] = macro_read;
+    assign macro_write = write_data[m];
+
     for (genvar t = 0; t < 32; t++) begin : g_bit
       if (t < LANES) begin : g_used
         assign write_data[m][t] = lane_write[t][m];
@@ -82,10 +88,10 @@ module msg_mem #(
     end
 
     fakeram7_2048x39 u_ram (
-      .rd_out  (read_data[m]),
+      .rd_out  (macro_read),
       .addr_in (address),
       .we_in   (we),
-      .wd_in   (write_data[m]),
+      .wd_in   (macro_write),
       .clk     (clk),
       .ce_in   (ce)
     );

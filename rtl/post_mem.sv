@@ -42,6 +42,15 @@ module post_mem #(
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [255:0] write_data;
+    logic [255:0] bank_data;
+    logic [5:0]   bank_address;
+    logic         bank_ce;
+    logic         bank_we;
+
+    assign bank_address = (b == 0) ? address_0 : address_1;
+    assign bank_ce = ce[b];
+    assign bank_we = we[b];
+    assign read_data[b] = bank_data;
 
     if (LANES < 32) begin : g_pad
       assign write_data = {{(256 - 8*LANES){1'b0}}, write_word};
@@ -50,12 +59,12 @@ module post_mem #(
     end
 
     fakeram7_64x256 u_ram (
-      .rd_out  (read_data[b]),
-      .addr_in (b == 0 ? address_0 : address_1),
-      .we_in   (we[b]),
+      .rd_out  (bank_data),
+      .addr_in (bank_address),
+      .we_in   (bank_we),
       .wd_in   (write_data),
       .clk     (clk),
-      .ce_in   (ce[b])
+      .ce_in   (bank_ce)
     );
   end
 

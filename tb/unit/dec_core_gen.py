@@ -45,8 +45,14 @@ def case_table(name):
     return words[:max(count, 1)] if count <= 2048 else words, count
 
 
+def case_lanes():
+    """The LANES value that the committed cases were generated for."""
+    with open(os.path.join(CASES, "README")) as handle:
+        return int(handle.readline().split("=")[-1])
+
+
 def test_code(lanes):
-    if lanes == 32 and os.path.exists(os.path.join(CASES, "code.table.hex")):
+    if lanes == case_lanes():
         return case_table("code")[0]
     sys.path.insert(0, os.path.join(ROOT, "model"))
     import gen_cases
