@@ -185,8 +185,11 @@ Results
 -------
 
 The unit bench (``make -f mk/unit.mk unit-dec``) decodes the test code, the committed frames
-and hand-made tables against ``model/ldpc_model.py`` at Z = 32 and 24, checks every decision
-bit and the status, and runs every table error of ``tests/cases``.
+and hand-made tables against ``model/ldpc_model.py`` at Z = 24 and 32, two frames back to
+back, checks every decision bit and the status, and runs every malformed table of
+``tests/cases``. It also checks the box-plus against the model on all 65,025 operand pairs.
+``make -f mk/unit.mk unit-dec-icarus`` decodes the one-circulant-a-layer table in Icarus, so
+that an unknown value reaching a decision or a control register would show.
 
 .. list-table::
    :header-rows: 1
@@ -198,12 +201,78 @@ bit and the status, and runs every table error of ``tests/cases``.
    * - 8, 4, 4, 1, 1, 1, 1 without shared columns
      - 2.331
    * - random layer sizes, no shared columns
-     - 2.239
+     - 2.243
    * - shared column last and second
      - 2.401
    * - shared column last and first (outside the ordering rule)
      - 2.826
 
 On the test code a frame of two iterations loses 130 read edges to the scoreboard (a layer
-reading a column of the layer two before it), 56 to the stack-half rule and 4 to bank
-conflicts. The worst return of a layer's first posterior write was 7 cycles in every run.
+reading a column that the layer two before it has not written yet), 56 to the stack-half
+rule and 4 to bank conflicts, and none to the write queues. The worst return of a layer's
+first posterior write was 7 cycles in every run. In the top-level bench the workload run gives
+``iteration_cycles`` 3276 and ``frame_cycles`` 49,512 at 5 iterations.
+
+Cells
+-----
+
+Yosys with ``abc`` mapped to the RVT SS libraries (``make -f mk/unit.mk unit-dec-synth``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - Z = 32
+     - Z = 24
+   * - ``dec_core`` (flat)
+     - 46,766
+     - 36,170
+   * - ``lane`` (each)
+     - 1,259
+     - 1,259
+   * - ``dec_ctrl``
+     - 4,444
+     - 4,454
+   * - ``shifter``
+     - 1,536
+     - 1,152
+   * - ``post_mem``
+     - 1,027
+     - 771
+   * - ``deg1_mem``
+     - 938
+     - 714
+   * - ``msg_mem``
+     - 350
+     - 270
+
+A lane has 391 flops and 33 clock gates, 196 of the flops in the edge stack. The flow's own
+synthesis (LVT, delay-driven mapping with buffers) gives about 54,800 cells for ``dec_core``
+at Z = 32.
+
+Timing
+------
+
+We timed the flow-style netlist of ``dec_core`` alone in OpenSTA at the SS corner with a
+1.0 ns clock, 30 ps of uncertainty and no wires. Every path meets with at least 230 ps to
+spare. The worst stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cells
+     - arrival
+   * - S1 and the scoreboard to the message read (``msg_ce``, ``read_index``)
+     - 17 to 20
+     - 0.68 to 0.72 ns
+   * - stack select and seed through the backward and extrinsic box-plus, stage 1
+     - 18 to 19
+     - 0.68 to 0.70 ns
+   * - S1 to the posterior bank address and enables
+     - about 15
+     - 0.62 ns
+
+The first and third cross from ``dec_ctrl`` to macros, and the second fans one select out to
+every lane, so the wires of the placed block will take most of the margin there. Nothing was
+placed or routed for these numbers.

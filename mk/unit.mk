@@ -16,3 +16,16 @@ unit-dec-synth:
 	for unit in $(DEC_UNITS); do \
 	  TOP=$$unit LANES=$(LANES) yosys -q -c tb/unit/dec_core_synth.tcl > build/dec/synth_$$unit.log 2>&1 || exit 1; \
 	  echo "$$unit $$(grep -E ' cells$$' build/dec/synth_$$unit.stat)"; done
+
+# four-state look with Icarus: the one-circulant-a-layer table, one iteration, two frames
+DEC_SOURCES := rtl/dec_core.sv rtl/dec_ctrl.sv rtl/lane.sv rtl/shifter.sv rtl/box_plus.sv rtl/msg_mem.sv \
+	rtl/post_mem.sv rtl/deg1_mem.sv rtl/clock_gate.sv models/ICGx1_ASAP7_75t_R.sv models/fakeram7_2048x39.sv \
+	models/fakeram7_64x256.sv models/fakeram7_256x256.sv
+
+.PHONY: unit-dec-icarus
+unit-dec-icarus:
+	mkdir -p build/dec/icarus
+	python3 tb/unit/dec_core_gen.py --lanes 24 --case small --iterations 1 --out build/dec/icarus/small
+	iverilog -g2012 -P dec_core_tb.LANES=24 -s dec_core_tb -o build/dec/icarus/sim tb/unit/dec_core_tb.sv $(DEC_SOURCES)
+	vvp -n build/dec/icarus/sim +case=build/dec/icarus/small | tee build/dec/icarus/small.log | grep -E "^(PASS|FAIL|ERROR)"
+	grep -q "^PASS" build/dec/icarus/small.log

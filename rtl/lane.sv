@@ -1,7 +1,7 @@
 // One decoder lane: check t of every layer, with its edge stack and write queues.
 module lane #(
   parameter int MSG_DEPTH = 10,
-  parameter int POST_DEPTH = 4
+  parameter int POST_DEPTH = 6
 ) (
   input  logic                  clk,
   input  logic                  scan_en,
