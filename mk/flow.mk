@@ -38,7 +38,8 @@ define flow_run
 endef
 
 .PHONY: synth floorplan place flow-checks ci-place check-slices check-slvt check-floorplan \
-	check-scan check-placed check-faults flow-pictures flow-clean FORCE
+	check-scan check-placed check-placed-impl check-placed-func check-placed-shift check-faults \
+	flow-pictures flow-clean FORCE
 FORCE:
 
 # SYNTHESIS
@@ -86,11 +87,10 @@ check-floorplan:
 check-scan:
 	@$(FLOW_CHECK) scripts/check_scan.tcl 2>&1 | grep -v '^\[' ; exit $${PIPESTATUS[0]}
 
-check-placed:
-	@for mode in impl func shift; do \
-		CHECK_MODE=$$mode $(FLOW_CHECK) scripts/check_placed.tcl 2>&1 | grep -v '^\[' ; \
-		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	done
+check-placed-%:
+	@CHECK_MODE=$* $(FLOW_CHECK) scripts/check_placed.tcl 2>&1 | grep -v '^\[' ; exit $${PIPESTATUS[0]}
+
+check-placed: check-placed-impl check-placed-func check-placed-shift
 
 flow-checks: check-placed check-floorplan check-scan check-slices check-slvt
 

@@ -101,9 +101,11 @@ dict for {master orients} $plan {
         }
     }
 }
-set first [dict get $macro_boxes {u_msg_mem.g_macro[0].u_ram}]
-if {abs([lindex $first 0] - $core_x0) > 1e-3} {
-    fail "u_msg_mem.g_macro\[0\].u_ram is not flush with the west core edge"
+set first_message [lindex [lsort -dictionary [lsearch -all -inline [dict keys $macro_boxes] *u_msg_mem.g_macro*]] 0]
+if {$first_message eq ""} {
+    fail "no message macro"
+} elseif {abs([lindex [dict get $macro_boxes $first_message] 0] - $core_x0) > 1e-3} {
+    fail "$first_message is not flush with the west core edge"
 }
 set names [dict keys $macro_boxes]
 for {set i 0} {$i < [llength $names]} {incr i} {
@@ -180,7 +182,7 @@ foreach bterm [$block getBTerms] {
     } elseif {$edges ne $planned} {
         fail "$name is on '$edges', planned $planned"
     } elseif {[string match {s_smp_*} $name]} {
-        set message_top [expr {$core_y0 + [um [[[$block findInst {u_msg_mem.g_macro\[0\].u_ram}] getMaster] getHeight]]}]
+        set message_top [lindex [dict get $macro_boxes $first_message] 3]
         if {[um [[$bterm getBBox] yMin]] < $message_top} {
             fail "$name lies beside the message macros, not the front end"
         }

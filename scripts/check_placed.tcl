@@ -27,9 +27,7 @@ foreach line [split $text \n] {
 # UNCONSTRAINED ENDPOINTS
 # OpenSTA stops the clock at a clock gate whose test enable is held at 1, so in shift
 # mode the gated registers read as unclocked here; sign-off times them.
-flow_set_rc
 if {$mode ne "shift"} {
-    estimate_parasitics -placement
     set setup [string trim [capture {check_setup -verbose}]]
     if {$setup ne ""} {
         foreach line [lrange [split $setup \n] 0 20] {
@@ -39,6 +37,10 @@ if {$mode ne "shift"} {
 }
 
 # SUPPLIES
+# The grid does not depend on the mode, so it is checked with the impl constraints only.
+if {$mode ne "impl"} {
+    finish check_placed "mode $mode, [llength [$block getInsts]] instances"
+}
 set unconnected 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

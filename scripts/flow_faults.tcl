@@ -30,7 +30,7 @@ proc move_pin {name x y layer} {
 }
 
 fault flipped_macro {
-    set ram [first_inst {u_msg_mem.g_macro\[2\].u_ram}]
+    set ram [first_inst {*u_msg_mem.g_macro\[2\].u_ram}]
     $ram setPlacementStatus PLACED
     $ram setOrient R0
     $ram setPlacementStatus FIRM
@@ -52,7 +52,7 @@ fault cell_in_notch {
 }
 
 fault register_out_of_band {
-    set inst [first_inst {g_lane\[3\].*_reg}]
+    set inst [first_inst {*g_lane\[3\].*_reg}]
     lassign [dict get [slice_bands] 3] x0 y0 x1 y1
     $inst setLocation [dbu [expr {$x1 + 20}]] [dbu $y0]
 }

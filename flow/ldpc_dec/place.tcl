@@ -14,22 +14,26 @@ buffer_ports -inputs -outputs -buffer_cell $io_buffer
 # registers are then moved into their bands and held, and the timing-driven pass
 # places everything else around them.
 global_placement -density $place_density -pad_left 1 -pad_right 1
+flow_mark "first global placement"
 lassign [slice_pull $lane_register_spacing] pulled pull_distance
 # CI places by wirelength alone to stay within its time; the build places by timing.
 set timing_driven [expr {[flow_env FLOW_TIMING_DRIVEN 1] ? "-timing_driven" : ""}]
 global_placement {*}$timing_driven -density $place_density -pad_left 1 -pad_right 1
 slice_release
 slice_create_regions
+flow_mark "second global placement"
 
 # SCAN CHAINS
 set chains [scan_chains $scan_core_chains clk 15 clk_reg $scan_strip]
 set lengths [scan_stitch $chains $io_buffer scan_en]
 remove_unloaded_ties
+flow_mark "scan stitching"
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
 set adopted [slice_adopt]
+flow_mark "repair_design"
 
 # LEGALIZATION
 # The placer leaves a few gates over the message macros, at the centroid of their five
@@ -39,6 +43,7 @@ detailed_placement -max_displacement {150 100}
 optimize_mirroring
 check_placement -verbose
 global_connect
+flow_mark "legalization"
 
 # PLACED TIMING
 estimate_parasitics -placement
@@ -63,4 +68,5 @@ flow_report place {
     report_design_area
     report_cell_usage
 }
+flow_mark "reports"
 flow_save $design.odb

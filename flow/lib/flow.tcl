@@ -72,6 +72,12 @@ proc capture {body} {
     return $text
 }
 
+# Elapsed time in the log after each step, for the run records.
+set ::flow_start [clock seconds]
+proc flow_mark {step} {
+    puts "flow: $step done at [expr {[clock seconds] - $::flow_start}] s"
+}
+
 proc flow_block {} {
     return [ord::get_db_block]
 }
