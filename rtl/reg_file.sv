@@ -48,6 +48,8 @@ module reg_file #(
   logic        bad_iterations;
   logic        register_write;
   logic [31:0] register_data;
+  logic        frame_done;     // status beat accepted in the cycle before
+  logic [3:0]  frame_error;
 
   // DECODE
   assign table_hit      = access_address[15] & (access_address[14:11] == 4'd0);
@@ -81,6 +83,21 @@ module reg_file #(
   end
 
   // STATUS
+  // The acceptance of the status beat is registered first, because it depends on m_dec_tready.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_done <= 1'b0;
+    end else begin
+      frame_done <= status_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_taken) begin
+      frame_error <= status_error;
+    end
+  end
+
   // Clearing and setting in the same cycle leaves the bit set.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -101,8 +118,8 @@ module reg_file #(
       if (register_write && access_address == ITERATIONS_ADDRESS && bad_iterations) begin
         bad_write <= 1'b1;
       end
-      if (status_taken) begin
-        last_error   <= status_error;
+      if (frame_done) begin
+        last_error   <= frame_error;
         frame_number <= frame_number + 16'd1;
       end
     end

@@ -46,11 +46,13 @@ module side_in #(
   localparam int BEAT_UNITS  = 128 / STEP;
   localparam int DEPTH_UNITS = BEAT_UNITS + WORD_UNITS - 1;
   localparam int DEPTH       = DEPTH_UNITS * STEP;
-  localparam int LEVEL_BITS  = $clog2(DEPTH_UNITS + 1);
+  localparam int LEVEL_BITS  = $clog2(DEPTH_UNITS + WORD_UNITS + 1);
   localparam int BEATS       = 7 * LANES / 2;
   localparam int BEAT_BITS   = $clog2(BEATS + 1);
 
   logic [DEPTH-1:0]      buffer;
+  logic [127:0]          beat;            // port register
+  logic                  pending;         // beat holds a syndrome beat not yet in the buffer
   logic [LEVEL_BITS-1:0] level;
   logic [BEAT_BITS-1:0]  beats;
   logic                  ready_q;
@@ -59,7 +61,7 @@ module side_in #(
   logic                  room;
   logic                  syndrome_open;
   logic                  syndrome_take;
-  logic                  insert;
+  logic                  capture;
   logic [LEVEL_BITS-1:0] remaining;
   logic [LEVEL_BITS-1:0] level_next;
   logic [BEAT_BITS-1:0]  beats_next;
@@ -70,58 +72,69 @@ module side_in #(
 
   // HANDSHAKE
   // The syndrome ready output is set only after tvalid was seen high, so in every cycle in
-  // which it is high a beat moves, and the buffer can be written on the ready flop alone. A
-  // beat is never taken in two cycles in a row, which costs nothing because a beat holds more
-  // than two words.
+  // which it is high a beat moves, and the port register can be written on the ready flops
+  // alone. A beat is never taken in two cycles in a row, which costs nothing because a beat
+  // holds more than two words.
   assign syndrome_open = ready_q;
   assign syndrome_take = syndrome_open & s_side_tvalid;
   assign s_side_tready = stage_n & port_ready;
   assign frame_start   = syndrome_take & phase_idle;
-  assign insert        = syndrome_open | vector_open;
+  assign capture       = syndrome_open | vector_open;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      beat <= s_side_tdata;
+    end
+  end
 
   // GEARBOX
-  // One word leaves in every cycle in which a whole word is held. A beat enters at the fill
-  // level left after that word, and a coefficient beat enters the empty buffer at offset 0.
+  // One word leaves in every cycle in which a whole word is held. The beat taken in the cycle
+  // before enters at the fill level left after that word, so the port data reach only the port
+  // register and not the insertion shifter.
   assign syndrome_valid = level >= LEVEL_BITS'(WORD_UNITS);
   assign syndrome_bits  = buffer[WORD-1:0];
   assign remaining      = syndrome_valid ? level - LEVEL_BITS'(WORD_UNITS) : level;
   assign shifted        = syndrome_valid ? buffer >> WORD : buffer;
-  assign placed         = DEPTH'(s_side_tdata) << (STEP * remaining);
+  assign placed         = DEPTH'(beat) << (STEP * remaining);
   assign mask           = {DEPTH{1'b1}} << (STEP * remaining);
-  assign level_next     = remaining + (syndrome_take ? LEVEL_BITS'(BEAT_UNITS) : '0);
+  assign level_next     = remaining + (pending ? LEVEL_BITS'(BEAT_UNITS) : '0);
   assign beats_next     = (phase_idle ? '0 : beats) + BEAT_BITS'(syndrome_take);
 
   always_ff @(posedge clk) begin
-    if (insert) begin
+    if (pending) begin
       buffer <= (shifted & ~mask) | placed;
     end else begin
       buffer <= shifted;
     end
   end
 
-  // The ready flop is only set in a cycle without a take, so its room check leaves the take out.
-  assign room = (remaining < LEVEL_BITS'(2 * WORD_UNITS)) & (beats < BEAT_BITS'(BEATS));
+  // A beat taken next cycle enters the buffer the cycle after, at a level below one word only if
+  // the level after this cycle is below three words. The ready flop is only set in a cycle
+  // without a take, so the check leaves the take out.
+  assign room = (level_next < LEVEL_BITS'(3 * WORD_UNITS)) & (beats < BEAT_BITS'(BEATS));
 
   assign ready_next = s_side_tvalid & ~syndrome_take
                     & ((phase_idle & enable) | (phase_syndrome & room));
 
-  // The port has a flop of its own, because the internal ready flops drive the buffer enables.
+  // The port has a flop of its own, because the internal ready flops drive the capture enables.
   always_ff @(posedge clk) begin
     if (rst) begin
       level      <= '0;
       beats      <= '0;
+      pending    <= 1'b0;
       ready_q    <= 1'b0;
       port_ready <= 1'b0;
     end else begin
       level      <= level_next;
       beats      <= beats_next;
+      pending    <= syndrome_take;
       ready_q    <= ready_next;
       port_ready <= ready_next | vector_ready;
     end
   end
 
-  assign syndrome_done = phase_syndrome & (beats == BEAT_BITS'(BEATS)) & (level == '0);
-  assign coefficients  = buffer[95:0];
+  assign syndrome_done = phase_syndrome & (beats == BEAT_BITS'(BEATS)) & ~pending & (level == '0);
+  assign coefficients  = beat[95:0];
 
   // FRAMING
   assign last_beat     = ~phase_idle & (beats == BEAT_BITS'(BEATS - 1));
