@@ -95,21 +95,22 @@ rule that a raised ``tvalid`` stays high until its beat moves.
   have room, in idle only while ``CONTROL.ENABLE`` is 1. It never takes two beats in a row,
   which costs nothing because a beat carries more than one word.
 - The capture registers are written on the ready flops alone, and ``tvalid`` only advances the
-  counters. A beat that a master withdrew against the rule would land above the fill level and
-  be overwritten.
+  counters. A beat that a master withdrew against the rule would be overwritten before use.
 - ``s_side_tready`` has a flop of its own, so the port is not loaded by the buffer enables.
 - Both ready outputs and ``m_dec_tvalid`` are ANDed with the asynchronous stage of the core
   reset synchronizer. The internal logic uses the flops without it, so a transfer that the stage
   cuts in the two cycles before the internal reset arrives is forgotten with the rest of the
   frame.
 
-The syndrome gearbox keeps its fill level in units of g = gcd(128, 2Z) bits, the largest unit
-that divides a beat and a word (64 at Z = 32, 4 at Z = 26). In every cycle in which a whole
-word of 2Z bits is held, the lowest word is written to ``u_dec`` with the LLR fields 0, and a new
-beat enters at the level left after it. A beat is accepted when that level is below one word,
-so the buffer needs 128 + 2Z - g bits (128 at Z = 32, 176 at Z = 26). At Z = 32 a beat enters
-every other cycle and the phase takes 225 cycles, one more than the 224 writes. In the load
-phase the same register holds the coefficient beat at offset 0.
+Every side beat first lands in a 128-bit port register, so the port data reach no shifter. In
+the load phase that register is the coefficient capture. The syndrome gearbox behind it keeps
+its fill level in units of g = gcd(128, 2Z) bits, the largest unit that divides a beat and a word
+(64 at Z = 32, 16 at Z = 24, 4 at Z = 26). In every cycle in which a whole word of 2Z bits is
+held, the lowest word is written to ``u_dec`` with the LLR fields 0, and the beat taken in the
+cycle before enters at the level left after it. That level must be below one word, so the buffer
+needs 128 + 2Z - g bits (128 at Z = 32, 160 at Z = 24), and a beat is accepted when the level
+after the current cycle is below three words. At Z = 32 a beat enters every other cycle and the
+phase takes 226 cycles at full rate, two more than the 224 writes.
 
 ``tlast`` is expected on beat 3.5 Z - 1 of the syndrome and on vector 64 Z - 1 of each stream.
 Any mismatch sets the framing flag and changes nothing else.
@@ -197,6 +198,8 @@ pointer moves. At Z = 32 this moves two columns every three cycles, about 96 cyc
 unload. After Z beats the status word is pushed with ``tlast``. Its fields are read from
 ``u_dec`` (code, layer, iterations), ``frame_seq`` (framing), ``reg_file`` (table-dropped bit and
 frame number), and the frame number is the count of status beats accepted since the core reset.
+That count and ``STATUS`` bits 7:4 follow the acceptance one cycle later, so ``m_dec_tready``
+does not reach them.
 
 Register port
 -------------
@@ -265,8 +268,9 @@ margin for every structure here:
 - The request capture clears three ``clk_reg`` edges (at most 15 ns) after ``rst_reg_n`` falls,
   and the ``clk`` synchronizer must see it low before the port reset in ``clk`` ends, four
   ``clk`` cycles after the pin rises. A pulse of 3 ``clk_reg`` cycles suffices.
-- After release, ``reg_req`` is captured again after four ``clk_reg`` cycles and stream readies
-  can rise four ``clk`` cycles after ``rst_n``, both within the 8 cycles of the interface.
+- After release, ``reg_req`` is captured again after four ``clk_reg`` cycles. The stream readies
+  can rise five ``clk`` cycles after ``rst_n``, once ``CONTROL.ENABLE`` has been set again. Both
+  are within the 8 cycles of the interface.
 
 Decisions
 ---------
@@ -316,7 +320,7 @@ The unit benches run with Verilator 5.046 (``--binary --timing``) and Icarus 13,
        control state, an ID read afterwards
      - pass
 
-At full rate the syndrome phase takes 225 cycles and the load phase 32,797 cycles at Z = 32
+At full rate the syndrome phase takes 226 cycles and the load phase 32,797 cycles at Z = 32
 (2,048 slots of 16 cycles and the 29-cycle tail of the last vector).
 
 The Icarus bench no longer elaborates with the current ``dec_ctrl.sv`` (lines 850 to 855 assign
@@ -364,8 +368,8 @@ takes 0.52 ns before sizing.
      - 2,314
      - 2,921
    * - ``side_in``
-     - 1,172
-     - 706
+     - 1,596
+     - 1,095
    * - ``dec_out``
      - 1,050
      - 874
@@ -373,8 +377,8 @@ takes 0.52 ns before sizing.
      - 1,020
      - 1,020
    * - ``reg_file``
-     - 572
-     - 576
+     - 583
+     - 591
    * - ``smp_in``
      - 292
      - 292
@@ -388,8 +392,8 @@ takes 0.52 ns before sizing.
      - 8, 5, 1
      - 8, 5, 1
    * - ``ldpc_dec`` without ``dec_core``
-     - 17,824
-     - 17,803
+     - 18,258
+     - 18,267
 
 The gearboxes cost more at Z = 24 than at Z = 32, because g falls from 64 to 16 in ``side_in``
 and from 32 to 8 in ``dec_out``, so their shifters have more offsets.
@@ -399,8 +403,8 @@ carry-save multipliers, the worst path was 0.79 ns late (the 26 x 16 scaling pro
 division step 0.55 ns and a 27-bit sum 0.36 ns, all through ripple chains. With them, and with
 the stream readies registered, the top meets 1.0 ns after sizing. Before sizing, only high
 fanouts that sizing buffers are late: ``llr_valid`` into the 512 shift-register enables of
-``fe_pack`` (0.14 ns), ``vector_take`` into the vector counter (0.09 ns) and the status
-acceptance into the frame counter (0.06 ns).
+``fe_pack`` (0.14 ns) and the fill level into the 160 insertion selects of the syndrome buffer
+at Z = 24 (0.17 ns).
 
 .. list-table::
    :header-rows: 1
