@@ -250,7 +250,8 @@ There are four reset synchronizers, one per reset and clock domain: ``u_reset_co
 ``u_reset_port`` in ``clk``, ``u_reset_core_reg`` and ``u_reset_port_reg`` in ``clk_reg``. Each
 has two flops with asynchronous reset (bypassed when ``test_mode`` is 1) and two plain flops
 after them, so the internal reset rises two cycles after the pin falls and falls four cycles
-after the pin rises. The asynchronous stage also forces the outputs listed above low at once.
+after the pin rises. The asynchronous stage also forces ``s_smp_tready``, ``s_side_tready`` and
+``m_dec_tvalid`` (core reset) and ``reg_ack`` (either reset) low at once.
 
 Two clock gates sit in front of the front end (enable: syndrome or load phase) and the output
 packer (enable: decode phase). Both enables are ORed with the timed core reset, and the test
@@ -280,9 +281,9 @@ The interface leaves a few points open. We chose these.
 - An ``ITERATIONS`` write is checked on all 32 bits, so a value with bits above 8 set counts as
   more than 500 and sets ``BAD_WRITE``.
 - A table read in the cycle of a frame start returns 0, like a write there is dropped.
-- The frame's bit 5 covers drops until the status beat is presented. A drop while the status
-  beat waits for ``m_dec_tready`` sets ``STATUS.TABLE_DROPPED`` only, since the beat must not change
-  while valid.
+- The frame's bit 5 covers drops until the status word enters the output FIFO. A drop while the
+  status beat waits for ``m_dec_tready`` sets ``STATUS.TABLE_DROPPED`` only, since the beat must
+  not change while valid.
 - ``ENABLE`` is sampled one cycle before the first syndrome beat, when the ready flop is set.
 - The read-data flops of the register port are cleared by the core reset only.
 - The flag, address and data capture flops of the register port have no reset. They hold datapath
