@@ -254,7 +254,7 @@ Timing
 ------
 
 We timed the flow-style netlist of ``dec_core`` alone in OpenSTA at the SS corner with a
-1.0 ns clock, 30 ps of uncertainty and no wires. Every path meets with at least 230 ps to
+1.0 ns clock, 30 ps of uncertainty and no wires. Every path meets with at least 235 ps to
 spare. The worst stages are:
 
 .. list-table::
@@ -264,14 +264,14 @@ spare. The worst stages are:
      - cells
      - arrival
    * - S1 and the scoreboard to the message read (``msg_ce``, ``read_index``)
-     - 17 to 20
+     - 16 to 20
      - 0.68 to 0.72 ns
    * - stack select and seed through the backward and extrinsic box-plus, stage 1
-     - 18 to 19
-     - 0.68 to 0.70 ns
-   * - S1 to the posterior bank address and enables
-     - about 15
-     - 0.62 ns
+     - 15 to 19
+     - 0.63 to 0.68 ns
+   * - S1 and the scoreboard to the posterior bank address and enables
+     - 17
+     - 0.60 ns
 
 The first and third cross from ``dec_ctrl`` to macros, and the second fans one select out to
 every lane, so the wires of the placed block will take most of the margin there. Nothing was
