@@ -324,10 +324,6 @@ The unit benches run with Verilator 5.046 (``--binary --timing``) and Icarus 13,
 At full rate the syndrome phase takes 226 cycles and the load phase 32,797 cycles at Z = 32
 (2,048 slots of 16 cycles and the 29-cycle tail of the last vector).
 
-The Icarus bench no longer elaborates with the current ``dec_ctrl.sv`` (lines 850 to 855 assign
-whole unpacked arrays, which Icarus 13 rejects). It passes with a behavioural stand-in for
-``dec_core`` and passed with the earlier ``dec_ctrl.sv``.
-
 The top-level bench (``tb/ldpc_dec_tb.sv``, at the project's LANES = 24) was also run on this
 RTL with all of ``rtl/``. Nine of its ten runs pass (workload, two stalls runs, one with faults,
 regs, malformed, during_frame, two core_reset runs, reg_reset). The tenth, ``reset_start`` with
