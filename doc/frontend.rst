@@ -309,14 +309,14 @@ The unit benches run with Verilator 5.046 (``--binary --timing``) and Icarus 13,
        latched at frame start; ``STATUS``; a misplaced syndrome ``tlast`` setting only the
        framing bit; vectors never closer than 16 cycles
      - pass
-   * - ``top_reg_tb``, ``clk_reg`` half period 2.5 and 2.37 ns
+   * - ``top_reg_tb`` at ``LANES`` (24 and 32 run), ``clk_reg`` half period 2.5 and 2.37 ns
      - register map and reset values, ``ITERATIONS`` range and ``BAD_WRITE``, W1C, table while
        idle; ``rst_n``, ``rst_reg_n`` and both at minimum length, started 0 to 79 ``clk`` cycles
        after ``reg_req`` rises (240 cuts); no ``reg_ack`` or stream handshake during a reset, the
        master always completes, one write's outcome, neighbouring table entries unchanged;
        acknowledge within 16 ``clk_reg`` cycles
      - pass, worst acknowledge 9 cycles
-   * - ``top_xcheck_tb`` (Icarus)
+   * - ``top_xcheck_tb`` (Icarus) at ``LANES`` (24 and 32 run)
      - both resets at minimum length from an unknown state, no X on the control outputs and the
        control state, an ID read afterwards
      - pass

@@ -32,7 +32,7 @@ rtl-top-fe:
 rtl-top-reg:
 	mkdir -p $(RTL_DIR)
 	for half in 2.5 2.37; do \
-	  $(RTL_VERILATOR) --top-module top_reg_tb -GREG_HALF=$$half --Mdir $(RTL_DIR)/obj_top_reg$$half \
+	  $(RTL_VERILATOR) --top-module top_reg_tb -GLANES=$(LANES) -GREG_HALF=$$half --Mdir $(RTL_DIR)/obj_top_reg$$half \
 	    tb/unit/top_reg_tb.sv $(RTL_SOURCES) > $(RTL_DIR)/build_top_reg$$half.log 2>&1 || exit 1; \
 	  $(RTL_DIR)/obj_top_reg$$half/Vtop_reg_tb | tee $(RTL_DIR)/top_reg$$half.log | grep -E '^(PASS|FAIL|ERROR|[0-9]+ accesses)'; \
 	  grep -q '^PASS' $(RTL_DIR)/top_reg$$half.log || exit 1; done
@@ -40,7 +40,8 @@ rtl-top-reg:
 # Four-state reset from an unknown power-up state (Icarus)
 rtl-xcheck:
 	mkdir -p $(RTL_DIR)
-	iverilog -g2012 -o $(RTL_DIR)/top_xcheck.vvp -s top_xcheck_tb tb/unit/top_xcheck_tb.sv $(RTL_SOURCES) \
+	iverilog -g2012 -P top_xcheck_tb.LANES=$(LANES) -o $(RTL_DIR)/top_xcheck.vvp -s top_xcheck_tb \
+	  tb/unit/top_xcheck_tb.sv $(RTL_SOURCES) \
 	  > $(RTL_DIR)/build_top_xcheck.log 2>&1
 	vvp -n $(RTL_DIR)/top_xcheck.vvp | tee $(RTL_DIR)/top_xcheck.log | grep -E '^(PASS|FAIL|ERROR )'
 	grep -q '^PASS' $(RTL_DIR)/top_xcheck.log
