@@ -23,38 +23,78 @@
     "rtl/dec_out.sv",
     "rtl/reg_port.sv",
     "rtl/reg_file.sv",
-    "rtl/ldpc_dec.sv"
+    "rtl/ldpc_dec.sv",
+    "rtl/fe_add.sv",
+    "rtl/fe_csa.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_reg", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ldpc_dec_tb",
-    "files": ["tb/ldpc_dec_tb.sv"],
+    "files": [
+      "tb/ldpc_dec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
+      "+test=workload +reg_period_ns=1.2",
+      "+test=stalls +seed=1 +reg_period_ns=1.2",
+      "+test=stalls +seed=2 +faults=13,46 +reg_period_ns=1.2",
       "+test=regs",
-      "+test=malformed",
-      "+test=during_frame",
-      "+test=weak",
+      "+test=malformed +reg_period_ns=1.2",
+      "+test=during_frame +reg_period_ns=1.2",
+      "+test=core_reset +seed=1 +reg_period_ns=1.8",
       "+test=core_reset +seed=2",
-      "+test=reg_reset +seed=3",
-      "+test=reset_start +seed=4"
+      "+test=reg_reset +seed=2",
+      "+test=reset_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ldpc_model.py",
-  "macros": ["fakeram7_2048x39", "fakeram7_256x256", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x256",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ldpc_dec/config.tcl", "sdc": ["constraints/ldpc_dec.sdc"]},
-  "goal": {"figure": "circulant_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ldpc_dec/config.tcl",
+    "sdc": [
+      "constraints/ldpc_dec.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "circulant_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
