@@ -87,7 +87,7 @@ check-floorplan:
 check-scan:
 	@$(FLOW_CHECK) scripts/check_scan.tcl 2>&1 | grep -v '^\[' ; exit $${PIPESTATUS[0]}
 
-check-placed-%:
+check-placed-impl check-placed-func check-placed-shift: check-placed-%:
 	@CHECK_MODE=$* $(FLOW_CHECK) scripts/check_placed.tcl 2>&1 | grep -v '^\[' ; exit $${PIPESTATUS[0]}
 
 check-placed: check-placed-impl check-placed-func check-placed-shift

@@ -2,3 +2,5 @@ run,id,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 flow_bringup,dev-1,place,,,,,,27281,14050,development netlist (ports and macros); flow and checks proved; no timing meaning
 place_lanes,place-1,place,-1371,-463000,26,,,38383,81085,RTL e0e5342 and working tree; ripple adders; second pass skipped (GPL-0156); reset bound 1 ns
 place_lanes,place-2,place,-147,-11153,30,,,38645,81642,RTL b87feb8; Kogge-Stone; registers packed into bands then timing-driven pass; worst: s_side_tvalid input paths
+place_24_lanes,place-3,place,-114,-6986,32,,,36307,68956,RTL b87feb8 at 24 lanes; registers spaced at twice their width; worst: s_side_tvalid input paths
+place_24_lanes,ci-1,place,,,,,,,72214,CI variant placed by wirelength; all checks and early sign-off passed; 9 min 8 s
