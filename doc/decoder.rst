@@ -148,11 +148,13 @@ Table checks
 
 S1 checks each circulant before its posterior read: a repeated column (compared with the
 columns of the layer read so far), a ninth circulant, a shift of Z or more, and the code-4
-conditions of the mark count and the final entry. The lowest code wins. At the first error no
-further read is issued, the pipeline drains (the incomplete layer never starts its backward
-pass), and the unload sends zero columns. The repeated column is caught at S1, before its
-posterior read, so the scoreboard never waits on a column that the same layer still has to
-write.
+conditions of the mark count and the final entry. The lowest code wins. The check does not
+gate the posterior read, so that it stays off the read-issue path. The offending circulant may
+still take its posterior read and one more message read may follow, but neither enters the
+pipeline, and from the next edge no read is issued. The pipeline then drains (the incomplete
+layer never starts its backward pass), and the unload sends zero columns. A repeated column
+never reaches its posterior read, since the scoreboard holds it and the frame stops at the
+next edge, so it cannot wait for ever on a write of its own layer.
 
 Degree-one LLRs
 ---------------
@@ -169,7 +171,8 @@ Unload
 After the last write has issued and the message queue is empty, the unload reads columns 0
 to 63 into the shifter with rotation -rot[c], and the sign bits enter a two-column queue that
 drives ``column_valid``. Reads are issued against credits, so back-pressure can stop the
-unload at any column. With the output ready it delivers a column every two cycles.
+unload at any column. With the output ready it delivers a column every two cycles, so the
+unload takes about 130 cycles rather than the plan's 100, to save two columns of registers.
 
 Interface details
 -----------------
@@ -207,11 +210,16 @@ that an unknown value reaching a decision or a control register would show.
    * - shared column last and first (outside the ordering rule)
      - 2.826
 
-On the test code a frame of two iterations loses 130 read edges to the scoreboard (a layer
-reading a column that the layer two before it has not written yet), 56 to the stack-half
-rule and 4 to bank conflicts, and none to the write queues. The worst return of a layer's
-first posterior write was 7 cycles in every run. In the top-level bench the workload run gives
-``iteration_cycles`` 3276 and ``frame_cycles`` 49,512 at 5 iterations.
+On the test code an iteration loses 130 cycles to the scoreboard (a layer reading a column
+that the layer two before it has not written yet), 56 to the stack-half rule and 4 to bank
+conflicts, and none to the write queues. The worst return of a layer's first posterior write
+was 7 cycles in every run.
+
+``model/cycle_model.py`` counts 3,528 cycles an iteration (2.297 a circulant) for the same
+code. It applies the stack-half rule as the plan states it, five cycles later than the RTL,
+and loses 455 cycles an iteration there, but none at the scoreboard. In the top-level bench
+at Z = 24 the workload run gives ``iteration_cycles`` 3277 (2.133 a circulant) and
+``frame_cycles`` 41,324 at 5 iterations, so a 200-iteration frame takes 680,339 cycles.
 
 Cells
 -----
