@@ -160,6 +160,7 @@ module dec_ctrl #(
   logic [8:0]  s1_layer;
   logic        s1_half;
   logic [8:0]  s1_iteration;
+  logic        s1_first;
   logic        s1_final;
   logic [5:0]  s1_column;
   logic [4:0]  s1_shift;
@@ -553,12 +554,26 @@ module dec_ctrl #(
   end
 
   // LANE CONTROL
-  assign rold_zero = (s1_iteration == 9'd0);
+  assign rold_zero = s1_first;
   assign q_load = v_valid[3] || rst;
   assign push_go = v_valid[4] && !v_last[4] && (v_k[4] != 3'd7);
-  assign f_init = init[2] || fast_valid;
-  assign f_load = f_init || (v_valid[5] && !v_last[5]) || rst;
-  assign f_init_half = !init[2] && !v_half[4];
+
+  // The forward-total controls cross the whole lane stack, so they come from
+  // registers loaded a cycle ahead from the previous pipeline stage.
+  logic f_load_q;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      f_init <= 1'b0;
+      f_load_q <= 1'b0;
+    end else begin
+      f_init <= init[1] || (v_valid[3] && v_last[3]);
+      f_load_q <= init[1] || (v_valid[3] && v_last[3]) || (v_valid[4] && !v_last[4]);
+      f_init_half <= !init[1] && !v_half[3];
+    end
+
+  assign f_load = f_load_q || rst;
+
   assign step_go = back_active[slot];
 
   // The stack selects go to every lane, so they come straight from registers,
@@ -744,6 +759,7 @@ module dec_ctrl #(
       s1_layer <= r0_layer;
       s1_half <= r0_half;
       s1_iteration <= r0_iteration;
+      s1_first <= (r0_iteration == 9'd0);
       s1_final <= r0_final;
     end
   end
