@@ -54,6 +54,15 @@ module lane #(
     return {x[5], x[5] ? negated[4:0] : x[4:0]};
   endfunction
 
+  function automatic logic signed [4:0] saturate5(input logic signed [5:0] x);
+    if (x > 6'sd15)
+      return 5'sd15;
+    else if (x < -6'sd15)
+      return -5'sd15;
+    else
+      return x[4:0];
+  endfunction
+
   // sat5 of a sign-and-magnitude total, as two's complement
   function automatic logic signed [4:0] message(input logic [5:0] x);
     logic [4:0] magnitude;
@@ -105,7 +114,7 @@ module lane #(
   logic              f_clk;
   logic [5:0]        f_reg;
   logic [5:0]        f_next;
-  logic [5:0]        f_value;
+  logic signed [5:0] l1;
   logic signed [4:0] r_last;
 
   box_plus #(.A_WIDTH(6), .B_WIDTH(8), .Y_WIDTH(6)) u_forward (
@@ -122,11 +131,11 @@ module lane #(
     .gated_clk   (f_clk)
   );
 
-  assign f_value = f_init ? magnitude6(f_init_half ? l1_in[11:6] : l1_in[5:0]) : f_next;
+  assign l1 = f_init_half ? l1_in[11:6] : l1_in[5:0];
 
   always_ff @(posedge f_clk) begin
-    f_reg <= f_value;
-    r_last <= message(f_value);
+    f_reg <= f_init ? magnitude6(l1) : f_next;
+    r_last <= f_init ? saturate5(l1) : message(f_next);
   end
 
   // EDGE STACK
