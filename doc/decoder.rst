@@ -233,11 +233,11 @@ Yosys with ``abc`` mapped to the RVT SS libraries (``make -f mk/unit.mk unit-dec
      - Z = 32
      - Z = 24
    * - ``dec_core`` (flat)
-     - 46,766
-     - 36,170
+     - 47,445
+     - 36,693
    * - ``lane`` (each)
-     - 1,259
-     - 1,259
+     - 1,254
+     - 1,254
    * - ``dec_ctrl``
      - 4,444
      - 4,454
@@ -255,15 +255,15 @@ Yosys with ``abc`` mapped to the RVT SS libraries (``make -f mk/unit.mk unit-dec
      - 270
 
 A lane has 391 flops and 33 clock gates, 196 of the flops in the edge stack. The flow's own
-synthesis (LVT, delay-driven mapping with buffers) gives about 54,800 cells for ``dec_core``
-at Z = 32.
+synthesis script (LVT, delay-driven mapping with buffers) gives 42,765 cells for
+``dec_core`` at Z = 24.
 
 Timing
 ------
 
-We timed the flow-style netlist of ``dec_core`` alone in OpenSTA at the SS corner with a
-1.0 ns clock, 30 ps of uncertainty and no wires. Every path meets with at least 235 ps to
-spare. The worst stages are:
+We timed that flow-style netlist of ``dec_core`` alone at Z = 24 in OpenSTA at the SS corner
+with a 1.0 ns clock, 30 ps of uncertainty and no wires. Every path meets with at least 195 ps
+to spare. The worst stages are:
 
 .. list-table::
    :header-rows: 1
@@ -272,15 +272,21 @@ spare. The worst stages are:
      - cells
      - arrival
    * - S1 and the scoreboard to the message read (``msg_ce``, ``read_index``)
-     - 16 to 20
-     - 0.68 to 0.72 ns
+     - 17 to 20
+     - 0.72 to 0.76 ns
    * - stack select and seed through the backward and extrinsic box-plus, stage 1
-     - 15 to 19
-     - 0.63 to 0.68 ns
+     - 17 to 19
+     - 0.67 to 0.70 ns
+   * - S1 to the rotation table and the shift amount
+     - about 18
+     - 0.72 ns
    * - S1 and the scoreboard to the posterior bank address and enables
      - 17
      - 0.60 ns
 
-The first and third cross from ``dec_ctrl`` to macros, and the second fans one select out to
-every lane, so the wires of the placed block will take most of the margin there. Nothing was
-placed or routed for these numbers.
+The message read and posterior read paths cross from ``dec_ctrl`` to macros, and the
+backward stage fans one select out to every lane, so the wires of the placed block will take
+most of the margin there. Placement at Z = 24 (``runs/place_24_lanes.rst``) found one
+decoder path short, the half select of the degree-one LLR into every lane's ``r_last``
+(-26 ps). That select and the other forward-total controls now come straight from
+registers, and ``r_last`` takes sat5 of the LLR directly. This has not been placed again.
