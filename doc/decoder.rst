@@ -277,8 +277,8 @@ to spare. The worst stages are:
    * - stack select and seed through the backward and extrinsic box-plus, stage 1
      - 17 to 19
      - 0.67 to 0.70 ns
-   * - S1 to the rotation table and the shift amount
-     - about 18
+   * - S1 column through the rotation table to the shift amount
+     - 19
      - 0.72 ns
    * - S1 and the scoreboard to the posterior bank address and enables
      - 17
