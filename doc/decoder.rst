@@ -262,7 +262,8 @@ Timing
 ------
 
 We timed that flow-style netlist of ``dec_core`` alone at Z = 24 in OpenSTA at the SS corner
-with a 1.0 ns clock, 30 ps of uncertainty and no wires. Every path meets with at least 195 ps
+with a 1.0 ns clock, 30 ps of uncertainty and no wires (``make -f mk/unit.mk unit-dec-sta
+LANES=24``). Every path meets with at least 195 ps
 to spare. The worst stages are:
 
 .. list-table::

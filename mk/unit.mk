@@ -29,3 +29,16 @@ unit-dec-icarus:
 	iverilog -g2012 -P dec_core_tb.LANES=24 -s dec_core_tb -o build/dec/icarus/sim tb/unit/dec_core_tb.sv $(DEC_SOURCES)
 	vvp -n build/dec/icarus/sim +case=build/dec/icarus/small | tee build/dec/icarus/small.log | grep -E "^(PASS|FAIL|ERROR)"
 	grep -q "^PASS" build/dec/icarus/small.log
+
+# quick timing of dec_core alone: the flow's synthesis script on the decoder sources, then
+# OpenSTA at SS with a 1.0 ns clock and no wires (build/dec/sta/*.rpt)
+DEC_FLOW_RTL := rtl/clock_gate.sv rtl/box_plus.sv rtl/shifter.sv rtl/lane.sv rtl/msg_mem.sv rtl/post_mem.sv \
+	rtl/deg1_mem.sv rtl/dec_ctrl.sv rtl/dec_core.sv
+
+.PHONY: unit-dec-sta
+unit-dec-sta:
+	mkdir -p build/dec/sta
+	sed 's|^source .*/config.tcl$$|&\nset design dec_core|' flow/ldpc_dec/synth.tcl > build/dec/sta/synth.tcl
+	FLOW_ROOT=$(CURDIR) FLOW_LANES=$(LANES) FLOW_STAGE_DIR=build/dec/sta FLOW_RTL="$(DEC_FLOW_RTL)" \
+	  yosys -c build/dec/sta/synth.tcl > build/dec/sta/synth.log 2>&1
+	sta -no_init -exit tb/unit/dec_core_sta.tcl | grep -E "^(wns|tns)"
