@@ -10,7 +10,7 @@ DEC_UNITS := dec_core lane dec_ctrl shifter msg_mem post_mem deg1_mem
 
 unit-dec-synth:
 	mkdir -p build/dec/lib
-	for f in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_SS_*.lib.gz; do \
+	for f in $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,$(addsuffix _RVT_SS_*.lib.gz,AO INVBUF OA SIMPLE))); do \
 	  gunzip -c $$f > build/dec/lib/$$(basename $$f .gz); done
 	cp $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_*.lib build/dec/lib/
 	for unit in $(DEC_UNITS); do \
