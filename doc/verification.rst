@@ -113,8 +113,8 @@ so nothing the bench drives meets a clock edge.
 Runs
 ----
 
-Times are single runs of the sign-off's own build of the bench, one after the other, against
-the RTL named under Results.
+Times are single runs of the sign-off's own build of the bench, one after the other, on a
+shared machine, against the RTL named under Results.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ the RTL named under Results.
        whose core LLRs are mostly 0 and ±1, bit for bit against ``weak0.i5``. ``STATUS``
        after. Prints the figures.
      - DR1, DR3, DR11, R2
-     - 6.0
+     - 6.7
    * - ``+test=stalls +seed=1 +reg_period_ns=1.2``
      - Small table, 1 iteration, s0 frames with random gaps on both inputs, random
        ``m_dec_tready`` and random bits 127:96 in the coefficient beats. The first frame also
@@ -139,13 +139,13 @@ the RTL named under Results.
        has ``tlast`` on syndrome beat 55 as well and none on the last sample beat, which must
        raise the framing flag and change nothing else.
      - DR11
-     - 1.8
+     - 2.3
    * - ``+test=stalls +seed=2 +faults=13,46 +reg_period_ns=1.2``
      - As above with other gaps, a frame with no ``tlast`` on the last syndrome beat nor on
        the last coefficient beat, and a frame with an extra ``tlast`` on sample 1000 and on
        coefficient beat 7.
      - DR11
-     - 1.8
+     - 2.2
    * - ``+test=regs``
      - At nominal clocks. ID, reset values, every RW register read back with patterns, unused
        bits, STATUS W1C of ``BAD_WRITE`` (and that writing 0 or RO bits does nothing),
@@ -155,14 +155,14 @@ the RTL named under Results.
        ``s0.i50``, with ``STATUS.BUSY`` and a TABLE read returning 0 during it.
        ``+long=500`` runs s0 at 500 iterations instead.
      - 
-     - 3.1
+     - 3.5
    * - ``+test=malformed +reg_period_ns=1.2``
      - Every malformed table in turn, each with an s0 frame: status code and layer, zero
        decision beats, Z + 1 beats with ``tlast`` on the last only, 0 iterations and
        ``STATUS[7:4]``. The ten tables of the case set (err_shift only below Z = 32), then the
        small table and s0 against ``s0.i1``. ``+tables=`` names a subset.
      - DR4
-     - 6.5
+     - 6.8
    * - ``+test=during_frame +reg_period_ns=1.2``
      - Frame 0 at 5 iterations with gain G, 1,536 circulants. During it: a TABLE write in the
        syndrome phase and another in the decode, both acknowledged; a TABLE read returning 0;
@@ -173,7 +173,7 @@ the RTL named under Results.
        during that frame, which must complete, and a third frame offered after it must not
        start within 2,000 cycles.
      - DR7
-     - 3.2
+     - 3.3
    * - ``+test=core_reset +seed=1 +reg_period_ns=1.8``
      - The small table written with ``rst_n`` cutting random writes, then read back whole.
        ``rst_n`` alone during the syndrome phase, the load, the decode and the unload (with the
@@ -182,11 +182,11 @@ the RTL named under Results.
        a last s0 frame must match ``s0.i1`` with frame number 0. Reset pulses of 16 ``clk``
        cycles.
      - DR5, R3, R5
-     - 3.3
+     - 2.7
    * - ``+test=core_reset +seed=2``
      - The same at nominal clocks, with other reset points and pulses of 8 ``clk_reg`` cycles.
      - DR5, R3, R5
-     - 4.1
+     - 3.7
    * - ``+test=reg_reset +seed=2``
      - At nominal clocks. ``rst_reg_n`` alone asserted at every 1 ns step across a whole
        access, then ``rst_n`` alone and both together at 3 ns steps; each point cuts a write
@@ -204,8 +204,7 @@ the RTL named under Results.
        low, performed after both end; both resets in a frame; a last s0 frame against
        ``s0.i1``.
      - DR5, DR6
-     - 1.4 (without the random state)
-
+     - 1.5 (error limit raised)
 The outcome of a cut access follows from the interface. A write cut by ``rst_reg_n`` alone
 leaves the written value, since it is performed once or twice. A write cut by ``rst_n`` leaves
 the written value when ``reg_req`` was still high at the release, because it is then performed
@@ -231,7 +230,7 @@ The locked goals take ``iteration_cycles`` / 1536 as cycles per circulant and
 Results
 -------
 
-The figures below are from the RTL at ``LANES`` = 24 as of commit ``fc6dfa6``.
+The runs and figures below are from the RTL at ``LANES`` = 24 as of commit ``ba35cd3``.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +255,11 @@ since 0.05 ns, and stop the simulation. Three seeds of six (2, 3 and 4) fail thi
 the error limit raised, the rest of the run passes, so only the assertions need holding off
 while the core is in reset. The run stays in the list as a miss until then.
 
-The ten runs take 33.7 s together, against 40 s. By hand, ``+test=regs +long=500`` (s0 at
+``make bench-icarus`` passes: from an all-X start, no handshake output is X or high during
+the first reset, none is X after it, and the register checks hold.
+
+The ten runs take 35.3 s together, against 40 s, and the sign-off counted 36.7 s with the
+failing run stopped at once. By hand, ``+test=regs +long=500`` (s0 at
 500 iterations against ``s0.i500``) passes in 12.8 s.
 
 Not checked
