@@ -8,6 +8,7 @@ module dec_ctrl #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  rst_stage_n,     // asynchronous reset stage, for the assertions only
   input  logic                  scan_en,
 
   // FRAME CONTROL
@@ -125,7 +126,7 @@ module dec_ctrl #(
   logic        running;
   logic        unloading;
   logic        start;
-  logic [2:0]  init;           // first degree-one read, then the first forward total
+  logic [1:0]  init;           // first degree-one read, then the first forward total
   logic        reading;        // message reads left in this frame
   logic        failed;
   logic [3:0]  code;
@@ -648,7 +649,7 @@ module dec_ctrl #(
       running <= 1'b0;
       unloading <= 1'b0;
       start <= 1'b0;
-      init <= 3'd0;
+      init <= 2'd0;
       reading <= 1'b0;
       failed <= 1'b0;
       decoding <= 1'b0;
@@ -657,7 +658,7 @@ module dec_ctrl #(
       iterations_done <= 9'd0;
     end else begin
       start <= decode_start;
-      init <= {init[1:0], 1'b0};
+      init <= {init[0], 1'b0};
       if (idle && start) begin
         idle <= 1'b0;
         running <= 1'b1;
@@ -1045,7 +1046,8 @@ module dec_ctrl #(
     else
       held_age <= held_age + 5'd1;
 
-    if (!rst) begin
+    // The state is unknown until the timed reset has acted, so the checks wait for both stages.
+    if (!rst && rst_stage_n) begin
       if (push_go)
         assert (!unread[v_half[4]][v_k[4]] || (step_go && slot == v_half[4] && back_k[slot] == v_k[4]))
           else $error("edge stack entry %0d of half %0d overwritten before its backward step", v_k[4], v_half[4]);
