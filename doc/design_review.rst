@@ -22,8 +22,8 @@ that covers it. The status column says where that test or run stands on the curr
        the box-plus of the other edges. The bit stays at 0 for the whole frame.
      - high
      - Exact forward-backward box-plus with a per-lane edge stack, no box-minus anywhere.
-     - model unit test with a zero and a near-zero Q; bench run ``test=weak`` compares a frame
-       of such LLRs with the model bit for bit
+     - model unit test with a zero and a near-zero Q; the bench's workload run decodes the frame
+       ``weak0`` (428 of 1,536 core LLRs zero) and compares it with the model bit for bit
      - see :doc:`verification`
    * - DR2
      - A 12-circulant layer followed by a 2-circulant layer returns the short layer's first
