@@ -4,6 +4,7 @@ module dec_core #(
 ) (
   input  logic                 clk,
   input  logic                 rst,             // synchronous core reset, active high
+  input  logic                 rst_stage_n,     // asynchronous reset stage, for assertions
   input  logic                 scan_en,         // clock-gate test enable
 
   // FRAME CONTROL
@@ -102,6 +103,7 @@ module dec_core #(
   ) u_dec_ctrl (
     .clk              (clk),
     .rst              (rst),
+    .rst_stage_n      (rst_stage_n),
     .scan_en          (scan_en),
     .decode_start     (decode_start),
     .iterations       (iterations),

@@ -293,6 +293,7 @@ module ldpc_dec #(
   ) u_dec (
     .clk              (clk),
     .rst              (rst),
+    .rst_stage_n      (stage_n),
     .scan_en          (scan_en),
     .decode_start     (decode_start),
     .iterations       (frame_iterations),
