@@ -34,7 +34,7 @@ module dec_core_tb;
   always #0.5 clk = ~clk;
 
   dec_core #(.LANES(LANES)) dut (
-    .clk, .rst, .scan_en(1'b0),
+    .clk, .rst, .rst_stage_n(!rst), .scan_en(1'b0),
     .decode_start, .iterations, .circulants, .decoding,
     .post_load_valid, .post_load_column, .post_load_data,
     .deg1_valid, .deg1_write, .deg1_address, .deg1_wdata, .deg1_rvalid, .deg1_rdata,
