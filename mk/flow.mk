@@ -39,7 +39,7 @@ endef
 
 .PHONY: synth floorplan place flow-checks ci-place check-slices check-slvt check-floorplan \
 	check-scan check-placed check-placed-impl check-placed-func check-placed-shift check-faults \
-	flow-pictures flow-clean FORCE
+	flow-pictures place-congestion flow-clean FORCE
 FORCE:
 
 # SYNTHESIS
@@ -69,6 +69,11 @@ $(FLOW_DIR)/place/$(FLOW_DESIGN).odb: $(FLOW_DIR)/place/inputs.sha
 	$(call flow_run,place,FLOW_INPUT_DB=$(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/place.tcl)
 
 place: $(FLOW_DIR)/place/$(FLOW_DESIGN).odb
+
+# Overflow of a global route of the placed design, with the cells drawn over it.
+place-congestion: place
+	$(call flow_run,congestion,FLOW_INPUT_DB=$(FLOW_DIR)/place/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/congestion.tcl)
+	@grep -A12 'Final congestion report' $(FLOW_DIR)/congestion/congestion.log | tee $(FLOW_DIR)/congestion/congestion.rpt
 
 # CHECKS
 # Each check reads CHECK_DB, the placed database unless given.

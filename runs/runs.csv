@@ -4,3 +4,5 @@ place_lanes,place-1,place,-1371,-463000,26,,,38383,81085,RTL e0e5342 and working
 place_lanes,place-2,place,-147,-11153,30,,,38645,81642,RTL b87feb8; Kogge-Stone; registers packed into bands then timing-driven pass; worst: s_side_tvalid input paths
 place_24_lanes,place-3,place,-114,-6986,32,,,36307,68956,RTL b87feb8 at 24 lanes; registers spaced at twice their width; worst: s_side_tvalid input paths
 place_24_lanes,ci-1,place,,,,,,,72214,CI variant placed by wirelength; all checks and early sign-off passed; 9 min 8 s
+place_head,place-4a,place,-191,-10434,27,,,36375,69370,RTL 4795537 at 24 lanes; worst: s_side_tvalid input paths and dec_ctrl broadcast
+place_head,place-4b,place,-159,-11560,,0,,36377,69353,same sources rebuilt; differs by netlist buffer order; global route 12.7% usage and no overflow

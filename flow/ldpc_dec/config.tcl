@@ -29,7 +29,7 @@ set scan_core_chains 15
 set scan_strip 10.0
 
 # STAGES
-set stage_corners {floorplan slow place slow cts {slow fast} route {slow fast} final {slow fast}}
+set stage_corners {floorplan slow place slow congestion slow cts {slow fast} route {slow fast} final {slow fast}}
 set slvt_stages {cts route}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* ICG*}
 
