@@ -71,6 +71,21 @@ registered next to its pins (in ``side_in``) before it reaches four units. The
 needs 400 ps of buffers and wire before the lane logic starts in ``place-4a``.
 They need a registered copy per group of lanes.
 
+CI run
+------
+
+``make ci-place THREADS=8`` on the RTL of commit fd484cf (``ci-2``) took 11 min
+35 s. Every check of the project passed. The early sign-off run passed lock,
+placement (taps), exceptions and constrained, and failed ``sdc`` only on items
+that need port entries in ``signoff/ldpc_dec.toml``::
+
+    fail driver/func: clk, clk_reg, m_dec_tready and 296 more: driven by BUFx4_ASAP7_75t_R, and no [[timing.port]] gives its driver
+    fail load/func: m_dec_tdata[0], m_dec_tdata[10], m_dec_tdata[11] and 114 more: no [[timing.port]] gives load_ff (the SDC has 4)
+    fail input_delay/shift: m_dec_tready, reg_addr[0], reg_addr[10] and 292 more: no [[timing.port]] gives input_ns (the SDC has [0, 2] ns as written at SS)
+
+With those entries added to a copy of the configuration, the same run gave
+``SIGNOFF PARTIAL`` with all five early checks passing (``ci-1``).
+
 Not checked
 -----------
 

@@ -6,3 +6,4 @@ place_24_lanes,place-3,place,-114,-6986,32,,,36307,68956,RTL b87feb8 at 24 lanes
 place_24_lanes,ci-1,place,,,,,,,72214,CI variant placed by wirelength; all checks and early sign-off passed; 9 min 8 s
 place_head,place-4a,place,-191,-10434,27,,,36375,69370,RTL 4795537 at 24 lanes; worst: s_side_tvalid input paths and dec_ctrl broadcast
 place_head,place-4b,place,-159,-11560,,0,,36377,69353,same sources rebuilt; differs by netlist buffer order; global route 12.7% usage and no overflow
+place_head,ci-2,place,,,,,,,73037,CI on the RTL of fd484cf placed by wirelength; own checks pass; early sdc fails until the port entries are in signoff/ldpc_dec.toml; 11 min 35 s
