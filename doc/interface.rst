@@ -123,7 +123,10 @@ Streams
 
 A beat transfers in a cycle in which ``tvalid`` and ``tready`` are both high. The block keeps
 to AXI4-Stream: its ``tvalid`` never waits for ``tready``, and its data holds while ``tvalid``
-is high and ``tready`` is low. Its ready outputs may depend on the other side's ``tvalid``.
+is high and ``tready`` is low. Its ready outputs follow the other side's ``tvalid`` one cycle
+later. The input masters must keep to AXI4-Stream as well: once ``tvalid`` is high it stays
+high, with its data and ``tlast``, until the beat transfers, because the block takes a beat on
+its registered ready alone.
 
 One frame takes, in this order:
 

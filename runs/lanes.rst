@@ -26,6 +26,16 @@ SS Liberty, flattened, mapped for delay at 1.0 ns) first at the planned 32 lanes
      - 904
      - 9,027
      - 0d56f3a
+   * - 32
+     - 76,619
+     - 18,426
+     - 1,168
+     - 11,129
+     - c1a1471
+
+The last row repeats the 32-lane synthesis on the RTL of the end of the day (``make synth
+FLOW_LANES=32 FLOW_DIR=build/lead/synth32``), after the decoder's storage was clock-gated: the
+count stayed within 1% of the first one, so the choice stands.
 
 The decoder lanes and shifter take about 1,500 cells a lane, and the rest of the block about
 28,000. At 32 lanes the count is 58% over the plan, mostly because the edge stack, the message
