@@ -231,8 +231,12 @@ Test cases
 
 ``tests/cases/README`` lists every file and its format. ``make cases`` regenerates the set,
 decodes every frame again from the written files with ``check_cases.py``, and fails if the
-result differs from the committed files. The generator's own figures for the Z = 32 set are
-given below.
+result differs from the committed files. The committed set is for Z = 24, the lane count of
+the RTL (``LANES`` in ``model/gen_cases.py``), and adds the code-3 table ``err_shift``. The
+figures below were printed by the generator for the Z = 32 set, written before the lane count
+was chosen. At Z = 24 the generator prints 17 / 47 zero and ±1 core LLRs for frame0 with 2 core
+bit errors after 1 iteration and 0 after 5, 7 errors for s0 at every count, and 428 / 735 for
+weak0 with 19 errors after 1 iteration and 0 after 5.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +266,8 @@ Frame 0 is the first seed from 1000 on whose decisions change between one and fi
 and between the two gains (seed 1035), so that the iteration count and the gain can both be
 seen in the decisions. The small table has one circulant a layer on column 9 l mod 64, so each
 core bit has only seven checks. s0 keeps 12 wrong bits, which suits its use in resets and long
-runs. ``python3 model/gen_cases.py --lanes 24`` writes the same set for Z = 24 to
-``build/model/cases_z24``, with a code-3 table (``err_shift``) added.
+runs. ``python3 model/gen_cases.py --lanes 32`` writes the Z = 32 set to
+``build/model/cases_z32``.
 
 Cycle model
 -----------
