@@ -62,7 +62,6 @@ yosys abc -D $synth_period_ps -constr $out/abc.constr {*}$lib_args {*}$dont_use_
 
 yosys opt_clean -purge
 yosys hilomap -singleton -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
-yosys insbuf -buf {*}$synth_buffer
 yosys opt_clean -purge
 
 # REPORTS
@@ -73,4 +72,17 @@ foreach lib [concat [lmap vt {R SL} {lindex [kit_cell_libs SS $vt] end}] [lmap m
 }
 yosys tee -q -o $out/area.rpt stat {*}$stat_libs
 yosys write_verilog -noattr -noexpr -nohex -nodec $out/$design.v.tmp
+
+# Net aliases stay as assign statements, which OpenROAD reads, rather than as buffers.
+# Yosys writes them in an order that changes from run to run, so they are sorted to
+# keep the netlist, and the placement made from it, repeatable.
+set channel [open $out/$design.v.tmp]
+set lines [split [read -nonewline $channel] \n]
+close $channel
+set aliases [lsort [lsearch -all -inline -glob $lines {  assign *}]]
+set lines [lsearch -all -inline -not -glob $lines {  assign *}]
+set end [lsearch -exact $lines endmodule]
+set channel [open $out/$design.v.tmp w]
+puts $channel [join [concat [lrange $lines 0 [expr {$end - 1}]] $aliases [lrange $lines $end end]] \n]
+close $channel
 file rename -force $out/$design.v.tmp $out/$design.v
