@@ -81,7 +81,7 @@ module frame_seq #(
   assign slot_free    = ~vector_take & (~slot_run | (slot >= 4'd14));
   assign vectors_left = (vectors != COUNT_BITS'(VECTORS)) & ~(vector_take & vector_last);
   assign vector_open  = ready_q;
-  assign vector_take  = vector_open & s_smp_tvalid & s_side_tvalid;
+  assign vector_take  = vector_open;
   assign vector_last  = vectors == COUNT_BITS'(VECTORS - 1);
 
   assign vector_ready = phase_load & slot_free & vectors_left & s_smp_tvalid & s_side_tvalid;

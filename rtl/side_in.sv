@@ -76,7 +76,10 @@ module side_in #(
   // alone. A beat is never taken in two cycles in a row, which costs nothing because a beat
   // holds more than two words.
   assign syndrome_open = ready_q;
-  assign syndrome_take = syndrome_open & s_side_tvalid;
+  // The port tvalid is left out of the take: the ready flop is set only after tvalid was seen
+  // high, and an AXI4-Stream master holds tvalid until its beat moves. So the port reaches
+  // only flops next to the pins.
+  assign syndrome_take = syndrome_open;
   assign s_side_tready = stage_n & port_ready;
   assign frame_start   = syndrome_take & phase_idle;
   assign capture       = syndrome_open | vector_open;
@@ -138,7 +141,9 @@ module side_in #(
 
   // FRAMING
   assign last_beat     = ~phase_idle & (beats == BEAT_BITS'(BEATS - 1));
-  assign framing_error = (syndrome_take & (s_side_tlast != last_beat))
-                       | (vector_take & (s_side_tlast != vector_last));
+  always_ff @(posedge clk) begin
+    framing_error <= (syndrome_take & (s_side_tlast != last_beat))
+                   | (vector_take & (s_side_tlast != vector_last));
+  end
 
 endmodule

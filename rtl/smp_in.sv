@@ -21,6 +21,9 @@ module smp_in (
     end
   end
 
-  assign framing_error = vector_take & (s_smp_tlast != vector_last);
+  // Registered next to the port; the framing flag takes it one cycle after the beat.
+  always_ff @(posedge clk) begin
+    framing_error <= vector_take & (s_smp_tlast != vector_last);
+  end
 
 endmodule
