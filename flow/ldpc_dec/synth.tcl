@@ -62,6 +62,9 @@ yosys abc -D $synth_period_ps -constr $out/abc.constr {*}$lib_args {*}$dont_use_
 
 yosys opt_clean -purge
 yosys hilomap -singleton -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
+# Output ports that would alias another net get a buffer, so that every port keeps a
+# net of its own in OpenROAD.
+yosys insbuf -buf {*}$synth_buffer o:*
 yosys opt_clean -purge
 
 # REPORTS
@@ -73,8 +76,8 @@ foreach lib [concat [lmap vt {R SL} {lindex [kit_cell_libs SS $vt] end}] [lmap m
 yosys tee -q -o $out/area.rpt stat {*}$stat_libs
 yosys write_verilog -noattr -noexpr -nohex -nodec $out/$design.v.tmp
 
-# Net aliases stay as assign statements, which OpenROAD reads, rather than as buffers.
-# Yosys writes them in an order that changes from run to run, so they are sorted to
+# Other net aliases stay as assign statements, which OpenROAD reads, rather than as
+# buffers. Yosys writes them in an order that changes from run to run, so they are sorted to
 # keep the netlist, and the placement made from it, repeatable.
 set channel [open $out/$design.v.tmp]
 set lines [split [read -nonewline $channel] \n]
