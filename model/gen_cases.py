@@ -31,6 +31,8 @@ SCALE = 256
 GAIN = 0x1800
 GAIN2 = 0x0400
 WEAK_COEFF_SCALE = 1.0 / 16.0
+ROUND_STEP = 1 << 23
+EDGE_SEED = 300
 
 
 def layer_degree_sequence(generator):
@@ -205,6 +207,66 @@ def make_frame(layers, lanes, generator, snr_db=SNR_DB, scale=SCALE, core_coeff_
     return {"bits": bits, "syndrome": syndrome_bits(layers, bits, lanes), "samples": samples, "coeffs": coeffs}
 
 
+# EDGE FRAME
+def right_matrix(q):
+    """Integer matrix A with c q = A c for the quadratures q."""
+    matrix = np.zeros((8, 8), dtype=np.int64)
+    for i in range(8):
+        for j in range(8):
+            matrix[model.OCT_INDEX[i][j], i] += model.OCT_SIGN[i][j] * q[j]
+    return matrix
+
+
+def step_products(divisor, spacing):
+    """Magnitudes of p_k, multiples of spacing, just below and at or above the step of
+    rnd(p_k D, 24) from 0 to 1."""
+    below = (ROUND_STEP - 1) // (divisor * spacing) * spacing
+    return below, below + spacing
+
+
+def edge_vector(kind, generator, gain):
+    """Quadratures and coefficients of one core vector whose components sit on a rounding step."""
+    if kind == "signs":
+        # q of +-1, so D saturates; c = A^T t / 8 is exact for targets that are multiples of 8
+        q = generator.choice([-1, 1], size=8)
+        targets = generator.choice([-128, -136], size=8)
+        return q, right_matrix(q).T @ targets // 8
+    if kind == "extreme":
+        q = generator.choice([-2048, 2047, 0], size=8, p=[0.45, 0.45, 0.1])
+        return q, generator.choice([-2048, 2047], size=8)
+    if kind == "large":
+        # N stays below the gain, so D saturates and the LLRs clip at 127
+        return generator.integers(-27, 28, size=8), generator.choice([-2048, -2047, 2047], size=8)
+    if kind == "zero":
+        return np.zeros(8, dtype=np.int64), generator.integers(-2047, 2048, size=8)
+
+    # one quadrature of size s, so each component is s times a signed coefficient
+    size = int(generator.choice([1, 2, 8, 96, 128, 256, 2047]))
+    q = np.zeros(8, dtype=np.int64)
+    q[generator.integers(0, 8)] = size * generator.choice([-1, 1])
+    divisor = model.scale_divisor(size * size, gain)
+    targets = -np.array([generator.choice(step_products(int(divisor), size)) for _ in range(8)])
+    return q, right_matrix(q).T @ targets // (size * size)
+
+
+def edge_frame(layers, lanes, generator, gain=GAIN):
+    """Core LLRs on the step between 0 and -1, degree-one LLRs all 0.
+
+    With every degree-one LLR 0 each check sends R = 0, so the posteriors stay at the core LLRs
+    and the decisions show the sign of every core LLR, whatever the table or iteration count.
+    """
+    vectors = 64 * lanes
+    kinds = ["signs"] * 8 + ["single"] * 4 + ["extreme"] * 2 + ["large", "zero"]
+    samples = np.zeros((vectors, 8), dtype=np.int64)
+    coeffs = np.zeros((vectors, 8), dtype=np.int64)
+    for v in range(8 * lanes):
+        samples[v], coeffs[v] = edge_vector(kinds[v % len(kinds)], generator, gain)
+    samples[8 * lanes:] = np.clip(np.round(SCALE * generator.normal(size=(vectors - 8 * lanes, 8))), -2047, 2047)
+    bits = generator.integers(0, 2, size=8 * vectors)
+    assert np.abs(coeffs).max() <= 2048 and np.abs(samples).max() <= 2048
+    return {"bits": bits, "syndrome": syndrome_bits(layers, bits, lanes), "samples": samples, "coeffs": coeffs}
+
+
 # SMALL TABLE
 def small_code(lanes=32, seed=SMALL_SEED):
     """One circulant a layer, neighbouring layers on different columns."""
@@ -333,12 +395,16 @@ def main():
     # FRAMES
     frame0_seed = first_slow_seed(layers, lanes)
     frames = [("frame0", layers, frame0_seed, (1, 5, 50)), ("frame1", layers, 1, (5,)), ("frame2", layers, 2, (5,)),
-              ("frame3", layers, 3, (5,)), ("s0", small, 100, (1, 50, 500)), ("weak0", layers, 200, (1, 5))]
+              ("frame3", layers, 3, (5,)), ("s0", small, 100, (1, 50, 500)), ("weak0", layers, 200, (1, 5)),
+              ("edge0", small, EDGE_SEED, (1,))]
     summary = [f"frame0 seed {frame0_seed}"]
     for name, code, seed, counts in frames:
         generator = np.random.default_rng([FRAME_SEED, seed])
         scale = WEAK_COEFF_SCALE if name.startswith("weak") else 1.0
-        frame = make_frame(code, lanes, generator, core_coeff_scale=scale)
+        if name.startswith("edge"):
+            frame = edge_frame(code, lanes, generator)
+        else:
+            frame = make_frame(code, lanes, generator, core_coeff_scale=scale)
         beats, samples, coeffs = frame_lines(frame, lanes)
         write_lines(out, f"{name}.syndrome.hex", beats)
         write_lines(out, f"{name}.samples.hex", samples)
@@ -351,6 +417,8 @@ def main():
             write_lines(out, f"{name}.i{iterations}.dec.hex", [f"{beat:016x}" for beat in result["beats"]])
             errors = sum(bin(a ^ b).count("1") for a, b in zip(result["beats"], truth))
             summary.append(f"{name} i{iterations}: {errors} core bit errors")
+            if name.startswith("edge") and result["beats"] != model.decision_beats((core < 0).reshape(-1)):
+                sys.exit(f"{name}: the decisions are not the signs of the core LLRs")
         if name == "frame0":
             result = decode_frame(code, frame, GAIN2, 5, lanes)
             write_lines(out, "frame0.i5.g2.dec.hex", [f"{beat:016x}" for beat in result["beats"]])
