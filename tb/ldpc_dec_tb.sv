@@ -714,6 +714,29 @@ module ldpc_dec_tb;
     rdata = data;
   endtask
 
+  // A write request that rises just after the first clk_reg edge of a reset and falls before
+  // the release. The port is in reset for the whole request, so the write must not happen.
+  task automatic reg_abandon(bit core, bit reg_side, logic [15:0] addr, logic [31:0] wdata);
+    @(posedge clk_reg);
+    #(guard);
+    fork
+      pulse_reset(core, reg_side);
+      begin
+        @(posedge clk_reg);
+        #(guard);
+        reg_busy = 1'b1;
+        reg_req = 1'b1;
+        reg_we = 1'b1;
+        reg_addr = addr;
+        reg_wdata = wdata;
+        repeat (4) @(posedge clk_reg);
+        #(guard);
+        reg_req = 1'b0;
+        reg_busy = 1'b0;
+      end
+    join
+  endtask
+
   // CODE TABLE
   logic [11:0] table_shadow [TABLE_WORDS];
   bit table_known [TABLE_WORDS];
@@ -972,8 +995,13 @@ module ldpc_dec_tb;
       queue_frame($sformatf("frame%0d", f), $sformatf("frame%0d.i5.dec.hex", f), 5);
     queue_frame("weak0", "weak0.i5.dec.hex", 5);
     reg_write(ADDR_CONTROL, 32'd1);
-    wait_frames(5, 5, table_count);
-    check_status_reg(5, 0, 1'b0, 1'b0);
+
+    // weak0 once more at one iteration, where its decisions follow the first messages
+    wait_until(UNTIL_STARTED, 5, 4 * frame_limit(5, table_count), "start of frame 4", 1'b1);
+    reg_write(ADDR_ITERATIONS, 32'd1);
+    queue_frame("weak0", "weak0.i1.dec.hex", 1);
+    wait_frames(6, 5, table_count);
+    check_status_reg(6, 0, 1'b0, 1'b0);
 
     // figures
     iteration_cycles = 0;
@@ -997,10 +1025,22 @@ module ldpc_dec_tb;
   task automatic test_stalls();
     logic [15:0] gain;
     string faults;
+    string data;
+    string frames [$];
     int count;
     int mask;
+    int start;
     faults = "0,25";
     void'($value$plusargs("faults=%s", faults));
+    data = "s0,edge0";
+    void'($value$plusargs("frames=%s", data));
+    start = 0;
+    for (int i = 0; i <= data.len(); i++)
+      if (i == data.len() || data[i] == ",") begin
+        if (i > start) frames.push_back(data.substr(start, i - 1));
+        start = i + 1;
+      end
+    if (frames.size() == 0) fatal("+frames= names no frame");
     power_on(1'b0);
     gain = read_gain("gain.hex");
     load_table("small");
@@ -1010,12 +1050,15 @@ module ldpc_dec_tb;
     ready_pct = 55;
     junk_high = 1'b1;
 
-    // one frame for each comma-separated group of fault digits, 0 for none
+    // one frame for each comma-separated group of fault digits, 0 for none, taking the
+    // frames of +frames in turn
     count = 0;
     mask = 0;
     for (int i = 0; i <= faults.len(); i++) begin
       if (i == faults.len() || faults[i] == ",") begin
-        queue_frame("s0", "s0.i1.dec.hex", 1, mask, count == 0);
+        string name;
+        name = frames[count % frames.size()];
+        queue_frame(name, {name, ".i1.dec.hex"}, 1, mask, count == 0);
         count++;
         mask = 0;
       end else if (faults[i] >= "0" && faults[i] <= "6") begin
@@ -1349,6 +1392,11 @@ module ldpc_dec_tb;
     reset_sweep(1'b1, 1'b0, span, 3 * clk_period);
     reset_sweep(1'b1, 1'b1, span, 3 * clk_period);
     check_reset_values("after the sweeps");
+
+    // a write that exists only while rst_reg_n is low
+    reg_write(ADDR_GAIN, 32'h0000_0ABC);
+    reg_abandon(1'b0, 1'b1, ADDR_GAIN, 32'h0000_0DEF);
+    reg_check(ADDR_GAIN, 32'h0000_0ABC, "NOISE_GAIN after a write request within rst_reg_n");
 
     // table load cut by register resets, checked by the frame below
     table_cuts = 3;
