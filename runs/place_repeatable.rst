@@ -24,5 +24,5 @@ adds 112 cells, and keeps the other aliases as sorted assigns.
 
 ``place-5a`` otherwise gave -231.5 ps on the ``s_side_tvalid`` paths and a
 52.5 ps miss from the core reset synchronizer to ``s_smp_tready``. ``place-5b``,
-with the port buffers, was still running when this record was written; its
-figures are in ``runs.csv`` if it finished.
+with the port buffers, reached -175.8 ps (TNS -13.4 ns, hold +29.4 ps at ideal
+clocks, 68,049 instances) with all 16 chains whole and the same two causes.
