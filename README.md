@@ -22,14 +22,14 @@ routing, GDS and the full sign-off run are the next work. What stands open is li
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | -113.8 ps placed WNS, estimated parasitics, typical-only SRAM views (estimate) | runs/place_24_lanes.rst, run place-3 |
-| register clock | 5.0 ns, asynchronous | met at placement | run place-3 |
+| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | placed, estimate (placement parasitics, typical-only SRAM views): -45.0 ps on functional paths, -274.9 ps on the scan_out chain ends | runs/place_inputs.rst, run lead-1 |
+| register clock | 5.0 ns, asynchronous | met at placement | run lead-1 |
 | hold at FF | >= 0 | not yet timed with a clock tree | |
 | cycles per core circulant per iteration | <= 2.4 | 2.13 (iteration_cycles 3,277 / 1,536) | bench workload run at commit c1a1471 |
 | 200-iteration frame | <= 800,000 cycles | 680,339 (41,324 + 195 x 3,277) | bench workload run at commit c1a1471 |
 | first posterior return per layer | <= 13 cycles | assertion holds in every bench run; 5 in the cycle model | model/cycle_model.py, rtl/dec_ctrl.sv |
-| lanes | 24 to 32, nearest 48,000 cells | 24 (64,098 synthesized, 68,956 placed) | runs/lanes.rst |
-| utilization of the L at the floorplan | 52% | 52.1% | run place-3 |
+| lanes | 24 to 32, nearest 48,000 cells | 24 (64,098 synthesized; 63,019 placed cells without taps) | runs/lanes.rst, run lead-1 |
+| utilization of the L at the floorplan | 52% | 52.0% | runs/place_head.rst |
 | SLVT share of cells | <= 28% | 0% at placement | scripts/check_slvt.tcl |
 | lane and shifter registers in their bands | all, after routing | all at placement; routing not done | scripts/check_slices.tcl |
 | signal layers | M1 to M7 | not routed yet | |
@@ -41,15 +41,15 @@ Closed for this stage:
 - the specification (doc/plan.rst), the interface (doc/interface.rst) and the review table
   (doc/design_review.rst);
 - the bit-exact Python model, its test cases and the cycle model (doc/model.rst);
-- the full RTL at 24 lanes and its self-checking testbench, whose ten runs pass on RTL
-  (`signoff run signoff/ldpc_dec.toml --only lock,design,bench`);
+- the full RTL at 24 lanes and its self-checking testbench, whose runs pass on RTL, and the
+  mutant bars (28 of 30 caught over all modules, 17 of 20 in control logic)
+  (`signoff run signoff/ldpc_dec.toml --only lock,design,bench,mutants`);
 - synthesis, the L-shaped floorplan, power grid, scan stitching, lane slices and placement,
   with the project's floorplan, scan, slice and SLVT checks and `signoff run --early` passing.
 
 Open:
-- mutants: 21 of 30 caught over all modules against 26 (signoff/pending);
-- placed setup slack of -114 ps, from paths that start at `s_side_tvalid` and a control
-  broadcast into the lanes (runs/place_24_lanes.rst);
+- placed setup slack: -45 ps on the side-stream ready flops, and -275 ps from the scan chains'
+  last flops to their `scan_out` pins on the north edge (runs/place_inputs.rst);
 - the front end's gain-over-norm scaling leaves an error floor at 1.0 dB (doc/design_review.rst,
   R6);
 - clock tree, routing, GDS, the full sign-off, coverage, hand-off views.
