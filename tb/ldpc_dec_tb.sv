@@ -1022,11 +1022,13 @@ module ldpc_dec_tb;
   endtask
 
   // TEST: STALLS
+  string stall_frames [$];
+
   task automatic test_stalls();
     logic [15:0] gain;
     string faults;
     string data;
-    string frames [$];
+    string name;
     int count;
     int mask;
     int start;
@@ -1037,10 +1039,10 @@ module ldpc_dec_tb;
     start = 0;
     for (int i = 0; i <= data.len(); i++)
       if (i == data.len() || data[i] == ",") begin
-        if (i > start) frames.push_back(data.substr(start, i - 1));
+        if (i > start) stall_frames.push_back(data.substr(start, i - 1));
         start = i + 1;
       end
-    if (frames.size() == 0) fatal("+frames= names no frame");
+    if (stall_frames.size() == 0) fatal("+frames= names no frame");
     power_on(1'b0);
     gain = read_gain("gain.hex");
     load_table("small");
@@ -1056,8 +1058,7 @@ module ldpc_dec_tb;
     mask = 0;
     for (int i = 0; i <= faults.len(); i++) begin
       if (i == faults.len() || faults[i] == ",") begin
-        string name;
-        name = frames[count % frames.size()];
+        name = stall_frames[count % stall_frames.size()];
         queue_frame(name, {name, ".i1.dec.hex"}, 1, mask, count == 0);
         count++;
         mask = 0;
