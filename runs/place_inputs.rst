@@ -43,5 +43,7 @@ In the func mode of sign-off these paths are timed too, because the last flop dr
 directly. Two fixes are open: end each chain at the flop nearest its pin, or gate each chain's
 end with ``scan_en`` so that the port is held at 0 outside shift, as the RTL ties it.
 
+Pictures: ``lead-1_layout.png`` and ``lead-1_density.png``.
+
 Not checked: the placement was not repeated, so the run-to-run spread of about 30 ps measured
 in ``place-4`` applies. No clock tree, hold repair, routing or extraction.

@@ -8,9 +8,9 @@ layers, 24 lanes) for 1 to 500 iterations. Core decisions and a status word leav
 AXI4-Stream port. The block is hardened flat on ASAP7 at 1.0 GHz with nine fakeram7 macros in an
 L-shaped outline.
 
-![placed ldpc_dec](runs/place-3_layout.png)
+![placed ldpc_dec](runs/lead-1_layout.png)
 
-The picture is the placed design of run `place-3`: the five message macros in the west arm, the
+The picture is the placed design of run `lead-1`: the five message macros in the west arm, the
 24 lane bands east of them, the front end above the macros, and the posterior and degree-one
 macros in the south arm. The north-east quarter is the notch for the neighbouring engine.
 
