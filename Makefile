@@ -13,7 +13,10 @@ help:
 	@echo "make ci        what CI runs: lock, design, bench and mutants, then the flow to global placement and its checks"
 	@echo "make bench     the top-level testbench on RTL"
 	@echo "make place     synthesis, floorplan and placement"
-	@echo "make signoff   every level from a clean build to GDS, then signoff and the project's own checks"
+	@echo "make ci-place  the flow to placement as CI runs it, the project's checks and signoff --early"
+	@echo "make flow-checks check-faults   the project's placed-design checks, and each on a damaged copy"
+	@echo "make place-congestion flow-pictures   global route of the placed design, layout pictures"
+	@echo "make model-test cases cycles   model unit tests, case generator check, cycle model"
 
 # SIGN-OFF GROUPS THAT NEED ONLY SOURCES
 lock:
