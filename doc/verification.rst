@@ -113,8 +113,8 @@ so nothing the bench drives meets a clock edge.
 Runs
 ----
 
-Times are single runs of the sign-off's own build of the bench, one after the other, on a
-shared machine, against the RTL named under Results.
+Times are the wall times of the sign-off's own build of the bench in its bench check
+(``-j 4``, on a shared machine), against the RTL named under Results.
 
 .. list-table::
    :header-rows: 1
@@ -127,25 +127,28 @@ shared machine, against the RTL named under Results.
    * - ``+test=workload +reg_period_ns=1.2``
      - Code table, gain G, 5 iterations. Frames 0 to 3 back to back with both inputs always
        valid and ``m_dec_tready`` high, every beat against ``frameN.i5``. Then frame weak0,
-       whose core LLRs are mostly 0 and ±1, bit for bit against ``weak0.i5``. ``STATUS``
-       after. Prints the figures.
+       whose core LLRs are mostly 0 and ±1, bit for bit against ``weak0.i5``, and weak0 again
+       at 1 iteration against ``weak0.i1`` (``ITERATIONS`` is written while the fifth frame
+       runs). ``STATUS`` after. Prints the figures.
      - DR1, DR3, DR11, R2
-     - 6.7
+     - 5.8
    * - ``+test=stalls +seed=1 +reg_period_ns=1.2``
-     - Small table, 1 iteration, s0 frames with random gaps on both inputs, random
-       ``m_dec_tready`` and random bits 127:96 in the coefficient beats. The first frame also
-       offers vector 100's sample without its coefficient beat for 48 cycles, and vector 200's
-       coefficient beat without its sample, and must not raise the framing flag. The second
-       has ``tlast`` on syndrome beat 55 as well and none on the last sample beat, which must
-       raise the framing flag and change nothing else.
+     - Small table, 1 iteration, two frames with random gaps on both inputs, random
+       ``m_dec_tready`` and random bits 127:96 in the coefficient beats. The first frame is s0
+       against ``s0.i1`` and the second edge0 against ``edge0.i1`` (``+frames=`` sets the
+       list, taken in turn). The first frame also offers vector 100's sample without its
+       coefficient beat for 48 cycles, and vector 200's coefficient beat without its sample,
+       and must not raise the framing flag. The second has ``tlast`` on syndrome beat 55 as
+       well and none on the last sample beat, which must raise the framing flag and change
+       nothing else.
      - DR11
-     - 2.3
+     - 1.6
    * - ``+test=stalls +seed=2 +faults=13,46 +reg_period_ns=1.2``
      - As above with other gaps, a frame with no ``tlast`` on the last syndrome beat nor on
        the last coefficient beat, and a frame with an extra ``tlast`` on sample 1000 and on
        coefficient beat 7.
      - DR11
-     - 2.2
+     - 2.1
    * - ``+test=regs``
      - At nominal clocks. ID, reset values, every RW register read back with patterns, unused
        bits, STATUS W1C of ``BAD_WRITE`` (and that writing 0 or RO bits does nothing),
@@ -155,14 +158,14 @@ shared machine, against the RTL named under Results.
        ``s0.i50``, with ``STATUS.BUSY`` and a TABLE read returning 0 during it.
        ``+long=500`` runs s0 at 500 iterations instead.
      - 
-     - 3.5
+     - 2.9
    * - ``+test=malformed +reg_period_ns=1.2``
      - Every malformed table in turn, each with an s0 frame: status code and layer, zero
        decision beats, Z + 1 beats with ``tlast`` on the last only, 0 iterations and
        ``STATUS[7:4]``. The ten tables of the case set (err_shift only below Z = 32), then the
        small table and s0 against ``s0.i1``. ``+tables=`` names a subset.
      - DR4
-     - 6.8
+     - 6.4
    * - ``+test=during_frame +reg_period_ns=1.2``
      - Frame 0 at 5 iterations with gain G, 1,536 circulants. During it: a TABLE write in the
        syndrome phase and another in the decode, both acknowledged; a TABLE read returning 0;
@@ -173,7 +176,7 @@ shared machine, against the RTL named under Results.
        during that frame, which must complete, and a third frame offered after it must not
        start within 2,000 cycles.
      - DR7
-     - 3.3
+     - 3.2
    * - ``+test=core_reset +seed=1 +reg_period_ns=1.8``
      - The small table written with ``rst_n`` cutting random writes, then read back whole.
        ``rst_n`` alone during the syndrome phase, the load, the decode and the unload (with the
@@ -182,19 +185,20 @@ shared machine, against the RTL named under Results.
        a last s0 frame must match ``s0.i1`` with frame number 0. Reset pulses of 16 ``clk``
        cycles.
      - DR5, R3, R5
-     - 2.7
+     - 3.9
    * - ``+test=core_reset +seed=2``
      - The same at nominal clocks, with other reset points and pulses of 8 ``clk_reg`` cycles.
      - DR5, R3, R5
-     - 3.7
+     - 3.6
    * - ``+test=reg_reset +seed=2``
      - At nominal clocks. ``rst_reg_n`` alone asserted at every 1 ns step across a whole
        access, then ``rst_n`` alone and both together at 3 ns steps; each point cuts a write
        and a read of ``NOISE_GAIN``, and the next access starts in the first cycle after
-       release. The outcome must be that of one access (see below). Then the small table
-       written with ``rst_reg_n`` cutting writes, and an s0 frame with ``rst_reg_n`` pulses
-       in its syndrome phase, load and decode that must match ``s0.i1``, with the registers
-       kept.
+       release. The outcome must be that of one access (see below). A write request raised
+       after the first ``clk_reg`` edge of an ``rst_reg_n`` pulse and dropped before its
+       release must not be performed. Then the small table written with ``rst_reg_n``
+       cutting writes, and an s0 frame with ``rst_reg_n`` pulses in its syndrome phase, load
+       and decode that must match ``s0.i1``, with the registers kept.
      - DR6, R3, R5
      - 2.6
    * - ``+test=reset_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
@@ -204,7 +208,7 @@ shared machine, against the RTL named under Results.
        low, performed after both end; both resets in a frame; a last s0 frame against
        ``s0.i1``.
      - DR5, DR6
-     - 1.5 (error limit raised)
+     - 1.6
 The outcome of a cut access follows from the interface. A write cut by ``rst_reg_n`` alone
 leaves the written value, since it is performed once or twice. A write cut by ``rst_n`` leaves
 the written value when ``reg_req`` was still high at the release, because it is then performed
@@ -230,7 +234,7 @@ The locked goals take ``iteration_cycles`` / 1536 as cycles per circulant and
 Results
 -------
 
-The runs and figures below are from the RTL at ``LANES`` = 24 as of commit ``ba35cd3``.
+The runs and figures below are from the RTL at ``LANES`` = 24 as of commit ``381f50e``.
 
 .. list-table::
    :header-rows: 1
@@ -248,21 +252,102 @@ The runs and figures below are from the RTL at ``LANES`` = 24 as of commit ``ba3
      - 41,324 + 195 x 3,277 = 680,339
      - 800,000
 
-Every run passes except the random-state start. There the RTL assertions in ``dec_ctrl``
-(message or posterior write queue overflow, an edge stack entry overwritten, a backward step
-reading an empty entry) fire at 1.0 ns from the random state, while ``rst_n`` has been low
-since 0.05 ns, and stop the simulation. Three seeds of six (2, 3 and 4) fail this way. With
-the error limit raised, the rest of the run passes, so only the assertions need holding off
-while the core is in reset. The run stays in the list as a miss until then.
+Every run passes. At ``ba35cd3`` the random-state start failed, because the assertions in
+``dec_ctrl`` fired from the random state while ``rst_n`` was already low. Since ``c1a1471``
+they wait for the reset stage, and the run passes without a raised error limit.
 
 ``make bench-icarus`` passes: from an all-X start, no handshake output is X or high during
-the first reset, none is X after it, and the register checks hold.
+the first reset, none is X after it, and the register checks hold. Icarus crashed at the
+start of simulation when the stall test kept its frame list in a queue local to the task,
+so that list is declared in the module.
 
-The ten runs take 35.3 s together, against 40 s, and the sign-off counted 36.7 s with the
-failing run stopped at once. By hand, ``+test=regs +long=500`` (s0 at
-500 iterations against ``s0.i500``) passes in 12.8 s.
+The sign-off counted 33.6 s for the ten runs together at ``dae8072``, against 40 s. The
+weak0 frame at one iteration added about 28,000 cycles (0.8 s) to the workload run, and
+edge0 replaced s0 as the second frame of the stall runs at no cost. Run by hand, one after
+the other, the same runs took 32.4 s on a quiet machine and 39.4 s under load from other
+jobs, so the margin depends on the machine. ``+test=regs +long=500`` (s0 at 500 iterations against ``s0.i500``) passed in
+12.8 s at ``ba35cd3`` and was not run again.
+
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and
+the bench must catch 26 and 14. Most survivors of the first draw were small LLR and message
+errors that five iterations of a converging decoder hide, so we added frames where such
+errors reach the decisions. weak0 at one iteration follows its first messages closely, and
+edge0 shows the sign of every core LLR with its components set on the rounding step. A
+register-port reset check covers the request held only inside ``rst_reg_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - first draw, RTL ``d07fa14``
+     - bench ``dae8072``, RTL ``381f50e``
+     - bar
+   * - all modules
+     - 21 of 30
+     - 28 of 30
+     - 26
+   * - control logic
+     - 17 of 20
+     - 17 of 20
+     - 14
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 2
+     - lane 5 extrinsic box-plus, minimum bit 1 stuck at 1
+     - workload (weak0.i1)
+   * - 6
+     - octonion multiplier 3, partial-product bit inverted (each product off by ±64)
+     - stalls seed 2 (edge0.i1)
+   * - 14
+     - scaling carry-save tree, one carry bit (p_k D off by ±2^10 for some operands)
+     - stalls seed 2 (edge0.i1)
+   * - 18
+     - register-port reset in ``clk`` never asserted
+     - reg_reset (request inside ``rst_reg_n``)
+   * - 21
+     - shifter output of lane 8, bit 2 stuck at 0
+     - workload (weak0.i1)
+   * - 26
+     - lane 11 posterior write data, bit 1 stuck at 1
+     - workload (weak0.i1)
+   * - 28
+     - lane 15 posterior queue entry 1, bit 1 stuck at 1
+     - workload (weak0.i1, 3 beats differ)
+
+Each of these was first checked one at a time on a build of the mutated netlist, and the
+sign-off run confirmed the runs named above. Five mutants survive. From the mutated lines we
+find no input sequence that changes an output, so we take them as equivalent, although the
+sign-off's proof did not decide them within its time limit.
+
+- 10 (``fe_norm``, ``square_step == 3'd6`` compared with 7). The squaring sequence runs one
+  step longer and adds two squares of zero to the norm. Vectors are at least 16 cycles
+  apart, so the next vector never arrives during that step.
+- 20 (``frame_seq``, the slot counter stops at 14 instead of 15). Both ``slot_free`` and
+  the copy strobe at slot 14 are the same in either case, and a take restarts the counter.
+- 90 (``reg_file``, ``table_wait`` set by a dropped table access). ``table_wait`` only acts
+  together with ``table_done``, which comes only after an accepted table access, and that
+  access sets ``table_wait`` anyway.
+- 103 (``frame_seq``, ``load_start`` stuck at 1). The degree-one memory is read in every
+  free cycle of the load instead of once a word. Every read is of the word about to be
+  written, so the syndrome signs taken are the same, and the decoder does not use that
+  memory during the load.
+- 108 (``dec_ctrl``, ``iterations_done`` also loaded outside ``running``). It is loaded
+  with the same values whenever the pipeline is drained, and the latched iteration count
+  and error fields do not change before the status beat has been taken.
+
+The draw follows the text of each expression. Between the two runs only mutant 23 moved,
+because its line in ``smp_in`` changed, and the new mutant 23 is caught.
 
 Not checked
+
 -----------
 
 - Frame 0 at 1 and 50 iterations (``frame0.i1``, ``frame0.i50``) is not run, and s0 at 500
