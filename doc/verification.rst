@@ -305,10 +305,10 @@ register-port reset check covers the request held only inside ``rst_reg_n``.
      - workload (weak0.i1)
    * - 6
      - octonion multiplier 3, partial-product bit inverted (each product off by ±64)
-     - stalls seed 2 (edge0.i1)
+     - stalls, either seed (edge0.i1)
    * - 14
      - scaling carry-save tree, one carry bit (p_k D off by ±2^10 for some operands)
-     - stalls seed 2 (edge0.i1)
+     - stalls, either seed (edge0.i1)
    * - 18
      - register-port reset in ``clk`` never asserted
      - reg_reset (request inside ``rst_reg_n``)
