@@ -34,7 +34,7 @@ SS Liberty, flattened, mapped for delay at 1.0 ns) first at the planned 32 lanes
      - c1a1471
 
 The last row repeats the 32-lane synthesis on the RTL of the end of the day (``make synth
-FLOW_LANES=32 FLOW_DIR=build/lead/synth32``), after the decoder's storage was clock-gated: the
+FLOW_LANES=32 FLOW_DIR=build/synth32``), after the decoder's storage was clock-gated: the
 count stayed within 1% of the first one, so the choice stands.
 
 The decoder lanes and shifter take about 1,500 cells a lane, and the rest of the block about

@@ -1,7 +1,7 @@
 Placement with registered stream takes
 ======================================
 
-Run ``lead-1``: RTL of commit 381f50e at 24 lanes, ``make place FLOW_DIR=build/lead/flow
+Run ``place-6``: RTL of commit 381f50e at 24 lanes, ``make place FLOW_DIR=build/place6
 FLOW_THREADS=6``. Slack rests on the typical-only fakeram Liberty and placement parasitics, so
 it is an estimate.
 
@@ -20,7 +20,7 @@ Results
 -------
 
 ============================  ==============  ==============
-                              place-5b        lead-1
+                              place-5b        place-6
 ============================  ==============  ==============
 RTL                           4795537         381f50e
 worst functional path (clk)   -175.8 ps       -45.0 ps
@@ -43,7 +43,7 @@ In the func mode of sign-off these paths are timed too, because the last flop dr
 directly. Two fixes are open: end each chain at the flop nearest its pin, or gate each chain's
 end with ``scan_en`` so that the port is held at 0 outside shift, as the RTL ties it.
 
-Pictures: ``lead-1_layout.png`` and ``lead-1_density.png``.
+Pictures: ``place-6_layout.png`` and ``place-6_density.png``.
 
 Not checked: the placement was not repeated, so the run-to-run spread of about 30 ps measured
 in ``place-4`` applies. No clock tree, hold repair, routing or extraction.

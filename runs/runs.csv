@@ -9,4 +9,4 @@ place_head,place-4b,place,-159,-11560,,0,,36377,69353,same sources rebuilt; diff
 place_head,ci-2,place,,,,,,,73037,CI on the RTL of fd484cf placed by wirelength; own checks pass; early sdc fails until the port entries are in signoff/ldpc_dec.toml; 11 min 35 s
 place_repeatable,place-5a,place,-232,-17456,28,,,36271,67951,aliases as sorted assigns; scan_out ports merged into one net (fixed in synthesis); worst: s_side_tvalid input paths
 place_repeatable,place-5b,place,-176,-13387,29,,,36285,68049,output ports buffered in synthesis; scan chains whole again; worst: s_side_tvalid input paths and dec_ctrl broadcast
-place_inputs,lead-1,place,-275,-3301,23,,,36300,68353,RTL 381f50e; functional worst -45 ps (port_ready); 15 scan_out paths -123 to -275 ps in impl mode
+place_inputs,place-6,place,-275,-3301,23,,,36300,68353,RTL 381f50e; functional worst -45 ps (port_ready); 15 scan_out paths -123 to -275 ps in impl mode

@@ -8,9 +8,9 @@ layers, 24 lanes) for 1 to 500 iterations. Core decisions and a status word leav
 AXI4-Stream port. The block is hardened flat on ASAP7 at 1.0 GHz with nine fakeram7 macros in an
 L-shaped outline.
 
-![placed ldpc_dec](runs/lead-1_layout.png)
+![placed ldpc_dec](runs/place-6_layout.png)
 
-The picture is the placed design of run `lead-1`: the five message macros in the west arm, the
+The picture is the placed design of run `place-6`: the five message macros in the west arm, the
 24 lane bands east of them, the front end above the macros, and the posterior and degree-one
 macros in the south arm. The north-east quarter is the notch for the neighbouring engine.
 
@@ -22,13 +22,13 @@ routing, GDS and the full sign-off run are the next work. What stands open is li
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | placed, estimate (placement parasitics, typical-only SRAM views): -45.0 ps on functional paths, -274.9 ps on the scan_out chain ends | runs/place_inputs.rst, run lead-1 |
-| register clock | 5.0 ns, asynchronous | met at placement | run lead-1 |
+| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | placed, estimate (placement parasitics, typical-only SRAM views): -45.0 ps on functional paths, -274.9 ps on the scan_out chain ends | runs/place_inputs.rst, run place-6 |
+| register clock | 5.0 ns, asynchronous | met at placement | run place-6 |
 | hold at FF | >= 0 | not yet timed with a clock tree | |
 | cycles per core circulant per iteration | <= 2.4 | 2.13 (iteration_cycles 3,277 / 1,536) | bench workload run at commit c1a1471 |
 | 200-iteration frame | <= 800,000 cycles | 680,339 (41,324 + 195 x 3,277) | bench workload run at commit c1a1471 |
 | first posterior return per layer | <= 13 cycles | assertion holds in every bench run; 5 in the cycle model | model/cycle_model.py, rtl/dec_ctrl.sv |
-| lanes | 24 to 32, nearest 48,000 cells | 24 (64,098 synthesized; 63,019 placed cells without taps) | runs/lanes.rst, run lead-1 |
+| lanes | 24 to 32, nearest 48,000 cells | 24 (64,098 synthesized; 63,019 placed cells without taps) | runs/lanes.rst, run place-6 |
 | utilization of the L at the floorplan | 52% | 52.0% | runs/place_head.rst |
 | SLVT share of cells | <= 28% | 0% at placement | scripts/check_slvt.tcl |
 | lane and shifter registers in their bands | all, after routing | all at placement; routing not done | scripts/check_slices.tcl |
