@@ -89,6 +89,11 @@ if {$mode eq "impl"} {
     # they get the scan shift period, so their fanout trees are built for 100 MHz while
     # the shift paths that they enable are timed at the functional clock.
     set_max_delay 10000 -from $test_controls
+    # Each chain reaches its scan_out through an AND gate with scan_en (check_scan fails
+    # a chain without it), so in func the port is held at 0 and the path from the last
+    # flop exists only in shift, which sign-off times at 10 ns. Implementation alone,
+    # where scan_en is free, would time it at 1 GHz; it is left out here.
+    set_false_path -to [get_ports {scan_out[*]}]
 }
 
 # RESETS

@@ -10,3 +10,4 @@ place_head,ci-2,place,,,,,,,73037,CI on the RTL of fd484cf placed by wirelength;
 place_repeatable,place-5a,place,-232,-17456,28,,,36271,67951,aliases as sorted assigns; scan_out ports merged into one net (fixed in synthesis); worst: s_side_tvalid input paths
 place_repeatable,place-5b,place,-176,-13387,29,,,36285,68049,output ports buffered in synthesis; scan chains whole again; worst: s_side_tvalid input paths and dec_ctrl broadcast
 place_inputs,place-6,place,-275,-3301,23,,,36300,68353,RTL 381f50e; functional worst -45 ps (port_ready); 15 scan_out paths -123 to -275 ps in impl mode
+place_scan_end,place-7,place,-14,-22,31,,,36299,68335,chain ends gated with scan_en; worst: port_ready and s_smp_tready

@@ -3,12 +3,14 @@ set block [require_block check_scan]
 source $root/flow/ldpc_dec/config.tcl
 
 # Chains are traced from scan_in to scan_out through SI pins. Repair buffers on a
-# flop's output may sit between it and the next SI, so buffers are looked through.
-proc scan_loads {net {depth 0}} {
+# flop's output may sit between it and the next SI, so buffers are looked through. A
+# chain ends at its port through an AND gate whose other input is scan_en; a port
+# reached without that gate is reported as "port", through it as "gated_port".
+proc scan_loads {net {depth 0} {gated 0}} {
     set found {}
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
-            lappend found port $bterm
+            lappend found [expr {$gated ? "gated_port" : "port"}] $bterm
         }
     }
     foreach iterm [$net getITerms] {
@@ -19,7 +21,10 @@ proc scan_loads {net {depth 0}} {
         if {[string match SDFH* $master] && $pin eq "SI"} {
             lappend found flop $inst
         } elseif {[string match BUF* $master] && $depth < 32} {
-            lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+            lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}] $gated]
+        } elseif {[string match AND2* $master] && $pin eq "A" && !$gated
+                  && [clock_port_of [$inst findITerm B]] eq "scan_en"} {
+            lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}] 1]
         }
     }
     return $found
@@ -48,6 +53,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         lassign $stages kind inst
         if {$kind eq "port"} {
+            fail "chain $chain reaches [$inst getName] without the AND gate on scan_en"
+            break
+        }
+        if {$kind eq "gated_port"} {
             set ended [expr {$inst eq $out}]
             break
         }

@@ -32,6 +32,7 @@ expect check_floorplan cell_in_notch "lies in the notch"
 expect check_slices register_out_of_band "band 3 is"
 expect check_slvt slvt_heavy "SLVT share"
 expect check_scan broken_chain "forks or breaks"
+expect check_scan ungated_scan_out "without the AND gate on scan_en"
 expect check_placed open_supply "is not on VDD"
 expect check_floorplan cells_removed "placed utilization"
 

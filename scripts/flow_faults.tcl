@@ -83,6 +83,18 @@ fault broken_chain {
     }
 }
 
+fault ungated_scan_out {
+    set gate [[flow_block] findInst scan_out_gate_3]
+    set chain_end [[$gate findITerm A] getNet]
+    set gated [[$gate findITerm Y] getNet]
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $chain_end
+        }
+    }
+    odb::dbInst_destroy $gate
+}
+
 fault open_supply {
     set inst [lindex [std_cells] 0]
     [$inst findITerm VDD] disconnect

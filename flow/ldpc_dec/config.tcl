@@ -27,6 +27,7 @@ set scan_growth 0.25
 set scan_exclude {*sync*}
 set scan_core_chains 15
 set scan_strip 10.0
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # STAGES
 set stage_corners {floorplan slow place slow congestion slow cts {slow fast} route {slow fast} final {slow fast}}

@@ -25,7 +25,7 @@ flow_mark "second global placement"
 
 # SCAN CHAINS
 set chains [scan_chains $scan_core_chains clk 15 clk_reg $scan_strip]
-set lengths [scan_stitch $chains $io_buffer scan_en]
+set lengths [scan_stitch $chains $io_buffer $scan_out_gate scan_en]
 remove_unloaded_ties
 flow_mark "scan stitching"
 

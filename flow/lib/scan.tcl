@@ -129,9 +129,10 @@ proc port_buffer {net} {
     return ""
 }
 
-proc scan_stitch {chains buffer scan_en} {
+proc scan_stitch {chains buffer and_gate scan_en} {
     set block [flow_block]
     set master [[ord::get_db] findMaster $buffer]
+    set and_master [[ord::get_db] findMaster $and_gate]
     set enable [port_net [$block findBTerm $scan_en]]
     set enable_buffer [port_buffer $enable]
     if {$enable_buffer ne ""} {
@@ -158,14 +159,24 @@ proc scan_stitch {chains buffer scan_en} {
                 $output connect $previous
             }
         }
+        # The chain's end reaches scan_out through an AND with scan_en, so the port is
+        # held at 0 outside shift, as in the RTL, and the path from the last flop to the
+        # port exists only in shift mode, where the period is 10 ns.
+        set gated [odb::dbNet_create $block scan_out_gated_$chain]
+        set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $enable
+        [$gate findITerm Y] connect $gated
+        $gate setLocation {*}[[lindex $flops end] getLocation]
+        $gate setPlacementStatus PLACED
         set out_buffer [port_buffer $out_net]
         if {$out_buffer eq ""} {
             foreach iterm [$out_net getITerms] {
                 $iterm disconnect
             }
-            scan_buffer scan_out_buffer_$chain $master $previous $out_net [lindex $flops end]
+            scan_buffer scan_out_buffer_$chain $master $gated $out_net [lindex $flops end]
         } else {
-            [$out_buffer findITerm A] connect $previous
+            [$out_buffer findITerm A] connect $gated
         }
         lappend report $chain [llength $flops]
     }

@@ -8,9 +8,9 @@ layers, 24 lanes) for 1 to 500 iterations. Core decisions and a status word leav
 AXI4-Stream port. The block is hardened flat on ASAP7 at 1.0 GHz with nine fakeram7 macros in an
 L-shaped outline.
 
-![placed ldpc_dec](runs/place-6_layout.png)
+![placed ldpc_dec](runs/place-7_layout.png)
 
-The picture is the placed design of run `place-6`: the five message macros in the west arm, the
+The picture is the placed design of run `place-7`: the five message macros in the west arm, the
 24 lane bands east of them, the front end above the macros, and the posterior and degree-one
 macros in the south arm. The north-east quarter is the notch for the neighbouring engine.
 
@@ -22,8 +22,8 @@ routing, GDS and the full sign-off run are the next work. What stands open is li
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | placed, estimate (placement parasitics, typical-only SRAM views): -45.0 ps on functional paths, -274.9 ps on the scan_out chain ends | runs/place_inputs.rst, run place-6 |
-| register clock | 5.0 ns, asynchronous | met at placement | run place-6 |
+| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | placed, estimate (placement parasitics, typical-only SRAM views): -13.5 ps (2 endpoints, within 2% of the period) | runs/place_scan_end.rst, run place-7 |
+| register clock | 5.0 ns, asynchronous | met at placement | run place-7 |
 | hold at FF | >= 0 | not yet timed with a clock tree | |
 | cycles per core circulant per iteration | <= 2.4 | 2.13 (iteration_cycles 3,277 / 1,536) | bench workload run at commit c1a1471 |
 | 200-iteration frame | <= 800,000 cycles | 680,339 (41,324 + 195 x 3,277) | bench workload run at commit c1a1471 |
@@ -48,8 +48,8 @@ Closed for this stage:
   with the project's floorplan, scan, slice and SLVT checks and `signoff run --early` passing.
 
 Open:
-- placed setup slack: -45 ps on the side-stream ready flops, and -275 ps from the scan chains'
-  last flops to their `scan_out` pins on the north edge (runs/place_inputs.rst);
+- placed setup slack: -13.5 ps on the side-stream ready flop and -8.8 ps on `s_smp_tready`,
+  within 2% of the period (runs/place_scan_end.rst);
 - the front end's gain-over-norm scaling leaves an error floor at 1.0 dB (doc/design_review.rst,
   R6);
 - clock tree, routing, GDS, the full sign-off, coverage, hand-off views.
