@@ -1449,6 +1449,39 @@ module ldpc_dec_tb;
     reg_check(ADDR_GAIN, 32'h0000_2468, "NOISE_GAIN written while both resets were asserted");
     if ($test$plusargs("quick")) return;
 
+    // synchronizers bypassed by test_mode, scan_en low
+    // test_mode only changes while both resets are low, where the bypass and the
+    // synchronizer both hold the asynchronous stage low.
+    wait_clocks(1);
+    fork
+      pulse_reset(1'b1, 1'b1);
+      begin
+        @(posedge clk);
+        #(guard);
+        test_mode = 1'b1;
+      end
+    join
+    reg_check(ADDR_ID, id_value(), "ID after a release with test_mode set");
+    check_reset_values("after a release with test_mode set");
+    reg_write(ADDR_GAIN, 32'h0000_1357);
+    reg_check(ADDR_GAIN, 32'h0000_1357, "NOISE_GAIN written with test_mode set");
+    wait_clocks(1);
+    pulse_reset(1'b0, 1'b1);
+    reg_check(ADDR_GAIN, 32'h0000_1357, "NOISE_GAIN after rst_reg_n with test_mode set");
+    wait_clocks(1);
+    pulse_reset(1'b1, 1'b0);
+    reg_check(ADDR_GAIN, RESET_GAIN, "NOISE_GAIN after rst_n with test_mode set");
+    wait_clocks(1);
+    fork
+      pulse_reset(1'b1, 1'b1);
+      begin
+        @(posedge clk);
+        #(guard);
+        test_mode = 1'b0;
+      end
+    join
+    check_reset_values("after test_mode is cleared");
+
     gain = read_gain("gain.hex");
     load_table("small");
     configure(1, gain, table_count);
