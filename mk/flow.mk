@@ -13,7 +13,7 @@ FLOW_RTL ?= $(filter-out $(FLOW_RTL_MODELS),$(if $(wildcard design.json),$(shell
 
 FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_LANES=$(FLOW_LANES) FLOW_THREADS=$(FLOW_THREADS) FLOW_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN)
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
-FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) flow/ldpc_dec/config.tcl
+FLOW_LIBRARY := flow/lib/flow.tcl flow/lib/kit.tcl flow/lib/scan.tcl flow/lib/slices.tcl flow/ldpc_dec/config.tcl
 FLOW_SETUP := $(FLOW_LIBRARY) flow/ldpc_dec/setup.tcl constraints/ldpc_dec.sdc
 
 # STAGE INPUTS
@@ -23,6 +23,10 @@ FLOW_SETUP := $(FLOW_LIBRARY) flow/ldpc_dec/setup.tcl constraints/ldpc_dec.sdc
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/ldpc_dec/synth.tcl $(FLOW_LIBRARY)
 FLOW_FLOORPLAN_INPUTS = $(FLOW_DIR)/synth/inputs.sha flow/ldpc_dec/floorplan.tcl flow/ldpc_dec/pins.tcl flow/ldpc_dec/pdn.tcl $(FLOW_SETUP)
 FLOW_PLACE_INPUTS = $(FLOW_DIR)/floorplan/inputs.sha flow/ldpc_dec/place.tcl $(FLOW_SETUP)
+FLOW_BACKEND := flow/lib/clocks.tcl flow/lib/scan_order.tcl flow/ldpc_dec/backend.tcl $(FLOW_SETUP)
+FLOW_CTS_INPUTS = $(FLOW_DIR)/place/inputs.sha flow/ldpc_dec/cts.tcl $(FLOW_BACKEND)
+FLOW_ROUTE_INPUTS = $(FLOW_DIR)/cts/inputs.sha flow/ldpc_dec/route.tcl $(FLOW_BACKEND)
+FLOW_FINAL_INPUTS = $(FLOW_DIR)/route/inputs.sha flow/ldpc_dec/final.tcl scripts/gds_merge.py $(FLOW_BACKEND)
 
 define flow_stamp
 @mkdir -p $(@D)
@@ -37,7 +41,7 @@ define flow_run
 	|| { tail -n 30 $(FLOW_DIR)/$(1)/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/$(1)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place flow-checks ci-place check-slices check-slvt check-floorplan \
+.PHONY: synth floorplan place cts route final flow-checks ci-place check-slices check-slvt check-floorplan \
 	check-scan check-placed check-placed-impl check-placed-func check-placed-shift check-faults \
 	flow-pictures place-congestion flow-clean FORCE
 FORCE:
@@ -69,6 +73,40 @@ $(FLOW_DIR)/place/$(FLOW_DESIGN).odb: $(FLOW_DIR)/place/inputs.sha
 	$(call flow_run,place,FLOW_INPUT_DB=$(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/place.tcl)
 
 place: $(FLOW_DIR)/place/$(FLOW_DESIGN).odb
+
+# CLOCK TREE
+# The tree, the SRAM clock taps, and setup and hold repair.
+$(FLOW_DIR)/cts/inputs.sha: $(FLOW_DIR)/place/$(FLOW_DESIGN).odb FORCE
+	$(call flow_stamp,cts,$(FLOW_CTS_INPUTS),)
+
+$(FLOW_DIR)/cts/$(FLOW_DESIGN).odb: $(FLOW_DIR)/cts/inputs.sha
+	$(call flow_run,cts,FLOW_INPUT_DB=$(FLOW_DIR)/place/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/cts.tcl)
+
+cts: $(FLOW_DIR)/cts/$(FLOW_DESIGN).odb
+
+# ROUTING
+# Global route, which stops on any overflow, then detailed route. The globally routed
+# database is kept beside the routed one.
+$(FLOW_DIR)/route/inputs.sha: $(FLOW_DIR)/cts/$(FLOW_DESIGN).odb FORCE
+	$(call flow_stamp,route,$(FLOW_ROUTE_INPUTS),)
+
+$(FLOW_DIR)/route/$(FLOW_DESIGN).odb: $(FLOW_DIR)/route/inputs.sha
+	$(call flow_run,route,FLOW_INPUT_DB=$(FLOW_DIR)/cts/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/route.tcl)
+
+route: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb
+
+# FINAL
+# Fill, the final database, netlist and DEF, and the GDS merged with the cells' layouts.
+$(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb FORCE
+	$(call flow_stamp,final,$(FLOW_FINAL_INPUTS),)
+
+$(FLOW_DIR)/final/$(FLOW_DESIGN).odb: $(FLOW_DIR)/final/inputs.sha
+	$(call flow_run,final,FLOW_INPUT_DB=$(FLOW_DIR)/route/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/final.tcl)
+
+$(FLOW_DIR)/final/$(FLOW_DESIGN).gds: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb
+	$(call flow_run,gds,$(PYTHON_EXE) scripts/gds_merge.py $(FLOW_DIR)/final/$(FLOW_DESIGN).def $(FLOW_DIR)/final/$(FLOW_DESIGN).gds)
+
+final: $(FLOW_DIR)/final/$(FLOW_DESIGN).gds
 
 # Overflow of a global route of the placed design, with the cells drawn over it.
 place-congestion: place
@@ -120,4 +158,4 @@ flow-pictures: place
 	python3 scripts/flow_picture.py $(FLOW_DIR)/place/picture.txt $(FLOW_DIR)/place
 
 flow-clean:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final

@@ -1,0 +1,34 @@
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree is routed, instead of the kit's
+# average clock resistance. SRAM clock pins are tapped from the tree 50 ps ahead of
+# the registers' mean arrival, to give the read paths that time.
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_wire_layer M5
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+set cts_macro_lead 50
+set cts_macro_buffer BUFx6f_ASAP7_75t_L
+set cts_tap_passes 2
+set hold_margin 10
+
+# SCAN ORDER
+# Chains are reordered by clock arrival in buckets narrower than a flop's fast-corner
+# clock-to-output, so shifting needs no hold buffers for the tree's skew.
+set scan_order_bucket 20
+
+# CLOCK TREE LIMITS
+# Slew is held at the typical corner only, as sign-off holds clock pins. The skew and
+# SRAM lead limits hold at every corner and are provisional until a built tree has
+# been measured.
+set clock_slew_max_ns 0.060
+set clock_skew_max_ns 0.080
+set clock_macro_lead_tolerance_ns 0.030
+
+# ROUTING
+set route_bottom_layer M2
+set route_clock_bottom_layer M4
+set route_adjustment 0.25
+
+# FINAL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

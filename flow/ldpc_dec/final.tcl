@@ -1,0 +1,41 @@
+source $::env(FLOW_ROOT)/flow/ldpc_dec/setup.tcl
+source $::env(FLOW_ROOT)/flow/lib/clocks.tcl
+source $::env(FLOW_ROOT)/flow/ldpc_dec/backend.tcl
+
+read_db [flow_env FLOW_INPUT_DB]
+set stage_dir [flow_env FLOW_STAGE_DIR]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+flow_mark "fill"
+
+# VIEWS
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+flow_save $design.odb
+write_def $stage_dir/$design.def.tmp
+file rename -force $stage_dir/$design.def.tmp $stage_dir/$design.def
+write_verilog $stage_dir/$design.v
+flow_mark "views"
+
+# EXTRACTED TIMING
+# One set of extraction rules serves both corners on this kit.
+set ::clock_tree_built 1
+flow_read_sdc impl
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+flow_report timing {
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+    report_checks -path_delay max -group_path_count 20 -format end -corner slow
+    report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 -corner slow
+    report_checks -path_delay min -format end -group_path_count 20 -corner fast
+    report_clock_skew
+}
+flow_report final {
+    report_design_area
+    report_cell_usage
+}
+flow_mark "reports"

@@ -1,0 +1,242 @@
+# ARRIVALS
+# Arrivals are the latest over the loaded corners, in the library's unit (ps).
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc pin_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        error "clocks: no arrival at [get_full_name $pin]"
+    }
+    return $arrival
+}
+
+proc register_mean_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set total [expr {$total + [pin_arrival $pin]}]
+        incr count
+    }
+    if {$count == 0} {
+        error "clocks: no register on $clock"
+    }
+    return [expr {$total / $count}]
+}
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# SRAM TAPS
+# The net at the top of the buffered tree that an input pin hangs from: the clock
+# port's net or a clock gate's output.
+proc tree_root_net {iterm} {
+    for {set level 0} {$level < 64} {incr level} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            return $net
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} {
+            return $net
+        }
+    }
+    error "clocks: no tree root above [[$iterm getInst] getName]"
+}
+
+# A tap must come from the tree of the SRAM's own clock net, never from below a clock
+# gate that the SRAM was not behind.
+proc tap_candidates {root} {
+    set candidates {}
+    foreach inst [[flow_block] getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        if {[tree_root_net [$inst findITerm A]] ne $root} continue
+        lassign [$inst getLocation] x y
+        lappend candidates [list [$output getNet] [pin_arrival [sta_pin $output]] [um $x] [um $y]]
+    }
+    if {[llength $candidates] == 0} {
+        error "clocks: the tree of [$root getName] has no buffer to tap"
+    }
+    return $candidates
+}
+
+proc tap_delay {distance} {
+    return [expr {25.0 + 0.15 * $distance}]
+}
+
+proc best_tap {candidates target x y correction} {
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net arrival cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        set cost [expr {abs($arrival + [tap_delay $distance] + $correction - $target) + 0.2 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $arrival $distance]
+        }
+    }
+    return [lrange $best 1 end]
+}
+
+# Each SRAM clock pin gets a buffer beside it, fed from a driver of its own clock's
+# tree: the one whose arrival, plus the buffer and its input wire, lands nearest to the
+# registers' mean less the lead, with distance added to the cost so that taps stay
+# local and trunks take no long stubs. A second pass corrects each choice by the
+# delay that the first one measured.
+proc macro_clock_taps {macro_clocks buffer lead passes} {
+    set block [flow_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set taps {}
+    set index 0
+    foreach {inst root} $macro_clocks {
+        set pin [$inst findITerm clk]
+        set tap [odb::dbInst_create $block $master macro_clock_tap_$index]
+        set tap_net [odb::dbNet_create $block macro_clock_tap_$index]
+        $tap_net setSigType CLOCK
+        [$tap findITerm Y] connect $tap_net
+        $pin connect $tap_net
+        lassign [iterm_center $pin] x y
+        $tap setLocation [dbu $x] [dbu $y]
+        $tap setPlacementStatus PLACED
+        lappend taps [list $inst $tap $root [clock_port_of_net $root] $x $y]
+        set correction($index) 0.0
+        incr index
+    }
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set index 0
+        foreach tap $taps {
+            lassign $tap inst buffer root clock x y
+            set mean [register_mean_arrival $clock]
+            lassign [best_tap [tap_candidates $root] [expr {$mean - $lead}] $x $y $correction($index)] \
+                tree_net arrival distance
+            [$buffer findITerm A] connect $tree_net
+            set predicted($index) [expr {$arrival + [tap_delay $distance]}]
+            incr index
+        }
+        estimate_parasitics -placement
+        set index 0
+        foreach tap $taps {
+            lassign $tap inst
+            set measured [pin_arrival [sta_pin [$inst findITerm clk]]]
+            set correction($index) [expr {$measured - $predicted($index)}]
+            incr index
+        }
+    }
+    return $taps
+}
+
+proc clock_port_of_net {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "clocks: [$net getName] has no driver"
+    }
+    return [clock_port_of [[$driver getInst] findITerm A]]
+}
+
+proc macro_tap_report {macro_clocks} {
+    set rows {}
+    foreach {inst net} $macro_clocks {
+        set pin [$inst findITerm clk]
+        set tap [[$pin getNet] getFirstOutput]
+        set tree_net [[[$tap getInst] findITerm A] getNet]
+        set clock [clock_port_of_net [$pin getNet]]
+        set mean [register_mean_arrival $clock]
+        set arrival [pin_arrival [sta_pin $pin]]
+        lappend rows [list [plain_name [$inst getName]] [$tree_net getName] $arrival $mean [expr {$mean - $arrival}]]
+    }
+    return $rows
+}
+
+# TREE TRIM
+# The tree builder pads the branch of the ungated registers with a string of delay
+# buffers to meet the gated branches, and overshoots. Buffers are taken out of that
+# string, from its root end, until the ungated registers' mean is nearest to the gated
+# ones'.
+proc gating_depth {inst} {
+    set depth 0
+    set iterm [$inst findITerm CLK]
+    for {set level 0} {$level < 64} {incr level} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} break
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            incr depth
+            set iterm [$driver findITerm CLK]
+        } else {
+            set iterm [$driver findITerm A]
+        }
+        if {$iterm eq "NULL"} break
+    }
+    return $depth
+}
+
+proc clock_path_insts {inst} {
+    set path {}
+    set iterm [$inst findITerm CLK]
+    for {set level 0} {$level < 64} {incr level} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} break
+        set driver [[$net getFirstOutput] getInst]
+        set path [linsert $path 0 $driver]
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} break
+    }
+    return $path
+}
+
+proc group_means {clock} {
+    set sums {0.0 0.0}
+    set counts {0 0}
+    set sample ""
+    foreach inst [[flow_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[register_domain $inst] ne $clock} continue
+        set gated [expr {[gating_depth $inst] > 0}]
+        lset sums $gated [expr {[lindex $sums $gated] + [pin_arrival [sta_pin [$inst findITerm CLK]]]}]
+        lset counts $gated [expr {[lindex $counts $gated] + 1}]
+        if {!$gated} {
+            set sample $inst
+        }
+    }
+    if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} {
+        error "clocks: $clock has no ungated or no gated register"
+    }
+    return [list [expr {[lindex $sums 0] / [lindex $counts 0]}] [expr {[lindex $sums 1] / [lindex $counts 1]}] $sample]
+}
+
+proc trim_delay_buffers {clock} {
+    lassign [group_means $clock] ungated gated sample
+    set chain {}
+    foreach inst [clock_path_insts $sample] {
+        if {[string match delaybuf_* [$inst getName]]} {
+            lappend chain $inst
+        }
+    }
+    if {[llength $chain] < 2} {
+        return [list 0 $ungated $gated]
+    }
+    set first [pin_arrival [sta_pin [[lindex $chain 0] findITerm Y]]]
+    set last [pin_arrival [sta_pin [[lindex $chain end] findITerm Y]]]
+    set step [expr {($last - $first) / ([llength $chain] - 1)}]
+    set count [expr {min([llength $chain], max(0, int(round(($ungated - $gated) / $step))))}]
+    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        foreach iterm [$output getITerms] {
+            $iterm connect $input
+        }
+        odb::dbNet_destroy $output
+    }
+    estimate_parasitics -placement
+    lassign [group_means $clock] trimmed_ungated trimmed_gated
+    return [list $count $ungated $gated $trimmed_ungated $trimmed_gated]
+}
