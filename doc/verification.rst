@@ -268,6 +268,45 @@ the other, the same runs took 32.4 s on a quiet machine and 39.4 s under load fr
 jobs, so the margin depends on the machine. ``+test=regs +long=500`` (s0 at 500 iterations against ``s0.i500``) passed in
 12.8 s at ``ba35cd3`` and was not run again.
 
+Coverage
+--------
+
+The sign-off's coverage check builds the bench with Verilator line coverage and merges the
+ten runs. It counts the lines of the RTL, both arms of every ``if`` and ``?:`` and every case
+item, with a module's instances counted once, and requires 90 % of each. The figures below
+come from::
+
+   signoff run signoff/ldpc_dec.toml --only bench,coverage -j 4 --out build/signoff/coverage
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - bench ``8a5bd38``
+     - bench with the test-mode reset
+   * - lines
+     - 985 of 985 (100 %)
+     - 985 of 985 (100 %)
+   * - branches
+     - 446 of 447 (99.78 %)
+     - 447 of 447 (100 %)
+
+Both columns are against the RTL of ``381f50e``. The only branch that the earlier bench
+missed was the ``test_mode`` arm of the synchronizer bypass in ``reset_sync``, because every
+run held ``test_mode`` at 0. The reset_start run now raises ``test_mode`` inside a pulse of
+both resets, with ``scan_en`` at 0, and releases the resets with the synchronizers bypassed.
+ID and every reset value are read, and ``NOISE_GAIN`` is written and must keep its value
+through ``rst_reg_n`` and return to its reset value after ``rst_n``. ``test_mode`` falls again
+inside a last pulse of both resets, before the table load, so the frame of the run sees the
+normal reset path. The reset monitors run throughout. Against a copy of ``reset_sync`` whose
+bypass holds ``stage_n`` high, the run fails at the ``NOISE_GAIN`` read after ``rst_n``.
+
+The check does not count 11 points in constant functions or in code that parameters switch
+off. ``signoff/coverage.toml`` holds no exclusion, since nothing else is left uncovered.
+
+In the same sign-off run the bench check passed with 32.9 s of RTL simulation for the ten
+runs, reset_start taking 1.3 s. ``make bench`` gave 33.9 s of run time.
+
 Mutants
 -------
 
@@ -362,3 +401,172 @@ Not checked
 - Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is held at 0 and not checked.
 - The RTL's own assertions (13-cycle return, stack overwrite) run in every simulation; the
   bench does not restate them.
+
+Gate-level scripts
+------------------
+
+Two Icarus runs check the flat netlist that OpenROAD writes: a scan shift through every
+chain, and a four-state reset in functional mode. Both read ``build/flow/final/ldpc_dec.v``
+unless ``NETLIST`` names another file, and write under ``build/netsim``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script and bench
+     - run
+   * - ``make netsim-scan``
+     - ``scripts/netsim_scan.py``, ``tb/netsim/scan_tb.sv``
+     - scan shift of all 16 chains
+   * - ``make netsim-reset``
+     - ``scripts/netsim_reset.py``, ``tb/netsim/reset_tb.sv``
+     - reset from an all-X start, then an ``ID`` read
+   * - ``make netsim-faults``
+     - both scripts with ``--fault``
+     - each damaged case must fail on its own fault
+   * - ``make netsim-netlist``
+     - 
+     - writes ``build/netsim/netlist/ldpc_dec.v`` from ``NETSIM_DB`` (the placed database
+       unless set), for runs ahead of the final stage
+
+Netlist and cell models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/netsim/netlist.py`` reads the netlist into a copy for simulation. Tap, filler and decap
+cells are left out. OpenROAD lets a clock-tree buffer take the name of the net it drives,
+which Verilog does not allow, so such an instance gets the suffix ``_cell`` in the copy.
+
+The kit has no Verilog for the L and SL cells, so the standard cells are modelled from the TT
+Liberty files with yosys ``read_liberty``, for the cells that the netlist uses only. The clock
+gate and the SRAM macros come from ``models/``. A cell that has no model stops the run, and so
+does a sequential cell that ``tb/netsim/cells_tb.sv`` has no checker for. That bench runs
+before every netlist simulation and compares each sequential model against its function
+under random inputs:
+
+- SDFH: QN is the inverse of SI when SE is high and of D when it is low.
+- DFFHQN: QN is the inverse of D.
+- DFFASRHQN: RESETN low sets QN to 1 and SETN low sets it to 0 without a clock edge. SETN
+  wins when both are low, as in the Liberty file.
+- ICG: GCLK follows CLK for a whole high phase when ENA or SE was high at its rising edge.
+
+Every flop starts at X, and no value is randomized.
+
+Scan shift
+~~~~~~~~~~
+
+The script traces each chain in the netlist from ``scan_in[n]`` through SI pins to
+``scan_out[n]``, looking through buffers and inverters, and counts its flops and the
+inversions on the way (one per SDFH, one per inverter). A chain that forks, breaks, ends at
+another port or reaches its port without the AND gate on ``scan_en`` fails the run before
+simulation. The lengths go into the bench as a generated include.
+
+The bench holds ``test_mode`` and ``scan_en`` at 1 and runs both clocks at 100 MHz, with
+``clk_reg`` 2.5 ns behind ``clk``. Chain 15 shifts on ``clk_reg`` and the others on ``clk``.
+Each chain gets its own 32-bit LFSR sequence, as long as the longest chain plus 128 bits. On
+every falling edge of its clock, after n rising edges, a chain of length L must show input bit
+n - L at ``scan_out``, inverted when the chain has an odd number of inversions. At least 64
+bits must be compared on every chain. A wrong bit prints ``SCAN FAIL`` with the chain, the
+cycle and the bit of the pattern.
+
+Reset
+~~~~~
+
+The bench runs ``clk`` at 1.0 GHz and ``clk_reg`` at 200 MHz, a quarter period behind, with
+``scan_en`` and ``test_mode`` at 0 and every stream input idle. Both resets are low from time
+0 and are released after 16 ``clk`` and 8 ``clk_reg`` rising edges, the minimum in
+:doc:`interface`. Six cycles after its release (the two synchronizer and two hold stages,
+plus two) each domain is checked on every falling edge until the run ends at 400 ``clk``
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - rule
+   * - ``s_smp_tready``, ``s_side_tready``, ``m_dec_tvalid``, ``m_dec_tlast``
+     - 0 or 1, checked on ``clk``
+   * - ``scan_out``
+     - 0, checked on ``clk``
+   * - ``reg_ack``
+     - 0 or 1, checked on ``clk_reg``
+   * - ``reg_rdata``
+     - no X or Z while ``reg_ack`` is high for the ``ID`` read, and bits 31:8 equal to
+       0x4C4401
+   * - ``ID`` read
+     - acknowledged within 16 ``clk_reg`` cycles, and ``reg_ack`` low within 16 cycles of
+       ``reg_req`` falling
+
+The read starts once both domains are checked. A failure prints ``RESET FAIL`` with the port,
+at most three times for each port, and a count for each port at the end.
+
+Fault cases
+~~~~~~~~~~~
+
+``make netsim-faults`` damages a copy of the netlist or of the cell models and expects each
+run to fail with the message named below. A run that fails for another reason, such as a
+missing netlist, fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - damage
+     - expected failure
+   * - ``cell-model``
+     - QN of the first SDFH model not inverted
+     - ``CELLS FAIL SDFH...``
+   * - ``scan-cut``
+     - SI of the middle flop of chain 3 left open
+     - the trace reports that chain 3 breaks
+   * - ``scan-enable``
+     - SE of the same flop tied low through an added TIELO cell, which the trace does not see
+     - ``SCAN FAIL chain 3 cycle ...``
+   * - ``reset-sync``
+     - RESETN of both ``u_reset_core`` synchronizer flops tied high
+     - ``RESET FAIL`` on a control output
+
+Results
+~~~~~~~
+
+Times are wall times of the make targets on the shared machine, with the three targets of
+the placed database run at the same time. Each target runs one Icarus process at a time, and
+compiling the netlist takes about 10 s of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - run
+     - result
+     - time (s)
+   * - placed database
+     - ``netsim-scan``
+     - pass, 16 chains (15 of 974 or 975 flops, chain 15 of 87), 129 to 1,017 bits each
+     - 143
+   * - placed database
+     - ``netsim-reset``
+     - pass, ``ID`` 0x4C440118 after 4 ``clk_reg`` cycles
+     - 23
+   * - placed database
+     - ``netsim-faults``
+     - all four cases fail as expected
+     - 170
+   * - CTS stage, after timing repair (80,446 instances)
+     - ``netsim-scan``, ``netsim-reset``
+     - pass, with 9 instances renamed
+     - 157, 21
+
+The scan shift simulates 1,103 cycles at about 9 cycles per second. We kept Icarus for both
+runs, so that the scan shift also starts from X and an unflushed stage shows at the port.
+
+Limits
+~~~~~~
+
+- Simulation is zero-delay. Hold and setup of the shift paths are left to timing analysis.
+- Only shift is checked. Capture with ``scan_en`` low in test mode is not run.
+- One synchronizer flop that loses its reset is not seen. With the clocks running during
+  reset, the other stage or the data input clears it within a cycle. Tying RESETN high on
+  ``u_reset_core.sync_n[1]`` alone (``--fault stage``) passes, and the fault case therefore
+  removes the reset from both stages.
+- The reset run reads only the ``ID`` register and sends no frame.
+- The final netlist was not yet run (see Results).
