@@ -394,6 +394,28 @@ is still high after both resets have been released, the access is performed as a
 acknowledged. Every register access is safe to repeat. The block is ready for a new transfer on
 each port within 8 cycles of its clock after its reset is released.
 
+Clock tree
+----------
+
+``clk`` reaches three kinds of sink: registers on the free clock, registers behind one clock
+gate (the front end, the output packer and lane control) and the edge-stack entries behind two
+(the lane gate, then one gate an entry). The tree is built by OpenROAD's tree builder with
+BUFx16f at the root and BUFx4f to BUFx12f below, clusters of 20 sinks within 50 um, and the
+clock wires estimated on M5 and routed on M4 to M7. Three steps of our own follow it.
+
+- The builder strings delay buffers ahead of the free registers to meet the gated branches and
+  overshoots. Buffers are taken out of that string until the free registers' mean arrival is
+  nearest to the gated ones'.
+- The nine SRAM clock pins are taken off before the tree is built. Each then gets a buffer
+  beside it, fed from the tree of its own clock net, aiming at 50 ps ahead of the registers'
+  mean, which gives the read paths that time.
+- Every scan chain keeps its flops and is reordered by clock arrival, latest first, in buckets
+  of 20 ps, so a shift never passes to a flop clocked later by more than a bucket and the
+  chains need no hold buffers for the tree's skew.
+
+The constraints are read again once the tree is built, so the port budgets count from the mean
+arrival of the registers that the ports reach.
+
 Floorplan
 ---------
 

@@ -11,7 +11,9 @@ FLOW_SIGNOFF_CONFIG ?= signoff/ldpc_dec.toml
 FLOW_RTL_MODELS ?= $(wildcard rtl/fakeram*.sv)
 FLOW_RTL ?= $(filter-out $(FLOW_RTL_MODELS),$(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv)))
 
-FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_LANES=$(FLOW_LANES) FLOW_THREADS=$(FLOW_THREADS) FLOW_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN)
+FLOW_ROUTE_RESUME ?= 0
+FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_LANES=$(FLOW_LANES) FLOW_THREADS=$(FLOW_THREADS) FLOW_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN) \
+	FLOW_ROUTE_RESUME=$(FLOW_ROUTE_RESUME)
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_LIBRARY := flow/lib/flow.tcl flow/lib/kit.tcl flow/lib/scan.tcl flow/lib/slices.tcl flow/ldpc_dec/config.tcl
 FLOW_SETUP := $(FLOW_LIBRARY) flow/ldpc_dec/setup.tcl constraints/ldpc_dec.sdc
@@ -26,7 +28,7 @@ FLOW_PLACE_INPUTS = $(FLOW_DIR)/floorplan/inputs.sha flow/ldpc_dec/place.tcl $(F
 FLOW_BACKEND := flow/lib/clocks.tcl flow/lib/scan_order.tcl flow/ldpc_dec/backend.tcl $(FLOW_SETUP)
 FLOW_CTS_INPUTS = $(FLOW_DIR)/place/inputs.sha flow/ldpc_dec/cts.tcl $(FLOW_BACKEND)
 FLOW_ROUTE_INPUTS = $(FLOW_DIR)/cts/inputs.sha flow/ldpc_dec/route.tcl $(FLOW_BACKEND)
-FLOW_FINAL_INPUTS = $(FLOW_DIR)/route/inputs.sha flow/ldpc_dec/final.tcl scripts/gds_merge.py $(FLOW_BACKEND)
+FLOW_FINAL_INPUTS = $(FLOW_DIR)/$(FLOW_FINAL_FROM)/inputs.sha flow/ldpc_dec/final.tcl scripts/gds_merge.py $(FLOW_BACKEND)
 
 define flow_stamp
 @mkdir -p $(@D)
@@ -41,7 +43,7 @@ define flow_run
 	|| { tail -n 30 $(FLOW_DIR)/$(1)/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/$(1)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route final flow-checks ci-place check-slices check-slvt check-floorplan \
+.PHONY: synth floorplan place cts route eco final flow-checks ci-place check-slices check-slvt check-floorplan \
 	check-scan check-placed check-placed-impl check-placed-func check-placed-shift check-faults \
 	flow-pictures place-congestion flow-clean FORCE
 FORCE:
@@ -95,13 +97,26 @@ $(FLOW_DIR)/route/$(FLOW_DESIGN).odb: $(FLOW_DIR)/route/inputs.sha
 
 route: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb
 
+# ECO
+# Setup and hold repair on the extracted routed database, with only the nets of touched
+# cells rerouted. The final stage takes it when FLOW_FINAL_FROM is eco.
+FLOW_FINAL_FROM ?= route
+FLOW_ECO_INPUTS = $(FLOW_DIR)/route/inputs.sha flow/ldpc_dec/eco.tcl $(FLOW_BACKEND)
+$(FLOW_DIR)/eco/inputs.sha: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb FORCE
+	$(call flow_stamp,eco,$(FLOW_ECO_INPUTS),)
+
+$(FLOW_DIR)/eco/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco/inputs.sha
+	$(call flow_run,eco,FLOW_INPUT_DB=$(FLOW_DIR)/route/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/eco.tcl)
+
+eco: $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb
+
 # FINAL
 # Fill, the final database, netlist and DEF, and the GDS merged with the cells' layouts.
-$(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb FORCE
+$(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/$(FLOW_FINAL_FROM)/$(FLOW_DESIGN).odb FORCE
 	$(call flow_stamp,final,$(FLOW_FINAL_INPUTS),)
 
 $(FLOW_DIR)/final/$(FLOW_DESIGN).odb: $(FLOW_DIR)/final/inputs.sha
-	$(call flow_run,final,FLOW_INPUT_DB=$(FLOW_DIR)/route/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/final.tcl)
+	$(call flow_run,final,FLOW_INPUT_DB=$(FLOW_DIR)/$(FLOW_FINAL_FROM)/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/final.tcl)
 
 $(FLOW_DIR)/final/$(FLOW_DESIGN).gds: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb
 	$(call flow_run,gds,$(PYTHON_EXE) scripts/gds_merge.py $(FLOW_DIR)/final/$(FLOW_DESIGN).def $(FLOW_DIR)/final/$(FLOW_DESIGN).gds)
@@ -158,4 +173,4 @@ flow-pictures: place
 	python3 scripts/flow_picture.py $(FLOW_DIR)/place/picture.txt $(FLOW_DIR)/place
 
 flow-clean:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/final

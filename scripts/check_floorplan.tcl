@@ -39,6 +39,8 @@ set area 0.0
 set placed 0
 set cells 0
 foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} continue
     set area [expr {$area + [inst_area $inst]}]
     if {![[$inst getMaster] isBlock]} {
         incr cells

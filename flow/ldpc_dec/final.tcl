@@ -6,10 +6,28 @@ read_db [flow_env FLOW_INPUT_DB]
 set stage_dir [flow_env FLOW_STAGE_DIR]
 
 # FILL
+# Fillers of every Vt flavour, so each gap takes the implant of its neighbours.
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 flow_mark "fill"
+
+# NAMES
+# A net named as an instance makes the written netlist illegal Verilog (the SRAM clock
+# taps are one case), so such nets are renamed.
+set renamed 0
+foreach net [[flow_block] getNets] {
+    set name [$net getName]
+    if {[[flow_block] findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "flow: $renamed nets renamed apart from instances"
 
 # VIEWS
 # The database and DEF are written ahead of extraction, which drops the router's patches.
