@@ -105,9 +105,12 @@ set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$reg_edge 0 [get_ports rst_reg_n]
 set_max_delay 2000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
-# Reset assertion also drops reg_ack without a clock edge. That path gets the same two
-# cycles after the port's own output budget.
-set_max_delay 4000 -ignore_clock_latency -from $resets -to [get_ports reg_ack]
+# Reset assertion also drops the stream handshake outputs and reg_ack without a clock
+# edge. Those paths get the same two core cycles after the port's own output budget.
+set_max_delay [expr {2000 + $samples_ps}] -ignore_clock_latency -from $resets -to [get_ports s_smp_tready]
+set_max_delay [expr {2000 + $side_ps}] -ignore_clock_latency -from $resets -to [get_ports s_side_tready]
+set_max_delay [expr {2000 + $decisions_ps}] -ignore_clock_latency -from $resets -to [get_ports m_dec_tvalid]
+set_max_delay [expr {2000 + $register_ps}] -ignore_clock_latency -from $resets -to [get_ports reg_ack]
 
 # CLOCK CROSSINGS
 # Register address and data cross from clk_reg flops into clk logic, qualified by the

@@ -25,7 +25,7 @@ FLOW_SETUP := $(FLOW_LIBRARY) flow/ldpc_dec/setup.tcl constraints/ldpc_dec.sdc
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/ldpc_dec/synth.tcl $(FLOW_LIBRARY)
 FLOW_FLOORPLAN_INPUTS = $(FLOW_DIR)/synth/inputs.sha flow/ldpc_dec/floorplan.tcl flow/ldpc_dec/pins.tcl flow/ldpc_dec/pdn.tcl $(FLOW_SETUP)
 FLOW_PLACE_INPUTS = $(FLOW_DIR)/floorplan/inputs.sha flow/ldpc_dec/place.tcl $(FLOW_SETUP)
-FLOW_BACKEND := flow/lib/clocks.tcl flow/lib/scan_order.tcl flow/ldpc_dec/backend.tcl $(FLOW_SETUP)
+FLOW_BACKEND := flow/lib/clocks.tcl flow/lib/extract.tcl flow/lib/scan_order.tcl flow/ldpc_dec/backend.tcl $(FLOW_SETUP)
 FLOW_CTS_INPUTS = $(FLOW_DIR)/place/inputs.sha flow/ldpc_dec/cts.tcl $(FLOW_BACKEND)
 FLOW_ROUTE_INPUTS = $(FLOW_DIR)/cts/inputs.sha flow/ldpc_dec/route.tcl $(FLOW_BACKEND)
 FLOW_FINAL_INPUTS = $(FLOW_DIR)/$(FLOW_FINAL_FROM)/inputs.sha flow/ldpc_dec/final.tcl scripts/gds_merge.py $(FLOW_BACKEND)
@@ -101,11 +101,13 @@ route: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb
 # Setup and hold repair on the extracted routed database, with only the nets of touched
 # cells rerouted. The final stage takes it when FLOW_FINAL_FROM is eco.
 FLOW_FINAL_FROM ?= route
-FLOW_ECO_INPUTS = $(FLOW_DIR)/route/inputs.sha flow/ldpc_dec/eco.tcl $(FLOW_BACKEND)
+FLOW_ECO_INPUTS = $(FLOW_DIR)/route/inputs.sha flow/ldpc_dec/extract.tcl flow/ldpc_dec/eco.tcl $(FLOW_BACKEND)
 $(FLOW_DIR)/eco/inputs.sha: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb FORCE
 	$(call flow_stamp,eco,$(FLOW_ECO_INPUTS),)
 
 $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco/inputs.sha
+	$(call flow_run,eco,FLOW_INPUT_DB=$(FLOW_DIR)/route/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/extract.tcl)
+	@mv $(FLOW_DIR)/eco/eco.log $(FLOW_DIR)/eco/extract.log
 	$(call flow_run,eco,FLOW_INPUT_DB=$(FLOW_DIR)/route/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/eco.tcl)
 
 eco: $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb

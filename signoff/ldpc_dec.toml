@@ -1,4 +1,4 @@
-include = "signoff/ldpc_dec.limits.toml"
+include = ["signoff/ldpc_dec.limits.toml", "signoff/coverage.toml", "signoff/crossings.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

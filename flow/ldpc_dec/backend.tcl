@@ -9,6 +9,7 @@ set cts_cluster_size 20
 set cts_cluster_diameter 50
 set cts_macro_lead 50
 set cts_macro_buffer BUFx6f_ASAP7_75t_L
+set cts_tap_driver BUFx12f_ASAP7_75t_L
 set cts_tap_passes 2
 set hold_margin 10
 
@@ -29,6 +30,4 @@ set clock_macro_lead_tolerance_ns 0.030
 set route_bottom_layer M2
 set route_clock_bottom_layer M4
 set route_adjustment 0.25
-
-# FINAL
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set slew_margin 20

@@ -36,14 +36,14 @@ set trim [trim_delay_buffers clk]
 flow_mark "tree trim"
 
 # SRAM TAPS
-macro_clock_taps $macro_clocks $cts_macro_buffer $cts_macro_lead $cts_tap_passes
+macro_clock_taps $macro_clocks $cts_tap_driver $cts_macro_buffer $cts_macro_lead $cts_tap_passes
 flow_mark "SRAM taps"
 
 # CHAIN ORDER
 estimate_parasitics -placement
 lassign [scan_restitch [expr {$scan_core_chains + 1}] $scan_order_bucket $scan_strip] buckets removed
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 flow_mark "chain order"
 flow_save tree.odb
 

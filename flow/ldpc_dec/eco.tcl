@@ -2,6 +2,7 @@
 set ::env(FLOW_STAGE) route
 source $::env(FLOW_ROOT)/flow/ldpc_dec/setup.tcl
 source $::env(FLOW_ROOT)/flow/lib/clocks.tcl
+source $::env(FLOW_ROOT)/flow/lib/extract.tcl
 source $::env(FLOW_ROOT)/flow/ldpc_dec/backend.tcl
 
 read_db [flow_env FLOW_INPUT_DB]
@@ -15,8 +16,7 @@ set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_cl
 
 # EXTRACTED TIMING
 # Slack is read from the routed wires, with the kit's extraction rules.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+read_spef_all_corners $stage_dir/extracted.spef
 flow_report timing_before {
     report_worst_slack -max
     report_tns

@@ -1,5 +1,6 @@
 source $::env(FLOW_ROOT)/flow/ldpc_dec/setup.tcl
 source $::env(FLOW_ROOT)/flow/lib/clocks.tcl
+source $::env(FLOW_ROOT)/flow/lib/extract.tcl
 source $::env(FLOW_ROOT)/flow/ldpc_dec/backend.tcl
 
 read_db [flow_env FLOW_INPUT_DB]
@@ -38,11 +39,10 @@ write_verilog $stage_dir/$design.v
 flow_mark "views"
 
 # EXTRACTED TIMING
-# One set of extraction rules serves both corners on this kit.
 set ::clock_tree_built 1
 flow_read_sdc impl
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_spef $stage_dir/extracted.spef
+read_spef_all_corners $stage_dir/extracted.spef
 flow_report timing {
     report_worst_slack -max
     report_tns

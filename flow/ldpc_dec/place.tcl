@@ -32,6 +32,10 @@ flow_mark "scan stitching"
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
+# Synthesis leaves one tie cell for all the constant inputs of a value, over 500 pins
+# across the die. Each load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 2 [lindex $synth_tie_low 0]/[lindex $synth_tie_low 1]
+repair_tie_fanout -separation 2 [lindex $synth_tie_high 0]/[lindex $synth_tie_high 1]
 set adopted [slice_adopt]
 flow_mark "repair_design"
 

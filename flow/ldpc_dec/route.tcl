@@ -29,7 +29,7 @@ if {!$resume} {
 
     # REPAIR ON GLOBAL ROUTES
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $slew_margin
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
     slice_adopt

@@ -67,7 +67,7 @@ proc tap_candidates {root} {
 }
 
 proc tap_delay {distance} {
-    return [expr {25.0 + 0.15 * $distance}]
+    return [expr {45.0 + 0.08 * $distance}]
 }
 
 proc best_tap {candidates target x y correction} {
@@ -75,46 +75,53 @@ proc best_tap {candidates target x y correction} {
     foreach candidate $candidates {
         lassign $candidate net arrival cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        set cost [expr {abs($arrival + [tap_delay $distance] + $correction - $target) + 0.2 * $distance}]
+        set cost [expr {abs($arrival + [tap_delay $distance] + $correction - $target) + 0.05 * $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $net $arrival $distance]
+            set best [list $cost $net $arrival $cx $cy $distance]
         }
     }
     return [lrange $best 1 end]
 }
 
-# Each SRAM clock pin gets a buffer beside it, fed from a driver of its own clock's
-# tree: the one whose arrival, plus the buffer and its input wire, lands nearest to the
-# registers' mean less the lead, with distance added to the cost so that taps stay
-# local and trunks take no long stubs. A second pass corrects each choice by the
-# delay that the first one measured.
-proc macro_clock_taps {macro_clocks buffer lead passes} {
+# Each SRAM clock pin is fed by two buffers: a strong one beside a driver of its own
+# clock's tree, so the trunk sees only a short stub, and one beside the SRAM at the end
+# of the wire between them. The driver is the one whose arrival, plus both buffers and
+# the wire, lands nearest to the registers' mean less the lead. A second pass corrects
+# each choice by the delay that the first one measured.
+proc macro_clock_taps {macro_clocks driver_buffer buffer lead passes} {
     set block [flow_block]
-    set master [[ord::get_db] findMaster $buffer]
+    set db [ord::get_db]
     set taps {}
     set index 0
     foreach {inst root} $macro_clocks {
         set pin [$inst findITerm clk]
-        set tap [odb::dbInst_create $block $master macro_clock_tap_$index]
-        set tap_net [odb::dbNet_create $block macro_clock_tap_$index]
-        $tap_net setSigType CLOCK
-        [$tap findITerm Y] connect $tap_net
-        $pin connect $tap_net
+        set drive [odb::dbInst_create $block [$db findMaster $driver_buffer] macro_clock_tap_${index}_drive]
+        set tap [odb::dbInst_create $block [$db findMaster $buffer] macro_clock_tap_$index]
+        set wire [odb::dbNet_create $block macro_clock_tap_${index}_wire]
+        set clock_net [odb::dbNet_create $block macro_clock_tap_${index}_clk]
+        $wire setSigType CLOCK
+        $clock_net setSigType CLOCK
+        [$drive findITerm Y] connect $wire
+        [$tap findITerm A] connect $wire
+        [$tap findITerm Y] connect $clock_net
+        $pin connect $clock_net
         lassign [iterm_center $pin] x y
         $tap setLocation [dbu $x] [dbu $y]
         $tap setPlacementStatus PLACED
-        lappend taps [list $inst $tap $root [clock_port_of_net $root] $x $y]
+        lappend taps [list $inst $drive $root [clock_port_of_net $root] $x $y]
         set correction($index) 0.0
         incr index
     }
     for {set pass 0} {$pass < $passes} {incr pass} {
         set index 0
         foreach tap $taps {
-            lassign $tap inst buffer root clock x y
+            lassign $tap inst drive root clock x y
             set mean [register_mean_arrival $clock]
             lassign [best_tap [tap_candidates $root] [expr {$mean - $lead}] $x $y $correction($index)] \
-                tree_net arrival distance
-            [$buffer findITerm A] connect $tree_net
+                tree_net arrival cx cy distance
+            [$drive findITerm A] connect $tree_net
+            $drive setLocation [dbu $cx] [dbu $cy]
+            $drive setPlacementStatus PLACED
             set predicted($index) [expr {$arrival + [tap_delay $distance]}]
             incr index
         }
@@ -145,9 +152,10 @@ proc macro_tap_report {macro_clocks} {
     set rows {}
     foreach {inst net} $macro_clocks {
         set pin [$inst findITerm clk]
-        set tap [[$pin getNet] getFirstOutput]
-        set tree_net [[[$tap getInst] findITerm A] getNet]
-        set clock [clock_port_of_net [$pin getNet]]
+        set tap [[[$pin getNet] getFirstOutput] getInst]
+        set drive [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+        set tree_net [[$drive findITerm A] getNet]
+        set clock [clock_port_of_net $net]
         set mean [register_mean_arrival $clock]
         set arrival [pin_arrival [sta_pin $pin]]
         lappend rows [list [plain_name [$inst getName]] [$tree_net getName] $arrival $mean [expr {$mean - $arrival}]]

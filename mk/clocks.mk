@@ -1,0 +1,52 @@
+# CLOCK TREE CHECK
+# A session holds one corner, so each corner and mode gets its own openroad run.
+# CHECK_DB, when given, replaces the final database.
+CLOCK_DB = $(if $(filter command line environment,$(origin CHECK_DB)),$(CHECK_DB),$(FLOW_DIR)/final/$(FLOW_DESIGN).odb)
+CLOCK_DIR ?= build/clocks/$(notdir $(patsubst %/,%,$(dir $(CLOCK_DB))))
+CLOCK_PARASITICS ?= extracted
+CLOCK_CORNERS ?= slow fast typical
+CLOCK_MODES ?= func shift
+CLOCK_JOBS ?= 4
+CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clocks-$(corner)-$(mode)))
+CLOCK_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+
+.PHONY: check-clocks check-clocks-cts check-clocks-fault $(CLOCK_RUNS)
+
+check-clocks:
+	@test -f $(CLOCK_DB) || { echo "check-clocks: $(CLOCK_DB) does not exist"; exit 1; }
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $(CLOCK_DIR)/*.tsv $(CLOCK_DIR)/*.rpt $(CLOCK_DIR)/summary.txt
+	@$(MAKE) --no-print-directory -k -j $(CLOCK_JOBS) $(CLOCK_RUNS) CLOCK_DB=$(CLOCK_DB) CLOCK_DIR=$(CLOCK_DIR); \
+	status=$$?; \
+	{ head -qn1 $(CLOCK_DIR)/*.tsv 2>/dev/null | head -n1; tail -qn+2 $(CLOCK_DIR)/*.tsv 2>/dev/null; } \
+		| cut -f1-8,10-14,16,18-21 | column -t > $(CLOCK_DIR)/summary.txt; \
+	cat $(CLOCK_DIR)/summary.txt; \
+	exit $$status
+
+$(CLOCK_RUNS): clocks-%:
+	@mkdir -p $(CLOCK_DIR)
+	@CHECK_DB=$(CLOCK_DB) CHECK_OUT=$(CLOCK_DIR) CHECK_PARASITICS=$(CLOCK_PARASITICS) \
+		CHECK_CORNER=$(word 1,$(subst -, ,$*)) CHECK_MODE=$(word 2,$(subst -, ,$*)) \
+		$(CLOCK_OPENROAD) scripts/check_clocks.tcl > $(CLOCK_DIR)/$*.log 2>&1; \
+	status=$$?; \
+	grep -E '^check_clocks|FAIL' $(CLOCK_DIR)/$*.log || echo "check_clocks $*: FAILED, see $(CLOCK_DIR)/$*.log"; \
+	exit $$status
+
+# The tree before routing has no wires to extract, so it is measured with placement
+# estimates.
+check-clocks-cts:
+	@$(MAKE) --no-print-directory check-clocks CHECK_DB=$(FLOW_DIR)/cts/$(FLOW_DESIGN).odb CLOCK_PARASITICS=placement
+
+# The placed database has no tree, and the check must say so.
+CLOCK_FAULT_DB ?= $(FLOW_DIR)/place/$(FLOW_DESIGN).odb
+check-clocks-fault:
+	@mkdir -p build/clocks/fault
+	@CHECK_DB=$(CLOCK_FAULT_DB) CHECK_OUT=build/clocks/fault $(CLOCK_OPENROAD) scripts/check_clocks.tcl \
+		> build/clocks/fault/placed.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "has no clock tree" build/clocks/fault/placed.log; then \
+		echo "caught  placed database by check_clocks: $$(grep -m1 'has no clock tree' build/clocks/fault/placed.log | sed 's/^ *//')"; \
+	else \
+		echo "MISSED  placed database by check_clocks (exit $$status), see build/clocks/fault/placed.log"; \
+		exit 1; \
+	fi
