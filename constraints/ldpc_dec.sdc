@@ -88,12 +88,12 @@ if {$mode eq "impl"} {
     # Both controls are held by case analysis in every sign-off mode. In implementation
     # they get the scan shift period, so their fanout trees are built for 100 MHz while
     # the shift paths that they enable are timed at the functional clock.
-    set_max_delay 10000 -from $test_controls
+    set_max_delay 10000 -from $test_controls -comment "test controls at the shift period"
     # Each chain reaches its scan_out through an AND gate with scan_en (check_scan fails
     # a chain without it), so in func the port is held at 0 and the path from the last
     # flop exists only in shift, which sign-off times at 10 ns. Implementation alone,
     # where scan_en is free, would time it at 1 GHz; it is left out here.
-    set_false_path -to [get_ports {scan_out[*]}]
+    set_false_path -to [get_ports {scan_out[*]}] -comment "scan_out is live in shift only"
 }
 
 # RESETS
@@ -103,21 +103,29 @@ if {$mode eq "impl"} {
 set resets [get_ports {rst_n rst_reg_n}]
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$reg_edge 0 [get_ports rst_reg_n]
-set_max_delay 2000 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+set_max_delay 2000 -ignore_clock_latency -from $resets -comment "reset ports within two core cycles"
+set_false_path -hold -from $resets -comment "reset ports carry no hold check"
 # Reset assertion also drops the stream handshake outputs and reg_ack without a clock
 # edge. Those paths get the same two core cycles after the port's own output budget.
-set_max_delay [expr {2000 + $samples_ps}] -ignore_clock_latency -from $resets -to [get_ports s_smp_tready]
-set_max_delay [expr {2000 + $side_ps}] -ignore_clock_latency -from $resets -to [get_ports s_side_tready]
-set_max_delay [expr {2000 + $decisions_ps}] -ignore_clock_latency -from $resets -to [get_ports m_dec_tvalid]
-set_max_delay [expr {2000 + $register_ps}] -ignore_clock_latency -from $resets -to [get_ports reg_ack]
+set_max_delay [expr {2000 + $samples_ps}] -ignore_clock_latency -from $resets -to [get_ports s_smp_tready] \
+    -comment "reset drops s_smp_tready after its output budget"
+set_max_delay [expr {2000 + $side_ps}] -ignore_clock_latency -from $resets -to [get_ports s_side_tready] \
+    -comment "reset drops s_side_tready after its output budget"
+set_max_delay [expr {2000 + $decisions_ps}] -ignore_clock_latency -from $resets -to [get_ports m_dec_tvalid] \
+    -comment "reset drops m_dec_tvalid after its output budget"
+set_max_delay [expr {2000 + $register_ps}] -ignore_clock_latency -from $resets -to [get_ports reg_ack] \
+    -comment "reset drops reg_ack after its output budget"
 
 # CLOCK CROSSINGS
 # Register address and data cross from clk_reg flops into clk logic, qualified by the
 # synchronized request. The bound stays below the synchronizer's latency of two clk cycles.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk] \
+    -comment "qualified register data into clk within one core cycle"
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk] \
+    -comment "qualified register data carries no hold check"
 # Read data and the acknowledge return into clk_reg flops, qualified by the synchronized
 # acknowledge, within one clk_reg period.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg] \
+    -comment "qualified read data into clk_reg within one register cycle"
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg] \
+    -comment "qualified read data carries no hold check"
