@@ -9,7 +9,7 @@ proc extract_spef {spef} {
 }
 
 proc read_spef_all_corners {spef} {
-    foreach corner [sta::corners] {
-        read_spef -corner [$corner name] $spef
+    foreach corner [dict get $::stage_corners $::stage] {
+        read_spef -corner $corner $spef
     }
 }
