@@ -11,7 +11,7 @@ gds = "build/flow/final/ldpc_dec.gds"
 # The bench's workload run drives the register port at 1.2 ns to load the table quickly;
 # power is taken with clk_reg at its signed-off 5 ns.
 [power]
-workload = "test=workload +reg_period_ns=5.0"
+workload = "+test=workload +reg_period_ns=5.0"
 
 # MODES
 [[mode]]
