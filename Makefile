@@ -10,7 +10,9 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help lock ci-function ci
 
 help:
-	@echo "make ci        what CI runs: lock, design, bench and mutants, then the flow to global placement and its checks"
+	@echo "make ci        what CI runs: lock, design, bench, coverage and mutants, then the flow to global placement and its checks"
+	@echo "make signoff   the flow to GDS, every sign-off check, and the project's own scripts on the final design"
+	@echo "make cts route eco final   the stages after placement; make handoff writes the hand-off views"
 	@echo "make bench     the top-level testbench on RTL"
 	@echo "make place     synthesis, floorplan and placement"
 	@echo "make ci-place  the flow to placement as CI runs it, the project's checks and signoff --early"
@@ -22,9 +24,9 @@ help:
 lock:
 	signoff lock
 
-# Lock, design, bench and mutants on RTL, as CI runs them.
+# Lock, design, bench, coverage and mutants on RTL, as CI runs them.
 ci-function:
-	signoff run signoff/ldpc_dec.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
+	signoff run signoff/ldpc_dec.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 
 ci:
 	bash .ci/run

@@ -167,7 +167,7 @@ bit, so the step has no input mux, and back-to-back vectors share the one divide
 ``fe_scale`` has four stages: the magnitude of p_k and a copy of D (the next vector's division
 replaces D right after the product stage of the last component), the 26 x 16 product in
 carry-save form,
-the rounding sum (|p_k| D + 2^23) / 2^24, and the saturation to 127 or 31 with the sign. Rounding
+the rounding sum ``(|p_k| D + 2^23) / 2^24``, and the saturation to 127 or 31 with the sign. Rounding
 on the magnitude gives half away from zero. The core flag of a vector travels with its tokens,
 since it changes while its last components are still in the pipeline.
 

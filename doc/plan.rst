@@ -132,7 +132,7 @@ table order with circulants k = 0 to d-1 (column ck, shift sk), every lane t com
 6. New posterior P[ck][(t + sk) mod Z] = sat8(Qk + Rk).
 
 The box-plus is exact forward-backward, with no box-minus anywhere. With integer operands a
-and b,
+and b::
 
     a ⊞ b = sgn(a) sgn(b) max(0, min(|a|, |b|) + f(|a| + |b|) - f(||a| - |b||))
 
@@ -157,7 +157,7 @@ round(4 ln(1 + exp(-x/4))) in quarter nats:
      - 1
      - 0
 
-The magnitude of a ⊞ b never exceeds min(|a|, |b|), so every forward total fits in 6 bits.
+The magnitude of a ⊞ b never exceeds ``min(|a|, |b|)``, so every forward total fits in 6 bits.
 Posteriors start as the core LLRs. After the last iteration, the decision of core variable j is
 1 when its posterior is negative and 0 otherwise. There is no early stop, so a frame's length
 depends only on the table and the iteration count.
@@ -442,6 +442,14 @@ and macros over the L-shaped core). The first synthesis sets the size.
   M5 and M6 straps, M5 straps over the macros' supply pins and an M8 and M9 mesh with the
   block's supply pins on M9. Static drop must stay under 3% per rail with 3 mW per message macro
   and 2 mW per other macro.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 381f50e, after the first pass to GDS and through the whole
+sign-off run, which called for no RTL change. From there an RTL change needs a reason from a
+report, a review finding or a failing test. The synthesized cells and area at freeze are in
+``runs/rtl_freeze.rst``.
 
 Units
 -----

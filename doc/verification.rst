@@ -206,9 +206,11 @@ Times are the wall times of the sign-off's own build of the bench in its bench c
        the first reset. Then ID in the first ``clk_reg`` cycle after it and every reset value;
        a write cut by both resets; a write raised while ``rst_reg_n`` and then ``rst_n`` are
        low, performed after both end; both resets in a frame; a last s0 frame against
-       ``s0.i1``.
+       ``s0.i1``. Then a reset of both domains with ``test_mode`` set, reads of ID and the
+       reset values, and ``NOISE_GAIN`` through ``rst_reg_n`` and ``rst_n``.
      - DR5, DR6
      - 1.6
+
 The outcome of a cut access follows from the interface. A write cut by ``rst_reg_n`` alone
 leaves the written value, since it is performed once or twice. A write cut by ``rst_n`` leaves
 the written value when ``reg_req`` was still high at the release, because it is then performed
@@ -386,7 +388,6 @@ The draw follows the text of each expression. Between the two runs only mutant 2
 because its line in ``smp_in`` changed, and the new mutant 23 is caught.
 
 Not checked
-
 -----------
 
 - Frame 0 at 1 and 50 iterations (``frame0.i1``, ``frame0.i50``) is not run, and s0 at 500
@@ -398,7 +399,9 @@ Not checked
   ``ENABLE`` is 0 after that reset and the block must not take a frame then.
 - ``s_side_tready`` every other cycle in the syndrome phase is not checked beyond its effect
   on ``frame_cycles``.
-- Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is held at 0 and not checked.
+- ``scan_en``, ``scan_in`` and ``scan_out`` are held at 0 on RTL, where the chains do not
+  exist yet. ``test_mode`` is raised only in the reset_start run. Shift through the chains is
+  checked on the netlist (Gate-level scripts).
 - The RTL's own assertions (13-cycle return, stack overwrite) run in every simulation; the
   bench does not restate them.
 

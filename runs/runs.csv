@@ -12,3 +12,4 @@ place_repeatable,place-5b,place,-176,-13387,29,,,36285,68049,output ports buffer
 place_inputs,place-6,place,-275,-3301,23,,,36300,68353,RTL 381f50e; functional worst -45 ps (port_ready); 15 scan_out paths -123 to -275 ps in impl mode
 place_scan_end,place-7,place,-14,-22,31,,,36299,68335,chain ends gated with scan_en; worst: port_ready and s_smp_tready
 cts_first,cts-1,cts,-21,-88,-12.5,,,38358,85762,delay-buffer trim; chains reordered by clock arrival; 8830 hold buffers; message SRAMs 11 to 34 ps late
+signoff_first,route-1,final,-85,-1192,-8.4,0,0,38459,81758,detailed route 43 min to 0 markers; signoff-1 failed electrical slack clocks exceptions power record

@@ -1,0 +1,29 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 381f50e, the RTL of every run since ``place-6``. The first full
+pass (clock tree, routing, GDS and the whole sign-off run) called for no RTL change: its
+misses are in the flow and the layout, and are listed in ``signoff/pending``. From here an
+RTL change needs a reason from a report, a review finding or a failing test.
+
+Synthesized netlist at freeze
+-----------------------------
+
+``make synth`` (Yosys, LVT cells, 1,000 ps target, 24 lanes), ``build/flow/synth/area.rpt``:
+
+=================================  ==============  ==============
+                                   cells           area (um2)
+=================================  ==============  ==============
+standard cells                     63,282          9,323.7
+of which flops                     14,718          4,292.5
+of which clock gates               904             237.2
+of which buffers and inverters     10,128          580.6
+SRAM macros (Liberty area)         9               25,307.9
+total                              63,291          34,631.6
+=================================  ==============  ==============
+
+After scan replacement, placement, the clock tree and repair, the placed design of ``cts-1``
+held 80,437 standard cells (taps excluded) with a design area of 38,358 um2, macros included.
+The core is the L of 69,674 um2 at 55.1% utilization. A die-area goal for the outline can be
+set from these figures; the bench's coverage was 985 of 985 lines and 447 of 447 branches at
+freeze.
