@@ -4,6 +4,8 @@
 # utilization of the L, the chains traced and shifted, a four-state reset, and the
 # clock tree. Every part runs; the target fails if any of them failed.
 SIGNOFF_OUT ?= build/signoff/ldpc_dec
+# --record writes the run's main figures into runs/signoff.csv, for the record check.
+SIGNOFF_FLAGS ?=
 SIGNOFF_FINAL_DB = $(FLOW_DIR)/final/$(FLOW_DESIGN).odb
 SIGNOFF_OWN = check-slices check-slvt check-floorplan check-scan check-clocks netsim-scan netsim-reset
 
@@ -11,7 +13,7 @@ SIGNOFF_OWN = check-slices check-slvt check-floorplan check-scan check-clocks ne
 signoff: final
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
-	signoff run $(FLOW_SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log; \
+	signoff run $(FLOW_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log; \
 	test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	exit $$failed
 
