@@ -16,6 +16,8 @@ EXTRA_BITS = 128
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L"}
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINVDC")
+# Repair can string well over 32 buffers on the scan enable's tree.
+MAX_DEPTH = 256
 
 
 def log(message):
@@ -38,7 +40,7 @@ def from_port(netlist, drivers, net, port, depth=0):
     if net == netlist.resolve(port):
         return True
     driver = drivers.get(net)
-    if driver is None or depth > 32 or not driver[0].cell.startswith(BUFFERS):
+    if driver is None or depth > MAX_DEPTH or not driver[0].cell.startswith(BUFFERS):
         return False
     return from_port(netlist, drivers, driver[0].pins.get("A", ""), port, depth + 1)
 
@@ -53,7 +55,7 @@ def reach(netlist, loads, drivers, ports, net, inverted=False, gated=False, dept
     found = []
     if net in ports:
         found.append(("port", ports[net], inverted, gated))
-    if depth > 32:
+    if depth > MAX_DEPTH:
         return found
     for inst, pin in loads.get(net, []):
         cell = inst.cell
