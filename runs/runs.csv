@@ -13,3 +13,4 @@ place_inputs,place-6,place,-275,-3301,23,,,36300,68353,RTL 381f50e; functional w
 place_scan_end,place-7,place,-14,-22,31,,,36299,68335,chain ends gated with scan_en; worst: port_ready and s_smp_tready
 cts_first,cts-1,cts,-21,-88,-12.5,,,38358,85762,delay-buffer trim; chains reordered by clock arrival; 8830 hold buffers; message SRAMs 11 to 34 ps late
 signoff_first,route-1,final,-85,-1192,-8.4,0,0,38459,81758,detailed route 43 min to 0 markers; signoff-1 failed electrical slack clocks exceptions power record
+signoff_clean,route-2,final,-58,-1172,-10.8,0,0,38468,81638,clean rebuild 110 min to GDS; signoff-2: 24 passed, slack clocks electrical failed

@@ -8,51 +8,71 @@ layers, 24 lanes) for 1 to 500 iterations. Core decisions and a status word leav
 AXI4-Stream port. The block is hardened flat on ASAP7 at 1.0 GHz with nine fakeram7 macros in an
 L-shaped outline.
 
-![placed ldpc_dec](runs/place-7_layout.png)
+![routed ldpc_dec](runs/route-2_layout.png)
 
-The picture is the placed design of run `place-7`: the five message macros in the west arm, the
-24 lane bands east of them, the front end above the macros, and the posterior and degree-one
-macros in the south arm. The north-east quarter is the notch for the neighbouring engine.
+The picture is the routed design of run `route-2`, the clean rebuild, with its cells drawn by
+kind: the five message macros in the west arm, the 24 lane bands east of them, the front end
+above the macros, and the posterior and degree-one macros in the south arm. The north-east quarter is the notch for the neighbouring
+engine.
 
-**The block is not signed off.** It has been synthesized and placed at full size; clock tree,
-routing, GDS and the full sign-off run are the next work. What stands open is listed in
-`signoff/pending` and below.
+**The block is not signed off.** It has been rebuilt from a clean checkout to GDS and taken
+through the whole sign-off run (`signoff-2`: 24 checks pass; slack, clocks and electrical
+fail). What failed is listed in `signoff/pending` with its figure, and below. The RTL is frozen at
+commit 381f50e (runs/rtl_freeze.rst): from here an RTL change needs a reason from a report, a
+review finding or a failing test.
 
 ## Targets and results
 
+Figures that involve the fakeram macros rest on their typical-only timing views and are
+estimates.
+
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | placed, estimate (placement parasitics, typical-only SRAM views): -13.5 ps (2 endpoints, within 2% of the period) | runs/place_scan_end.rst, run place-7 |
-| register clock | 5.0 ns, asynchronous | met at placement | run place-7 |
-| hold at FF | >= 0 | not yet timed with a clock tree | |
-| cycles per core circulant per iteration | <= 2.4 | 2.13 (iteration_cycles 3,277 / 1,536) | bench workload run at commit c1a1471 |
-| 200-iteration frame | <= 800,000 cycles | 680,339 (41,324 + 195 x 3,277) | bench workload run at commit c1a1471 |
+| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | -58 ps at SS on 86 endpoints (dec_ctrl to the posterior bank's write word); +100 ps at TT, +152 ps at FF | runs/signoff_clean.rst, run signoff-2 |
+| hold at FF | >= 0 | -10.8 ps at FF on 17 endpoints (s_side_tlast into the framing-error flop, one chain head) | run signoff-2 |
+| register clock | 5.0 ns, asynchronous | met; every crossing has its scheme (crossings, 8 of 8 items) | run signoff-2 |
+| cycles per core circulant per iteration | <= 2.4 | 2.13 (iteration_cycles 3,277 / 1,536) | bench workload run, sign-off goals |
+| 200-iteration frame | <= 800,000 cycles | 680,339 (41,324 + 195 x 3,277) | bench workload run, sign-off goals |
 | first posterior return per layer | <= 13 cycles | assertion holds in every bench run; 5 in the cycle model | model/cycle_model.py, rtl/dec_ctrl.sv |
-| lanes | 24 to 32, nearest 48,000 cells | 24 (64,098 synthesized; 63,019 placed cells without taps) | runs/lanes.rst, run place-6 |
-| utilization of the L at the floorplan | 52% | 52.0% | runs/place_head.rst |
-| SLVT share of cells | <= 28% | 0% at placement | scripts/check_slvt.tcl |
-| lane and shifter registers in their bands | all, after routing | all at placement; routing not done | scripts/check_slices.tcl |
-| signal layers | M1 to M7 | not routed yet | |
-| static IR drop per rail | <= 3% | not measured yet | |
+| lanes | 24 to 32, nearest 48,000 cells | 24 (63,282 synthesized standard cells) | runs/lanes.rst, runs/rtl_freeze.rst |
+| utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 55.2% on the final design | scripts/check_floorplan.tcl |
+| SLVT share of cells | <= 28% | 0.5% (428 of 81,638 cells) | scripts/check_slvt.tcl |
+| lane and shifter registers in their bands | all, after routing | all 9,816 | scripts/check_slices.tcl |
+| signal layers | M1 to M7 | M2 to M7 used, nothing above | sign-off routing |
+| DRC, routing markers | 0 | 0 DRC violations (the deck on 202 of 1,008 windows), 0 router markers | run signoff-2 |
+| static IR drop per rail | <= 3% | 2.26% (15.8 mV) at 63.5 mW, fed at 56 VDD and 59 VSS points on the M9 pins; an estimate, since 48.5 mW of it is the SRAMs' stated power | run signoff-2 |
+| coverage | >= 90% of lines and branches | 100% and 100% (985 lines, 447 branches) | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
+| clock tree | skew and SRAM lead of the plan, clock slew 60 ps at TT | clk skew 95 ps (sign-off), 101 ps at SS (own check); SRAM lead 4 to 81 ps against 50; clk_reg pin slew 110 ps | run signoff-2, make check-clocks |
 
 ## Status
 
-Closed for this stage:
+Closed:
 - the specification (doc/plan.rst), the interface (doc/interface.rst) and the review table
   (doc/design_review.rst);
 - the bit-exact Python model, its test cases and the cycle model (doc/model.rst);
-- the full RTL at 24 lanes and its self-checking testbench, whose runs pass on RTL, and the
-  mutant bars (28 of 30 caught over all modules, 17 of 20 in control logic)
-  (`signoff run signoff/ldpc_dec.toml --only lock,design,bench,mutants`);
-- synthesis, the L-shaped floorplan, power grid, scan stitching, lane slices and placement,
-  with the project's floorplan, scan, slice and SLVT checks and `signoff run --early` passing.
+- the full RTL at 24 lanes, frozen, with its self-checking testbench, 100% line and branch
+  coverage and the mutant bars;
+- the flow from synthesis to GDS: L-shaped floorplan, power grid with M9 supply pins, scan
+  stitched by location and reordered by clock arrival after the tree, lane slices, placement,
+  the clock tree with its trim and SRAM taps, setup and hold repair, global and detailed
+  routing, fill, and the GDS merged by KLayout (fakeram macros as black boxes);
+- the project's own checks on the final design: slices, SLVT, utilization, scan chains traced
+  and shifted in gate-level simulation, a four-state reset run (`make signoff-own`);
+- the hand-off view targets (`make handoff`, doc/handoff.rst), run on a placed database; they
+  have not yet been run on the final one.
 
-Open:
-- placed setup slack: -13.5 ps on the side-stream ready flop and -8.8 ps on `s_smp_tready`,
-  within 2% of the period (runs/place_scan_end.rst);
+Open (each with its figure in `signoff/pending`):
+- setup at SS (-58 ps) and hold at FF (-10.8 ps) after routing, since nothing is repaired
+  once the design is routed: the eco stage stops in repair_timing with RSZ-0074 on the
+  global routes that OpenROAD restores, and is not in the chain;
+- slew over the 0.32 ns limit on 45 pins at SS, mostly the lanes' clock-gate enables and
+  scan pins;
+- the clock tree: clk_reg's long port wire (110 ps of slew at its flops), register skew
+  about 100 ps, the message SRAMs short of the 50 ps lead, and 293 ps of slew on the wire
+  that feeds each SRAM tap;
 - the front end's gain-over-norm scaling leaves an error floor at 1.0 dB (doc/design_review.rst,
-  R6);
-- clock tree, routing, GDS, the full sign-off, coverage, hand-off views.
+  R6).
 
 ## Tools
 
@@ -65,10 +85,13 @@ No kit file is copied into the repository.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, case check, cycle model, sign-off lock, design, bench and mutants, then the flow to placement with its checks and `signoff run --early` |
+| `bash .ci/run` | the test command: model tests, case check, cycle model, sign-off lock, design, bench, coverage and mutants, then the flow to placement with its checks and `signoff run --early` |
+| `make signoff` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails |
 | `make bench` | the top-level testbench on RTL with Verilator |
 | `make model-test cases cycles` | model unit tests, the case generator against the committed cases, the cycle model |
-| `make synth floorplan place` | the flow, each stage redone only when its inputs' content changes |
+| `make synth floorplan place cts route final` | the flow, each stage redone only when its inputs' content changes |
+| `make signoff-own` | slices, SLVT, utilization, chains, scan shift, four-state reset and clock tree on the final design |
+| `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in build/handoff |
 | `make flow-checks` | floorplan, scan, slice, SLVT and placed-design checks on the placed database |
 
 `build/` holds every result and is not committed.
