@@ -98,9 +98,9 @@ $(FLOW_DIR)/route/$(FLOW_DESIGN).odb: $(FLOW_DIR)/route/inputs.sha
 route: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb
 
 # ECO
-# Setup and hold repair on the extracted routed database, with only the nets of touched
-# cells rerouted. The final stage takes it when FLOW_FINAL_FROM is eco.
-FLOW_FINAL_FROM ?= route
+# Slew, setup and hold repair on the extracted routed database, with only the nets of
+# touched cells rerouted. FLOW_FINAL_FROM=route skips it.
+FLOW_FINAL_FROM ?= eco
 FLOW_ECO_INPUTS = $(FLOW_DIR)/route/inputs.sha flow/ldpc_dec/extract.tcl flow/ldpc_dec/eco.tcl $(FLOW_BACKEND)
 $(FLOW_DIR)/eco/inputs.sha: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb FORCE
 	$(call flow_stamp,eco,$(FLOW_ECO_INPUTS),)

@@ -9,8 +9,11 @@ set cts_cluster_size 20
 set cts_cluster_diameter 50
 set cts_macro_lead 50
 set cts_macro_buffer BUFx6f_ASAP7_75t_L
-set cts_tap_driver BUFx12f_ASAP7_75t_L
+set cts_tap_repeater BUFx12f_ASAP7_75t_L
+set cts_tap_repeaters 3
 set cts_tap_passes 2
+set cts_buffer_move_min 20
+set cts_port_wire_max 60
 set hold_margin 10
 
 # SCAN ORDER

@@ -28,6 +28,15 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none
 flow_mark "clock tree"
 
+# BUFFER PLACES
+# The register clock's tree is small and split between two groups of registers 100 um
+# apart, so all its buffers follow their loads; in the core clock's tree only the leaves
+# do. A long wire from a clock port to its root buffer gets repeaters.
+set moves [relocate_leaf_buffers $cts_buffer_move_min]
+incr moves [relocate_tree_buffers clk_reg $cts_buffer_move_min 3]
+repair_clock_nets -max_wire_length $cts_port_wire_max
+flow_mark "buffer places ($moves moves)"
+
 # TREE TRIM
 set ::clock_tree_built 1
 flow_read_sdc impl
@@ -36,7 +45,7 @@ set trim [trim_delay_buffers clk]
 flow_mark "tree trim"
 
 # SRAM TAPS
-macro_clock_taps $macro_clocks $cts_tap_driver $cts_macro_buffer $cts_macro_lead $cts_tap_passes
+macro_clock_taps $macro_clocks $cts_tap_repeater $cts_macro_buffer $cts_tap_repeaters $cts_macro_lead $cts_tap_passes
 flow_mark "SRAM taps"
 
 # CHAIN ORDER

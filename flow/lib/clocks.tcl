@@ -49,11 +49,12 @@ proc tree_root_net {iterm} {
 }
 
 # A tap must come from the tree of the SRAM's own clock net, never from below a clock
-# gate that the SRAM was not behind.
+# gate that the SRAM was not behind. The tree builder's delay buffers count too, since
+# their string gives arrivals in steps of 20 ps.
 proc tap_candidates {root} {
     set candidates {}
     foreach inst [[flow_block] getInsts] {
-        if {![string match clkbuf* [$inst getName]]} continue
+        if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} continue
         set output [$inst findITerm Y]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
         if {[tree_root_net [$inst findITerm A]] ne $root} continue
@@ -66,16 +67,16 @@ proc tap_candidates {root} {
     return $candidates
 }
 
-proc tap_delay {distance} {
-    return [expr {45.0 + 0.08 * $distance}]
+proc tap_delay {distance repeaters} {
+    return [expr {25.0 + 22.0 * $repeaters + 0.03 * $distance}]
 }
 
-proc best_tap {candidates target x y correction} {
+proc best_tap {candidates target x y correction repeaters} {
     set best ""
     foreach candidate $candidates {
         lassign $candidate net arrival cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        set cost [expr {abs($arrival + [tap_delay $distance] + $correction - $target) + 0.05 * $distance}]
+        set cost [expr {abs($arrival + [tap_delay $distance $repeaters] + $correction - $target) + 0.05 * $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $net $arrival $cx $cy $distance]
         }
@@ -83,46 +84,58 @@ proc best_tap {candidates target x y correction} {
     return [lrange $best 1 end]
 }
 
-# Each SRAM clock pin is fed by two buffers: a strong one beside a driver of its own
-# clock's tree, so the trunk sees only a short stub, and one beside the SRAM at the end
-# of the wire between them. The driver is the one whose arrival, plus both buffers and
-# the wire, lands nearest to the registers' mean less the lead. A second pass corrects
-# each choice by the delay that the first one measured.
-proc macro_clock_taps {macro_clocks driver_buffer buffer lead passes} {
+# Each SRAM clock pin is fed by a string of repeaters, spaced evenly from a driver of its
+# own clock's tree, and a last buffer beside the SRAM. One wire from the tree to the
+# SRAM had a slew near 300 ps at its end, and one repeater halfway still 140 ps. The
+# driver is the one whose arrival, plus the string, lands nearest to the registers'
+# mean less the lead. A second pass corrects each choice by the delay that the first
+# one measured.
+proc macro_clock_taps {macro_clocks repeater buffer repeaters lead passes} {
     set block [flow_block]
     set db [ord::get_db]
     set taps {}
     set index 0
     foreach {inst root} $macro_clocks {
         set pin [$inst findITerm clk]
-        set drive [odb::dbInst_create $block [$db findMaster $driver_buffer] macro_clock_tap_${index}_drive]
         set tap [odb::dbInst_create $block [$db findMaster $buffer] macro_clock_tap_$index]
-        set wire [odb::dbNet_create $block macro_clock_tap_${index}_wire]
         set clock_net [odb::dbNet_create $block macro_clock_tap_${index}_clk]
-        $wire setSigType CLOCK
         $clock_net setSigType CLOCK
-        [$drive findITerm Y] connect $wire
-        [$tap findITerm A] connect $wire
         [$tap findITerm Y] connect $clock_net
         $pin connect $clock_net
+        set load [$tap findITerm A]
+        set string {}
+        for {set step $repeaters} {$step > 0} {incr step -1} {
+            set drive [odb::dbInst_create $block [$db findMaster $repeater] macro_clock_tap_${index}_drive_$step]
+            set wire [odb::dbNet_create $block macro_clock_tap_${index}_wire_$step]
+            $wire setSigType CLOCK
+            [$drive findITerm Y] connect $wire
+            $load connect $wire
+            set load [$drive findITerm A]
+            set string [linsert $string 0 $drive]
+        }
         lassign [iterm_center $pin] x y
         $tap setLocation [dbu $x] [dbu $y]
         $tap setPlacementStatus PLACED
-        lappend taps [list $inst $drive $root [clock_port_of_net $root] $x $y]
+        lappend taps [list $inst $string $root [clock_port_of_net $root] $x $y]
         set correction($index) 0.0
         incr index
     }
     for {set pass 0} {$pass < $passes} {incr pass} {
         set index 0
         foreach tap $taps {
-            lassign $tap inst drive root clock x y
+            lassign $tap inst string root clock x y
             set mean [register_mean_arrival $clock]
-            lassign [best_tap [tap_candidates $root] [expr {$mean - $lead}] $x $y $correction($index)] \
+            lassign [best_tap [tap_candidates $root] [expr {$mean - $lead}] $x $y $correction($index) $repeaters] \
                 tree_net arrival cx cy distance
-            [$drive findITerm A] connect $tree_net
-            $drive setLocation [dbu $cx] [dbu $cy]
-            $drive setPlacementStatus PLACED
-            set predicted($index) [expr {$arrival + [tap_delay $distance]}]
+            [[lindex $string 0] findITerm A] connect $tree_net
+            set step 1
+            foreach drive $string {
+                set share [expr {double($step) / ($repeaters + 1)}]
+                $drive setLocation [dbu [expr {$cx + ($x - $cx) * $share}]] [dbu [expr {$cy + ($y - $cy) * $share}]]
+                $drive setPlacementStatus PLACED
+                incr step
+            }
+            set predicted($index) [expr {$arrival + [tap_delay $distance $repeaters]}]
             incr index
         }
         estimate_parasitics -placement
@@ -152,9 +165,11 @@ proc macro_tap_report {macro_clocks} {
     set rows {}
     foreach {inst net} $macro_clocks {
         set pin [$inst findITerm clk]
-        set tap [[[$pin getNet] getFirstOutput] getInst]
-        set drive [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
-        set tree_net [[$drive findITerm A] getNet]
+        set input [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+        while {[string match macro_clock_tap_* [[[[$input getNet] getFirstOutput] getInst] getName]]} {
+            set input [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+        }
+        set tree_net [$input getNet]
         set clock [clock_port_of_net $net]
         set mean [register_mean_arrival $clock]
         set arrival [pin_arrival [sta_pin $pin]]
@@ -248,3 +263,79 @@ proc trim_delay_buffers {clock} {
     lassign [group_means $clock] trimmed_ungated trimmed_gated
     return [list $count $ungated $gated $trimmed_ungated $trimmed_gated]
 }
+
+# BUFFER PLACES
+# The tree builder puts its branch points on a grid that ignores the macros, and the
+# legalizer then pushes a buffer that lands on an SRAM to its edge, up to 120 um from
+# what it drives. Leaf buffers are moved to the centre of their registers before
+# legalization. Every buffer of a small tree is moved to the centre of its loads, from
+# the leaves up, since there the branch points matter more than the balance.
+proc load_center {net} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [iterm_center $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc tree_buffers {} {
+    set buffers {}
+    foreach inst [[flow_block] getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] < 2} continue
+        lappend buffers $inst
+    }
+    return $buffers
+}
+
+proc is_leaf_buffer {inst} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc move_to_loads {inst limit} {
+    lassign [load_center [[$inst findITerm Y] getNet]] x y
+    set master [$inst getMaster]
+    set half_width [expr {[um [$master getWidth]] / 2}]
+    set half_height [expr {[um [$master getHeight]] / 2}]
+    lassign [$inst getLocation] x0 y0
+    if {abs([um $x0] + $half_width - $x) + abs([um $y0] + $half_height - $y) <= $limit} {
+        return 0
+    }
+    $inst setLocation [dbu [expr {$x - $half_width}]] [dbu [expr {$y - $half_height}]]
+    return 1
+}
+
+proc relocate_leaf_buffers {limit} {
+    set moved 0
+    foreach inst [tree_buffers] {
+        if {[is_leaf_buffer $inst]} {
+            incr moved [move_to_loads $inst $limit]
+        }
+    }
+    return $moved
+}
+
+proc relocate_tree_buffers {clock limit levels} {
+    set moved 0
+    for {set level 0} {$level < $levels} {incr level} {
+        foreach inst [tree_buffers] {
+            if {[clock_port_of [$inst findITerm A]] eq $clock} {
+                incr moved [move_to_loads $inst $limit]
+            }
+        }
+    }
+    return $moved
+}
+
