@@ -406,9 +406,14 @@ clock wires estimated on M5 and routed on M4 to M7. Three steps of our own follo
 - The builder strings delay buffers ahead of the free registers to meet the gated branches and
   overshoots. Buffers are taken out of that string until the free registers' mean arrival is
   nearest to the gated ones'.
+- The builder's branch points ignore the SRAMs, and legalization pushed buffers that landed on
+  one up to 120 um from their registers. Each leaf buffer is moved to the centre of its loads
+  before legalization, and so is every buffer of the small ``clk_reg`` tree, from the leaves
+  up. Long wires from the clock ports get repeaters.
 - The nine SRAM clock pins are taken off before the tree is built. Each then gets a buffer
-  beside it, fed from the tree of its own clock net, aiming at 50 ps ahead of the registers'
-  mean, which gives the read paths that time.
+  beside it and a string of three repeaters from a driver in the tree of its own clock net,
+  the builder's delay buffers included, aiming at 50 ps ahead of the registers' mean, which
+  gives the read paths that time.
 - Every scan chain keeps its flops and is reordered by clock arrival, latest first, in buckets
   of 20 ps, so a shift never passes to a flop clocked later by more than a bucket and the
   chains need no hold buffers for the tree's skew.

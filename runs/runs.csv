@@ -14,3 +14,10 @@ place_scan_end,place-7,place,-14,-22,31,,,36299,68335,chain ends gated with scan
 cts_first,cts-1,cts,-21,-88,-12.5,,,38358,85762,delay-buffer trim; chains reordered by clock arrival; 8830 hold buffers; message SRAMs 11 to 34 ps late
 signoff_first,route-1,final,-85,-1192,-8.4,0,0,38459,81758,detailed route 43 min to 0 markers; signoff-1 failed electrical slack clocks exceptions power record
 signoff_clean,route-2,final,-58,-1172,-10.8,0,0,38468,81638,clean rebuild 110 min to GDS; signoff-2: 24 passed, slack clocks electrical failed
+cts_places,cts-2,cts,-95,-20266,-73.2,,,,,route-2 placement; -obstruction_aware; same tree as route-2; legalized tree before repair
+cts_places,cts-3,cts,-95,-20266,-63.9,,,,,leaf buffers moved to their loads; clk_reg skew 27.7 ps; before repair
+cts_places,cts-4,cts,-132,-21707,-85.9,,,,,every buffer of both trees moved; clk skew 169.6 ps; rejected; before repair
+cts_places,cts-5,cts,-121,-21976,-87.7,,,,,cts-4 with one SRAM tap repeater; tap slew 139.5 ps at TT; before repair
+cts_places,cts-6,cts,-191,-22601,-75.7,,,,,three tap repeaters; message SRAMs 106 to 140 ps early; before repair
+cts_places,cts-7,cts,-141,-24521,-68.0,,,,,delay buffers as tap candidates; SRAM lead 41 to 54 ps at SS; adopted; before repair
+eco_first,eco-1,eco,,,,,,,,on route-2: slew 121 fixed; setup -58.4 to +5.2 ps; hold -11.8 to +5.0 ps; 604 nets unrouted; stopped in detailed routing
