@@ -364,25 +364,57 @@ register-port reset check covers the request held only inside ``rst_reg_n``.
      - workload (weak0.i1, 3 beats differ)
 
 Each of these was first checked one at a time on a build of the mutated netlist, and the
-sign-off run confirmed the runs named above. Five mutants survive. From the mutated lines we
-find no input sequence that changes an output, so we take them as equivalent, although the
-sign-off's proof did not decide them within its time limit.
+sign-off run confirmed the runs named above.
 
-- 10 (``fe_norm``, ``square_step == 3'd6`` compared with 7). The squaring sequence runs one
-  step longer and adds two squares of zero to the norm. Vectors are at least 16 cycles
-  apart, so the next vector never arrives during that step.
-- 20 (``frame_seq``, the slot counter stops at 14 instead of 15). Both ``slot_free`` and
-  the copy strobe at slot 14 are the same in either case, and a take restarts the counter.
-- 90 (``reg_file``, ``table_wait`` set by a dropped table access). ``table_wait`` only acts
-  together with ``table_done``, which comes only after an accepted table access, and that
-  access sets ``table_wait`` anyway.
-- 103 (``frame_seq``, ``load_start`` stuck at 1). The degree-one memory is read in every
-  free cycle of the load instead of once a word. Every read is of the word about to be
-  written, so the syndrome signs taken are the same, and the decoder does not use that
-  memory during the load.
-- 108 (``dec_ctrl``, ``iterations_done`` also loaded outside ``running``). It is loaded
-  with the same values whenever the pipeline is drained, and the latched iteration count
-  and error fields do not change before the status beat has been taken.
+Five mutants survive. We settle three of them by proof with ``make mutant-proofs``
+(``formal/mutants``). Each job runs the original and the mutated module side by side on
+shared inputs and asserts that every output of the module is equal. Reset is assumed in the
+first cycle, and every flop is assumed equal to its partner in that cycle, so both copies start
+from one power-up state. The job fails if Yosys drops any of these pairings. The flops outside
+a short list per mutant are also asserted equal on every cycle, which serves as the induction
+invariant. ``make mutant-proofs-fault`` runs the same scripts on a slot counter that stops at
+13 and passes only if that job fails with a counterexample (it fails on a flop pair after
+20 steps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - level and engine
+     - result
+   * - 10 (``fe_norm``, ``square_step == 3'd6`` compared with 7)
+     - ``fe_norm``, smtbmc yices, induction depth 4
+     - proved, with no limit on vector spacing
+   * - 20 (``frame_seq``, slot counter stops at 14)
+     - ``frame_seq``, abc pdr
+     - proved
+   * - 90 (``reg_file``, ``table_wait`` set by a dropped access)
+     - ``reg_file``, abc pdr, two port contracts assumed
+     - proved, contracts proved separately
+   * - 103 (``frame_seq``, ``load_start`` stuck at 1)
+     - ``frame_seq``
+     - not settled
+   * - 108 (``dec_ctrl``, ``iterations_done`` loaded outside ``running``)
+     - ``dec_ctrl``
+     - not settled
+
+- 10: the extra step 7 adds only zero squares to ``norm``, and ``norm`` is cleared at step 3
+  before it is used again. The invariant states that the two step counters are equal or 0
+  and 7, and that ``norm`` is equal at steps 4 to 6. The argument does not need vectors to be
+  16 cycles apart. No sum in ``fe_norm`` is wider than 27 bits, so Yices serves here.
+- 90: the proof assumes that an access starts only after the previous one is done, and that
+  ``table_done`` comes only for an outstanding table request. The first is proved on
+  ``reg_port``. The second is proved on ``dec_ctrl`` under the rule of one request at a time,
+  and that rule is proved on the original ``reg_file`` within the same job.
+- 103 and 108 differ at the outputs of their own modules. Their equivalence depends on the
+  enclosing block: the degree-one memory and the lanes' use of ``l1`` for 103, and the status
+  beat in ``dec_out`` and the frame order for 108. We have not built that proof, so both jobs
+  fail and ``make mutant-proofs`` fails. The argument for these two (the degree-one memory is
+  read in every free cycle of the load, each time at the word about to be written, for 103,
+  and ``iterations_done`` is loaded with the same values whenever the pipeline is drained,
+  for 108) is unchecked. The 108 job fails in its first cycle, most likely because arrays
+  that Yosys keeps as memories in ``dec_ctrl`` are not paired, so its result says nothing
+  about equivalence.
 
 The draw follows the text of each expression. Between the two runs only mutant 23 moved,
 because its line in ``smp_in`` changed, and the new mutant 23 is caught.

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")"
+
+job=$1
+limit=$2
+mutant=${3:-}
+out=../../build/formal/$job
+mkdir -p "$out"
+
+# MUTATED COPY AND STATE PAIRS
+if [ -n "$mutant" ]; then
+    if ! python3 prepare.py "$mutant" --sby "$job.sby" --out "$out" > "$out/prepare.log" 2>&1; then
+        echo "$job: failed, mutant not prepared ($out/prepare.log)"
+        exit 1
+    fi
+fi
+
+# PROOF
+start=$(date +%s)
+timeout "$limit" sby -f -d "$out/job" "$job.sby" > "$out/sby.log" 2>&1
+code=$?
+seconds=$(( $(date +%s) - start ))
+
+# A pairing that yosys turned into x would leave the start states unconstrained.
+if [ -n "$mutant" ] && grep -q "connect .u_state_equal\.g.* [0-9]*'x" "$out/job/model/design.il" 2>/dev/null; then
+    echo "$job: failed, state pairing lost in $out/job/model/design.il"
+    exit 1
+fi
+
+done_line=$(grep -E "DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT)" "$out/sby.log" | tail -1)
+trace=$(grep -oE "counterexample trace[^:]*: [^ ]+" "$out/sby.log" | head -1 | sed 's/.*: //')
+failed=$(grep -oE "failed assertion [^ ]+ at [^ ]+" "$out/sby.log" | head -1)
+if [ "$code" -eq 124 ]; then
+    echo "$job: undecided, timed out after ${limit}s"
+    exit 1
+elif [ "$code" -eq 0 ] && [[ "$done_line" == *"DONE (PASS, rc=0)"* ]]; then
+    echo "$job: proved in ${seconds}s"
+    exit 0
+elif [[ "$done_line" == *"FAIL"* ]] || { [ -n "$failed" ] && [ -n "$trace" ]; }; then
+    echo "$job: failed with a counterexample in ${seconds}s (${failed:-assertion}, ${trace:-no trace written})"
+    exit 2
+elif grep -q "returned FAIL" "$out/sby.log"; then
+    echo "$job: failed, engine found a counterexample but wrote no trace (${seconds}s)"
+    exit 2
+else
+    echo "$job: undecided after ${seconds}s (${done_line:-no status from sby})"
+    exit 1
+fi
