@@ -105,26 +105,70 @@ check_placement -verbose
 global_connect
 
 # REROUTED NETS
-set touched 0
-set rerouted 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![cell_touched $before $inst]} continue
+# Detailed routing stopped with DRT-1231 (a pin with no access point) on a net that the
+# repair had not touched, beside a new cell. The nets of every cell within a micron of a
+# touched one, in its row and the rows next to it, are routed again as well.
+proc unroute {inst} {
+    set count 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr rerouted
+            incr count
         }
     }
-    incr touched
+    return $count
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [dbu 1.0]
+set touched {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [cell_touched $before $inst]} {
+        lappend touched $inst
+    }
+}
+set neighbours [dict create]
+foreach inst $touched {
+    set box [$inst getBBox]
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+        if {![dict exists $rows $y]} continue
+        foreach entry [dict get $rows $y] {
+            lassign $entry x0 x1 other
+            if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+                dict set neighbours [$other getName] $other
+            }
+        }
+    }
+}
+set rerouted 0
+foreach inst [dict values $neighbours] {
+    incr rerouted [unroute $inst]
 }
 global_route -end_incremental
-flow_mark "repair ($touched cells touched, $rerouted nets unrouted)"
+flow_mark "repair ([llength $touched] cells touched, [dict size $neighbours] cells near them, $rerouted nets unrouted)"
 
 # DETAILED ROUTE
-detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
+# If routing of the touched nets still stops on a pin without access, every signal wire
+# is taken up and the whole design is routed again on the guides.
+if {[catch {detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1} message]} {
+    puts "flow: detailed route stopped ($message), every signal net is routed again"
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+    puts "flow: $rerouted nets unrouted"
+    detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
+}
 flow_mark "detailed route"
 check_antennas -report_file $stage_dir/antenna.rpt
 flow_report route {
