@@ -98,9 +98,11 @@ $(FLOW_DIR)/route/$(FLOW_DESIGN).odb: $(FLOW_DIR)/route/inputs.sha
 route: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb
 
 # ECO
-# Slew, setup and hold repair on the extracted routed database, with only the nets of
-# touched cells rerouted. FLOW_FINAL_FROM=route skips it.
-FLOW_FINAL_FROM ?= eco
+# Slew, setup and hold repair on the extracted routed database, with the nets of touched
+# cells rerouted. The final stage takes it when FLOW_FINAL_FROM is eco. It is not in the
+# chain yet: its detailed routing stopped on a pin without access (DRT-1231), and the whole
+# reroute that followed in the same session ended with 3,433 violations.
+FLOW_FINAL_FROM ?= route
 FLOW_ECO_INPUTS = $(FLOW_DIR)/route/inputs.sha flow/ldpc_dec/extract.tcl flow/ldpc_dec/eco.tcl $(FLOW_BACKEND)
 $(FLOW_DIR)/eco/inputs.sha: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb FORCE
 	$(call flow_stamp,eco,$(FLOW_ECO_INPUTS),)

@@ -89,10 +89,11 @@ No kit file is copied into the repository.
 | `make signoff` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails |
 | `make bench` | the top-level testbench on RTL with Verilator |
 | `make model-test cases cycles` | model unit tests, the case generator against the committed cases, the cycle model |
-| `make synth floorplan place cts route final` | the flow, each stage redone only when its inputs' content changes |
+| `make synth floorplan place cts route eco final` | the flow, each stage redone only when its inputs' content changes; eco repairs slew, setup and hold on the extracted routed design |
 | `make signoff-own` | slices, SLVT, utilization, chains, scan shift, four-state reset and clock tree on the final design |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in build/handoff |
 | `make flow-checks` | floorplan, scan, slice, SLVT and placed-design checks on the placed database |
+| `make mutant-proofs` | equivalence proofs of the mutants that the bench does not catch (fails while two are unsettled) |
 
 `build/` holds every result and is not committed.
 
@@ -108,6 +109,7 @@ No kit file is copied into the repository.
 | constraints/ | the SDC, one file for the modes func, shift and impl |
 | flow/ | the Tcl flow library (flow/lib) and the block's stage scripts (flow/ldpc_dec) |
 | scripts/ | the project's own checks |
+| formal/ | the mutant equivalence proofs |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, review, model, decoder and front-end notes, test plan |
 | runs/ | the run table and the records of runs that decided something |
