@@ -57,3 +57,43 @@ known from this run. Each repair command printed EST-0027 (no estimated parasiti
 models used) although the extracted parasitics were read. The repair's own figures matched
 sign-off's at the start, so the warning seems to concern only the nets that a repair changes,
 but that was not checked.
+
+The eco stage in the clean run with the new tree (eco-2, eco-3)
+----------------------------------------------------------------
+
+In the clean run at 03f4caf (the new clock tree, eco stage in the chain) the routed design
+read -45.4 ps of setup (TNS -3,782 ps) and -6.9 ps of hold on extracted parasitics. The
+repair brought 125 slew violations, setup and hold all to their 5 ps margins with 119
+slew buffers, 94 resized cells, 2 clones and 132 hold buffers.
+
+.. code-block:: text
+
+          0* | ... |  -44.251 |     -671.0 |    -3716.5 |    271 | u_dec.u_post_mem.write_word\[80\]_reg/D
+       final | ... |    5.046 |        0.0 |        0.0 |      0 | u_dec.u_post_mem.write_word\[31\]_reg/D
+           0 | ... |  -6.941 | -43.448 | u_dec.g_lane[4].u_lane.g_entry[4].entry[12]_reg/SI
+       final | ... |   5.016 |   0.000 | u_dec.g_lane[12].u_lane.g_entry[8].entry[7]_reg/SI
+   flow: repair (350 cells touched, 486 nets unrouted) done at 196 s
+   [ERROR DRT-1231] Pin u_dec.g_lane\[11\].u_lane.g_entry\[4\].entry\[2\]_reg/SI does not have access point
+
+Detailed routing of the 486 nets stopped with DRT-1231 in its third iteration, on a scan
+input whose net the repair had not touched. We then rerouted the nets of every cell within
+a micron of a touched one (eco-3: 3,897 cells, 8,414 nets), with a whole reroute on the
+guides, in the same session, if routing stopped again. It stopped again in the third
+iteration (DRT-1231 on ``u_side_in.buffer[119]_reg/SE``). The whole reroute of 73,738 nets
+then stayed at 3,433 violations from its eighth iteration to its sixty-fourth, against 0 in
+the routing stage's own detailed routing of the same design.
+
+.. code-block:: text
+
+   flow: detailed route stopped (DRT-1231), every signal net is routed again
+   flow: 73738 nets unrouted
+       Completing 100% with 3433 violations.
+   flow: detailed route done at 4054 s
+
+The violations are 1,509 end-of-line keep-outs, 871 shorts, 501 spacings (many to the
+supply rails) and 311 end-of-line spacings. Such a database cannot be signed off, so the
+final stage takes the routed database again and the eco stage stays outside the chain. We
+have not found why the access points are missing. The reroute in the same session after a
+stopped detailed routing is the most likely cause of the 3,433 violations, and a reroute in
+a session of its own, or rerouting the nets of every cell on a touched net, are the next
+things to try.
