@@ -21,3 +21,8 @@ cts_places,cts-5,cts,-121,-21976,-87.7,,,,,cts-4 with one SRAM tap repeater; tap
 cts_places,cts-6,cts,-191,-22601,-75.7,,,,,three tap repeaters; message SRAMs 106 to 140 ps early; before repair
 cts_places,cts-7,cts,-141,-24521,-68.0,,,,,delay buffers as tap candidates; SRAM lead 41 to 54 ps at SS; adopted; before repair
 eco_first,eco-1,eco,,,,,,,,on route-2: slew 121 fixed; setup -58.4 to +5.2 ps; hold -11.8 to +5.0 ps; 604 nets unrouted; stopped in detailed routing
+signoff_uninterrupted,route-3,final,-57,-986,-11.6,0,0,38468,81638,clean clone of 02a8a7e; make signoff end to end in 136 min; signoff-3: 24 passed; slack clocks electrical open
+signoff_uninterrupted,route-4,route,-45,-3782,-6.9,0,0,38486,,clean clone of 03f4caf; new clock tree; 5254 hold buffers; flow's extracted figures at the final stage
+eco_first,eco-2,eco,,,,,,,,route-4 repaired to +5.0 ps setup and hold; detailed routing stopped with DRT-1231
+eco_first,eco-3,eco,-47,-1990,-12.7,,3433,38523,,neighbours rerouted; DRT-1231 again; whole reroute in the same session stuck at 3433 violations; signoff-4
+signoff_uninterrupted,signoff-5,final,-45,-3767,-22.8,0,0,38486,,route-4 final from the routed database at d267c82; 24 passed; slack clocks electrical open

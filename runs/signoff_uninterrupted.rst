@@ -43,3 +43,63 @@ Of our scripts, slices, SLVT, floorplan (55.2% of the L), chains, the scan shift
 16 chains and the four-state reset passed. check-clocks failed as in signoff-2: ``clk``
 register skew 101.3 ps at SS against 80, and SRAM lead -25.9 to 81.8 ps against 50 +- 30,
 the message macros lowest.
+
+Runs signoff-4 and signoff-5
+----------------------------
+
+A second clean clone, of 03f4caf (the new clock tree of runs/cts_places.rst and the eco stage
+in the chain), ran ``make signoff THREADS=8`` from 06:55 while signoff-3 was running. It built
+synthesis to routing (route-4) and stopped in the eco stage with DRT-1231. The eco stage was
+changed (701cfb9), pulled into that clone, and ``make signoff`` invoked again there redid only
+the eco stage, the final stage and the checks (signoff-4, 08:50 to 10:49). Its eco routing
+ended with 3,433 violations (runs/eco_first.rst). Sign-off's drc and routing checks passed on
+that database all the same, since the deck runs on 202 of the 1,008 windows and the routing
+check reads connectivity, so those two passes say nothing about the router's markers.
+
+The final stage then went back to the routed database (d267c82). A third clone of that commit
+took the synthesis to routing stages of the second clone, whose input hashes matched, and
+``make signoff THREADS=6`` redid the final stage and the checks (signoff-5, from 10:09). This
+is the flow that the repository holds, and signoff-5 is its sign-off. It was not rebuilt from
+an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-3 (02a8a7e)
+     - signoff-5 (route-4, new tree)
+   * - hold buffers at the tree
+     - 5,456
+     - 5,254
+   * - setup at SS
+     - -57.0 ps, 78 endpoints, TNS -0.99 ns
+     - -45.4 ps, 249 endpoints, TNS -3.77 ns
+   * - hold
+     - -11.6 ps at FF, 17 endpoints
+     - -22.8 ps at SS, -13.5 ps at FF, 19 endpoints at FF
+   * - electrical, pins over 0.32 ns at SS
+     - 274, worst 0.440 ns
+     - 304, worst 0.407 ns
+   * - clocks, clock-pin slew at TT
+     - 114.3 ps, 43 pins
+     - 63.5 ps, 2 pins
+   * - clocks, port registers outside 50 ps of the mean at SS
+     - 1, 53.7 ps
+     - 11, up to 64.1 ps
+   * - SRAM lead over the corners (own check)
+     - -25.9 to 81.8 ps
+     - 22.3 to 72.7 ps
+   * - clk register skew at SS (own check)
+     - 101.3 ps
+     - 112.9 ps
+
+The new tree put every SRAM within its lead band and took the clock slew from 114 to 63.5 ps,
+but the core tree's skew rose and more port registers left the 50 ps band. The worst setup
+path is now dec_ctrl's ``step_select`` into the lanes' extrinsic box-plus. The worst hold
+misses at SS and TT are on scan input ports (``scan_in[7]``, ``scan_in[11]``), where the
+flow's own report on the same database read -6.9 ps. That difference was not investigated.
+
+The worst paths of signoff-5 are in ``signoff-5_worst_paths.txt``. In the hold path the port's
+budget counts from a lane register clocked at 457.5 ps, while the capturing flop,
+``dec_ctrl``'s ``g_mirror[0].column[5]``, is clocked at 601.7 ps behind its own gate, the same
+kind of port register that the clocks check finds outside the 50 ps band.

@@ -8,18 +8,20 @@ layers, 24 lanes) for 1 to 500 iterations. Core decisions and a status word leav
 AXI4-Stream port. The block is hardened flat on ASAP7 at 1.0 GHz with nine fakeram7 macros in an
 L-shaped outline.
 
-![routed ldpc_dec](runs/route-2_layout.png)
+![routed ldpc_dec](runs/route-4_layout.png)
 
-The picture is the routed design of run `route-2`, the clean rebuild, with its cells drawn by
-kind: the five message macros in the west arm, the 24 lane bands east of them, the front end
-above the macros, and the posterior and degree-one macros in the south arm. The north-east quarter is the notch for the neighbouring
-engine.
+The picture is the routed design of run `route-4`, with its cells drawn by kind: the five
+message macros in the west arm, the 24 lane bands east of them, the front end above the
+macros, and the posterior and degree-one macros in the south arm. The north-east quarter is
+the notch for the neighbouring engine.
 
-**The block is not signed off.** It has been rebuilt from a clean checkout to GDS and taken
-through the whole sign-off run (`signoff-2`: 24 checks pass; slack, clocks and electrical
-fail). What failed is listed in `signoff/pending` with its figure, and below. The RTL is frozen at
-commit 381f50e (runs/rtl_freeze.rst): from here an RTL change needs a reason from a report, a
-review finding or a failing test.
+**The block is not signed off.** `make signoff` has run end to end, without a stop, on a clean
+checkout of 02a8a7e (`signoff-3`: 24 checks pass; slack, clocks and electrical fail). The flow
+now holds a new clock tree, whose sign-off run is `signoff-5` (the same 24 pass and the same
+three fail), taken on the routed design of a clean run of that tree rather than from an empty
+build folder (runs/signoff_uninterrupted.rst). What failed is listed in `signoff/pending` with
+its figure, and below. The RTL is frozen at commit 381f50e (runs/rtl_freeze.rst): from here an
+RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
@@ -28,22 +30,22 @@ estimates.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | -58 ps at SS on 86 endpoints (dec_ctrl to the posterior bank's write word); +100 ps at TT, +152 ps at FF | runs/signoff_clean.rst, run signoff-2 |
-| hold at FF | >= 0 | -10.8 ps at FF on 17 endpoints (s_side_tlast into the framing-error flop, one chain head) | run signoff-2 |
-| register clock | 5.0 ns, asynchronous | met; every crossing has its scheme (crossings, 8 of 8 items) | run signoff-2 |
+| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | -45 ps at SS on 249 endpoints (dec_ctrl's step select into the lanes' extrinsic box-plus); +137 ps at TT, +191 ps at FF | runs/signoff_uninterrupted.rst, run signoff-5 |
+| hold | >= 0 at every corner | -22.8 ps at SS, -17.7 ps at TT, -13.5 ps at FF (19 endpoints), worst on scan input ports | run signoff-5 |
+| register clock | 5.0 ns, asynchronous | met; every crossing has its scheme (crossings, 8 of 8 items) | run signoff-5 |
 | cycles per core circulant per iteration | <= 2.4 | 2.13 (iteration_cycles 3,277 / 1,536) | bench workload run, sign-off goals |
 | 200-iteration frame | <= 800,000 cycles | 680,339 (41,324 + 195 x 3,277) | bench workload run, sign-off goals |
 | first posterior return per layer | <= 13 cycles | assertion holds in every bench run; 5 in the cycle model | model/cycle_model.py, rtl/dec_ctrl.sv |
 | lanes | 24 to 32, nearest 48,000 cells | 24 (63,282 synthesized standard cells) | runs/lanes.rst, runs/rtl_freeze.rst |
-| utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 55.2% on the final design | scripts/check_floorplan.tcl |
-| SLVT share of cells | <= 28% | 0.5% (428 of 81,638 cells) | scripts/check_slvt.tcl |
-| lane and shifter registers in their bands | all, after routing | all 9,816 | scripts/check_slices.tcl |
+| utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 55.2% on the final design | scripts/check_floorplan.tcl, run signoff-5 |
+| SLVT share of cells | <= 28% | 0.5% (381 of 81,801 cells) | scripts/check_slvt.tcl, run signoff-5 |
+| lane and shifter registers in their bands | all, after routing | all 9,816 | scripts/check_slices.tcl, run signoff-5 |
 | signal layers | M1 to M7 | M2 to M7 used, nothing above | sign-off routing |
-| DRC, routing markers | 0 | 0 DRC violations (the deck on 202 of 1,008 windows), 0 router markers | run signoff-2 |
-| static IR drop per rail | <= 3% | 2.26% (15.8 mV) at 63.5 mW, fed at 56 VDD and 59 VSS points on the M9 pins; an estimate, since 48.5 mW of it is the SRAMs' stated power | run signoff-2 |
+| DRC, routing markers | 0 | 0 DRC violations (the deck on 202 of 1,008 windows), 0 router markers | run signoff-5 |
+| static IR drop per rail | <= 3% | 2.26% (15.8 mV) at 63.6 mW, fed at 56 VDD and 59 VSS points on the M9 pins; an estimate, since 48.5 mW of it is the SRAMs' stated power | run signoff-5 |
 | coverage | >= 90% of lines and branches | 100% and 100% (985 lines, 447 branches) | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
-| clock tree | skew and SRAM lead of the plan, clock slew 60 ps at TT | clk skew 95 ps (sign-off), 101 ps at SS (own check); SRAM lead 4 to 81 ps against 50; clk_reg pin slew 110 ps | run signoff-2, make check-clocks |
+| clock tree | skew and SRAM lead of the plan, clock slew 60 ps at TT | clk skew 105 ps (sign-off), 112.9 ps at SS (own check); SRAM lead 22 to 73 ps over the corners against 50 +- 30; clock-pin slew 63.5 ps at TT on 2 clk_reg flops; 11 port registers up to 64 ps from their mean against 50 | run signoff-5, make check-clocks |
 
 ## Status
 
@@ -52,25 +54,26 @@ Closed:
   (doc/design_review.rst);
 - the bit-exact Python model, its test cases and the cycle model (doc/model.rst);
 - the full RTL at 24 lanes, frozen, with its self-checking testbench, 100% line and branch
-  coverage and the mutant bars;
+  coverage and the mutant bars, and proofs that three of the five surviving mutants are
+  equivalent;
 - the flow from synthesis to GDS: L-shaped floorplan, power grid with M9 supply pins, scan
   stitched by location and reordered by clock arrival after the tree, lane slices, placement,
-  the clock tree with its trim and SRAM taps, setup and hold repair, global and detailed
-  routing, fill, and the GDS merged by KLayout (fakeram macros as black boxes);
+  the clock tree with its trim, buffer places and SRAM tap strings, setup and hold repair,
+  global and detailed routing, fill, and the GDS merged by KLayout (fakeram macros as black boxes);
 - the project's own checks on the final design: slices, SLVT, utilization, scan chains traced
   and shifted in gate-level simulation, a four-state reset run (`make signoff-own`);
 - the hand-off view targets (`make handoff`, doc/handoff.rst), run on a placed database; they
   have not yet been run on the final one.
 
 Open (each with its figure in `signoff/pending`):
-- setup at SS (-58 ps) and hold at FF (-10.8 ps) after routing, since nothing is repaired
-  once the design is routed: the eco stage stops in repair_timing with RSZ-0074 on the
-  global routes that OpenROAD restores, and is not in the chain;
-- slew over the 0.32 ns limit on 45 pins at SS, mostly the lanes' clock-gate enables and
-  scan pins;
-- the clock tree: clk_reg's long port wire (110 ps of slew at its flops), register skew
-  about 100 ps, the message SRAMs short of the 50 ps lead, and 293 ps of slew on the wire
-  that feeds each SRAM tap;
+- setup at SS (-45 ps) and hold at every corner (-22.8 ps at SS) after routing. The eco
+  stage repairs both on the extracted routed design, but its detailed routing stopped on a
+  pin without access and a whole reroute did not converge, so it is not in the chain
+  (runs/eco_first.rst);
+- slew over the 0.32 ns limit on 304 pins at SS, mostly scan-enable pins in the lanes;
+- the clock tree: clk register skew 113 ps at SS, 11 port registers outside the 50 ps band,
+  and 63.5 to 68.4 ps of clock slew at TT on a few pins against 60;
+- mutants 103 and 108 are not settled by proof (`make mutant-proofs`, doc/verification.rst);
 - the front end's gain-over-norm scaling leaves an error floor at 1.0 dB (doc/design_review.rst,
   R6).
 
