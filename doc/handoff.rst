@@ -194,13 +194,10 @@ expects a failure that names the fault. On the placed database all eight faults 
 Not checked
 -----------
 
-- The final database did not exist when this was written. Every view was made from the placed
-  database, which has no SPEF, so ``make handoff`` failed there at ``handoff-spef``, as intended.
-- Extraction, ``write_spef`` and ``read_spef`` ran through ``views.tcl`` on a routed test design
-  of five cells only, never on ``ldpc_dec``, whose models came from placement estimates.
-- The placed database has no clock tree. Its models show a clock-to-output of 4.9 ns at SS
-  and 3.8 ns at FF (``m_dec_tvalid``), and they mean nothing until the views are written
-  from the final database.
+- ``make -j4 handoff HANDOFF_THREADS=2`` ran once on the final database of route-4 (run
+  signoff-5) in 147 s and wrote every view, the SPEF of each corner included, and
+  ``handoff-check`` passed on all 9. The step times above are still those of the placed
+  database. The Liberty models' arcs were not compared with the sign-off's timing.
 - sign-off's ``drc`` and ``lvs`` were not run on the merged GDS. The merge holds the GDS to the
   DEF only by masters, instance counts, vias and die.
 - The models were not compared with flat timing of the block, and the abstract's pins were not

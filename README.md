@@ -62,8 +62,8 @@ Closed:
   global and detailed routing, fill, and the GDS merged by KLayout (fakeram macros as black boxes);
 - the project's own checks on the final design: slices, SLVT, utilization, scan chains traced
   and shifted in gate-level simulation, a four-state reset run (`make signoff-own`);
-- the hand-off view targets (`make handoff`, doc/handoff.rst), run on a placed database; they
-  have not yet been run on the final one.
+- the hand-off views (`make handoff`, doc/handoff.rst), written once from the final database of
+  route-4 and passed by their own check.
 
 Open (each with its figure in `signoff/pending`):
 - setup at SS (-45 ps) and hold at every corner (-22.8 ps at SS) after routing. The eco
