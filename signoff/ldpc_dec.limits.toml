@@ -68,3 +68,9 @@ max = 2.4
 figure = "frame_cycles_200"          # one frame at 200 iterations, load and unload included
 value = "bench_frame_cycles + (200 - bench_iterations) * bench_iteration_cycles"
 max = 800000
+
+# OUTLINE
+# Bounding box of the L at the starting utilization of 52% on the netlist frozen at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 98300
