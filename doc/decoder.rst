@@ -51,7 +51,7 @@ and the next message read, and costs two cycles.
 Lanes
 -----
 
-A lane holds the old-message delay (three free-running stages), ``q_reg``, the forward total
+A lane holds the old-message delay (three stages), ``q_reg``, the forward total
 ``f_reg`` with its box-plus, the edge stack, the backward and extrinsic box-plus units, the
 posterior write queue and the message write queue. It has no reset and no counters.
 
@@ -75,8 +75,60 @@ posterior write queue and the message write queue. It has no reset and no counte
 ASAP7 has no multiplexer cell, and a load-enabled flop costs two cells. Every stored entry
 (stack entries, queue entries, the rotation table, the mirrors in ``dec_ctrl``) therefore has
 its own ``clock_gate`` and no load multiplexer, and every read of a multi-entry store is a
-one-hot AND-OR. This brought ``dec_core`` from about 78,000 to 47,500 cells. There are 31
+one-hot AND-OR. This brought ``dec_core`` from about 78,000 to 47,500 cells. There are 34
 gates per lane and about 110 in ``dec_ctrl``. Every enable is forced high during reset.
+
+Lane clocking
+-------------
+
+Every lane register sits behind exactly one clock gate, and every gate takes the free
+``clk``. The lane enable (``lanes_enable`` or ``rst``) is used in two ways:
+
+- Each lane has a gate of its own on the lane enable (``u_lane_gate``), and the shifter has
+  one more. These clock the registers that have no enable of their own: the old-message
+  delay, ``q_stage``, ``q_out``, ``b_reg``, ``r_step``, the stage registers of the three
+  box-plus units and the shifter's output registers.
+- ``dec_core`` ANDs the lane enable into every enable that it broadcasts to the gated
+  registers (``q_load``, ``push``, ``f_load``, ``first_hold``, ``post_push`` and
+  ``msg_load``), once for all lanes. Each stack entry, queue entry, ``q_reg``, ``f_reg`` and
+  the held posterior keep their own gate on ``clk``.
+
+A latch-based gate gives clk AND L(en OR se). Two in series give clk AND L((en1 AND en2) OR
+se), which is one gate on the AND of the enables with the same test enable, so the lanes see
+the same clock edges as with the earlier lane gate in front of the entry gates. With the
+stack entries one level deep, the tree no longer needs a string of delay buffers ahead of the
+free registers to match a second gate level.
+
+Stack select
+------------
+
+The backward pass selects a stack entry with the one-hot ``step_select``, which goes to the
+backward and extrinsic box-plus of every lane. Sign-off found this broadcast to be the worst
+setup path at SS, from ``u_dec_ctrl.step_select`` through two buffer levels into the lanes'
+extrinsic stage. Each lane now has its own copy of the register (``g_lane[N].step_select_lane``
+in ``dec_core``), which is loaded from ``step_next`` of ``dec_ctrl`` on the free clock with the
+same synchronous reset and therefore holds the same value in every cycle. The ``g_lane[N].``
+in its name places it in the lane's band. ``dec_ctrl`` keeps its own register for the mirror
+read.
+
+Yosys merges flops with equal inputs, so the copies and ``dec_ctrl``'s register carry
+``keep``. The synthesized netlist holds all 24 x 14 copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make synth`` at 24 lanes
+     - before
+     - after
+   * - standard cells
+     - 63,282
+     - 63,535
+   * - flops
+     - 14,718
+     - 15,054
+   * - clock gates
+     - 904
+     - 928
 
 Posterior writes
 ----------------
@@ -254,7 +306,8 @@ Yosys with ``abc`` mapped to the RVT SS libraries (``make -f mk/unit.mk unit-dec
      - 350
      - 270
 
-A lane has 391 flops and 33 clock gates, 196 of the flops in the edge stack. The flow's own
+A lane has 391 flops and 34 clock gates, 196 of the flops in the edge stack, and
+``dec_core`` adds 14 flops a lane for its copy of the stack select. The flow's own
 synthesis script (LVT, delay-driven mapping with buffers) gives 42,765 cells for
 ``dec_core`` at Z = 24.
 

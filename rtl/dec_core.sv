@@ -76,7 +76,7 @@ module dec_core #(
   logic                  f_load;
   logic                  f_init;
   logic                  f_init_half;
-  logic [13:0]           step_select;
+  logic [13:0]           step_next;
   logic                  step_seed;
   logic                  first_hold;
   logic [POST_DEPTH-1:0] post_push;
@@ -149,7 +149,8 @@ module dec_core #(
     .f_load           (f_load),
     .f_init           (f_init),
     .f_init_half      (f_init_half),
-    .step_select      (step_select),
+    .step_select      (),
+    .step_next        (step_next),
     .step_seed        (step_seed),
     .first_hold       (first_hold),
     .post_push        (post_push),
@@ -210,22 +211,34 @@ module dec_core #(
     .l1              (l1)
   );
 
-  // LANE CLOCK
-  // Reset holds the gate open so that the lanes and shifter see every reset edge.
-  logic lane_clk;
+  // LANE CLOCK ENABLES
+  // Reset holds the lane enable high so that the lanes and shifter see every reset edge.
+  // Each lane has one gate of its own on this enable, and the enables of the lanes' gated
+  // registers are ANDed with it here, once for all lanes. Two latch-based gates in series
+  // give the same clock as one gate on the AND of their enables when both share scan_en.
+  logic                  lane_enable;
+  logic                  lane_q_load;
+  logic [13:0]           lane_push;
+  logic                  lane_f_load;
+  logic                  lane_first_hold;
+  logic [POST_DEPTH-1:0] lane_post_push;
+  logic [MSG_DEPTH-1:0]  lane_msg_load;
 
-  clock_gate u_lane_gate (
-    .clk         (clk),
-    .enable      (lanes_enable | rst),
-    .test_enable (scan_en),
-    .gated_clk   (lane_clk)
-  );
+  assign lane_enable = lanes_enable | rst;
+  assign lane_q_load = q_load & lane_enable;
+  assign lane_push = push & {14{lane_enable}};
+  assign lane_f_load = f_load & lane_enable;
+  assign lane_first_hold = first_hold & lane_enable;
+  assign lane_post_push = post_push & {POST_DEPTH{lane_enable}};
+  assign lane_msg_load = msg_load & {MSG_DEPTH{lane_enable}};
 
   // SHIFTER
   shifter #(
     .LANES (LANES)
   ) u_shifter (
-    .clk      (lane_clk),
+    .clk      (clk),
+    .enable   (lane_enable),
+    .scan_en  (scan_en),
     .word_in  (post_word),
     .amount   (shift_amount),
     .keep     (shift_keep),
@@ -234,27 +247,38 @@ module dec_core #(
 
   // LANES
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    // The step select reaches every lane's stack from a register of its own, placed with the
+    // lane. Keep stops synthesis from merging the equal copies back into one.
+    logic [13:0] step_select_lane;
+
+    (* keep *) always_ff @(posedge clk)
+      if (rst)
+        step_select_lane <= '0;
+      else
+        step_select_lane <= step_next;
+
     lane #(
       .MSG_DEPTH  (MSG_DEPTH),
       .POST_DEPTH (POST_DEPTH)
     ) u_lane (
-      .clk            (lane_clk),
+      .clk            (clk),
+      .enable         (lane_enable),
       .scan_en        (scan_en),
       .post_in        (shifted[8*lane +: 8]),
       .rold_in        (read_messages[5*lane +: 5]),
       .l1_in          (l1[12*lane +: 12]),
       .rold_zero      (rold_zero),
-      .q_load         (q_load),
-      .push           (push),
-      .f_load         (f_load),
+      .q_load         (lane_q_load),
+      .push           (lane_push),
+      .f_load         (lane_f_load),
       .f_init         (f_init),
       .f_init_half    (f_init_half),
-      .step_select    (step_select),
+      .step_select    (step_select_lane),
       .step_seed      (step_seed),
-      .first_hold     (first_hold),
-      .post_push      (post_push),
+      .first_hold     (lane_first_hold),
+      .post_push      (lane_post_push),
       .post_select    (post_select),
-      .msg_load       (msg_load),
+      .msg_load       (lane_msg_load),
       .msg_take_first (msg_take_first),
       .msg_select     (msg_select),
       .post_wdata     (lane_word[8*lane +: 8]),

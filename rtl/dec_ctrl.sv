@@ -76,6 +76,7 @@ module dec_ctrl #(
   output logic                  f_init,
   output logic                  f_init_half,
   output logic [13:0]           step_select,
+  output logic [13:0]           step_next,       // next step_select, for the lanes' own copies
   output logic                  step_seed,
   output logic                  first_hold,
   output logic [POST_DEPTH-1:0] post_push,
@@ -580,7 +581,6 @@ module dec_ctrl #(
   // The stack selects go to every lane, so they come straight from registers,
   // loaded a cycle ahead from the next state of the pipeline and the passes.
   logic [13:0] push_next;
-  logic [13:0] step_next;
   logic        seed_next;
   logic [13:0] push_q;
   logic        back_active_next [2];
@@ -612,7 +612,7 @@ module dec_ctrl #(
     end
   end
 
-  always_ff @(posedge clk)
+  (* keep *) always_ff @(posedge clk)  // not merged with the lanes' copies of step_select
     if (rst) begin
       push_q <= '0;
       step_select <= '0;

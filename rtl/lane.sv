@@ -4,6 +4,7 @@ module lane #(
   parameter int POST_DEPTH = 6
 ) (
   input  logic                  clk,
+  input  logic                  enable,         // lane clock gate, held open in reset
   input  logic                  scan_en,
 
   // DATA IN
@@ -82,13 +83,25 @@ module lane #(
       return sum[7:0];
   endfunction
 
+  // LANE CLOCK
+  // Registers without an enable of their own run on this gate. The gated registers below
+  // take clk directly, since their enables already include the lane enable.
+  logic lane_clk;
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
   // OLD MESSAGE DELAY
-  // Three free-running stages carry the old message from the posterior read to the Q stage.
+  // Three stages carry the old message from the posterior read to the Q stage.
   logic signed [4:0] rold_read;
   logic signed [4:0] rold_word;
   logic signed [4:0] rold_shift;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     rold_read <= rold_zero ? 5'sd0 : rold_in;
     rold_word <= rold_read;
     rold_shift <= rold_word;
@@ -118,7 +131,7 @@ module lane #(
   logic signed [4:0] r_last;
 
   box_plus #(.A_WIDTH(6), .B_WIDTH(8), .Y_WIDTH(6)) u_forward (
-    .clk (clk),
+    .clk (lane_clk),
     .a   (f_reg),
     .b   (q_reg),
     .y   (f_next)
@@ -182,20 +195,20 @@ module lane #(
   assign b_in = step_seed ? q_reg : b_reg;
 
   box_plus #(.A_WIDTH(8), .B_WIDTH(8), .Y_WIDTH(8)) u_backward (
-    .clk (clk),
+    .clk (lane_clk),
     .a   (step_q),
     .b   (b_in),
     .y   (b_next)
   );
 
   box_plus #(.A_WIDTH(6), .B_WIDTH(8), .Y_WIDTH(6)) u_extrinsic (
-    .clk (clk),
+    .clk (lane_clk),
     .a   (step_f),
     .b   (b_in),
     .y   (e_next)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     q_stage <= step_q;
     q_out <= q_stage;
     b_reg <= b_next;

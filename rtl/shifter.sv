@@ -3,6 +3,8 @@ module shifter #(
   parameter int LANES = 32
 ) (
   input  logic                 clk,
+  input  logic                 enable,    // clock gate of the output registers, held open in reset
+  input  logic                 scan_en,
   input  logic [8*LANES-1:0]   word_in,
   input  logic [4:0]           amount,    // lane t receives lane (t + amount) mod LANES
   input  logic [4:0]           keep,      // complement of amount, from its own register
@@ -28,10 +30,19 @@ module shifter #(
   end
 
   // OUTPUT REGISTERS
+  logic word_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
   for (genvar t = 0; t < LANES; t++) begin : g_lane
     logic [7:0] rotated;
 
-    always_ff @(posedge clk)
+    always_ff @(posedge word_clk)
       rotated <= level[5][8*t +: 8];
 
     assign word_out[8*t +: 8] = rotated;
