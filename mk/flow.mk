@@ -15,7 +15,7 @@ FLOW_ROUTE_RESUME ?= 0
 FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_LANES=$(FLOW_LANES) FLOW_THREADS=$(FLOW_THREADS) FLOW_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN) \
 	FLOW_ROUTE_RESUME=$(FLOW_ROUTE_RESUME)
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
-FLOW_LIBRARY := flow/lib/flow.tcl flow/lib/kit.tcl flow/lib/scan.tcl flow/lib/slices.tcl flow/ldpc_dec/config.tcl
+FLOW_LIBRARY := flow/lib/flow.tcl flow/lib/kit.tcl flow/lib/scan.tcl flow/lib/slices.tcl flow/ldpc_dec/config.tcl flow/ldpc_dec/rc.tcl
 FLOW_SETUP := $(FLOW_LIBRARY) flow/ldpc_dec/setup.tcl constraints/ldpc_dec.sdc
 
 # STAGE INPUTS

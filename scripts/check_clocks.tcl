@@ -186,7 +186,6 @@ if {$parasitics eq "extracted"} {
     file delete $spef
 } else {
     flow_set_rc
-    set_wire_rc -clock -layer $cts_wire_layer
     estimate_parasitics -placement
 }
 

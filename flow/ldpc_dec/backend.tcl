@@ -1,12 +1,14 @@
 # CLOCK TREE
-# Clock wires are estimated on M5, where the tree is routed, instead of the kit's
-# average clock resistance. SRAM clock pins are tapped from the tree 50 ps ahead of
-# the registers' mean arrival, to give the read paths that time.
+# Clock wires are estimated with the clock RC fitted to an extraction (flow/ldpc_dec/rc.tcl).
+# SRAM clock pins are tapped from the tree 50 ps ahead of the registers' mean arrival,
+# to give the read paths that time.
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_wire_layer M5
 set cts_cluster_size 20
 set cts_cluster_diameter 50
+# Leaves drive their 20 sinks with BUFx12f: with the builder's BUFx8, two clk_reg flops
+# saw 63.5 ps of clock-pin slew at TT (signoff-5), over the 60 ps limit.
+set cts_sink_buffer BUFx12f_ASAP7_75t_L
 set cts_macro_lead 50
 set cts_macro_buffer BUFx6f_ASAP7_75t_L
 set cts_tap_repeater BUFx12f_ASAP7_75t_L
@@ -14,7 +16,9 @@ set cts_tap_repeaters 3
 set cts_tap_passes 2
 set cts_buffer_move_min 20
 set cts_port_wire_max 60
-set hold_margin 10
+# Hold is repaired 15 ps past zero: the estimates read internal hold paths up to 9 ps
+# optimistic against the extraction, with both corners loaded (runs/correlation.rst).
+set hold_margin 15
 
 # SCAN ORDER
 # Chains are reordered by clock arrival in buckets narrower than a flop's fast-corner

@@ -7,7 +7,6 @@ read_db [flow_env FLOW_INPUT_DB]
 flow_dont_use
 flow_read_sdc impl
 flow_set_rc
-set_wire_rc -clock -layer $cts_wire_layer
 set block [flow_block]
 
 # SRAM CLOCK PINS
@@ -25,7 +24,8 @@ foreach inst [$block getInsts] {
 # TREE
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none
+    -sink_clustering_max_diameter $cts_cluster_diameter -sink_clustering_buffer $cts_sink_buffer \
+    -apply_ndr none
 flow_mark "clock tree"
 
 # BUFFER PLACES

@@ -39,9 +39,12 @@ write_verilog $stage_dir/$design.v
 flow_mark "views"
 
 # EXTRACTED TIMING
+# The port budgets take their reference register from the clock arrivals, so the
+# constraints are read after the parasitics, and the parasitics once more after them.
 set ::clock_tree_built 1
-flow_read_sdc impl
 extract_spef $stage_dir/extracted.spef
+read_spef_all_corners $stage_dir/extracted.spef
+flow_read_sdc impl
 read_spef_all_corners $stage_dir/extracted.spef
 flow_report timing {
     report_worst_slack -max

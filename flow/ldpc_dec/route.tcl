@@ -21,6 +21,8 @@ if {!$resume} {
     global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion_gcells.rpt -verbose
     flow_mark "global route"
     estimate_parasitics -global_routing
+    flow_read_sdc impl
+    estimate_parasitics -global_routing
     flow_report timing_global {
         report_worst_slack -max
         report_tns

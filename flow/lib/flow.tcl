@@ -37,8 +37,11 @@ proc flow_read_sdc {mode} {
     read_sdc $::env(FLOW_ROOT)/constraints/ldpc_dec.sdc
 }
 
+# Wire RC fitted to an extraction of a routed run (flow/ldpc_dec/rc.tcl, make rc-fit), in
+# place of the kit's averages, which read setup 11 ps pessimistic and hold up to 29 ps
+# optimistic at SS.
 proc flow_set_rc {} {
-    source $::kit_dir/setRC.tcl
+    source $::env(FLOW_ROOT)/flow/ldpc_dec/rc.tcl
 }
 
 # The database is written under a temporary name and moved, so a stage that
