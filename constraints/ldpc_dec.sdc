@@ -57,9 +57,12 @@ if {$shift} {
     lassign {400 550 450 2000 200 1000} samples_ps side_ps decisions_ps register_ps scan_core_ps scan_reg_ps
 }
 
+# In implementation the inputs' hold budget is 30 ps tighter than in sign-off. Before
+# extraction, a port path into a late gated flop reads up to 29 ps optimistic on hold.
 proc port_delay {edge direction max ports} {
+    set min [expr {$direction eq "input" && $::sdc_mode eq "impl" ? -30 : 0}]
     set_${direction}_delay {*}$edge -max $max $ports
-    set_${direction}_delay {*}$edge -min 0 $ports
+    set_${direction}_delay {*}$edge -min $min $ports
 }
 
 port_delay $core_edge input $samples_ps [get_ports {s_smp_tdata[*] s_smp_tvalid s_smp_tlast}]

@@ -15,6 +15,10 @@ set synth_buffer {BUFx2_ASAP7_75t_L A Y}
 # FLOORPLAN
 set place_vts {L R SL}
 set core_utilization 0.52
+# The L is held at the height that the netlist frozen at RTL freeze gives at the 52%
+# starting utilization (core 347.544 x 267.300 um, die 356.184 x 275.940 um), so later
+# netlist changes raise the utilization a little instead of growing the die.
+set core_height 267.300
 set die_aspect 1.3
 set core_margin 4.32
 set macro_halo 4.0

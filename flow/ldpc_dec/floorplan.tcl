@@ -60,8 +60,9 @@ set tap_share [expr {0.108 / (2.0 * $tap_distance)}]
 
 # OUTLINE
 # The core is an L: a box of aspect 1.3 without its north-east quarter. Its height follows
-# from the utilization target, and grows only if the west arm or the south arm cannot
-# hold its macros, channels and lane block.
+# from the utilization target, or from core_height where the configuration fixes it, and
+# grows only if the west arm or the south arm cannot hold its macros, channels and lane
+# block. A fixed height never grows.
 set row $kit_row_height
 set site $kit_site_width
 proc snap_up {value step} {
@@ -73,6 +74,10 @@ proc snap_down {value step} {
 set l_area [expr {($macro_area + $cell_total) / ($core_utilization - $tap_share)}]
 set height [expr {sqrt($l_area / (0.75 * $die_aspect))}]
 set height [expr {2 * $row * ceil($height / (2 * $row))}]
+set fixed_height [info exists core_height]
+if {$fixed_height} {
+    set height $core_height
+}
 
 set mux_channel 10.0
 set pack_channel 14.0
@@ -92,6 +97,9 @@ while 1 {
         && $width / 2 >= $message_arm + $macro_halo + $control_min
         && $lane_room >= $lane_need} {
         break
+    }
+    if {$fixed_height} {
+        error "floorplan: the fixed core height of $core_height um cannot hold the macros, channels and lane block"
     }
     set height [expr {$height + 2 * $row}]
 }
