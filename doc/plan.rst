@@ -397,15 +397,59 @@ each port within 8 cycles of its clock after its reset is released.
 Clock tree
 ----------
 
-``clk`` reaches three kinds of sink: registers on the free clock, registers behind one clock
-gate (the front end, the output packer and lane control) and the edge-stack entries behind two
-(the lane gate, then one gate an entry). The tree is built by OpenROAD's tree builder with
-BUFx16f at the root and BUFx4f to BUFx12f below, clusters of 20 sinks within 50 um, and the
-clock wires estimated on M5 and routed on M4 to M7. Three steps of our own follow it.
+``clk`` reaches two kinds of sink: registers on the free clock and registers behind exactly
+one clock gate. The front end, the output packer, the memories' wrappers, ``dec_ctrl``'s
+stores and every lane register are gated once. Each lane has its own gate for the registers
+without an enable, and the lane enable is ANDed into the broadcast entry enables in
+``dec_core``, so no register sits behind two gates (:doc:`decoder`). The tree is built by
+OpenROAD's tree builder with BUFx16f at the root, BUFx4f to BUFx12f below and BUFx12f at the
+leaves, clusters of 20 sinks within 50 um, and the clock wires estimated with the clock RC
+fitted to an extraction (``flow/ldpc_dec/rc.tcl``) and routed on M4 to M7.
 
-- The builder strings delay buffers ahead of the free registers to meet the gated branches and
-  overshoots. Buffers are taken out of that string until the free registers' mean arrival is
-  nearest to the gated ones'.
+Budget
+~~~~~~
+
+The targets below come from the timing budget, and ``make check-clocks`` holds the built tree
+to them at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - limit
+     - from
+   * - insertion of ``clk`` at SS, latest register
+     - 300 ps
+     - 350 ps
+     - on-chip variation: 5% on the part of two clock paths that they do not share costs a
+       setup path about 2 x 0.05 x 250 ps, and the port budgets shift with the insertion
+   * - register skew of each clock
+     - 40 ps
+     - 60 ps
+     - the port band of 50 ps around the mean at every corner, and hold: a flop's
+       clock-to-output at FF (about 25 ps) covers the skew of a short path with no buffer
+   * - clock-pin slew at TT
+     - 50 ps
+     - 60 ps
+     - sign-off's limit
+   * - SRAM lead on the registers' mean
+     - 50 ps
+     - 20 to 80 ps
+     - the fakeram inputs' hold at FF (about 60 ps)
+
+A tree of this size on ASAP7 reaches about 300 ps with one gate level. With two levels
+(route-4) the builder needed 290 ps of delay buffers ahead of the free registers, insertion
+was 470 to 530 ps at SS and the skew 113 ps, and hold repair added 5,254 buffers.
+
+Steps
+~~~~~
+
+Four steps of our own follow the builder.
+
+- Where the builder strings delay buffers ahead of the free registers to meet the gated
+  branches and overshoots, buffers are taken out of that string until the free registers'
+  mean arrival is nearest to the gated ones'.
 - The builder's branch points ignore the SRAMs, and legalization pushed buffers that landed on
   one up to 120 um from their registers. Each leaf buffer is moved to the centre of its loads
   before legalization, and so is every buffer of the small ``clk_reg`` tree, from the leaves
@@ -426,7 +470,8 @@ Floorplan
 
 The outline is an L: the bounding box is 1.3 wide to 1 high, and the north-east quarter is cut
 away for the privacy-amplification engine. The core is sized for 52% utilization (cells, taps
-and macros over the L-shaped core). The first synthesis sets the size.
+and macros over the L-shaped core). The netlist frozen at RTL freeze sets the size (a core
+height of 267.3 um and a die of 356.184 x 275.940 um), and later netlists keep it.
 
 - West arm. The five message macros stand side by side, flush with the west and south core
   edges, with pins facing east. Bit t of every macro belongs to lane t, so a lane's read pins lie

@@ -10,7 +10,7 @@ CLOCK_JOBS ?= 4
 CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clocks-$(corner)-$(mode)))
 CLOCK_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: check-clocks check-clocks-cts check-clocks-fault $(CLOCK_RUNS)
+.PHONY: check-clocks check-clocks-cts check-clocks-fault check-clocks-insertion-fault $(CLOCK_RUNS)
 
 check-clocks:
 	@test -f $(CLOCK_DB) || { echo "check-clocks: $(CLOCK_DB) does not exist"; exit 1; }
@@ -48,5 +48,18 @@ check-clocks-fault:
 		echo "caught  placed database by check_clocks: $$(grep -m1 'has no clock tree' build/clocks/fault/placed.log | sed 's/^ *//')"; \
 	else \
 		echo "MISSED  placed database by check_clocks (exit $$status), see build/clocks/fault/placed.log"; \
+		exit 1; \
+	fi
+
+# A limit tightened below the built tree's insertion must fail the check.
+check-clocks-insertion-fault:
+	@mkdir -p build/clocks/fault
+	@CHECK_DB=$(CLOCK_DB) CHECK_OUT=build/clocks/fault CHECK_CORNER=slow CHECK_INSERTION_MAX_NS=0.1 \
+		$(CLOCK_OPENROAD) scripts/check_clocks.tcl > build/clocks/fault/insertion.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "insertion .* exceeds" build/clocks/fault/insertion.log; then \
+		echo "caught  insertion over 100 ps by check_clocks: $$(grep -m1 'insertion .* exceeds' build/clocks/fault/insertion.log | sed 's/^ *//')"; \
+	else \
+		echo "MISSED  insertion over 100 ps by check_clocks (exit $$status), see build/clocks/fault/insertion.log"; \
 		exit 1; \
 	fi

@@ -16,7 +16,7 @@ if {![dict exists {slow SS fast FF typical TT} $corner] || $mode ni {func shift}
     puts "$name: FAILED, unknown corner, mode or parasitics ($corner, $mode, $parasitics)"
     exit 1
 }
-foreach limit {clock_slew_max_ns clock_skew_max_ns clock_macro_lead_tolerance_ns cts_macro_lead} {
+foreach limit {clock_slew_max_ns clock_skew_max_ns clock_insertion_max_ns clock_macro_lead_tolerance_ns cts_macro_lead} {
     if {![info exists $limit]} {
         puts "$name: FAILED, the flow configuration has no $limit"
         exit 1
@@ -235,6 +235,8 @@ proc spread {values} {
 
 set slew_limit [expr {$clock_slew_max_ns * 1000}]
 set skew_limit [expr {$clock_skew_max_ns * 1000}]
+# CHECK_INSERTION_MAX_NS can only tighten the limit; the fault target uses it.
+set insertion_limit [expr {1000 * min($clock_insertion_max_ns, [flow_env CHECK_INSERTION_MAX_NS $clock_insertion_max_ns])}]
 set lead_tolerance [expr {$clock_macro_lead_tolerance_ns * 1000}]
 set rows {}
 set details {}
@@ -267,6 +269,9 @@ foreach clock $clocks {
     set skew [expr {$register_max - $register_min}]
     if {$skew > $skew_limit} {
         fail [format "%s: register skew %.1f ps exceeds %.1f ps" $clock $skew $skew_limit]
+    }
+    if {$register_max > $insertion_limit} {
+        fail [format "%s: insertion %.1f ps at the latest register exceeds %.1f ps" $clock $register_max $insertion_limit]
     }
 
     # SRAM LEAD

@@ -26,11 +26,12 @@ set hold_margin 15
 set scan_order_bucket 20
 
 # CLOCK TREE LIMITS
-# Slew is held at the typical corner only, as sign-off holds clock pins. The skew and
-# SRAM lead limits hold at every corner and are provisional until a built tree has
-# been measured.
+# From the clock-tree budget of the plan (doc/plan.rst). Slew is held at the typical
+# corner only, as sign-off holds clock pins; skew, insertion and the SRAM lead hold at
+# every corner.
 set clock_slew_max_ns 0.060
-set clock_skew_max_ns 0.080
+set clock_skew_max_ns 0.060
+set clock_insertion_max_ns 0.350
 set clock_macro_lead_tolerance_ns 0.030
 
 # ROUTING
