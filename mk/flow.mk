@@ -24,10 +24,10 @@ FLOW_SETUP := $(FLOW_LIBRARY) flow/ldpc_dec/setup.tcl constraints/ldpc_dec.sdc
 # previous stage's, so a change ripples down the flow.
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/ldpc_dec/synth.tcl $(FLOW_LIBRARY)
 FLOW_FLOORPLAN_INPUTS = $(FLOW_DIR)/synth/inputs.sha flow/ldpc_dec/floorplan.tcl flow/ldpc_dec/pins.tcl flow/ldpc_dec/pdn.tcl $(FLOW_SETUP)
-FLOW_PLACE_INPUTS = $(FLOW_DIR)/floorplan/inputs.sha flow/ldpc_dec/place.tcl $(FLOW_SETUP)
+FLOW_PLACE_INPUTS = $(FLOW_DIR)/floorplan/inputs.sha flow/ldpc_dec/place.tcl flow/lib/test_tree.tcl $(FLOW_SETUP)
 FLOW_BACKEND := flow/lib/clocks.tcl flow/lib/extract.tcl flow/lib/scan_order.tcl flow/ldpc_dec/backend.tcl $(FLOW_SETUP)
 FLOW_CTS_INPUTS = $(FLOW_DIR)/place/inputs.sha flow/ldpc_dec/cts.tcl $(FLOW_BACKEND)
-FLOW_ROUTE_INPUTS = $(FLOW_DIR)/cts/inputs.sha flow/ldpc_dec/route.tcl $(FLOW_BACKEND)
+FLOW_ROUTE_INPUTS = $(FLOW_DIR)/cts/inputs.sha flow/ldpc_dec/route.tcl flow/ldpc_dec/eco_drc.tcl $(FLOW_BACKEND)
 FLOW_FINAL_INPUTS = $(FLOW_DIR)/$(FLOW_FINAL_FROM)/inputs.sha flow/ldpc_dec/final.tcl scripts/gds_merge.py $(FLOW_BACKEND)
 
 define flow_stamp
@@ -98,21 +98,52 @@ $(FLOW_DIR)/route/$(FLOW_DESIGN).odb: $(FLOW_DIR)/route/inputs.sha
 route: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb
 
 # ECO
-# Slew, setup and hold repair on the extracted routed database, with the nets of touched
-# cells rerouted. The final stage takes it when FLOW_FINAL_FROM is eco. It is not in the
-# chain yet: its detailed routing stopped on a pin without access (DRT-1231), and the whole
-# reroute that followed in the same session ended with 3,433 violations.
-FLOW_FINAL_FROM ?= route
-FLOW_ECO_INPUTS = $(FLOW_DIR)/route/inputs.sha flow/ldpc_dec/extract.tcl flow/ldpc_dec/eco.tcl $(FLOW_BACKEND)
+# Slew, setup and hold repair on the extracted routed database, then detailed routing of
+# the changed nets in a session of its own. A routing run that stops on a pin without an
+# access point (DRT-1231, code 3) has added that pin's net to reroute_nets.txt, and the
+# session runs again from the placed database, at most FLOW_ECO_ROUTE_RUNS times.
+FLOW_FINAL_FROM ?= eco
+FLOW_ECO_ROUTE_RUNS ?= 4
+FLOW_ECO_INPUTS = $(FLOW_DIR)/route/inputs.sha flow/ldpc_dec/extract.tcl flow/ldpc_dec/eco.tcl \
+	flow/ldpc_dec/eco_route.tcl flow/ldpc_dec/eco_drc.tcl $(FLOW_BACKEND)
 $(FLOW_DIR)/eco/inputs.sha: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb FORCE
 	$(call flow_stamp,eco,$(FLOW_ECO_INPUTS),)
 
-$(FLOW_DIR)/eco/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco/inputs.sha
+$(FLOW_DIR)/eco/eco_placed.odb: $(FLOW_DIR)/eco/inputs.sha
 	$(call flow_run,eco,FLOW_INPUT_DB=$(FLOW_DIR)/route/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/extract.tcl)
 	@mv $(FLOW_DIR)/eco/eco.log $(FLOW_DIR)/eco/extract.log
 	$(call flow_run,eco,FLOW_INPUT_DB=$(FLOW_DIR)/route/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/eco.tcl)
+	@mv $(FLOW_DIR)/eco/eco.log $(FLOW_DIR)/eco/repair.log
+
+$(FLOW_DIR)/eco/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco/eco_placed.odb
+	@rm -f $(FLOW_DIR)/eco/reroute_nets.txt $(FLOW_DIR)/eco/route_*.log
+	@for run in $$(seq $(FLOW_ECO_ROUTE_RUNS)); do \
+		echo "flow: eco route, run $$run"; \
+		$(FLOW_ENV) FLOW_STAGE=eco FLOW_STAGE_DIR=$(FLOW_DIR)/eco $(FLOW_OPENROAD) flow/ldpc_dec/eco_route.tcl \
+			> $(FLOW_DIR)/eco/route_$$run.log 2>&1; \
+		status=$$?; \
+		[ $$status -eq 0 ] && exit 0; \
+		tail -n 30 $(FLOW_DIR)/eco/route_$$run.log; \
+		[ $$status -eq 3 ] || break; \
+	done; \
+	echo "flow: eco route failed, see $(FLOW_DIR)/eco/route_*.log"; exit 1
 
 eco: $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb
+
+# The check that ends the route and eco stages must stop on a report with one marker.
+.PHONY: check-route-fault
+check-route-fault:
+	@mkdir -p $(FLOW_DIR)/route_fault
+	@printf '  violation type: Short\n    srcs: net:n1 net:n2\n    bbox = ( 10, 10 ) - ( 10.02, 10.07 ) on Layer M2\n' \
+		> $(FLOW_DIR)/route_fault/route_drc.rpt
+	@echo 'source flow/ldpc_dec/eco_drc.tcl; route_drc_check $(FLOW_DIR)/route_fault/route_drc.rpt 1' \
+		> $(FLOW_DIR)/route_fault/check.tcl
+	@tclsh $(FLOW_DIR)/route_fault/check.tcl > $(FLOW_DIR)/route_fault/check.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "left 1 violations" $(FLOW_DIR)/route_fault/check.log; then \
+		echo "caught  one marker by route_drc_check: $$(head -n 1 $(FLOW_DIR)/route_fault/check.log)"; \
+	else \
+		echo "MISSED  one marker by route_drc_check, see $(FLOW_DIR)/route_fault/check.log"; exit 1; \
+	fi
 
 # FINAL
 # Fill, the final database, netlist and DEF, and the GDS merged with the cells' layouts.

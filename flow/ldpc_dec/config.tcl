@@ -46,3 +46,14 @@ set io_buffer BUFx2_ASAP7_75t_L
 
 # ROUTING
 set route_top_layer M7
+
+# TEST CONTROLS
+# Leaves drive clusters of scan enables, band and trunk buffers drive leaves. Slews
+# are in ps at the slow corner, the second being the target for placed estimates.
+set test_tree_leaf_cell BUFx6f_ASAP7_75t_R
+set test_tree_leaf_fanout 20
+set test_tree_leaf_radius 15.0      ;# um from the cluster's centroid
+set test_tree_branch_cell BUFx12f_ASAP7_75t_R
+set test_tree_branch_fanout 24
+set test_tree_branch_radius 40.0
+set test_tree_slews {320 260}

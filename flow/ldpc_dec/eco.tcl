@@ -5,10 +5,12 @@ source $::env(FLOW_ROOT)/flow/lib/clocks.tcl
 source $::env(FLOW_ROOT)/flow/lib/extract.tcl
 source $::env(FLOW_ROOT)/flow/ldpc_dec/backend.tcl
 
-# Margins of the repair on extracted parasitics, which match sign-off's within a few
-# picoseconds: setup and hold keep 5 ps, slew the same 20% as before routing.
-set eco_setup_margin 5
-set eco_hold_margin 5
+# Margins of the repair on extracted parasitics. The nets that the repair touches are
+# routed again afterwards, and on route-4 setup then read 40 ps worse than the repair's
+# own estimate (runs/eco_route.rst); hold reads 9 ps optimistic with both corners loaded
+# (runs/correlation.rst).
+set eco_setup_margin 15
+set eco_hold_margin 10
 set eco_slew_margin 20
 
 read_db [flow_env FLOW_INPUT_DB]
@@ -23,6 +25,10 @@ set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_cl
 # EXTRACTED TIMING
 # Slack is read from the routed wires, with the kit's extraction rules, from parasitics
 # written in a session of their own.
+# The port budgets take their reference register from the clock arrivals, so the
+# constraints are read again after the parasitics, and the parasitics once more.
+read_spef_all_corners $stage_dir/extracted.spef
+flow_read_sdc impl
 read_spef_all_corners $stage_dir/extracted.spef
 proc eco_timing_report {name} {
     flow_report $name {
@@ -47,8 +53,6 @@ global_route -congestion_iterations 50
 flow_mark "global route"
 
 # REPAIR
-# The nets of every cell that the repair adds, resizes or moves lose their wires and
-# are routed again.
 proc cell_state {} {
     set state [dict create]
     foreach inst [[flow_block] getInsts] {
@@ -62,7 +66,27 @@ proc cell_touched {before inst} {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     return [expr {![dict exists $before $name] || [dict get $before $name] ne $now}]
 }
+# A net is described by the pins on it and by the master, place and orientation of
+# their cells, so a pin swap or a removed buffer changes it as well as a new cell does.
+proc net_state {} {
+    set state [dict create]
+    foreach net [[flow_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set state [$net getName] [lsort $pins]
+    }
+    return $state
+}
 set before [cell_state]
+set nets_before [net_state]
 set groups [dict create]
 foreach inst [$block getInsts] {
     dict set groups [$inst getName] [$inst getGroup]
@@ -104,75 +128,27 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# REROUTED NETS
-# Detailed routing stopped with DRT-1231 (a pin with no access point) on a net that the
-# repair had not touched, beside a new cell. The nets of every cell within a micron of a
-# touched one, in its row and the rows next to it, are routed again as well.
-proc unroute {inst} {
-    set count 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
-    return $count
-}
-set rows [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach [dbu 1.0]
-set touched {}
+# CHANGED NETS
+# global_route -end_incremental takes up the wires of every net that the repair touched,
+# including nets where it only tried a move, and the routing session takes up whatever is
+# left on the changed nets. The list is kept in the database, so it travels with the
+# placement that it describes.
+set touched 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && [cell_touched $before $inst]} {
-        lappend touched $inst
+        incr touched
     }
 }
-set neighbours [dict create]
-foreach inst $touched {
-    set box [$inst getBBox]
-    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-        if {![dict exists $rows $y]} continue
-        foreach entry [dict get $rows $y] {
-            lassign $entry x0 x1 other
-            if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
-                dict set neighbours [$other getName] $other
-            }
-        }
+set changed {}
+dict for {name pins} [net_state] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        lappend changed $name
     }
 }
-set rerouted 0
-foreach inst [dict values $neighbours] {
-    incr rerouted [unroute $inst]
-}
+block_property eco_changed_nets $changed
 global_route -end_incremental
-flow_mark "repair ([llength $touched] cells touched, [dict size $neighbours] cells near them, $rerouted nets unrouted)"
+flow_mark "repair ($touched cells touched, [llength $changed] nets changed)"
 
-# DETAILED ROUTE
-# If routing of the touched nets still stops on a pin without access, every signal wire
-# is taken up and the whole design is routed again on the guides.
-if {[catch {detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1} message]} {
-    puts "flow: detailed route stopped ($message), every signal net is routed again"
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-    puts "flow: $rerouted nets unrouted"
-    detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
-}
-flow_mark "detailed route"
-check_antennas -report_file $stage_dir/antenna.rpt
-flow_report route {
-    report_design_area
-    report_cell_usage
-}
-flow_save $design.odb
+# New nets are timed on the repair's own estimates until the design is routed again.
+eco_timing_report timing_repaired
+flow_save eco_placed.odb

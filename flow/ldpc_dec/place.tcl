@@ -1,4 +1,5 @@
 source $::env(FLOW_ROOT)/flow/ldpc_dec/setup.tcl
+source $::env(FLOW_ROOT)/flow/lib/test_tree.tcl
 
 read_db [flow_env FLOW_INPUT_DB]
 flow_dont_use
@@ -29,6 +30,18 @@ set lengths [scan_stitch $chains $io_buffer $scan_out_gate scan_en]
 remove_unloaded_ties
 flow_mark "scan stitching"
 
+# TEST CONTROL TREES
+# Built once the flops have their places and the chains are stitched. A tree built before
+# the timing-driven pass pulled the flops to its leaves and cost 37 ps of placed setup.
+set tree_settings [list $test_tree_leaf_cell $test_tree_leaf_fanout $test_tree_leaf_radius \
+    $test_tree_branch_cell $test_tree_branch_fanout $test_tree_branch_radius]
+set trees {}
+foreach port {scan_en test_mode} {
+    lappend trees $port {*}[test_tree $port {} {*}$tree_settings]
+    test_tree_hold $port 1
+}
+flow_mark "test control trees"
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
@@ -37,6 +50,11 @@ repair_design
 repair_tie_fanout -separation 2 [lindex $synth_tie_low 0]/[lindex $synth_tie_low 1]
 repair_tie_fanout -separation 2 [lindex $synth_tie_high 0]/[lindex $synth_tie_high 1]
 set adopted [slice_adopt]
+# The hold ends here, so the slew repair after the clock tree and after routing can
+# still buffer a tree net that routes long.
+foreach port {scan_en test_mode} {
+    test_tree_hold $port 0
+}
 flow_mark "repair_design"
 
 # LEGALIZATION
@@ -67,10 +85,14 @@ flow_report setup {
 }
 flow_report place {
     puts "scan chains (chain length): $lengths"
+    puts "test control trees (port, loads, buffers): $trees"
     puts "lane registers pulled into bands: $pulled, mean move [format %.1f $pull_distance] um"
     puts "cells joined to lane bands: $adopted"
     report_design_area
     report_cell_usage
+}
+flow_report test_tree {
+    test_tree_report {scan_en test_mode} {*}$test_tree_slews
 }
 flow_mark "reports"
 flow_save $design.odb

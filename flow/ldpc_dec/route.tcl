@@ -58,6 +58,8 @@ if {!$resume} {
 # DETAILED ROUTE
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 flow_mark "detailed route"
+source $::env(FLOW_ROOT)/flow/ldpc_dec/eco_drc.tcl
+route_drc_check $stage_dir/route_drc.rpt [detailed_route_num_drvs]
 check_antennas -report_file $stage_dir/antenna.rpt
 flow_report route {
     report_design_area
