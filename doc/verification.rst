@@ -325,12 +325,15 @@ register-port reset check covers the request held only inside ``rst_reg_n``.
    * - draw
      - first draw, RTL ``d07fa14``
      - bench ``dae8072``, RTL ``381f50e``
+     - bench ``462d31c``, RTL ``520d5a0``
      - bar
    * - all modules
      - 21 of 30
      - 28 of 30
+     - 28 of 30
      - 26
    * - control logic
+     - 17 of 20
      - 17 of 20
      - 17 of 20
      - 14
@@ -366,15 +369,37 @@ register-port reset check covers the request held only inside ``rst_reg_n``.
 Each of these was first checked one at a time on a build of the mutated netlist, and the
 sign-off run confirmed the runs named above.
 
-Five mutants survive. We settle three of them by proof with ``make mutant-proofs``
-(``formal/mutants``). Each job runs the original and the mutated module side by side on
-shared inputs and asserts that every output of the module is equal. Reset is assumed in the
-first cycle, and every flop is assumed equal to its partner in that cycle, so both copies start
-from one power-up state. The job fails if Yosys drops any of these pairings. The flops outside
-a short list per mutant are also asserted equal on every cycle, which serves as the induction
-invariant. ``make mutant-proofs-fault`` runs the same scripts on a slot counter that stops at
-13 and passes only if that job fails with a counterexample (it fails on a flop pair after
-20 steps).
+The draw on RTL ``520d5a0`` leaves five survivors. None of them changes a port of
+``ldpc_dec`` as far as we can tell, so no bench run can catch them, and we settle them by
+proof with ``make mutant-proofs`` (``formal/mutants``) instead. A job is named after the
+number of its mutant in the sign-off's ``mutants.csv``. It runs the original and the mutated
+module side by side on shared inputs and asserts that every output of the module is equal.
+Reset is assumed in the first cycle, and every flop is assumed equal to its partner in that
+cycle, so both copies start from one power-up state. The flops outside a short list per
+mutant are also asserted equal on every cycle, which serves as the induction invariant.
+
+The job stops if Yosys drops a pairing, or if the start-state assumption has been folded to a
+constant. The second happens when an opt pass runs ahead of the pairing, because the pairs
+are still undriven at that point, and the job would then compare two unrelated start states.
+Arrays that Yosys keeps as memories are mapped to flops with ``memory_collect`` and
+``memory_map`` before the pairing, since ``memory`` itself runs ``opt_clean``. Three targets
+show that the scripts can fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - damaged case
+     - expected
+   * - ``make mutant-proofs-fault``
+     - slot counter that stops at 13
+     - counterexample on a flop pair after 20 steps
+   * - ``make mutant-proofs-fold-fault``
+     - m22 with ``opt_clean`` ahead of the pairing
+     - job stopped, assumption folded
+   * - ``make mutant-proofs-contract-fault``
+     - queue contract that never counts a load of entry 3
+     - induction fails
 
 .. list-table::
    :header-rows: 1
@@ -385,18 +410,22 @@ invariant. ``make mutant-proofs-fault`` runs the same scripts on a slot counter 
    * - 10 (``fe_norm``, ``square_step == 3'd6`` compared with 7)
      - ``fe_norm``, smtbmc yices, induction depth 4
      - proved, with no limit on vector spacing
-   * - 20 (``frame_seq``, slot counter stops at 14)
+   * - 22 (``frame_seq``, slot counter stops at 14)
      - ``frame_seq``, abc pdr
      - proved
    * - 90 (``reg_file``, ``table_wait`` set by a dropped access)
      - ``reg_file``, abc pdr, two port contracts assumed
      - proved, contracts proved separately
    * - 103 (``frame_seq``, ``load_start`` stuck at 1)
-     - ``frame_seq``
-     - not settled
-   * - 108 (``dec_ctrl``, ``iterations_done`` loaded outside ``running``)
-     - ``dec_ctrl``
-     - not settled
+     - ``frame_seq``, abc pdr
+     - not settled, counterexample at ``load_start``
+   * - 104 (``dec_ctrl``, message queue entries not loaded in reset)
+     - ``dec_ctrl`` with one lane, smtbmc yices, induction depth 2, queue contract assumed
+     - proved, contract proved separately
+
+Mutant 22 is the slot-counter mutant that was numbered 20 in the earlier draw. Mutant 108 of
+that draw (``iterations_done`` loaded outside ``running``) is no longer drawn, and its job has
+been removed.
 
 - 10: the extra step 7 adds only zero squares to ``norm``, and ``norm`` is cleared at step 3
   before it is used again. The invariant states that the two step counters are equal or 0
@@ -406,18 +435,50 @@ invariant. ``make mutant-proofs-fault`` runs the same scripts on a slot counter 
   ``table_done`` comes only for an outstanding table request. The first is proved on
   ``reg_port``. The second is proved on ``dec_ctrl`` under the rule of one request at a time,
   and that rule is proved on the original ``reg_file`` within the same job.
-- 103 and 108 differ at the outputs of their own modules. Their equivalence depends on the
-  enclosing block: the degree-one memory and the lanes' use of ``l1`` for 103, and the status
-  beat in ``dec_out`` and the frame order for 108. We have not built that proof, so both jobs
-  fail and ``make mutant-proofs`` fails. The argument for these two (the degree-one memory is
-  read in every free cycle of the load, each time at the word about to be written, for 103,
-  and ``iterations_done`` is loaded with the same values whenever the pipeline is drained,
-  for 108) is unchecked. The 108 job fails in its first cycle, most likely because arrays
-  that Yosys keeps as memories in ``dec_ctrl`` are not paired, so its result says nothing
-  about equivalence.
+- 104: the reset term of ``msg_load`` only opens the clock gates of the message queue entries
+  during reset, in ``dec_ctrl`` and in every lane. The entries have no reset, and an entry is
+  selected only between the read pointer and the write pointer, which are reset, so every
+  entry is written before it is read. ``msg_load`` differs at the output of ``dec_ctrl``, so
+  the job (``miter_dec_lane.sv``) takes each copy of ``dec_ctrl`` together with one lane,
+  wired as in ``dec_core``, with the lane's data inputs free and shared. It asserts that both
+  lane outputs and every ``dec_ctrl`` output other than ``msg_load`` are equal, and
+  ``msg_load`` as well outside reset. One lane stands for all of them, because every lane
+  takes the same controls and only its own data. ``msg_load`` reaches nothing else in
+  ``dec_core``, so the shifter and the memories see equal inputs in both copies.
 
-The draw follows the text of each expression. Between the two runs only mutant 23 moved,
-because its line in ``smp_in`` changed, and the new mutant 23 is caught.
+  The job assumes a contract of the original ``dec_ctrl``. An entry is selected only after it
+  has been loaded since the last reset, outside reset and with ``lanes_enable`` high. With
+  that, a loaded entry is asserted equal in both copies, and the induction closes at depth 2.
+  The job ``msg_queue`` proves the contract by induction on three invariants.
+
+  * At most one of ``idle``, ``running`` and ``unloading`` is set.
+  * The pipeline is empty unless ``running`` is set, so every load comes with the lanes
+    enabled.
+  * Either every entry has been loaded, or the ``msg_count`` entries from ``msg_rptr`` on
+    have been loaded, with ``msg_count`` below 10 and ``msg_wptr`` equal to ``msg_rptr`` plus
+    ``msg_count`` modulo 10.
+
+  The m104 job takes about 4.5 minutes, most of it in building the model. The same miter
+  under abc pdr without the contract was still undecided after 20 minutes.
+- 103: ``load_start`` is an output of ``frame_seq``, so the job fails at that level, and the
+  proof at the enclosing block has not been built. With ``load_start`` held at 1,
+  ``read_pending`` in ``fe_pack`` stays set, and the degree-one memory is read in every free
+  cycle of the load instead of once after each write. Every read in the load is at the word
+  about to be written, and reads do not change the macros, so every word written is the same.
+  From the RTL, one more read comes in the cycle after the last write, at word 0, where the
+  original reads nothing. It loads the read register of ``deg1_mem`` with word 0 one cycle
+  before the decoder's own first read of that word, and the lanes take ``l1`` only two cycles
+  after that read. This argument is unchecked. A proof needs ``frame_seq``, ``fe_pack`` and
+  ``deg1_mem`` in both copies, a memory model that tracks one symbolic address, ``dec_ctrl``
+  for the times at which the lanes take ``l1``, and a contract that the load phase starts only
+  while ``dec_ctrl`` is idle.
+
+``make mutant-proofs`` fails while 103 is not settled.
+
+The draw follows the text of each expression. Between the runs on ``381f50e`` and ``520d5a0``
+the slot-counter mutant moved from 20 to 22, mutant 104 is new and 108 is gone. The bench is
+unchanged. In the sign-off run on ``520d5a0`` it counted 38.9 s of RTL simulation for the ten
+runs, against 40 s, which leaves no room for another run of the present length.
 
 Not checked
 -----------

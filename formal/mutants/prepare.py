@@ -19,7 +19,7 @@ MUTANTS = {
         "edits": [(39, "square_step == 3'd6", "square_step == 3'd7")],
         "differ": ["square_step", "norm"],
     },
-    "20": {
+    "22": {
         "file": "rtl/frame_seq.sv",
         "module": "frame_seq",
         "edits": [(114, "slot != 4'd15", "{slot[3:1], ~slot[0]} != 4'd15")],
@@ -42,16 +42,11 @@ MUTANTS = {
             (73, "end", "end\n\n  assign load_start = 1'b1;"),
         ],
     },
-    "108": {
+    "104": {
         "file": "rtl/dec_ctrl.sv",
         "module": "dec_ctrl",
-        # Only the iterations_done load leaves the if (running) branch.
-        "edits": [
-            (680, "iterations_done <= failed ? code_iteration : iterations;", ""),
-            (682, "end", "end\n      if (1'b1) begin\n        if (drained) begin\n"
-                         "          iterations_done <= failed ? code_iteration : iterations;\n"
-                         "        end\n      end"),
-        ],
+        "edits": [(520, " || rst;", ";")],
+        "differ": ["g_ctrl.u_dec_ctrl.msg_indexes", "g_ctrl.u_dec_ctrl.msg_fields", "u_lane.msg_queue"],
     },
     # not equivalent: the slot counter stops at 13, so oct_start never comes
     "fault": {
@@ -151,12 +146,14 @@ def pair_state(sby_file, out_dir, differ):
     gold = []
     gate = []
     unpaired = []
+    unnamed = []
     for cell in module["cells"].values():
         if not re.match(r"\$(a|s|al)?(ff|dff)(sr)?(c)?e?$", cell["type"]):
             continue
         for bit in cell["connections"]["Q"]:
             named = bit_name(bit, "gold.") or bit_name(bit, "gate.")
             if named is None:
+                unnamed.extend(n for n in names.get(bit, []) if "gold." in n or "gate." in n)
                 continue
             name, index, width, offset = named
             copy, local = name.split(".", 1)
@@ -207,8 +204,8 @@ def pair_state(sby_file, out_dir, differ):
     (out_dir / "state_equal.ys").write_text("\n".join(lines) + "\n")
     (out_dir / "state_pairs.txt").write_text(
         "".join(f"{g[0]}[{g[1]}] {t[0]}[{t[1]}]\n" for g, t in zip(gold, gate))
-        + "".join(f"unpaired {name}\n" for name in sorted(set(unpaired))))
-    return bits, sorted(set(unpaired))
+        + "".join(f"unpaired {name}\n" for name in sorted(set(unpaired) | set(unnamed))))
+    return bits, sorted(set(unpaired) | set(unnamed))
 
 
 def main():

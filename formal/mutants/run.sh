@@ -5,12 +5,13 @@ cd "$(dirname "$0")"
 job=$1
 limit=$2
 mutant=${3:-}
+sby_file=${SBY_FILE:-$job.sby}
 out=../../build/formal/$job
 mkdir -p "$out"
 
 # MUTATED COPY AND STATE PAIRS
 if [ -n "$mutant" ]; then
-    if ! python3 prepare.py "$mutant" --sby "$job.sby" --out "$out" > "$out/prepare.log" 2>&1; then
+    if ! python3 prepare.py "$mutant" --sby "$sby_file" --out "$out" > "$out/prepare.log" 2>&1; then
         echo "$job: failed, mutant not prepared ($out/prepare.log)"
         exit 1
     fi
@@ -18,13 +19,24 @@ fi
 
 # PROOF
 start=$(date +%s)
-timeout "$limit" sby -f -d "$out/job" "$job.sby" > "$out/sby.log" 2>&1
+timeout "$limit" sby -f -d "$out/job" "$sby_file" > "$out/sby.log" 2>&1
 code=$?
 seconds=$(( $(date +%s) - start ))
 
 # A pairing that yosys turned into x would leave the start states unconstrained.
 if [ -n "$mutant" ] && grep -q "connect .u_state_equal\.g.* [0-9]*'x" "$out/job/model/design.il" 2>/dev/null; then
     echo "$job: failed, state pairing lost in $out/job/model/design.il"
+    exit 1
+fi
+
+# An opt pass ahead of the pairing folds the undriven comparison in state_equal to a constant.
+if [ -n "$mutant" ] && [ "$code" -eq 0 ] && [ ! -f "$out/job/model/design_prep.il" ]; then
+    echo "$job: failed, no design_prep.il to check the start-state assumption"
+    exit 1
+fi
+if [ -n "$mutant" ] && grep -A3 '^  attribute .src "state_equal\.sv' "$out/job/model/design_prep.il" 2>/dev/null \
+        | grep -A1 'cell .assume' | grep -q "connect .A 1'1"; then
+    echo "$job: failed, start-state assumption folded to a constant in $out/job/model/design_prep.il"
     exit 1
 fi
 
@@ -37,6 +49,9 @@ if [ "$code" -eq 124 ]; then
 elif [ "$code" -eq 0 ] && [[ "$done_line" == *"DONE (PASS, rc=0)"* ]]; then
     echo "$job: proved in ${seconds}s"
     exit 0
+elif [[ "$done_line" == *"UNKNOWN"* ]]; then
+    echo "$job: undecided after ${seconds}s, induction failed (${failed:-assertion}, ${trace:-no trace written})"
+    exit 1
 elif [[ "$done_line" == *"FAIL"* ]] || { [ -n "$failed" ] && [ -n "$trace" ]; }; then
     echo "$job: failed with a counterexample in ${seconds}s (${failed:-assertion}, ${trace:-no trace written})"
     exit 2
