@@ -16,9 +16,11 @@ set cts_tap_repeaters 3
 set cts_tap_passes 2
 set cts_buffer_move_min 20
 set cts_port_wire_max 60
-# Hold is repaired 15 ps past zero: the estimates read internal hold paths up to 9 ps
-# optimistic against the extraction, with both corners loaded (runs/correlation.rst).
-set hold_margin 15
+# Hold is repaired 10 ps past zero before routing. The estimates read internal hold paths
+# up to 9 ps optimistic against the extraction (runs/correlation.rst), but 15 ps left 3,046
+# endpoints to repair on global routes, over 40 minutes; the eco stage repairs the rest on
+# the extraction.
+set hold_margin 10
 
 # SCAN ORDER
 # Chains are reordered by clock arrival in buckets narrower than a flop's fast-corner
