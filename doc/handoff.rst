@@ -5,7 +5,8 @@ Hand-off views
 ``fakeram7_256x256`` and ``fakeram7_64x256``). The kit gives the macros LEF and Liberty but no
 layout, so they stay black boxes in every view that has geometry. A top level that places the
 block reads the views below, all written from the final database
-``build/flow/final/ldpc_dec.odb`` into ``build/handoff``.
+``build/flow/final/ldpc_dec.odb`` into ``build/handoff``. How the chip places and feeds the block
+is in :doc:`integration`.
 
 Views
 -----
@@ -15,7 +16,7 @@ Views
 
    * - file
      - contents
-     - corner
+     - corner or mode
      - written by
    * - ``ldpc_dec.gds``
      - layout, top cell ``ldpc_dec``, SRAMs as empty cells
@@ -26,29 +27,52 @@ Views
      - 
      - ``write_def``
    * - ``ldpc_dec.lef``
-     - abstract, supply pins ``VDD`` and ``VSS`` on M9
+     - abstract with the bounding box as ``SIZE``, obstructions over the L only, signal pins
+       on the edges, supply pins ``VDD`` and ``VSS`` on M9
      - 
-     - ``write_abstract_lef -bloat_occupied_layers``
+     - ``write_abstract_lef -bloat_occupied_layers``, obstructions cut back to the L
    * - ``ldpc_dec.v``
-     - gate-level netlist without taps
+     - netlist with every cell (taps and fillers too) and the supply connections, for LVS
      - 
-     - ``write_verilog``
-   * - ``ldpc_dec.sdc``
-     - constraints of mode ``func`` after the clock tree
-     - SS parasitics
+     - ``write_verilog -include_pwr_gnd``
+   * - ``ldpc_dec_sim.v``
+     - netlist without the physical-only cells, for simulation
+     - 
+     - ``write_verilog -remove_cells``
+   * - ``ldpc_dec_func.sdc``, ``ldpc_dec_shift.sdc``
+     - constraints after the clock tree
+     - ``func``, ``shift``, SS parasitics
      - ``write_sdc``
-   * - ``ldpc_dec_ss.lib``, ``ldpc_dec_ff.lib``
-     - timing models, libraries ``ldpc_dec_ss`` and ``ldpc_dec_ff``
-     - SS, FF
+   * - ``ldpc_dec_ss.lib``, ``ldpc_dec_ff.lib``, ``ldpc_dec_tt.lib``
+     - timing models, libraries ``ldpc_dec_ss``, ``ldpc_dec_ff`` and ``ldpc_dec_tt``
+     - SS, FF, TT in ``func``
      - ``write_timing_model``
-   * - ``ldpc_dec_ss.spef``, ``ldpc_dec_ff.spef``
+   * - ``ldpc_dec_ss.spef``, ``ldpc_dec_ff.spef``, ``ldpc_dec_tt.spef``
      - extracted parasitics
-     - SS, FF
+     - SS, FF, TT
      - ``extract_parasitics`` with ``rcx_patterns.rules``, ``write_spef``
+   * - ``flow/lib/slices.tcl``, ``scripts/check_slices.tcl``
+     - the slice script and its check, handed over as they are in the repository
+     - 
+     - 
 
 Every view comes from an OpenROAD session of its own (``flow/ldpc_dec/views.tcl``, selected by
 ``HANDOFF_VIEW``), and each file is written under a temporary name and moved into place. Logs
-are in ``build/handoff/log``.
+are in ``build/handoff/log``. A cell is physical-only when all of its pins are supplies, which
+covers the taps, the fillers and any decap. A cell with signal pins but no Liberty stops the
+netlist session.
+
+The abstract
+~~~~~~~~~~~~
+
+LEF has no L-shaped ``SIZE``, and the kit defines no ``OVERLAP`` layer that could draw one. The
+``SIZE`` is therefore the bounding box, and the notch is told apart by its obstructions:
+``write_abstract_lef`` obstructs the whole bounding box on every occupied layer, and the
+session replaces each of those rectangles with the L's two (the south arm below the notch and
+the west arm beside it). The notch then has no obstruction on any layer, which is the point: the
+chip places its privacy-amplification engine there. The SRAMs need no obstructions of their own,
+since the L is obstructed on every layer that their LEF obstructs (M1 to M4). The database keeps
+its own obstructions over the notch, which only the block's router reads.
 
 Making the views
 ----------------
@@ -58,14 +82,15 @@ Making the views
    make -k -j 2 handoff
    make handoff-lib HANDOFF_DB=path/to/other.odb HANDOFF_DIR=build/other
 
-``handoff`` writes all views and then runs ``handoff-check``. The single targets are
-``handoff-gds``, ``handoff-lef``, ``handoff-lib``, ``handoff-netlist``, ``handoff-spef`` and
-``handoff-sdc``. ``HANDOFF_THREADS`` (default 2) is the thread count of each session, so
-``-j 2`` stays within four threads. With ``-k`` a failing view does not stop the others.
+``handoff`` writes all views, runs the slice check on the same database and then runs
+``handoff-check``. The single targets are ``handoff-gds``, ``handoff-lef``, ``handoff-lib``,
+``handoff-netlist``, ``handoff-spef``, ``handoff-sdc`` (``handoff-sdc-func`` and
+``handoff-sdc-shift``) and ``handoff-slices``. ``HANDOFF_THREADS`` (default 2) is the thread count of
+each session, so ``-j 2`` stays within four threads. With ``-k`` a failing view does not stop
+the others.
 
-We timed each step on a copy of the placed database (68,335 instances), with two sessions at
-a time and two threads each. The placed database has no clock tree and no wiring, so these
-times are a lower bound for the final one.
+We timed each session on the final database of route-4 (signed off as signoff-5, 966,271
+instances with the fillers), two at a time with two threads each.
 
 .. list-table::
    :header-rows: 1
@@ -73,25 +98,35 @@ times are a lower bound for the final one.
    * - step
      - time
    * - DEF
-     - 1 s
-   * - GDS merge
-     - 4 s
+     - 6 s
    * - LEF
-     - 3 s
-   * - netlist
-     - 14 s
-   * - SDC
-     - 27 s
-   * - SS model (18 s of it reading the SDC)
-     - 40 s
-   * - FF model
-     - 42 s
-   * - all views, ``make -k -j 2 handoff``
-     - 73 s
-   * - ``handoff-check``
-     - 2 s
+     - 13 s
+   * - both netlists
+     - 28 s
+   * - SDC, each mode
+     - 51 to 58 s
+   * - SS, FF and TT models with their SPEF
+     - 113 to 122 s each
+   * - all views, ``make -k -j 2 handoff``, the check included
+     - 285 s
    * - ``handoff-faults``
-     - 11 s
+     - 211 s
+
+The slice script
+----------------
+
+``flow/lib/slices.tcl`` holds the lane bands (stored in the database as the property
+``slice_bands`` by the floorplan) and the procedures that move every register whose name
+contains ``g_lane[t].`` into band t. ``scripts/check_slices.tcl`` fails unless every such
+register, lane and shifter registers alike, lies inside its band, and unless every band holds
+at least one. On the block's database it is run as:
+
+.. code-block:: sh
+
+   make check-slices CHECK_DB=build/flow/final/ldpc_dec.odb FLOW_THREADS=2
+
+``make handoff`` runs the same check on ``HANDOFF_DB`` (log ``build/handoff/log/slices.log``).
+On the final database of route-4 it passed with 9,816 lane registers in 24 bands.
 
 GDS merge
 ---------
@@ -130,15 +165,23 @@ Timing views
 Each corner has its own session that loads only that corner's Liberty, the cells' and the
 macros'. With both corners loaded, OpenSTA gives the fast model the slow corner's
 clock-to-output. The session extracts the routed database, writes the SPEF, reads it back and
-writes the model. The kit has one set of extraction rules, so both SPEF files hold the same
+writes the model. The kit has one set of extraction rules, so the three SPEF files hold the same
 resistance and capacitance and differ only in the session that wrote them.
 
 The models are written from ``constraints/ldpc_dec.sdc`` in mode ``func`` with
 ``::clock_tree_built`` set and its ``set_driving_cell`` line taken out. ``write_timing_model``
 would otherwise count the driving cell of the clock port into every arc, which makes the top's
-hold look better than it is. The SDC view keeps the driving cell. Its port budgets refer to the
-register whose clock arrives nearest the mean (``-reference_pin``), chosen with the SS
-parasitics, so ``handoff-sdc`` runs after ``handoff-ss``.
+hold look better than it is. The SDC views keep the driving cell. Their port budgets refer to
+the register whose clock arrives nearest the mean (``-reference_pin``), chosen with the SS
+parasitics, so both ``handoff-sdc`` sessions run after ``handoff-ss``. Each sets ``::sdc_mode``
+before reading the constraints, so ``ldpc_dec_shift.sdc`` has both clocks at 10 ns and the test
+controls held at 1.
+
+The fakeram macros have a typical view only, which the constraints derate by 10% each way at
+every corner. In mode ``func`` no data port has a path that starts or ends at an SRAM: only
+``clk`` reaches them, at their clock pins. The models' port arcs therefore rest on the cells'
+own corners, and the SRAM estimate enters only the block's internal paths, which sign-off
+covers. The list is generated from the final database into :doc:`integration_tables`.
 
 A database without signal wiring gets no SPEF. Its models are then written from placement
 estimates, which the log states, and ``handoff-spef`` and ``handoff-check`` fail.
@@ -149,16 +192,28 @@ Checks
 ``handoff-check`` (``scripts/check_views.py``) fails unless every view listed above exists and
 is not empty, and unless the following hold:
 
-- each text view has its header lines (``MACRO ldpc_dec``, ``module ldpc_dec``, both
-  ``create_clock`` lines, ``library (ldpc_dec_ss)`` and ``cell ("ldpc_dec")``, ``*DESIGN`` and a
-  ``*D_NET`` in each SPEF)
+- each text view has its header lines (``MACRO ldpc_dec`` and ``OBS``, ``module ldpc_dec``,
+  both ``create_clock`` lines and a ``-reference_pin`` in each SDC, ``library (ldpc_dec_ss)`` and
+  ``cell ("ldpc_dec")``, ``*DESIGN`` and a ``*D_NET`` in each SPEF)
 - the GDS has exactly one top cell ``ldpc_dec``, whose bounding box is the DEF's die and whose
   outline on 235/0 is the DEF's ``DIEAREA`` polygon
 - the LEF's ``SIZE`` is the die's within 1 nm, and ``VDD`` and ``VSS`` are pins on M9 with
   ``USE POWER`` and ``USE GROUND``
+- the LEF has the DEF's pins, and every signal pin shape lies inside the L with one side on
+  one of its edges, on M4 for a vertical edge and M5 for a horizontal one
+- M1 to M9 are obstructed over the whole L, no layer is obstructed in the notch, and each
+  SRAM's footprint is obstructed on every layer that the SRAM's own LEF obstructs (this reads
+  the kit's LEF under ``FLOW_HOME``)
+- ``ldpc_dec.v`` holds exactly the DEF's instances, master by master, and connects ``VDD``
+- ``ldpc_dec_sim.v`` holds the same less every ``TAPCELL``, ``FILLER`` and ``DECAP`` cell, and
+  none of those
+- ``ldpc_dec_func.sdc`` has ``clk`` at 1 ns and ``clk_reg`` at 5 ns with ``scan_en`` and
+  ``test_mode`` held at 0, and ``ldpc_dec_shift.sdc`` has both clocks at 10 ns with both
+  controls held at 1
 
 ``make handoff-faults`` (``scripts/check_views.sh``) damages the DEF or a view in a copy and
-expects a failure that names the fault. On the placed database all eight faults were caught:
+expects a failure that names the fault. On the final database of route-4 all sixteen were
+caught:
 
 .. list-table::
    :header-rows: 1
@@ -190,15 +245,40 @@ expects a failure that names the fault. On the placed database all eight faults 
    * - ``VDD`` moved from M9 to M8 in the LEF
      - check
      - ``ldpc_dec.lef has no POWER pin VDD on M9``
+   * - ``clk`` moved 1 um into the die
+     - check
+     - ``pin clk M5 (175056,1000;175080,1300) does not lie on the die edge``
+   * - ``clk`` moved from M5 to M4
+     - check
+     - ``pin clk is on M4, the horizontal edges take M5``
+   * - the notch obstructed on M5
+     - check
+     - ``ldpc_dec.lef obstructs the notch on M5``
+   * - the west arm's obstruction left out on M7
+     - check
+     - ``ldpc_dec.lef leaves part of the L unobstructed on M7``
+   * - taps left out of the full netlist
+     - check
+     - ``ldpc_dec.v differs from the DEF in 1 masters, such as TAPCELL_ASAP7_75t_L (0 against 5325)``
+   * - a filler in the simulation netlist
+     - check
+     - ``ldpc_dec_sim.v has physical-only cells: ['FILLER_ASAP7_75t_R']``
+   * - shift SDC missing
+     - check
+     - ``ldpc_dec_shift.sdc was not written``
+   * - the func SDC in place of the shift one
+     - check
+     - ``ldpc_dec_shift.sdc has clk at 1000.0000 ps, mode shift needs 10000``
 
 Not checked
 -----------
 
-- ``make -j4 handoff HANDOFF_THREADS=2`` ran once on the final database of route-4 (run
-  signoff-5) in 147 s and wrote every view, the SPEF of each corner included, and
-  ``handoff-check`` passed on all 9. The step times above are still those of the placed
-  database. The Liberty models' arcs were not compared with the sign-off's timing.
-- sign-off's ``drc`` and ``lvs`` were not run on the merged GDS. The merge holds the GDS to the
-  DEF only by masters, instance counts, vias and die.
-- The models were not compared with flat timing of the block, and the abstract's pins were not
-  compared with the GDS.
+- The Liberty models' arcs were not compared with the sign-off's timing or with flat timing of
+  the block.
+- sign-off's ``drc`` and ``lvs`` were not run on the merged GDS of ``build/handoff``. The merge
+  holds the GDS to the DEF only by masters, instance counts, vias and die. ``ldpc_dec.v`` was
+  compared with the DEF by instance counts only, not by connectivity.
+- The abstract's pins were compared with the L's edges and the DEF's pin names, not with the
+  GDS's pin shapes.
+- The shift SDC was read back by the check for its clocks and case analysis only. Neither SDC
+  was read into a timer after writing.

@@ -91,5 +91,45 @@ copy_views no_supply_pins $design.lef
 sed '/^  PIN VDD$/,/^  END VDD$/s/LAYER M9 ;/LAYER M8 ;/' "$handoff/$design.lef" > "$folder/no_supply_pins/$design.lef"
 views no_supply_pins "has no POWER pin VDD on M9"
 
+# ABSTRACT
+# clk moved 1 um into the die, off the south edge.
+copy_views pin_off_edge $design.lef
+awk '/^  PIN clk$/ { pin = 1 } pin && /^ *RECT / { $3 += 1; $5 += 1; pin = 0; $0 = "        " $0 } { print }' \
+    "$handoff/$design.lef" > "$folder/pin_off_edge/$design.lef"
+views pin_off_edge "pin clk M5 .* does not lie on the die edge"
+
+copy_views pin_layer $design.lef
+sed '/^  PIN clk$/,/^  END clk$/s/LAYER M5 ;/LAYER M4 ;/' "$handoff/$design.lef" > "$folder/pin_layer/$design.lef"
+views pin_layer "pin clk is on M4, the horizontal edges take M5"
+
+# The notch obstructed on M5, as write_abstract_lef leaves it.
+copy_views notch_obstructed $design.lef
+awk '/^  OBS$/ { obs = 1 } obs && /^    LAYER M5 ;$/ { print; print "     RECT  182.412 142.29 356.184 275.94 ;"; next } { print }' \
+    "$handoff/$design.lef" > "$folder/notch_obstructed/$design.lef"
+views notch_obstructed "obstructs the notch on M5"
+
+# The west arm's obstruction dropped on M7.
+copy_views arm_open $design.lef
+awk '/^  OBS$/ { obs = 1 } obs && /^    LAYER/ { layer = $2 } obs && layer == "M7" && /RECT  0 142.29 / { next } { print }' \
+    "$handoff/$design.lef" > "$folder/arm_open/$design.lef"
+views arm_open "leaves part of the L unobstructed on M7"
+
+# NETLISTS
+copy_views no_taps $design.v
+grep -v '^ TAPCELL_' "$handoff/$design.v" > "$folder/no_taps/$design.v"
+views no_taps "$design.v differs from the DEF in 1 masters, such as TAPCELL_ASAP7_75t_L"
+
+copy_views filler_in_sim ${design}_sim.v
+sed 's/^endmodule$/ FILLER_ASAP7_75t_R FILLER_EXTRA ();\n&/' "$handoff/${design}_sim.v" > "$folder/filler_in_sim/${design}_sim.v"
+views filler_in_sim "${design}_sim.v has physical-only cells"
+
+# CONSTRAINTS
+copy_views no_shift_sdc ${design}_shift.sdc
+views no_shift_sdc "${design}_shift.sdc was not written"
+
+copy_views shift_as_func ${design}_shift.sdc
+ln -s "$(realpath "$handoff/${design}_func.sdc")" "$folder/shift_as_func/${design}_shift.sdc"
+views shift_as_func "${design}_shift.sdc has clk at 1000.0000 ps"
+
 echo "$passed caught, $failed missed"
 [ $failed -eq 0 ]
