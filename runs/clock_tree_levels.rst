@@ -24,21 +24,25 @@ Attempts
   and 20 ahead of the free registers. A step of ours took out every string of three or more
   (105 buffers) and put 8 back ahead of the free registers' root, until the free and gated
   means met (486 and 482 ps).
+- **Clones of the large gates only** (T2's placement, not committed). Only the six gates with
+  more than 100 registers are cloned (24 clones: the front end, the output packer, the
+  shifter and the memories' read and write gates), and the builder's strings are left as
+  they are.
 
 Results
 -------
 
-======================================  ==========  ==========  ==============
-clk at SS, placement estimates (ps)     route-4     T1          clones+strings
-======================================  ==========  ==========  ==============
-registers, min                          499         439         437
-registers, mean                         546         508         490
-registers, max                          616         569         626
-register skew                           117         130         189
-5% to 95% of registers                  524-586     467-531     456-548
-clock gates, mean                       456         431         399
-worst tree slew                         93          130         188
-======================================  ==========  ==========  ==============
+======================================  ==========  ==========  ==============  ============
+clk at SS, placement estimates (ps)     route-4     T1          clones+strings  large clones
+======================================  ==========  ==========  ==============  ============
+registers, min                          499         439         437             489
+registers, mean                         546         508         490             555
+registers, max                          616         569         626             588
+register skew                           117         130         189             98
+5% to 95% of registers                  524-586     467-531     456-548         517-575
+clock gates, mean                       456         431         399             474
+worst tree slew                         93          130         188             147
+======================================  ==========  ==========  ==============  ============
 
 One gate level took 38 ps off the mean and narrowed the bulk of the registers, but the
 insertion stays near 500 ps and the skew above 100 ps. The clones shortened the gated
@@ -47,7 +51,9 @@ subtrees to two levels (43 ps from a gate to its registers), yet the mean fell b
 the root buffer, then six levels to the gates), not below the gates. The clones' front-end
 registers came out late (611 to 626 ps for ``u_smp_in.samples`` and ``u_fe_oct``), and the
 eight buffers put back at one place had 188 ps of slew before legalization, so that variant
-widened the skew and was not kept. The flow builds T1's tree.
+widened the skew and was not kept. Cloning only the six large gates brought the skew under
+100 ps for the first time, but the builder answered with longer strings and the mean rose by
+47 ps, so it was not kept either. The flow builds T1's tree.
 
 Not done
 --------
