@@ -121,7 +121,23 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement -max_displacement {60 20}
+# A full lane slice can leave a new or grown cell without a site (DPL-0017 on the clean
+# run at 7d0a217). The changed cells other than registers then leave their slices and
+# are placed again with a wider window.
+if {[catch {detailed_placement -max_displacement {60 20}} message]} {
+    puts "flow: eco legalization failed ($message), changed cells leave their slices"
+    set released 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![cell_touched $before $inst] || [is_register $inst]} continue
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+            incr released
+        }
+    }
+    puts "flow: $released changed cells left their slices"
+    detailed_placement -max_displacement {150 60}
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
