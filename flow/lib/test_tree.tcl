@@ -107,7 +107,8 @@ proc test_tree_level {port level clusters master} {
         }
         set name ${port}_tree_${level}_$index
         incr index
-        set net [odb::dbNet_create $block $name]
+        # A net named as an instance reads back from SPEF as that instance's pins (STA-1652).
+        set net [odb::dbNet_create $block ${name}_net]
         set inst [odb::dbInst_create $block $master $name]
         [$inst findITerm Y] connect $net
         foreach item $cluster {
