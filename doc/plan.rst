@@ -438,9 +438,11 @@ to them at every corner.
      - 20 to 80 ps
      - the fakeram inputs' hold at FF (about 60 ps)
 
-A tree of this size on ASAP7 reaches about 300 ps with one gate level. With two levels
-(route-4) the builder needed 290 ps of delay buffers ahead of the free registers, insertion
-was 470 to 530 ps at SS and the skew 113 ps, and hold repair added 5,254 buffers.
+With two levels (route-4) the builder needed 290 ps of delay buffers ahead of the free
+registers, insertion was 470 to 530 ps at SS and the skew 113 ps, and hold repair added 5,254
+buffers. With one level (T3) the builder still strings delay buffers on both sides, the routed
+insertion is 602 ps at the latest register and the skew 162 ps at SS, and hold repair added
+14,561 buffers: the tree does not yet meet this budget (runs/clock_tree_levels.rst).
 
 Steps
 ~~~~~

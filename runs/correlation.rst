@@ -187,6 +187,35 @@ per-layer R and C does not reach. Two earlier fits read too optimistic at SS: th
 most likely lose R because the global router has far fewer vias than the detailed route,
 which is why the router's own via R is taken off in the fit that was kept.
 
+On the next build (T3)
+----------------------
+
+The clean run T3 used the fitted RC. ``make correlation`` on its global routes and on its
+routed database with its own extraction (the same rule set as sign-off, which read the same
+figures to the last digit) gave, in mode ``func``:
+
+=======  ================  ================  ================
+corner   global, setup     SPEF, setup       SPEF, sign-off
+=======  ================  ================  ================
+SS       -105.02 / -3648   -189.96 / -5762   -189.96 / -5762
+TT       +123.18           +127.90           +127.90
+FF       +192.45           +191.23           +191.23
+=======  ================  ================  ================
+
+=======  ============  ============  ===========  ===========
+corner   global hold   SPEF hold     global slew  SPEF slew
+=======  ============  ============  ===========  ===========
+SS       -10.59        -4.04         186          392
+TT       -18.68        -23.81        37           106
+FF       -31.78        -37.26        20           77
+=======  ============  ============  ===========  ===========
+
+Hold and the faster corners correlate within 7 ps, but setup at SS reads 85 ps optimistic on
+global routes. The fit came from route-4, whose lane block had room. T3's lane block held
+14,561 hold buffers after the tree (runs/closure_first.rst), and its detailed routes there run
+longer than the global routes, which no per-layer R and C can foresee. The fit should be made
+again on a run whose placement is close to the one it is used for.
+
 Commands
 --------
 

@@ -26,3 +26,7 @@ signoff_uninterrupted,route-4,route,-45,-3782,-6.9,0,0,38486,,clean clone of 03f
 eco_first,eco-2,eco,,,,,,,,route-4 repaired to +5.0 ps setup and hold; detailed routing stopped with DRT-1231
 eco_first,eco-3,eco,-47,-1990,-12.7,,3433,38523,,neighbours rerouted; DRT-1231 again; whole reroute in the same session stuck at 3433 violations; signoff-4
 signoff_uninterrupted,signoff-5,final,-45,-3767,-22.8,0,0,38486,,route-4 final from the routed database at d267c82; 24 passed; slack clocks electrical open
+closure_first,T1,route,-52,-1300,-58.3,0,,,,clean clone of a5e2d2a; one gate level and step_select copies; 10216 hold buffers after the tree; stopped during hold repair on global routes (3046 endpoints); figures at global route
+closure_first,T2,route,-78,-432,-50.8,0,,,,clean clone of f2e657c; hold margin 15 ps; 12508 hold buffers after the tree; stopped during hold repair on global routes (3310 endpoints); figures at global route
+closure_first,T3,route,-190,-5762,-37.3,0,0,,85146,clean clone of 7d0a217; 14561 hold buffers after the tree; routed clean in 69 min; eco stopped on DPL-0017; figures from the extraction of the routed design
+closure_first,T3-route,final,-190,-5762,-37.3,0,0,13164,85146,final stage and sign-off on T3's routed database; 24 passed; slack clocks electrical open; 392 slew pins

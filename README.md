@@ -8,44 +8,49 @@ layers, 24 lanes) for 1 to 500 iterations. Core decisions and a status word leav
 AXI4-Stream port. The block is hardened flat on ASAP7 at 1.0 GHz with nine fakeram7 macros in an
 L-shaped outline.
 
-![routed ldpc_dec](runs/route-4_layout.png)
+![routed ldpc_dec](runs/T3_route_layout.png)
 
-The picture is the routed design of run `route-4`, with its cells drawn by kind: the five
-message macros in the west arm, the 24 lane bands east of them, the front end above the
-macros, and the posterior and degree-one macros in the south arm. The north-east quarter is
-the notch for the neighbouring engine.
+The picture is the routed design of run `T3`, with its cells drawn by kind: the five message
+macros in the west arm, the 24 lane bands east of them, the front end above the macros, and the
+posterior and degree-one macros in the south arm. The north-east quarter is the notch for the
+neighbouring engine. The lane block is nearly full: 14,561 hold buffers after the clock tree
+went into it (runs/T3_route_density.png).
 
-**The block is not signed off.** `make signoff` has run end to end, without a stop, on a clean
-checkout of 02a8a7e (`signoff-3`: 24 checks pass; slack, clocks and electrical fail). The flow
-now holds a new clock tree, whose sign-off run is `signoff-5` (the same 24 pass and the same
-three fail), taken on the routed design of a clean run of that tree rather than from an empty
-build folder (runs/signoff_uninterrupted.rst). What failed is listed in `signoff/pending` with
-its figure, and below. The RTL is frozen at commit 381f50e (runs/rtl_freeze.rst): from here an
-RTL change needs a reason from a report, a review finding or a failing test.
+**The block is not signed off, and release 1.0 is not made.** The last clean build, run `T3`
+(`make signoff THREADS=7` in a fresh clone of 7d0a217 with an empty build folder), routed clean
+but stopped in its eco stage, whose legalization found no site for a changed cell in a full lane
+slice (DPL-0017). Its routed database was then signed off through the final stage
+(`make signoff FLOW_FINAL_FROM=route`, run `T3-route`): SIGNOFF OPEN, 24 checks pass, and slack,
+clocks and electrical are open. The eco stage was fixed for that stop at 0d21a60. What failed is
+listed in `signoff/pending` with its figure, and below (runs/closure_first.rst). The RTL was
+frozen at 381f50e and changed once since, at 520d5a0, for two reasons quoted from sign-off
+reports (runs/rtl_freeze.rst, doc/decoder.rst).
 
 ## Targets and results
 
-Figures that involve the fakeram macros rest on their typical-only timing views and are
-estimates.
+Figures are from run `T3-route` at 7d0a217 unless the row says otherwise. Figures that involve the
+fakeram macros rest on their typical-only timing views and are estimates.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | -45 ps at SS on 249 endpoints (dec_ctrl's step select into the lanes' extrinsic box-plus); +137 ps at TT, +191 ps at FF | runs/signoff_uninterrupted.rst, run signoff-5 |
-| hold | >= 0 at every corner | -22.8 ps at SS, -17.7 ps at TT, -13.5 ps at FF (19 endpoints), worst on scan input ports | run signoff-5 |
-| register clock | 5.0 ns, asynchronous | met; every crossing has its scheme (crossings, 8 of 8 items) | run signoff-5 |
+| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | -190 ps at SS on 244 endpoints (a lane's `r_last` into the posterior bank's write word, 104 ps of clock skew against it); +128 ps at TT, +191 ps at FF | sign-off slack, runs/closure_first.rst |
+| hold | >= 0 at every corner | -4.0 ps at SS, -23.8 ps at TT, -37.3 ps at FF (109 endpoints), worst on scan inputs in lane 18 | sign-off slack |
+| register clock | 5.0 ns, asynchronous | met; every crossing has its scheme (crossings, 8 of 8 items) | sign-off crossings |
 | cycles per core circulant per iteration | <= 2.4 | 2.13 (iteration_cycles 3,277 / 1,536) | bench workload run, sign-off goals |
-| 200-iteration frame | <= 800,000 cycles | 680,339 (41,324 + 195 x 3,277) | bench workload run, sign-off goals |
+| 200-iteration frame | <= 800,000 cycles | 680,339 (41,324 + 195 x 3,277) | bench workload run (5 iterations), sign-off goals |
 | first posterior return per layer | <= 13 cycles | assertion holds in every bench run; 5 in the cycle model | model/cycle_model.py, rtl/dec_ctrl.sv |
-| lanes | 24 to 32, nearest 48,000 cells | 24 (63,282 synthesized standard cells) | runs/lanes.rst, runs/rtl_freeze.rst |
-| utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 55.2% on the final design | scripts/check_floorplan.tcl, run signoff-5 |
-| SLVT share of cells | <= 28% | 0.5% (381 of 81,801 cells) | scripts/check_slvt.tcl, run signoff-5 |
-| lane and shifter registers in their bands | all, after routing | all 9,816 | scripts/check_slices.tcl, run signoff-5 |
+| lanes | 24 to 32, nearest 48,000 cells | 24 (63,535 synthesized standard cells) | runs/lanes.rst, doc/decoder.rst |
+| outline | die at most 98,300 um2 | 98,285 um2 (356.184 x 275.940 um), held at the frozen netlist's L | sign-off goals |
+| utilization of the L | 52% at the floorplan | 52.1% at the floorplan (an L core of 69,674 um2 against 69,831 um2 for 52%), 55.9% on the final design | floorplan report, scripts/check_floorplan.tcl |
+| SLVT share of cells | <= 28% | 0.2% (184 of 85,146 cells) | scripts/check_slvt.tcl |
+| lane and shifter registers in their bands | all, after routing | all 10,152 | scripts/check_slices.tcl |
 | signal layers | M1 to M7 | M2 to M7 used, nothing above | sign-off routing |
-| DRC, routing markers | 0 | 0 DRC violations (the deck on 202 of 1,008 windows), 0 router markers | run signoff-5 |
-| static IR drop per rail | <= 3% | 2.26% (15.8 mV) at 63.6 mW, fed at 56 VDD and 59 VSS points on the M9 pins; an estimate, since 48.5 mW of it is the SRAMs' stated power | run signoff-5 |
-| coverage | >= 90% of lines and branches | 100% and 100% (985 lines, 447 branches) | sign-off coverage |
+| DRC, routing markers | 0 | 0 DRC violations, 0 router markers | sign-off drc, routing |
+| static IR drop per rail | <= 3% | 2.37% (16.6 mV) at 69.1 mW; an estimate, since 48.5 mW of it is the SRAMs' stated power | sign-off ir, power |
+| slew and capacitance | Liberty and SDC limits | 392 pins over 0.32 ns at SS (worst 0.48 ns), 1 to 3 pins over capacitance | sign-off electrical |
+| coverage | >= 90% of lines and branches | 100% and 100% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
-| clock tree | skew and SRAM lead of the plan, clock slew 60 ps at TT | clk skew 105 ps (sign-off), 112.9 ps at SS (own check); SRAM lead 22 to 73 ps over the corners against 50 +- 30; clock-pin slew 63.5 ps at TT on 2 clk_reg flops; 11 port registers up to 64 ps from their mean against 50 | run signoff-5, make check-clocks |
+| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at TT; sign-off's port band 50 ps | clk skew 162 ps and insertion 602 ps at SS (own check); port registers up to 62 ps from their mean on 30 of 402; clock-pin slew 123 ps at TT on 15 pins | make check-clocks, sign-off clocks, runs/clock_tree_levels.rst |
 
 ## Status
 
@@ -53,27 +58,29 @@ Closed:
 - the specification (doc/plan.rst), the interface (doc/interface.rst) and the review table
   (doc/design_review.rst);
 - the bit-exact Python model, its test cases and the cycle model (doc/model.rst);
-- the full RTL at 24 lanes, frozen, with its self-checking testbench, 100% line and branch
-  coverage and the mutant bars, and proofs that three of the five surviving mutants are
-  equivalent;
-- the flow from synthesis to GDS: L-shaped floorplan, power grid with M9 supply pins, scan
-  stitched by location and reordered by clock arrival after the tree, lane slices, placement,
-  the clock tree with its trim, buffer places and SRAM tap strings, setup and hold repair,
-  global and detailed routing, fill, and the GDS merged by KLayout (fakeram macros as black boxes);
-- the project's own checks on the final design: slices, SLVT, utilization, scan chains traced
-  and shifted in gate-level simulation, a four-state reset run (`make signoff-own`);
-- the hand-off views (`make handoff`, doc/handoff.rst), written once from the final database of
-  route-4 and passed by their own check.
+- the RTL at 24 lanes with every lane register behind one clock gate and a step-select copy in
+  each lane, its self-checking testbench, 100% line and branch coverage and the mutant bars, and
+  proofs that four of the five surviving mutants change no output;
+- the flow from synthesis to GDS on committed files, with the outline held at 98,285 um2, the
+  wire RC fitted to an extraction (runs/correlation.rst), a scan-enable tree planned from the
+  floorplan (runs/test_tree.rst), and an eco stage that repairs on the extraction and routes in a
+  session of its own (runs/eco_route.rst); route and eco stop on any routing violation;
+- the project's own checks on the final design (`make signoff-own`): slices, SLVT, utilization,
+  chains traced and shifted in gate-level simulation and a four-state reset pass;
+- the hand-off views and their check (`make handoff`, doc/handoff.rst), and the integration
+  notes (doc/integration.rst) with their tables generated from `T3-route`;
+- CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 985 s at 7d0a217.
 
 Open (each with its figure in `signoff/pending`):
-- setup at SS (-45 ps) and hold at every corner (-22.8 ps at SS) after routing. The eco
-  stage repairs both on the extracted routed design, but its detailed routing stopped on a
-  pin without access and a whole reroute did not converge, so it is not in the chain
-  (runs/eco_first.rst);
-- slew over the 0.32 ns limit on 304 pins at SS, mostly scan-enable pins in the lanes;
-- the clock tree: clk register skew 113 ps at SS, 11 port registers outside the 50 ps band,
-  and 63.5 to 68.4 ps of clock slew at TT on a few pins against 60;
-- mutants 103 and 108 are not settled by proof (`make mutant-proofs`, doc/verification.rst);
+- the clock tree: the builder's tree misses the plan's budget, and the skew between a lane's
+  entry gates grows from SS to FF, so the chains ordered at SS are short at FF and hold repair
+  added 14,561 buffers that filled the lane block (runs/clock_tree_levels.rst,
+  runs/closure_first.rst);
+- setup at SS (-190 ps), hold at every corner (-37 ps at FF) and slew on 392 pins, which follow
+  from the tree and the crowded lane block;
+- no clean build has run end to end with the eco stage in the chain: its first run stopped on
+  DPL-0017, and the fixed stage was run on T3's routed database only (run `T3b`);
+- mutant 103 is not settled (`make mutant-proofs`, doc/verification.rst);
 - the front end's gain-over-norm scaling leaves an error floor at 1.0 dB (doc/design_review.rst,
   R6).
 
@@ -92,11 +99,13 @@ No kit file is copied into the repository.
 | `make signoff` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails |
 | `make bench` | the top-level testbench on RTL with Verilator |
 | `make model-test cases cycles` | model unit tests, the case generator against the committed cases, the cycle model |
-| `make synth floorplan place cts route eco final` | the flow, each stage redone only when its inputs' content changes; eco repairs slew, setup and hold on the extracted routed design |
+| `make synth floorplan place cts route eco final` | the flow, each stage redone only when its inputs' content changes; eco repairs slew, setup and hold on the extracted routed design and routes the changed nets in a session of its own; route and eco stop on any routing violation (`make check-route-fault`) |
 | `make signoff-own` | slices, SLVT, utilization, chains, scan shift, four-state reset and clock tree on the final design |
-| `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in build/handoff |
+| `make handoff` | GDS, DEF, LEF, SS, TT and FF Liberty and SPEF, the full and the simulation netlist, SDC for func and shift, and the slice check, in build/handoff (doc/handoff.rst) |
+| `make integration-tables` | the layout figures of doc/integration.rst from a final database and its sign-off report |
+| `make correlation`, `make rc-fit` | the flow's timing against sign-off's, one corner a session, and the wire RC fitted to an extraction (runs/correlation.rst) |
 | `make flow-checks` | floorplan, scan, slice, SLVT and placed-design checks on the placed database |
-| `make mutant-proofs` | equivalence proofs of the mutants that the bench does not catch (fails while two are unsettled) |
+| `make mutant-proofs` | equivalence proofs of the mutants that the bench does not catch (fails while mutant 103 is unsettled) |
 
 `build/` holds every result and is not committed.
 
