@@ -27,3 +27,20 @@ held 80,437 standard cells (taps excluded) with a design area of 38,358 um2, mac
 The core is the L of 69,674 um2 at 55.1% utilization. A die-area goal for the outline can be
 set from these figures; the bench's coverage was 985 of 985 lines and 447 of 447 branches at
 freeze.
+
+Change after freeze (520d5a0)
+-----------------------------
+
+One RTL change was made after freeze, for two lines of signoff-5's reports, quoted in the
+commit and in doc/decoder.rst:
+
+- the clock report's 290 ps of delay buffers ahead of the free registers, which matched the edge
+  stack's second gate level: every lane register now sits behind exactly one gate on the free
+  clock, with the lane enable ANDed into the broadcast entry enables in ``dec_core``;
+- the worst setup path, from ``u_dec_ctrl.step_select`` into a lane's extrinsic stage: each lane
+  now loads its own copy of the register from ``step_next``.
+
+The ports see the same cycles: ``make bench`` passes every run with the same cycle counts, and
+sign-off's design, bench, coverage (989 of 989 lines, 449 of 449 branches) and mutants (28 of
+30, 17 of 20) checks pass. Synthesis gives 63,535 standard cells (15,054 flops, 928 clock
+gates). The outline stays at the frozen netlist's L, so the floorplan starts at 52.1%.
