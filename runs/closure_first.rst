@@ -51,8 +51,8 @@ Runs
        T3's routed database.
    * - T3b
      - 0d21a60 (eco.tcl only)
-     - T3's stages up to routing copied, the eco stage again with the fix for DPL-0017, then
-       final and sign-off.
+     - T3's stages up to routing copied, the eco stage again with the fix for DPL-0017. The
+       repair went through, and its routing stopped on DRT-1231 in all four runs.
 
 Timing of T3's routed design
 ----------------------------
@@ -120,9 +120,24 @@ better than the extraction, where on route-4 the fitted RC had come within 1.4 p
 made on route-4's wiring, and in T3 the crowded lane block routes longer than its global
 routes.
 
+The eco stage on T3's routed database (T3b)
+-------------------------------------------
+
+With the fix for DPL-0017, the repair went through: 499 changed cells left their full slices,
+979 cells were touched and 2,023 nets changed, and on the extraction with estimates for the new
+nets the repair read +15.5 ps of setup and +10.0 ps of hold. Its routing then stopped on
+DRT-1231 in each of the four runs that make allows, every time on another untouched pin whose
+net was added for the next run: a stack entry's D pin in lane 14, a shifter register's SI and
+two SE pins on nets of the scan-enable tree, ``scan_en_tree_leaf_776`` and
+``scan_en_tree_leaf_269``. The tree's nets carried the names of their buffers, which the SPEF
+reader took as pins of those buffers (STA-1652); they are named apart since 5413e90, but we
+have not shown that this is what the router tripped over. Adding one net a run does not
+converge here, so the eco stage has not yet finished on a design of this density.
+
 What is open
 ------------
 
 - A clock tree whose branches scale alike over the corners, built by us from the top (see
   runs/clock_tree_levels.rst), and a chain order that holds at FF as well as at SS.
-- The eco stage's own figures after routing (T3b) against sign-off's.
+- An eco routing that converges on a crowded design: a reroute of every net with a DRT-1231
+  pin found by a pin-access pass ahead of routing, instead of one net a run.

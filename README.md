@@ -21,7 +21,8 @@ went into it (runs/T3_route_density.png).
 but stopped in its eco stage, whose legalization found no site for a changed cell in a full lane
 slice (DPL-0017). Its routed database was then signed off through the final stage
 (`make signoff FLOW_FINAL_FROM=route`, run `T3-route`): SIGNOFF OPEN, 24 checks pass, and slack,
-clocks and electrical are open. The eco stage was fixed for that stop at 0d21a60. What failed is
+clocks and electrical are open. The eco stage was fixed for that stop at 0d21a60, and then
+stopped in its routing on T3's database (DRT-1231, run `T3b`). What failed is
 listed in `signoff/pending` with its figure, and below (runs/closure_first.rst). The RTL was
 frozen at 381f50e and changed once since, at 520d5a0, for two reasons quoted from sign-off
 reports (runs/rtl_freeze.rst, doc/decoder.rst).
@@ -69,7 +70,8 @@ Closed:
   chains traced and shifted in gate-level simulation and a four-state reset pass;
 - the hand-off views and their check (`make handoff`, doc/handoff.rst), and the integration
   notes (doc/integration.rst) with their tables generated from `T3-route`;
-- CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 985 s at 7d0a217.
+- CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 985 s at 7d0a217 and in 1,112 s at 6bc97af,
+  each in a fresh clone with an empty HOME.
 
 Open (each with its figure in `signoff/pending`):
 - the clock tree: the builder's tree misses the plan's budget, and the skew between a lane's
@@ -79,7 +81,8 @@ Open (each with its figure in `signoff/pending`):
 - setup at SS (-190 ps), hold at every corner (-37 ps at FF) and slew on 392 pins, which follow
   from the tree and the crowded lane block;
 - no clean build has run end to end with the eco stage in the chain: its first run stopped on
-  DPL-0017, and the fixed stage was run on T3's routed database only (run `T3b`);
+  DPL-0017, and with that fixed (run `T3b`, on T3's routed database) its routing stopped on
+  DRT-1231 in each of four runs, on another untouched pin every time;
 - mutant 103 is not settled (`make mutant-proofs`, doc/verification.rst);
 - the front end's gain-over-norm scaling leaves an error floor at 1.0 dB (doc/design_review.rst,
   R6).
