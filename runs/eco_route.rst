@@ -165,3 +165,14 @@ What was not checked
   routing again. It has not yet run at the end of a real route stage. Only the eco stage
   and the one-marker case have exercised it.
 - The comment above the changed-net list in ``eco.tcl`` was reworded after the run.
+
+On the clean run T3
+-------------------
+
+On T3's routed database (14,561 hold buffers after the tree, a nearly full lane block) the
+stage first stopped at its legalization (DPL-0017: a changed cell found no site in its full
+lane slice). With changed cells other than registers leaving their slices on that error
+(0d21a60), the repair went through (run T3b), but the routing stopped on DRT-1231 in each of
+the four runs that make allows, every time on another pin: a stack entry's D pin, a shifter
+register's SI pin and two SE pins on scan-enable tree nets. Adding one net a run does not
+converge on a design this dense (runs/closure_first.rst).
