@@ -99,11 +99,15 @@ route: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb
 
 # ECO
 # Slew, setup and hold repair on the extracted routed database, then detailed routing of
-# the changed nets in a session of its own. A routing run that stops on a pin without an
-# access point (DRT-1231, code 3) has added that pin's net to reroute_nets.txt, and the
-# session runs again from the placed database, at most FLOW_ECO_ROUTE_RUNS times.
+# the changed nets in a session of its own. The session also reroutes the nets whose old
+# wires end on a pin beside all of its access points. A routing run that still stops on a
+# pin without an access point (DRT-1231, code 3) has added that pin's net to
+# reroute_nets.txt, and the session runs again from the placed database, at most
+# FLOW_ECO_ROUTE_RUNS times. FLOW_ECO_REROUTE=signal routes every signal net again from
+# the global-route guides (about 70 minutes), for when the reruns do not settle.
 FLOW_FINAL_FROM ?= eco
 FLOW_ECO_ROUTE_RUNS ?= 4
+FLOW_ECO_REROUTE ?= changed
 FLOW_ECO_INPUTS = $(FLOW_DIR)/route/inputs.sha flow/ldpc_dec/extract.tcl flow/ldpc_dec/eco.tcl \
 	flow/ldpc_dec/eco_route.tcl flow/ldpc_dec/eco_drc.tcl $(FLOW_BACKEND)
 $(FLOW_DIR)/eco/inputs.sha: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb FORCE
@@ -119,7 +123,8 @@ $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco/eco_placed.odb
 	@rm -f $(FLOW_DIR)/eco/reroute_nets.txt $(FLOW_DIR)/eco/route_*.log
 	@for run in $$(seq $(FLOW_ECO_ROUTE_RUNS)); do \
 		echo "flow: eco route, run $$run"; \
-		$(FLOW_ENV) FLOW_STAGE=eco FLOW_STAGE_DIR=$(FLOW_DIR)/eco $(FLOW_OPENROAD) flow/ldpc_dec/eco_route.tcl \
+		$(FLOW_ENV) FLOW_STAGE=eco FLOW_STAGE_DIR=$(FLOW_DIR)/eco FLOW_ECO_REROUTE=$(FLOW_ECO_REROUTE) \
+			$(FLOW_OPENROAD) flow/ldpc_dec/eco_route.tcl \
 			> $(FLOW_DIR)/eco/route_$$run.log 2>&1; \
 		status=$$?; \
 		[ $$status -eq 0 ] && exit 0; \

@@ -176,3 +176,147 @@ lane slice). With changed cells other than registers leaving their slices on tha
 the four runs that make allows, every time on another pin: a stack entry's D pin, a shifter
 register's SI pin and two SE pins on scan-enable tree nets. Adding one net a run does not
 converge on a design this dense (runs/closure_first.rst).
+
+Pins beside their access points (T3b)
+-------------------------------------
+
+On T3b's placed database the eco routing stopped on DRT-1231 in all four runs, once in
+iteration 0 and three times in iteration 2, each time on an untouched pin of a net that kept
+its wires from the route stage. We looked at those four pins in ``eco_placed.odb`` and found
+the same picture each time. The net's old M2 wire ends on the pin exactly on a gcell line
+(the database's grid is 570 dbu, or 0.57 um, in both directions), and every access point of
+the pin lies on one side of that line:
+
+.. code-block:: text
+
+   pin                                                   wire ends on pin       access point
+   u_dec.g_lane[14].u_lane.g_entry[2].entry[7]_reg/D     195510, 195525 (M2)    195525 M2
+   u_dec.u_shifter.g_lane[17].rotated[2]_reg/SI          188649, 188670 (M2)    188577 M2
+   u_dec.g_lane[4].u_lane.g_msg[6].entry[2]_reg/SE       196641, 196650 (M2)    196641 M1
+   u_dec.u_dec_ctrl.g_unload[1].entry[3]_reg/SE          172701, 172710 (M2)    171729 M1
+
+195510, 188670, 196650 and 172710 are multiples of 570. The split ends appear to come from
+the route stage, which cuts its wires at the edges of its routing windows, and those edges
+lie on gcell lines. A window of the eco session whose edge falls on the same line then holds
+the wire end on the pin but none of the pin's access points, which is the case that
+``initNet_term_helper`` stops on. A run stops at the first window that meets such a pin, so
+each run named another one.
+
+Pre-pass
+~~~~~~~~
+
+``eco_route.tcl`` now walks every routed net before detailed routing. It decodes the wire,
+keeps the path points and via ends that lie on one of the net's own pin shapes on the same
+layer, and flags the pin when such an end sits on a gcell line and the pin's access points
+are not on both sides of it (or on it). The flagged nets are unrouted together with the
+changed ones, and each pin is written to ``stranded_pins.txt``. The pass takes about a
+minute, most of it for reading the database.
+
+Tcl sees only the preferred access points that the route stage saved
+(``dbITerm getPrefAccessPoints``). ``getAccessPoints`` and ``dbMPin getPinAccess`` return
+SWIG pointers to a map and to nested vectors that neither Tcl nor Python can index. The pass
+therefore takes the preferred point for the whole set, which can only add nets. It looks at
+wire ends on gcell lines only. A wire end elsewhere on a pin, away from every access point,
+would still stop the router, and the DRT-1231 rerun is kept for that case.
+
+.. code-block:: text
+
+   flow: 82 stranded pins found done at 86 s
+   flow: 82 nets unrouted (changed, 2105 listed) done at 86 s
+
+The 82 pins include the four above and are on 82 nets. 57 are flop pins (28 SI, 14 SE,
+14 D, 1 RESETN) and 25 are ``rd_out`` and ``wd_in`` pins of seven of the fakeram macros. The 2,023 changed nets
+had lost their wires already (2,762 nets of the placed database have none), so the session
+routed 2,844 nets.
+
+What did not work
+~~~~~~~~~~~~~~~~~
+
+- We first flagged every pin with a wire end outside the gcells of its preferred access
+  points. That flagged 84,849 pins on 47,081 nets, because the router connects to the other
+  access points of a pin as well. Only the ends on gcell lines matter.
+- ``pin_access`` run on its own took 655 s at 4 threads and found no pin without access
+  points (``#stdCellPinNoAp = 0``, ``#macroNoAp = 0``). The preferred points of the four
+  pins came out the same as the saved ones. The stage does not run it. ``detailed_route``
+  computes pin access again anyway (5 min 39 s at 8 threads), and the router keeps the
+  design that it read for ``pin_access``. We did not check whether that design would see the
+  wires taken up afterwards.
+
+Result
+~~~~~~
+
+The first run with the pre-pass finished. The violations went from 22,319 after iteration 0
+to 3,966, 2,883, 848, 450, 203, 111 and 53, then 42, 21 and 21 in the guide-tile iterations.
+The stubborn-tiles iteration ended at 0:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 02:32:04, elapsed time = 00:25:38, memory = 16068.21 (MB), peak = 17541.30 (MB)
+   flow: detailed route done at 2001 s
+   flow: peak memory 17.1 GB
+   flow: detailed route clean (0 violations in build/flow/eco/eco_drc.rpt)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Nets unrouted by the session
+     - Outcome
+     - Violations
+     - Time
+   * - T3b run 1 (7 threads)
+     - 0
+     - stop, DRT-1231 in iteration 0
+     - 
+     - not logged
+   * - T3b runs 2 to 4 (7 threads)
+     - 1, 2, 3
+     - stop, DRT-1231 in iteration 2
+     - 
+     - not logged
+   * - pre-pass (8 threads)
+     - 82
+     - finished after 12 iterations
+     - 0
+     - 33 min 36 s (router 25 min 38 s), 17.1 GB peak
+
+Fallback modes
+~~~~~~~~~~~~~~
+
+- A DRT-1231 stop still adds the pin's net to ``reroute_nets.txt`` and ends the session with
+  code 3. We exercised both branches with a stand-in ``detailed_route`` that raises
+  DRT-1231. ``mw_valid_reg/CLK`` ended with code 3 and added ``clknet_leaf_20_clk_regs``,
+  and ``mw_valid_reg/SI``, whose net the pre-pass had unrouted, stopped the session with an
+  error.
+- ``FLOW_ECO_REROUTE=signal`` takes up the wires of every signal net and routes from the
+  global-route guides. Clock nets (4,648 with wires) and the power grid keep theirs. On this
+  database it unroutes 79,475 nets. Every routed net has guides, and the 730 nets without
+  guides all have a single pin. The stage stops if a net that it unroutes has no guides.
+  The mode was run up to ``detailed_route`` only, so its routing is not checked.
+- Any other value of ``FLOW_ECO_REROUTE`` stops the stage.
+
+Commands
+~~~~~~~~
+
+.. code-block:: text
+
+   FLOW_ROOT=$PWD FLOW_LANES=24 FLOW_THREADS=8 FLOW_TIMING_DRIVEN=1 FLOW_ROUTE_RESUME=0 \
+     FLOW_STAGE=eco FLOW_STAGE_DIR=build/flow/eco \
+     openroad -no_init -no_splash -threads 8 -exit flow/ldpc_dec/eco_route.tcl
+                                                33 min 36 s, exit 0, 0 violations
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The stage ran by hand, not through ``make eco``. The make rule was only printed with
+  ``make -n``.
+- The routed database was not extracted, timed, taken through the final stage or signed
+  off.
+- We did not find out how many of the 82 nets would really have stopped the router.
+- The session's own access points were compared with the saved ones for the four pins only.
+- The pre-pass has no test case in the repository. It was shown to flag the four nets
+  that DRT-1231 named on T3b.
+- ``check_antennas`` found 0 net and 0 pin violations, and its report file was empty again.
+- The comment above the pre-pass in ``eco_route.tcl`` was reworded after the run. No code
+  line changed.
