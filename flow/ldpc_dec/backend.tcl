@@ -1,11 +1,22 @@
 # CLOCK TREE
 # Clock wires are estimated with the clock RC fitted to an extraction (flow/ldpc_dec/rc.tcl).
-# SRAM clock pins are tapped from the tree 50 ps ahead of the registers' mean arrival,
-# to give the read paths that time.
-set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# A gate drives at most 24 registers within 30 um, and is cloned where it has more. The
+# clk H-tree has three levels above clusters of 20 gates or leaf buffers, the clk_reg
+# H-tree two levels above its leaf buffers, and both have repeaters every 50 um at most. SRAM clock pins are tapped from the tree 50 ps ahead of the registers'
+# mean arrival, to give the read paths that time.
+set cts_gate_cluster 24
 set cts_cluster_size 20
-set cts_cluster_diameter 50
+set cts_cluster_diameter 30
+set cts_gate_sizes {{5 ICGx1_ASAP7_75t_R} {10 ICGx2_ASAP7_75t_R} {16 ICGx3_ASAP7_75t_R} {20 ICGx4_ASAP7_75t_R}
+    {24 ICGx5_ASAP7_75t_R}}
+set cts_gate_wire_per_load 8.0     ;# um of spread counted as one more register
+set cts_htree {levels 3 node_buffer BUFx16f_ASAP7_75t_L
+    tap_buffers {{4 BUFx6f_ASAP7_75t_L} {10 BUFx12f_ASAP7_75t_L} {24 BUFx16f_ASAP7_75t_L} {999 BUFx24_ASAP7_75t_L}}
+    cluster 20 cluster_diameter 30 cluster_buffer BUFx12f_ASAP7_75t_L}
+set cts_reg_htree {levels 2 node_buffer BUFx16f_ASAP7_75t_L
+    tap_buffers {{4 BUFx6f_ASAP7_75t_L} {10 BUFx12f_ASAP7_75t_L} {999 BUFx16f_ASAP7_75t_L}}
+    cluster 0 cluster_diameter 30 cluster_buffer BUFx12f_ASAP7_75t_L}
+set cts_segment 50
 # Leaves drive their 20 sinks with BUFx12f: with the builder's BUFx8, two clk_reg flops
 # saw 63.5 ps of clock-pin slew at TT (signoff-5), over the 60 ps limit.
 set cts_sink_buffer BUFx12f_ASAP7_75t_L
@@ -14,8 +25,6 @@ set cts_macro_buffer BUFx6f_ASAP7_75t_L
 set cts_tap_repeater BUFx12f_ASAP7_75t_L
 set cts_tap_repeaters 3
 set cts_tap_passes 2
-set cts_buffer_move_min 20
-set cts_port_wire_max 60
 # Hold is repaired 10 ps past zero before routing. The estimates read internal hold paths
 # up to 9 ps optimistic against the extraction (runs/correlation.rst), but 15 ps left 3,046
 # endpoints to repair on global routes, over 40 minutes; the eco stage repairs the rest on

@@ -1,5 +1,6 @@
 source $::env(FLOW_ROOT)/flow/ldpc_dec/setup.tcl
 source $::env(FLOW_ROOT)/flow/lib/clocks.tcl
+source $::env(FLOW_ROOT)/flow/lib/clock_tree.tcl
 source $::env(FLOW_ROOT)/flow/lib/scan_order.tcl
 source $::env(FLOW_ROOT)/flow/ldpc_dec/backend.tcl
 
@@ -10,9 +11,8 @@ flow_set_rc
 set block [flow_block]
 
 # SRAM CLOCK PINS
-# The tree builder would put the nine SRAMs on a macro tree of their own, with an
-# arrival unrelated to the registers'. Their clock pins are taken off before the tree
-# is built and tapped from it afterwards.
+# The SRAM clock pins are taken off before the tree is built and tapped from it
+# afterwards, at a planned lead on the registers.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -22,27 +22,17 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -sink_clustering_buffer $cts_sink_buffer \
-    -apply_ndr none
-flow_mark "clock tree"
-
-# BUFFER PLACES
-# The register clock's tree is small and split between two groups of registers 100 um
-# apart, so all its buffers follow their loads; in the core clock's tree only the leaves
-# do. A long wire from a clock port to its root buffer gets repeaters.
-set moves [relocate_leaf_buffers $cts_buffer_move_min]
-incr moves [relocate_tree_buffers clk_reg $cts_buffer_move_min 3]
-repair_clock_nets -max_wire_length $cts_port_wire_max
-flow_mark "buffer places ($moves moves)"
-
-# TREE TRIM
+set clones [clone_clock_gates $cts_gate_cluster $cts_cluster_diameter]
+set resized [size_clock_gates $cts_gate_sizes $cts_gate_wire_per_load]
+set clk_tree [build_htree clk [clock_tree_sinks clk $cts_sink_buffer $cts_cluster_size $cts_cluster_diameter] \
+    $cts_htree $cts_segment]
+set clk_reg_tree [build_htree clk_reg [clock_tree_sinks clk_reg $cts_sink_buffer $cts_cluster_size $cts_cluster_diameter] \
+    $cts_reg_htree $cts_segment]
 set ::clock_tree_built 1
 flow_read_sdc impl
 estimate_parasitics -placement
-set trim [trim_delay_buffers clk]
-flow_mark "tree trim"
+flow_mark "clock tree ($clones gate clones, $resized gates resized; branch lengths, repeaters and port\
+    repeaters: clk $clk_tree, clk_reg $clk_reg_tree)"
 
 # SRAM TAPS
 macro_clock_taps $macro_clocks $cts_tap_repeater $cts_macro_buffer $cts_tap_repeaters $cts_macro_lead $cts_tap_passes
@@ -61,7 +51,6 @@ slice_adopt
 detailed_placement -max_displacement {150 100}
 estimate_parasitics -placement
 flow_report clock_tree {
-    puts "delay buffers trimmed, ungated and gated register means before and after (ps): $trim"
     puts "scan chains reordered (chain buckets): $buckets, unloaded buffers removed: $removed"
     puts "SRAM clock taps (instance, tree net, arrival ps, registers' mean ps, lead ps):"
     foreach row [macro_tap_report $macro_clocks] {
