@@ -401,10 +401,23 @@ Clock tree
 one clock gate. The front end, the output packer, the memories' wrappers, ``dec_ctrl``'s
 stores and every lane register are gated once. Each lane has its own gate for the registers
 without an enable, and the lane enable is ANDed into the broadcast entry enables in
-``dec_core``, so no register sits behind two gates (:doc:`decoder`). The tree is built by
-OpenROAD's tree builder with BUFx16f at the root, BUFx4f to BUFx12f below and BUFx12f at the
-leaves, clusters of 20 sinks within 50 um, and the clock wires estimated with the clock RC
-fitted to an extraction (``flow/ldpc_dec/rc.tcl``) and routed on M4 to M7.
+``dec_core``, so no register sits behind two gates (:doc:`decoder`). The tree is our own
+(``flow/lib/clock_tree.tcl``), built on the placed design, and the clock wires are estimated
+with the clock RC fitted to an extraction (``flow/ldpc_dec/rc.tcl``) and routed on M4 to M7.
+
+- Every register sits exactly one cell below the tree. A gate with more than 24 registers, or
+  with registers spread over more than 30 um, is cloned, one clone for each cluster of its
+  registers, placed at the cluster and sized to its load (ICGx1 to ICGx5). Free registers get
+  a BUFx12f leaf buffer for each cluster of 20.
+- Gates and leaf buffers are gathered in clusters of 20 within 30 um, each with a BUFx12f.
+- An H-tree of three levels feeds the clusters. Each node, a BUFx16f, sits at the centroid of
+  its sinks and drives the four quarters that the centroid cuts its rectangle into. Every
+  branch of a level gets the same number of repeaters, enough that no wire runs more than
+  50 um, and so does the wire from the port to the root.
+- ``clk_reg`` gets an H-tree of two levels over its leaf buffers.
+
+Every register thus sees the same cells in the same order, and no delay buffers are needed to
+balance gated against free branches.
 
 Budget
 ~~~~~~
@@ -438,28 +451,23 @@ to them at every corner.
      - 20 to 80 ps
      - the fakeram inputs' hold at FF (about 60 ps)
 
-With two levels (route-4) the builder needed 290 ps of delay buffers ahead of the free
+With two levels (route-4) the tree builder needed 290 ps of delay buffers ahead of the free
 registers, insertion was 470 to 530 ps at SS and the skew 113 ps, and hold repair added 5,254
-buffers. With one level (T3) the builder still strings delay buffers on both sides, the routed
-insertion is 602 ps at the latest register and the skew 162 ps at SS, and hold repair added
-14,561 buffers: the tree does not yet meet this budget (runs/clock_tree_levels.rst).
+buffers. With one level (T3) the builder still strung delay buffers on both sides, the routed
+insertion was 602 ps at the latest register and the skew 162 ps at SS, and hold repair added
+14,561 buffers (runs/clock_tree_levels.rst). On the same placement, the tree above brings the
+registers' mean at SS to 375 ps and the tree stage's hold buffers to 8,041, on estimates. Its
+skew is still 172 ps, since the front end's registers come out about 100 ps after the lane
+block's, so it does not yet meet this budget (runs/clock_tree_own.rst).
 
 Steps
 ~~~~~
 
-Four steps of our own follow the builder.
+Two steps follow the tree.
 
-- Where the builder strings delay buffers ahead of the free registers to meet the gated
-  branches and overshoots, buffers are taken out of that string until the free registers'
-  mean arrival is nearest to the gated ones'.
-- The builder's branch points ignore the SRAMs, and legalization pushed buffers that landed on
-  one up to 120 um from their registers. Each leaf buffer is moved to the centre of its loads
-  before legalization, and so is every buffer of the small ``clk_reg`` tree, from the leaves
-  up. Long wires from the clock ports get repeaters.
 - The nine SRAM clock pins are taken off before the tree is built. Each then gets a buffer
-  beside it and a string of three repeaters from a driver in the tree of its own clock net,
-  the builder's delay buffers included, aiming at 50 ps ahead of the registers' mean, which
-  gives the read paths that time.
+  beside it and a string of three repeaters from a buffer in the tree of its own clock net,
+  aiming at 50 ps ahead of the registers' mean, which gives the read paths that time.
 - Every scan chain keeps its flops and is reordered by clock arrival, latest first, in buckets
   of 20 ps, so a shift never passes to a flop clocked later by more than a bucket and the
   chains need no hold buffers for the tree's skew.
