@@ -417,8 +417,10 @@ show that the scripts can fail.
      - ``reg_file``, abc pdr, two port contracts assumed
      - proved, contracts proved separately
    * - 103 (``frame_seq``, ``load_start`` stuck at 1)
-     - ``frame_seq``, abc pdr
-     - not settled, counterexample at ``load_start``
+     - ``frame_seq``, ``fe_pack`` and ``deg1_mem`` with one tracked store word, smtbmc yices,
+       induction depth 12, front-end, decoder and status contracts assumed
+     - not settled: proved under the contracts, decoder and status contracts proved
+       separately, front-end contract not proved
    * - 104 (``dec_ctrl``, message queue entries not loaded in reset)
      - ``dec_ctrl`` with one lane, smtbmc yices, induction depth 2, queue contract assumed
      - proved, contract proved separately
@@ -460,20 +462,100 @@ been removed.
 
   The m104 job takes about 4.5 minutes, most of it in building the model. The same miter
   under abc pdr without the contract was still undecided after 20 minutes.
-- 103: ``load_start`` is an output of ``frame_seq``, so the job fails at that level, and the
-  proof at the enclosing block has not been built. With ``load_start`` held at 1,
-  ``read_pending`` in ``fe_pack`` stays set, and the degree-one memory is read in every free
-  cycle of the load instead of once after each write. Every read in the load is at the word
-  about to be written, and reads do not change the macros, so every word written is the same.
-  From the RTL, one more read comes in the cycle after the last write, at word 0, where the
-  original reads nothing. It loads the read register of ``deg1_mem`` with word 0 one cycle
-  before the decoder's own first read of that word, and the lanes take ``l1`` only two cycles
-  after that read. This argument is unchecked. A proof needs ``frame_seq``, ``fe_pack`` and
-  ``deg1_mem`` in both copies, a memory model that tracks one symbolic address, ``dec_ctrl``
-  for the times at which the lanes take ``l1``, and a contract that the load phase starts only
-  while ``dec_ctrl`` is idle.
+- 103: with ``load_start`` held at 1, ``read_pending`` in ``fe_pack`` is set from the first
+  syndrome cycle on, and the degree-one store is read in every free cycle of the load phase
+  instead of once after each write. ``load_start`` is an output of ``frame_seq``, so the
+  comparison has to be made at the enclosing block. We went through the RTL for back-to-back
+  frames, a reset in the load phase, ``ENABLE`` low, stalls on both streams, register writes
+  during a load and ``scan_en`` high, and found no input sequence that changes a port of
+  ``ldpc_dec``. Every extra read is at the word about to be written, and a load write puts
+  back the syndrome bits it read, so both designs write the same words. The last extra read,
+  at word 0 in the cycle after the last write, reaches the macro in the first decode cycle,
+  one cycle ahead of the decoder's own first read. The lanes take ``l1`` only with
+  ``f_init``, two cycles or more after a decoder read, so a read register loaded by an extra
+  read or during a reset is never used. The argument rests on three contracts at the edge of
+  the three blocks.
 
-``make mutant-proofs`` fails while 103 is not settled.
+  * Front end: syndrome words come only in the syndrome phase. LLRs reach ``fe_pack`` only in
+    the load phase, from its ninth cycle on, never in two cycles in a row and never with
+    ``decode_start``. The original's first read of a load reaches ``signs`` in the sixth
+    cycle, and the first LLR of a frame comes more than 20 cycles after the first vector
+    take.
+  * Decoder: ``dec_ctrl`` leaves idle exactly when ``start`` is set, one cycle after
+    ``decode_start``. It reads the store only outside idle and sets ``f_init`` only two cycles
+    or more after a read of the same run.
+  * Status: the status beat is taken only while ``dec_ctrl`` is idle with no ``start``, so a
+    load phase never overlaps a run.
+
+  The m103 job (``m103_miter.sv``) holds both copies of ``frame_seq``, ``fe_pack`` on its gated
+  clock and ``deg1_mem``, wired as in ``ldpc_dec`` and ``dec_core``, with a reduced
+  ``dec_ctrl`` (``start``, ``idle`` and a read monitor) that obeys the decoder contract. Each
+  macro is replaced by ``m103_ram.sv``, which keeps only the word at an address chosen freely
+  and then held, and reads every other address and every idle cycle as a free value. The job
+  asserts that every ``frame_seq`` output but ``load_start`` and every ``fe_pack`` output that
+  leaves the block are equal, that the tracked word is equal in both copies, which covers
+  every write, and that ``l1`` is equal whenever ``f_init`` is set and the original's read
+  register holds the tracked word. The ten flops that the mutation changes are listed in
+  ``m103.differ``. ``run.sh`` still starts them equal but leaves them out of the tied
+  comparison. The induction closes at depth 12 with these invariants:
+
+  * ``dec_ctrl`` is idle with no ``start`` in the load phase, and a run lies in the decode
+    phase. ``decode_start`` and ``load_write`` come only in the load phase, and a load write
+    only when the address has not moved for 8 cycles.
+  * Every port request of the original is also one of the mutant's. An extra request is a
+    read while ``dec_ctrl`` is idle, and a run has no port requests.
+  * During a run, from one cycle after a decoder read, the read data agree, and from two
+    cycles after it the read registers agree.
+  * A read at the tracked address in the load phase carries the stored syndrome bits into the
+    read register and then into ``signs``. From the fifth cycle after the address moves to
+    the tracked word, ``signs`` holds them in both copies, so a load write there writes the
+    same word.
+
+  The decoder contract is proved on the original ``dec_ctrl`` by the job ``m103_decoder``,
+  with two invariants taken from ``msg_queue`` and five on ``init``, the pipeline and the read
+  monitor. The status contract is proved by the job ``m103_status`` on ``frame_seq``,
+  ``dec_ctrl`` and ``dec_out`` on its gated clock. Its invariants tie the unload counters of
+  ``dec_ctrl`` to the column count and the gearbox level of ``dec_out`` (three times the
+  columns equal the level plus eight times the beats), and mark a held last entry as the sent
+  status beat. That job assumes that ``decode_start`` comes only in the load phase, which m103
+  proves. Neither result in a cycle depends on the other job's assumption in the same cycle,
+  so there is no first cycle in which one of them fails.
+
+  The front-end contract rests on the count of LLRs in a frame (8 per vector, 1,536 vectors,
+  64 core and 224 degree-one words) and on the length of the syndrome phase, and has no job
+  yet, so 103 is not settled.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - run
+       - result
+     * - ``run.sh m103 900 103``, smtbmc yices, depth 12
+       - proved, 169 s to 243 s in three runs
+     * - ``run.sh m103_decoder 900``, smtbmc yices, depth 3
+       - proved in 1 s
+     * - ``run.sh m103_status 900``, smtbmc yices, depth 3
+       - proved in 1 s
+     * - an earlier m103 miter without the invariants, abc pdr
+       - undecided, timed out after 900 s
+     * - ``make mutant-proofs-m103-fault``, both decoder read rules dropped, base case only
+       - counterexample at step 6 on ``l1`` in 118 s
+     * - ``make mutant-proofs-m103-decoder-fault``, read monitor that misses the first read
+       - counterexample at step 4 in 2 s
+     * - ``make mutant-proofs-m103-status-fault``, ``decode_start`` in any phase
+       - counterexample on the run invariant in 1 s
+
+  In the m103 fault case a decoder read in the load phase loses the macro to the mutant's
+  extra read, so the lanes take different ``l1``. The first model build ran for 15 minutes
+  without finishing, because ``memory_map`` expanded ``fields`` of ``fe_pack`` into some
+  29,000 multiplexers per copy. The jobs read the RTL with ``--no-implicit-memories``, and the
+  build now takes about 30 s. The observed signals and the free read data are declared as
+  nets, and connected with ``-nounset``, since an undriven variable reads as a constant X and
+  ``connect -set`` would cut its aliases.
+
+Every job of ``make mutant-proofs`` proves, but the target still fails, because the m103 job
+rests on the front-end contract, which is listed in ``FORMAL_OPEN`` until a job of its own
+proves it. 103 stays not settled until then.
 
 The draw follows the text of each expression. Between the runs on ``381f50e`` and ``520d5a0``
 the slot-counter mutant moved from 20 to 22, mutant 104 is new and 108 is gone. The bench is

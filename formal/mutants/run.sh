@@ -17,6 +17,28 @@ if [ -n "$mutant" ]; then
     fi
 fi
 
+# FLOPS THE MUTATION CHANGES
+# A job may name such flops in <job>.differ (or DIFFER_FILE), one name a line as in
+# state_pairs.txt. Their pairs still start equal, but their tied comparison takes the gold flop
+# on both sides.
+differ_file=${DIFFER_FILE:-$job.differ}
+if [ -n "$mutant" ] && [ -f "$differ_file" ]; then
+    awk -v list="$differ_file" '
+        BEGIN { while ((getline name < list) > 0) if (name != "") differ[name] = 1 }
+        $1 == "connect" && $3 ~ /^u_state_equal\.gate_tied\[/ {
+            name = substr($4, 7)
+            sub(/\[[0-9]+\]$/, "", name)
+            if (name in differ) { sub(/^\\gate\./, "\\gold.", $4); count++ }
+        }
+        { print }
+        END { print count + 0 > "/dev/stderr" }' "$out/state_equal.ys" > "$out/state_equal.tmp" 2> "$out/differ.log"
+    if [ ! -s "$out/state_equal.tmp" ] || [ "$(cat "$out/differ.log")" = "0" ]; then
+        echo "$job: failed, no tied pair of $differ_file found in $out/state_equal.ys"
+        exit 1
+    fi
+    mv "$out/state_equal.tmp" "$out/state_equal.ys"
+fi
+
 # PROOF
 start=$(date +%s)
 timeout "$limit" sby -f -d "$out/job" "$sby_file" > "$out/sby.log" 2>&1
