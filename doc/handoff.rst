@@ -126,10 +126,9 @@ at least one. On the block's database it is run as:
    make check-slices CHECK_DB=build/flow/final/ldpc_dec.odb FLOW_THREADS=2
 
 ``make handoff`` runs the same check on ``HANDOFF_DB`` (log ``build/handoff/log/slices.log``).
-On the final database of route-4 it passed with 9,816 lane registers in 24 bands. The views
-were written again from the final database of ``T3-route`` (the routed database of the clean run
-at 7d0a217), where all 13 views and the slice check (10,152 lane registers in 24 bands)
-passed.
+On the final database of route-4 it passed with 9,816 lane registers in 24 bands. The views of
+release 1.0 were written from the final database of ``R1`` (the clean build of 49678bf); see
+runs/release.rst for their check.
 
 GDS merge
 ---------

@@ -199,9 +199,9 @@ Estimates and open items
   and static drop above are estimates.
 - Review finding R6 (:doc:`design_review`) is open: the front end's scaling of the LLRs by gain
   over norm is to be settled with the far end's coefficient convention before tape-out.
-- The block is not signed off. The tables come from run ``T3-route`` (the routed database of
-  the clean run at 7d0a217, through the final stage), whose sign-off leaves three checks open:
-  slack (setup -190 ps at SS, hold -37 ps at FF), electrical (392 pins over the 0.32 ns slew
-  limit at SS) and clocks (30 port registers up to 62 ps from their mean, clock-pin slew
-  123 ps at TT). ``signoff/pending`` lists them with their causes. Port budgets and insertion
-  delays in the tables will move when the clock tree is rebuilt.
+- The block is not signed off. The tables come from run ``R1``, the clean build of release 1.0,
+  whose sign-off leaves two checks open: slack (setup -21.4 ps at SS on 5 clock-gate enables)
+  and clocks (the sample input registers 59.2 ps from the clock's mean at SS, against a port
+  band of 50 ps). ``signoff/pending`` lists them with their causes. The port budgets and
+  insertion delays in the tables will move when the front end's branch of the clock tree is
+  brought in.

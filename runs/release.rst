@@ -1,0 +1,116 @@
+Release build R1
+================
+
+R1 is the clean build of ldpc_dec that release 1.0 rests on. It was run as a new checkout
+would run it: a fresh clone of 49678bf, an empty build folder and ``make signoff THREADS=10``.
+It is the first clean build that went through every stage, the eco stage included, and
+through sign-off. It is not signed off.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ldpc_dec (not signed off): 24 passed; failed: electrical, record; open: slack, clocks;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+- **electrical** passed every item (0 pins over the slew or capacitance limit at any corner).
+  It failed only because its pending row, written for T3-route, had nothing left to hold.
+  The row is removed.
+- **record** compared the figures with ``runs/signoff.csv``, which still held T3-route's. The
+  file was written again by a run of its own on the same build (``signoff run --record``).
+- **slack** is open on setup at SS only: -21.4 ps on 5 of 32,541 endpoints.
+- **clocks** is open on the port band at SS only: 59.2 ps against 50.
+
+The lock check is N/A because the build ran outside the project's usual place, where no
+locked limits sit beside the checkout. ``signoff lock`` passes in CI.
+
+The build
+---------
+
+==============================  ============  ===============================================
+stage                           time          result
+==============================  ============  ===============================================
+synthesis, floorplan, place     10 min        63,535 cells, core 267.3 um high, 52.1%
+clock tree                      5 min         570 gate clones, 8,002 hold buffers
+route, global and repair        9 min         0 overflow, 800,734 um, 930 hold buffers
+route, detailed                 20 min        0 violations, 18.2 GB
+eco, extraction and repair      4 min         +1.1 / +2.0 ps read, +17.7 / +10.0 ps after
+eco, routing                    14 min        82 nets with stranded pins, 0 violations
+final and GDS                   3 min         75,024 placed cells, 670,952 um of wire
+own scripts                     12 min        see below
+sign-off                        36 min        see above
+==============================  ============  ===============================================
+
+The whole run took 110 minutes, 69 of them to GDS. T3, the last clean build before it, spent
+69 minutes in detailed routing alone, with 14,561 hold buffers in the lane block. The eco
+routing finished in its first run, with the pre-pass of ``eco_route.tcl`` rerouting 82 nets
+whose old wires ended on a pin at a gcell line (runs/eco_route.rst).
+
+Sign-off figures
+----------------
+
+======================================  ==========  ==========  ==========
+func                                    SS          TT          FF
+======================================  ==========  ==========  ==========
+setup slack (ps)                        -21.4       +136.2      +183.2
+hold slack (ps)                         +19.2       +14.1       +9.6
+clk register mean arrival (ps)          322         239         193
+clk port band (ps, limit 50)            59.2        47.8        41.9
+======================================  ==========  ==========  ==========
+
+Shift passes setup and hold at every corner. The five failing endpoints are the enables of
+the ``g_post[3]`` gates in lanes 0 to 5:
+
+.. code-block:: text
+
+   Startpoint: u_dec.u_msg_mem.field_register[0]_reg
+   Endpoint: u_dec.g_lane[0].u_lane.g_post[3].u_gate.u_icg (clock gating check)
+     5   18.6  108.4   64.4  950.3 ^ _077177_/Y (AND2x2_ASAP7_75t_SL)
+     5   12.4   42.9   68.4 1018.7 ^ place6282/Y (BUFx6f_ASAP7_75t_R)
+     8   26.2  175.6   87.3 1106.0 ^ load_slew19335/Y (BUFx2_ASAP7_75t_L)
+               216.8   47.1 1153.1 ^ u_dec.g_lane[0].u_lane.g_post[3].u_gate.u_icg/ENA (ICGx3_ASAP7_75t_R)
+                      -95.3 1131.6   library setup time
+                             -21.4   slack (VIOLATED)
+
+The BUFx2 came from the eco stage's slew repair. Its net was routed again after the repair,
+and the 217 ps slew at the gate's enable costs 95 ps of setup time. The eco repair read
++17.7 ps on its own estimates, and the routed design read 39 ps less, as route-4 did
+(runs/eco_route.rst). The eco stage's setup margin of 15 ps does not cover that.
+
+The port band fails on the sample input registers (``u_smp_in``), which are clocked at 381 ps
+against the registers' mean of 322 ps at SS. They sit at the far end of the H-tree's long
+branch to the front end (runs/clock_tree_own.rst).
+
+Other figures: clock-pin slew 53 ps at TT (limit 60), IR drop 2.32% (16.2 mV), power 66.5 mW
+of which 48.5 mW is the SRAMs' stated power, so both are estimates, 0 DRC violations, 0
+router markers, SLVT 98 of 75,024 cells. The bench runs took 42.4 s against the 40 s
+guideline.
+
+The project's scripts
+---------------------
+
+================  ==========================================================  ===============
+script            figure                                                      result
+================  ==========================================================  ===============
+check-slices      10,152 lane registers in their 24 bands                     pass
+check-slvt        98 of 75,024 cells SLVT (0.1%)                              pass
+check-floorplan   53.9% of the L core (80,349 cells), 418 pins, 9 macros      pass
+check-scan        16 chains, 15 of 997 flops and one of 87                    pass
+check-clocks      clk skew 119 ps and insertion 413 ps at SS                  fail
+netsim-scan       shift through all 16 chains                                 fail, then pass
+netsim-reset      1,958 checks from an all-X start                            fail, then pass
+================  ==========================================================  ===============
+
+Both gate-level simulations stopped in R1 with ``no model for ICGx2_ASAP7_75t_R`` and the
+three larger gates, which the new tree sizes to their load. The models were added at bbbcf32,
+and the two simulations were run again on R1's final netlist: ``SCAN PASS 16 chains`` (157 s
+of simulation) and ``RESET PASS 1958 checks``. No flow input changed between 49678bf and
+bbbcf32, so a clean build of bbbcf32 gives the same database.
+
+check-clocks holds the tree to the plan's budget, which it misses (signoff/pending).
+
+Not done
+--------
+
+- The second eco round that the setup miss calls for was tried on R1's routed database with
+  a setup margin of 50 ps (E2 in runs/runs.csv), outside this build.
+- The port band needs the front end's branch brought in by about 10 ps at SS.
+- ``signoff run --release`` was run on this build. Its verdict is in the README.
