@@ -458,7 +458,9 @@ insertion was 602 ps at the latest register and the skew 162 ps at SS, and hold 
 14,561 buffers (runs/clock_tree_levels.rst). On the same placement, the tree above brings the
 registers' mean at SS to 375 ps and the tree stage's hold buffers to 8,041, on estimates. Its
 skew is still 172 ps, since the front end's registers come out about 100 ps after the lane
-block's, so it does not yet meet this budget (runs/clock_tree_own.rst).
+block's. After routing, in the clean build R1, the registers' mean at SS was 349 ps, the latest
+413 ps and the skew 119 ps, and hold repair added 9,297 buffers in all, so the tree does not yet
+meet this budget (runs/clock_tree_own.rst, runs/release.rst).
 
 Steps
 ~~~~~

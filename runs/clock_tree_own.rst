@@ -78,4 +78,6 @@ Not done
   Padding would raise the insertion of 13,000 registers.
 - The register skew and the insertion still miss the plan's budget (60 and 350 ps at SS), and
   ``make check-clocks`` fails on this tree.
-- The tree's figures after routing come from the clean build (runs/release.rst).
+- After routing, in the clean build R1 (runs/release.rst), ``make check-clocks`` read the
+  registers at 294 to 413 ps at SS (mean 349, skew 119 ps), 221 to 311 ps at TT and 179 to
+  258 ps at FF. The extraction put the tree about 25 ps earlier than the estimates.

@@ -110,7 +110,13 @@ check-clocks holds the tree to the plan's budget, which it misses (signoff/pendi
 Not done
 --------
 
-- The second eco round that the setup miss calls for was tried on R1's routed database with
-  a setup margin of 50 ps (E2 in runs/runs.csv), outside this build.
+- A larger eco margin was tried outside this build (E2 in runs/runs.csv). The eco stage ran
+  again on R1's routed database with a setup margin of 50 ps in place of 15. Its repair read
+  +53.0 ps, its routing finished in the first run (82 nets with stranded pins, 0 violations,
+  15 minutes), and ``signoff run --only slack,electrical,clocks`` then read -0.6 ps of setup at
+  SS on one endpoint (lane 0's ``g_post[3]`` gate enable again, now from
+  ``u_dec_ctrl.post_count[0]``), +9.8 ps of hold at FF, no slew or capacitance violation, and
+  the same port band. A second repair round on the routed result, rather than a larger margin,
+  is the next step.
 - The port band needs the front end's branch brought in by about 10 ps at SS.
 - ``signoff run --release`` was run on this build. Its verdict is in the README.

@@ -2,18 +2,18 @@ name,figure,value
 ldpc_dec,bench_frame_cycles,41324
 ldpc_dec,bench_iteration_cycles,3277
 ldpc_dec,bench_iterations,5
-ldpc_dec,cell_area_um2,13164.3
+ldpc_dec,cell_area_um2,11770
 ldpc_dec,circulant_cycles,2.13346
 ldpc_dec,core_area_um2,92898.5
 ldpc_dec,die_area_um2,98285.4
 ldpc_dec,excepted_endpoints,614
 ldpc_dec,exceptions,14
 ldpc_dec,frame_cycles_200,680339
-ldpc_dec,hold_slack_ns,-0.03726
+ldpc_dec,hold_slack_ns,0.009626
 ldpc_dec,max_delays_ns,19.4
 ldpc_dec,period_ns,1
-ldpc_dec,power_mw,69.127
-ldpc_dec,setup_slack_ns,-0.189961
+ldpc_dec,power_mw,66.5137
+ldpc_dec,setup_slack_ns,-0.021446
 ldpc_dec,synth_cells,63535
-ldpc_dec,timed_endpoints,64174
-ldpc_dec,wire_length_um,849932
+ldpc_dec,timed_endpoints,65314
+ldpc_dec,wire_length_um,670952
