@@ -107,6 +107,23 @@ bbbcf32, so a clean build of bbbcf32 gives the same database.
 
 check-clocks holds the tree to the plan's budget, which it misses (signoff/pending).
 
+Hand-off
+--------
+
+``make handoff`` on R1's final database wrote the 13 views of doc/handoff.rst, and its check
+passed (``check_views: 13 views in build/handoff passed``), the slice check included.
+``make integration-tables`` then wrote doc/integration_tables.rst from R1's final database and
+its sign-off report.
+
+New checkout
+------------
+
+A second clone, of cd6cfd7, was started as a new user would start it, with an empty HOME and
+the README's ``make signoff THREADS=10``. Its files differ from the release only in documents
+and records. Its stage stamps through the clock tree equalled R1's, and its tree stage inserted
+the same 8,002 hold buffers. It was stopped in detailed routing to free the machine for the
+release run, so it did not reach sign-off or ``make handoff``.
+
 Not done
 --------
 
@@ -119,4 +136,11 @@ Not done
   the same port band. A second repair round on the routed result, rather than a larger margin,
   is the next step.
 - The port band needs the front end's branch brought in by about 10 ps at SS.
-- ``signoff run --release`` was run on this build. Its verdict is in the README.
+- ``signoff run signoff/ldpc_dec.toml --release`` ran on this build with the release's pending
+  list and the record of R1's figures. It gave the verdict below, since the release bars count
+  the open items as failures. The record check passed 20 of 20.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ldpc_dec (not signed off): 26 passed; failed: slack, clocks; not applicable: lock,
+   frozen, antenna, rebuilt, levels, faults
