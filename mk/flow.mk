@@ -43,7 +43,7 @@ define flow_run
 	|| { tail -n 30 $(FLOW_DIR)/$(1)/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/$(1)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route eco final flow-checks ci-place check-slices check-slvt check-floorplan \
+.PHONY: synth floorplan place cts route eco eco2 final flow-checks ci-place check-slices check-slvt check-floorplan \
 	check-scan check-placed check-placed-impl check-placed-func check-placed-shift check-faults \
 	flow-pictures place-congestion flow-clean FORCE
 FORCE:
@@ -105,7 +105,7 @@ route: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb
 # reroute_nets.txt, and the session runs again from the placed database, at most
 # FLOW_ECO_ROUTE_RUNS times. FLOW_ECO_REROUTE=signal routes every signal net again from
 # the global-route guides (about 70 minutes), for when the reruns do not settle.
-FLOW_FINAL_FROM ?= eco
+FLOW_FINAL_FROM ?= eco2
 FLOW_ECO_ROUTE_RUNS ?= 4
 FLOW_ECO_REROUTE ?= changed
 FLOW_ECO_INPUTS = $(FLOW_DIR)/route/inputs.sha flow/ldpc_dec/extract.tcl flow/ldpc_dec/eco.tcl \
@@ -134,6 +134,35 @@ $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco/eco_placed.odb
 	echo "flow: eco route failed, see $(FLOW_DIR)/eco/route_*.log"; exit 1
 
 eco: $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb
+
+# SECOND ECO ROUND
+# The same repair and routing once more, on the extraction of the first round's routed
+# result, which sees what routing the changed nets cost. On R1's routed database the first
+# round left -0.6 ps of setup at SS and the second closed it (E3, runs/release.rst).
+$(FLOW_DIR)/eco2/inputs.sha: $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb FORCE
+	$(call flow_stamp,eco2,$(FLOW_DIR)/eco/inputs.sha,)
+
+$(FLOW_DIR)/eco2/eco_placed.odb: $(FLOW_DIR)/eco2/inputs.sha
+	$(call flow_run,eco2,FLOW_INPUT_DB=$(FLOW_DIR)/eco/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/extract.tcl)
+	@mv $(FLOW_DIR)/eco2/eco2.log $(FLOW_DIR)/eco2/extract.log
+	$(call flow_run,eco2,FLOW_INPUT_DB=$(FLOW_DIR)/eco/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/eco.tcl)
+	@mv $(FLOW_DIR)/eco2/eco2.log $(FLOW_DIR)/eco2/repair.log
+
+$(FLOW_DIR)/eco2/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco2/eco_placed.odb
+	@rm -f $(FLOW_DIR)/eco2/reroute_nets.txt $(FLOW_DIR)/eco2/route_*.log
+	@for run in $$(seq $(FLOW_ECO_ROUTE_RUNS)); do \
+		echo "flow: eco2 route, run $$run"; \
+		$(FLOW_ENV) FLOW_STAGE=eco2 FLOW_STAGE_DIR=$(FLOW_DIR)/eco2 FLOW_ECO_REROUTE=$(FLOW_ECO_REROUTE) \
+			$(FLOW_OPENROAD) flow/ldpc_dec/eco_route.tcl \
+			> $(FLOW_DIR)/eco2/route_$$run.log 2>&1; \
+		status=$$?; \
+		[ $$status -eq 0 ] && exit 0; \
+		tail -n 30 $(FLOW_DIR)/eco2/route_$$run.log; \
+		[ $$status -eq 3 ] || break; \
+	done; \
+	echo "flow: eco2 route failed, see $(FLOW_DIR)/eco2/route_*.log"; exit 1
+
+eco2: $(FLOW_DIR)/eco2/$(FLOW_DESIGN).odb
 
 # The check that ends the route and eco stages must stop on a report with one marker.
 .PHONY: check-route-fault

@@ -133,8 +133,17 @@ Not done
   15 minutes), and ``signoff run --only slack,electrical,clocks`` then read -0.6 ps of setup at
   SS on one endpoint (lane 0's ``g_post[3]`` gate enable again, now from
   ``u_dec_ctrl.post_count[0]``), +9.8 ps of hold at FF, no slew or capacitance violation, and
-  the same port band. A second repair round on the routed result, rather than a larger margin,
-  is the next step.
+  the same port band.
+- A second round (E3) then ran the eco scripts by hand on E2's routed result: extraction,
+  repair (8 cells touched, 17 nets changed, +52.8 ps on its estimates, 5 hold buffers) and
+  routing (66 nets, 0 violations). ``signoff run --only slack,electrical,clocks`` on its final
+  database passed every slack and electrical item: setup +52.7 ps at SS, +152.7 ps at TT and
+  +196.9 ps at FF, hold +19.2, +14.1 and +10.0 ps. Both groups failed only because their
+  pending rows had nothing left to hold. The port band stayed open at 59.2 ps.
+- The round is now the flow's stage eco2 (``mk/flow.mk``), and the final stage takes its
+  database. ``make final THREADS=8`` on E2's build ran eco2 and the final stage through the
+  new rules: the same 8 cells touched, routing clean in its first run, and the final stage read
+  +52.7 ps of setup and +10.0 ps of hold, as E3 did. No clean build has run eco2 yet.
 - The port band needs the front end's branch brought in by about 10 ps at SS.
 - ``signoff run signoff/ldpc_dec.toml --release`` ran on this build with the release's pending
   list and the record of R1's figures. It gave the verdict below, since the release bars count

@@ -33,3 +33,4 @@ closure_first,T3-route,final,-190,-5762,-37.3,0,0,13164,85146,final stage and si
 closure_first,T3b,eco,15.5,0,10.0,,,,,eco stage on T3's routed database with the DPL-0017 fix at 0d21a60; 499 cells left full slices; figures are the repair's own (extraction plus estimates); routing stopped on DRT-1231 in all four runs
 release,R1,final,-21.4,-47.7,9.6,0,0,11770,75024,clean clone of 49678bf; own H-tree; 8002 hold buffers after the tree and 9297 in all; eco routed in its first run; sign-off FAIL on bookkeeping (electrical pending row and record) with slack (5 endpoints) and clocks (port band 59.2 ps at SS) open
 release,E2,final,-0.6,-0.6,9.8,0,0,,,eco stage again on R1's routed database with a setup margin of 50 ps (not in the release build); repair read +53.0 ps; routed in its first run; signoff --only slack electrical clocks
+release,E3,final,52.7,0,10.0,0,0,,,second eco round by hand on E2's routed result (8 cells touched; 66 nets routed); signoff --only slack electrical clocks: every slack and electrical item passes; port band open

@@ -6,10 +6,10 @@ source $::env(FLOW_ROOT)/flow/lib/extract.tcl
 source $::env(FLOW_ROOT)/flow/ldpc_dec/backend.tcl
 
 # Margins of the repair on extracted parasitics. The nets that the repair touches are
-# routed again afterwards, and on route-4 setup then read 40 ps worse than the repair's
-# own estimate (runs/eco_route.rst); hold reads 9 ps optimistic with both corners loaded
-# (runs/correlation.rst).
-set eco_setup_margin 15
+# routed again afterwards, and setup then read 40 ps worse than the repair's own estimate
+# on route-4 and 39 ps worse on R1 (runs/eco_route.rst, runs/release.rst); hold reads 9 ps
+# optimistic with both corners loaded (runs/correlation.rst).
+set eco_setup_margin 50
 set eco_hold_margin 10
 set eco_slew_margin 20
 

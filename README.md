@@ -77,12 +77,14 @@ Closed:
   simulations needed the models of the larger clock gates, added after R1 (runs/release.rst);
 - the hand-off views and their check (`make handoff`, doc/handoff.rst), and the integration
   notes (doc/integration.rst) with their tables generated from `R1`;
-- CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 1,005 s at 5120b99, in a fresh clone with
-  an empty HOME.
+- CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 1,005 s at 5120b99 and in 1,043 s at the
+  release commit (a14d010), each in a fresh clone with an empty HOME.
 
 Open (each with its figure in `signoff/pending`):
 - setup at SS, -21.4 ps on 5 endpoints, after the eco stage's routing took 39 ps from what its
-  repair had read;
+  repair had read; after release 1.0, a 50 ps eco margin and a second eco round on R1's routed
+  database closed it (E3: +52.7 ps at SS, hold +10.0 ps at FF), and the flow now runs that round
+  as the stage eco2, which no clean build has run yet (runs/release.rst);
 - the port band at SS, 59.2 ps against 50, on the sample input registers at the end of the
   H-tree's branch to the front end;
 - the clock tree's own budget (skew 119 ps, insertion 413 ps at SS);
@@ -106,7 +108,7 @@ No kit file is copied into the repository.
 | `make signoff` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails |
 | `make bench` | the top-level testbench on RTL with Verilator |
 | `make model-test cases cycles` | model unit tests, the case generator against the committed cases, the cycle model |
-| `make synth floorplan place cts route eco final` | the flow, each stage redone only when its inputs' content changes; eco repairs slew, setup and hold on the extracted routed design and routes the changed nets in a session of its own; route and eco stop on any routing violation (`make check-route-fault`) |
+| `make synth floorplan place cts route eco eco2 final` | the flow, each stage redone only when its inputs' content changes; eco repairs slew, setup and hold on the extracted routed design and routes the changed nets in a session of its own, and eco2 does the same once more on eco's routed result; route, eco and eco2 stop on any routing violation (`make check-route-fault`) |
 | `make signoff-own` | slices, SLVT, utilization, chains, scan shift, four-state reset and clock tree on the final design |
 | `make handoff` | GDS, DEF, LEF, SS, TT and FF Liberty and SPEF, the full and the simulation netlist, SDC for func and shift, and the slice check, in build/handoff (doc/handoff.rst) |
 | `make integration-tables` | the layout figures of doc/integration.rst from a final database and its sign-off report |
