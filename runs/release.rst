@@ -118,11 +118,26 @@ its sign-off report.
 New checkout
 ------------
 
-A second clone, of cd6cfd7, was started as a new user would start it, with an empty HOME and
-the README's ``make signoff THREADS=10``. Its files differ from the release only in documents
-and records. Its stage stamps through the clock tree equalled R1's, and its tree stage inserted
-the same 8,002 hold buffers. It was stopped in detailed routing to free the machine for the
-release run, so it did not reach sign-off or ``make handoff``.
+A clone of cd6cfd7, started as a new user would start it (empty HOME, the README's ``make
+signoff THREADS=10``), matched R1 through the clock tree and was stopped in routing to free
+the machine. A second clone, of the release tag ``v1.0`` (NU2), then ran ``make signoff
+THREADS=10`` and ``make handoff`` the same way. Its stage stamps equal R1's at every stage.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ldpc_dec (not signed off): 25 passed; failed: slack, record; open: clocks;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The same inputs at the same thread count did not give the same routed design. The tree stage
+inserted the same 8,002 hold buffers, but the route stage's global routes came out at
+800,791 um against R1's 800,734 um, its repair inserted 966 hold buffers against 930, and the
+eco repair touched 388 cells against 439. NU2's final database read +19.7 ps of setup at SS in
+sign-off (R1: -21.4 ps), with hold +19.7, +15.2 and +9.8 ps, so its slack group failed only
+because the pending row had nothing left to hold. The record check failed for the same reason
+(setup 0.0197 ns against the recorded -0.0214 ns). The port band read 59.0 ps, as in R1. The
+project's scripts gave the same results as R1's, with the gate-level simulations passing now
+that the models are in: check-clocks fails, and the rest pass. ``make handoff`` ran after
+``make signoff`` and had not finished when this record was written.
 
 Not done
 --------

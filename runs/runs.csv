@@ -34,3 +34,4 @@ closure_first,T3b,eco,15.5,0,10.0,,,,,eco stage on T3's routed database with the
 release,R1,final,-21.4,-47.7,9.6,0,0,11770,75024,clean clone of 49678bf; own H-tree; 8002 hold buffers after the tree and 9297 in all; eco routed in its first run; sign-off FAIL on bookkeeping (electrical pending row and record) with slack (5 endpoints) and clocks (port band 59.2 ps at SS) open
 release,E2,final,-0.6,-0.6,9.8,0,0,,,eco stage again on R1's routed database with a setup margin of 50 ps (not in the release build); repair read +53.0 ps; routed in its first run; signoff --only slack electrical clocks
 release,E3,final,52.7,0,10.0,0,0,,,second eco round by hand on E2's routed result (8 cells touched; 66 nets routed); signoff --only slack electrical clocks: every slack and electrical item passes; port band open
+release,NU2,final,19.7,0,9.8,0,0,11772,,clean clone of the tag v1.0 run as a new checkout (make signoff THREADS=10); stage stamps equal R1's; routing differed from R1 from the route stage on; slack passes; port band 59.0 ps open; record fails against R1's figures
