@@ -136,8 +136,9 @@ sign-off (R1: -21.4 ps), with hold +19.7, +15.2 and +9.8 ps, so its slack group 
 because the pending row had nothing left to hold. The record check failed for the same reason
 (setup 0.0197 ns against the recorded -0.0214 ns). The port band read 59.0 ps, as in R1. The
 project's scripts gave the same results as R1's, with the gate-level simulations passing now
-that the models are in: check-clocks fails, and the rest pass. ``make handoff`` ran after
-``make signoff`` and had not finished when this record was written.
+that the models are in: check-clocks fails, and the rest pass. ``make handoff`` then built the
+views from NU2's final database, and its check passed (``check_views: 13 views in
+build/handoff passed``, exit 0).
 
 Not done
 --------
