@@ -10,9 +10,11 @@ set cts_cluster_diameter 30
 set cts_gate_sizes {{5 ICGx1_ASAP7_75t_R} {10 ICGx2_ASAP7_75t_R} {16 ICGx3_ASAP7_75t_R} {20 ICGx4_ASAP7_75t_R}
     {24 ICGx5_ASAP7_75t_R}}
 set cts_gate_wire_per_load 8.0     ;# um of spread counted as one more register
+# The taps and cluster buffers of clk are one size above what their count of loads asks
+# for, as their wires to the clusters run up to 85 um in the sparse arms of the L.
 set cts_htree {levels 3 node_buffer BUFx16f_ASAP7_75t_L
-    tap_buffers {{4 BUFx6f_ASAP7_75t_L} {10 BUFx12f_ASAP7_75t_L} {24 BUFx16f_ASAP7_75t_L} {999 BUFx24_ASAP7_75t_L}}
-    cluster 20 cluster_diameter 30 cluster_buffer BUFx12f_ASAP7_75t_L}
+    tap_buffers {{4 BUFx12f_ASAP7_75t_L} {10 BUFx16f_ASAP7_75t_L} {999 BUFx24_ASAP7_75t_L}}
+    cluster 20 cluster_diameter 30 cluster_buffer BUFx16f_ASAP7_75t_L}
 set cts_reg_htree {levels 2 node_buffer BUFx16f_ASAP7_75t_L
     tap_buffers {{4 BUFx6f_ASAP7_75t_L} {10 BUFx12f_ASAP7_75t_L} {999 BUFx16f_ASAP7_75t_L}}
     cluster 0 cluster_diameter 30 cluster_buffer BUFx12f_ASAP7_75t_L}

@@ -75,7 +75,9 @@ repair_timing -hold -hold_margin $hold_margin
 flow_mark "hold repair"
 slice_adopt
 detailed_placement -max_displacement {150 100}
-optimize_mirroring
+# No optimize_mirroring here: in two builds of the same inputs (R1 and NU2) it mirrored
+# 22 of the new hold buffers differently, the only difference in the databases after this
+# stage, and every route after it differed (runs/release.rst).
 check_placement -verbose
 global_connect
 flow_mark "legalization"

@@ -217,16 +217,19 @@ proc clock_tree_sinks {port leaf_buffer limit diameter} {
     return $sinks
 }
 
-# Each node of the H-tree sits at the centroid of its sinks and drives the four quarters
-# that the centroid divides its rectangle into, through the same number of repeaters on
-# every branch of a level. A quarter without sinks gets no branch. Below each tap of the
-# last level, the sinks of its rectangle are gathered in clusters, each with a buffer.
+# Each node of the H-tree sits at the center of its sinks' bounding box and drives the
+# four quarters that this point divides its rectangle into, through the same number of
+# repeaters on every branch of a level. A quarter without sinks gets no branch. Below
+# each tap of the last level, the sinks of its rectangle are gathered in clusters, each
+# with a buffer. The box center keeps the longest branch of each level short; at the
+# sinks' centroid, which the dense lanes pull towards them, the front end's registers
+# were the latest of all (runs/clock_tree_center.rst).
 proc htree_node {items box level spec} {
     if {[llength $items] == 0} {
         return ""
     }
     lassign $box x0 y0 x1 y1
-    lassign [group_centroid $items] x y
+    lassign [group_center $items] x y
     dict with spec {}
     set name ${port}_H${level}_$::clock_tree_index
     incr ::clock_tree_index
@@ -275,10 +278,10 @@ proc htree_node {items box level spec} {
     return $node
 }
 
-# The longest branch of each level, from the same centroids that the nodes will take.
+# The longest branch of each level, from the same points that the nodes will take.
 proc htree_lengths {items box level levels lengths} {
     lassign $box x0 y0 x1 y1
-    lassign [group_centroid $items] xm ym
+    lassign [group_center $items] xm ym
     lassign [clear_of_macros $xm $ym] x y
     if {$level == $levels} {
         return $lengths
@@ -293,7 +296,7 @@ proc htree_lengths {items box level levels lengths} {
             }
         }
         if {[llength $inside] == 0} continue
-        lassign [clear_of_macros {*}[group_centroid $inside]] cx cy
+        lassign [clear_of_macros {*}[group_center $inside]] cx cy
         lset lengths $level [expr {max([lindex $lengths $level], abs($cx - $x) + abs($cy - $y))}]
         set lengths [htree_lengths $inside $quarter [expr {$level + 1}] $levels $lengths]
     }
