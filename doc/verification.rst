@@ -419,8 +419,7 @@ show that the scripts can fail.
    * - 103 (``frame_seq``, ``load_start`` stuck at 1)
      - ``frame_seq``, ``fe_pack`` and ``deg1_mem`` with one tracked store word, smtbmc yices,
        induction depth 12, front-end, decoder and status contracts assumed
-     - not settled: proved under the contracts, decoder and status contracts proved
-       separately, front-end contract not proved
+     - proved, contracts proved separately
    * - 104 (``dec_ctrl``, message queue entries not loaded in reset)
      - ``dec_ctrl`` with one lane, smtbmc yices, induction depth 2, queue contract assumed
      - proved, contract proved separately
@@ -521,9 +520,46 @@ been removed.
   proves. Neither result in a cycle depends on the other job's assumption in the same cycle,
   so there is no first cycle in which one of them fails.
 
-  The front-end contract rests on the count of LLRs in a frame (8 per vector, 1,536 vectors,
-  64 core and 224 degree-one words) and on the length of the syndrome phase, and has no job
-  yet, so 103 is not settled.
+  The front-end contract is proved by the job ``m103_frontend`` on the original
+  ``frame_seq``, ``smp_in``, ``side_in``, ``fe_norm``, ``fe_oct``, ``fe_scale`` and
+  ``fe_pack``, with the front-end clock gate, wired as in ``ldpc_dec``. Every input that
+  reaches these units from elsewhere is free, the reset, ``scan_en``, ``enable`` and
+  ``status_taken`` included, and reset is assumed in the first cycle only. ``fe_enable``,
+  ``load_age`` and ``push_q`` are copied from ``m103_miter.sv``, so the two assertions read
+  exactly as the miter's two assumptions. The prefix adders of the datapath form word-level
+  loops that ``opt_clean`` keeps, so the job script deletes every cell outside the input cone
+  of the assertions. Only the control of ``frame_seq``, ``side_in``, ``fe_oct``, ``fe_scale``
+  and ``fe_pack`` is left, 29 registers of 85 bits, and the induction closes at depth 3 with
+  these invariants:
+
+  * The gearbox level is 0 outside the syndrome phase. In the syndrome phase, in units of 16
+    bits, eight times the beats that have entered the buffer equal three times the words
+    written plus the level. The address therefore wraps to 0 with the last of the 224
+    syndrome words.
+  * Outside the load phase the vector slot, ``fe_oct``, ``fe_scale`` and the fill of
+    ``fe_pack`` are empty. The vector count is 0 in the syndrome phase, 1,536 in the decode
+    phase, and one of the two when idle.
+  * The octonion steps and the pipeline tokens alternate between the two halves, so no two
+    LLRs are adjacent, and a vector reaches ``fe_oct`` only at its step 15 or when it is idle.
+  * In the load phase, eight LLRs for each vector taken equal the LLRs that ``fe_pack`` has
+    taken plus those still in the slot, in ``fe_oct`` and in the pipeline. The first 1,536
+    LLRs fill core words of 24, and the rest degree-one words of 48, which ``address`` and
+    ``load_write`` count. The core flag of every token tells whether its LLR is one of the
+    first 1,536.
+  * In the first eight cycles of the load phase at most one vector has been taken, and its
+    slot count is below ``load_age``, so nothing has left the slot.
+
+  The first vector is taken in the second cycle of the load phase at the earliest, and its
+  first LLR reaches ``fe_pack`` 27 cycles later, in the 29th cycle. A damaged contract that
+  keeps LLRs out of the first 29 cycles fails there, 257 cycles after reset, after a syndrome
+  phase of 226 cycles.
+
+  The job's state is unknown in its first cycle, so the syndrome rule is asserted from the
+  second cycle on, as every contract job asserts its contract. The LLR rule leaves out reset
+  cycles itself and is asserted in every cycle. m103 first assumed the syndrome rule in its
+  first cycle too, a reset cycle, where no job can prove it. That assumption is now guarded by
+  ``!first`` like the decoder and status assumptions, which only drops an assumption of m103,
+  and m103 still proves.
 
   .. list-table::
      :header-rows: 1
@@ -531,11 +567,13 @@ been removed.
      * - run
        - result
      * - ``run.sh m103 900 103``, smtbmc yices, depth 12
-       - proved, 169 s to 243 s in three runs
+       - proved, 169 s to 245 s in four runs
      * - ``run.sh m103_decoder 900``, smtbmc yices, depth 3
        - proved in 1 s
      * - ``run.sh m103_status 900``, smtbmc yices, depth 3
-       - proved in 1 s
+       - proved in 1 s to 2 s
+     * - ``run.sh m103_frontend 900``, smtbmc yices, depth 3
+       - proved in 2 s to 3 s
      * - an earlier m103 miter without the invariants, abc pdr
        - undecided, timed out after 900 s
      * - ``make mutant-proofs-m103-fault``, both decoder read rules dropped, base case only
@@ -544,6 +582,9 @@ been removed.
        - counterexample at step 4 in 2 s
      * - ``make mutant-proofs-m103-status-fault``, ``decode_start`` in any phase
        - counterexample on the run invariant in 1 s
+     * - ``make mutant-proofs-m103-frontend-fault``, no LLR before the 30th cycle of the load
+         phase, abc bmc3 to step 270
+       - counterexample at step 257 on the contract assertion, 252 s to 309 s in three runs
 
   In the m103 fault case a decoder read in the load phase loses the macro to the mutant's
   extra read, so the lanes take different ``l1``. The first model build ran for 15 minutes
@@ -553,9 +594,9 @@ been removed.
   nets, and connected with ``-nounset``, since an undriven variable reads as a constant X and
   ``connect -set`` would cut its aliases.
 
-Every job of ``make mutant-proofs`` proves, but the target still fails, because the m103 job
-rests on the front-end contract, which is listed in ``FORMAL_OPEN`` until a job of its own
-proves it. 103 stays not settled until then.
+Every job of ``make mutant-proofs`` proves, every contract that a job assumes is proved by a
+job of its own, and ``FORMAL_OPEN`` is empty, so the target passes ("mutant-proofs: all proved" in about 10 minutes, with m103 in
+224 s and m104 in 290 s).
 
 The draw follows the text of each expression. Between the runs on ``381f50e`` and ``520d5a0``
 the slot-counter mutant moved from 20 to 22, mutant 104 is new and 108 is gone. The bench is

@@ -1,15 +1,16 @@
 # MUTANT PROOFS
 # Each job compares the original and the mutated module (formal/mutants), named after the
 # sign-off's draw number. reg_port and table_port prove the port contracts that m90 assumes,
-# msg_queue the queue contract that m104 assumes, and m103_decoder and m103_status two of the
-# three contracts that m103 assumes. A contract that no job proves is listed in FORMAL_OPEN,
-# and the target fails while the list is not empty.
+# msg_queue the queue contract that m104 assumes, and m103_decoder, m103_status and
+# m103_frontend the three contracts that m103 assumes. A contract that no job proves in full is
+# listed in FORMAL_OPEN, and the target fails while the list is not empty.
 FORMAL_TIMEOUT ?= 900
-FORMAL_OPEN := m103-front-end-contract
-FORMAL_JOBS := m10:10 m22:22 m90:90 reg_port: table_port: m103:103 m103_decoder: m103_status: msg_queue: m104:104
+FORMAL_OPEN :=
+FORMAL_JOBS := m10:10 m22:22 m90:90 reg_port: table_port: m103:103 m103_decoder: m103_status: m103_frontend: msg_queue: m104:104
 
 .PHONY: mutant-proofs mutant-proofs-fault mutant-proofs-fold-fault mutant-proofs-contract-fault \
-        mutant-proofs-m103-fault mutant-proofs-m103-decoder-fault mutant-proofs-m103-status-fault
+        mutant-proofs-m103-fault mutant-proofs-m103-decoder-fault mutant-proofs-m103-status-fault \
+        mutant-proofs-m103-frontend-fault
 
 mutant-proofs:
 	@mkdir -p build/formal
@@ -97,3 +98,27 @@ mutant-proofs-m103-status-fault:
 	  formal/mutants/run.sh m103_status_fault $(FORMAL_TIMEOUT) | tee build/formal/m103_status_fault/result.txt
 	@if grep -q "failed with a counterexample" build/formal/m103_status_fault/result.txt; then \
 	  echo "mutant-proofs-m103-status-fault: caught"; else echo "mutant-proofs-m103-status-fault: not caught"; exit 1; fi
+
+# A contract that keeps LLRs out of the first 29 cycles of the load phase is false, because the
+# first LLR of a frame can reach fe_pack in the 29th, so the m103_frontend job must fail on the
+# contract assertion. The invariant that holds the pipeline empty early in the load phase goes
+# with the damage. The counterexample is some 260 steps deep, so only the base case is run, and
+# with abc bmc3, which is much faster than smtbmc at that depth.
+mutant-proofs-m103-frontend-fault:
+	@mkdir -p build/formal/m103_frontend_fault
+	@sed -e 's/logic \[3:0\] load_age;/logic [5:0] load_age;/' \
+	  -e "/load_age/s/4'd8/6'd29/g" -e "/load_age/s/4'd\([01]\)/6'd\1/g" \
+	  -e "/if (load_age < 6'd29)/,/slot < load_age));/d" \
+	  formal/mutants/m103_frontend.sv > build/formal/m103_frontend_fault/m103_frontend.sv
+	@grep -q "load_age == 6'd29 && !push_q" build/formal/m103_frontend_fault/m103_frontend.sv \
+	  && ! grep -q "load_age < " build/formal/m103_frontend_fault/m103_frontend.sv \
+	  || { echo "mutant-proofs-m103-frontend-fault: damage not applied"; exit 1; }
+	@sed -e 's#^\.\./\.\./#$(CURDIR)/#' \
+	  -e 's#^m103_frontend\.sv#$(CURDIR)/build/formal/m103_frontend_fault/m103_frontend.sv#' \
+	  -e 's#^mode prove#mode bmc#' -e 's#^depth 3#depth 270#' -e 's#^smtbmc yices#abc bmc3#' \
+	  formal/mutants/m103_frontend.sby > build/formal/m103_frontend_fault/m103_frontend_fault.sby
+	@SBY_FILE=$(CURDIR)/build/formal/m103_frontend_fault/m103_frontend_fault.sby \
+	  formal/mutants/run.sh m103_frontend_fault $(FORMAL_TIMEOUT) | tee build/formal/m103_frontend_fault/result.txt
+	@line=$$(grep -n "load_age == 6'd29 && !push_q" build/formal/m103_frontend_fault/m103_frontend.sv | cut -d: -f1); \
+	if grep -q "failed with a counterexample.*m103_frontend\.sv:$$line\." build/formal/m103_frontend_fault/result.txt; then \
+	  echo "mutant-proofs-m103-frontend-fault: caught"; else echo "mutant-proofs-m103-frontend-fault: not caught"; exit 1; fi

@@ -257,7 +257,7 @@ module m103_miter #(
   always_comb begin
     if (first) assume (rst);
     if (!first) assume (probe == probe_q);
-    if (syndrome_valid) assume (phase_syndrome);
+    if (!first && syndrome_valid) assume (phase_syndrome);
     if (llr_valid && fe_enable && !rst)
       assume (phase_load && load_age == 4'd8 && !push_q && !decode_start);
     if (!first && d1_read) assume (!idle);

@@ -63,7 +63,7 @@ Closed:
 - the bit-exact Python model, its test cases and the cycle model (doc/model.rst);
 - the RTL at 24 lanes with every lane register behind one clock gate and a step-select copy in
   each lane, its self-checking testbench, 100% line and branch coverage and the mutant bars, and
-  proofs that four of the five surviving mutants change no output;
+  proofs that the five surviving mutants change no output;
 - the flow from synthesis to GDS on committed files, with the outline held at 98,285 um2, the
   wire RC fitted to an extraction (runs/correlation.rst), a clock tree of our own
   (runs/clock_tree_own.rst), a scan-enable tree planned from the floorplan (runs/test_tree.rst),
@@ -88,8 +88,6 @@ Open (each with its figure in `signoff/pending`):
 - the port band at SS, 59.2 ps against 50, on the sample input registers at the end of the
   H-tree's branch to the front end;
 - the clock tree's own budget (skew 119 ps, insertion 413 ps at SS);
-- mutant 103: its proof at the enclosing block rests on a front-end contract without a proof of
-  its own (`make mutant-proofs`, doc/verification.rst);
 - the front end's gain-over-norm scaling leaves an error floor at 1.0 dB (doc/design_review.rst,
   R6).
 
