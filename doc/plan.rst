@@ -409,11 +409,15 @@ with the clock RC fitted to an extraction (``flow/ldpc_dec/rc.tcl``) and routed 
   with registers spread over more than 30 um, is cloned, one clone for each cluster of its
   registers, placed at the cluster and sized to its load (ICGx1 to ICGx5). Free registers get
   a BUFx12f leaf buffer for each cluster of 20.
-- Gates and leaf buffers are gathered in clusters of 20 within 30 um, each with a BUFx12f.
-- An H-tree of three levels feeds the clusters. Each node, a BUFx16f, sits at the centroid of
-  its sinks and drives the four quarters that the centroid cuts its rectangle into. Every
-  branch of a level gets the same number of repeaters, enough that no wire runs more than
-  50 um, and so does the wire from the port to the root.
+- Gates and leaf buffers are gathered in clusters of 20 within 30 um, each with a BUFx16f.
+- An H-tree of three levels feeds the clusters. Each node, a BUFx16f, sits at the center of
+  its sinks' bounding box and drives the four quarters that this point cuts its rectangle
+  into. Every branch of a level gets the same number of repeaters, enough that no wire runs
+  more than 50 um, and so does the wire from the port to the root. A tap of the last level is
+  a BUFx12f, BUFx16f or BUFx24 for up to 4, 10 or more clusters.
+- The box center keeps the longest branch short. At the sinks' centroid, which the lane block
+  pulls towards itself, the front end's registers were the latest of all and missed the port
+  band (runs/clock_tree_center.rst).
 - ``clk_reg`` gets an H-tree of two levels over its leaf buffers.
 
 Every register thus sees the same cells in the same order, and no delay buffers are needed to
