@@ -128,7 +128,9 @@ at least one. On the block's database it is run as:
 ``make handoff`` runs the same check on ``HANDOFF_DB`` (log ``build/handoff/log/slices.log``).
 On the final database of route-4 it passed with 9,816 lane registers in 24 bands. The views of
 release 1.0 were written from the final database of ``R1`` (the clean build of 49678bf); see
-runs/release.rst for their check.
+runs/release.rst for their check. The current views were written from the final database of
+``C2``, a clean build of 69f0b11 whose databases equal those of ``C1`` at every stage, and
+``make handoff-check`` passed on them.
 
 GDS merge
 ---------

@@ -463,8 +463,11 @@ insertion was 602 ps at the latest register and the skew 162 ps at SS, and hold 
 registers' mean at SS to 375 ps and the tree stage's hold buffers to 8,041, on estimates. Its
 skew is still 172 ps, since the front end's registers come out about 100 ps after the lane
 block's. After routing, in the clean build R1, the registers' mean at SS was 349 ps, the latest
-413 ps and the skew 119 ps, and hold repair added 9,297 buffers in all, so the tree does not yet
-meet this budget (runs/clock_tree_own.rst, runs/release.rst).
+413 ps and the skew 119 ps, and hold repair added 9,297 buffers in all (runs/clock_tree_own.rst,
+runs/release.rst). With the nodes at the centers of their boxes (the clean build C1), the mean
+at SS rose to 409 ps, the latest register to 458 ps, and the skew stayed at 120 ps, while the
+port registers came within 40 ps of the mean and the SRAM leads within 39 to 79 ps
+(runs/clock_tree_center.rst). Neither tree meets this budget.
 
 Steps
 ~~~~~

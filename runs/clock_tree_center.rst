@@ -125,3 +125,11 @@ The SRAM leads now lie inside the plan's 20 to 80 ps at every corner (R1: 82 and
 register is 45 ps later (457.8 against 413 ps), and the port repeater of ``clk_reg`` still
 sees 77.7 ps of slew at TT (R1: 91 ps), so the plan's budget stays a listed miss
 (``signoff/pending``, check_clocks).
+
+Traced on C1's final database with sign-off's SS parasitics (arrivals with the SDC's derates),
+the registers fall in two groups, at 370 to 390 ps and at 430 to 450 ps. The latest,
+``u_dec.u_deg1_mem.read_fields[0][161]_reg`` at 457.8 ps, hangs below the level-1 node
+``clkbuf_clk_H1_22`` at (229, 57), whose first repeater on the branch to (293, 94) was moved
+off the macros to (310, 58), 81 um away, and that stage alone takes 48 ps (211 to 259 ps).
+Repeaters that follow the branch's own path around the macros, rather than the nearest free
+point, are the next step for the skew; they were not tried.
