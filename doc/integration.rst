@@ -199,9 +199,7 @@ Estimates and open items
   and static drop above are estimates.
 - Review finding R6 (:doc:`design_review`) is open: the front end's scaling of the LLRs by gain
   over norm is to be settled with the far end's coefficient convention before tape-out.
-- The block is not signed off. The tables come from run ``R1``, the clean build of release 1.0,
-  whose sign-off leaves two checks open: slack (setup -21.4 ps at SS on 5 clock-gate enables)
-  and clocks (the sample input registers 59.2 ps from the clock's mean at SS, against a port
-  band of 50 ps). ``signoff/pending`` lists them with their causes. The port budgets and
-  insertion delays in the tables will move when the front end's branch of the clock tree is
-  brought in.
+- The tables come from run ``C1``, the clean build of 69f0b11, on which sign-off gave SIGNOFF
+  PASS. Its clock tree places each H-tree node at the center of its sinks, which raised the
+  mean insertion delay at SS by about 57 ps over release 1.0 (``R1``), so a chip balanced to
+  release 1.0's tables must be balanced again to these.

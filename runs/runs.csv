@@ -37,3 +37,5 @@ release,E3,final,52.7,0,10.0,0,0,,,second eco round by hand on E2's routed resul
 release,NU2,final,19.7,0,9.8,0,0,11772,,clean clone of the tag v1.0 run as a new checkout (make signoff THREADS=10); stage stamps equal R1's; routing differed from R1 from the route stage on; slack passes; port band 59.0 ps open; record fails against R1's figures
 clock_tree_center,C1,final,51.3,0,10.0,0,0,11741,74617,clean clone of 69f0b11 (make signoff THREADS=7); H-tree nodes at the center of their sinks' box; 7707 hold buffers after the tree; eco and eco2 routed in their first runs; every sign-off check passed; the first run failed only on the slack and clocks pending rows and R1's record; port band 39.8 ps at SS
 clock_tree_center,C2,final,,,,,,,,second clean clone of 69f0b11 at THREADS=7 beside C1 (make final); databases byte-identical to C1's at every stage and GDS equal but for its time stamps; make handoff on it passed its check
+closure_C1,C1-record,final,51.3,0,10.0,0,0,11741,74617,signoff run --record on C1 with the slack and clocks rows removed: SIGNOFF PASS (27 passed; record not compared); figures written to runs/signoff.csv at 2f41ad9
+closure_C1,C1-verify,final,51.3,0,10.0,0,0,11741,74617,make signoff THREADS=7 in C1 pulled to 2f41ad9: no stage rebuilt; SIGNOFF PASS (28 passed; record 20 of 20); make exits with an error on check-clocks (listed)

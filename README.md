@@ -8,35 +8,39 @@ layers, 24 lanes) for 1 to 500 iterations. Core decisions and a status word leav
 AXI4-Stream port. The block is hardened flat on ASAP7 at 1.0 GHz with nine fakeram7 macros in an
 L-shaped outline.
 
-![routed ldpc_dec](runs/R1_layout.png)
+![routed ldpc_dec](runs/C1_layout.png)
 
-The picture is the routed design of run `R1` before fill, with its cells drawn by kind: the five
+The picture is the routed design of run `C1` before fill, with its cells drawn by kind: the five
 message macros in the west arm, the 24 lane bands east of them, the front end above the macros,
 and the posterior and degree-one macros in the south arm. The north-east quarter is the notch
-for the neighbouring engine. runs/R1_density.png shows the cell density.
+for the neighbouring engine. runs/C1_density.png shows the cell density.
 
-**Release 1.0 is made, and the block is not signed off.** Release 1.0 is the commit tagged
-`v1.0`. Its figures come from run `R1`, a clean build of 49678bf (`make signoff THREADS=10` in a
-fresh clone with an empty build folder, 110 minutes); no flow input changed between 49678bf and
-the release. Sign-off gave SIGNOFF FAIL: 24 checks pass, setup at SS misses by 21.4 ps on 5
-endpoints, the sample input registers lie 59.2 ps from the clock's mean at SS against a port
-band of 50 ps, and two failures were bookkeeping (a pending row with nothing left to hold, and
-the record of the previous run), both since set right. `signoff run signoff/ldpc_dec.toml
---release` on R1 with the release's pending list and record gave "SIGNOFF FAIL ldpc_dec (not
-signed off): 26 passed; failed: slack, clocks", since the release bars count the two open items
-as failures. What is open is listed in `signoff/pending` with its figure, and below
-(runs/release.rst). The RTL was frozen at 381f50e and changed once since, at 520d5a0, for two
-reasons quoted from sign-off reports (runs/rtl_freeze.rst, doc/decoder.rst).
+**`ldpc_dec` is signed off on the clean build `C1`.** C1 is a fresh clone of 69f0b11 with an
+empty build folder, run as `make signoff THREADS=7` (177 minutes), and every sign-off check
+passed on it. That first sign-off failed only on bookkeeping: two pending rows with nothing left
+under them, and the record of the previous run. With the rows removed, `signoff run --record` on
+C1 gave SIGNOFF PASS and wrote C1's figures (2f41ad9), and `make signoff` in the same checkout,
+which rebuilt nothing, then gave "SIGNOFF PASS ldpc_dec: 28 passed", the record check included
+(runs/closure_C1.rst). A second clean build of 69f0b11 at the same thread count (`C2`) gave
+byte-identical databases at every stage, so a fresh clone at `THREADS=7` should reproduce C1's
+figures; a fresh clone of 2f41ad9 run the same way has not finished yet. `make signoff` still
+exits with an error after the sign-off run, since the project's own clock-tree check holds the
+tree to the plan's budget, which it misses (below).
+
+Release 1.0 (tag `v1.0`, from the clean build `R1` of 49678bf) was not signed off: setup at SS
+missed by 21.4 ps and the port band at SS by 9.2 ps (runs/release.rst). The RTL was frozen at
+381f50e and changed once since, at 520d5a0, for two reasons quoted from sign-off reports
+(runs/rtl_freeze.rst, doc/decoder.rst).
 
 ## Targets and results
 
-Figures are from run `R1` at 49678bf unless the row says otherwise. Figures that involve the
+Figures are from run `C1` at 69f0b11 unless the row says otherwise. Figures that involve the
 fakeram macros rest on their typical-only timing views and are estimates.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | -21.4 ps at SS on 5 of 32,541 endpoints (the enables of lanes 0 to 5's `g_post[3]` clock gates); +136 ps at TT, +183 ps at FF; shift passes | sign-off slack, runs/release.rst |
-| hold | >= 0 at every corner | +19.2 ps at SS, +14.1 ps at TT, +9.6 ps at FF | sign-off slack |
+| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | +51.3 ps at SS (`s_side_tdata[96]` into `u_side_in`), +142.7 ps at TT, +184.4 ps at FF; shift +107.6 ps at SS | sign-off slack, runs/C1_worst_paths.txt |
+| hold | >= 0 at every corner | +15.1 ps at SS, +13.3 ps at TT, +10.0 ps at FF | sign-off slack |
 | register clock | 5.0 ns, asynchronous | met; every crossing has its scheme (crossings, 8 of 8 items) | sign-off crossings |
 | cycles per core circulant per iteration | <= 2.4 | 2.13 (iteration_cycles 3,277 / 1,536) | bench workload run, sign-off goals |
 | 200-iteration frame | <= 800,000 cycles | 680,339 (41,324 + 195 x 3,277) | bench workload run (5 iterations), sign-off goals |
@@ -44,16 +48,16 @@ fakeram macros rest on their typical-only timing views and are estimates.
 | lanes | 24 to 32, nearest 48,000 cells | 24 (63,535 synthesized standard cells) | runs/lanes.rst, doc/decoder.rst |
 | outline | die at most 98,300 um2 | 98,285 um2 (356.184 x 275.940 um), held at the frozen netlist's L | sign-off goals |
 | utilization of the L | 52% at the floorplan | 52.1% at the floorplan (an L core of 69,674 um2 against 69,831 um2 for 52%), 53.9% on the final design | floorplan report, scripts/check_floorplan.tcl |
-| SLVT share of cells | <= 28% | 0.1% (98 of 75,024 cells) | scripts/check_slvt.tcl |
+| SLVT share of cells | <= 28% | 0.1% (104 of 74,617 cells) | scripts/check_slvt.tcl |
 | lane and shifter registers in their bands | all, after routing | all 10,152 | scripts/check_slices.tcl |
 | signal layers | M1 to M7 | M2 to M7 used, nothing above | sign-off routing |
 | DRC, routing markers | 0 | 0 DRC violations, 0 router markers | sign-off drc, routing |
-| static IR drop per rail | <= 3% | 2.32% (16.2 mV) at 66.5 mW; an estimate, since 48.5 mW of it is the SRAMs' stated power | sign-off ir, power |
-| slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 0.256 ns against 0.32, 17.6 fF against 23.04) | sign-off electrical |
+| static IR drop per rail | <= 3% | 2.31% (16.2 mV) at 66.5 mW; an estimate, since 48.5 mW of it is the SRAMs' stated power | sign-off ir, power |
+| slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 0.255 ns against 0.32, 19.5 fF against 23.04) | sign-off electrical |
 | coverage | >= 90% of lines and branches | 100% and 100% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
-| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at TT; sign-off's port band 50 ps | clk skew 119 ps and insertion 413 ps at SS (own check); port band 59.2 ps at SS on 71 of 402 port registers, 47.8 ps at TT, 41.9 ps at FF; clock-pin slew 53 ps at TT | make check-clocks, sign-off clocks, runs/clock_tree_own.rst |
-| scan | every chain shifts | 16 chains (15 of 997 flops, one of 87) shift in gate-level simulation | make netsim-scan, runs/release.rst |
+| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at TT; sign-off's port band 50 ps | port band 39.8 ps at SS (0 of 402 port registers over), 28.9 ps at TT, 24.4 ps at FF; clock-pin slew 51.8 ps at TT; the plan's budget is missed (own check): clk skew 119.5 ps and insertion 457.8 ps at SS, 77.7 ps of slew at TT at `clk_reg`'s port repeater | sign-off clocks, make check-clocks, runs/clock_tree_center.rst |
+| scan | every chain shifts | 16 chains (15 of 997 flops, one of 87) shift in gate-level simulation | make netsim-scan |
 
 ## Status
 
@@ -65,29 +69,26 @@ Closed:
   each lane, its self-checking testbench, 100% line and branch coverage and the mutant bars, and
   proofs that the five surviving mutants change no output;
 - the flow from synthesis to GDS on committed files, with the outline held at 98,285 um2, the
-  wire RC fitted to an extraction (runs/correlation.rst), a clock tree of our own
-  (runs/clock_tree_own.rst), a scan-enable tree planned from the floorplan (runs/test_tree.rst),
-  and an eco stage that repairs on the extraction and routes in a session of its own, rerouting
-  the nets whose wires end beside every access point of a pin (runs/eco_route.rst); route and
-  eco stop on any routing violation;
-- a clean build through every stage and sign-off (`R1`, runs/release.rst); hold, slew,
-  capacitance and clock-pin slew pass at every corner;
-- the project's own checks on the final design (`make signoff-own`): slices, SLVT, utilization,
-  chains traced and shifted in gate-level simulation and a four-state reset pass; the two
-  simulations needed the models of the larger clock gates, added after R1 (runs/release.rst);
+  wire RC fitted to an extraction (runs/correlation.rst), a clock tree of our own whose nodes sit
+  at the centers of their sinks (runs/clock_tree_own.rst, runs/clock_tree_center.rst), a
+  scan-enable tree planned from the floorplan (runs/test_tree.rst), and two eco rounds that
+  repair on the extraction and route in a session of their own, rerouting the nets whose wires
+  end beside every access point of a pin (runs/eco_route.rst); route and eco stop on any
+  routing violation;
+- a flow that repeats exactly at a fixed thread count: two clean builds of 69f0b11 at
+  `THREADS=7` (`C1`, `C2`) gave byte-identical databases at every stage;
+- sign-off of the clean build `C1`: SIGNOFF PASS (runs/closure_C1.rst);
+- the project's own checks on C1's final design (`make signoff-own`): slices, SLVT, utilization,
+  chains traced and shifted in gate-level simulation and a four-state reset pass;
 - the hand-off views and their check (`make handoff`, doc/handoff.rst), and the integration
-  notes (doc/integration.rst) with their tables generated from `R1`;
-- CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 1,005 s at 5120b99 and in 1,043 s at the
-  release commit (a14d010), each in a fresh clone with an empty HOME.
+  notes (doc/integration.rst) with their tables generated from `C1`;
+- CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 1,043 s at the release commit (a14d010)
+  and in 866 s at 906e50a, each in a fresh clone with an empty HOME.
 
 Open (each with its figure in `signoff/pending`):
-- setup at SS, -21.4 ps on 5 endpoints, after the eco stage's routing took 39 ps from what its
-  repair had read; after release 1.0, a 50 ps eco margin and a second eco round on R1's routed
-  database closed it (E3: +52.7 ps at SS, hold +10.0 ps at FF), and the flow now runs that round
-  as the stage eco2, which no clean build has run yet (runs/release.rst);
-- the port band at SS, 59.2 ps against 50, on the sample input registers at the end of the
-  H-tree's branch to the front end;
-- the clock tree's own budget (skew 119 ps, insertion 413 ps at SS);
+- the clock tree's own budget from the plan, which `make check-clocks` holds and which three
+  trees have missed (C1: skew 119.5 ps and insertion 457.8 ps at SS, and 77.7 ps of slew at TT
+  at `clk_reg`'s first port repeater), so `make signoff` exits with an error after sign-off;
 - the front end's gain-over-norm scaling leaves an error floor at 1.0 dB (doc/design_review.rst,
   R6).
 
@@ -103,7 +104,7 @@ No kit file is copied into the repository.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: model tests, case check, cycle model, sign-off lock, design, bench, coverage and mutants, then the flow to placement with its checks and `signoff run --early` |
-| `make signoff` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails |
+| `make signoff THREADS=7` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails. Two clean builds at 7 threads gave identical databases, and runs/signoff.csv holds the figures of 7 threads |
 | `make bench` | the top-level testbench on RTL with Verilator |
 | `make model-test cases cycles` | model unit tests, the case generator against the committed cases, the cycle model |
 | `make synth floorplan place cts route eco eco2 final` | the flow, each stage redone only when its inputs' content changes; eco repairs slew, setup and hold on the extracted routed design and routes the changed nets in a session of its own, and eco2 does the same once more on eco's routed result; route, eco and eco2 stop on any routing violation (`make check-route-fault`) |
