@@ -62,7 +62,9 @@ flow_mark "repair_design"
 # pins; the legalizer may carry them up to the width of the message arm.
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement {150 100}
-optimize_mirroring
+# No optimize_mirroring here either: with the same inputs at 7 threads it mirrored 22,127
+# instances in C1 and 22,128 in C3, the first difference between the two builds
+# (runs/closure_C3.rst). It shortened the placed wire by 1.2%.
 check_placement -verbose
 global_connect
 flow_mark "legalization"
