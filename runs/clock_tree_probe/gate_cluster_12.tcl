@@ -1,0 +1,3 @@
+# Variant for runs/clock_tree_probe/probe.tcl: route_around.tcl and one setting.
+source [file dirname [info script]]/route_around.tcl
+set cts_gate_cluster 12
