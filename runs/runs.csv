@@ -13,7 +13,7 @@ place_inputs,place-6,place,-275,-3301,23,,,36300,68353,RTL 381f50e; functional w
 place_scan_end,place-7,place,-14,-22,31,,,36299,68335,chain ends gated with scan_en; worst: port_ready and s_smp_tready
 cts_first,cts-1,cts,-21,-88,-12.5,,,38358,85762,delay-buffer trim; chains reordered by clock arrival; 8830 hold buffers; message SRAMs 11 to 34 ps late
 signoff_first,route-1,final,-85,-1192,-8.4,0,0,38459,81758,detailed route 43 min to 0 markers; signoff-1 failed electrical slack clocks exceptions power record
-signoff_clean,route-2,final,-58,-1172,-10.8,0,0,38468,81638,clean rebuild 110 min to GDS; signoff-2: 24 passed, slack clocks electrical failed
+signoff_clean,route-2,final,-58,-1172,-10.8,0,0,38468,81638,clean rebuild 110 min to GDS; signoff-2: 24 passed; slack clocks electrical failed
 cts_places,cts-2,cts,-95,-20266,-73.2,,,,,route-2 placement; -obstruction_aware; same tree as route-2; legalized tree before repair
 cts_places,cts-3,cts,-95,-20266,-63.9,,,,,leaf buffers moved to their loads; clk_reg skew 27.7 ps; before repair
 cts_places,cts-4,cts,-132,-21707,-85.9,,,,,every buffer of both trees moved; clk skew 169.6 ps; rejected; before repair
@@ -39,3 +39,7 @@ clock_tree_center,C1,final,51.3,0,10.0,0,0,11741,74617,clean clone of 69f0b11 (m
 clock_tree_center,C2,final,,,,,,,,second clean clone of 69f0b11 at THREADS=7 beside C1 (make final); databases byte-identical to C1's at every stage and GDS equal but for its time stamps; make handoff on it passed its check
 closure_C1,C1-record,final,51.3,0,10.0,0,0,11741,74617,signoff run --record on C1 with the slack and clocks rows removed: SIGNOFF PASS (27 passed; record not compared); figures written to runs/signoff.csv at 2f41ad9
 closure_C1,C1-verify,final,51.3,0,10.0,0,0,11741,74617,make signoff THREADS=7 in C1 pulled to 2f41ad9: no stage rebuilt; SIGNOFF PASS (28 passed; record 20 of 20); make exits with an error on check-clocks (listed)
+clock_tree_probe,probe-C1,cts,,,,,,,,clock-tree probe on C1's placement (estimates at SS): flow tree skew 121.4 ps and latest 492.9 ps; route_around 113.9/483.8; 12 registers a gate 107.2/481.4; 70 um segments 124.6/472.2; two levels 145.9/497.9
+closure_C3,C3,final,50.4,0,10.0,0,0,11742,74650,clean clone of 6350556 (make signoff THREADS=7); placement mirrored 22128 instances where C1 mirrored 22127 and every later database differed; SIGNOFF PASS (28 passed; record 20 of 20); make exits with an error on check-clocks (listed)
+closure_C3,C4,final,50.2,0,10.0,0,0,11754,74715,clean clone of 2080c5c (make signoff THREADS=7); no optimize_mirroring in placement; SIGNOFF PASS (28 passed; record 20 of 20); own checks pass but check-clocks (listed); README figures
+closure_C3,C5,cts,,,,,,,,second clean clone of 2080c5c at THREADS=7 beside C4 (make cts); place and cts databases byte-identical to C4's
