@@ -129,8 +129,8 @@ at least one. On the block's database it is run as:
 On the final database of route-4 it passed with 9,816 lane registers in 24 bands. The views of
 release 1.0 were written from the final database of ``R1`` (the clean build of 49678bf); see
 runs/release.rst for their check. The current views were written from the final database of
-``C2``, a clean build of 69f0b11 whose databases equal those of ``C1`` at every stage, and
-``make handoff-check`` passed on them.
+``C4``, the clean build of 2080c5c that sign-off passed (runs/closure_C3.rst), and ``make
+handoff-check`` passed on its 13 views.
 
 GDS merge
 ---------

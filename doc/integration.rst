@@ -199,7 +199,8 @@ Estimates and open items
   and static drop above are estimates.
 - Review finding R6 (:doc:`design_review`) is open: the front end's scaling of the LLRs by gain
   over norm is to be settled with the far end's coefficient convention before tape-out.
-- The tables come from run ``C1``, the clean build of 69f0b11, on which sign-off gave SIGNOFF
-  PASS. Its clock tree places each H-tree node at the center of its sinks, which raised the
-  mean insertion delay at SS by about 57 ps over release 1.0 (``R1``), so a chip balanced to
-  release 1.0's tables must be balanced again to these.
+- The tables come from run ``C4``, the clean build of 2080c5c, on which one ``make signoff``
+  gave SIGNOFF PASS (runs/closure_C3.rst). Its clock tree places each H-tree node at the center
+  of its sinks, as in ``C1``, which raised the mean insertion delay at SS by about 60 ps over
+  release 1.0 (``R1``), so a chip balanced to release 1.0's tables must be balanced again to
+  these.

@@ -467,7 +467,10 @@ block's. After routing, in the clean build R1, the registers' mean at SS was 349
 runs/release.rst). With the nodes at the centers of their boxes (the clean build C1), the mean
 at SS rose to 409 ps, the latest register to 458 ps, and the skew stayed at 120 ps, while the
 port registers came within 40 ps of the mean and the SRAM leads within 39 to 79 ps
-(runs/clock_tree_center.rst). Neither tree meets this budget.
+(runs/clock_tree_center.rst). The clean build C4 of the same tree read 410 ps, 460 ps and 117 ps
+(runs/closure_C3.rst). Neither tree meets this budget. A probe on C1's placement traces the skew
+to branches of one level that carry the same number of repeaters over different lengths, and to
+the last stage, where a gate takes about twice a leaf buffer's delay (runs/clock_tree_probe.rst).
 
 Steps
 ~~~~~

@@ -8,24 +8,22 @@ layers, 24 lanes) for 1 to 500 iterations. Core decisions and a status word leav
 AXI4-Stream port. The block is hardened flat on ASAP7 at 1.0 GHz with nine fakeram7 macros in an
 L-shaped outline.
 
-![routed ldpc_dec](runs/C1_layout.png)
+![routed ldpc_dec](runs/C4_layout.png)
 
-The picture is the routed design of run `C1` before fill, with its cells drawn by kind: the five
+The picture is the routed design of run `C4` before fill, with its cells drawn by kind: the five
 message macros in the west arm, the 24 lane bands east of them, the front end above the macros,
 and the posterior and degree-one macros in the south arm. The north-east quarter is the notch
-for the neighbouring engine. runs/C1_density.png shows the cell density.
+for the neighbouring engine. runs/C4_density.png shows the cell density.
 
-**`ldpc_dec` is signed off on the clean build `C1`.** C1 is a fresh clone of 69f0b11 with an
-empty build folder, run as `make signoff THREADS=7` (177 minutes), and every sign-off check
-passed on it. That first sign-off failed only on bookkeeping: two pending rows with nothing left
-under them, and the record of the previous run. With the rows removed, `signoff run --record` on
-C1 gave SIGNOFF PASS and wrote C1's figures (2f41ad9), and `make signoff` in the same checkout,
-which rebuilt nothing, then gave "SIGNOFF PASS ldpc_dec: 28 passed", the record check included
-(runs/closure_C1.rst). A second clean build of 69f0b11 at the same thread count (`C2`) gave
-byte-identical databases at every stage, so a fresh clone at `THREADS=7` should reproduce C1's
-figures; a fresh clone of 2f41ad9 run the same way has not finished yet. `make signoff` still
-exits with an error after the sign-off run, since the project's own clock-tree check holds the
-tree to the plan's budget, which it misses (below).
+**`ldpc_dec` is signed off on the clean build `C4`.** C4 is a fresh clone of 2080c5c with an
+empty build folder, run once as `make signoff THREADS=7` (166 minutes), and it gave "SIGNOFF PASS
+ldpc_dec: 28 passed", with the record check at 20 of 20 items against the figures in
+runs/signoff.csv (runs/closure_C3.rst). C3, a fresh clone of 6350556 run the same way, also
+passed. C3's placement had mirrored one cell more than C1's, and every database after it
+differed, so 2080c5c takes that call (`optimize_mirroring`) out of placement; two clean clones of
+2080c5c (`C4`, `C5`) then gave identical placement and tree databases. `make signoff` still exits
+with an error after the sign-off run, since the project's own clock-tree check holds the tree to
+the plan's budget, which it misses (below).
 
 Release 1.0 (tag `v1.0`, from the clean build `R1` of 49678bf) was not signed off: setup at SS
 missed by 21.4 ps and the port band at SS by 9.2 ps (runs/release.rst). The RTL was frozen at
@@ -34,13 +32,13 @@ missed by 21.4 ps and the port band at SS by 9.2 ps (runs/release.rst). The RTL 
 
 ## Targets and results
 
-Figures are from run `C1` at 69f0b11 unless the row says otherwise. Figures that involve the
+Figures are from run `C4` at 2080c5c unless the row says otherwise. Figures that involve the
 fakeram macros rest on their typical-only timing views and are estimates.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | +51.3 ps at SS (`s_side_tdata[96]` into `u_side_in`), +142.7 ps at TT, +184.4 ps at FF; shift +107.6 ps at SS | sign-off slack, runs/C1_worst_paths.txt |
-| hold | >= 0 at every corner | +15.1 ps at SS, +13.3 ps at TT, +10.0 ps at FF | sign-off slack |
+| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | +50.2 ps at SS (`u_msg_mem.field_register[1]` into `u_dec_ctrl.amount_next[4]`), +157.2 ps at TT, +201.2 ps at FF; shift +102.9 ps at SS | sign-off slack, runs/C4_worst_paths.txt |
+| hold | >= 0 at every corner | +22.7 ps at SS, +16.0 ps at TT, +10.0 ps at FF | sign-off slack |
 | register clock | 5.0 ns, asynchronous | met; every crossing has its scheme (crossings, 8 of 8 items) | sign-off crossings |
 | cycles per core circulant per iteration | <= 2.4 | 2.13 (iteration_cycles 3,277 / 1,536) | bench workload run, sign-off goals |
 | 200-iteration frame | <= 800,000 cycles | 680,339 (41,324 + 195 x 3,277) | bench workload run (5 iterations), sign-off goals |
@@ -48,15 +46,15 @@ fakeram macros rest on their typical-only timing views and are estimates.
 | lanes | 24 to 32, nearest 48,000 cells | 24 (63,535 synthesized standard cells) | runs/lanes.rst, doc/decoder.rst |
 | outline | die at most 98,300 um2 | 98,285 um2 (356.184 x 275.940 um), held at the frozen netlist's L | sign-off goals |
 | utilization of the L | 52% at the floorplan | 52.1% at the floorplan (an L core of 69,674 um2 against 69,831 um2 for 52%), 53.9% on the final design | floorplan report, scripts/check_floorplan.tcl |
-| SLVT share of cells | <= 28% | 0.1% (104 of 74,617 cells) | scripts/check_slvt.tcl |
+| SLVT share of cells | <= 28% | 0.1% (98 of 74,715 cells) | scripts/check_slvt.tcl |
 | lane and shifter registers in their bands | all, after routing | all 10,152 | scripts/check_slices.tcl |
 | signal layers | M1 to M7 | M2 to M7 used, nothing above | sign-off routing |
 | DRC, routing markers | 0 | 0 DRC violations, 0 router markers | sign-off drc, routing |
-| static IR drop per rail | <= 3% | 2.31% (16.2 mV) at 66.5 mW; an estimate, since 48.5 mW of it is the SRAMs' stated power | sign-off ir, power |
-| slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 0.255 ns against 0.32, 19.5 fF against 23.04) | sign-off electrical |
+| static IR drop per rail | <= 3% | 2.31% (16.2 mV) at 66.6 mW; an estimate, since 48.5 mW of it is the SRAMs' stated power | sign-off ir, power |
+| slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 0.273 ns against 0.32, 16.9 fF against 23.04) | sign-off electrical |
 | coverage | >= 90% of lines and branches | 100% and 100% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
-| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at TT; sign-off's port band 50 ps | port band 39.8 ps at SS (0 of 402 port registers over), 28.9 ps at TT, 24.4 ps at FF; clock-pin slew 51.8 ps at TT; the plan's budget is missed (own check): clk skew 119.5 ps and insertion 457.8 ps at SS, 77.7 ps of slew at TT at `clk_reg`'s port repeater | sign-off clocks, make check-clocks, runs/clock_tree_center.rst |
+| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at TT; sign-off's port band 50 ps | port band 43.5 ps at SS (0 of 402 port registers over), 33.4 ps at TT, 28.3 ps at FF; clock-pin slew 52.3 ps at TT; the plan's budget is missed (own check): clk skew 116.9 ps and insertion 459.6 ps at SS, 95.7 ps of slew at TT at `clk_reg`'s port repeater, one SRAM lead of 8.6 ps at FF | sign-off clocks, make check-clocks, runs/clock_tree_center.rst, runs/clock_tree_probe.rst |
 | scan | every chain shifts | 16 chains (15 of 997 flops, one of 87) shift in gate-level simulation | make netsim-scan |
 
 ## Status
@@ -75,20 +73,26 @@ Closed:
   repair on the extraction and route in a session of their own, rerouting the nets whose wires
   end beside every access point of a pin (runs/eco_route.rst); route and eco stop on any
   routing violation;
-- a flow that repeats exactly at a fixed thread count: two clean builds of 69f0b11 at
-  `THREADS=7` (`C1`, `C2`) gave byte-identical databases at every stage;
-- sign-off of the clean build `C1`: SIGNOFF PASS (runs/closure_C1.rst);
-- the project's own checks on C1's final design (`make signoff-own`): slices, SLVT, utilization,
+- repeatable builds at a fixed thread count, as far as shown: two clean builds of 69f0b11 at
+  `THREADS=7` (`C1`, `C2`) gave byte-identical databases at every stage, but a third (`C3`)
+  mirrored one cell more in placement; 2080c5c takes that call out, and two clean builds of it
+  (`C4`, `C5`) gave identical placement and tree databases (runs/closure_C3.rst);
+- sign-off of the clean build `C4`, one `make signoff` in a fresh clone: SIGNOFF PASS
+  (runs/closure_C3.rst); C3 (6350556) passed the same way, and C1 passed after its record was
+  written (runs/closure_C1.rst);
+- the project's own checks on C4's final design (`make signoff-own`): slices, SLVT, utilization,
   chains traced and shifted in gate-level simulation and a four-state reset pass;
 - the hand-off views and their check (`make handoff`, doc/handoff.rst), and the integration
   notes (doc/integration.rst) with their tables generated from `C1`;
-- CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 1,043 s at the release commit (a14d010)
-  and in 866 s at 906e50a, each in a fresh clone with an empty HOME.
+- CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 1,043 s at the release commit (a14d010),
+  in 866 s at 906e50a, and in 1,033 s at b03c4fa (2080c5c and the clock-tree probe record, beside
+  two flow runs), each in a fresh clone with an empty HOME.
 
 Open (each with its figure in `signoff/pending`):
 - the clock tree's own budget from the plan, which `make check-clocks` holds and which three
-  trees have missed (C1: skew 119.5 ps and insertion 457.8 ps at SS, and 77.7 ps of slew at TT
-  at `clk_reg`'s first port repeater), so `make signoff` exits with an error after sign-off;
+  trees have missed (C4: skew 116.9 ps and insertion 459.6 ps at SS, 95.7 ps of slew at TT at
+  `clk_reg`'s first port repeater, one SRAM lead of 8.6 ps at FF), so `make signoff` exits with
+  an error after sign-off; runs/clock_tree_probe.rst traces the skew to its causes;
 - the front end's gain-over-norm scaling leaves an error floor at 1.0 dB (doc/design_review.rst,
   R6).
 
@@ -104,7 +108,7 @@ No kit file is copied into the repository.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: model tests, case check, cycle model, sign-off lock, design, bench, coverage and mutants, then the flow to placement with its checks and `signoff run --early` |
-| `make signoff THREADS=7` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails. Two clean builds at 7 threads gave identical databases, and runs/signoff.csv holds the figures of 7 threads |
+| `make signoff THREADS=7` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails. runs/signoff.csv holds the figures of a clean build at 7 threads (C1), and the clean builds C3 and C4 came within its tolerances |
 | `make bench` | the top-level testbench on RTL with Verilator |
 | `make model-test cases cycles` | model unit tests, the case generator against the committed cases, the cycle model |
 | `make synth floorplan place cts route eco eco2 final` | the flow, each stage redone only when its inputs' content changes; eco repairs slew, setup and hold on the extracted routed design and routes the changed nets in a session of its own, and eco2 does the same once more on eco's routed result; route, eco and eco2 stop on any routing violation (`make check-route-fault`) |
