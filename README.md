@@ -85,8 +85,8 @@ Closed:
 - the hand-off views and their check (`make handoff`, doc/handoff.rst), and the integration
   notes (doc/integration.rst) with their tables generated from `C1`;
 - CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 1,043 s at the release commit (a14d010),
-  in 866 s at 906e50a, and in 1,033 s at b03c4fa (2080c5c and the clock-tree probe record, beside
-  two flow runs), each in a fresh clone with an empty HOME.
+  in 866 s at 906e50a, in 1,033 s at b03c4fa (2080c5c and the clock-tree probe record, beside
+  two flow runs) and in 886 s at fb86315, each in a fresh clone with an empty HOME.
 
 Open (each with its figure in `signoff/pending`):
 - the clock tree's own budget from the plan, which `make check-clocks` holds and which three
