@@ -10,7 +10,7 @@ CLOCK_JOBS ?= 4
 CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clocks-$(corner)-$(mode)))
 CLOCK_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: check-clocks check-clocks-cts check-clocks-fault check-clocks-insertion-fault $(CLOCK_RUNS)
+.PHONY: check-clocks check-clocks-cts check-clocks-fault check-clocks-insertion-fault check-clocks-slew-fault $(CLOCK_RUNS)
 
 check-clocks:
 	@test -f $(CLOCK_DB) || { echo "check-clocks: $(CLOCK_DB) does not exist"; exit 1; }
@@ -63,3 +63,26 @@ check-clocks-insertion-fault:
 		echo "MISSED  insertion over 100 ps by check_clocks (exit $$status), see build/clocks/fault/insertion.log"; \
 		exit 1; \
 	fi
+
+# A slew limit tightened below the built tree's worst slew at SS must fail the check.
+check-clocks-slew-fault:
+	@mkdir -p build/clocks/fault
+	@CHECK_DB=$(CLOCK_DB) CHECK_OUT=build/clocks/fault CHECK_CORNER=slow CHECK_SLEW_MAX_NS=0.02 \
+		$(CLOCK_OPENROAD) scripts/check_clocks.tcl > build/clocks/fault/slew.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "slew .* exceeds" build/clocks/fault/slew.log; then \
+		echo "caught  slew over 20 ps at SS by check_clocks: $$(grep -m1 'slew .* exceeds' build/clocks/fault/slew.log | sed 's/^ *//')"; \
+	else \
+		echo "MISSED  slew over 20 ps at SS by check_clocks (exit $$status), see build/clocks/fault/slew.log"; \
+		exit 1; \
+	fi
+
+# The stage table that the tree's settings are chosen from (doc/plan.rst, Clock tree). Its
+# committed copy is runs/clock_stage_table.txt.
+.PHONY: clock-stage-table
+clock-stage-table:
+	@mkdir -p build/clocks
+	@FLOW_ROOT=$(CURDIR) TABLE_OUT=build/clocks/stage_table.txt $(CLOCK_OPENROAD) scripts/clock_stage_table.tcl \
+		> build/clocks/stage_table.log 2>&1 || { echo "clock-stage-table: FAILED, see build/clocks/stage_table.log"; exit 1; }
+	@cp build/clocks/stage_table.txt runs/clock_stage_table.txt
+	@echo "clock-stage-table: runs/clock_stage_table.txt"

@@ -233,7 +233,8 @@ proc spread {values} {
     return [list [lindex $values 0] [expr {$total / [llength $values]}] [lindex $values end]]
 }
 
-set slew_limit [expr {$clock_slew_max_ns * 1000}]
+# CHECK_SLEW_MAX_NS can only tighten the limit; the fault target uses it.
+set slew_limit [expr {1000 * min($clock_slew_max_ns, [flow_env CHECK_SLEW_MAX_NS $clock_slew_max_ns])}]
 set skew_limit [expr {$clock_skew_max_ns * 1000}]
 # CHECK_INSERTION_MAX_NS can only tighten the limit; the fault target uses it.
 set insertion_limit [expr {1000 * min($clock_insertion_max_ns, [flow_env CHECK_INSERTION_MAX_NS $clock_insertion_max_ns])}]
@@ -314,7 +315,7 @@ foreach clock $clocks {
     if {$no_slew} {
         fail "$clock: $no_slew tree pins have no slew"
     }
-    if {$corner eq "typical" && $worst_slew > $slew_limit} {
+    if {$worst_slew > $slew_limit} {
         fail [format "%s: slew %.1f ps at %s exceeds %.1f ps" $clock $worst_slew $worst_pin $slew_limit]
     }
 

@@ -152,11 +152,12 @@ proc pin_edge {bterm} {
     }
     return [lsort -unique $edges]
 }
+# clk sits at the notch corner beside the clock tree's root (flow/ldpc_dec/pins.tcl).
 set sides {
     s_smp_* west
     s_side_* south
     reg_* south
-    clk south
+    clk notch
     clk_reg south
     rst_n south
     rst_reg_n south

@@ -10,33 +10,11 @@ flow_read_sdc impl
 flow_set_rc
 set block [flow_block]
 
-# SRAM CLOCK PINS
-# The SRAM clock pins are taken off before the tree is built and tapped from it
-# afterwards, at a planned lead on the registers.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    lappend macro_clocks $inst [$pin getNet]
-    $pin disconnect
-}
-
-# TREE
-set clones [clone_clock_gates $cts_gate_cluster $cts_cluster_diameter]
-set resized [size_clock_gates $cts_gate_sizes $cts_gate_wire_per_load]
-set clk_tree [build_htree clk [clock_tree_sinks clk $cts_sink_buffer $cts_cluster_size $cts_cluster_diameter] \
-    $cts_htree $cts_segment]
-set clk_reg_tree [build_htree clk_reg [clock_tree_sinks clk_reg $cts_sink_buffer $cts_cluster_size $cts_cluster_diameter] \
-    $cts_reg_htree $cts_segment]
-set ::clock_tree_built 1
-flow_read_sdc impl
-estimate_parasitics -placement
-flow_mark "clock tree ($clones gate clones, $resized gates resized; branch lengths, repeaters and port\
-    repeaters: clk $clk_tree, clk_reg $clk_reg_tree)"
-
-# SRAM TAPS
-macro_clock_taps $macro_clocks $cts_tap_repeater $cts_macro_buffer $cts_tap_repeaters $cts_macro_lead $cts_tap_passes
-flow_mark "SRAM taps"
+# TREE AND SRAM TAPS
+# flow/lib/clock_tree.tcl: the SRAM clock pins come off, the trees are built and balanced,
+# and the SRAM pins are tapped from them at a planned lead on the registers.
+flow_mark "clock trees and SRAM taps ([build_clock_trees])"
+set macro_clocks $::macro_clocks
 
 # CHAIN ORDER
 estimate_parasitics -placement

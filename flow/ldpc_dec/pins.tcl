@@ -39,9 +39,14 @@ set samples [concat [ports s_smp_tdata*] [ports s_smp_tvalid] [ports s_smp_tlast
 pin_row $samples west [expr {$core_y0 + $message_h + 2 * $macro_halo}] [expr {$core_y1 - 2.0}]
 
 # CLOCK AND CORE RESET
-# South edge at the middle of the lane block, which holds most of the clk registers.
+# clk on the notch's vertical edge at its corner, the corner of the L that lies next to the
+# center of the sinks' box, where the root of the clock tree stands: the port drives the root
+# with no repeater (runs/clock_tree_equal.rst). rst_n on the south edge at the middle of the
+# lane block, which holds most of the clk registers.
+lassign [block_property outline] die_x1 die_y1 die_notch_x die_notch_y
+pin_row {clk} notch_v [expr {$die_notch_y + 1.0}] [expr {$die_notch_y + 1.0}]
 set lane_middle [expr {($lane_x0 + $lane_x1) / 2}]
-pin_row {clk rst_n} south $lane_middle [expr {$lane_middle + 2.0}]
+pin_row {rst_n} south $lane_middle $lane_middle
 
 # SIDE INFORMATION
 # South edge under the posterior banks and the first degree-one half.

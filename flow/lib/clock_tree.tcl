@@ -191,9 +191,19 @@ proc size_clock_gates {sizes wire_per_load} {
     return $resized
 }
 
+# The first master of a list {{most master} ...} whose most covers the count, else the last.
+proc sized_for {count sizes} {
+    foreach {most choice} [concat {*}$sizes] {
+        if {$count <= $most} {
+            return $choice
+        }
+    }
+    return [lindex $sizes end 1]
+}
+
 # TREE
 # Registers on the clock net itself get leaf buffers, in clusters like a gate's.
-proc clock_tree_sinks {port leaf_buffer limit diameter} {
+proc clock_tree_sinks {port leaf_buffers limit diameter} {
     set root_net [[[flow_block] findBTerm $port] getNet]
     set registers {}
     set sinks {}
@@ -209,12 +219,53 @@ proc clock_tree_sinks {port leaf_buffer limit diameter} {
     set index 0
     foreach group [split_items [items_of $registers] $limit $diameter] {
         set name ${port}_leaf_$index
-        set inst [drive_pins $leaf_buffer clkbuf_$name clknet_$name [lmap item $group {lindex $item 0}] \
+        set inst [drive_pins [sized_for [llength $group] $leaf_buffers] clkbuf_$name clknet_$name [lmap item $group {lindex $item 0}] \
             {*}[group_centroid $group]]
         lappend sinks [$inst findITerm A]
         incr index
     }
     return $sinks
+}
+
+proc items_box {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [expr {[tcl::mathfunc::max {*}$xs] + 0.01}] [expr {[tcl::mathfunc::max {*}$ys] + 0.01}]]
+}
+
+# A node's sinks in four groups: the quarters that the point (x, y) cuts their box into, and
+# then, for regroup passes, each sink moved to the group whose center lies nearest to it, so
+# that sinks beside a parent are not served from a child on the far side of it.
+proc htree_quarters {items x y regroup} {
+    array set group {0 {} 1 {} 2 {} 3 {}}
+    foreach item $items {
+        lassign $item iterm ix iy
+        lappend group([expr {($ix >= $x ? 1 : 0) + ($iy >= $y ? 2 : 0)}]) $item
+    }
+    for {set pass 0} {$pass < $regroup} {incr pass} {
+        set centers {}
+        foreach index {0 1 2 3} {
+            lappend centers [expr {[llength $group($index)] ? [group_center $group($index)] : ""}]
+        }
+        array set group {0 {} 1 {} 2 {} 3 {}}
+        foreach item $items {
+            lassign $item iterm ix iy
+            set best -1
+            set best_distance 1e9
+            foreach center $centers index {0 1 2 3} {
+                if {$center eq ""} continue
+                lassign $center cx cy
+                set distance [expr {abs($ix - $cx) + abs($iy - $cy)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            lappend group($best) $item
+        }
+    }
+    return [list $group(0) $group(1) $group(2) $group(3)]
 }
 
 # Each node of the H-tree sits at the center of its sinks' bounding box and drives the
@@ -234,7 +285,7 @@ proc htree_node {items box level spec} {
     set name ${port}_H${level}_$::clock_tree_index
     incr ::clock_tree_index
     if {$level == $levels} {
-        if {$cluster > 0} {
+        if {$cluster > 0 && [llength $items] > $tap_direct} {
             set loads {}
             set index 0
             foreach group [split_items $items $cluster $cluster_diameter] {
@@ -245,13 +296,7 @@ proc htree_node {items box level spec} {
             }
             set items $loads
         }
-        set master [lindex $tap_buffers end 1]
-        foreach {most choice} [concat {*}$tap_buffers] {
-            if {[llength $items] <= $most} {
-                set master $choice
-                break
-            }
-        }
+        set master [sized_for [llength $items] $tap_buffers]
         return [drive_pins $master clkbuf_$name clknet_$name [lmap item $items {lindex $item 0}] $x $y]
     }
     set node [odb::dbInst_create [flow_block] [[ord::get_db] findMaster $node_buffer] clkbuf_$name]
@@ -259,78 +304,114 @@ proc htree_node {items box level spec} {
     set net [odb::dbNet_create [flow_block] clknet_$name]
     $net setSigType CLOCK
     [$node findITerm Y] connect $net
-    set quarters [list [list $x0 $y0 $x $y] [list $x $y0 $x1 $y] [list $x0 $y $x $y1] [list $x $y $x1 $y1]]
-    foreach quarter $quarters {
-        lassign $quarter qx0 qy0 qx1 qy1
-        set inside {}
-        foreach item $items {
-            lassign $item iterm ix iy
-            if {$ix >= $qx0 && $ix < $qx1 && $iy >= $qy0 && $iy < $qy1} {
-                lappend inside $item
-            }
-        }
-        set child [htree_node $inside $quarter [expr {$level + 1}] $spec]
+    foreach inside [htree_quarters $items $x $y $regroup] {
+        if {[llength $inside] == 0} continue
+        set child [htree_node $inside [items_box $inside] [expr {$level + 1}] $spec]
         if {$child eq ""} continue
         lassign [iterm_center [$child findITerm A]] cx cy
-        repeat_to $net [$child findITerm A] $x $y $cx $cy [lindex $repeaters $level] $node_buffer \
+        repeat_to $net [$child findITerm A] $x $y $cx $cy [lindex $repeaters $level] $repeater \
             clkbuf_${name}_[llength [$net getITerms]]
     }
     return $node
 }
 
 # The longest branch of each level, from the same points that the nodes will take.
-proc htree_lengths {items box level levels lengths} {
+proc htree_lengths {items box level levels lengths regroup} {
     lassign $box x0 y0 x1 y1
     lassign [group_center $items] xm ym
     lassign [clear_of_macros $xm $ym] x y
     if {$level == $levels} {
         return $lengths
     }
-    foreach quarter [list [list $x0 $y0 $xm $ym] [list $xm $y0 $x1 $ym] [list $x0 $ym $xm $y1] [list $xm $ym $x1 $y1]] {
-        lassign $quarter qx0 qy0 qx1 qy1
-        set inside {}
-        foreach item $items {
-            lassign $item iterm ix iy
-            if {$ix >= $qx0 && $ix < $qx1 && $iy >= $qy0 && $iy < $qy1} {
-                lappend inside $item
-            }
-        }
+    foreach inside [htree_quarters $items $xm $ym $regroup] {
         if {[llength $inside] == 0} continue
         lassign [clear_of_macros {*}[group_center $inside]] cx cy
         lset lengths $level [expr {max([lindex $lengths $level], abs($cx - $x) + abs($cy - $y))}]
-        set lengths [htree_lengths $inside $quarter [expr {$level + 1}] $levels $lengths]
+        set lengths [htree_lengths $inside [items_box $inside] [expr {$level + 1}] $levels $lengths $regroup]
     }
     return $lengths
 }
 
-# A string of evenly spaced repeaters from a driver's net to a load pin.
-proc repeat_to {net load x y cx cy count master prefix} {
+# A string of evenly spaced repeaters from a driver's net to a load pin. The repeaters follow
+# whichever L, horizontal or vertical first, keeps them nearer their points once they are
+# moved clear of the macros (runs/clock_tree_probe.rst, route_around.tcl).
+proc branch_points {x y cx cy count horizontal_first} {
+    set points {}
+    set total [expr {abs($cx - $x) + abs($cy - $y)}]
     for {set step $count} {$step > 0} {incr step -1} {
-        set share [expr {double($step) / ($count + 1)}]
-        set along [expr {$share * (abs($cx - $x) + abs($cy - $y))}]
-        set horizontal [expr {abs($cx - $x)}]
-        if {$along <= $horizontal} {
-            set rx [expr {$x + ($cx > $x ? $along : -$along)}]
-            set ry $y
+        set along [expr {double($step) / ($count + 1) * $total}]
+        if {$horizontal_first} {
+            set first [expr {abs($cx - $x)}]
+            if {$along <= $first} {
+                set point [list [expr {$x + ($cx > $x ? $along : -$along)}] $y]
+            } else {
+                set point [list $cx [expr {$y + ($cy > $y ? 1 : -1) * ($along - $first)}]]
+            }
         } else {
-            set rx $cx
-            set ry [expr {$y + ($cy > $y ? 1 : -1) * ($along - $horizontal)}]
+            set first [expr {abs($cy - $y)}]
+            if {$along <= $first} {
+                set point [list $x [expr {$y + ($cy > $y ? $along : -$along)}]]
+            } else {
+                set point [list [expr {$x + ($cx > $x ? 1 : -1) * ($along - $first)}] $cy]
+            }
         }
+        lappend points $point
+    }
+    return $points
+}
+
+proc branch_detour {points} {
+    set detour 0.0
+    foreach point $points {
+        lassign $point px py
+        lassign [clear_of_macros $px $py] qx qy
+        set detour [expr {$detour + abs($qx - $px) + abs($qy - $py)}]
+    }
+    return $detour
+}
+
+proc repeat_along {net load points master prefix} {
+    set step [llength $points]
+    foreach point $points {
+        lassign $point rx ry
         set repeater [drive_pins $master ${prefix}_r$step clknet_[string range ${prefix}_r$step 7 end] \
             [list $load] $rx $ry]
         set load [$repeater findITerm A]
+        incr step -1
     }
     $load connect $net
 }
 
-proc feed_from_port {port load buffer segment} {
+proc repeat_to {net load x y cx cy count master prefix} {
+    set points [branch_points $x $y $cx $cy $count 1]
+    if {$count > 0} {
+        set other [branch_points $x $y $cx $cy $count 0]
+        if {[branch_detour $other] < [branch_detour $points]} {
+            set points $other
+        }
+    }
+    repeat_along $net $load $points $master $prefix
+}
+
+# The port drives the root directly where it lies within port_reach of it. Farther off, the
+# first repeater stands at the pin, so that the port's own driver sees a short wire, and the
+# others are spaced evenly up to the root.
+proc feed_from_port {port load buffer segment port_reach} {
     set bterm [[flow_block] findBTerm $port]
     set box [$bterm getBBox]
     set px [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set py [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     lassign [iterm_center $load] x y
-    set count [expr {max(0, int(ceil((abs($x - $px) + abs($y - $py)) / $segment)) - 1)}]
-    repeat_to [$bterm getNet] $load $px $py $x $y $count $buffer clkbuf_${port}_port
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance <= $port_reach} {
+        $load connect [$bterm getNet]
+        return 0
+    }
+    set count [expr {max(1, int(ceil($distance / $segment)))}]
+    # Points from the root's end to the pin's, the last one at the pin.
+    set points [branch_points $px $py $x $y [expr {$count - 1}] 1]
+    lappend points [list $px $py]
+    repeat_along [$bterm getNet] $load $points $buffer clkbuf_${port}_port
     return $count
 }
 
@@ -343,10 +424,186 @@ proc build_htree {port sinks spec segment} {
         [expr {[tcl::mathfunc::max {*}$xs] + 0.01}] [expr {[tcl::mathfunc::max {*}$ys] + 0.01}]]
     dict set spec port $port
     set levels [dict get $spec levels]
-    set lengths [htree_lengths $items $box 0 $levels [lrepeat $levels 0.0]]
+    set lengths [htree_lengths $items $box 0 $levels [lrepeat $levels 0.0] [dict get $spec regroup]]
     dict set spec repeaters [lmap length $lengths {expr {max(0, int(ceil($length / $segment)) - 1)}}]
     set root [htree_node $items $box 0 $spec]
 
-    set count [feed_from_port $port [$root findITerm A] [dict get $spec node_buffer] $segment]
+    set count [feed_from_port $port [$root findITerm A] [dict get $spec port_buffer] [dict get $spec port_segment] \
+        [dict get $spec port_reach]]
     return [list [lmap length $lengths {format %.0f $length}] [dict get $spec repeaters] $count]
+}
+
+# BALANCE
+# The tree is balanced to equal arrival, on placement estimates, by giving early cells a
+# weaker master of their own kind, never by adding cells. Each pass reads every register's
+# arrival, then walks the tree from the port down: a cell whose latest register is earlier
+# than the tree's latest by more than the tolerance steps down one master at a time while its
+# latest register stays at or before the tree's latest and the slew at every pin that it
+# drives stays within the limit. A cell that changed leaves its subtree to the next pass.
+proc clock_tree_cells {port} {
+    set root_net [[[flow_block] findBTerm $port] getNet]
+    set order {}
+    set children [dict create]
+    set registers [dict create]
+    set queue [list $root_net ""]
+    while {[llength $queue]} {
+        lassign $queue net parent
+        set queue [lrange $queue 2 end]
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[[$inst getMaster] isBlock] || [string match macro_clock_tap_* $name]} continue
+            if {[string match clkbuf_* $name] || ([is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+                lappend order $inst
+                dict lappend children $parent $inst
+                set output [expr {[is_clock_gate $inst] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+                lappend queue [$output getNet] $inst
+            } else {
+                dict lappend registers $parent [sta_pin $iterm]
+            }
+        }
+    }
+    # Registers under each cell, from the bottom up.
+    set below [dict create]
+    foreach inst [lreverse $order] {
+        set pins [expr {[dict exists $registers $inst] ? [dict get $registers $inst] : {}}]
+        if {[dict exists $children $inst]} {
+            foreach child [dict get $children $inst] {
+                lappend pins {*}[dict get $below $child]
+            }
+        }
+        dict set below $inst $pins
+    }
+    return [list $order $children $below]
+}
+
+proc latest_of {pins} {
+    set latest -1e9
+    foreach pin $pins {
+        set latest [expr {max($latest, [pin_arrival $pin])}]
+    }
+    return $latest
+}
+
+proc driven_slew {inst} {
+    set output [expr {[is_clock_gate $inst] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+    set worst 0.0
+    foreach iterm [net_loads [$output getNet]] {
+        set slew [get_property [sta_pin $iterm] slew_max]
+        if {[string is double -strict $slew]} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+
+# replace_cell, not swapMaster, so that the timer sees the change. It drops the wire
+# estimates of the cell's nets, which are estimated again before the next timing query.
+proc resize_tree_cell {inst master} {
+    replace_cell [get_cells [$inst getName]] $master
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        est::estimate_parasitic_net [get_nets -of_objects [sta_pin $iterm]]
+    }
+}
+
+proc balance_clock_tree {port families tolerance slew_limit passes} {
+    set db [ord::get_db]
+    lassign [clock_tree_cells $port] order children below
+    set root_pins [dict get $below [lindex $order 0]]
+    set steps 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set arrival [dict create]
+        set latest -1e9
+        set earliest 1e9
+        foreach pin $root_pins {
+            set value [pin_arrival $pin]
+            dict set arrival $pin $value
+            set latest [expr {max($latest, $value)}]
+            set earliest [expr {min($earliest, $value)}]
+        }
+        set skip [dict create]
+        set changed 0
+        foreach inst $order {
+            if {[dict exists $skip $inst]} continue
+            set pins [dict get $below $inst]
+            if {[llength $pins] == 0} continue
+            set late -1e9
+            foreach pin $pins {
+                set late [expr {max($late, [dict get $arrival $pin])}]
+            }
+            if {$latest - $late <= $tolerance} continue
+            set family {}
+            foreach candidate $families {
+                if {[lsearch -exact $candidate [[$inst getMaster] getName]] >= 0} {
+                    set family $candidate
+                }
+            }
+            set index [lsearch -exact $family [[$inst getMaster] getName]]
+            set moved 0
+            while {$index > 0 && $latest - $late > $tolerance} {
+                set previous [[$inst getMaster] getName]
+                resize_tree_cell $inst [lindex $family [expr {$index - 1}]]
+                set trial [latest_of $pins]
+                if {$trial > $latest || [driven_slew $inst] > $slew_limit} {
+                    resize_tree_cell $inst $previous
+                    break
+                }
+                set late $trial
+                incr index -1
+                incr moved
+            }
+            if {$moved} {
+                incr changed
+                incr steps $moved
+                set queue [expr {[dict exists $children $inst] ? [dict get $children $inst] : {}}]
+                while {[llength $queue]} {
+                    set queue [lassign $queue child]
+                    dict set skip $child 1
+                    if {[dict exists $children $child]} {
+                        lappend queue {*}[dict get $children $child]
+                    }
+                }
+            }
+        }
+        puts [format "clock tree balance: %s pass %d, earliest %.1f ps, latest %.1f ps, %d cells stepped down" \
+            $port $pass $earliest $latest $changed]
+        if {$changed == 0} break
+    }
+    return [list [expr {$pass + 1}] $steps]
+}
+
+# The tree stage up to the SRAM taps, as flow/ldpc_dec/cts.tcl runs it with the settings of
+# flow/ldpc_dec/backend.tcl; the clock-tree probe runs the same. The SRAM clock pins are taken
+# off before the tree is built and tapped from it afterwards, at a planned lead on the
+# registers. Returns a line for the log.
+proc build_clock_trees {} {
+    set macro_clocks {}
+    foreach inst [[flow_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [$inst findITerm clk]
+        lappend macro_clocks $inst [$pin getNet]
+        $pin disconnect
+    }
+    set clones [clone_clock_gates $::cts_gate_cluster $::cts_cluster_diameter]
+    set resized [size_clock_gates $::cts_gate_sizes $::cts_gate_wire_per_load]
+    set clk_tree [build_htree clk [clock_tree_sinks clk $::cts_leaf_buffers $::cts_leaf_size \
+        $::cts_cluster_diameter] $::cts_htree $::cts_segment]
+    set clk_reg_tree [build_htree clk_reg [clock_tree_sinks clk_reg $::cts_leaf_buffers $::cts_leaf_size \
+        $::cts_cluster_diameter] $::cts_reg_htree $::cts_segment]
+    set ::clock_tree_built 1
+    flow_read_sdc impl
+    estimate_parasitics -placement
+    # Balanced before the SRAM taps, which aim at the balanced registers' mean and hang only
+    # from drivers that the balance left strong (cts_tap_sources), so that they barely load it.
+    set balance {}
+    foreach port {clk clk_reg} {
+        lappend balance $port [balance_clock_tree $port $::cts_balance_masters $::cts_balance_tolerance \
+            $::cts_balance_slew $::cts_balance_passes]
+    }
+    set ::macro_clocks $macro_clocks
+    macro_clock_taps $macro_clocks $::cts_tap_repeater $::cts_macro_buffer $::cts_tap_repeaters $::cts_macro_lead \
+        $::cts_tap_passes
+    return "$clones gate clones, $resized gates resized; branch lengths, repeaters and port repeaters:\
+        clk $clk_tree, clk_reg $clk_reg_tree; balance passes and steps down: $balance"
 }

@@ -54,6 +54,9 @@ proc tap_candidates {root} {
     set candidates {}
     foreach inst [[flow_block] getInsts] {
         if {![string match clkbuf* [$inst getName]]} continue
+        # A driver that the balance may have weakened is no tap: the string's first
+        # repeater and its wire would load it past the slew limit.
+        if {[info exists ::cts_tap_sources] && [lsearch -exact $::cts_tap_sources [[$inst getMaster] getName]] < 0} continue
         set output [$inst findITerm Y]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
         if {[tree_root_net [$inst findITerm A]] ne $root} continue
