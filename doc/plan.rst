@@ -405,29 +405,131 @@ without an enable, and the lane enable is ANDed into the broadcast entry enables
 (``flow/lib/clock_tree.tcl``), built on the placed design, and the clock wires are estimated
 with the clock RC fitted to an extraction (``flow/ldpc_dec/rc.tcl``) and routed on M4 to M7.
 
-- Every register sits exactly one cell below the tree. A gate with more than 24 registers, or
-  with registers spread over more than 30 um, is cloned, one clone for each cluster of its
-  registers, placed at the cluster and sized to its load (ICGx1 to ICGx5). Free registers get
-  a BUFx12f leaf buffer for each cluster of 20.
-- Gates and leaf buffers are gathered in clusters of 20 within 30 um, each with a BUFx16f.
-- An H-tree of three levels feeds the clusters. Each node, a BUFx16f, sits at the center of
-  its sinks' bounding box and drives the four quarters that this point cuts its rectangle
-  into. Every branch of a level gets the same number of repeaters, enough that no wire runs
-  more than 50 um, and so does the wire from the port to the root. A tap of the last level is
-  a BUFx12f, BUFx16f or BUFx24 for up to 4, 10 or more clusters.
-- The box center keeps the longest branch short. At the sinks' centroid, which the lane block
-  pulls towards itself, the front end's registers were the latest of all and missed the port
-  band (runs/clock_tree_center.rst).
-- ``clk_reg`` gets an H-tree of two levels over its leaf buffers.
+Stage table
+~~~~~~~~~~~
 
-Every register thus sees the same cells in the same order, and no delay buffers are needed to
-balance gated against free branches.
+The tree is built to equal delay rather than to an equal count of cells. Its settings come
+from the delay of one stage at SS on the fitted clock RC, read on placement estimates of small
+netlists by ``scripts/clock_stage_table.tcl`` (``make clock-stage-table``; the full table is
+runs/clock_stage_table.txt). Delay and slew in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repeater stage, input to the next input
+     - 30 um
+     - 50 um
+     - 70 um
+     - 90 um
+     - 110 um
+   * - BUFx12f
+     - 25.5 / 20.4
+     - 34.9 / 36.5
+     - 45.9 / 58.4
+     - 59.3 / 86.6
+     - 74.0 / 120.8
+   * - BUFx16f
+     - 27.6 / 19.3
+     - 37.1 / 35.0
+     - 48.6 / 56.9
+     - 62.2 / 84.9
+     - 77.1 / 118.8
+   * - BUFx24
+     - 32.1 / 19.6
+     - 41.5 / 34.3
+     - 53.4 / 55.5
+     - 67.8 / 83.0
+     - 83.2 / 116.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - last stage, to the latest of N registers over 16 um
+     - N = 4
+     - 8
+     - 12
+     - 16
+     - 24
+   * - ICGx3
+     - 37.1 / 36.1
+     - 42.7 / 48.9
+     - 47.7 / 59.7
+     - 55.8 / 78.0
+     - 65.9 / 101.2
+   * - ICGx5
+     - 37.2 / 27.0
+     - 41.0 / 34.6
+     - 44.4 / 41.1
+     - 49.5 / 51.7
+     - 56.0 / 65.9
+   * - BUFx4f
+     - 25.1 / 23.1
+     - 28.5 / 30.5
+     - 31.4 / 36.9
+     - 36.3 / 48.3
+     - 42.6 / 62.4
+   * - BUFx6f
+     - 22.0 / 17.3
+     - 24.3 / 22.3
+     - 26.4 / 26.7
+     - 29.8 / 34.3
+     - 34.0 / 44.0
+
+What the table sets:
+
+- A repeater stage costs 0.66 ps/um at 70 um with a BUFx12f, the cheapest driver in the table
+  (BUFx16f 0.69, BUFx24 0.76), but its slew passes 58 ps there. Repeaters are BUFx12f and
+  stand every 60 um at most, so that the slew stays under the limit at SS.
+- A clock gate costs 37 ps even with four registers. A gate with 24 registers took 56 ps and
+  gave 66 ps of slew, a leaf buffer 25 ps: the probe's second cause. Gates now drive at most 12
+  registers within 20 um (ICGx5: 44 ps), leaf buffers 20 free registers within 20 um
+  (BUFx6f: 31 ps), and the balance below slows the early ones.
+- Each stage above the last costs 30 to 45 ps, so an insertion of 350 ps allows about nine
+  cells from the port. The clk pin moves to the notch corner, within 60 um of the sinks' box
+  center where the root stands, and the port drives the root directly: the two port repeaters
+  of the earlier trees are gone. The stage count is then set by the levels: a level costs a
+  node and its repeaters, and a tap that drove its sinks directly saved one stage only where
+  the balance could not pad the others to match (runs/clock_tree_equal.rst).
+
+Structure
+~~~~~~~~~
+
+- Every register sits exactly one cell below the tree, a clock gate or a leaf buffer. A gate
+  with more than 12 registers, or with registers spread over more than 20 um, is cloned, one
+  clone for each cluster of its registers, placed at the cluster and sized to its load (ICGx3
+  to ICGx5).
+- An H-tree of three levels feeds the gates and leaf buffers. Each node, a BUFx24, sits at the
+  center of its sinks' bounding box and drives the four quarters that this point cuts its box
+  into; two regroup passes then move each sink to the quarter whose center lies nearest, so
+  that sinks beside a node are not served from the far side of it. Every branch of a level
+  gets the same number of BUFx12f repeaters, enough that no wire runs more than 60 um. Every
+  tap of the last level gathers its gates and leaf buffers in clusters of 16 within 30 um,
+  each with a BUFx16f, so that every register sees the same depth: the root, two repeaters,
+  a level-1 node, a repeater, a level-2 node, the tap, the cluster buffer and the gate or leaf
+  buffer, nine cells from the port.
+- A branch's repeaters follow whichever L, horizontal or vertical first, keeps them nearer
+  their points once they are moved clear of the macros (the probe's route-around variant).
+- ``clk_reg`` gets an H-tree of two levels over its leaf buffers. Its port feed starts with a
+  BUFx16f at the pin and repeats every 40 um.
+
+Balance
+~~~~~~~
+
+The probe's first cause was a level whose branches have the same count of cells over
+different lengths. The tree is now balanced to equal arrival on placement estimates at SS by
+driver size, never by added cells: each pass reads every register's arrival and walks the
+tree from the port down, and a cell whose latest register is earlier than the tree's latest
+by more than 8 ps steps down one master of its kind (BUFx24 down to BUFx2, ICGx5 down to
+ICGx1) while its latest register stays at or before the tree's latest and the slew at every
+pin that it drives stays under 50 ps. A cell that changed leaves its subtree to the next pass;
+there are at most eight. The SRAM taps follow, each from a driver that the balance left at
+BUFx8 or stronger.
 
 Budget
 ~~~~~~
 
 The targets below come from the timing budget, and ``make check-clocks`` holds the built tree
-to them at every corner.
+to them at every corner and mode on the final design.
 
 .. list-table::
    :header-rows: 1
@@ -446,10 +548,11 @@ to them at every corner.
      - 60 ps
      - the port band of 50 ps around the mean at every corner, and hold: a flop's
        clock-to-output at FF (about 25 ps) covers the skew of a short path with no buffer
-   * - clock-pin slew at TT
+   * - slew at every pin of the tree (buffers, gates, clock pins), every corner
      - 50 ps
      - 60 ps
-     - sign-off's limit
+     - sign-off's limit on clock pins at TT, held at SS too, since the tree is built to
+       meet it at the slow corner
    * - SRAM lead on the registers' mean
      - 50 ps
      - 20 to 80 ps
@@ -471,15 +574,19 @@ port registers came within 40 ps of the mean and the SRAM leads within 39 to 79 
 (runs/closure_C3.rst). Neither tree meets this budget. A probe on C1's placement traces the skew
 to branches of one level that carry the same number of repeaters over different lengths, and to
 the last stage, where a gate takes about twice a leaf buffer's delay (runs/clock_tree_probe.rst).
+The tree above, built to equal delay from the stage table, addresses both causes; its probe
+runs and its clean build are in runs/clock_tree_equal.rst.
 
 Steps
 ~~~~~
 
 Two steps follow the tree.
 
-- The nine SRAM clock pins are taken off before the tree is built. Each then gets a buffer
-  beside it and a string of three repeaters from a buffer in the tree of its own clock net,
-  aiming at 50 ps ahead of the registers' mean, which gives the read paths that time.
+- The nine SRAM clock pins are taken off before the tree is built. Once the tree is balanced,
+  each gets a buffer beside it and a string of three repeaters from a buffer of BUFx8 or
+  stronger in the tree of its own clock net, aiming at 50 ps ahead of the registers' mean,
+  which gives the read paths that time; three passes correct each choice by the delay that
+  the pass before measured.
 - Every scan chain keeps its flops and is reordered by clock arrival, latest first, in buckets
   of 20 ps, so a shift never passes to a flop clocked later by more than a bucket and the
   chains need no hold buffers for the tree's skew.

@@ -120,7 +120,7 @@ New checkout
 
 A clone of cd6cfd7, started as a new user would start it (empty HOME, the README's ``make
 signoff THREADS=10``), matched R1 through the clock tree and was stopped in routing to free
-the machine. A second clone, of the release tag ``v1.0`` (NU2), then ran ``make signoff
+the machine. A second clone, of the release commit a14d010 (NU2), then ran ``make signoff
 THREADS=10`` and ``make handoff`` the same way. Its stage stamps equal R1's at every stage.
 
 .. code-block:: text

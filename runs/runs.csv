@@ -34,7 +34,7 @@ closure_first,T3b,eco,15.5,0,10.0,,,,,eco stage on T3's routed database with the
 release,R1,final,-21.4,-47.7,9.6,0,0,11770,75024,clean clone of 49678bf; own H-tree; 8002 hold buffers after the tree and 9297 in all; eco routed in its first run; sign-off FAIL on bookkeeping (electrical pending row and record) with slack (5 endpoints) and clocks (port band 59.2 ps at SS) open
 release,E2,final,-0.6,-0.6,9.8,0,0,,,eco stage again on R1's routed database with a setup margin of 50 ps (not in the release build); repair read +53.0 ps; routed in its first run; signoff --only slack electrical clocks
 release,E3,final,52.7,0,10.0,0,0,,,second eco round by hand on E2's routed result (8 cells touched; 66 nets routed); signoff --only slack electrical clocks: every slack and electrical item passes; port band open
-release,NU2,final,19.7,0,9.8,0,0,11772,,clean clone of the tag v1.0 run as a new checkout (make signoff THREADS=10); stage stamps equal R1's; routing differed from R1 from the route stage on; slack passes; port band 59.0 ps open; record fails against R1's figures
+release,NU2,final,19.7,0,9.8,0,0,11772,,clean clone of the release commit a14d010 run as a new checkout (make signoff THREADS=10); stage stamps equal R1's; routing differed from R1 from the route stage on; slack passes; port band 59.0 ps open; record fails against R1's figures
 clock_tree_center,C1,final,51.3,0,10.0,0,0,11741,74617,clean clone of 69f0b11 (make signoff THREADS=7); H-tree nodes at the center of their sinks' box; 7707 hold buffers after the tree; eco and eco2 routed in their first runs; every sign-off check passed; the first run failed only on the slack and clocks pending rows and R1's record; port band 39.8 ps at SS
 clock_tree_center,C2,final,,,,,,,,second clean clone of 69f0b11 at THREADS=7 beside C1 (make final); databases byte-identical to C1's at every stage and GDS equal but for its time stamps; make handoff on it passed its check
 closure_C1,C1-record,final,51.3,0,10.0,0,0,11741,74617,signoff run --record on C1 with the slack and clocks rows removed: SIGNOFF PASS (27 passed; record not compared); figures written to runs/signoff.csv at 2f41ad9

@@ -408,8 +408,13 @@ proc feed_from_port {port load buffer segment port_reach} {
         return 0
     }
     set count [expr {max(1, int(ceil($distance / $segment)))}]
-    # Points from the root's end to the pin's, the last one at the pin.
+    # Points from the root's end to the pin's, the last one at the pin, along whichever L
+    # keeps them nearer their points once they are moved clear of the macros.
     set points [branch_points $px $py $x $y [expr {$count - 1}] 1]
+    set other [branch_points $px $py $x $y [expr {$count - 1}] 0]
+    if {[branch_detour $other] < [branch_detour $points]} {
+        set points $other
+    }
     lappend points [list $px $py]
     repeat_along [$bterm getNet] $load $points $buffer clkbuf_${port}_port
     return $count
@@ -570,6 +575,17 @@ proc balance_clock_tree {port families tolerance slew_limit passes} {
             $port $pass $earliest $latest $changed]
         if {$changed == 0} break
     }
+    # The same arrivals on a fresh estimate of every net, as a check on the per-net estimates.
+    estimate_parasitics -placement
+    set late -1e9
+    set early 1e9
+    foreach pin $root_pins {
+        set value [pin_arrival $pin]
+        set late [expr {max($late, $value)}]
+        set early [expr {min($early, $value)}]
+    }
+    puts [format "clock tree balance: %s after %d passes, on a fresh estimate: earliest %.1f ps, latest %.1f ps" \
+        $port [expr {$pass + 1}] $early $late]
     return [list [expr {$pass + 1}] $steps]
 }
 
@@ -590,12 +606,13 @@ proc build_clock_trees {} {
     set clk_tree [build_htree clk [clock_tree_sinks clk $::cts_leaf_buffers $::cts_leaf_size \
         $::cts_cluster_diameter] $::cts_htree $::cts_segment]
     set clk_reg_tree [build_htree clk_reg [clock_tree_sinks clk_reg $::cts_leaf_buffers $::cts_leaf_size \
-        $::cts_cluster_diameter] $::cts_reg_htree $::cts_segment]
+        $::cts_cluster_diameter] $::cts_reg_htree $::cts_reg_segment]
     set ::clock_tree_built 1
     flow_read_sdc impl
     estimate_parasitics -placement
     # Balanced before the SRAM taps, which aim at the balanced registers' mean and hang only
-    # from drivers that the balance left strong (cts_tap_sources), so that they barely load it.
+    # from drivers that the balance left strong (cts_tap_sources), and again with the taps'
+    # strings loading the tree (runs/clock_tree_equal.rst, e3 to e7).
     set balance {}
     foreach port {clk clk_reg} {
         lappend balance $port [balance_clock_tree $port $::cts_balance_masters $::cts_balance_tolerance \
@@ -604,6 +621,11 @@ proc build_clock_trees {} {
     set ::macro_clocks $macro_clocks
     macro_clock_taps $macro_clocks $::cts_tap_repeater $::cts_macro_buffer $::cts_tap_repeaters $::cts_macro_lead \
         $::cts_tap_passes
+    estimate_parasitics -placement
+    foreach port {clk clk_reg} {
+        lappend balance $port [balance_clock_tree $port $::cts_balance_masters $::cts_balance_tolerance \
+            $::cts_balance_slew $::cts_balance_passes]
+    }
     return "$clones gate clones, $resized gates resized; branch lengths, repeaters and port repeaters:\
         clk $clk_tree, clk_reg $clk_reg_tree; balance passes and steps down: $balance"
 }

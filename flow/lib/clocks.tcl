@@ -90,8 +90,21 @@ proc best_tap {candidates target x y correction repeaters} {
 # own clock's tree, and a last buffer beside the SRAM. One wire from the tree to the
 # SRAM had a slew near 300 ps at its end, and one repeater halfway still 140 ps. The
 # driver is the one whose arrival, plus the string, lands nearest to the registers'
-# mean less the lead. A second pass corrects each choice by the delay that the first
-# one measured.
+# mean less the lead. Each further pass corrects each choice by the delay that the pass
+# before measured, and each SRAM keeps, in the end, the choice whose measured arrival came
+# nearest to its target (in e7 of runs/clock_tree_equal.rst the last pass's choice for one
+# SRAM was 100 ps late).
+proc place_tap_string {string tree_net cx cy x y repeaters} {
+    [[lindex $string 0] findITerm A] connect $tree_net
+    set step 1
+    foreach drive $string {
+        set share [expr {double($step) / ($repeaters + 1)}]
+        $drive setLocation [dbu [expr {$cx + ($x - $cx) * $share}]] [dbu [expr {$cy + ($y - $cy) * $share}]]
+        $drive setPlacementStatus PLACED
+        incr step
+    }
+}
+
 proc macro_clock_taps {macro_clocks repeater buffer repeaters lead passes} {
     set block [flow_block]
     set db [ord::get_db]
@@ -127,16 +140,11 @@ proc macro_clock_taps {macro_clocks repeater buffer repeaters lead passes} {
         foreach tap $taps {
             lassign $tap inst string root clock x y
             set mean [register_mean_arrival $clock]
-            lassign [best_tap [tap_candidates $root] [expr {$mean - $lead}] $x $y $correction($index) $repeaters] \
+            set target($index) [expr {$mean - $lead}]
+            lassign [best_tap [tap_candidates $root] $target($index) $x $y $correction($index) $repeaters] \
                 tree_net arrival cx cy distance
-            [[lindex $string 0] findITerm A] connect $tree_net
-            set step 1
-            foreach drive $string {
-                set share [expr {double($step) / ($repeaters + 1)}]
-                $drive setLocation [dbu [expr {$cx + ($x - $cx) * $share}]] [dbu [expr {$cy + ($y - $cy) * $share}]]
-                $drive setPlacementStatus PLACED
-                incr step
-            }
+            place_tap_string $string $tree_net $cx $cy $x $y $repeaters
+            set choice($index) [list $tree_net $cx $cy]
             set predicted($index) [expr {$arrival + [tap_delay $distance $repeaters]}]
             incr index
         }
@@ -146,9 +154,21 @@ proc macro_clock_taps {macro_clocks repeater buffer repeaters lead passes} {
             lassign $tap inst
             set measured [pin_arrival [sta_pin [$inst findITerm clk]]]
             set correction($index) [expr {$measured - $predicted($index)}]
+            set error [expr {abs($measured - $target($index))}]
+            if {![info exists best($index)] || $error < [lindex $best($index) 0]} {
+                set best($index) [list $error {*}$choice($index)]
+            }
             incr index
         }
     }
+    set index 0
+    foreach tap $taps {
+        lassign $tap inst string root clock x y
+        lassign $best($index) error tree_net cx cy
+        place_tap_string $string $tree_net $cx $cy $x $y $repeaters
+        incr index
+    }
+    estimate_parasitics -placement
     return $taps
 }
 

@@ -44,6 +44,8 @@ foreach clock {clk clk_reg} {
     }
     set regs [lsort -real -index 1 $regs]
     puts "RESULT [summary $clock [lmap r $regs {lindex $r 1}]] latest [lindex $regs end 0] earliest [lindex $regs 0 0]"
+    set n [llength $regs]
+    puts "  percentiles [join [lmap q {0.001 0.01 0.05 0.5 0.95 0.99 0.999} {format "%s%%:%.1f" [expr {$q * 100}] [lindex $regs [expr {int($q * ($n - 1))}] 1]}] { }]"
     set k {}
     foreach r $regs { dict lappend k "[lindex $r 2] [string map {_ASAP7_75t_L {} _ASAP7_75t_R {}} [lindex $r 3]]" [lindex $r 1] }
     foreach kind [lsort [dict keys $k]] { puts "  [summary $kind [dict get $k $kind]]" }

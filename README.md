@@ -25,7 +25,7 @@ differed, so 2080c5c takes that call (`optimize_mirroring`) out of placement; tw
 with an error after the sign-off run, since the project's own clock-tree check holds the tree to
 the plan's budget, which it misses (below).
 
-Release 1.0 (tag `v1.0`, from the clean build `R1` of 49678bf) was not signed off: setup at SS
+Release 1.0 (commit a14d010, from the clean build `R1` of 49678bf) was not signed off: setup at SS
 missed by 21.4 ps and the port band at SS by 9.2 ps (runs/release.rst). The RTL was frozen at
 381f50e and changed once since, at 520d5a0, for two reasons quoted from sign-off reports
 (runs/rtl_freeze.rst, doc/decoder.rst).
