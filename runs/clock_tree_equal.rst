@@ -1,12 +1,13 @@
 Clock tree built to equal delay
 ===============================
 
-The tree of doc/plan.rst (Clock tree) as of ca2a5a8: settings from the stage table
-(runs/clock_stage_table.txt), the clk pin at the notch corner, four H-tree levels whose taps
-drive their gates and leaf buffers directly, gates of 12 registers, and a balance that steps
-early cells down to weaker masters. It addresses the two causes that runs/clock_tree_probe.rst
-found: branches of one level with equal counts over unequal lengths, and a last stage whose
-delay depends on the sink. This is the first tree built to those causes.
+The tree of doc/plan.rst (Clock tree) as of 061284f: settings from the stage table
+(runs/clock_stage_table.txt), the clk pin at the notch corner, three H-tree levels over
+clusters of gates and leaf buffers so that every register sees the same nine cells, gates of
+12 registers, and a balance that steps early cells down to weaker masters. It addresses the
+two causes that runs/clock_tree_probe.rst found: branches of one level with equal counts over
+unequal lengths, and a last stage whose delay depends on the sink. This is the first tree
+built to those causes; ca2a5a8 held an earlier form of it (e7 below).
 
 Probe runs
 ----------
@@ -17,7 +18,9 @@ SS on placement estimates. Nothing was routed: every figure in this section is a
 Runs e1 to e6 used C4's placement (place/ldpc_dec.odb of the clean build C4, with clk on the
 south edge) and the variant pin_notch.tcl, which moves the clk pin to the notch corner as
 flow/ldpc_dec/pins.tcl now places it; e7 used a placement made with the new pins
-(``make place THREADS=4`` of the same sources). Each ran at 2 threads::
+(``make place THREADS=4`` of the same sources), and so did e8 and the variants va to vf,
+which ran on the flow of 061284f's parent with the variant file named (each a Tcl file in
+runs/clock_tree_equal/). Each ran at 2 threads::
 
     FLOW_ROOT=$PWD PROBE_DB=build/flow/place/ldpc_dec.odb PROBE_VARIANT=runs/clock_tree_equal/pin_notch.tcl \
       FLOW_STAGE=cts FLOW_STAGE_DIR=/tmp/probe openroad -no_init -no_splash -threads 2 -exit runs/clock_tree_equal/probe.tcl
@@ -34,6 +37,12 @@ e4    e3, two regroup passes, port drives the root up to 60 um     404.2    350.
 e5    e4, balanced again after the SRAM taps                       409.1    357.5     429.6   72.1    36.3 to 86.7
 e6    e3, port up to 60 um, balanced again after the SRAM taps     426.2    374.3     448.7   74.4    -21.5 to 153.8
 e7    e6 with one balance, taps from BUFx8 or stronger, 3 passes   417.6    366.9     453.1   86.2    -49.9 to 90.1
+e8    e5 with taps from BUFx8 or stronger, best of 3 passes        388.7    346.3     409.4   63.1    27.5 to 77.7
+va    e8, three levels (levels_3.tcl)                              379.8    314.7     393.9   79.2    37.0 to 89.9
+vb    e8, taps drive up to 32 sinks directly (tap_direct_32.tcl)   387.5    348.6     408.1   59.5    (not printed)
+vd    e8, three levels, every tap clustered                        393.0    364.5     405.4   40.9    33.0 to 81.9
+ve    vd with BUFx12f repeaters (clustered_x12f.tcl)               382.0    353.1     395.2   42.1    45.6 to 80.4
+vf    vd with clusters of 12 (clustered_12.tcl)                    397.8    369.3     409.4   40.1    39.4 to 73.0
 ====  ==========================================================  =======  ========  ======  ======  ================
 
 (clk registers, 14,961, ps at SS. The flow of 6350556 on C1's placement read mean 443.7,
@@ -57,52 +66,63 @@ latest 492.9 and skew 121.4 on the same probe, runs/clock_tree_probe.rst.)
   The SRAM taps, aimed at the mean before the second balance, lead by 36 to 87 ps.
 - e6: without regrouping the latest register is 19 ps later than in e5, and two SRAM taps lead
   by 145 and 154 ps.
-- e7, the tree that the clean build C6 runs: one balance, then SRAM taps only from drivers of
-  BUFx8 or stronger, three correction passes. The balance ended at 363.0 to 433.6 ps; the
-  taps still moved the latest register to 453.1 ps, and ``g_macro[2]`` ends 49.9 ps after the
-  registers' mean.
+- e7, the tree of ca2a5a8: one balance, then SRAM taps only from drivers of BUFx8 or
+  stronger, three correction passes. The balance ended at 363.0 to 433.6 ps; the taps still
+  moved the latest register to 453.1 ps, and ``g_macro[2]`` ended 49.9 ps after the
+  registers' mean although an earlier pass had come nearer: the last pass's choice was kept.
+  The tree stage of a flow run on the same placement added 8,751 hold buffers (C4: 7,590);
+  the worst hold endpoint before repair was ``g_macro[2]``'s ``wd_in[16]``, at -122.8 ps. A
+  clean build of ca2a5a8 was started and stopped at its tree stage for this reason.
+- e8: regrouping and the second balance back, and each SRAM keeps the choice whose measured
+  arrival came nearest its target. All nine leads lie within 27.5 to 77.7 ps.
+- va: three levels bring the latest register 15 ps earlier, but taps with up to 24 sinks then
+  drive them directly while denser ones add a cluster buffer, and the balance cannot slow
+  the direct ones enough: 79 ps of skew.
+- vd: three levels with every tap clustered give every register the same depth, and the
+  balance ends at 41 ps.
+- ve, the tree of 061284f: vd with BUFx12f repeaters, the stage table's cheapest per um.
+  The latest register comes 10 ps earlier than in vd at the same skew. One SRAM lead reads
+  80.4 ps on these estimates, 0.4 ps over the plan's range.
+- A balance check: after its last pass the balance estimates every net afresh and reads the
+  arrivals again. From e8 on the two agree to 0.1 ps, so the per-net estimates do not drift.
 
-Regrouping (e5) was the better tree on these estimates, by 19 ps at the latest register and
-14 ps of skew, but its run ended after the clean build C6 had started from e7's settings;
-it is the first change to try next.
+Where the time goes
+-------------------
 
-Where the skew is left
-----------------------
+In ve every register sees nine cells. The latest register's path, and the earliest's, on the
+probe's estimates (cell, master, position in um, arrival and slew at its output in ps)::
 
-In e7 the balance stops at 70 ps of spread. The earliest registers lie in the compact
-south-west quarter beside the message macros, and every cell above them is already at the
-weakest master that it may take::
+    TRACE u_dec.u_post_mem.write_word[15]_reg/CLK @217,49 395.2
+     clkbuf_clk_H0_0 BUFx24@163,109:76/23
+     clkbuf_clk_H0_0_2_r1 BUFx12f@199,109:108/14
+     clkbuf_clk_H0_0_2_r2 BUFx12f@229,103:136/14
+     clkbuf_clk_H1_22 BUFx24@230,67:177/25
+     clkbuf_clk_H1_22_1_r1 BUFx10@224,67:211/30
+     clkbuf_clk_H2_23 BUFx24@216,40:256/17
+     clkbuf_clk_H3_27 BUFx2@221,57:294/37
+     clkbuf_clk_H3_27_0 BUFx10@223,47:340/42
+     u_dec.u_post_mem.u_write_gate.u_icg_clone_3 ICGx5@221,49:395/36
 
-    TRACE u_dec.u_msg_mem.g_lane[6].write_message[0]_reg/CLK @148,42 366.9
-     clkbuf_clk_H0_0 BUFx24@163,109:76/24
-     clkbuf_clk_H0_0_1_r1 BUFx2@144,106:112/29
-     clkbuf_clk_H0_0_1_r2 BUFx2@144,83:148/30
-     clkbuf_clk_H1_1 BUFx3@144,60:190/44
-     clkbuf_clk_H1_1_2_r1 BUFx2@153,52:227/25
-     clkbuf_clk_H2_23 BUFx3@154,35:267/47
-     clkbuf_clk_H3_34 BUFx4f@149,50:311/40
-     clkbuf_clk_H4_35 BUFx12f@148,46:344/25
-     clkbuf_clk_leaf_10 BUFx4f@147,42:367/10
+    TRACE u_fe_oct.c_work[44]_reg/CLK @228,101 353.1
+     clkbuf_clk_H0_0 BUFx24@163,109:76/23
+     clkbuf_clk_H0_0_2_r1 BUFx12f@199,109:108/14
+     clkbuf_clk_H0_0_2_r2 BUFx12f@229,103:136/14
+     clkbuf_clk_H1_22 BUFx24@230,67:177/25
+     clkbuf_clk_H1_22_3_r1 BUFx12f@229,75:206/21
+     clkbuf_clk_H2_33 BUFx24@238,107:250/17
+     clkbuf_clk_H3_35 BUFx2@236,107:282/29
+     clkbuf_clk_H3_35_0 BUFx2@228,104:324/46
+     u_fe_gate.u_icg_clone_151 ICGx1@228,101:353/14
 
-(cell, master, position in um, arrival and slew at its output in ps.) Sizing alone cannot
-slow this quarter further; the next step is wire: repeaters of the early branches placed off
-their straight path, so that the router lays the extra length. The latest register sits below
-the densest tap, where clusters with their own buffer add one stage::
+- The root takes 76 ps with the port's wire of about 55 um; each repeater 28 to 34 ps, each
+  node 41 to 45 ps; the tap, the cluster buffer and the gate 38, 46 and 55 ps. The port
+  repeaters of C4's tree (two, about 60 ps) are gone.
+- The earliest register's path is at the weakest masters the balance may use (BUFx2,
+  ICGx1): sizing cannot slow it further. The next step is wire: repeaters of early branches
+  placed off their straight path, so that the router lays the extra length.
+- On the probe the latest register reads 395 ps, where the plan allows 350 ps after routing.
+  The probe read C1's tree 35 ps later than C1's routed sign-off; if that holds here, the
+  routed figure would be near 360 ps, still over the budget.
 
-    TRACE u_dec.g_lane[8].u_lane.g_entry[1].entry[5]_reg/CLK @170,52 453.1
-     clkbuf_clk_H0_0 BUFx24@163,109:76/24
-     clkbuf_clk_H0_0_2_r1 BUFx16f@202,109:113/13
-     clkbuf_clk_H0_0_2_r2 BUFx16f@229,97:145/13
-     clkbuf_clk_H1_86 BUFx24@229,58:187/24
-     clkbuf_clk_H1_86_1_r1 BUFx16f@205,58:224/26
-     clkbuf_clk_H2_87 BUFx24@195,32:267/24
-     clkbuf_clk_H3_98 BUFx24@179,45:321/18
-     clkbuf_clk_H4_101 BUFx2@171,53:359/39
-     clkbuf_clk_H4_101_1 BUFx16f@175,54:400/39
-     u_dec.g_lane\[8\].u_lane.g_entry\[1\].u_gate.u_icg_clone_2 ICGx4@175,50:452/36
-
-Its tap was stepped down to BUFx2 while its subtree was early. The final estimate, after the
-SRAM taps, reads the latest register 19.5 ps later than the balance's last pass did; whether
-the taps' loads or the estimate itself moved it was not traced. The path has ten cells; the
-port repeaters of the earlier trees are gone, but the tree runs about 230 um from the root to
-this register, which lies 64 um from the root in a straight line.
+Earlier trees for comparison: the probe read the flow of 6350556 on C1's placement at mean
+443.7, latest 492.9 and skew 121.4 ps (runs/clock_tree_probe.rst).

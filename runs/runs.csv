@@ -43,3 +43,5 @@ clock_tree_probe,probe-C1,cts,,,,,,,,clock-tree probe on C1's placement (estimat
 closure_C3,C3,final,50.4,0,10.0,0,0,11742,74650,clean clone of 6350556 (make signoff THREADS=7); placement mirrored 22128 instances where C1 mirrored 22127 and every later database differed; SIGNOFF PASS (28 passed; record 20 of 20); make exits with an error on check-clocks (listed)
 closure_C3,C4,final,50.2,0,10.0,0,0,11754,74715,clean clone of 2080c5c (make signoff THREADS=7); no optimize_mirroring in placement; SIGNOFF PASS (28 passed; record 20 of 20); own checks pass but check-clocks (listed); README figures
 closure_C3,C5,cts,,,,,,,,second clean clone of 2080c5c at THREADS=7 beside C4 (make cts); place and cts databases byte-identical to C4's
+clock_tree_equal,probe-e,cts,,,,,,,,equal-delay tree probes e1 to e8 (estimates at SS; e1 to e6 on C4's placement with clk moved to the notch): e1/e2 balance timed without wire on resized cells' nets (invalid); e3 skew 83.5 latest 451.6; e5 regroup and second balance 72.1/429.6; e7 (ca2a5a8) 86.2/453.1 with one SRAM lead at -49.9 ps; e8 63.1/409.4
+clock_tree_equal,probe-v,cts,,,,,,,,variants on a placement with clk at the notch (estimates at SS): three levels 79.2/393.9; taps direct to 32 sinks 59.5/408.1; three levels with every tap clustered 40.9/405.4; with BUFx12f repeaters 42.1/395.2 (061284f); clusters of 12 40.1/409.4
