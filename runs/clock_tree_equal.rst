@@ -25,25 +25,32 @@ runs/clock_tree_equal/). Each ran at 2 threads::
     FLOW_ROOT=$PWD PROBE_DB=build/flow/place/ldpc_dec.odb PROBE_VARIANT=runs/clock_tree_equal/pin_notch.tcl \
       FLOW_STAGE=cts FLOW_STAGE_DIR=/tmp/probe openroad -no_init -no_splash -threads 2 -exit runs/clock_tree_equal/probe.tcl
 
-The code changed between runs; each row names what it ran.
+The code changed between runs; each row names what it ran. vb and vc (the first run of
+levels_3_clustered.tcl) stopped with a Tcl error after their arrival figures, since probe.tcl
+was edited while they ran (OpenROAD reads its script as it goes). vd ran the same variant
+again, with clk_reg's port feed along the L of smaller detour; vb was not run again, so it has
+no SRAM leads. ``levels_3_clus...`` is levels_3_clustered.tcl.
 
-====  ==========================================================  =======  ========  ======  ======  ================
-run   tree                                                         mean     earliest  latest  skew    SRAM leads
-====  ==========================================================  =======  ========  ======  ======  ================
-e1    balance by ``swapMaster``                                    460.5    384.0     542.8   158.8   53.1 to 132.4
-e2    balance by ``replace_cell``                                  460.5    384.0     542.8   158.8   53.1 to 132.4
-e3    ``replace_cell`` and the cell's nets estimated again         419.5    368.1     451.6   83.5    4.9 to 122.3
-e4    e3, two regroup passes, port drives the root up to 60 um     404.2    350.5     498.2   147.7   -53.1 to 86.2
-e5    e4, balanced again after the SRAM taps                       409.1    357.5     429.6   72.1    36.3 to 86.7
-e6    e3, port up to 60 um, balanced again after the SRAM taps     426.2    374.3     448.7   74.4    -21.5 to 153.8
-e7    e6 with one balance, taps from BUFx8 or stronger, 3 passes   417.6    366.9     453.1   86.2    -49.9 to 90.1
-e8    e5 with taps from BUFx8 or stronger, best of 3 passes        388.7    346.3     409.4   63.1    27.5 to 77.7
-va    e8, three levels (levels_3.tcl)                              379.8    314.7     393.9   79.2    37.0 to 89.9
-vb    e8, taps drive up to 32 sinks directly (tap_direct_32.tcl)   387.5    348.6     408.1   59.5    (not printed)
-vd    e8, three levels, every tap clustered                        393.0    364.5     405.4   40.9    33.0 to 81.9
-ve    vd with BUFx12f repeaters (clustered_x12f.tcl)               382.0    353.1     395.2   42.1    45.6 to 80.4
-vf    vd with clusters of 12 (clustered_12.tcl)                    397.8    369.3     409.4   40.1    39.4 to 73.0
-====  ==========================================================  =======  ========  ======  ======  ================
+===  ==========================================================  =====  ========  ======  =====  ==============
+run  tree                                                        mean   earliest  latest  skew   SRAM leads
+===  ==========================================================  =====  ========  ======  =====  ==============
+e1   balance by ``swapMaster``                                   460.5  384.0     542.8   158.8  53.1 to 132.4
+e2   balance by ``replace_cell``                                 460.5  384.0     542.8   158.8  53.1 to 132.4
+e3   ``replace_cell`` and the cell's nets estimated again        419.5  368.1     451.6   83.5   4.9 to 122.3
+e4   e3, two regroup passes, port drives the root up to 60 um    404.2  350.5     498.2   147.7  -53.1 to 86.2
+e5   e4, balanced again after the SRAM taps                      409.1  357.5     429.6   72.1   36.3 to 86.7
+e6   e3, port up to 60 um, balanced again after the SRAM taps    426.2  374.3     448.7   74.4   -21.5 to 153.8
+e7   e6 with one balance, taps from BUFx8 or stronger, 3 passes  417.6  366.9     453.1   86.2   -49.9 to 90.1
+e8   e5 with taps from BUFx8 or stronger, best of 3 passes       388.7  346.3     409.4   63.1   27.5 to 77.7
+va   e8, three levels (levels_3.tcl)                             379.8  314.7     393.9   79.2   37.0 to 89.9
+vb   e8, taps drive up to 32 sinks directly (tap_direct_32.tcl)  387.5  348.6     408.1   59.5   (run cut short)
+vd   e8, three levels, every tap clustered (levels_3_clus...)    393.0  364.5     405.4   40.9   33.0 to 81.9
+ve   vd with BUFx12f repeaters (clustered_x12f.tcl)              382.0  353.1     395.2   42.1   45.6 to 80.4
+vf   vd with clusters of 12 (clustered_12.tcl)                   397.8  369.3     409.4   40.1   39.4 to 73.0
+vg   ve, then the latest path sized up (speed_up.tcl)            382.0  353.1     395.2   42.1   as ve
+vh   ve with BUFx16f root and nodes (nodes_x16f.tcl)             373.1  344.4     385.3   40.9   40.8 to 82.3
+vi   ve with gates of 8 registers (gates_8.tcl)                  399.6  368.2     412.4   44.2   41.7 to 88.3
+===  ==========================================================  =====  ========  ======  =====  ==============
 
 (clk registers, 14,961, ps at SS. The flow of 6350556 on C1's placement read mean 443.7,
 latest 492.9 and skew 121.4 on the same probe, runs/clock_tree_probe.rst.)
@@ -83,6 +90,15 @@ latest 492.9 and skew 121.4 on the same probe, runs/clock_tree_probe.rst.)
 - ve, the tree of 061284f: vd with BUFx12f repeaters, the stage table's cheapest per um.
   The latest register comes 10 ps earlier than in vd at the same skew. One SRAM lead reads
   80.4 ps on these estimates, 0.4 ps over the plan's range.
+- vg: stepping up a cell on the latest register's path never brought the tree's latest
+  register more than 0.5 ps earlier, since the balance leaves the top of the spread flat
+  (99.9% of the registers within 0.3 ps of the latest): the insertion is set by the cells that
+  every register shares.
+- vh: BUFx16f at the root and the nodes brings every register about 10 ps earlier, at the
+  same skew; the smaller input loads the port's wire and each repeater less. It came after
+  the clean build C6 of 061284f had started, and was started as a second clean build (C7)
+  from a branch.
+- vi: gates of 8 registers load the taps with more clones and come 17 ps later.
 - A balance check: after its last pass the balance estimates every net afresh and reads the
   arrivals again. From e8 on the two agree to 0.1 ps, so the per-net estimates do not drift.
 
@@ -123,6 +139,65 @@ probe's estimates (cell, master, position in um, arrival and slew at its output 
 - On the probe the latest register reads 395 ps, where the plan allows 350 ps after routing.
   The probe read C1's tree 35 ps later than C1's routed sign-off; if that holds here, the
   routed figure would be near 360 ps, still over the budget.
+
+clk_reg's port feed
+-------------------
+
+show_port_feed.tcl (run vj, on ve's settings) prints the positions of clk_reg's tree cells.
+The pin lies on the south edge at x = 305.6 um, and the tree's root at (228.3, 52.4), in the
+channel between the south arm's macros. The feed runs up from the pin and then west along
+y = 52.4 um; the points that fell on the macros were all moved to the same clear spot, so that
+one wire of 81 um remains::
+
+    FEED clkbuf_clk_reg_port_r4  BUFx16f at 228.1, 52.4 from clkbuf_clk_reg_port_r3  slew 69.3
+    FEED clkbuf_clk_reg_port_r3  BUFx16f at 309.5, 52.4 from clkbuf_clk_reg_port_r2  slew 14.2
+    FEED clkbuf_clk_reg_port_r2  BUFx16f at 309.0, 32.5 from clkbuf_clk_reg_port_r1  slew 19.0
+    FEED clkbuf_clk_reg_port_r1  BUFx16f at 311.5,  6.7 from port                    slew 27.7
+
+The first level-1 branch back east (``clkbuf_clk_reg_H0_0_2_r1`` to ``_r2``) has the same
+81 um wire and 66.1 ps of slew. Shorter segments do not help while the points collapse onto one
+spot; the repeaters must stand in the channels, or the root must move to the feed's end. Not
+done in 061284f.
+
+Global route
+------------
+
+The flow of 061284f ran to global routes on the same placement as the probes (4 threads),
+and was stopped in detailed routing once the clean build C6 had reached the same stage. Against
+C4 (the tree of 2080c5c) at the same points:
+
+======================================  ================  ================
+after                                   C4                061284f
+======================================  ================  ================
+tree stage: hold buffers                7,590             7,405
+tree stage: setup before repair, ps     -152.2            -213.6
+tree stage: setup / hold after, ps      +0.05 / +8.67     +1.57 / +8.86
+global routes: setup / hold, ps         -21.66 / -16.57   -7.70 / -4.37
+global routes: hold buffers added       1,076             781
+======================================  ================  ================
+
+The tree stage still adds about as many hold buffers as before, and the number of endpoints
+that need repair hardly moved (5,332 against 5,312). Each hold buffer's chain was followed to
+the pin that it ends on, in the tree stage's database of C4 and of the clean build C6 (whose
+tree stage equals this run's: the same figures to the buffer):
+
+======================================================  ======  ======
+chain ends on                                           C4      C6
+======================================================  ======  ======
+a register's SI pin (scan shift, driven by a flop)      4,437   4,911
+a logic cell's input                                    1,215   444
+a register's D pin                                      446     260
+an SRAM input                                           56      19
+a logic input on a path from an input port              262     268
+======================================================  ======  ======
+
+The functional paths needed far fewer fixes with the new tree, but most hold buffers sit on
+scan shifts, where a flop's output drives the next flop's SI directly. The chains are ordered
+by clock arrival in buckets of 20 ps, and within a bucket the next flop may be clocked up to
+20 ps later, while the repair asks for 10 ps of margin on top of 8 ps of hold uncertainty. That
+is why these buffers do not follow the tree's skew (reasoning from the counts above; the
+slacks of these paths were not read one by one). A narrower bucket, at the cost of longer
+chain wires, is the lever that would move them.
 
 Earlier trees for comparison: the probe read the flow of 6350556 on C1's placement at mean
 443.7, latest 492.9 and skew 121.4 ps (runs/clock_tree_probe.rst).

@@ -45,3 +45,5 @@ closure_C3,C4,final,50.2,0,10.0,0,0,11754,74715,clean clone of 2080c5c (make sig
 closure_C3,C5,cts,,,,,,,,second clean clone of 2080c5c at THREADS=7 beside C4 (make cts); place and cts databases byte-identical to C4's
 clock_tree_equal,probe-e,cts,,,,,,,,equal-delay tree probes e1 to e8 (estimates at SS; e1 to e6 on C4's placement with clk moved to the notch): e1/e2 balance timed without wire on resized cells' nets (invalid); e3 skew 83.5 latest 451.6; e5 regroup and second balance 72.1/429.6; e7 (ca2a5a8) 86.2/453.1 with one SRAM lead at -49.9 ps; e8 63.1/409.4
 clock_tree_equal,probe-v,cts,,,,,,,,variants on a placement with clk at the notch (estimates at SS): three levels 79.2/393.9; taps direct to 32 sinks 59.5/408.1; three levels with every tap clustered 40.9/405.4; with BUFx12f repeaters 42.1/395.2 (061284f); clusters of 12 40.1/409.4
+clock_tree_equal,W1,route,-7.7,-16.2,-4.37,0,,,,061284f's flow on the probes' placement at 4 threads stopped in detailed routing; tree stage 7405 hold buffers (C4 7590); global routes setup -7.70 ps hold -4.37 ps (C4 -21.66/-16.57) and 781 hold buffers (C4 1076)
+clock_tree_equal,probe-v2,cts,,,,,,,,further variants on ve (estimates at SS): latest path sized up gains nothing (flat top); BUFx16f root and nodes 40.9/385.3 (branch candidate/nodes-x16f); gates of 8 registers 44.2/412.4; clk_reg port feed collapses onto one spot over the south macros (81 um wire; 69.3 ps slew)
