@@ -93,7 +93,13 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+# The repair's buffering moves build their trees from the global routes, and in the clean
+# build C6 the second round stopped on a net whose routes they could not follow (RSZ-0074,
+# runs/clock_tree_equal.rst). The repair then runs again without buffering moves, and says so.
+if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin} message]} {
+    puts "flow: setup repair stopped ($message); repaired again without buffering moves"
+    repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffering
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # LEGALIZATION
