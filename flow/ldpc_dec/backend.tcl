@@ -29,7 +29,7 @@ set cts_gate_sizes {{6 ICGx3_ASAP7_75t_R} {10 ICGx4_ASAP7_75t_R} {999 ICGx5_ASAP
 set cts_gate_wire_per_load 8.0     ;# um of spread counted as one more register
 set cts_leaf_size 20
 set cts_leaf_buffers {{8 BUFx4f_ASAP7_75t_L} {999 BUFx6f_ASAP7_75t_L}}
-set cts_htree {levels 3 node_buffer BUFx24_ASAP7_75t_L repeater BUFx12f_ASAP7_75t_L
+set cts_htree {levels 3 node_buffer BUFx16f_ASAP7_75t_L repeater BUFx12f_ASAP7_75t_L
     tap_buffers {{6 BUFx8_ASAP7_75t_L} {12 BUFx12f_ASAP7_75t_L} {999 BUFx16f_ASAP7_75t_L}}
     tap_direct 0 cluster 16 cluster_diameter 30 cluster_buffer BUFx16f_ASAP7_75t_L
     port_buffer BUFx16f_ASAP7_75t_L port_segment 60 port_reach 60 regroup 2}
