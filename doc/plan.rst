@@ -498,7 +498,7 @@ Structure
   with more than 12 registers, or with registers spread over more than 20 um, is cloned, one
   clone for each cluster of its registers, placed at the cluster and sized to its load (ICGx3
   to ICGx5).
-- An H-tree of three levels feeds the gates and leaf buffers. Each node, a BUFx24, sits at the
+- An H-tree of three levels feeds the gates and leaf buffers. Each node, a BUFx16f, sits at the
   center of its sinks' bounding box and drives the four quarters that this point cuts its box
   into; two regroup passes then move each sink to the quarter whose center lies nearest, so
   that sinks beside a node are not served from the far side of it. Every branch of a level

@@ -12,7 +12,9 @@
 #   clk_reg has two levels.
 # - Repeaters every 60 um at most: a BUFx12f stage costs 0.66 ps/um at 70 um, the cheapest
 #   in the table, but its slew passes 50 ps beyond 60 um. BUFx12f in place of BUFx16f
-#   brought the latest register 12 ps earlier on the probe.
+#   brought the latest register 12 ps earlier on the probe, and BUFx16f in place of BUFx24 at
+#   the root and the nodes another 10 ps: their smaller inputs load the port's wire and the
+#   repeaters less.
 # - The clk pin lies at the notch corner, about 55 um from the center of the sinks' box
 #   where the root stands, and the port drives the root with no repeater (up to 60 um).
 #   clk_reg's port feed starts with a BUFx16f at the pin and repeats every 40 um.
