@@ -199,5 +199,33 @@ is why these buffers do not follow the tree's skew (reasoning from the counts ab
 slacks of these paths were not read one by one). A narrower bucket, at the cost of longer
 chain wires, is the lever that would move them.
 
+vh (BUFx16f at the root and the nodes) was judged the same way, in the clean build C7 of the
+branch that held it, whose tree stage added 7,124 hold buffers and left setup at +5.81 ps and
+hold at +9.46 ps; on global routes setup read -12.70 ps (TNS -31.7 ps), hold -4.57 ps, and the
+repair added 780 hold buffers. C7 was stopped in detailed routing, since its eco rounds lacked
+the fix below, and main took vh's setting (6e1bfc8).
+
+Clean builds
+------------
+
+C6 is a fresh clone of 061284f with an empty build folder and the locked files beside it, run
+as ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` from 14:10. It passed synthesis, the tree
+stage (the same figures as the global-route run above, to the buffer), routing (clean at its
+first detailed route, 2,187 s) and the first eco round, and stopped in the second eco round
+after 106 minutes::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver _080390_/Y
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place9234/Y' and net 'net9234' at grid (149055, 121695): found route to 1 pins, expected 26
+    Error: eco.tcl, 96 RSZ-0074
+    flow: eco2 failed, see build/flow/eco2/eco2.log
+
+The setup repair's first iteration read +30.05 ps of worst slack, with 21 endpoints inside its
+50 ps margin, when a buffering move could not follow a net's global routes. aa15e4c catches
+that error and runs the setup repair again without buffering moves. C6's build was then
+resumed with that commit picked onto 061284f (C6r): make redid the eco rounds, whose script had
+changed, and everything after them. C6r is therefore not a clean build. C8, a fresh clone of
+6e1bfc8 (the tree of 061284f, vh's BUFx16f nodes and the eco fix), was started at 15:58 the
+same way.
+
 Earlier trees for comparison: the probe read the flow of 6350556 on C1's placement at mean
 443.7, latest 492.9 and skew 121.4 ps (runs/clock_tree_probe.rst).

@@ -47,3 +47,5 @@ clock_tree_equal,probe-e,cts,,,,,,,,equal-delay tree probes e1 to e8 (estimates 
 clock_tree_equal,probe-v,cts,,,,,,,,variants on a placement with clk at the notch (estimates at SS): three levels 79.2/393.9; taps direct to 32 sinks 59.5/408.1; three levels with every tap clustered 40.9/405.4; with BUFx12f repeaters 42.1/395.2 (061284f); clusters of 12 40.1/409.4
 clock_tree_equal,W1,route,-7.7,-16.2,-4.37,0,,,,061284f's flow on the probes' placement at 4 threads stopped in detailed routing; tree stage 7405 hold buffers (C4 7590); global routes setup -7.70 ps hold -4.37 ps (C4 -21.66/-16.57) and 781 hold buffers (C4 1076)
 clock_tree_equal,probe-v2,cts,,,,,,,,further variants on ve (estimates at SS): latest path sized up gains nothing (flat top); BUFx16f root and nodes 40.9/385.3 (branch candidate/nodes-x16f); gates of 8 registers 44.2/412.4; clk_reg port feed collapses onto one spot over the south macros (81 um wire; 69.3 ps slew)
+clock_tree_equal,C6,eco2,,,,,,,,clean clone of 061284f (make signoff THREADS=7 SIGNOFF_FLAGS=--record); tree stage 7405 hold buffers; route clean at the first detailed route; eco2's setup repair stopped on RSZ-0074 (a buffering move that could not follow a net's global routes) after 106 minutes
+clock_tree_equal,C7,route,-12.7,-31.7,-4.57,0,,,,clean clone of branch candidate/nodes-x16f (BUFx16f root and nodes); tree stage 7124 hold buffers; global routes setup -12.70 ps hold -4.57 ps and 780 hold buffers; stopped in detailed routing for the eco fix

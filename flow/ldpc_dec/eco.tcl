@@ -93,14 +93,21 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
-# The repair's buffering moves build their trees from the global routes, and in the clean
-# build C6 the second round stopped on a net whose routes they could not follow (RSZ-0074,
-# runs/clock_tree_equal.rst). The repair then runs again without buffering moves, and says so.
+# The repair builds buffer trees from the global routes, and in the clean build C6 the second
+# round stopped on a net whose routes it could not follow (RSZ-0074), with and without
+# -skip_buffering (runs/clock_tree_equal.rst). The repair then runs again with sizing, pin and Vt
+# swaps only; if that stops too, the round goes on without a setup repair. Each case says so in
+# the log, and the stage's timing report and sign-off read the result.
 if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin} message]} {
-    puts "flow: setup repair stopped ($message); repaired again without buffering moves"
-    repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffering
+    puts "flow: setup repair stopped ($message); repaired again by sizing, pin and Vt swaps only"
+    if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin \
+            -sequence "sizeup,swap,vt_swap"} message]} {
+        puts "flow: setup repair by sizing stopped too ($message); no setup repair in this round"
+    }
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin} message]} {
+    puts "flow: hold repair stopped ($message); no further hold repair in this round"
+}
 
 # LEGALIZATION
 # New cells join the lane slice they stand in. Cells that were there before keep their
