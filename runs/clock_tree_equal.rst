@@ -227,5 +227,77 @@ changed, and everything after them. C6r is therefore not a clean build. C8, a fr
 6e1bfc8 (the tree of 061284f, vh's BUFx16f nodes and the eco fix), was started at 15:58 the
 same way.
 
+C6's routed tree
+----------------
+
+``make check-clocks`` ran on C6's database after the first eco round (eco/ldpc_dec.odb: routed,
+repaired on the extraction and routed again), with the same extraction as the final stage's,
+at every corner and mode (func and shift read the same)::
+
+    make check-clocks CHECK_DB=<C6 build>/flow/eco/ldpc_dec.odb CLOCK_DIR=<out> CLOCK_JOBS=6
+
+===================================  ===================  ==================
+clk, after routing, ps               C4 (final)           C6 (eco round 1)
+===================================  ===================  ==================
+registers' mean at SS                410.3                368.0
+latest register at SS                459.6                395.7
+skew at SS / TT / FF                 116.9 / 89.9 / 77.3  82.5 / 53.2 / 39.9
+SRAM leads at SS                     29.6 to 74.0         47.2 to 106.7
+SRAM leads at TT                     15.7 to 55.2         30.1 to 72.2
+SRAM leads at FF                     8.6 to 45.3          20.4 to 52.6
+worst tree slew at SS / TT, clk      79.4 / 54.2          61.0 / 46.7
+worst tree slew at SS / TT, clk_reg  120.3 / 95.7         51.1 / 47.7
+===================================  ===================  ==================
+
+The check failed at SS only, with seven lines::
+
+    FAIL clk: register skew 82.5 ps exceeds 60.0 ps
+    FAIL clk: insertion 395.7 ps at the latest register exceeds 350.0 ps
+    FAIL clk: u_dec.u_msg_mem.g_macro[3].u_ram/clk leads the registers' mean by 80.7 ps, planned 50.0 +/- 30.0 ps
+    FAIL clk: u_dec.u_msg_mem.g_macro[1].u_ram/clk leads the registers' mean by 106.7 ps, planned 50.0 +/- 30.0 ps
+    FAIL clk: u_dec.u_msg_mem.g_macro[0].u_ram/clk leads the registers' mean by 103.5 ps, planned 50.0 +/- 30.0 ps
+    FAIL clk: u_dec.u_msg_mem.g_macro[2].u_ram/clk leads the registers' mean by 82.0 ps, planned 50.0 +/- 30.0 ps
+    FAIL clk: slew 61.0 ps at macro_clock_tap_4/Y exceeds 60.0 ps
+
+What routing did to the balance:
+
+- The latest register reads 395.7 ps after routing, the probe's 395.2 ps on placement: the
+  probe's 35 ps of pessimism on C1's tree did not recur, so the insertion misses the budget by
+  46 ps, not by the 10 ps hoped for.
+- The earliest register reads 313.2 ps against the probe's 353.1 ps, so the skew at SS is twice
+  the probe's. The balance slowed early branches with weak drivers on estimated wires; their
+  routed wires are faster than estimated, and a BUFx2's delay follows its load more than a
+  BUFx16f's does (reasoning; the early paths were not traced after routing). At TT and FF the
+  skew meets 60 ps.
+- The five message macros' taps run from the west arm's nodes and arrive 80.7 to 106.7 ps
+  ahead of the mean at SS, 20 to 57 ps more than planned; the other four SRAMs lie within 47.2
+  to 66.0 ps.
+- clk_reg's slew is within the limit at every corner (51.1 ps at SS): the port feed and branch
+  repeaters at 40 um and the feed along the L of smaller detour put right C4's 95.7 ps at TT,
+  although the probe still read one 81 um wire on the feed.
+
+The next step that these figures point to is a balance on the routed design: the same
+step-down on extracted parasitics in an eco round, with the changed nets routed again, and the
+SRAM taps aimed from the routed arrivals.
+
+Timing and cells at the same point (the flow's own reading on the extraction, before the
+second eco round; std cells from the stage's cell report, macros left out):
+
+======================================  ================  ================
+                                        C4                C6
+======================================  ================  ================
+setup / hold, ps                        +6.32 / +8.94     +30.05 / +9.34
+hold buffers: tree stage                7,590             7,405
+hold buffers: global routes             1,076             781
+hold buffers: first eco round           338               291
+cells                                   80,031            80,347
+cell area, um2                          11,908.3          12,014.3
+clock gates (clones included)           1,519             2,164
+timing-repair buffers                   13,259            12,793
+======================================  ================  ================
+
+Power was not measured on C6: sign-off's power figure comes with the sign-off run, which C6 did
+not reach.
+
 Earlier trees for comparison: the probe read the flow of 6350556 on C1's placement at mean
 443.7, latest 492.9 and skew 121.4 ps (runs/clock_tree_probe.rst).

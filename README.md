@@ -25,6 +25,21 @@ differed, so 2080c5c takes that call (`optimize_mirroring`) out of placement; tw
 with an error after the sign-off run, since the project's own clock-tree check holds the tree to
 the plan's budget, which it misses (below).
 
+**The clock tree has been rebuilt since, and no build of the new tree has been signed off yet.**
+From 061284f the tree is built to equal delay from a table of stage delays (doc/plan.rst, Clock
+tree; runs/clock_stage_table.txt): gates of 12 registers, three H-tree levels over clusters so
+that every register sees the same nine cells, early cells slowed by weaker masters on
+placement estimates, and the clk pin moved to the notch corner beside the root. Its first clean
+build, `C6` (061284f), routed cleanly and stopped in its second eco round on an OpenROAD repair
+error (RSZ-0074), which efac958 now catches. Measured after routing on C6's first eco round, the
+new tree reads 82.5 ps of skew and 395.7 ps at the latest register at SS, against C4's 116.9 ps
+and 459.6 ps, and meets the skew limit at TT and FF; setup on the flow's own extraction read
++30.1 ps where C4 read +6.3 ps at the same point. It still misses the plan's budget at SS, and the
+hold buffers did not fall (runs/clock_tree_equal.rst). A clean build of the current main (`C8`,
+efac958) was started and had not finished when this was written. Until a build of the new tree
+passes, `C4` is the signed-off build, and the hand-off views and the integration tables are
+C4's, with clk on the south edge. Release 1.1 has not been made.
+
 Release 1.0 (commit a14d010, from the clean build `R1` of 49678bf) was not signed off: setup at SS
 missed by 21.4 ps and the port band at SS by 9.2 ps (runs/release.rst). The RTL was frozen at
 381f50e and changed once since, at 520d5a0, for two reasons quoted from sign-off reports
@@ -54,7 +69,7 @@ fakeram macros rest on their typical-only timing views and are estimates.
 | slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 0.273 ns against 0.32, 16.9 fF against 23.04) | sign-off electrical |
 | coverage | >= 90% of lines and branches | 100% and 100% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
-| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at TT; sign-off's port band 50 ps | port band 43.5 ps at SS (0 of 402 port registers over), 33.4 ps at TT, 28.3 ps at FF; clock-pin slew 52.3 ps at TT; the plan's budget is missed (own check): clk skew 116.9 ps and insertion 459.6 ps at SS, 95.7 ps of slew at TT at `clk_reg`'s port repeater, one SRAM lead of 8.6 ps at FF | sign-off clocks, make check-clocks, runs/clock_tree_center.rst, runs/clock_tree_probe.rst |
+| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at every tree pin and corner, SRAM lead 20 to 80 ps; sign-off's port band 50 ps | C4: port band 43.5 ps at SS (0 of 402 port registers over), 33.4 ps at TT, 28.3 ps at FF; clock-pin slew 52.3 ps at TT; the plan's budget is missed (own check): clk skew 116.9 ps and insertion 459.6 ps at SS, 95.7 ps of slew at TT at `clk_reg`'s port repeater, one SRAM lead of 8.6 ps at FF. The new tree (C6 after its first eco round, not signed off): skew 82.5 / 53.2 / 39.9 ps at SS / TT / FF, insertion 395.7 ps at SS, four SRAM leads of 80.7 to 106.7 ps and 61.0 ps of slew at one SRAM tap at SS; clk_reg 51.1 ps of slew at SS | sign-off clocks, make check-clocks, runs/clock_tree_equal.rst, runs/clock_tree_probe.rst |
 | scan | every chain shifts | 16 chains (15 of 997 flops, one of 87) shift in gate-level simulation | make netsim-scan |
 
 ## Status
@@ -83,16 +98,31 @@ Closed:
 - the project's own checks on C4's final design (`make signoff-own`): slices, SLVT, utilization,
   chains traced and shifted in gate-level simulation and a four-state reset pass;
 - the hand-off views and their check (`make handoff`, doc/handoff.rst), and the integration
-  notes (doc/integration.rst) with their tables generated from `C1`;
+  notes (doc/integration.rst) with their tables generated from `C4`;
+- the clock tree built to equal delay (doc/plan.rst, runs/clock_tree_equal.rst), with the stage
+  table it comes from (`make clock-stage-table`), a probe that judges a variant on one placement,
+  and `make check-clocks` reading the slew at every tree pin at every corner and mode and
+  failing where one is over 60 ps (seen to fail on C4's final design with the limit tightened to
+  20 ps: `make check-clocks-slew-fault`, "slew 79.4 ps at ... exceeds 20.0 ps");
 - CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 1,043 s at the release commit (a14d010),
   in 866 s at 906e50a, in 1,033 s at b03c4fa (2080c5c and the clock-tree probe record, beside
-  two flow runs) and in 886 s at fb86315, each in a fresh clone with an empty HOME.
+  two flow runs), in 886 s at fb86315, in 866 s at ca2a5a8 and in 974 s at 6e1bfc8 (the new
+  tree; beside two flow runs), each in a fresh clone with an empty HOME.
 
-Open (each with its figure in `signoff/pending`):
-- the clock tree's own budget from the plan, which `make check-clocks` holds and which three
-  trees have missed (C4: skew 116.9 ps and insertion 459.6 ps at SS, 95.7 ps of slew at TT at
-  `clk_reg`'s first port repeater, one SRAM lead of 8.6 ps at FF), so `make signoff` exits with
-  an error after sign-off; runs/clock_tree_probe.rst traces the skew to its causes;
+Open (each with its figure in `signoff/pending` where it has one):
+- the clock tree's own budget from the plan, which `make check-clocks` holds and which four
+  trees have missed; the new tree, after routing in C6, reads 82.5 ps of skew and 395.7 ps of
+  insertion at SS (C4: 116.9 and 459.6), four SRAM leads over 80 ps and one tap's slew of
+  61.0 ps at SS, so `make signoff` exits with an error after sign-off. The balance holds on
+  placement (42 ps on the probe) but not after routing; repeating it on the routed design is
+  the next step (runs/clock_tree_equal.rst);
+- no build of the new tree is signed off: C6 stopped in its second eco round (RSZ-0074, caught
+  from efac958), and the clean build C8 of efac958 had not finished; release 1.1 waits for it;
+- the hold buffers were not taken back: the tree stage still adds about 7,400 (C4: 7,590).
+  4,911 of their chains end on scan SI pins, which, by reasoning from the counts, the chain
+  order's 20 ps buckets and the 18 ps of hold uncertainty and margin set rather than the tree's
+  skew; the functional paths' fixes fell from about 1,700 chains to 720. Power was not measured
+  on the new tree;
 - the front end's gain-over-norm scaling leaves an error floor at 1.0 dB (doc/design_review.rst,
   R6).
 
@@ -109,6 +139,8 @@ No kit file is copied into the repository.
 |---|---|
 | `bash .ci/run` | the test command: model tests, case check, cycle model, sign-off lock, design, bench, coverage and mutants, then the flow to placement with its checks and `signoff run --early` |
 | `make signoff THREADS=7` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails. runs/signoff.csv holds the figures of a clean build at 7 threads (C1), and the clean builds C3 and C4 came within its tolerances |
+| `make clock-stage-table` | the clock tree's stage table at SS on the fitted RC (runs/clock_stage_table.txt), from which the tree's settings are chosen |
+| `make check-clocks` | the plan's clock-tree budget on the final design (or `CHECK_DB=`), at every corner and mode; `check-clocks-slew-fault` and `check-clocks-insertion-fault` show it failing on a tightened limit |
 | `make bench` | the top-level testbench on RTL with Verilator |
 | `make model-test cases cycles` | model unit tests, the case generator against the committed cases, the cycle model |
 | `make synth floorplan place cts route eco eco2 final` | the flow, each stage redone only when its inputs' content changes; eco repairs slew, setup and hold on the extracted routed design and routes the changed nets in a session of its own, and eco2 does the same once more on eco's routed result; route, eco and eco2 stop on any routing violation (`make check-route-fault`) |
