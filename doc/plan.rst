@@ -574,8 +574,13 @@ port registers came within 40 ps of the mean and the SRAM leads within 39 to 79 
 (runs/closure_C3.rst). Neither tree meets this budget. A probe on C1's placement traces the skew
 to branches of one level that carry the same number of repeaters over different lengths, and to
 the last stage, where a gate takes about twice a leaf buffer's delay (runs/clock_tree_probe.rst).
-The tree above, built to equal delay from the stage table, addresses both causes; its probe
-runs and its clean build are in runs/clock_tree_equal.rst.
+The tree above, built to equal delay from the stage table, addresses both causes. On the probe
+it read 41 ps of skew and 385 ps at the latest register at SS. After routing, in the clean
+build C6 of 061284f (with BUFx24 nodes, read on its first eco round), it read 82.5 ps of skew at
+SS, 53.2 ps at TT and 39.9 ps at FF, and 395.7 ps at the latest register: the routed wires made
+the slowed early branches faster again, and the insertion is set by the nine cells that every
+register shares. The same balance run on the routed wires brought the skew at SS to 49.8 ps in a
+probe (runs/clock_tree_equal.rst). This tree does not yet meet the budget either.
 
 Steps
 ~~~~~

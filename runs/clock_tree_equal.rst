@@ -278,7 +278,19 @@ What routing did to the balance:
 
 The next step that these figures point to is a balance on the routed design: the same
 step-down on extracted parasitics in an eco round, with the changed nets routed again, and the
-SRAM taps aimed from the routed arrivals.
+SRAM taps aimed from the routed arrivals. runs/clock_tree_equal/routed_balance.tcl tried the
+first half on C6's first-eco-round database: it extracts as the flow does, runs the tree
+stage's balance with the wires left as routed, and reads the extraction again at the end::
+
+    ROUTED before: clk earliest 313.2 latest 395.7 skew 82.5
+    ROUTED balance: 9 351
+    ROUTED after: clk earliest 344.4 latest 394.3 skew 49.8
+    ROUTED after reading the extraction again: clk earliest 344.4 latest 394.3 skew 49.8
+
+(SS, ps; nine passes, 351 steps down.) Its "before" line equals check-clocks' reading to
+0.1 ps. So 351 smaller masters would bring the routed skew at SS within 60 ps, at the routed
+wires. Not measured: TT and FF, the moves that the smaller cells' footprints need and the
+routes that those moves change, setup and hold. It is not in the flow.
 
 Timing and cells at the same point (the flow's own reading on the extraction, before the
 second eco round; std cells from the stage's cell report, macros left out):

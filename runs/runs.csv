@@ -49,3 +49,4 @@ clock_tree_equal,W1,route,-7.7,-16.2,-4.37,0,,,,061284f's flow on the probes' pl
 clock_tree_equal,probe-v2,cts,,,,,,,,further variants on ve (estimates at SS): latest path sized up gains nothing (flat top); BUFx16f root and nodes 40.9/385.3 (branch candidate/nodes-x16f); gates of 8 registers 44.2/412.4; clk_reg port feed collapses onto one spot over the south macros (81 um wire; 69.3 ps slew)
 clock_tree_equal,C6,eco2,,,,,,,,clean clone of 061284f (make signoff THREADS=7 SIGNOFF_FLAGS=--record); tree stage 7405 hold buffers; route clean at the first detailed route; eco2's setup repair stopped on RSZ-0074 (a buffering move that could not follow a net's global routes) after 106 minutes
 clock_tree_equal,C7,route,-12.7,-31.7,-4.57,0,,,,clean clone of branch candidate/nodes-x16f (BUFx16f root and nodes); tree stage 7124 hold buffers; global routes setup -12.70 ps hold -4.57 ps and 780 hold buffers; stopped in detailed routing for the eco fix
+clock_tree_equal,C6-eco,eco,30.1,0,9.3,,0,12014,80347,C6's first eco round's database (061284f); check-clocks: clk skew 82.5/53.2/39.9 ps at SS/TT/FF (C4 116.9/89.9/77.3) and insertion 395.7 ps (C4 459.6); four SRAM leads 80.7 to 106.7 ps and one tap slew 61.0 ps at SS; the routed-balance probe brings the SS skew to 49.8 ps with 351 smaller masters at the routed wires (not in the flow)

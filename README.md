@@ -114,8 +114,10 @@ Open (each with its figure in `signoff/pending` where it has one):
   trees have missed; the new tree, after routing in C6, reads 82.5 ps of skew and 395.7 ps of
   insertion at SS (C4: 116.9 and 459.6), four SRAM leads over 80 ps and one tap's slew of
   61.0 ps at SS, so `make signoff` exits with an error after sign-off. The balance holds on
-  placement (42 ps on the probe) but not after routing; repeating it on the routed design is
-  the next step (runs/clock_tree_equal.rst);
+  placement (42 ps on the probe) but not after routing; repeated on C6's routed design with
+  the wires left as routed, it brought the skew at SS to 49.8 ps with 351 smaller masters, a
+  probe only, not yet in the flow (runs/clock_tree_equal.rst). The insertion, 395.7 ps, is set
+  by the nine cells that every register shares;
 - no build of the new tree is signed off: C6 stopped in its second eco round (RSZ-0074, caught
   from efac958), and the clean build C8 of efac958 had not finished; release 1.1 waits for it;
 - the hold buffers were not taken back: the tree stage still adds about 7,400 (C4: 7,590).
