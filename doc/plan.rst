@@ -580,7 +580,9 @@ build C6 of 061284f (with BUFx24 nodes, read on its first eco round), it read 82
 SS, 53.2 ps at TT and 39.9 ps at FF, and 395.7 ps at the latest register: the routed wires made
 the slowed early branches faster again, and the insertion is set by the nine cells that every
 register shares. The same balance run on the routed wires brought the skew at SS to 49.8 ps in a
-probe (runs/clock_tree_equal.rst). This tree does not yet meet the budget either.
+probe, and the eco rounds now repeat it on the extracted wires: one round on C6's routed
+database read 51.3, 37.5 and 36.0 ps of skew at SS, TT and FF (runs/clock_tree_equal.rst).
+The insertion, 396.7 ps, still misses the budget.
 
 Steps
 ~~~~~

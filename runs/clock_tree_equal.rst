@@ -289,8 +289,49 @@ stage's balance with the wires left as routed, and reads the extraction again at
 
 (SS, ps; nine passes, 351 steps down.) Its "before" line equals check-clocks' reading to
 0.1 ps. So 351 smaller masters would bring the routed skew at SS within 60 ps, at the routed
-wires. Not measured: TT and FF, the moves that the smaller cells' footprints need and the
-routes that those moves change, setup and hold. It is not in the flow.
+wires.
+
+Clock balance in the eco rounds
+-------------------------------
+
+The working tree after af1009c then put the same balance into flow/ldpc_dec/eco.tcl, ahead of
+the repair, on the extracted wires; its resized cells are legalized and their nets routed
+again with the repair's. One eco round ran on C6's routed database (route/ldpc_dec.odb), by
+hand with the stage's three scripts (extract.tcl, eco.tcl, eco_route.tcl at 7 threads), not
+through make::
+
+    clock tree balance: clk pass 0, earliest 313.2 ps, latest 393.3 ps, 29 cells stepped down
+    clock tree balance: clk after 9 passes, as extracted: earliest 344.8 ps, latest 392.5 ps
+    flow: clock balance (9 349 passes and steps down) done at 692 s
+    [INFO RSZ-0032] Inserted 406 hold buffers.
+    flow: repair (708 cells touched, 1431 nets changed) done at 803 s
+    flow: detailed route clean (0 violations in .../eco_drc.rpt)
+
+The round without the balance (C6's own first round) inserted 291 hold buffers and touched 418
+cells. ``make check-clocks`` on the round's routed result:
+
+==============================  ==============================  ==============================
+clk, ps                         C6's first eco round            the same with the balance
+==============================  ==============================  ==============================
+skew at SS / TT / FF            82.5 / 53.2 / 39.9              51.3 / 37.5 / 36.0
+latest register at SS           395.7                           396.7
+SRAM leads at SS                47.2 to 106.7                   46.5 to 82.1
+SRAM leads at FF                20.4 to 52.6                    16.3 to 46.1
+worst tree slew at SS / TT      61.0 / 46.7                     63.7 / 52.7
+==============================  ==============================  ==============================
+
+The skew meets 60 ps at every corner. It still fails the budget on four lines at SS and FF::
+
+    FAIL clk: insertion 396.7 ps at the latest register exceeds 350.0 ps
+    FAIL clk: slew 63.7 ps at u_dec.g_lane[23].u_lane.g_entry[3].u_gate.u_icg_clone_1/CLK exceeds 60.0 ps
+    FAIL clk: u_dec.u_deg1_mem.g_half[1].u_ram/clk leads the registers' mean by 16.3 ps, planned 50.0 +/- 30.0 ps
+    FAIL clk: u_dec.u_msg_mem.g_macro[3].u_ram/clk leads the registers' mean by 82.1 ps, planned 50.0 +/- 30.0 ps
+
+The balance holds the slew under 50 ps at the pins that a stepped cell drives, as extracted
+before the round's routing; one gate's clock pin read 63.7 ps after it. Not measured on this
+round: the timing after its routing (the second round's extraction would read it), the second
+round, and sign-off. The eco balance is in the flow from the commit after af1009c; the clean
+build C8 (efac958) does not have it.
 
 Timing and cells at the same point (the flow's own reading on the extraction, before the
 second eco round; std cells from the stage's cell report, macros left out):

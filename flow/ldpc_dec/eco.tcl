@@ -92,6 +92,19 @@ foreach inst [$block getInsts] {
     dict set groups [$inst getName] [$inst getGroup]
 }
 global_route -start_incremental
+
+# CLOCK BALANCE
+# The tree stage balances the clock on placement estimates; after routing its slowed early
+# branches came out faster again (C6: 82.5 ps of skew at SS, 42.1 ps on the probe). Each round
+# balances clk once more with the same step-down, on the extracted wires, before the repair;
+# the resized cells' nets are routed again with the repair's. One round of it on C6's routed
+# database left 51.3, 37.5 and 36.0 ps of skew at SS, TT and FF after its routing, against
+# 82.5, 53.2 and 39.9 without it (runs/clock_tree_equal.rst).
+source $::env(FLOW_ROOT)/flow/lib/clock_tree.tcl
+set ::clock_tree_extracted 1
+flow_mark "clock balance ([balance_clock_tree clk $cts_balance_masters $cts_balance_tolerance \
+    $cts_balance_slew $cts_balance_passes 0] passes and steps down)"
+set ::clock_tree_extracted 0
 repair_design -slew_margin $eco_slew_margin
 # The repair builds buffer trees from the global routes, and in the clean build C6 the second
 # round stopped on a net whose routes it could not follow (RSZ-0074), with and without

@@ -504,15 +504,19 @@ proc driven_slew {inst} {
 
 # replace_cell, not swapMaster, so that the timer sees the change. It drops the wire
 # estimates of the cell's nets, which are estimated again before the next timing query.
+# On extracted parasitics (::clock_tree_extracted) the routed wires' parasitics stay.
 proc resize_tree_cell {inst master} {
     replace_cell [get_cells [$inst getName]] $master
+    if {[info exists ::clock_tree_extracted] && $::clock_tree_extracted} {
+        return
+    }
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
         est::estimate_parasitic_net [get_nets -of_objects [sta_pin $iterm]]
     }
 }
 
-proc balance_clock_tree {port families tolerance slew_limit passes} {
+proc balance_clock_tree {port families tolerance slew_limit passes {fresh_estimate 1}} {
     set db [ord::get_db]
     lassign [clock_tree_cells $port] order children below
     set root_pins [dict get $below [lindex $order 0]]
@@ -575,8 +579,11 @@ proc balance_clock_tree {port families tolerance slew_limit passes} {
             $port $pass $earliest $latest $changed]
         if {$changed == 0} break
     }
-    # The same arrivals on a fresh estimate of every net, as a check on the per-net estimates.
-    estimate_parasitics -placement
+    # The same arrivals on a fresh estimate of every net, as a check on the per-net estimates;
+    # on extracted parasitics (fresh_estimate 0) the arrivals are read again as they stand.
+    if {$fresh_estimate} {
+        estimate_parasitics -placement
+    }
     set late -1e9
     set early 1e9
     foreach pin $root_pins {
@@ -584,8 +591,8 @@ proc balance_clock_tree {port families tolerance slew_limit passes} {
         set late [expr {max($late, $value)}]
         set early [expr {min($early, $value)}]
     }
-    puts [format "clock tree balance: %s after %d passes, on a fresh estimate: earliest %.1f ps, latest %.1f ps" \
-        $port [expr {$pass + 1}] $early $late]
+    puts [format "clock tree balance: %s after %d passes, %s: earliest %.1f ps, latest %.1f ps" \
+        $port [expr {$pass + 1}] [expr {$fresh_estimate ? "on a fresh estimate" : "as extracted"}] $early $late]
     return [list [expr {$pass + 1}] $steps]
 }
 

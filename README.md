@@ -106,8 +106,8 @@ Closed:
   20 ps: `make check-clocks-slew-fault`, "slew 79.4 ps at ... exceeds 20.0 ps");
 - CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 1,043 s at the release commit (a14d010),
   in 866 s at 906e50a, in 1,033 s at b03c4fa (2080c5c and the clock-tree probe record, beside
-  two flow runs), in 886 s at fb86315, in 866 s at ca2a5a8 and in 974 s at 6e1bfc8 (the new
-  tree; beside two flow runs), each in a fresh clone with an empty HOME.
+  two flow runs), in 886 s at fb86315, in 866 s at ca2a5a8, in 974 s at 6e1bfc8 (the new
+  tree; beside two flow runs) and in 893 s at efac958, each in a fresh clone with an empty HOME.
 
 Open (each with its figure in `signoff/pending` where it has one):
 - the clock tree's own budget from the plan, which `make check-clocks` holds and which four
@@ -115,9 +115,12 @@ Open (each with its figure in `signoff/pending` where it has one):
   insertion at SS (C4: 116.9 and 459.6), four SRAM leads over 80 ps and one tap's slew of
   61.0 ps at SS, so `make signoff` exits with an error after sign-off. The balance holds on
   placement (42 ps on the probe) but not after routing; repeated on C6's routed design with
-  the wires left as routed, it brought the skew at SS to 49.8 ps with 351 smaller masters, a
-  probe only, not yet in the flow (runs/clock_tree_equal.rst). The insertion, 395.7 ps, is set
-  by the nine cells that every register shares;
+  the wires left as routed, it brought the skew at SS to 49.8 ps with 351 smaller masters.
+  The eco rounds now run that balance (after af1009c): one round of it on C6's routed database,
+  routed clean, read 51.3 / 37.5 / 36.0 ps of skew at SS / TT / FF, but 396.7 ps of insertion,
+  63.7 ps of slew at one gate's clock pin and two SRAM leads just outside 20 to 80 ps; it has not
+  run in a clean build (runs/clock_tree_equal.rst). The insertion is set by the nine cells that
+  every register shares;
 - no build of the new tree is signed off: C6 stopped in its second eco round (RSZ-0074, caught
   from efac958), and the clean build C8 of efac958 had not finished; release 1.1 waits for it;
 - the hold buffers were not taken back: the tree stage still adds about 7,400 (C4: 7,590).
