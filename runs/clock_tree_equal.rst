@@ -294,7 +294,7 @@ wires.
 Clock balance in the eco rounds
 -------------------------------
 
-The working tree after af1009c then put the same balance into flow/ldpc_dec/eco.tcl, ahead of
+93be66f then put the same balance into flow/ldpc_dec/eco.tcl, ahead of
 the repair, on the extracted wires; its resized cells are legalized and their nets routed
 again with the repair's. One eco round ran on C6's routed database (route/ldpc_dec.odb), by
 hand with the stage's three scripts (extract.tcl, eco.tcl, eco_route.tcl at 7 threads), not
@@ -330,8 +330,8 @@ The skew meets 60 ps at every corner. It still fails the budget on four lines at
 The balance holds the slew under 50 ps at the pins that a stepped cell drives, as extracted
 before the round's routing; one gate's clock pin read 63.7 ps after it. Not measured on this
 round: the timing after its routing (the second round's extraction would read it), the second
-round, and sign-off. The eco balance is in the flow from the commit after af1009c; the clean
-build C8 (efac958) does not have it.
+round, and sign-off. The eco balance is in the flow from 93be66f; the clean build C8 (efac958)
+does not have it.
 
 Timing and cells at the same point (the flow's own reading on the extraction, before the
 second eco round; std cells from the stage's cell report, macros left out):

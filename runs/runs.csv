@@ -50,4 +50,4 @@ clock_tree_equal,probe-v2,cts,,,,,,,,further variants on ve (estimates at SS): l
 clock_tree_equal,C6,eco2,,,,,,,,clean clone of 061284f (make signoff THREADS=7 SIGNOFF_FLAGS=--record); tree stage 7405 hold buffers; route clean at the first detailed route; eco2's setup repair stopped on RSZ-0074 (a buffering move that could not follow a net's global routes) after 106 minutes
 clock_tree_equal,C7,route,-12.7,-31.7,-4.57,0,,,,clean clone of branch candidate/nodes-x16f (BUFx16f root and nodes); tree stage 7124 hold buffers; global routes setup -12.70 ps hold -4.57 ps and 780 hold buffers; stopped in detailed routing for the eco fix
 clock_tree_equal,C6-eco,eco,30.1,0,9.3,,0,12014,80347,C6's first eco round's database (061284f); check-clocks: clk skew 82.5/53.2/39.9 ps at SS/TT/FF (C4 116.9/89.9/77.3) and insertion 395.7 ps (C4 459.6); four SRAM leads 80.7 to 106.7 ps and one tap slew 61.0 ps at SS; the routed-balance probe brings the SS skew to 49.8 ps with 351 smaller masters at the routed wires (not in the flow)
-clock_tree_equal,eco-balance,eco,,,,,0,,,one eco round with the clock balance on C6's route database (by hand; the flow after af1009c): 349 steps down; 406 hold buffers; routing clean; check-clocks skew 51.3/37.5/36.0 ps at SS/TT/FF; insertion 396.7 ps; slew 63.7 ps at one gate clock pin at SS; SRAM leads 16.3 ps at FF and 82.1 ps at SS
+clock_tree_equal,eco-balance,eco,,,,,0,,,one eco round with the clock balance on C6's route database (by hand; the flow of 93be66f): 349 steps down; 406 hold buffers; routing clean; check-clocks skew 51.3/37.5/36.0 ps at SS/TT/FF; insertion 396.7 ps; slew 63.7 ps at one gate clock pin at SS; SRAM leads 16.3 ps at FF and 82.1 ps at SS

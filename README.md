@@ -35,10 +35,13 @@ error (RSZ-0074), which efac958 now catches. Measured after routing on C6's firs
 new tree reads 82.5 ps of skew and 395.7 ps at the latest register at SS, against C4's 116.9 ps
 and 459.6 ps, and meets the skew limit at TT and FF; setup on the flow's own extraction read
 +30.1 ps where C4 read +6.3 ps at the same point. It still misses the plan's budget at SS, and the
-hold buffers did not fall (runs/clock_tree_equal.rst). A clean build of the current main (`C8`,
-efac958) was started and had not finished when this was written. Until a build of the new tree
-passes, `C4` is the signed-off build, and the hand-off views and the integration tables are
-C4's, with clk on the south edge. Release 1.1 has not been made.
+hold buffers did not fall (runs/clock_tree_equal.rst). Since 93be66f the eco rounds balance the
+tree again on the extracted wires; one such round on C6's routed database brought the skew within
+60 ps at every corner (51.3 ps at SS), but it has not run in a clean build. A clean build of
+efac958 (`C8`, the tree with BUFx16f nodes and the eco fix, without the eco balance) was started
+and had not finished when this was written. Until a build of the new tree passes, `C4` is the
+signed-off build, and the hand-off views and the integration tables are C4's, with clk on the
+south edge. Release 1.1 has not been made.
 
 Release 1.0 (commit a14d010, from the clean build `R1` of 49678bf) was not signed off: setup at SS
 missed by 21.4 ps and the port band at SS by 9.2 ps (runs/release.rst). The RTL was frozen at
@@ -116,7 +119,7 @@ Open (each with its figure in `signoff/pending` where it has one):
   61.0 ps at SS, so `make signoff` exits with an error after sign-off. The balance holds on
   placement (42 ps on the probe) but not after routing; repeated on C6's routed design with
   the wires left as routed, it brought the skew at SS to 49.8 ps with 351 smaller masters.
-  The eco rounds now run that balance (after af1009c): one round of it on C6's routed database,
+  The eco rounds now run that balance (93be66f): one round of it on C6's routed database,
   routed clean, read 51.3 / 37.5 / 36.0 ps of skew at SS / TT / FF, but 396.7 ps of insertion,
   63.7 ps of slew at one gate's clock pin and two SRAM leads just outside 20 to 80 ps; it has not
   run in a clean build (runs/clock_tree_equal.rst). The insertion is set by the nine cells that
