@@ -18,6 +18,9 @@ settings and procedures. Each ran in an OpenROAD session of its own at 2 threads
     FLOW_ROOT=$PWD PROBE_DB=build/flow/place/ldpc_dec.odb PROBE_VARIANT=runs/clock_tree_probe/route_around.tcl \
       FLOW_STAGE=cts FLOW_STAGE_DIR=/tmp/probe openroad -no_init -no_splash -threads 2 -exit runs/clock_tree_probe/probe.tcl
 
+This probe calls the flow's procedures as they stood up to 2080c5c; from ca2a5a8 on they take
+other arguments, and runs/clock_tree_equal/probe.tcl is the probe for the tree built since.
+
 On the same placement, C1's tree read at sign-off after routing: mean 408.8 ps, latest
 register 457.8 ps, skew 119.5 ps at SS (runs/closure_C1.rst). The probe reads the latest
 register 35 ps higher than that and the skew within 2 ps of it.
