@@ -110,7 +110,8 @@ Closed:
 - CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 1,043 s at the release commit (a14d010),
   in 866 s at 906e50a, in 1,033 s at b03c4fa (2080c5c and the clock-tree probe record, beside
   two flow runs), in 886 s at fb86315, in 866 s at ca2a5a8, in 974 s at 6e1bfc8 (the new
-  tree; beside two flow runs) and in 893 s at efac958, each in a fresh clone with an empty HOME.
+  tree; beside two flow runs), in 893 s at efac958 and in 870 s at 93be66f (the eco balance), each
+  in a fresh clone with an empty HOME.
 
 Open (each with its figure in `signoff/pending` where it has one):
 - the clock tree's own budget from the plan, which `make check-clocks` holds and which four
