@@ -100,11 +100,35 @@ global_route -start_incremental
 # the resized cells' nets are routed again with the repair's. One round of it on C6's routed
 # database left 51.3, 37.5 and 36.0 ps of skew at SS, TT and FF after its routing, against
 # 82.5, 53.2 and 39.9 without it (runs/clock_tree_equal.rst).
+# A cell that feeds an SRAM tap keeps its master, and a cell whose driven slew is over the
+# tree stage's limit (cts_balance_slew) steps up first. A step down keeps 5 ps more slew
+# margin than in the tree stage: a net whose pins changed is routed again after the round,
+# and in C6's eco round one cluster buffer's net read 51.7 ps at SS before it and 63.7 ps
+# after it (runs/clock_tree_equal.rst).
+set eco_balance_slew [expr {$cts_balance_slew - 5.0}]
 source $::env(FLOW_ROOT)/flow/lib/clock_tree.tcl
 set ::clock_tree_extracted 1
 flow_mark "clock balance ([balance_clock_tree clk $cts_balance_masters $cts_balance_tolerance \
-    $cts_balance_slew $cts_balance_passes 0] passes and steps down)"
+    $eco_balance_slew $cts_balance_passes 0 $cts_balance_slew] passes, steps down and steps up)"
+
+# SRAM TAP TRIM
+# Each SRAM's tap string is sized on the extracted wires so that its lead lies inside the
+# window at SS and at FF (flow/lib/clocks.tcl, macro_tap_trim). The SDC derates the tree
+# by 1.05 late and 0.95 early, so the FF late lead is the early lead times 1.05/0.95.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_clocks $inst [[$inst findITerm clk] getNet]
+    }
+}
+set lead_low [expr {$cts_macro_lead - 1000.0 * $clock_macro_lead_tolerance_ns}]
+set lead_high [expr {$cts_macro_lead + 1000.0 * $clock_macro_lead_tolerance_ns}]
+foreach row [macro_tap_trim $macro_clocks $cts_balance_masters $lead_low $lead_high $eco_balance_slew \
+        [expr {1.05 / 0.95}] 8] {
+    puts "SRAM tap trim: $row"
+}
 set ::clock_tree_extracted 0
+flow_mark "SRAM tap trim"
 repair_design -slew_margin $eco_slew_margin
 # The repair builds buffer trees from the global routes, and in the clean build C6 the second
 # round stopped on a net whose routes it could not follow (RSZ-0074), with and without

@@ -445,11 +445,19 @@ proc build_htree {port sinks spec segment} {
 # than the tree's latest by more than the tolerance steps down one master at a time while its
 # latest register stays at or before the tree's latest and the slew at every pin that it
 # drives stays within the limit. A cell that changed leaves its subtree to the next pass.
+# On extracted wires (::clock_tree_extracted), in the eco rounds, two rules are added. A cell
+# that feeds an SRAM tap keeps its master: the balance reads only the registers, and after
+# the balance of C6's eco round a tap's driver was a BUFx5, below the BUFx8 that a tap may
+# hang from, and its SRAM read a lead of 16.3 ps at FF. And a cell whose driven slew is over
+# raise_limit first steps up until it is within it: C6's cluster buffer clkbuf_clk_H3_59_7
+# read 51.7 ps at a gate's clock pin on the extracted wires, and 63.7 ps after the eco round
+# had routed that net again, with no change to the buffer (runs/clock_tree_equal.rst).
 proc clock_tree_cells {port} {
     set root_net [[[flow_block] findBTerm $port] getNet]
     set order {}
     set children [dict create]
     set registers [dict create]
+    set tap_drivers [dict create]
     set queue [list $root_net ""]
     while {[llength $queue]} {
         lassign $queue net parent
@@ -457,6 +465,9 @@ proc clock_tree_cells {port} {
         foreach iterm [net_loads $net] {
             set inst [$iterm getInst]
             set name [$inst getName]
+            if {[string match macro_clock_tap_* $name] && $parent ne ""} {
+                dict set tap_drivers $parent 1
+            }
             if {[[$inst getMaster] isBlock] || [string match macro_clock_tap_* $name]} continue
             if {[string match clkbuf_* $name] || ([is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
                 lappend order $inst
@@ -479,7 +490,7 @@ proc clock_tree_cells {port} {
         }
         dict set below $inst $pins
     }
-    return [list $order $children $below]
+    return [list $order $children $below $tap_drivers]
 }
 
 proc latest_of {pins} {
@@ -516,11 +527,41 @@ proc resize_tree_cell {inst master} {
     }
 }
 
-proc balance_clock_tree {port families tolerance slew_limit passes {fresh_estimate 1}} {
+proc master_family {inst families} {
+    set family {}
+    foreach candidate $families {
+        if {[lsearch -exact $candidate [[$inst getMaster] getName]] >= 0} {
+            set family $candidate
+        }
+    }
+    return $family
+}
+
+proc balance_clock_tree {port families tolerance slew_limit passes {fresh_estimate 1} {raise_limit ""}} {
     set db [ord::get_db]
-    lassign [clock_tree_cells $port] order children below
+    lassign [clock_tree_cells $port] order children below tap_drivers
     set root_pins [dict get $below [lindex $order 0]]
     set steps 0
+    set raised 0
+    set extracted [expr {[info exists ::clock_tree_extracted] && $::clock_tree_extracted}]
+    if {$raise_limit eq ""} {
+        set raise_limit $slew_limit
+    }
+    if {!$extracted} {
+        set tap_drivers [dict create]
+    } else {
+        foreach inst $order {
+            set family [master_family $inst $families]
+            set index [lsearch -exact $family [[$inst getMaster] getName]]
+            while {$index >= 0 && $index < [llength $family] - 1 && [driven_slew $inst] > $raise_limit} {
+                incr index
+                resize_tree_cell $inst [lindex $family $index]
+                incr raised
+            }
+        }
+        puts [format "clock tree balance: %s, %d steps up for slew over %.1f ps, %d SRAM tap drivers kept" \
+            $port $raised $raise_limit [dict size $tap_drivers]]
+    }
     for {set pass 0} {$pass < $passes} {incr pass} {
         set arrival [dict create]
         set latest -1e9
@@ -534,7 +575,7 @@ proc balance_clock_tree {port families tolerance slew_limit passes {fresh_estima
         set skip [dict create]
         set changed 0
         foreach inst $order {
-            if {[dict exists $skip $inst]} continue
+            if {[dict exists $skip $inst] || [dict exists $tap_drivers $inst]} continue
             set pins [dict get $below $inst]
             if {[llength $pins] == 0} continue
             set late -1e9
@@ -542,12 +583,7 @@ proc balance_clock_tree {port families tolerance slew_limit passes {fresh_estima
                 set late [expr {max($late, [dict get $arrival $pin])}]
             }
             if {$latest - $late <= $tolerance} continue
-            set family {}
-            foreach candidate $families {
-                if {[lsearch -exact $candidate [[$inst getMaster] getName]] >= 0} {
-                    set family $candidate
-                }
-            }
+            set family [master_family $inst $families]
             set index [lsearch -exact $family [[$inst getMaster] getName]]
             set moved 0
             while {$index > 0 && $latest - $late > $tolerance} {
@@ -593,7 +629,7 @@ proc balance_clock_tree {port families tolerance slew_limit passes {fresh_estima
     }
     puts [format "clock tree balance: %s after %d passes, %s: earliest %.1f ps, latest %.1f ps" \
         $port [expr {$pass + 1}] [expr {$fresh_estimate ? "on a fresh estimate" : "as extracted"}] $early $late]
-    return [list [expr {$pass + 1}] $steps]
+    return [list [expr {$pass + 1}] $steps $raised]
 }
 
 # The tree stage up to the SRAM taps, as flow/ldpc_dec/cts.tcl runs it with the settings of
@@ -634,5 +670,5 @@ proc build_clock_trees {} {
             $::cts_balance_slew $::cts_balance_passes]
     }
     return "$clones gate clones, $resized gates resized; branch lengths, repeaters and port repeaters:\
-        clk $clk_tree, clk_reg $clk_reg_tree; balance passes and steps down: $balance"
+        clk $clk_tree, clk_reg $clk_reg_tree; balance passes, steps down and steps up: $balance"
 }

@@ -199,3 +199,106 @@ proc macro_tap_report {macro_clocks} {
     }
     return $rows
 }
+
+# SRAM TAP TRIM
+# After routing, each SRAM tap's string is sized, one master at a time, to bring the SRAM's
+# lead on its clock's registers' mean inside the window at both corners that the eco stage
+# loads. A pin's latest arrival there is its SS late arrival and its earliest the FF early
+# one; the SDC derates every cell and net of the tree alike (late_derate and early_derate),
+# so the FF late lead that check_clocks reads is the early lead times their ratio. Each step
+# takes the one move, a cell of the string one master up or down, that most raises the
+# lead's distance to the nearer edge of the window at either corner, and keeps the slew at
+# every pin of the string and at the SRAM within the limit. Placement estimates in the tree
+# stage aimed the taps 35 ps apart at SS on C6's routed wires (runs/clock_tree_equal.rst).
+proc register_mean_arrivals {clock} {
+    set late 0.0
+    set early 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set late [expr {$late + [pin_arrival $pin]}]
+        set value [get_property $pin arrival_min_rise]
+        if {![string is double -strict $value] || abs($value) > 1e9} {
+            error "clocks: no early arrival at [get_full_name $pin]"
+        }
+        set early [expr {$early + $value}]
+        incr count
+    }
+    if {$count == 0} {
+        error "clocks: no register on $clock"
+    }
+    return [list [expr {$late / $count}] [expr {$early / $count}]]
+}
+
+proc macro_tap_string {inst} {
+    set cells {}
+    set pin [$inst findITerm clk]
+    while {1} {
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match macro_clock_tap_* [[$driver getInst] getName]]} break
+        lappend cells [$driver getInst]
+        set pin [[$driver getInst] findITerm A]
+    }
+    return $cells
+}
+
+proc macro_tap_margin {inst means low high ratio} {
+    lassign $means late_mean early_mean
+    set pin [sta_pin [$inst findITerm clk]]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $early] || abs($early) > 1e9} {
+        error "clocks: no early arrival at [get_full_name $pin]"
+    }
+    set slow [expr {$late_mean - [pin_arrival $pin]}]
+    set fast [expr {($early_mean - $early) * $ratio}]
+    return [list [expr {min($slow - $low, $high - $slow, $fast - $low, $high - $fast)}] $slow $fast]
+}
+
+proc macro_tap_slew {inst cells} {
+    set worst [get_property [sta_pin [$inst findITerm clk]] slew_max]
+    foreach cell $cells {
+        set worst [expr {max($worst, [get_property [sta_pin [$cell findITerm A]] slew_max])}]
+    }
+    return $worst
+}
+
+proc macro_tap_trim {macro_clocks families low high slew_limit ratio steps} {
+    set rows {}
+    set means [dict create]
+    foreach {inst net} $macro_clocks {
+        set clock [clock_port_of_net $net]
+        if {![dict exists $means $clock]} {
+            dict set means $clock [register_mean_arrivals $clock]
+        }
+        set mean [dict get $means $clock]
+        set cells [macro_tap_string $inst]
+        lassign [macro_tap_margin $inst $mean $low $high $ratio] margin slow fast
+        set before [format "%.1f/%.1f" $slow $fast]
+        set moves 0
+        for {set step 0} {$step < $steps} {incr step} {
+            set best ""
+            foreach cell $cells {
+                set family [master_family $cell $families]
+                set master [[$cell getMaster] getName]
+                set index [lsearch -exact $family $master]
+                foreach move {-1 1} {
+                    set next [expr {$index + $move}]
+                    if {$index < 0 || $next < 0 || $next >= [llength $family]} continue
+                    resize_tree_cell $cell [lindex $family $next]
+                    set trial [lindex [macro_tap_margin $inst $mean $low $high $ratio] 0]
+                    set slew [macro_tap_slew $inst $cells]
+                    resize_tree_cell $cell $master
+                    if {$slew <= $slew_limit && $trial > $margin + 0.5 && ($best eq "" || $trial > [lindex $best 0])} {
+                        set best [list $trial $cell [lindex $family $next]]
+                    }
+                }
+            }
+            if {$best eq ""} break
+            lassign $best margin cell master
+            resize_tree_cell $cell $master
+            incr moves
+        }
+        lassign [macro_tap_margin $inst $mean $low $high $ratio] margin slow fast
+        lappend rows [format "%s %s -> %.1f/%.1f ps (SS/FF), %d steps" [plain_name [$inst getName]] $before $slow $fast $moves]
+    }
+    return $rows
+}
