@@ -354,3 +354,91 @@ not reach.
 
 Earlier trees for comparison: the probe read the flow of 6350556 on C1's placement at mean
 443.7, latest 492.9 and skew 121.4 ps (runs/clock_tree_probe.rst).
+
+SRAM taps and slew in the eco rounds
+------------------------------------
+
+What C6's eco round left, read on its databases with ``runs/clock_tree_equal/tap_chain.tcl``
+(each pin's driver chain back to the port, at one corner on the extraction, as check_clocks
+measures it):
+
+- The 63.7 ps pin (``u_dec.g_lane[23].u_lane.g_entry[3].u_gate.u_icg_clone_1/CLK``) hangs
+  from the cluster buffer ``clkbuf_clk_H3_59_7``, a BUFx10 with 15 loads. On C6's routed
+  design, before the eco round, the buffer was already a BUFx10 and the pin read 51.7 ps at SS
+  on the extraction (a BUFx12f there reads 44.3 ps, a BUFx16f 37.8 ps). The eco round did not
+  change the buffer; it routed its net again, since gates on it were resized, and the pin then
+  read 63.7 ps.
+- The SRAM with the smallest lead at FF, ``u_dec.u_deg1_mem.g_half[1]``, hung from
+  ``clkbuf_clk_H1_22_3_r1``, which the balance had left a BUFx5, below the BUFx8 that a tap may
+  hang from in the tree stage.
+
+5bf2353 adds three rules to the eco rounds:
+
+- the balance keeps the master of every cell that feeds an SRAM tap;
+- before it steps down, every cell whose driven slew is over 50 ps (the tree stage's limit)
+  steps up until it is under, and a step down then keeps the slew under 45 ps, 5 ps more
+  margin than in the tree stage, for the nets that the round routes again;
+- after the balance, each SRAM's tap string is sized one master at a time to bring its lead
+  inside 20 to 80 ps at SS and at FF (``macro_tap_trim`` in flow/lib/clocks.tcl). The eco
+  stage loads SS and FF, so a pin's latest arrival is its SS late arrival and its earliest its
+  FF early one; the SDC derates every tree cell and net by 1.05 late and 0.95 early, so the FF
+  late lead that check_clocks reads is the early lead times 1.05/0.95.
+
+One round of it ran by hand on C8's routed database (the same as C9's and C10's, byte for byte),
+with the stage's three scripts at 4 threads (the flow runs them at 7), not through make::
+
+    clock tree balance: clk, 180 steps up for slew over 50.0 ps, 7 SRAM tap drivers kept
+    clock tree balance: clk after 8 passes, as extracted: earliest 334.7 ps, latest 383.5 ps
+    SRAM tap trim: u_dec.u_deg1_mem.g_half[0].u_ram 57.5/12.6 -> 57.5/12.6 ps (SS/FF), 0 steps
+    SRAM tap trim: u_dec.u_deg1_mem.g_half[1].u_ram 97.3/42.4 -> 70.9/27.6 ps (SS/FF), 6 steps
+    SRAM tap trim: u_dec.u_msg_mem.g_macro[0].u_ram 79.7/36.9 -> 68.7/29.3 ps (SS/FF), 3 steps
+    SRAM tap trim: u_dec.u_msg_mem.g_macro[1].u_ram 83.8/40.1 -> 68.0/30.1 ps (SS/FF), 4 steps
+    SRAM tap trim: u_dec.u_msg_mem.g_macro[2].u_ram 79.1/32.4 -> 72.3/27.4 ps (SS/FF), 2 steps
+    SRAM tap trim: u_dec.u_post_mem.g_bank[1].u_ram 63.9/17.7 -> 63.9/17.7 ps (SS/FF), 0 steps
+    [INFO RSZ-0032] Inserted 505 hold buffers.
+    flow: detailed route clean (0 violations in .../eco_drc.rpt)
+
+``make check-clocks`` on the round's routed result:
+
+==============================  ====================  ====================
+clk, ps                         SS                    FF
+==============================  ====================  ====================
+skew                            52.8                  40.9
+latest register                 388.3                 229.4
+SRAM leads                      53.0 to 73.2          13.6 to 36.6
+worst tree slew                 60.2 (tap 8's SRAM)   50.2
+==============================  ====================  ====================
+
+TT read 43.1 ps of skew, leads of 27.6 to 49.1 ps and 51.8 ps of slew, and passed. The trim
+brought the four late SRAMs inside the window. It found no move for the two early ones: a
+stronger master in their strings moved no lead by 0.5 ps. Both hang from
+``clkbuf_clk_H1_22_4_r1``. From that buffer's output to the SRAM pin, the string takes 138 ps
+at SS and 81 ps at FF (0.59), while the registers' mean falls from 369.8 to 207.5 ps (0.56). A
+lead of 53 ps at SS is thus 13.6 ps at FF. The string is four lightly loaded cells with 60 um
+wires between them, and its wire delay does not shrink with the corner as the tree's loaded
+cells do. The round inserted 505 hold buffers, against 315 in C9's first round (the balance
+without the new rules) and 267 in C8's (no balance).
+
+Probes of the tap aim, on the placement with clk at the notch (estimates at SS; vh is the tree
+of C8 to C10):
+
+====  ==========================================================  ======  ======  =====  ==============
+run   tree stage                                                  spread  latest  slew   SRAM leads
+====  ==========================================================  ======  ======  =====  ==============
+vh    taps of three repeaters aimed at 50 ps (C8 to C10)          40.9    385.3   69.3   40.8 to 82.3
+p1    aim 62 ps, tap drivers kept in the tree stage's balance     39.7    392.8   110.2  67.2 to 85.0
+p2    four repeaters, the first beside the driver; aim 70 ps      41.7    380.7   69.3   45.9 to 85.2
+p3    p2 aiming at 80 ps (aim_80.tcl)                             42.5    382.5   69.3   63.4 to 109.0
+p4    p2 with a late tap costing 3x an early one (aim_late_costs)  41.3    379.2   69.3   48.5 to 80.3
+====  ==========================================================  ======  ======  =====  ==============
+
+p1 ran on a working state between 5bf2353 and 62a78c1 that was not committed. Its
+larger aim put four taps on level-1 nodes, and its strings' first repeaters, a quarter of the
+way out, loaded ``clkbuf_clk_H1_22`` to 110.2 ps of slew at its branch repeater. With the first
+repeater beside the driver (p2), the worst slew stayed the port feed's, which routed within the
+limit in C6 and in the round above (57.4 ps at SS), and the latest register came 4.6 ps earlier than vh. On C8's
+tree, the leads after routing came 6 to 30 ps larger than the tree stage's estimates (mean
+15 ps). The trim can only slow a tap, so 62a78c1 takes p2 into the flow: the tree stage aims
+early, at 70 ps, and the eco rounds slow the taps that come out over the window. p3's spread
+of 46 ps was too wide for the trim, which moved a lead by up to 26 ps in six steps. p4's
+cost did not keep the smallest lead up.
