@@ -52,4 +52,4 @@ clock_tree_equal,C7,route,-12.7,-31.7,-4.57,0,,,,clean clone of branch candidate
 clock_tree_equal,C6-eco,eco,30.1,0,9.3,,0,12014,80347,C6's first eco round's database (061284f); check-clocks: clk skew 82.5/53.2/39.9 ps at SS/TT/FF (C4 116.9/89.9/77.3) and insertion 395.7 ps (C4 459.6); four SRAM leads 80.7 to 106.7 ps and one tap slew 61.0 ps at SS; the routed-balance probe brings the SS skew to 49.8 ps with 351 smaller masters at the routed wires (not in the flow)
 clock_tree_equal,eco-balance,eco,,,,,0,,,one eco round with the clock balance on C6's route database (by hand; the flow of 93be66f): 349 steps down; 406 hold buffers; routing clean; check-clocks skew 51.3/37.5/36.0 ps at SS/TT/FF; insertion 396.7 ps; slew 63.7 ps at one gate clock pin at SS; SRAM leads 16.3 ps at FF and 82.1 ps at SS
 clock_tree_equal,probe-p,cts,,,,,,,,SRAM tap aim probes on the placement with clk at the notch (estimates at SS; spread/latest/worst slew/lead range): p1 aim 62 with tap drivers kept 39.7/392.8/110.2/67.2-85.0 (uncommitted state); p2 stub and four repeaters aim 70 (62a78c1) 41.7/380.7/69.3/45.9-85.2; p3 aim 80 42.5/382.5/69.3/63.4-109.0; p4 late taps cost 3x 41.3/379.2/69.3/48.5-80.3
-clock_tree_equal,eco-trim,eco,,,,,0,,,one eco round of 5bf2353 on C8's route database (by hand at 4 threads; the repair read +50.8 ps setup and +10.0 ps hold on its own estimates): 180 steps up and 323 down; trim brought four late SRAM leads inside the window; 505 hold buffers; routing clean; check-clocks skew 52.8/43.1/40.9 ps at SS/TT/FF; insertion 388.3 ps; slew 60.2 ps at tap 8's SRAM pin at SS; leads 13.6 and 19.1 ps at FF
+clock_tree_equal,eco-trim,eco,,,,,0,,,one eco round of 5bf2353 on C8's route database (by hand at 4 threads; the repair read +50.8 ps setup and +10.0 ps hold on its own estimates): 180 steps up and 323 down; trim brought four SRAM leads over 80 ps at SS inside the window; 505 hold buffers; routing clean; check-clocks skew 52.8/43.1/40.9 ps at SS/TT/FF; insertion 388.3 ps; slew 60.2 ps at tap 8's SRAM pin at SS; leads 13.6 and 19.1 ps at FF
