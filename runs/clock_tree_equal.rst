@@ -412,7 +412,7 @@ worst tree slew                 60.2 (tap 8's SRAM)   50.2
 TT read 43.1 ps of skew, leads of 27.6 to 49.1 ps and 51.8 ps of slew, and passed. The trim
 slowed the four SRAMs whose leads were over 80 ps at SS into the window. It found no move for
 the two clocked too late at FF: a stronger master in their strings moved no lead by 0.5 ps. Both hang from
-``clkbuf_clk_H1_22_4_r1``. From that buffer's output to the SRAM pin, the string takes 138 ps
+``clkbuf_clk_H1_22_4_r1``. From that buffer's input to the SRAM pin, its stage and the string take 138 ps
 at SS and 81 ps at FF (0.59), while the registers' mean falls from 369.8 to 207.5 ps (0.56). A
 lead of 53 ps at SS is thus 13.6 ps at FF. The string is four lightly loaded cells with 60 um
 wires between them, and its wire delay does not shrink with the corner as the tree's loaded
