@@ -51,16 +51,9 @@ set cts_balance_tolerance 8.0
 set cts_balance_slew 50.0
 set cts_balance_passes 8
 set cts_macro_lead 50
-# The taps aim at a larger lead than the window's center (cts_macro_lead, 20 to 80 ps at every
-# corner), since at FF a tap's long string keeps less of its lead than the registers' paths:
-# after C8's first eco round, leads of 57.5 and 63.9 ps at SS read 12.6 and 17.7 ps at FF. The
-# eco rounds' trim slows the taps that come out early (flow/lib/clocks.tcl, macro_tap_trim).
-set cts_macro_aim 70
 set cts_macro_buffer BUFx6f_ASAP7_75t_L
 set cts_tap_repeater BUFx12f_ASAP7_75t_L
-# Four repeaters, the first beside the tree driver (cts_tap_stub um out), the others evenly.
-set cts_tap_repeaters 4
-set cts_tap_stub 4.0
+set cts_tap_repeaters 3
 set cts_tap_passes 3
 # SRAM taps hang only from drivers that the balance left strong.
 set cts_tap_sources {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

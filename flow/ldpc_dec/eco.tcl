@@ -124,7 +124,7 @@ foreach inst [$block getInsts] {
 set lead_low [expr {$cts_macro_lead - 1000.0 * $clock_macro_lead_tolerance_ns}]
 set lead_high [expr {$cts_macro_lead + 1000.0 * $clock_macro_lead_tolerance_ns}]
 foreach row [macro_tap_trim $macro_clocks $cts_balance_masters $lead_low $lead_high $eco_balance_slew \
-        $cts_balance_slew [expr {1.05 / 0.95}] 12] {
+        [expr {1.05 / 0.95}] 8] {
     puts "SRAM tap trim: $row"
 }
 set ::clock_tree_extracted 0

@@ -662,7 +662,7 @@ proc build_clock_trees {} {
             $::cts_balance_slew $::cts_balance_passes]
     }
     set ::macro_clocks $macro_clocks
-    macro_clock_taps $macro_clocks $::cts_tap_repeater $::cts_macro_buffer $::cts_tap_repeaters $::cts_macro_aim \
+    macro_clock_taps $macro_clocks $::cts_tap_repeater $::cts_macro_buffer $::cts_tap_repeaters $::cts_macro_lead \
         $::cts_tap_passes
     estimate_parasitics -placement
     foreach port {clk clk_reg} {

@@ -94,21 +94,12 @@ proc best_tap {candidates target x y correction repeaters} {
 # before measured, and each SRAM keeps, in the end, the choice whose measured arrival came
 # nearest to its target (in e7 of runs/clock_tree_equal.rst the last pass's choice for one
 # SRAM was 100 ps late).
-# The string's first repeater stands beside its tree driver, so that the tree net carries
-# only a short stub, and the others share the way to the SRAM evenly. With the first
-# repeater a quarter of the way out, taps aimed at a larger lead hung from the level-1 nodes
-# and loaded one past 110 ps of slew on the probe; with the stub the worst tree slew stayed
-# at the port feed's, and the latest register came 4.6 ps earlier (runs/clock_tree_equal.rst).
 proc place_tap_string {string tree_net cx cy x y repeaters} {
     [[lindex $string 0] findITerm A] connect $tree_net
-    set dx [expr {$x - $cx}]
-    set dy [expr {$y - $cy}]
-    set distance [expr {abs($dx) + abs($dy)}]
-    set stub [expr {$distance > 0 ? min(1.0, $::cts_tap_stub / $distance) : 0.0}]
-    set step 0
+    set step 1
     foreach drive $string {
-        set share [expr {$step == 0 ? $stub : double($step) / $repeaters}]
-        $drive setLocation [dbu [expr {$cx + $dx * $share}]] [dbu [expr {$cy + $dy * $share}]]
+        set share [expr {double($step) / ($repeaters + 1)}]
+        $drive setLocation [dbu [expr {$cx + ($x - $cx) * $share}]] [dbu [expr {$cy + ($y - $cy) * $share}]]
         $drive setPlacementStatus PLACED
         incr step
     }
@@ -217,11 +208,8 @@ proc macro_tap_report {macro_clocks} {
 # so the FF late lead that check_clocks reads is the early lead times their ratio. Each step
 # takes the one move, a cell of the string one master up or down, that most raises the
 # lead's distance to the nearer edge of the window at either corner, and keeps the slew at
-# every pin of the string and at the SRAM within the limit; before that, a cell of the
-# string whose driven slew is over raise_limit steps up. Placement estimates in the tree
-# stage aimed the taps 35 ps apart at SS on C6's routed wires, and the trim can only slow a
-# tap in practice (stronger masters moved no lead by 0.5 ps), so the tree stage aims early
-# (cts_macro_aim) and the trim takes the early ones back (runs/clock_tree_equal.rst).
+# every pin of the string and at the SRAM within the limit. Placement estimates in the tree
+# stage aimed the taps 35 ps apart at SS on C6's routed wires (runs/clock_tree_equal.rst).
 proc register_mean_arrivals {clock} {
     set late 0.0
     set early 0.0
@@ -273,7 +261,7 @@ proc macro_tap_slew {inst cells} {
     return $worst
 }
 
-proc macro_tap_trim {macro_clocks families low high slew_limit raise_limit ratio steps} {
+proc macro_tap_trim {macro_clocks families low high slew_limit ratio steps} {
     set rows {}
     set means [dict create]
     foreach {inst net} $macro_clocks {
@@ -283,19 +271,8 @@ proc macro_tap_trim {macro_clocks families low high slew_limit raise_limit ratio
         }
         set mean [dict get $means $clock]
         set cells [macro_tap_string $inst]
-        set before [format "%.1f/%.1f" {*}[lrange [macro_tap_margin $inst $mean $low $high $ratio] 1 2]]
-        # A cell of the string whose driven slew is over raise_limit steps up first.
-        set raised 0
-        foreach cell $cells {
-            set family [master_family $cell $families]
-            set index [lsearch -exact $family [[$cell getMaster] getName]]
-            while {$index >= 0 && $index < [llength $family] - 1 && [driven_slew $cell] > $raise_limit} {
-                incr index
-                resize_tree_cell $cell [lindex $family $index]
-                incr raised
-            }
-        }
         lassign [macro_tap_margin $inst $mean $low $high $ratio] margin slow fast
+        set before [format "%.1f/%.1f" $slow $fast]
         set moves 0
         for {set step 0} {$step < $steps} {incr step} {
             set best ""
@@ -321,8 +298,7 @@ proc macro_tap_trim {macro_clocks families low high slew_limit raise_limit ratio
             incr moves
         }
         lassign [macro_tap_margin $inst $mean $low $high $ratio] margin slow fast
-        lappend rows [format "%s %s -> %.1f/%.1f ps (SS/FF), %d steps up for slew, %d steps" \
-            [plain_name [$inst getName]] $before $slow $fast $raised $moves]
+        lappend rows [format "%s %s -> %.1f/%.1f ps (SS/FF), %d steps" [plain_name [$inst getName]] $before $slow $fast $moves]
     }
     return $rows
 }
