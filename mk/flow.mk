@@ -43,7 +43,7 @@ define flow_run
 	|| { tail -n 30 $(FLOW_DIR)/$(1)/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/$(1)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route eco eco2 final flow-checks ci-place check-slices check-slvt check-floorplan \
+.PHONY: synth floorplan place cts route eco eco2 eco3 final flow-checks ci-place check-slices check-slvt check-floorplan \
 	check-scan check-placed check-placed-impl check-placed-func check-placed-shift check-faults \
 	flow-pictures place-congestion flow-clean FORCE
 FORCE:
@@ -105,7 +105,7 @@ route: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb
 # reroute_nets.txt, and the session runs again from the placed database, at most
 # FLOW_ECO_ROUTE_RUNS times. FLOW_ECO_REROUTE=signal routes every signal net again from
 # the global-route guides (about 70 minutes), for when the reruns do not settle.
-FLOW_FINAL_FROM ?= eco2
+FLOW_FINAL_FROM ?= eco3
 FLOW_ECO_ROUTE_RUNS ?= 4
 FLOW_ECO_REROUTE ?= changed
 FLOW_ECO_INPUTS = $(FLOW_DIR)/route/inputs.sha flow/ldpc_dec/extract.tcl flow/ldpc_dec/eco.tcl \
@@ -163,6 +163,37 @@ $(FLOW_DIR)/eco2/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco2/eco_placed.odb
 	echo "flow: eco2 route failed, see $(FLOW_DIR)/eco2/route_*.log"; exit 1
 
 eco2: $(FLOW_DIR)/eco2/$(FLOW_DESIGN).odb
+
+# CLOSING ECO ROUND
+# A third round that leaves the clock and the routed nets as they are: it sizes cells for
+# setup, repairs slew and capacitance only where they are over their limits, and repairs hold
+# (FLOW_ECO_ROUND=close in flow/ldpc_dec/eco.tcl). In the clean builds C9 and C10 the second
+# round's new buffers on one broadcast net read +50 ps on its estimates and -58.8 and -56.1 ps
+# once routed (runs/clock_tree_equal.rst).
+$(FLOW_DIR)/eco3/inputs.sha: $(FLOW_DIR)/eco2/$(FLOW_DESIGN).odb FORCE
+	$(call flow_stamp,eco3,$(FLOW_DIR)/eco2/inputs.sha,)
+
+$(FLOW_DIR)/eco3/eco_placed.odb: $(FLOW_DIR)/eco3/inputs.sha
+	$(call flow_run,eco3,FLOW_INPUT_DB=$(FLOW_DIR)/eco2/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/extract.tcl)
+	@mv $(FLOW_DIR)/eco3/eco3.log $(FLOW_DIR)/eco3/extract.log
+	$(call flow_run,eco3,FLOW_ECO_ROUND=close FLOW_INPUT_DB=$(FLOW_DIR)/eco2/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/eco.tcl)
+	@mv $(FLOW_DIR)/eco3/eco3.log $(FLOW_DIR)/eco3/repair.log
+
+$(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco3/eco_placed.odb
+	@rm -f $(FLOW_DIR)/eco3/reroute_nets.txt $(FLOW_DIR)/eco3/route_*.log
+	@for run in $$(seq $(FLOW_ECO_ROUTE_RUNS)); do \
+		echo "flow: eco3 route, run $$run"; \
+		$(FLOW_ENV) FLOW_STAGE=eco3 FLOW_STAGE_DIR=$(FLOW_DIR)/eco3 FLOW_ECO_REROUTE=$(FLOW_ECO_REROUTE) \
+			$(FLOW_OPENROAD) flow/ldpc_dec/eco_route.tcl \
+			> $(FLOW_DIR)/eco3/route_$$run.log 2>&1; \
+		status=$$?; \
+		[ $$status -eq 0 ] && exit 0; \
+		tail -n 30 $(FLOW_DIR)/eco3/route_$$run.log; \
+		[ $$status -eq 3 ] || break; \
+	done; \
+	echo "flow: eco3 route failed, see $(FLOW_DIR)/eco3/route_*.log"; exit 1
+
+eco3: $(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb
 
 # The check that ends the route and eco stages must stop on a report with one marker.
 .PHONY: check-route-fault
@@ -242,4 +273,4 @@ flow-pictures: place
 	python3 scripts/flow_picture.py $(FLOW_DIR)/place/picture.txt $(FLOW_DIR)/place
 
 flow-clean:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/final
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/eco2 $(FLOW_DIR)/eco3 $(FLOW_DIR)/final

@@ -5,6 +5,20 @@ source $::env(FLOW_ROOT)/flow/lib/clocks.tcl
 source $::env(FLOW_ROOT)/flow/lib/extract.tcl
 source $::env(FLOW_ROOT)/flow/ldpc_dec/backend.tcl
 
+# Rounds: the first two (eco, eco2) balance the clock and repair with every move; the closing
+# round (eco3, FLOW_ECO_ROUND=close) leaves the clock and the nets as they are routed. In the
+# clean builds C9 and C10 the second round's repair read +50.2 ps of setup on its estimates,
+# and its new buffers on the broadcast of the g_post[3] gate enables, routed, read -58.8 and
+# -56.1 ps (runs/clock_tree_equal.rst). The closing round therefore leaves the clock tree alone
+# and only sizes: slew and capacitance are repaired only where they are over their limits,
+# setup by sizing, pin and Vt swaps with no new buffer and no buffer taken out, and hold as in
+# the other rounds. With 29 tree cells also stepped up for slew over 50 ps, the round on C10's
+# routed design read -16.8 ps of hold on the SI pins of lanes 5 and 12 once routed (E4).
+set eco_round [flow_env FLOW_ECO_ROUND balance]
+if {$eco_round ni {balance close}} {
+    error "eco: FLOW_ECO_ROUND is $eco_round, not balance or close"
+}
+
 # Margins of the repair on extracted parasitics. The nets that the repair touches are
 # routed again afterwards, and setup then read 40 ps worse than the repair's own estimate
 # on route-4 and 39 ps worse on R1 (runs/eco_route.rst, runs/release.rst); hold reads 9 ps
@@ -108,38 +122,50 @@ global_route -start_incremental
 set eco_balance_slew [expr {$cts_balance_slew - 5.0}]
 source $::env(FLOW_ROOT)/flow/lib/clock_tree.tcl
 set ::clock_tree_extracted 1
-flow_mark "clock balance ([balance_clock_tree clk $cts_balance_masters $cts_balance_tolerance \
-    $eco_balance_slew $cts_balance_passes 0 $cts_balance_slew] passes, steps down and steps up)"
+if {$eco_round eq "close"} {
+    set ::clock_tree_extracted 0
+} else {
+    flow_mark "clock balance ([balance_clock_tree clk $cts_balance_masters $cts_balance_tolerance \
+        $eco_balance_slew $cts_balance_passes 0 $cts_balance_slew] passes, steps down and steps up)"
 
-# SRAM TAP TRIM
-# Each SRAM's tap string is sized on the extracted wires so that its lead lies inside the
-# window at SS and at FF (flow/lib/clocks.tcl, macro_tap_trim). The SDC derates the tree
-# by 1.05 late and 0.95 early, so the FF late lead is the early lead times 1.05/0.95.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_clocks $inst [[$inst findITerm clk] getNet]
+    # SRAM TAP TRIM
+    # Each SRAM's tap string is sized on the extracted wires so that its lead lies inside the
+    # window at SS and at FF (flow/lib/clocks.tcl, macro_tap_trim). The SDC derates the tree
+    # by 1.05 late and 0.95 early, so the FF late lead is the early lead times 1.05/0.95.
+    set macro_clocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_clocks $inst [[$inst findITerm clk] getNet]
+        }
     }
+    set lead_low [expr {$cts_macro_lead - 1000.0 * $clock_macro_lead_tolerance_ns}]
+    set lead_high [expr {$cts_macro_lead + 1000.0 * $clock_macro_lead_tolerance_ns}]
+    foreach row [macro_tap_trim $macro_clocks $cts_balance_masters $lead_low $lead_high $eco_balance_slew \
+            [expr {1.05 / 0.95}] 8] {
+        puts "SRAM tap trim: $row"
+    }
+    set ::clock_tree_extracted 0
+    flow_mark "SRAM tap trim"
 }
-set lead_low [expr {$cts_macro_lead - 1000.0 * $clock_macro_lead_tolerance_ns}]
-set lead_high [expr {$cts_macro_lead + 1000.0 * $clock_macro_lead_tolerance_ns}]
-foreach row [macro_tap_trim $macro_clocks $cts_balance_masters $lead_low $lead_high $eco_balance_slew \
-        [expr {1.05 / 0.95}] 8] {
-    puts "SRAM tap trim: $row"
-}
-set ::clock_tree_extracted 0
-flow_mark "SRAM tap trim"
-repair_design -slew_margin $eco_slew_margin
-# The repair builds buffer trees from the global routes, and in the clean build C6 the second
-# round stopped on a net whose routes it could not follow (RSZ-0074), with and without
-# -skip_buffering (runs/clock_tree_equal.rst). The repair then runs again with sizing, pin and Vt
-# swaps only; if that stops too, the round goes on without a setup repair. Each case says so in
-# the log, and the stage's timing report and sign-off read the result.
-if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin} message]} {
-    puts "flow: setup repair stopped ($message); repaired again by sizing, pin and Vt swaps only"
-    if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin \
-            -sequence "sizeup,swap,vt_swap"} message]} {
-        puts "flow: setup repair by sizing stopped too ($message); no setup repair in this round"
+if {$eco_round eq "close"} {
+    repair_design -slew_margin 0 -cap_margin 0
+    if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffering \
+            -skip_gate_cloning -skip_buffer_removal} message]} {
+        puts "flow: setup repair by sizing stopped ($message); no setup repair in this round"
+    }
+} else {
+    repair_design -slew_margin $eco_slew_margin
+    # The repair builds buffer trees from the global routes, and in the clean build C6 the second
+    # round stopped on a net whose routes it could not follow (RSZ-0074), with and without
+    # -skip_buffering (runs/clock_tree_equal.rst). The repair then runs again with sizing, pin and Vt
+    # swaps only; if that stops too, the round goes on without a setup repair. Each case says so in
+    # the log, and the stage's timing report and sign-off read the result.
+    if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin} message]} {
+        puts "flow: setup repair stopped ($message); repaired again by sizing, pin and Vt swaps only"
+        if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin \
+                -sequence "sizeup,swap,vt_swap"} message]} {
+            puts "flow: setup repair by sizing stopped too ($message); no setup repair in this round"
+        }
     }
 }
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin} message]} {

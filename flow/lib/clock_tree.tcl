@@ -537,6 +537,22 @@ proc master_family {inst families} {
     return $family
 }
 
+# Each cell, in the order given, steps up one master of its kind at a time while the slew at a
+# pin that it drives is over the limit. Returns the count of steps.
+proc raise_slews {cells families limit} {
+    set raised 0
+    foreach inst $cells {
+        set family [master_family $inst $families]
+        set index [lsearch -exact $family [[$inst getMaster] getName]]
+        while {$index >= 0 && $index < [llength $family] - 1 && [driven_slew $inst] > $limit} {
+            incr index
+            resize_tree_cell $inst [lindex $family $index]
+            incr raised
+        }
+    }
+    return $raised
+}
+
 proc balance_clock_tree {port families tolerance slew_limit passes {fresh_estimate 1} {raise_limit ""}} {
     set db [ord::get_db]
     lassign [clock_tree_cells $port] order children below tap_drivers
@@ -550,15 +566,7 @@ proc balance_clock_tree {port families tolerance slew_limit passes {fresh_estima
     if {!$extracted} {
         set tap_drivers [dict create]
     } else {
-        foreach inst $order {
-            set family [master_family $inst $families]
-            set index [lsearch -exact $family [[$inst getMaster] getName]]
-            while {$index >= 0 && $index < [llength $family] - 1 && [driven_slew $inst] > $raise_limit} {
-                incr index
-                resize_tree_cell $inst [lindex $family $index]
-                incr raised
-            }
-        }
+        set raised [raise_slews $order $families $raise_limit]
         puts [format "clock tree balance: %s, %d steps up for slew over %.1f ps, %d SRAM tap drivers kept" \
             $port $raised $raise_limit [dict size $tap_drivers]]
     }
