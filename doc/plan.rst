@@ -582,7 +582,11 @@ the slowed early branches faster again, and the insertion is set by the nine cel
 register shares. The same balance run on the routed wires brought the skew at SS to 49.8 ps in a
 probe, and the eco rounds now repeat it on the extracted wires: one round on C6's routed
 database read 51.3, 37.5 and 36.0 ps of skew at SS, TT and FF (runs/clock_tree_equal.rst).
-The insertion, 396.7 ps, still misses the budget.
+The insertion, 396.7 ps, still misses the budget. In the clean builds C9 (696edb6) and C10
+(5bf2353), on their final designs, the skew read 45.4 / 39.7 / 38.9 ps and 50.2 / 46.5 / 45.4 ps at
+SS / TT / FF, within the limit at every corner, and the latest register 384.8 and 388.3 ps at SS.
+Both miss the budget on the insertion, on two SRAM leads at FF (12.1 and 18.1 ps in C9) and on
+one pin's slew (61.2 and 61.0 ps at SS) (runs/clock_tree_equal.rst, Clean builds C9 and C10).
 
 Steps
 ~~~~~
@@ -594,6 +598,10 @@ Two steps follow the tree.
   stronger in the tree of its own clock net, aiming at 50 ps ahead of the registers' mean,
   which gives the read paths that time; three passes correct each choice by the delay that
   the pass before measured.
+- After routing, each eco round that balances the clock sizes every SRAM's tap string, one master
+  at a time, to bring its lead inside 20 to 80 ps at SS and FF (``macro_tap_trim``); a stronger
+  master makes no tap measurably earlier, so the trim only takes back leads that came out over
+  the window. The closing eco round leaves the tree alone.
 - Every scan chain keeps its flops and is reordered by clock arrival, latest first, in buckets
   of 20 ps, so a shift never passes to a flop clocked later by more than a bucket and the
   chains need no hold buffers for the tree's skew.

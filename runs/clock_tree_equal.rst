@@ -442,3 +442,100 @@ tree, the leads after routing came 6 to 30 ps larger than the tree stage's estim
 early, at 70 ps, and the eco rounds slow the taps that come out over the window. p3's spread
 of 46 ps was too wide for the trim, which moved a lead by up to 26 ps in six steps. p4's
 cost did not keep the smallest lead up.
+
+Clean builds C9 and C10
+-----------------------
+
+Both are fresh clones with an empty build folder and the locked files beside them, run as
+``make signoff THREADS=7 SIGNOFF_FLAGS=--record``: C9 of 696edb6 (the eco balance of 93be66f),
+C10 of 5bf2353 (the balance's new rules and the SRAM tap trim). They ran side by side, with a
+third build for part of the time, and C9 took 224 minutes. C8 (efac958, started in an earlier
+session) was stopped by the end of that session in its first eco round; its tree, routed and
+placed databases are byte-identical to C9's and C10's.
+
+C9's sign-off::
+
+    FAIL  slack        41 of 42 items passed, 1752 s
+            fail setup/func/SS: -0.058798 ns (at least 0), u_dec.u_dec_ctrl.post_count[1]_reg/QN to
+            u_dec.g_lane[0].u_lane.g_post[3].u_gate.u_icg/ENA; 6 of 33207 endpoints miss, by 0.1976 ns in all
+    SIGNOFF FAIL ldpc_dec (not signed off): 27 passed; failed: slack; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+C10's final stage read -56.08 ps of setup and -1.80 ps of hold on the flow's extraction, on the
+same enables, so its sign-off cannot pass either (it was still running when this was written).
+The failing path ends in two buffers that the second eco round's repair_design inserted on the
+broadcast of the ``g_post[3]`` gate enables to lanes 0 to 7, ``wire18769`` (BUFx3, 12 loads,
+25.3 fF) and ``load_slew18768`` (BUFx2, 6 loads, 20.9 fF); neither is in the first round's
+database. Routed, the enable's slew reads 171 ps at the gate, and the gate's setup time 92.6 ps.
+The round's repair had read +50.2 ps (C9) and +50.2 ps (C10) on its estimates, after
+-15.1 and -49.2 ps on the extraction before it. In C4 the second round inserted 9 hold buffers
+and changed little; with the clock balance in every round, the second round touched 236 (C9)
+and 486 (C10) cells. R1 failed on the same enables for the same reason (runs/release.rst).
+
+``make check-clocks`` on the final databases (clk; SS / TT / FF where three figures are given):
+
+==============================  ====================  ====================  ====================
+                                C4                    C9                    C10
+==============================  ====================  ====================  ====================
+skew, ps                        116.9 / 89.9 / 77.3   45.4 / 39.7 / 38.9    50.2 / 46.5 / 45.4
+latest register at SS, ps       459.6                 384.8                 388.3
+registers' mean at SS, ps       410.3                 369.5                 371.2
+SRAM leads at SS, ps            29.6 to 74.0          40.4 to 94.5          54.2 to 74.6
+SRAM leads at FF, ps            8.6 to 45.3           12.1 to 45.9          13.1 to 36.2
+worst tree slew at SS, ps       120.3 (clk_reg)       61.2 (tap 4's SRAM)   61.0 (a gate's CLK)
+clk_reg slew at SS, ps          120.3                 57.5                  57.4
+==============================  ====================  ====================  ====================
+
+C9's sign-off figures against C4's (sign-off's reports; power at the same workload, and an
+estimate, since 48.5 mW of it is the SRAMs' stated power):
+
+======================================  ================  ================
+                                        C4                C9
+======================================  ================  ================
+setup at SS / TT / FF, ps               +50.2 / +157.2 /  -58.8 / +154.1 /
+                                        +201.2            +203.2
+hold at SS / TT / FF, ps                +22.7 / +16.0 /   +21.8 / +12.5 /
+                                        +10.0             +9.1
+clk port band at SS / TT / FF, ps       43.5 / 33.4 /     19.6 / 15.3 /
+                                        28.3              12.3
+clock-pin slew at TT, ps                52.3              39.6
+power, mW                               66.6              66.0
+power without the SRAMs' part, mW       18.1              17.5
+cell area, um2                          11,753.7          11,843.5
+placed cells                            74,715            74,942
+hold buffers: tree stage                7,590             7,124
+hold buffers: global routes             1,076             780
+hold buffers: eco rounds 1 and 2        338 and 9         315 and 172
+hold buffers in all                     9,013             8,391
+======================================  ================  ================
+
+C10's rounds inserted 505 and 333 hold buffers. The tree meets the skew limit at every corner
+in both builds. The new rules of C10 brought every SRAM lead at SS inside the window, but its
+skew came out 5 ps worse than C9's and its two smallest leads at FF stayed under 20 ps; the
+slew over 60 ps moved from a tap to a gate's clock pin.
+
+Closing eco round
+-----------------
+
+215b1b4 adds a third eco round, eco3, that the final stage takes (``FLOW_ECO_ROUND=close`` in
+flow/ldpc_dec/eco.tcl): no clock balance and no tap trim, ``repair_design`` with no slew or
+capacitance margin, the setup repair with ``-skip_buffering -skip_gate_cloning
+-skip_buffer_removal`` (sizing, pin and Vt swaps), and the hold repair of the other rounds. It
+ran by hand on C10's routed second-round database (eco2/ldpc_dec.odb), with the stage's three
+scripts at 6 threads, then the final stage's script, not through make.
+
+E4 was a first form of the round that also stepped up every tree and SRAM tap cell whose
+driven slew was over 50 ps::
+
+    flow: clock slew (29 steps up of 2787 tree cells for slew over 50.0 ps) done at 158 s
+    [INFO RSZ-0094] Found 13 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 20 instances: 3 up, 0 up match, 0 down, 17 VT
+    [INFO RSZ-0032] Inserted 189 hold buffers.
+    flow: repair (233 cells touched, 500 nets changed) done at 234 s
+    flow: detailed route clean (0 violations in .../eco_drc.rpt)
+
+Before it the extraction read -56.08 ps of setup and -1.80 ps of hold, the repair +51.77 and
++10.00 on its estimates, and the final stage, routed, +51.71 ps of setup (converged) and
+-16.77 ps of hold, on the SI pins and a few D pins of lanes 5 and 12. The slew that the step-up
+was for, 61.0 ps at ``u_dec.g_lane[12].u_lane.g_entry[11].u_gate.u_icg_clone_3/CLK``, is in
+lane 12. The step-up was taken out of the round, which is E5 below.

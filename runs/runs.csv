@@ -53,3 +53,7 @@ clock_tree_equal,C6-eco,eco,30.1,0,9.3,,0,12014,80347,C6's first eco round's dat
 clock_tree_equal,eco-balance,eco,,,,,0,,,one eco round with the clock balance on C6's route database (by hand; the flow of 93be66f): 349 steps down; 406 hold buffers; routing clean; check-clocks skew 51.3/37.5/36.0 ps at SS/TT/FF; insertion 396.7 ps; slew 63.7 ps at one gate clock pin at SS; SRAM leads 16.3 ps at FF and 82.1 ps at SS
 clock_tree_equal,probe-p,cts,,,,,,,,SRAM tap aim probes on the placement with clk at the notch (estimates at SS; spread/latest/worst slew/lead range): p1 aim 62 with tap drivers kept 39.7/392.8/110.2/67.2-85.0 (uncommitted state); p2 stub and four repeaters aim 70 (62a78c1) 41.7/380.7/69.3/45.9-85.2; p3 aim 80 42.5/382.5/69.3/63.4-109.0; p4 late taps cost 3x 41.3/379.2/69.3/48.5-80.3
 clock_tree_equal,eco-trim,eco,,,,,0,,,one eco round of 5bf2353 on C8's route database (by hand at 4 threads; the repair read +50.8 ps setup and +10.0 ps hold on its own estimates): 180 steps up and 323 down; trim brought four SRAM leads over 80 ps at SS inside the window; 505 hold buffers; routing clean; check-clocks skew 52.8/43.1/40.9 ps at SS/TT/FF; insertion 388.3 ps; slew 60.2 ps at tap 8's SRAM pin at SS; leads 13.6 and 19.1 ps at FF
+clock_tree_equal,C9,signoff,-58.8,-197.6,9.1,0,0,11843,74942,clean clone of 696edb6 (make signoff THREADS=7 SIGNOFF_FLAGS=--record; 224 min beside two other builds): SIGNOFF FAIL 27 passed; failed: slack (setup at SS -58.8 ps on lanes 0 to 7's g_post[3] gate enables after the second eco round's new buffers); check-clocks skew 45.4/39.7/38.9 ps; insertion 384.8 ps; SRAM leads 12.1 and 18.1 ps at FF and 94.5 ps at SS; slew 61.2 ps at one tap; power 66.0 mW; hold buffers 7124/780/315/172
+clock_tree_equal,C10,final,-56.1,-218.3,-1.8,0,0,,,clean clone of 5bf2353 (make signoff THREADS=7 SIGNOFF_FLAGS=--record): final stage setup -56.08 ps (same enables) and hold -1.80 ps on the flow's extraction; check-clocks skew 50.2/46.5/45.4 ps; insertion 388.3 ps; SRAM leads 54.2 to 74.6 ps at SS and 13.1 to 36.2 ps at FF; slew 61.0 ps at one gate clock pin; hold buffers 7124/780/505/333
+clock_tree_equal,C11,route,,,,,,,,clean clone of 62a78c1 (tap strings with a stub; aim 70 ps): stopped in detailed routing by the out-of-memory killer with three builds running; its tree stage's leads 36.1 to 82.5 ps on estimates at SS
+clock_tree_equal,E4,final,51.7,0,-16.8,,0,,,closing eco round by hand on C10's eco2 database with 29 clock cells stepped up for slew: 20 cells sized, 189 hold buffers, routing clean; final stage setup +51.71 ps and hold -16.77 ps on lanes 5 and 12

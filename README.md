@@ -29,19 +29,25 @@ the plan's budget, which it misses (below).
 From 061284f the tree is built to equal delay from a table of stage delays (doc/plan.rst, Clock
 tree; runs/clock_stage_table.txt): gates of 12 registers, three H-tree levels over clusters so
 that every register sees the same nine cells, early cells slowed by weaker masters on
-placement estimates, and the clk pin moved to the notch corner beside the root. Its first clean
-build, `C6` (061284f), routed cleanly and stopped in its second eco round on an OpenROAD repair
-error (RSZ-0074), which efac958 now catches. Measured after routing on C6's first eco round, the
-new tree reads 82.5 ps of skew and 395.7 ps at the latest register at SS, against C4's 116.9 ps
-and 459.6 ps, and meets the skew limit at TT and FF; setup on the flow's own extraction read
-+30.1 ps where C4 read +6.3 ps at the same point. It still misses the plan's budget at SS, and the
-hold buffers did not fall (runs/clock_tree_equal.rst). Since 93be66f the eco rounds balance the
-tree again on the extracted wires; one such round on C6's routed database brought the skew within
-60 ps at every corner (51.3 ps at SS), but it has not run in a clean build. A clean build of
-efac958 (`C8`, the tree with BUFx16f nodes and the eco fix, without the eco balance) was started
-and had not finished when this was written. Until a build of the new tree passes, `C4` is the
-signed-off build, and the hand-off views and the integration tables are C4's, with clk on the
-south edge. Release 1.1 has not been made.
+placement estimates, and the clk pin moved to the notch corner beside the root. From 93be66f
+the eco rounds balance the tree again on the extracted wires, and from 5bf2353 they keep the
+SRAM tap drivers, step up cells over 50 ps of slew and size each SRAM's tap string for its lead
+at SS and FF. The clean builds `C9` (696edb6) and `C10` (5bf2353), each one `make signoff
+THREADS=7` in a fresh clone, meet the skew limit at every corner (C9: 45.4 / 39.7 / 38.9 ps at
+SS / TT / FF, against C4's 116.9 / 89.9 / 77.3) and bring the latest register at SS from 459.6
+to 384.8 ps, the port band at SS from 43.5 to 19.6 ps, the hold buffers from 9,013 to 8,391 and
+the power without the SRAMs' stated part from 18.1 to 17.5 mW (C9's sign-off; an estimate).
+Both fail sign-off on setup at SS, C9 by 58.8 ps ("SIGNOFF FAIL ldpc_dec (not signed off): 27
+passed; failed: slack"), on the enables of lanes 0 to 7's `g_post[3]` gates: the second eco
+round's new buffers on that broadcast read +50 ps on the repair's estimates and -58.8 ps once
+routed (runs/clock_tree_equal.rst, Clean builds C9 and C10). 215b1b4 adds a closing eco round
+(eco3) that leaves the clock tree alone and repairs setup by sizing only; it has run by hand on
+C10's routed design (runs/clock_tree_equal.rst, Closing eco round) but not in a clean build. The plan's tree budget is still missed on
+insertion (384.8 ps against 350), on two SRAM leads at FF (12.1 and 18.1 ps against 20) and on
+one pin's slew (61.2 ps against 60), so `make check-clocks` fails, with the figures and causes in
+signoff/pending. Until a build of the new tree passes, `C4` is the signed-off build, and the
+hand-off views and the integration tables are C4's, with clk on the south edge. Release 1.1 has
+not been made.
 
 Release 1.0 (commit a14d010, from the clean build `R1` of 49678bf) was not signed off: setup at SS
 missed by 21.4 ps and the port band at SS by 9.2 ps (runs/release.rst). The RTL was frozen at
@@ -72,7 +78,7 @@ fakeram macros rest on their typical-only timing views and are estimates.
 | slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 0.273 ns against 0.32, 16.9 fF against 23.04) | sign-off electrical |
 | coverage | >= 90% of lines and branches | 100% and 100% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
-| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at every tree pin and corner, SRAM lead 20 to 80 ps; sign-off's port band 50 ps | C4: port band 43.5 ps at SS (0 of 402 port registers over), 33.4 ps at TT, 28.3 ps at FF; clock-pin slew 52.3 ps at TT; the plan's budget is missed (own check): clk skew 116.9 ps and insertion 459.6 ps at SS, 95.7 ps of slew at TT at `clk_reg`'s port repeater, one SRAM lead of 8.6 ps at FF. The new tree (C6 after its first eco round, not signed off): skew 82.5 / 53.2 / 39.9 ps at SS / TT / FF, insertion 395.7 ps at SS, four SRAM leads of 80.7 to 106.7 ps and 61.0 ps of slew at one SRAM tap at SS; clk_reg 51.1 ps of slew at SS | sign-off clocks, make check-clocks, runs/clock_tree_equal.rst, runs/clock_tree_probe.rst |
+| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at every tree pin and corner, SRAM lead 20 to 80 ps; sign-off's port band 50 ps | C4: port band 43.5 ps at SS (0 of 402 port registers over), 33.4 ps at TT, 28.3 ps at FF; clock-pin slew 52.3 ps at TT; the plan's budget is missed (own check): clk skew 116.9 ps and insertion 459.6 ps at SS, 95.7 ps of slew at TT at `clk_reg`'s port repeater, one SRAM lead of 8.6 ps at FF. The new tree (C9, final design, not signed off): skew 45.4 / 39.7 / 38.9 ps at SS / TT / FF, insertion 384.8 ps at SS, SRAM leads 40.4 to 94.5 ps at SS and 12.1 to 45.9 ps at FF, 61.2 ps of slew at one SRAM tap at SS, clk_reg 57.5 ps at SS; port band 19.6 ps at SS; C10: skew 50.2 / 46.5 / 45.4 ps, insertion 388.3 ps, leads 54.2 to 74.6 ps at SS and 13.1 to 36.2 ps at FF | sign-off clocks, make check-clocks, runs/clock_tree_equal.rst, runs/clock_tree_probe.rst |
 | scan | every chain shifts | 16 chains (15 of 997 flops, one of 87) shift in gate-level simulation | make netsim-scan |
 
 ## Status
@@ -87,10 +93,11 @@ Closed:
 - the flow from synthesis to GDS on committed files, with the outline held at 98,285 um2, the
   wire RC fitted to an extraction (runs/correlation.rst), a clock tree of our own whose nodes sit
   at the centers of their sinks (runs/clock_tree_own.rst, runs/clock_tree_center.rst), a
-  scan-enable tree planned from the floorplan (runs/test_tree.rst), and two eco rounds that
+  scan-enable tree planned from the floorplan (runs/test_tree.rst), and eco rounds that
   repair on the extraction and route in a session of their own, rerouting the nets whose wires
   end beside every access point of a pin (runs/eco_route.rst); route and eco stop on any
-  routing violation;
+  routing violation. C4 was built with two eco rounds; the flow now runs two that balance the
+  clock and a closing one (eco3) that only sizes and repairs hold;
 - repeatable builds at a fixed thread count, as far as shown: two clean builds of 69f0b11 at
   `THREADS=7` (`C1`, `C2`) gave byte-identical databases at every stage, but a third (`C3`)
   mirrored one cell more in placement; 2080c5c takes that call out, and two clean builds of it
@@ -114,24 +121,21 @@ Closed:
   in a fresh clone with an empty HOME.
 
 Open (each with its figure in `signoff/pending` where it has one):
-- the clock tree's own budget from the plan, which `make check-clocks` holds and which four
-  trees have missed; the new tree, after routing in C6, reads 82.5 ps of skew and 395.7 ps of
-  insertion at SS (C4: 116.9 and 459.6), four SRAM leads over 80 ps and one tap's slew of
-  61.0 ps at SS, so `make signoff` exits with an error after sign-off. The balance holds on
-  placement (42 ps on the probe) but not after routing; repeated on C6's routed design with
-  the wires left as routed, it brought the skew at SS to 49.8 ps with 351 smaller masters.
-  The eco rounds now run that balance (93be66f): one round of it on C6's routed database,
-  routed clean, read 51.3 / 37.5 / 36.0 ps of skew at SS / TT / FF, but 396.7 ps of insertion,
-  63.7 ps of slew at one gate's clock pin and two SRAM leads just outside 20 to 80 ps; it has not
-  run in a clean build (runs/clock_tree_equal.rst). The insertion is set by the nine cells that
-  every register shares;
-- no build of the new tree is signed off: C6 stopped in its second eco round (RSZ-0074, caught
-  from efac958), and the clean build C8 of efac958 had not finished; release 1.1 waits for it;
-- the hold buffers were not taken back: the tree stage still adds about 7,400 (C4: 7,590).
-  4,911 of their chains end on scan SI pins, which, by reasoning from the counts, the chain
-  order's 20 ps buckets and the 18 ps of hold uncertainty and margin set rather than the tree's
-  skew; the functional paths' fixes fell from about 1,700 chains to 720. Power was not measured
-  on the new tree;
+- a signed-off build of the new tree: C9 and C10 fail sign-off on setup at SS (above). The
+  closing eco round (eco3) has not run in a clean build; by hand on C10's routed design it is
+  recorded in runs/clock_tree_equal.rst (Closing eco round). Release 1.1 waits for such a build;
+- the clock tree's own budget from the plan, which `make check-clocks` holds: skew is met at
+  every corner in C9 and C10, but the insertion at SS is 384.8 ps (C9) against 350, set by the
+  nine cells that every register shares; the two SRAMs fed from `clkbuf_clk_H1_22_4_r1` lead by
+  12.1 and 18.1 ps at FF, since their strings' wire delay does not shrink with the corner and
+  sizing cannot make them earlier; and one pin reads 61.2 ps of slew at SS. `make signoff`
+  therefore exits with an error after sign-off. A tap string that starts beside its driver and
+  aims early (62a78c1, taken out again) was judged only on the probe;
+- the hold buffers fell by 622, not by the thousands that the skew was to give back: the tree
+  stage adds 7,124 (C4: 7,590) and the global routes 780 (1,076), while the eco rounds' clock
+  balance adds its own (C9: 315 and 172, against C4's 338 and 9). By reasoning from the counts,
+  most of the tree stage's chains end on scan SI pins and are set by the chain order's 20 ps
+  buckets and the 18 ps of hold uncertainty and margin rather than by the skew;
 - the front end's gain-over-norm scaling leaves an error floor at 1.0 dB (doc/design_review.rst,
   R6).
 
@@ -152,7 +156,7 @@ No kit file is copied into the repository.
 | `make check-clocks` | the plan's clock-tree budget on the final design (or `CHECK_DB=`), at every corner and mode; `check-clocks-slew-fault` and `check-clocks-insertion-fault` show it failing on a tightened limit |
 | `make bench` | the top-level testbench on RTL with Verilator |
 | `make model-test cases cycles` | model unit tests, the case generator against the committed cases, the cycle model |
-| `make synth floorplan place cts route eco eco2 final` | the flow, each stage redone only when its inputs' content changes; eco repairs slew, setup and hold on the extracted routed design and routes the changed nets in a session of its own, and eco2 does the same once more on eco's routed result; route, eco and eco2 stop on any routing violation (`make check-route-fault`) |
+| `make synth floorplan place cts route eco eco2 eco3 final` | the flow, each stage redone only when its inputs' content changes; eco balances the clock tree again on the extracted routed design, repairs slew, setup and hold, and routes the changed nets in a session of its own; eco2 does the same once more on eco's routed result, and eco3 repairs setup by sizing only and hold, leaving the clock tree alone; route and the eco rounds stop on any routing violation (`make check-route-fault`) |
 | `make signoff-own` | slices, SLVT, utilization, chains, scan shift, four-state reset and clock tree on the final design |
 | `make handoff` | GDS, DEF, LEF, SS, TT and FF Liberty and SPEF, the full and the simulation netlist, SDC for func and shift, and the slice check, in build/handoff (doc/handoff.rst) |
 | `make integration-tables` | the layout figures of doc/integration.rst from a final database and its sign-off report |
