@@ -539,3 +539,40 @@ Before it the extraction read -56.08 ps of setup and -1.80 ps of hold, the repai
 -16.77 ps of hold, on the SI pins and a few D pins of lanes 5 and 12. The slew that the step-up
 was for, 61.0 ps at ``u_dec.g_lane[12].u_lane.g_entry[11].u_gate.u_icg_clone_3/CLK``, is in
 lane 12. The step-up was taken out of the round, which is E5 below.
+
+E5 is the round as 215b1b4 has it, on the same database::
+
+    [INFO RSZ-0094] Found 13 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 20 instances: 3 up, 0 up match, 0 down, 17 VT
+    [INFO RSZ-0032] Inserted 158 hold buffers.
+    flow: repair (174 cells touched, 351 nets changed) done at 216 s
+    flow: detailed route clean (0 violations in .../eco_drc.rpt)
+
+The final stage read +51.75 ps of setup and +9.91 ps of hold on the flow's extraction. With
+no clock cell changed, the round's hold held once routed, so E4's hold miss came with its 29
+clock step-ups. ``signoff run signoff/ldpc_dec.toml --only slack,electrical,clocks`` on E5's
+final database (a clone of 215b1b4's flow with the build folder holding E5's final stage and
+C10's netlist; its own ``--out``)::
+
+    PASS  electrical   13 of 13 items passed, 464 s
+    PASS  slack        42 of 42 items passed, 464 s
+    PASS  clocks       16 of 16 items passed, 825 s
+    SIGNOFF PARTIAL ldpc_dec (not signed off): 3 passed; not run: lock, design, ...
+
+======================================  ================  ================  ================
+sign-off slack, ps                      C4                C10               E5
+======================================  ================  ================  ================
+setup at SS / TT / FF                   +50.2 / +157.2 /  -56.1 / +155.1 /  +51.7 / +155.7 /
+                                        +201.2            +204.9            +204.9
+hold at SS / TT / FF                    +22.7 / +16.0 /   +21.7 / +7.5 /    +22.8 / +15.2 /
+                                        +10.0             -1.8              +9.9
+clk port band at SS / TT / FF           43.5 / 33.4 /     16.2 / 12.9 /     16.2 / 12.9 /
+                                        28.3              15.4              15.5
+clock-pin slew at TT                    52.3              34.2              34.2
+======================================  ================  ================  ================
+
+``make check-clocks`` on E5's final design reads what C10's did: skew 50.3 / 46.5 / 45.4 ps,
+insertion 388.3 ps, SRAM leads of 13.1 and 18.6 ps at FF, and 61.1 ps of slew at
+``u_dec.g_lane[12].u_lane.g_entry[11].u_gate.u_icg_clone_3/CLK`` at SS. The other sign-off
+groups did not run on E5, and E5 is not a clean build: a clean build of the flow with the
+closing round (C12, a fresh clone of cca23cc, which has 215b1b4's flow) was started after it.

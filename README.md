@@ -42,7 +42,10 @@ passed; failed: slack"), on the enables of lanes 0 to 7's `g_post[3]` gates: the
 round's new buffers on that broadcast read +50 ps on the repair's estimates and -58.8 ps once
 routed (runs/clock_tree_equal.rst, Clean builds C9 and C10). 215b1b4 adds a closing eco round
 (eco3) that leaves the clock tree alone and repairs setup by sizing only; it has run by hand on
-C10's routed design (runs/clock_tree_equal.rst, Closing eco round) but not in a clean build. The plan's tree budget is still missed on
+C10's routed design (E5, runs/clock_tree_equal.rst, Closing eco round), where sign-off's slack,
+electrical and clocks groups passed (setup +51.7 ps at SS, hold +9.9 ps at FF; the other groups
+were not run), but not in a clean build: the clean build `C12` of cca23cc was started and its
+result is not in this repository. The plan's tree budget is still missed on
 insertion (384.8 ps against 350), on two SRAM leads at FF (12.1 and 18.1 ps against 20) and on
 one pin's slew (61.2 ps against 60), so `make check-clocks` fails, with the figures and causes in
 signoff/pending. Until a build of the new tree passes, `C4` is the signed-off build, and the
@@ -117,13 +120,14 @@ Closed:
 - CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 1,043 s at the release commit (a14d010),
   in 866 s at 906e50a, in 1,033 s at b03c4fa (2080c5c and the clock-tree probe record, beside
   two flow runs), in 886 s at fb86315, in 866 s at ca2a5a8, in 974 s at 6e1bfc8 (the new
-  tree; beside two flow runs), in 893 s at efac958 and in 870 s at 93be66f (the eco balance), each
-  in a fresh clone with an empty HOME.
+  tree; beside two flow runs), in 893 s at efac958, in 870 s at 93be66f (the eco balance) and in 1,144 s at 215b1b4 (the
+  closing eco round; beside two flow runs), each in a fresh clone with an empty HOME.
 
 Open (each with its figure in `signoff/pending` where it has one):
 - a signed-off build of the new tree: C9 and C10 fail sign-off on setup at SS (above). The
-  closing eco round (eco3) has not run in a clean build; by hand on C10's routed design it is
-  recorded in runs/clock_tree_equal.rst (Closing eco round). Release 1.1 waits for such a build;
+  closing eco round (eco3) has not run in a clean build; by hand on C10's routed design (E5) it
+  passed sign-off's slack, electrical and clocks groups (runs/clock_tree_equal.rst, Closing eco
+  round). The clean build C12 was started; release 1.1 waits for its sign-off;
 - the clock tree's own budget from the plan, which `make check-clocks` holds: skew is met at
   every corner in C9 and C10, but the insertion at SS is 384.8 ps (C9) against 350, set by the
   nine cells that every register shares; the two SRAMs fed from `clkbuf_clk_H1_22_4_r1` lead by
