@@ -449,9 +449,9 @@ Clean builds C9 and C10
 Both are fresh clones with an empty build folder and the locked files beside them, run as
 ``make signoff THREADS=7 SIGNOFF_FLAGS=--record``: C9 of 696edb6 (the eco balance of 93be66f),
 C10 of 5bf2353 (the balance's new rules and the SRAM tap trim). They ran side by side, with a
-third build for part of the time, and C9 took 224 minutes. C8 (efac958, started in an earlier
-session) was stopped by the end of that session in its first eco round; its tree, routed and
-placed databases are byte-identical to C9's and C10's.
+third build for part of the time, and C9 took 224 minutes. C8 (efac958) was stopped in its first eco
+round when the machine's runs were ended; its tree-stage and routed databases are
+byte-identical to C9's and C10's (compared with cmp).
 
 C9's sign-off::
 

@@ -52,6 +52,22 @@ signoff/pending. Until a build of the new tree passes, `C4` is the signed-off bu
 hand-off views and the integration tables are C4's, with clk on the south edge. Release 1.1 has
 not been made.
 
+| clk tree and closure | C4 (2080c5c, signed off) | C9 (696edb6) | C10 (5bf2353) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | FAIL: slack | FAIL: slack |
+| skew at SS / TT / FF, ps | 116.9 / 89.9 / 77.3 | 45.4 / 39.7 / 38.9 | 50.2 / 46.5 / 45.4 |
+| latest register at SS, ps | 459.6 | 384.8 | 388.3 |
+| SRAM leads at SS; at FF, ps | 29.6 to 74.0; 8.6 to 45.3 | 40.4 to 94.5; 12.1 to 45.9 | 54.2 to 74.6; 13.1 to 36.2 |
+| worst tree slew at SS, ps | 120.3 (clk_reg) | 61.2 | 61.0 |
+| setup at SS, hold at FF, ps | +50.2, +10.0 | -58.8, +9.1 | -56.1, -1.8 |
+| hold buffers (tree, global routes, eco rounds) | 7,590, 1,076, 338 + 9 | 7,124, 780, 315 + 172 | 7,124, 780, 505 + 333 |
+| placed cells, cell area um2 | 74,715, 11,753.7 | 74,942, 11,843.5 | 75,294, 11,873.3 |
+| power, and without the SRAMs' stated part, mW (estimates) | 66.6, 18.1 | 66.0, 17.5 | 66.1, 17.6 |
+
+Figures from each build's sign-off report and `make check-clocks` on its final design
+(runs/clock_tree_equal.rst). The closing eco round on C10's routed design (E5) read +51.7 ps of
+setup at SS and +9.9 ps of hold at FF in sign-off, with C10's clock figures.
+
 Release 1.0 (commit a14d010, from the clean build `R1` of 49678bf) was not signed off: setup at SS
 missed by 21.4 ps and the port band at SS by 9.2 ps (runs/release.rst). The RTL was frozen at
 381f50e and changed once since, at 520d5a0, for two reasons quoted from sign-off reports
