@@ -48,7 +48,7 @@ vd   e8, three levels, every tap clustered (levels_3_clus...)    393.0  364.5   
 ve   vd with BUFx12f repeaters (clustered_x12f.tcl)              382.0  353.1     395.2   42.1   45.6 to 80.4
 vf   vd with clusters of 12 (clustered_12.tcl)                   397.8  369.3     409.4   40.1   39.4 to 73.0
 vg   ve, then the latest path sized up (speed_up.tcl)            382.0  353.1     395.2   42.1   as ve
-vh   ve with BUFx16f root and nodes (nodes_x16f.tcl)             373.1  344.4     385.3   40.9   40.8 to 82.3
+vh   ve with BUFx16f root and nodes (nodes_x16f.tcl)             3    73.1  344.4     385.3   40.9   40.8 to 82.3
 vi   ve with gates of 8 registers (gates_8.tcl)                  399.6  368.2     412.4   44.2   41.7 to 88.3
 ===  ==========================================================  =====  ========  ======  =====  ==============
 
@@ -422,15 +422,15 @@ without the new rules) and 267 in C8's (no balance).
 Probes of the tap aim, on the placement with clk at the notch (estimates at SS; vh is the tree
 of C8 to C10):
 
-====  ==========================================================  ======  ======  =====  ==============
-run   tree stage                                                  spread  latest  slew   SRAM leads
-====  ==========================================================  ======  ======  =====  ==============
-vh    taps of three repeaters aimed at 50 ps (C8 to C10)          40.9    385.3   69.3   40.8 to 82.3
-p1    aim 62 ps, tap drivers kept in the tree stage's balance     39.7    392.8   110.2  67.2 to 85.0
-p2    four repeaters, the first beside the driver; aim 70 ps      41.7    380.7   69.3   45.9 to 85.2
-p3    p2 aiming at 80 ps (aim_80.tcl)                             42.5    382.5   69.3   63.4 to 109.0
-p4    p2 with a late tap costing 3x an early one (aim_late_costs)  41.3    379.2   69.3   48.5 to 80.3
-====  ==========================================================  ======  ======  =====  ==============
+====  ==============================================================  ======  ======  =====  ==============
+run   tree stage                                                      spread  latest  slew   SRAM leads
+====  ==============================================================  ======  ======  =====  ==============
+vh    taps of three repeaters aimed at 50 ps (C8 to C10)              40.9    385.3   69.3   40.8 to 82.3
+p1    aim 62 ps, tap drivers kept in the tree stage's balance         39.7    392.8   110.2  67.2 to 85.0
+p2    four repeaters, the first beside the driver; aim 70 ps          41.7    380.7   69.3   45.9 to 85.2
+p3    p2 aiming at 80 ps (aim_80.tcl)                                 42.5    382.5   69.3   63.4 to 109.0
+p4    p2 with a late tap costing 3x an early one (aim_late_costs)     41.3    379.2   69.3   48.5 to 80.3
+====  ==============================================================  ======  ======  =====  ==============
 
 p1 ran on a working state between 5bf2353 and 62a78c1 that was not committed. Its
 larger aim put four taps on level-1 nodes, and its strings' first repeaters, a quarter of the
