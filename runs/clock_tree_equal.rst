@@ -48,7 +48,7 @@ vd   e8, three levels, every tap clustered (levels_3_clus...)    393.0  364.5   
 ve   vd with BUFx12f repeaters (clustered_x12f.tcl)              382.0  353.1     395.2   42.1   45.6 to 80.4
 vf   vd with clusters of 12 (clustered_12.tcl)                   397.8  369.3     409.4   40.1   39.4 to 73.0
 vg   ve, then the latest path sized up (speed_up.tcl)            382.0  353.1     395.2   42.1   as ve
-vh   ve with BUFx16f root and nodes (nodes_x16f.tcl)             3    73.1  344.4     385.3   40.9   40.8 to 82.3
+vh   ve with BUFx16f root and nodes (nodes_x16f.tcl)             373.1  344.4     385.3   40.9   40.8 to 82.3
 vi   ve with gates of 8 registers (gates_8.tcl)                  399.6  368.2     412.4   44.2   41.7 to 88.3
 ===  ==========================================================  =====  ========  ======  =====  ==============
 
