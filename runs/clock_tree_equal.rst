@@ -576,3 +576,14 @@ insertion 388.3 ps, SRAM leads of 13.1 and 18.6 ps at FF, and 61.1 ps of slew at
 ``u_dec.g_lane[12].u_lane.g_entry[11].u_gate.u_icg_clone_3/CLK`` at SS. The other sign-off
 groups did not run on E5, and E5 is not a clean build: a clean build of the flow with the
 closing round (C12, a fresh clone of cca23cc, which has 215b1b4's flow) was started after it.
+
+Where the slew over 60 ps comes from in C10 and E5: the pin's driver is the cluster buffer
+``clkbuf_clk_H3_14_0`` (16 loads). It was a BUFx12f at (156.276, 71.280) um in C10's routed
+database and after its first eco round; the second round's slew step-up made it a BUFx16f, and
+the round's legalization moved the larger cell to (148.284, 70.200) um, 8.0 um west. Its net,
+routed again from there, reads 61.0 ps at the gate clone's clock pin (61.1 ps after E5). Read
+with a short odb query of the four databases (the driver's master and place); the net's wire
+length was not read. A step up that grows a tree cell thus moves it, and E4's hold miss after 29
+such steps is consistent with that, though E4's moved cells were not listed. A step up that
+keeps the cell in place (only where the larger master fits, or with its neighbours moved
+instead) was not tried.
