@@ -44,8 +44,9 @@ routed (runs/clock_tree_equal.rst, Clean builds C9 and C10). 215b1b4 adds a clos
 (eco3) that leaves the clock tree alone and repairs setup by sizing only; it has run by hand on
 C10's routed design (E5, runs/clock_tree_equal.rst, Closing eco round), where sign-off's slack,
 electrical and clocks groups passed (setup +51.7 ps at SS, hold +9.9 ps at FF; the other groups
-were not run), but not in a clean build: the clean build `C12` of cca23cc was started and its
-result is not in this repository. The plan's tree budget is still missed on
+were not run), but not in a clean build: the clean build `C12` of cca23cc was started, and its
+placement and tree-stage databases are byte-identical to C10's (cmp); its result is not in this
+repository. The plan's tree budget is still missed on
 insertion (384.8 ps against 350), on two SRAM leads at FF (12.1 and 18.1 ps against 20) and on
 one pin's slew (61.2 ps against 60), so `make check-clocks` fails, with the figures and causes in
 signoff/pending. Until a build of the new tree passes, `C4` is the signed-off build, and the
