@@ -128,9 +128,9 @@ at least one. On the block's database it is run as:
 ``make handoff`` runs the same check on ``HANDOFF_DB`` (log ``build/handoff/log/slices.log``).
 On the final database of route-4 it passed with 9,816 lane registers in 24 bands. The views of
 release 1.0 were written from the final database of ``R1`` (the clean build of 49678bf); see
-runs/release.rst for their check. The current views were written from the final database of
-``C4``, the clean build of 2080c5c that sign-off passed (runs/closure_C3.rst), and ``make
-handoff-check`` passed on its 13 views.
+runs/release.rst for their check. The views of release 1.1 were written from the final
+database of ``C12``, the clean build of eeb6e53 that sign-off passed (runs/release.rst), and
+``make handoff-check`` passed on its 13 views. C4's views had passed the same check before.
 
 GDS merge
 ---------

@@ -587,6 +587,10 @@ The insertion, 396.7 ps, still misses the budget. In the clean builds C9 (696edb
 SS / TT / FF, within the limit at every corner, and the latest register 384.8 and 388.3 ps at SS.
 Both miss the budget on the insertion, on two SRAM leads at FF (12.1 and 18.1 ps in C9) and on
 one pin's slew (61.2 and 61.0 ps at SS) (runs/clock_tree_equal.rst, Clean builds C9 and C10).
+The clean build C12 (eeb6e53), with a closing eco round that leaves the tree alone, passed
+sign-off and is release 1.1. It reads the same tree as C10: skew 50.3 / 46.5 / 45.4 ps at SS /
+TT / FF, the latest register at 388.3 ps at SS, SRAM leads of 13.1 and 18.6 ps at FF and 61.1 ps
+of slew at one gate clone's clock pin at SS (runs/clock_tree_equal.rst, Clean build C12).
 
 Steps
 ~~~~~

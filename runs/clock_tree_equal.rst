@@ -587,3 +587,92 @@ length was not read. A step up that grows a tree cell thus moves it, and E4's ho
 such steps is consistent with that, though E4's moved cells were not listed. A step up that
 keeps the cell in place (only where the larger master fits, or with its neighbours moved
 instead) was not tried.
+
+Clean build C12
+---------------
+
+C12 is a fresh clone of eeb6e53 (the flow of 215b1b4, with the closing eco round) with the
+locked files beside it and an empty build folder, run once as ``make signoff THREADS=7
+SIGNOFF_FLAGS=--record`` with a HOME of its own, alone on the machine. An earlier start of the
+same commit was stopped in routing when the machine's jobs were ended; the run recorded here is
+a new clone with a new, empty build folder, started at 23:43, and it reached the final stage at
+02:31 (168 minutes). Its HOME held only the command history that Yosys wrote in the earlier
+start.
+
+Every stage database up to the second eco round is byte-identical to C10's, and the closing
+round's databases and the final database are byte-identical to E5's (md5 of each stage's
+``ldpc_dec.odb``; ``cts/tree.odb`` too)::
+
+    stage      C10        C12        E5
+    place      71a8c275   71a8c275   -
+    cts        6fc18ccc   6fc18ccc   -
+    route      502d99e7   502d99e7   -
+    eco        97204537   97204537   -
+    eco2       2f2fc55e   2f2fc55e   -
+    eco3       -          b5a66553   b5a66553
+    final      -          f79daa7f   f79daa7f
+
+So the closing round gives in the flow what it gave by hand, and E5's figures above are C12's.
+The round's log reads as E5's::
+
+    [INFO RSZ-0051] Resized 20 instances: 3 up, 0 up match, 0 down, 17 VT
+    [INFO RSZ-0032] Inserted 158 hold buffers.
+    flow: repair (174 cells touched, 351 nets changed) done at 267 s
+
+Its sign-off (part of ``make signoff``, 2,439 s)::
+
+    PASS  electrical   13 of 13 items passed, 1102 s
+    PASS  slack        42 of 42 items passed, 1106 s
+    PASS  clocks       16 of 16 items passed, 1639 s
+    SIGNOFF PASS ldpc_dec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+======================================  ================  ================
+sign-off                                C4                C12
+======================================  ================  ================
+setup at SS / TT / FF, ps               +50.2 / +157.2 /  +51.7 / +155.7 /
+                                        +201.2            +204.9
+hold at SS / TT / FF, ps                +22.7 / +16.0 /   +22.8 / +15.2 /
+                                        +10.0             +9.9
+clk port band at SS / TT / FF, ps       43.5 / 33.4 /     16.2 / 12.9 /
+                                        28.3              15.5
+clock-pin slew at TT, ps                52.3              34.2
+placed cells                            74,715            75,452
+cell area, um2                          11,753.7          11,884.9
+power; without the SRAMs' stated        66.6; 18.1        66.1; 17.6
+part, mW (estimates)
+======================================  ================  ================
+
+The power is read at TT on the same workload run (``+test=workload +reg_period_ns=5.0``) in both
+builds. The new tree takes 0.5 mW from the logic's part. C12 has 737 placed cells and
+131.2 um2 of cell area more than C4, while its hold buffers are 113 fewer; the rest (tree
+cells, gate clones, repair buffers) was not counted stage by stage.
+
+The hold buffers per stage are 7,124 after the tree stage, 780 on global routes, and 505, 333
+and 158 in the three eco rounds: 8,900 in all, against C4's 9,013 (7,590, 1,076, 338 and 9).
+
+``make check-clocks`` on C12's final design (part of ``make signoff``)::
+
+    check_clocks slow-func: FAILED (2)
+      FAIL clk: insertion 388.3 ps at the latest register exceeds 350.0 ps
+      FAIL clk: slew 61.1 ps at u_dec.g_lane[12].u_lane.g_entry[11].u_gate.u_icg_clone_3/CLK exceeds 60.0 ps
+    check_clocks fast-func: FAILED (2)
+      FAIL clk: u_dec.u_deg1_mem.g_half[0].u_ram/clk leads the registers' mean by 13.1 ps, planned 50.0 +/- 30.0 ps
+      FAIL clk: u_dec.u_post_mem.g_bank[1].u_ram/clk leads the registers' mean by 18.6 ps, planned 50.0 +/- 30.0 ps
+    check_clocks typical-func: passed
+
+The shift mode reads the same at each corner. Its table, mode func:
+
+=======  ========  =========  ========  ========  ==============  ==========  ===============
+corner   clock     registers  mean ps   max ps    skew ps         SRAM leads  worst slew ps
+=======  ========  =========  ========  ========  ==============  ==========  ===============
+SS       clk       14,961     371.1     388.3     50.3            54.1-74.6   61.1
+TT       clk       14,961     266.1     287.0     46.5            27.6-49.1   55.2
+FF       clk       14,961     207.2     230.5     45.4            13.1-36.1   54.9
+SS       clk_reg   93         316.1     319.3     12.8            -           57.4
+TT       clk_reg   93         242.2     244.6     8.5             -           53.9
+FF       clk_reg   93         200.6     203.7     8.6             -           52.6
+=======  ========  =========  ========  ========  ==============  ==========  ===============
+
+The worst slew of ``clk`` is at the gate clone in lane 12 at every corner (the cluster buffer
+that eco2's step-up grew and moved, above); ``clk_reg``'s is at its port repeater
+``clkbuf_clk_reg_port_r4/A`` (C4: 120.3 ps at SS, 95.7 ps at TT).

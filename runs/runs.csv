@@ -56,6 +56,7 @@ clock_tree_equal,eco-trim,eco,,,,,0,,,one eco round of 5bf2353 on C8's route dat
 clock_tree_equal,C9,signoff,-58.8,-197.6,9.1,0,0,11843,74942,clean clone of 696edb6 (make signoff THREADS=7 SIGNOFF_FLAGS=--record; 224 min beside two other builds): SIGNOFF FAIL 27 passed; failed: slack (setup at SS -58.8 ps on lanes 0 to 7's g_post[3] gate enables after the second eco round's new buffers); check-clocks skew 45.4/39.7/38.9 ps; insertion 384.8 ps; SRAM leads 12.1 and 18.1 ps at FF and 94.5 ps at SS; slew 61.2 ps at one tap; power 66.0 mW; hold buffers 7124/780/315/172
 clock_tree_equal,C10,final,-56.1,-218.3,-1.8,0,0,,,clean clone of 5bf2353 (make signoff THREADS=7 SIGNOFF_FLAGS=--record): final stage setup -56.08 ps (same enables) and hold -1.80 ps on the flow's extraction; check-clocks skew 50.2/46.5/45.4 ps; insertion 388.3 ps; SRAM leads 54.2 to 74.6 ps at SS and 13.1 to 36.2 ps at FF; slew 61.0 ps at one gate clock pin; hold buffers 7124/780/505/333
 clock_tree_equal,C11,route,,,,,,,,clean clone of 62a78c1 (tap strings with a stub; aim 70 ps): stopped in detailed routing by the out-of-memory killer with three builds running; its tree stage's leads 36.1 to 82.5 ps on estimates at SS
-clock_tree_equal,E4,final,51.7,0,-16.8,,0,,,closing eco round by hand on C10's eco2 database with 29 clock cells stepped up for slew: 20 cells sized, 189 hold buffers, routing clean; final stage setup +51.71 ps and hold -16.77 ps on lanes 5 and 12
-clock_tree_equal,E5,final,51.7,0,9.9,,0,,,closing eco round of 215b1b4 by hand on C10's eco2 database: 20 cells sized, 158 hold buffers, routing clean; signoff --only slack,electrical,clocks: 42/42, 13/13 and 16/16 passed (setup +51.7/+155.7/+204.9 ps, hold +22.8/+15.2/+9.9 ps); check-clocks as C10 (insertion 388.3 ps, leads 13.1 and 18.6 ps at FF, slew 61.1 ps)
+clock_tree_equal,E4,final,51.7,0,-16.8,,0,,,"closing eco round by hand on C10's eco2 database with 29 clock cells stepped up for slew: 20 cells sized, 189 hold buffers, routing clean; final stage setup +51.71 ps and hold -16.77 ps on lanes 5 and 12"
+clock_tree_equal,E5,final,51.7,0,9.9,,0,,,"closing eco round of 215b1b4 by hand on C10's eco2 database: 20 cells sized, 158 hold buffers, routing clean; signoff --only slack,electrical,clocks: 42/42, 13/13 and 16/16 passed (setup +51.7/+155.7/+204.9 ps, hold +22.8/+15.2/+9.9 ps); check-clocks as C10 (insertion 388.3 ps, leads 13.1 and 18.6 ps at FF, slew 61.1 ps)"
 clock_tree_equal,C10-signoff,signoff,-56.1,-218.3,-1.8,0,0,11873,75294,C10's sign-off: SIGNOFF FAIL 27 passed; failed: slack (setup at SS -56.1 ps on lane 0's g_post[3] enable; hold at FF -1.8 ps on lane 12's SI pins); power 66.1 mW (17.6 without the SRAMs' stated part); hold buffers 8742 in all
+clock_tree_equal,C12,signoff,51.7,0,9.9,0,0,11885,75452,clean clone of eeb6e53 (flow of 215b1b4 with the closing eco round; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 220 min alone): SIGNOFF PASS 28 passed; databases byte-identical to C10 up to eco2 and to E5 after; setup +51.7/+155.7/+204.9 ps and hold +22.8/+15.2/+9.9 ps; port band 16.2 ps at SS; check-clocks skew 50.3/46.5/45.4 ps and fails insertion 388.3 ps and SRAM leads 13.1 and 18.6 ps at FF and slew 61.1 ps; hold buffers 7124/780/505/333/158 (8900); power 66.1 mW (17.6 without the SRAMs' stated part); release 1.1
