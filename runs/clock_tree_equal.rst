@@ -575,7 +575,7 @@ clock-pin slew at TT                    52.3              34.2              34.2
 insertion 388.3 ps, SRAM leads of 13.1 and 18.6 ps at FF, and 61.1 ps of slew at
 ``u_dec.g_lane[12].u_lane.g_entry[11].u_gate.u_icg_clone_3/CLK`` at SS. The other sign-off
 groups did not run on E5, and E5 is not a clean build: a clean build of the flow with the
-closing round (C12, a fresh clone of cca23cc, which has 215b1b4's flow) was started after it.
+closing round (C12, below) followed it.
 
 Where the slew over 60 ps comes from in C10 and E5: the pin's driver is the cluster buffer
 ``clkbuf_clk_H3_14_0`` (16 loads). It was a BUFx12f at (156.276, 71.280) um in C10's routed
@@ -593,8 +593,8 @@ Clean build C12
 
 C12 is a fresh clone of eeb6e53 (the flow of 215b1b4, with the closing eco round) with the
 locked files beside it and an empty build folder, run once as ``make signoff THREADS=7
-SIGNOFF_FLAGS=--record`` with a HOME of its own, alone on the machine. An earlier start of the
-same commit was stopped in routing when the machine's jobs were ended; the run recorded here is
+SIGNOFF_FLAGS=--record`` with a HOME of its own, alone on the machine. An earlier start, a clone of
+cca23cc with the same flow files, was stopped in routing when the machine's jobs were ended; the run recorded here is
 a new clone with a new, empty build folder, started at 23:43, and it reached the final stage at
 02:31 (168 minutes). Its HOME held only the command history that Yosys wrote in the earlier
 start.

@@ -1,5 +1,123 @@
-Release build R1
-================
+Releases
+========
+
+A release is named by its commit. Release 1.1 is the commit that adds the record below;
+release 1.0 is a14d010.
+
+Release 1.1: the clean build C12
+--------------------------------
+
+Release 1.1 rests on C12, a fresh clone of eeb6e53 run once as ``make signoff THREADS=7
+SIGNOFF_FLAGS=--record`` with an empty build folder and the locked files beside the clone, alone
+on the machine up to its final stage; the hand-off views and the layout picture were written
+beside its own scripts (runs/clock_tree_equal.rst, Clean build C12). The release commit changes no
+design or flow file against eeb6e53: ``git diff --stat eeb6e53`` lists nothing under rtl/,
+constraints/, flow/, mk/, scripts/, tb/, tests/, formal/, model/ or models/, nor the Makefile,
+design.json or .ci/. C12 is signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS ldpc_dec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check is N/A in that run because ``--record`` wrote runs/signoff.csv from it; the
+release run below compared C12 with that file.
+
+The build
+~~~~~~~~~
+
+==============================  ============  ===============================================
+stage                           time          result
+==============================  ============  ===============================================
+synthesis, floorplan, place     12 min        63,535 cells synthesized
+clock tree                      13 min        7,124 hold buffers
+route, global and detailed      39 min        780 hold buffers, 0 violations
+eco (balance, repair, route)    49 min        505 hold buffers, routed clean in its first run
+eco2                            33 min        333 hold buffers, routed clean in its first run
+eco3 (the closing round)        21 min        20 cells sized, 158 hold buffers, routed clean
+final and GDS                   2 min         75,452 placed cells
+own scripts                     10 min        see below
+sign-off                        41 min        see above
+==============================  ============  ===============================================
+
+The whole run took 220 minutes (23:43 to 03:22), 168 of them to the final database. Every
+stage database up to eco2 is byte-identical to C10's, and eco3's and the final one to E5's
+(runs/clock_tree_equal.rst).
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+======================================  ==========  ==========  ==========
+func                                    SS          TT          FF
+======================================  ==========  ==========  ==========
+setup slack (ps)                        +51.7       +155.7      +204.9
+hold slack (ps)                         +22.8       +15.2       +9.9
+clk port band (ps, limit 50)            16.2        12.9        15.5
+clk_reg port band (ps, limit 250)       8.5         5.5         4.9
+======================================  ==========  ==========  ==========
+
+Shift reads +167.1 ps of setup and +22.8 ps of hold at SS. The worst setup path at SS runs in
+the front end, from ``u_fe_oct.g_mul[2].operand_c[4]`` into ``u_fe_oct.g_mul[2].u_mul.sum_q[13]``,
+and the worst hold path at FF from lane 17's message register into lane 16's entry register
+(runs/C12_worst_paths.txt). Other figures: clock-pin slew 34.2 ps at TT (limit 60), no pin over
+a slew or capacitance limit (worst 0.28 ns against 0.32, 16.1 fF against 23.04), IR drop 2.30%
+(16.1 mV) on VDD and 1.43% on VSS, power 66.1 mW of which 48.5 mW is the SRAMs' stated power, so
+both are estimates, 0 DRC violations, 0 router markers, 672,266 um of wire on M2 to M7, cell
+area 11,884.9 um2.
+
+The project's scripts
+~~~~~~~~~~~~~~~~~~~~~
+
+================  ==========================================================  ===============
+script            figure                                                      result
+================  ==========================================================  ===============
+check-slices      10,152 lane registers in their 24 bands                     pass
+check-slvt        143 of 75,452 cells SLVT (0.2%)                             pass
+check-floorplan   54.1% of the L core (80,777 cells), 418 pins, 9 macros      pass
+check-scan        16 chains, 15 of 997 flops and one of 87                    pass
+check-clocks      insertion 388.3 ps and slew 61.1 ps at SS, two SRAM leads   fail
+                  of 13.1 and 18.6 ps at FF; skew 50.3 / 46.5 / 45.4 ps
+netsim-scan       ``SCAN PASS 16 chains`` (188 s of simulation)               pass
+netsim-reset      ``RESET PASS 1958 checks`` from an all-X start              pass
+================  ==========================================================  ===============
+
+check-clocks holds the tree to the plan's budget, which C12 meets on skew and misses on three
+figures; signoff/pending gives them with their causes, and ``make signoff`` exits with an error
+after SIGNOFF PASS for that reason alone.
+
+Hand-off
+~~~~~~~~
+
+``make handoff HANDOFF_THREADS=2 -j 3`` on C12's final database wrote the 13 views of
+doc/handoff.rst, one OpenROAD session a view and a corner, and its check passed
+(``check_views: 13 views in build/handoff passed``). The three timing models differ as their
+corners do: the first rise delay of ``m_dec_tvalid`` reads 693.8, 501.7 and 390.7 ps in the SS,
+TT and FF models. ``make integration-tables INTEGRATION_RUN=C12 INTEGRATION_SIGNOFF_RUN=C12``
+then wrote doc/integration_tables.rst from C12's final database and its sign-off report.
+``clk`` is now on the notch's west edge, and its mean insertion delay at SS is 343.9 ps in mode
+func against C4's 379.7 ps (doc/integration.rst).
+
+Release verdict
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/ldpc_dec.toml --release -j 8`` ran on C12's clone after the build, with
+its own ``--out``, eeb6e53's pending list (the one check_clocks row, with C9's and C10's
+figures; this commit gives it C12's) and runs/signoff.csv as C12's run wrote it (46 minutes). The release bars count an open item as a failure; none was open. The record check
+compared C12's figures with the file and passed 20 of 20 items.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 1442 s
+   PASS  clocks       16 of 16 items passed, 1943 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ldpc_dec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The pending list's one row, check_clocks, names a project script and no sign-off check, so it
+holds nothing open in sign-off: the plan's clock-tree budget stays missed on the three figures
+above, and release 1.1 goes out with them, as signoff/pending and the README say.
+
+Release 1.0: the clean build R1
+-------------------------------
 
 R1 is the clean build of ldpc_dec that release 1.0 rests on. It was run as a new checkout
 would run it: a fresh clone of 49678bf, an empty build folder and ``make signoff THREADS=10``.
@@ -23,7 +141,7 @@ The lock check is N/A because the build ran outside the project's usual place, w
 locked limits sit beside the checkout. ``signoff lock`` passes in CI.
 
 The build
----------
+~~~~~~~~~
 
 ==============================  ============  ===============================================
 stage                           time          result
@@ -45,7 +163,7 @@ routing finished in its first run, with the pre-pass of ``eco_route.tcl`` rerout
 whose old wires ended on a pin at a gcell line (runs/eco_route.rst).
 
 Sign-off figures
-----------------
+~~~~~~~~~~~~~~~~
 
 ======================================  ==========  ==========  ==========
 func                                    SS          TT          FF
@@ -85,7 +203,7 @@ router markers, SLVT 98 of 75,024 cells. The bench runs took 42.4 s against the 
 guideline.
 
 The project's scripts
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ================  ==========================================================  ===============
 script            figure                                                      result
@@ -108,7 +226,7 @@ bbbcf32, so a clean build of bbbcf32 gives the same database.
 check-clocks holds the tree to the plan's budget, which it misses (signoff/pending).
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` on R1's final database wrote the 13 views of doc/handoff.rst, and its check
 passed (``check_views: 13 views in build/handoff passed``), the slice check included.
@@ -116,7 +234,7 @@ passed (``check_views: 13 views in build/handoff passed``), the slice check incl
 its sign-off report.
 
 New checkout
-------------
+~~~~~~~~~~~~
 
 A clone of cd6cfd7, started as a new user would start it (empty HOME, the README's ``make
 signoff THREADS=10``), matched R1 through the clock tree and was stopped in routing to free
@@ -141,7 +259,7 @@ views from NU2's final database, and its check passed (``check_views: 13 views i
 build/handoff passed``, exit 0).
 
 Not done
---------
+~~~~~~~~
 
 - A larger eco margin was tried outside this build (E2 in runs/runs.csv). The eco stage ran
   again on R1's routed database with a setup margin of 50 ps in place of 15. Its repair read

@@ -23,8 +23,9 @@ written from its figures (runs/clock_tree_equal.rst, Clean build C12; runs/relea
 Its stage databases are byte-identical to those of C10 up to the second eco round and to those
 of E5 after it. `make signoff` still exits with an error after the sign-off run, since the
 project's own clock-tree check holds the tree to the plan's budget, which it misses on three
-figures (below and signoff/pending). Release 1.1 is the commit that adds C12's records; its
-design and flow files are eeb6e53's.
+figures (below and signoff/pending). Release 1.1 is the commit that adds its release record
+(runs/release.rst, with the verdict of `signoff run --release`: "SIGNOFF PASS ldpc_dec: 29
+passed", record 20 of 20); its design and flow files are eeb6e53's.
 
 The clock tree is built to equal delay from a table of stage delays (doc/plan.rst, Clock tree;
 runs/clock_stage_table.txt): gates of 12 registers, three H-tree levels over clusters so that
