@@ -649,6 +649,31 @@ cells, gate clones, repair buffers) was not counted stage by stage.
 
 The hold buffers per stage are 7,124 after the tree stage, 780 on global routes, and 505, 333
 and 158 in the three eco rounds: 8,900 in all, against C4's 9,013 (7,590, 1,076, 338 and 9).
+runs/clock_tree_equal/hold_ends.tcl follows each chain of hold buffers (instances named
+``hold*``) on a database to the pins that it feeds. On the two final databases (pins counted
+once for each chain that feeds them; a chain can feed several):
+
+======================================================  ======  ======
+final database                                          C4      C12
+======================================================  ======  ======
+hold buffers                                            9,013   8,900
+chains                                                  7,144   7,140
+pins fed: a register's SI pin                           5,137   6,167
+pins fed: a D pin                                       455     238
+pins fed: another logic input (A, A1, B, ...)           1,765   773
+pins fed: an SRAM input                                 111     19
+chains of 1 / 2 / 3 / 4 / 5 buffers                    5,918 / 5,829 /
+                                                        678 /   887 /
+                                                        460 /   399 /
+                                                        81 / 7  25 / 0
+======================================================  ======  ======
+
+So the new tree halves the hold fixes on functional paths (D pins and logic inputs, 2,220 to
+1,011, and SRAM inputs 111 to 19), as the tree stage's counts above had shown for C6, while the
+chains on scan shifts grow by 1,030 and take back nearly all of it. Why the shift chains grow
+was not traced; the scan order is built from the tree's arrivals in 20 ps buckets
+(``flow/lib/scan_order.tcl``), and the tree's new arrivals give it a new order. The script was
+seen to fail on a missing database and on the placed database, which has no hold buffers.
 
 ``make check-clocks`` on C12's final design (part of ``make signoff``)::
 

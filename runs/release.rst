@@ -1,8 +1,8 @@
 Releases
 ========
 
-A release is named by its commit. Release 1.1 is the commit that adds the record below;
-release 1.0 is a14d010.
+A release is named by its commit. Release 1.1 is b0c2dc4, the commit that added the record
+below; release 1.0 is a14d010.
 
 Release 1.1: the clean build C12
 --------------------------------

@@ -23,8 +23,8 @@ written from its figures (runs/clock_tree_equal.rst, Clean build C12; runs/relea
 Its stage databases are byte-identical to those of C10 up to the second eco round and to those
 of E5 after it. `make signoff` still exits with an error after the sign-off run, since the
 project's own clock-tree check holds the tree to the plan's budget, which it misses on three
-figures (below and signoff/pending). Release 1.1 is the commit that adds its release record
-(runs/release.rst, with the verdict of `signoff run --release`: "SIGNOFF PASS ldpc_dec: 29
+figures (below and signoff/pending). Release 1.1 is commit b0c2dc4, which adds its release
+record (runs/release.rst, with the verdict of `signoff run --release`: "SIGNOFF PASS ldpc_dec: 29
 passed", record 20 of 20); its design and flow files are eeb6e53's.
 
 The clock tree is built to equal delay from a table of stage delays (doc/plan.rst, Clock tree;
@@ -134,8 +134,10 @@ Closed:
 - CI: `bash .ci/run` gave "ci: 5 passed, 0 failed" in 1,043 s at the release commit (a14d010),
   in 866 s at 906e50a, in 1,033 s at b03c4fa (2080c5c and the clock-tree probe record, beside
   two flow runs), in 886 s at fb86315, in 866 s at ca2a5a8, in 974 s at 6e1bfc8 (the new
-  tree; beside two flow runs), in 893 s at efac958, in 870 s at 93be66f (the eco balance) and in 1,144 s at 215b1b4 (the
-  closing eco round; beside two flow runs), each in a fresh clone with an empty HOME.
+  tree; beside two flow runs), in 893 s at efac958, in 870 s at 93be66f (the eco balance), in 1,144 s at 215b1b4 (the
+  closing eco round; beside two flow runs) and in 1,055 s at 609aa59 (C12's records, one commit
+  before release 1.1, which changes records only; beside the release's sign-off run), each in a
+  fresh clone with an empty HOME.
 
 Open (each with its figure in `signoff/pending` where it has one):
 - the clock tree's own budget from the plan, which `make check-clocks` holds: skew is met at
@@ -150,9 +152,12 @@ Open (each with its figure in `signoff/pending` where it has one):
 - the hold buffers fell by 113 only (C12: 8,900 against C4's 9,013), not by the thousands that
   the skew was to give back: the tree stage adds 7,124 (C4: 7,590) and the global routes 780
   (1,076), while the eco rounds add 505, 333 and 158 (C4: 338 and 9), the first two with their
-  clock balance and SRAM tap trim. By reasoning from the counts,
-  most of the tree stage's chains end on scan SI pins and are set by the chain order's 20 ps
-  buckets and the 18 ps of hold uncertainty and margin rather than by the skew;
+  clock balance and SRAM tap trim. On the final databases the functional pins (D, logic and
+  SRAM inputs) that hold chains feed fell from 2,331 to 1,030, and the scan SI pins rose from
+  5,137 to 6,167
+  (runs/clock_tree_equal/hold_ends.tcl; runs/clock_tree_equal.rst, Clean build C12): the skew
+  gave the functional fixes back, and the shift paths, set by the chain order's 20 ps buckets
+  and the 18 ps of hold uncertainty and margin, took them up; why they grew was not traced;
 - the front end's gain-over-norm scaling leaves an error floor at 1.0 dB (doc/design_review.rst,
   R6).
 
