@@ -30,7 +30,10 @@ FLOW_CTS_INPUTS = $(FLOW_DIR)/place/inputs.sha flow/ldpc_dec/cts.tcl $(FLOW_BACK
 FLOW_ROUTE_INPUTS = $(FLOW_DIR)/cts/inputs.sha flow/ldpc_dec/route.tcl flow/ldpc_dec/eco_drc.tcl $(FLOW_BACKEND)
 FLOW_FINAL_INPUTS = $(FLOW_DIR)/$(FLOW_FINAL_FROM)/inputs.sha flow/ldpc_dec/final.tcl scripts/gds_merge.py $(FLOW_BACKEND)
 
+# Every stage reads the kit from $FLOW_HOME/platforms/asap7; each stage stamp stops at once
+# without it.
 define flow_stamp
+@test -n "$$FLOW_HOME" -a -d "$$FLOW_HOME/platforms/asap7" || { echo "flow: FLOW_HOME must name the OpenROAD flow folder that holds platforms/asap7 (FLOW_HOME='$$FLOW_HOME')"; exit 1; }
 @mkdir -p $(@D)
 @{ sha256sum $(2) | sed 's/ .*//'; echo "$(3)"; } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(1) inputs changed"; fi
@@ -43,7 +46,7 @@ define flow_run
 	|| { tail -n 30 $(FLOW_DIR)/$(1)/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/$(1)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route eco eco2 eco3 final flow-checks ci-place check-slices check-slvt check-floorplan \
+.PHONY: synth floorplan place cts route eco eco2 eco3 vt final flow-checks ci-place check-slices check-slvt check-floorplan \
 	check-scan check-placed check-placed-impl check-placed-func check-placed-shift check-faults \
 	flow-pictures place-congestion flow-clean FORCE
 FORCE:
@@ -105,7 +108,7 @@ route: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb
 # reroute_nets.txt, and the session runs again from the placed database, at most
 # FLOW_ECO_ROUTE_RUNS times. FLOW_ECO_REROUTE=signal routes every signal net again from
 # the global-route guides (about 70 minutes), for when the reruns do not settle.
-FLOW_FINAL_FROM ?= eco3
+FLOW_FINAL_FROM ?= vt
 FLOW_ECO_ROUTE_RUNS ?= 4
 FLOW_ECO_REROUTE ?= changed
 FLOW_ECO_INPUTS = $(FLOW_DIR)/route/inputs.sha flow/ldpc_dec/extract.tcl flow/ldpc_dec/eco.tcl \
@@ -195,6 +198,20 @@ $(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco3/eco_placed.odb
 
 eco3: $(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb
 
+# VT RECOVERY
+# LVT cells with setup slack to spare become RVT in place, on the extraction of the closing
+# round's routed result; no wire changes (flow/ldpc_dec/vt.tcl).
+FLOW_VT_INPUTS = $(FLOW_DIR)/eco3/inputs.sha flow/ldpc_dec/extract.tcl flow/ldpc_dec/vt.tcl $(FLOW_BACKEND)
+$(FLOW_DIR)/vt/inputs.sha: $(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb FORCE
+	$(call flow_stamp,vt,$(FLOW_VT_INPUTS),)
+
+$(FLOW_DIR)/vt/$(FLOW_DESIGN).odb: $(FLOW_DIR)/vt/inputs.sha
+	$(call flow_run,vt,FLOW_INPUT_DB=$(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/extract.tcl)
+	@mv $(FLOW_DIR)/vt/vt.log $(FLOW_DIR)/vt/extract.log
+	$(call flow_run,vt,FLOW_INPUT_DB=$(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/vt.tcl)
+
+vt: $(FLOW_DIR)/vt/$(FLOW_DESIGN).odb
+
 # The check that ends the route and eco stages must stop on a report with one marker.
 .PHONY: check-route-fault
 check-route-fault:
@@ -273,4 +290,4 @@ flow-pictures: place
 	python3 scripts/flow_picture.py $(FLOW_DIR)/place/picture.txt $(FLOW_DIR)/place
 
 flow-clean:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/eco2 $(FLOW_DIR)/eco3 $(FLOW_DIR)/final
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/eco2 $(FLOW_DIR)/eco3 $(FLOW_DIR)/vt $(FLOW_DIR)/final

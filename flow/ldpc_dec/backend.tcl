@@ -64,9 +64,9 @@ set cts_tap_sources {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BU
 set hold_margin 10
 
 # SCAN ORDER
-# Chains are reordered by clock arrival in buckets narrower than a flop's fast-corner
-# clock-to-output, so shifting needs no hold buffers for the tree's skew.
-set scan_order_bucket 20
+# Chains are reordered along the clock tree, cluster by cluster (flow/lib/scan_order.tcl).
+# On C12's tree the order by arrival in 20 ps buckets left 4,935 SI pins under the 10 ps
+# hold margin on estimates; the order along the tree left 249 (runs/recovery.rst).
 
 # CLOCK TREE LIMITS
 # From the clock-tree budget of the plan (doc/plan.rst). Slew at every pin of the tree,

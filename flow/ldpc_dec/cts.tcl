@@ -18,7 +18,7 @@ set macro_clocks $::macro_clocks
 
 # CHAIN ORDER
 estimate_parasitics -placement
-lassign [scan_restitch [expr {$scan_core_chains + 1}] $scan_order_bucket $scan_strip] buckets removed
+lassign [scan_restitch [expr {$scan_core_chains + 1}]] clusters removed
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 flow_mark "chain order"
@@ -29,7 +29,7 @@ slice_adopt
 detailed_placement -max_displacement {150 100}
 estimate_parasitics -placement
 flow_report clock_tree {
-    puts "scan chains reordered (chain buckets): $buckets, unloaded buffers removed: $removed"
+    puts "scan chains reordered along the tree (chain, clusters): $clusters, unloaded buffers removed: $removed"
     puts "SRAM clock taps (instance, tree net, arrival ps, registers' mean ps, lead ps):"
     foreach row [macro_tap_report $macro_clocks] {
         puts [format "  %-40s %-28s %8.1f %8.1f %8.1f" {*}$row]

@@ -1,8 +1,15 @@
 # RESTITCHING
-# Once the tree is built, each chain keeps its flops but is reordered by clock arrival,
-# latest first, in buckets of bucket_ps, and by location within a bucket. A shift then
-# never passes from an early-clocked flop to a later one by more than the bucket, so
-# the chains need no hold buffers for the tree's skew.
+# Once the tree is built, each chain keeps its flops but is reordered along the clock tree,
+# depth first. A cluster, the flops that share their last tree stage (a gate clone or a
+# leaf buffer), stays together, its flops following one another by location: their clocks
+# differ only by the wires from the one driver, and their common clock path runs to that
+# driver, so a hop between them meets hold with no buffer whatever the stages above do.
+# The clusters under one tree cell come next to one another, so that a hop between
+# clusters leaves the shared path as low in the tree as the chain allows: the early and late
+# derates of sign-off then act only on the stages below the shared cell. Among the cells
+# under one parent, the one whose flops arrive latest on average comes first, so a hop
+# passes to a cluster clocked no later than the one it leaves, by the tree stage's arrivals.
+
 proc scan_next {net {depth 0}} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -63,24 +70,121 @@ proc remove_unloaded_buffers {} {
     return $removed
 }
 
-proc scan_restitch {chains bucket_ps strip} {
+proc scan_cluster_driver {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        error "scan: [$flop getName] has no clock net"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "scan: the clock net of [$flop getName] has no driver"
+    }
+    return [[$driver getInst] getName]
+}
+
+proc scan_distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc scan_location {inst} {
+    lassign [$inst getLocation] x y
+    return [list [um $x] [um $y]]
+}
+
+# The tree cells above a flop, from its last stage up to the cell that the port drives.
+proc scan_clock_path {flop} {
+    set path {}
+    set iterm [$flop findITerm CLK]
+    while {[llength $path] < 64} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "scan: a clock pin above [$flop getName] has no net"
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $path
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            error "scan: [$inst getName] ($master) drives the clock of [$flop getName]"
+        }
+        lappend path [$inst getName]
+    }
+    error "scan: the clock path of [$flop getName] has more than 64 cells"
+}
+
+# Orders the flops in depth first along the tree. Each entry of items is a flop, its
+# clock path from the root down, and its clock arrival; level is the depth reached.
+proc scan_tree_order {items level} {
+    set groups [dict create]
+    foreach item $items {
+        lassign $item flop path arrival
+        set key [expr {$level < [llength $path] ? [lindex $path $level] : ""}]
+        dict lappend groups $key $item
+    }
+    # The flops that hang from the cell of the level above: the last stage.
+    if {[dict size $groups] == 1 && [dict exists $groups ""]} {
+        set members [lmap item $items {lindex $item 0}]
+        set ordered {}
+        while {[llength $members] > 0} {
+            set next ""
+            set next_distance 0.0
+            foreach flop $members {
+                set distance [scan_distance $::scan_here [scan_location $flop]]
+                if {$next eq "" || $distance < $next_distance} {
+                    set next $flop
+                    set next_distance $distance
+                }
+            }
+            lappend ordered $next
+            set ::scan_here [scan_location $next]
+            set members [lsearch -all -inline -exact -not $members $next]
+        }
+        incr ::scan_clusters
+        return $ordered
+    }
+    set keyed {}
+    dict for {key group} $groups {
+        set total 0.0
+        foreach item $group {
+            set total [expr {$total + [lindex $item 2]}]
+        }
+        lappend keyed [list [expr {-$total / [llength $group]}] $key $group]
+    }
+    set ordered {}
+    foreach entry [lsort -real -index 0 [lsort -index 1 $keyed]] {
+        set group [lindex $entry 2]
+        if {[lindex $entry 1] eq ""} {
+            lappend ordered {*}[scan_tree_order $group 1000000]
+        } else {
+            lappend ordered {*}[scan_tree_order $group [expr {$level + 1}]]
+        }
+    }
+    return $ordered
+}
+
+proc scan_restitch {chains} {
     set block [flow_block]
     set report {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set flops [scan_trace $chain]
         set first_net [[[lindex $flops 0] findITerm SI] getNet]
-        set latest 0.0
+        set items {}
         foreach flop $flops {
-            set arrival($flop) [pin_arrival [sta_pin [$flop findITerm CLK]]]
-            set latest [expr {max($latest, $arrival($flop))}]
+            lappend items [list $flop [lreverse [scan_clock_path $flop]] \
+                [pin_arrival [sta_pin [$flop findITerm CLK]]]]
         }
-        set buckets [dict create]
-        foreach flop $flops {
-            dict lappend buckets [expr {int(($latest - $arrival($flop)) / $bucket_ps)}] $flop
-        }
-        set ordered {}
-        foreach bucket [lsort -integer [dict keys $buckets]] {
-            lappend ordered {*}[serpentine [dict get $buckets $bucket] $strip]
+        set ::scan_here [scan_location [lindex $flops 0]]
+        set ::scan_clusters 0
+        set ordered [scan_tree_order $items 0]
+        set clusters $::scan_clusters
+        if {[llength $ordered] != [llength $flops]} {
+            error "scan: chain $chain has [llength $flops] flops but [llength $ordered] were ordered"
         }
         foreach flop $flops {
             [$flop findITerm SI] disconnect
@@ -96,7 +200,7 @@ proc scan_restitch {chains bucket_ps strip} {
             }
         }
         [[$block findInst scan_out_gate_$chain] findITerm A] connect $previous
-        lappend report $chain [dict size $buckets]
+        lappend report $chain $clusters
     }
     return [list $report [remove_unloaded_buffers]]
 }
