@@ -1,0 +1,167 @@
+Hold buffers and leakage recovery
+=================================
+
+C12 (eeb6e53) is signed off with 8,900 hold buffers, 12% of its 75,452 placed cells, and
+1.26 mW of leakage at TT. Of the pins that its hold buffers feed, 6,167 are scan SI pins and
+1,030 are functional (runs/clock_tree_equal/hold_ends.tcl). Every synthesized cell is LVT.
+This record covers the new scan order, the hold margins per stage, the Vt recovery stage and
+the clean build C13 of 1da158a that carries both.
+
+Scan order along the tree
+-------------------------
+
+C12 restitched each chain after the tree by clock arrival in 20 ps buckets, latest first, and
+by location within a bucket. We read the hold slack at every SI pin of C12's tree-stage
+database (``cts/tree.odb``: tree built, chains ordered, no hold repair) on placement
+estimates with the slow and fast corners loaded (``runs/scan_hold/scan_probe.tcl``), and set
+each hop's slack against the difference of the two flops' clock arrivals at SS:
+
+======================  =======  ===================  ==============================
+hop, capture minus      hops     worst slack, ps      hops inside one cluster,
+launch arrival, ps                                    worst slack, ps
+======================  =======  ===================  ==============================
+-10 to -5               1,507    -19.6                none
+-5 to -2                1,745    -28.3                none
+-2 to 0                 3,765    -27.5                1,523 at 14.7
+0 to 2                  3,738    -26.7                1,493 at 14.7
+2 to 5                  1,771    -30.7                none
+5 to 10                 1,454    -34.0                none
+======================  =======  ===================  ==============================
+
+A hop between two flops behind the same gate clone or leaf buffer (a cluster) never read
+below 14.3 ps. A hop between clusters read down to -28 ps even where the capturing flop is
+clocked earlier. The arrival difference is not what sets the slack: sign-off derates the
+clock paths 0.95 early and 1.05 late, and common-path pessimism removal gives back only the
+part that the two paths share. For flops whose clock paths part near the root, a tenth of
+nearly the whole insertion delay is left.
+
+``flow/lib/scan_order.tcl`` therefore orders each chain depth first along the tree. A
+cluster stays together, its flops in nearest-neighbour order. The clusters under one tree
+cell follow one another, so that a hop between clusters parts from the shared path as low in
+the tree as the chain's flops allow, and among the cells under one parent the one whose
+flops arrive latest comes first. Each chain keeps its flops, so the chain lengths and the
+scan-enable tree do not change.
+
+On the same database, with the hold margin of the tree stage (10 ps):
+
+==========================================  ========  ========  =================
+order                                       SI < 0    SI < 10   SI net HPWL, um
+==========================================  ========  ========  =================
+C12: by arrival in 20 ps buckets            985       4,935     116,596
+clusters by arrival, 5 ps window (a)        174       1,155     115,532
+clusters strictly by arrival (a)            159       602       202,531
+along the tree (1da158a)                    41        249       116,666
+==========================================  ========  ========  =================
+
+(a) An earlier form of the same file that ordered whole clusters by their mean arrival,
+taking the nearest cluster among those within the window of the latest one still to come.
+It is not kept. Strict order by arrival nearly doubled the SI wiring.
+
+The tree stage itself (``flow/ldpc_dec/cts.tcl`` of 1da158a on C12's placed database, run
+``cts1``) built the same tree as C12 and then repaired setup and hold as before:
+
+================================  ==================  ==================
+tree stage                        C12                 cts1 (1da158a)
+================================  ==================  ==================
+hold endpoints repaired           5,357               658
+hold buffers inserted             7,124               1,770
+setup after repair, ps            +5.81               +3.49
+hold after repair, ps             +9.46               +9.93
+design area, um2                  37,545              37,156
+================================  ==================  ==================
+
+The shift of the new order was simulated only on the clean build's final netlist
+(``make netsim-scan`` in C13's sign-off, below).
+
+Hold margins per stage
+----------------------
+
+Every hold repair of the flow keeps 10 ps of margin: the tree stage on placement estimates,
+where internal hold paths read up to 9 ps optimistic against the extraction
+(runs/correlation.rst), and the global-route stage and the three eco rounds on their own
+estimates and extractions. We measured on C12's final database how many of the buffers that
+each stage made sign-off still needs (``runs/scan_hold/hold_names.tcl`` attributes each
+buffer to the stage whose database first holds its name, and ``runs/scan_hold/hold_need.tcl``
+times each string of buffers on the final extraction at SS and FF). A string is free if the
+hold slack at every pin it feeds is at least its own delay. The full tables are in
+``runs/scan_hold/hold_need.txt``.
+
+=========  ========  ==============  ==================================
+stage      buffers   free at 0 ps    free if 10 ps of slack is kept
+=========  ========  ==============  ==================================
+cts        7,124     4,704           909
+route      780       620             153
+eco        505       410             50
+eco2       333       208             31
+eco3       158       103             6
+all        8,900     6,045           1,149
+=========  ========  ==============  ==================================
+
+The surplus of the tree stage's SI strings peaks between 0 and 10 ps (1,332 strings at 0 to
+5 ps and 1,808 at 5 to 10 ps), so most of the free count is the margin itself. The final
+stage's timing on the flow's extraction read the same worst hold as sign-off (9.91 and 9.9 ps
+at FF), so on a routed database a margin of 10 ps buys 10 ps of slack and no correction.
+The counts are an upper bound: each string was tested alone, 561 free strings share their
+worst path with another string, and no buffer was taken out and timed again.
+
+The margins were not changed in 1da158a. The tree stage's 10 ps covers the estimates'
+optimism on internal paths, and a smaller margin there moves the repair to the routed
+stages, where each buffer is routed again in an eco round. Setting each stage's margin from
+the correlation of the SI and functional path classes separately needs the tree stage's
+estimated slack at each end pin set against sign-off's, which was not measured. The kit's
+hold cells (``HB1xp67`` to ``HB4xp67``, kept out by the ``*xp*`` pattern) were not tried.
+
+Vt recovery
+-----------
+
+Synthesis maps every cell to LVT. The kit draws each RVT cell with the outline and pins of its
+LVT twin; the two LEF views differ only in the implant layers. A cell can therefore change
+Vt in place on the routed design without touching a wire, and the slack after the change is
+read on the same extraction. The new stage ``vt`` (``flow/ldpc_dec/vt.tcl``) runs after the
+closing eco round on a fresh extraction of its routed result, and the final stage now starts
+from it. Clock-tree cells (every buffer, inverter and gate from the clock ports to the clock
+pins) and cells on a port's net keep their masters. In passes at falling thresholds of
+instance slack (400 ps down to 30 ps), every LVT cell whose worst setup slack at SS is at least
+the threshold becomes RVT, and the swaps of that pass are taken back on every path that then
+ends below 20 ps. Hold at FF may not fall below the lower of 10 ps and its value before the
+stage, and the stage stops if the number of slew or capacitance violations rises.
+
+The floor of 20 ps rests on the correlation of C12's final stage with its sign-off: the
+flow's own extraction of the routed design read 51.75 ps of setup at SS and 9.91 ps of hold at
+FF, and sign-off 51.7 and 9.9 ps. Nothing is routed after the stage.
+
+Trial ``vt1``, the stage run by hand on C12's closing-round database (``eco3``), at 4 threads,
+585 s::
+
+    vt: 59427 LVT cells with an RVT twin, 2787 clock tree cells, 58687 candidates
+    vt: before: setup 51.75 ps, hold 9.91 ps, slew violations 0, capacitance violations 0
+    vt: threshold  400 ps:  19341 swapped,     0 taken back, setup 51.59 ps
+    vt: threshold  250 ps:   7462 swapped,     0 taken back, setup 25.86 ps
+    vt: threshold   90 ps:   1542 swapped,   677 taken back, setup 20.04 ps
+    vt: threshold   30 ps:   2303 swapped,  2277 taken back, setup 20.05 ps
+    vt: after: 55959 of 58687 candidates swapped to RVT; setup 20.05 ps, hold 10.08 ps,
+        slew violations 0, capacitance violations 0
+
+The 250 ps pass takes setup from 51.8 to 25.9 ps on a clk_reg path of the register file
+(``u_reg_port.access_wdata[2]`` into ``u_reg_file.iterations[4]``), whose ten logic cells all had
+252 ps of slack and each slowed by about a tenth. ``make netsim-scan`` on the trial's netlist
+shifted all 16 chains ("SCAN PASS 16 chains", 192 s), so the RVT masters that the swap
+brings in are simulated by the netlist bench.
+
+Leakage by the Liberty's state-independent value at TT, summed over the cells of each database
+(an estimate; sign-off weighs each state by the workload):
+
+=====================  ==========  ==========
+cells                  C12 eco3    vt1
+=====================  ==========  ==========
+LVT                    98.4 uW     7.0 uW
+RVT                    3.3 uW      12.8 uW
+SLVT                   2.9 uW      2.9 uW
+standard cells         104.7 uW    22.8 uW
+=====================  ==========  ==========
+
+The leakage target of half of C12's 1.26 mW cannot be met by the standard cells. Sign-off's
+power report of C12 (``power/instances.tsv``) puts 1,160.1 uW of the 1,255.4 uW in the nine
+fakeram7 macros, 128.9 uW each as their typical-only Liberty states it, and 95.3 uW in the
+standard cells. With every standard cell gone, leakage would still be 1.16 mW, 84% over
+0.63 mW. The SRAM figure is the macros' stated value and an estimate.
