@@ -142,9 +142,12 @@ Trial ``vt1``, the stage run by hand on C12's closing-round database (``eco3``),
     vt: after: 55959 of 58687 candidates swapped to RVT; setup 20.05 ps, hold 10.08 ps,
         slew violations 0, capacitance violations 0
 
-The 250 ps pass takes setup from 51.8 to 25.9 ps on a clk_reg path of the register file
-(``u_reg_port.access_wdata[2]`` into ``u_reg_file.iterations[4]``), whose ten logic cells all had
-252 ps of slack and each slowed by about a tenth. ``make netsim-scan`` on the trial's netlist
+The 250 ps pass takes setup from 51.8 to 25.9 ps. A check run that swapped every cell of at
+least 250 ps at once read 6.3 ps on a clk_reg path of the register file
+(``u_reg_port.access_wdata[2]`` into ``u_reg_file.iterations[4]``), all of whose logic cells had
+252 ps of slack before, so a path loses far more than one cell's share at SS. That is why each
+pass is timed again and taken back where it goes below the floor.
+``make netsim-scan`` on the trial's netlist
 shifted all 16 chains ("SCAN PASS 16 chains", 192 s), so the RVT masters that the swap
 brings in are simulated by the netlist bench.
 
