@@ -168,3 +168,19 @@ power report of C12 (``power/instances.tsv``) puts 1,160.1 uW of the 1,255.4 uW 
 fakeram7 macros, 128.9 uW each as their typical-only Liberty states it, and 95.3 uW in the
 standard cells. With every standard cell gone, leakage would still be 1.16 mW, 84% over
 0.63 mW. The SRAM figure is the macros' stated value and an estimate.
+
+FLOW_HOME
+---------
+
+The flow reads the kit from ``$FLOW_HOME/platforms/asap7``. Without it, ``.ci/run`` used to
+fail only at its place step, after the model, case, cycle and function steps, on "can't read
+::env(FLOW_HOME)". Every stage stamp in ``mk/flow.mk`` and the start of ``.ci/run`` now stop at
+once. Seen on 1da158a with FLOW_HOME unset and with it set to a missing folder::
+
+    flow: FLOW_HOME must name the OpenROAD flow folder that holds platforms/asap7 (FLOW_HOME='')
+    make: *** [mk/flow.mk:56: /tmp/fh/flow/synth/inputs.sha] Error 1
+    flow: FLOW_HOME must name the OpenROAD flow folder that holds platforms/asap7 (FLOW_HOME='/nonexistent')
+    ci: FLOW_HOME must name the OpenROAD flow folder that holds platforms/asap7 (FLOW_HOME='')
+
+With FLOW_HOME set, ``bash .ci/run`` in a fresh clone of 1da158a with an empty HOME gave
+"ci: 5 passed, 0 failed" in 985 s, beside the clean build C13.

@@ -60,3 +60,7 @@ clock_tree_equal,E4,final,51.7,0,-16.8,,0,,,"closing eco round by hand on C10's 
 clock_tree_equal,E5,final,51.7,0,9.9,,0,,,"closing eco round of 215b1b4 by hand on C10's eco2 database: 20 cells sized, 158 hold buffers, routing clean; signoff --only slack,electrical,clocks: 42/42, 13/13 and 16/16 passed (setup +51.7/+155.7/+204.9 ps, hold +22.8/+15.2/+9.9 ps); check-clocks as C10 (insertion 388.3 ps, leads 13.1 and 18.6 ps at FF, slew 61.1 ps)"
 clock_tree_equal,C10-signoff,signoff,-56.1,-218.3,-1.8,0,0,11873,75294,C10's sign-off: SIGNOFF FAIL 27 passed; failed: slack (setup at SS -56.1 ps on lane 0's g_post[3] enable; hold at FF -1.8 ps on lane 12's SI pins); power 66.1 mW (17.6 without the SRAMs' stated part); hold buffers 8742 in all
 clock_tree_equal,C12,signoff,51.7,0,9.9,0,0,11885,75452,clean clone of eeb6e53 (flow of 215b1b4 with the closing eco round; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 220 min alone): SIGNOFF PASS 28 passed; databases byte-identical to C10 up to eco2 and to E5 after; setup +51.7/+155.7/+204.9 ps and hold +22.8/+15.2/+9.9 ps; port band 16.2 ps at SS; check-clocks skew 50.3/46.5/45.4 ps and fails insertion 388.3 ps and SRAM leads 13.1 and 18.6 ps at FF and slew 61.1 ps; hold buffers 7124/780/505/333/158 (8900); power 66.1 mW (17.6 without the SRAMs' stated part); release 1.1
+recovery,scan-probe,cts,,,,,,,,"SI hold on C12's cts/tree.odb on placement estimates (runs/scan_hold/scan_probe.tcl): SI pins under 10 ps 4935 with C12's order, 1155 and 602 for two earlier forms ordering clusters by arrival, 249 along the tree; SI net HPWL 116596 and 116666 um"
+recovery,cts1,cts,3.5,0,9.9,,,37156,,"tree stage of 1da158a on C12's placed database at 7 threads: same tree as C12, 658 hold endpoints and 1770 hold buffers (C12 5357 and 7124); database byte-identical to C13's"
+recovery,hold-need,final,,,,,,,,"C12's final database on its extraction (runs/scan_hold/hold_need.tcl): 6045 of 8900 hold buffers in strings that sign-off does not need at 0 ps, 1149 with 10 ps kept; tree stage 4704 and 909 of 7124"
+recovery,vt1,vt,20.1,0,10.1,,,,,"Vt recovery stage by hand on C12's eco3 database at 4 threads: 55959 of 58687 candidate LVT cells to RVT, setup 51.75 to 20.05 ps, hold 9.91 to 10.08 ps, no slew or capacitance violation; standard-cell leakage by Liberty value 104.7 to 22.8 uW; netsim-scan passed"
