@@ -104,12 +104,29 @@ at FF), so on a routed database a margin of 10 ps buys 10 ps of slack and no cor
 The counts are an upper bound: each string was tested alone, 561 free strings share their
 worst path with another string, and no buffer was taken out and timed again.
 
-The margins were not changed in 1da158a. The tree stage's 10 ps covers the estimates'
-optimism on internal paths, and a smaller margin there moves the repair to the routed
-stages, where each buffer is routed again in an eco round. Setting each stage's margin from
-the correlation of the SI and functional path classes separately needs the tree stage's
-estimated slack at each end pin set against sign-off's, which was not measured. The kit's
-hold cells (``HB1xp67`` to ``HB4xp67``, kept out by the ``*xp*`` pattern) were not tried.
+To set each stage's margin from its own path class, we set the tree stage's estimate of hold
+slack at every endpoint of C12 against the final extraction, for the endpoints whose fan-in
+cone holds the same hold buffers in both databases (``runs/scan_hold/hold_estimates.tcl`` and
+``hold_estimates_compare.py``; 48,559 of 50,324 endpoints; ``runs/scan_hold/hold_estimates.txt``).
+Final slack minus the estimate, in ps at FF, for endpoints estimated under 30 ps:
+
+==============================  ==========  ======================  ==================
+class                           endpoints   margin for 99% at 0 ps  margin for all
+==============================  ==========  ======================  ==================
+SI                              12,667      6.9                     14.4
+functional                      2,110       9.0                     18.0
+==============================  ==========  ======================  ==================
+
+The endpoints that later stages had to buffer are missing from that set. Put back with the
+delay of their added buffers taken off the final slack (a rough estimate, not timed), the
+register-launched endpoints under 30 ps need 11.4 ps (SI) and 10.6 ps (functional) for 99%.
+The tree stage's 10 ps therefore matches both classes at about the 99th percentile, and it
+was kept. The eco rounds repair on the extraction of the routed design, which read the same
+hold as sign-off to 0.01 ps, so their 10 ps is margin and not correction: 410, 208 and 103 of
+their 505, 333 and 158 buffers in C12 are free at 0 ps. A smaller eco margin was not tried,
+because each change to a routed stage needs a clean build to judge, and the nets those
+rounds touch are routed again after their repair. The kit's hold cells (``HB1xp67`` to
+``HB4xp67``, kept out by the ``*xp*`` pattern) were not tried either.
 
 Vt recovery
 -----------
