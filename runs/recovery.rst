@@ -201,3 +201,111 @@ once. Seen on 1da158a with FLOW_HOME unset and with it set to a missing folder::
 
 With FLOW_HOME set, ``bash .ci/run`` in a fresh clone of 1da158a with an empty HOME gave
 "ci: 5 passed, 0 failed" in 985 s, beside the clean build C13.
+
+Clean build C13
+---------------
+
+C13 is a fresh clone of 1da158a (the tree order and the Vt stage) with the locked files beside
+it and an empty build folder, run once as ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` with
+a HOME of its own, from 05:09 to 08:57 (228 minutes), beside the runs and measurements above.
+Its synthesis, floorplan and placement databases are byte-identical to C12's, and its tree
+stage's to cts1's (md5 of ``place/ldpc_dec.odb``, ``cts/ldpc_dec.odb`` and ``cts/tree.odb``), so
+everything it changes starts at the chain order. Every routing run finished clean in its first
+run. Sign-off::
+
+    PASS  slack        42 of 42 items passed, 1627 s
+    PASS  clocks       16 of 16 items passed, 2104 s
+    SIGNOFF PASS ldpc_dec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The Vt stage in C13::
+
+    vt: 59432 LVT cells with an RVT twin, 2787 clock tree cells, 58695 candidates
+    vt: before: setup 49.53 ps, hold 10.01 ps, slew violations 0, capacitance violations 0
+    vt: after: 55908 of 58695 candidates swapped to RVT; setup 20.20 ps, hold 10.42 ps,
+        slew violations 0, capacitance violations 0
+
+Hold buffers by the stage that made them, and the pins that the strings feed on the final
+database (``runs/clock_tree_equal/hold_ends.tcl``; functional pins are every pin other than SI):
+
+=================================  ===============================  ===============================
+figure                             C12 (eeb6e53)                    C13 (1da158a)
+=================================  ===============================  ===============================
+tree, global routes, eco rounds    7,124, 780, 505 + 333 + 158      1,770, 111, 154 + 40 + 39
+hold buffers in all                8,900                            2,114
+SI pins fed                        6,167                            426
+functional pins fed                1,030                            1,048
+placed cells                       75,452                           68,675
+cell area, um2                     11,884.9                         11,393.1
+LVT, RVT, SLVT cells               59,427, 15,882, 143              3,524, 65,017, 134
+=================================  ===============================  ===============================
+
+Sign-off figures (C12 from runs/clock_tree_equal.rst, C13 from its report):
+
+=====================================================  ====================  ====================
+figure                                                 C12                   C13
+=====================================================  ====================  ====================
+setup at SS / TT / FF, ps                              +51.7 / +155.7 /      +20.2 / +142.5 /
+                                                       +204.9                +201.1
+hold at SS / TT / FF, ps                               +22.8 / +15.2 / +9.9  +20.1 / +18.0 / +10.4
+shift setup at SS, ps                                  +167.1                +118.0
+clk port band at SS / TT / FF, ps (limit 50)           16.2 / 12.9 / 15.5    18.0 / 13.1 / 13.7
+worst slew against the Liberty limit at SS, ns         0.28 of 0.32          0.3199 of 0.32
+power at TT on the workload, mW (estimate)             66.1                  65.4
+without the SRAMs' stated part, mW                     17.6                  16.9
+clock tree, mW                                         7.5                   7.5
+leakage, mW                                            1.255                 1.179
+of it in the standard cells, uW                        95.3                  18.7
+IR drop on VDD                                         2.30%                 2.29%
+=====================================================  ====================  ====================
+
+The worst setup path at SS is now ``u_dec.g_lane[7].u_lane.q_reg[1]`` into
+``u_dec.u_post_mem.write_word[58]`` at +20.2 ps (runs/C13_worst_paths.txt), the floor that the
+Vt stage kept. The worst slew against the Liberty limit is at a clock gate's enable,
+``u_dec.g_lane[0].u_lane.g_msg[7].u_gate.u_icg/ENA``, 0.3199 ns against 0.32 at SS. The Vt
+stage checks slew violations only, and it let that pin come within 0.1 ps of its limit.
+
+The project's scripts all pass except check-clocks. Its figures on C13's final database
+against C12's:
+
+============================================  ======================  ======================
+figure                                        C12                     C13
+============================================  ======================  ======================
+skew at SS / TT / FF, ps (limit 60)           50.3 / 46.5 / 45.4      58.5 / 47.6 / 43.8
+latest register at SS, ps (limit 350)         388.3                   396.9
+SRAM leads at FF, ps (window 20 to 80)        13.1 to 36.1            22.0 to 37.1
+worst tree pin slew, ps (limit 60)            61.1 at SS              66.7 at SS, 61.5 at TT,
+                                                                      62.3 at FF
+============================================  ======================  ======================
+
+The SRAM leads are inside their window at every corner for the first time, and the skew stays
+within 60 ps, but the insertion is 8.6 ps later and the slew at
+``u_dec.g_lane[12].u_lane.g_entry[11].u_gate.u_icg_clone_3/CLK`` 5.6 ps higher than C12's.
+``make check-clocks`` on C13's ``eco3`` database, before the Vt stage, read 397.0 ps, 58.6 ps
+of skew and 66.7 ps of slew at SS, so the Vt stage moved the tree by at most 0.3 ps. The
+change comes from the eco rounds' clock balance, which ran on a design with other buffers and
+wires (``clock balance (8 340 197 passes, steps down and steps up)`` in C13's first round
+against ``(8 323 180 ...)`` in C12's). Which steps moved the latest register was not traced.
+
+The hold buffers that C13 still needs were measured as for C12 (``hold_need.tcl`` on C13's
+final database and its extraction, runs/scan_hold/hold_need_C13.txt): 1,775 of the 2,114 are in
+strings that sign-off does not need at 0 ps, and 1,055 with 10 ps kept, against 1,149 of 8,900
+for C12. The Vt stage slows the data paths after the last hold repair, so it leaves hold slack
+that the buffers no longer need. A removal of those buffers on the routed database was not
+tried.
+
+Against the targets:
+
+=========================================  ==============  =========================
+target                                     limit           C13
+=========================================  ==============  =========================
+hold buffers ending on SI pins             600             426 SI pins fed
+hold buffers in all                        3,500           2,114
+leakage at TT                              0.63 mW         1.179 mW, missed
+=========================================  ==============  =========================
+
+Held from C12: setup at SS and hold at every corner are met in sign-off, the port bands, shift
+mode, the die and the floorplan's utilization, all 10,152 lane and shifter registers in their
+bands, SLVT at 0.2%, IR drop 2.29%, 0 DRC violations and skew within 60 ps at every corner. Not
+held: the insertion (396.9 against 388.3 ps) and the worst tree pin slew (66.7 against 61.1 ps),
+both already over the plan's budget in C12. The leakage target is out of reach of any flow
+change, as the Vt section above shows.

@@ -64,3 +64,4 @@ recovery,scan-probe,cts,,,,,,,,"SI hold on C12's cts/tree.odb on placement estim
 recovery,cts1,cts,3.5,0,9.9,,,37156,,"tree stage of 1da158a on C12's placed database at 7 threads: same tree as C12, 658 hold endpoints and 1770 hold buffers (C12 5357 and 7124); database byte-identical to C13's"
 recovery,hold-need,final,,,,,,,,"C12's final database on its extraction (runs/scan_hold/hold_need.tcl): 6045 of 8900 hold buffers in strings that sign-off does not need at 0 ps, 1149 with 10 ps kept; tree stage 4704 and 909 of 7124"
 recovery,vt1,vt,20.1,0,10.1,,,,,"Vt recovery stage by hand on C12's eco3 database at 4 threads: 55959 of 58687 candidate LVT cells to RVT, setup 51.75 to 20.05 ps, hold 9.91 to 10.08 ps, no slew or capacitance violation; standard-cell leakage by Liberty value 104.7 to 22.8 uW; netsim-scan passed"
+recovery,C13,signoff,20.2,0,10.4,0,0,11393,68675,"clean clone of 1da158a (chains along the tree, Vt recovery stage; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 228 min): SIGNOFF PASS 28 passed; place and cts databases byte-identical to C12's and cts1's; hold buffers 1770/111/154/40/39 (2114), SI pins fed 426; 55908 cells to RVT; setup +20.2/+142.5/+201.1 ps and hold +20.1/+18.0/+10.4 ps; power 65.4 mW (16.9 without the SRAMs' stated part), leakage 1.179 mW (18.7 uW standard cells); check-clocks skew 58.5/47.6/43.8 ps, SRAM leads within window, fails insertion 396.9 ps and slew 66.7 ps; release 1.2"
