@@ -8,24 +8,33 @@ layers, 24 lanes) for 1 to 500 iterations. Core decisions and a status word leav
 AXI4-Stream port. The block is hardened flat on ASAP7 at 1.0 GHz with nine fakeram7 macros in an
 L-shaped outline.
 
-![routed ldpc_dec](runs/C12_layout.png)
+![routed ldpc_dec](runs/C13_layout.png)
 
-The picture is the routed design of run `C12` before fill, with its cells drawn by kind: the five
+The picture is the routed design of run `C13` before fill, with its cells drawn by kind: the five
 message macros in the west arm, the 24 lane bands east of them, the front end above the macros,
 and the posterior and degree-one macros in the south arm. The north-east quarter is the notch
-for the neighbouring engine, and `clk` enters at the notch's corner. runs/C12_density.png shows
+for the neighbouring engine, and `clk` enters at the notch's corner. runs/C13_density.png shows
 the cell density.
 
-**`ldpc_dec` is signed off on the clean build `C12`, and release 1.1 is made from it.** C12 is a
-fresh clone of eeb6e53 with an empty build folder, run once as `make signoff THREADS=7
-SIGNOFF_FLAGS=--record` (220 minutes), and it gave "SIGNOFF PASS ldpc_dec: 28 passed", with runs/signoff.csv
-written from its figures (runs/clock_tree_equal.rst, Clean build C12; runs/release.rst).
-Its stage databases are byte-identical to those of C10 up to the second eco round and to those
-of E5 after it. `make signoff` still exits with an error after the sign-off run, since the
-project's own clock-tree check holds the tree to the plan's budget, which it misses on three
-figures (below and signoff/pending). Release 1.1 is commit b0c2dc4, which adds its release
-record (runs/release.rst, with the verdict of `signoff run --release`: "SIGNOFF PASS ldpc_dec: 29
-passed", record 20 of 20); its design and flow files are eeb6e53's.
+**`ldpc_dec` is signed off on the clean build `C13`, and release 1.2 is made from it.** C13 is a
+fresh clone of 1da158a with an empty build folder, run once as `make signoff THREADS=7
+SIGNOFF_FLAGS=--record` (228 minutes), and it gave "SIGNOFF PASS ldpc_dec: 28 passed", with
+runs/signoff.csv written from its figures (runs/recovery.rst, Clean build C13; runs/release.rst).
+Its placement database is byte-identical to C12's, and its tree stage builds C12's tree before
+the new chain order.
+`make signoff` still exits with an error after the sign-off run, since the project's own
+clock-tree check holds the tree to the plan's budget, which it misses on two figures (below and
+signoff/pending). Release 1.2 is the commit that adds its release record (runs/release.rst);
+release 1.1 (b0c2dc4, from C12 of eeb6e53) stays buildable from its commit.
+
+C13 carries two changes against C12 (runs/recovery.rst). The scan chains are restitched along
+the clock tree, cluster by cluster, so that a shift hop stays under one gate clone or leaf
+buffer where it can and otherwise parts from the shared clock path as low in the tree as the
+chain allows; the tree stage then repairs 658 hold endpoints instead of 5,357. A Vt recovery
+stage after the closing eco round swaps LVT cells with setup slack to spare to their RVT twins
+in place, which the kit draws with the same outline and pins, down to a floor of 20 ps of setup
+at SS; nothing is routed after it. The leakage target of the recovery (0.63 mW) cannot be met:
+the nine SRAMs alone state 1.16 mW.
 
 The clock tree is built to equal delay from a table of stage delays (doc/plan.rst, Clock tree;
 runs/clock_stage_table.txt): gates of 12 registers, three H-tree levels over clusters so that
@@ -34,62 +43,70 @@ estimates, and the clk pin moved to the notch corner beside the root (061284f). 
 eco rounds balance the tree again on the extracted wires, keep the SRAM tap drivers, step up
 cells over 50 ps of slew and size each SRAM's tap string for its lead at SS and FF (93be66f,
 5bf2353), and a closing round (eco3, 215b1b4) repairs setup by sizing only and hold, leaving
-the tree alone. Against `C4` (2080c5c), the signed-off clean build of the earlier tree:
+the tree alone. Against `C12` (eeb6e53), the clean build of release 1.1:
 
-| clk tree and closure | C4 (2080c5c) | C12 (eeb6e53) |
+| hold buffers, leakage and closure | C12 (eeb6e53) | C13 (1da158a) |
 |---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS |
-| skew at SS / TT / FF, ps | 116.9 / 89.9 / 77.3 | 50.3 / 46.5 / 45.4 |
-| latest register at SS, ps (mean) | 459.6 (410.3) | 388.3 (371.1) |
-| SRAM leads at SS; at FF, ps | 29.6 to 74.0; 8.6 to 45.3 | 54.1 to 74.6; 13.1 to 36.1 |
-| worst tree slew at SS, ps | 120.3 (clk_reg) | 61.1 (clk), 57.4 (clk_reg) |
-| setup at SS, hold at FF, ps | +50.2, +10.0 | +51.7, +9.9 |
-| clk port band at SS, ps | 43.5 | 16.2 |
-| hold buffers (tree, global routes, eco rounds) | 7,590, 1,076, 338 + 9 | 7,124, 780, 505 + 333 + 158 |
-| hold buffers in all | 9,013 | 8,900 |
-| placed cells, cell area um2 | 74,715, 11,753.7 | 75,452, 11,884.9 |
-| power, and without the SRAMs' stated part, mW (estimates) | 66.6, 18.1 | 66.1, 17.6 |
+| hold buffers (tree, global routes, eco rounds) | 7,124, 780, 505 + 333 + 158 | 1,770, 111, 154 + 40 + 39 |
+| hold buffers in all | 8,900 | 2,114 |
+| scan SI pins, functional pins fed by hold buffers | 6,167, 1,030 | 426, 1,048 |
+| placed cells, cell area um2 | 75,452, 11,884.9 | 68,675, 11,393.1 |
+| LVT, RVT, SLVT cells | 59,427, 15,882, 143 | 3,524, 65,017, 134 |
+| power, and without the SRAMs' stated part, mW (estimates) | 66.1, 17.6 | 65.4, 16.9 |
+| clock tree power, leakage at TT, mW | 7.5, 1.255 | 7.5, 1.179 |
+| leakage of the standard cells, uW | 95.3 | 18.7 |
+| setup at SS, TT, FF, ps | +51.7, +155.7, +204.9 | +20.2, +142.5, +201.1 |
+| hold at SS, TT, FF, ps | +22.8, +15.2, +9.9 | +20.1, +18.0, +10.4 |
+| clk port band at SS, ps | 16.2 | 18.0 |
+| skew at SS / TT / FF, ps | 50.3 / 46.5 / 45.4 | 58.5 / 47.6 / 43.8 |
+| latest register at SS, ps | 388.3 | 396.9 |
+| SRAM leads at FF, ps | 13.1 to 36.1 | 22.0 to 37.1 |
+| worst tree pin slew, ps | 61.1 at SS | 66.7 at SS |
 
-Figures from each build's sign-off report and `make check-clocks` on its final design
-(runs/closure_C3.rst, runs/clock_tree_equal.rst). The clean builds C9 (696edb6) and C10
-(5bf2353) of the same tree without the closing round met the skew limit too, and failed sign-off
-on setup at SS (-58.8 and -56.1 ps) on the enables of the lanes' `g_post[3]` gates, where the
-second eco round's new buffers read +50 ps on the repair's estimates and less once routed
-(runs/clock_tree_equal.rst, Clean builds C9 and C10).
+Figures from each build's sign-off report, `make check-clocks` and
+runs/clock_tree_equal/hold_ends.tcl on its final design (runs/clock_tree_equal.rst,
+runs/recovery.rst). Setup at SS falls to the Vt stage's floor. The SRAM leads are in their
+window at every corner, but the insertion and the slew at one gate clone's clock pin are
+worse than C12's; the Vt stage moved them by at most 0.3 ps, and the change comes from the eco
+rounds' clock balance on the new design. Earlier trees are compared in
+runs/clock_tree_equal.rst (C4 against C12).
 
-Release 1.1 is C12's: the figures below, the layout picture, runs/C12_worst_paths.txt, the
+Release 1.2 is C13's: the figures below, the layout picture, runs/C13_worst_paths.txt, the
 hand-off views written and checked by `make handoff` on its final database, the integration
 tables in doc/integration_tables.rst, and the verdict of `signoff run --release`
-(runs/release.rst). Release 1.0 (commit a14d010, from the clean build `R1` of 49678bf) was not
+(runs/release.rst). Release 1.1 was C12's, with the same records. Release 1.0 (commit a14d010, from the clean build `R1` of 49678bf) was not
 signed off: setup at SS missed by 21.4 ps and the port band at SS by 9.2 ps. The RTL was frozen
 at 381f50e and changed once since, at 520d5a0, for two reasons quoted from sign-off reports
 (runs/rtl_freeze.rst, doc/decoder.rst).
 
 ## Targets and results
 
-Figures are from run `C12` at eeb6e53 unless the row says otherwise. Figures that involve the
+Figures are from run `C13` at 1da158a unless the row says otherwise. Figures that involve the
 fakeram macros rest on their typical-only timing views and are estimates.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | +51.7 ps at SS (`u_fe_oct.g_mul[2].operand_c[4]` into `u_fe_oct.g_mul[2].u_mul.sum_q[13]`), +155.7 ps at TT, +204.9 ps at FF; shift +167.1 ps at SS | sign-off slack, runs/C12_worst_paths.txt |
-| hold | >= 0 at every corner | +22.8 ps at SS, +15.2 ps at TT, +9.9 ps at FF | sign-off slack |
+| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | +20.2 ps at SS (`u_dec.g_lane[7].u_lane.q_reg[1]` into `u_dec.u_post_mem.write_word[58]`), the Vt recovery stage's floor, +142.5 ps at TT, +201.1 ps at FF; shift +118.0 ps at SS | sign-off slack, runs/C13_worst_paths.txt |
+| hold | >= 0 at every corner | +20.1 ps at SS, +18.0 ps at TT, +10.4 ps at FF | sign-off slack |
 | register clock | 5.0 ns, asynchronous | met; every crossing has its scheme (crossings, 8 of 8 items) | sign-off crossings |
 | cycles per core circulant per iteration | <= 2.4 | 2.13 (iteration_cycles 3,277 / 1,536) | bench workload run, sign-off goals |
 | 200-iteration frame | <= 800,000 cycles | 680,339 (41,324 + 195 x 3,277) | bench workload run (5 iterations), sign-off goals |
 | first posterior return per layer | <= 13 cycles | assertion holds in every bench run; 5 in the cycle model | model/cycle_model.py, rtl/dec_ctrl.sv |
 | lanes | 24 to 32, nearest 48,000 cells | 24 (63,535 synthesized standard cells) | runs/lanes.rst, doc/decoder.rst |
 | outline | die at most 98,300 um2 | 98,285 um2 (356.184 x 275.940 um), held at the frozen netlist's L | sign-off goals |
-| utilization of the L | 52% at the floorplan | 52.1% at the floorplan (an L core of 69,674 um2 against 69,831 um2 for 52%), 54.1% on the final design | floorplan report, scripts/check_floorplan.tcl |
-| SLVT share of cells | <= 28% | 0.2% (143 of 75,452 cells) | scripts/check_slvt.tcl |
+| utilization of the L | 52% at the floorplan | 52.1% at the floorplan (an L core of 69,674 um2 against 69,831 um2 for 52%), 53.4% on the final design | floorplan report, scripts/check_floorplan.tcl |
+| SLVT share of cells | <= 28% | 0.2% (134 of 68,675 cells) | scripts/check_slvt.tcl |
 | lane and shifter registers in their bands | all, after routing | all 10,152 | scripts/check_slices.tcl |
 | signal layers | M1 to M7 | M2 to M7 used, nothing above | sign-off routing |
 | DRC, routing markers | 0 | 0 DRC violations, 0 router markers | sign-off drc, routing |
-| static IR drop per rail | <= 3% | 2.30% (16.1 mV) on VDD and 1.43% on VSS at 66.1 mW; an estimate, since 48.5 mW of it is the SRAMs' stated power | sign-off ir, power |
-| slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 0.28 ns against 0.32, 16.1 fF against 23.04) | sign-off electrical |
+| static IR drop per rail | <= 3% | 2.29% (16.0 mV) on VDD and 1.42% on VSS at 65.4 mW; an estimate, since 48.5 mW of it is the SRAMs' stated power | sign-off ir, power |
+| slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 0.3199 ns against 0.32 at a clock gate's enable at SS, 16.05 fF against 23.04) | sign-off electrical |
 | coverage | >= 90% of lines and branches | 100% and 100% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
-| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at every tree pin and corner, SRAM lead 20 to 80 ps; sign-off's port band 50 ps | port band 16.2 ps at SS (0 of 402 port registers over), 12.9 ps at TT, 15.5 ps at FF; clock-pin slew 34.2 ps at TT. The plan's budget (own check) is met on skew, 50.3 / 46.5 / 45.4 ps at SS / TT / FF (C4: 116.9 / 89.9 / 77.3), and missed on three figures: insertion 388.3 ps at the latest register at SS (C4: 459.6), the leads of two SRAMs at FF, 13.1 and 18.6 ps (SS 54.1 to 74.6, TT 27.6 to 49.1), and 61.1 ps of slew at one gate clone's clock pin at SS (clk_reg 57.4 ps at SS; C4: 120.3) | sign-off clocks, make check-clocks, signoff/pending, runs/clock_tree_equal.rst, runs/clock_tree_probe.rst |
+| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at every tree pin and corner, SRAM lead 20 to 80 ps; sign-off's port band 50 ps | port band 18.0 ps at SS (0 of 402 port registers over), 13.1 ps at TT, 13.7 ps at FF; clock-pin slew 34.2 ps at TT. The plan's budget (own check) is met on skew, 58.5 / 47.6 / 43.8 ps at SS / TT / FF (C12: 50.3 / 46.5 / 45.4), and on the SRAM leads, 57.1 to 73.0 ps at SS and 22.0 to 37.1 ps at FF (C12: 13.1 ps at FF), and missed on two figures: insertion 396.9 ps at the latest register at SS (C12: 388.3) and 66.7 ps of slew at one gate clone's clock pin at SS, 61.5 at TT and 62.3 at FF (C12: 61.1 at SS; clk_reg 50.4 ps at SS) | sign-off clocks, make check-clocks, signoff/pending, runs/recovery.rst, runs/clock_tree_equal.rst |
+| hold buffers | at most 3,500, at most 600 ending on SI pins (the recovery's targets) | 2,114, feeding 426 SI pins and 1,048 other pins (C12: 8,900, feeding 6,167 and 1,030) | runs/clock_tree_equal/hold_ends.tcl, runs/recovery.rst |
+| leakage at TT | at most 0.63 mW (the recovery's target) | 1.179 mW, missed: 1,160.1 uW is the nine SRAMs' stated leakage (an estimate), 18.7 uW the standard cells' (C12: 1.255 mW and 95.3 uW) | sign-off power, signoff/pending, runs/recovery.rst |
 | scan | every chain shifts | 16 chains (15 of 997 flops, one of 87) shift in gate-level simulation | make netsim-scan |
 
 ## Status
@@ -108,24 +125,31 @@ Closed:
   repair on the extraction and route in a session of their own, rerouting the nets whose wires
   end beside every access point of a pin (runs/eco_route.rst); route and eco stop on any
   routing violation. C4 was built with two eco rounds; the flow now runs two that balance the
-  clock and a closing one (eco3) that only sizes and repairs hold, and C12 was built so;
+  clock and a closing one (eco3) that only sizes and repairs hold, and C12 was built so; the
+  chains are ordered along the clock tree, and a Vt recovery stage (vt) follows the closing
+  round, and C13 was built so (runs/recovery.rst);
 - repeatable builds at a fixed thread count, as far as shown: two clean builds of 69f0b11 at
   `THREADS=7` (`C1`, `C2`) gave byte-identical databases at every stage, but a third (`C3`)
   mirrored one cell more in placement; 2080c5c takes that call out, and two clean builds of it
   (`C4`, `C5`) gave identical placement and tree databases (runs/closure_C3.rst); C12 of eeb6e53
   and C10 of 5bf2353, whose flows differ by the closing round and a procedure written anew in
-  the same form, gave byte-identical databases up to the second eco round;
-- sign-off of the clean build `C12` of the new tree, one `make signoff` in a fresh clone:
-  SIGNOFF PASS, 28 passed (runs/clock_tree_equal.rst, Clean build C12), and runs/signoff.csv
-  written from it; before it, `C4` of the earlier tree passed the same way
+  the same form, gave byte-identical databases up to the second eco round; C13 of 1da158a gave
+  C12's placement database byte for byte;
+- sign-off of the clean build `C13`, one `make signoff` in a fresh clone: SIGNOFF PASS, 28
+  passed (runs/recovery.rst, Clean build C13), and runs/signoff.csv written from it; before it,
+  `C12` of the same tree without the recovery (runs/clock_tree_equal.rst), `C4` of the earlier tree passed the same way
   (runs/closure_C3.rst), as did C3 (6350556), and C1 after its record was written
   (runs/closure_C1.rst);
-- the project's own checks on C12's final design (`make signoff-own`): slices, SLVT,
+- the project's own checks on C13's final design (`make signoff-own`): slices, SLVT,
   utilization, chains traced and shifted in gate-level simulation and a four-state reset pass;
   check-clocks fails (below);
-- release 1.1 from C12 (runs/release.rst): the hand-off views and their check (`make handoff`,
+- release 1.2 from C13 (runs/release.rst): the hand-off views and their check (`make handoff`,
   doc/handoff.rst), the integration notes (doc/integration.rst) with their tables generated from
-  `C12`, and the verdict of `signoff run --release`;
+  `C13`, and the verdict of `signoff run --release`; release 1.1 from C12 the same way;
+- the hold buffers: 2,114 in C13 against C12's 8,900, with 426 SI pins fed against 6,167, from
+  the chain order along the tree; the tree stage's 10 ps hold margin set against the correlation
+  of its estimates with sign-off for the SI and the functional endpoints (6.9 and 9.0 ps needed
+  for 99% of those estimated under 30 ps; runs/recovery.rst);
 - the clock tree built to equal delay (doc/plan.rst, runs/clock_tree_equal.rst), with the stage
   table it comes from (`make clock-stage-table`), a probe that judges a variant on one placement,
   and `make check-clocks` reading the slew at every tree pin at every corner and mode and
@@ -136,28 +160,27 @@ Closed:
   two flow runs), in 886 s at fb86315, in 866 s at ca2a5a8, in 974 s at 6e1bfc8 (the new
   tree; beside two flow runs), in 893 s at efac958, in 870 s at 93be66f (the eco balance), in 1,144 s at 215b1b4 (the
   closing eco round; beside two flow runs) and in 1,055 s at 609aa59 (C12's records, one commit
-  before release 1.1, which changes records only; beside the release's sign-off run), each in a
-  fresh clone with an empty HOME.
+  before release 1.1, which changes records only; beside the release's sign-off run) and in
+  985 s at 1da158a (the flow of C13; beside C13), each in a fresh clone with an empty HOME;
+  with FLOW_HOME unset, `.ci/run` and every flow stage stop at once and say so.
 
 Open (each with its figure in `signoff/pending` where it has one):
 - the clock tree's own budget from the plan, which `make check-clocks` holds: skew is met at
-  every corner in C9, C10 and C12, but the insertion at SS is 388.3 ps in C12 (384.8 ps in C9)
-  against 350, set by the nine cells that every register shares; the two SRAMs fed from
-  `clkbuf_clk_H1_22_4_r1` lead by 13.1 and 18.6 ps at FF, since their strings' wire delay does
-  not shrink with the corner and sizing cannot make them earlier; and one gate clone's clock pin
-  reads 61.1 ps of slew at SS, under a cluster buffer that the second eco round grew and moved.
-  `make signoff` therefore exits with an error after SIGNOFF PASS. A tap string that starts
-  beside its driver and aims early (62a78c1, taken out again) was judged only on the probe, and
-  a slew step-up that keeps the cell in place was not tried;
-- the hold buffers fell by 113 only (C12: 8,900 against C4's 9,013), not by the thousands that
-  the skew was to give back: the tree stage adds 7,124 (C4: 7,590) and the global routes 780
-  (1,076), while the eco rounds add 505, 333 and 158 (C4: 338 and 9), the first two with their
-  clock balance and SRAM tap trim. On the final databases the functional pins (D, logic and
-  SRAM inputs) that hold chains feed fell from 2,331 to 1,030, and the scan SI pins rose from
-  5,137 to 6,167
-  (runs/clock_tree_equal/hold_ends.tcl; runs/clock_tree_equal.rst, Clean build C12): the skew
-  gave the functional fixes back, and the shift paths, set by the chain order's 20 ps buckets
-  and the 18 ps of hold uncertainty and margin, took them up; why they grew was not traced;
+  every corner in C9, C10, C12 and C13, and the SRAM leads are in their window in C13 (22.0 to
+  37.1 ps at FF), but the insertion at SS is 396.9 ps in C13 (388.3 ps in C12, 384.8 ps in C9)
+  against 350, set by the nine cells that every register shares, and one gate clone's clock pin
+  reads 66.7 ps of slew at SS (61.1 ps in C12), under a cluster buffer that the second eco
+  round grows and moves. C13's figures are worse than C12's on both, from the eco rounds'
+  clock balance on the new design; that was not traced further. `make signoff` therefore exits
+  with an error after SIGNOFF PASS. A slew step-up that keeps the cell in place was not tried;
+- the leakage target of the recovery, 0.63 mW at TT: C13 reads 1.179 mW, of which the SRAMs'
+  stated leakage is 1,160.1 uW, so no standard-cell change can meet it (signoff/pending);
+- the hold margins of the routed stages: the eco rounds repair with 10 ps on an extraction that
+  matches sign-off, and 1,775 of C13's 2,114 hold buffers are in strings that sign-off no longer
+  needs once the Vt stage has slowed the data paths (runs/scan_hold/hold_need_C13.txt); a smaller
+  eco margin, removal of those buffers, and the kit's hold cells were not tried;
+- the Vt stage lets a pin come to 0.1 ps of its Liberty slew limit (0.3199 ns against 0.32 at a
+  clock gate's enable at SS), since it checks only that no violation is added;
 - the front end's gain-over-norm scaling leaves an error floor at 1.0 dB (doc/design_review.rst,
   R6).
 
@@ -173,12 +196,12 @@ No kit file is copied into the repository.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: model tests, case check, cycle model, sign-off lock, design, bench, coverage and mutants, then the flow to placement with its checks and `signoff run --early` |
-| `make signoff THREADS=7` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails. runs/signoff.csv holds the figures of the clean build C12 at 7 threads, written by `SIGNOFF_FLAGS=--record`; the release's `signoff run --release` compared C12 with them |
+| `make signoff THREADS=7` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails. runs/signoff.csv holds the figures of the clean build C13 at 7 threads, written by `SIGNOFF_FLAGS=--record`; the release's `signoff run --release` compared C13 with them |
 | `make clock-stage-table` | the clock tree's stage table at SS on the fitted RC (runs/clock_stage_table.txt), from which the tree's settings are chosen |
 | `make check-clocks` | the plan's clock-tree budget on the final design (or `CHECK_DB=`), at every corner and mode; `check-clocks-slew-fault` and `check-clocks-insertion-fault` show it failing on a tightened limit |
 | `make bench` | the top-level testbench on RTL with Verilator |
 | `make model-test cases cycles` | model unit tests, the case generator against the committed cases, the cycle model |
-| `make synth floorplan place cts route eco eco2 eco3 final` | the flow, each stage redone only when its inputs' content changes; eco balances the clock tree again on the extracted routed design, repairs slew, setup and hold, and routes the changed nets in a session of its own; eco2 does the same once more on eco's routed result, and eco3 repairs setup by sizing only and hold, leaving the clock tree alone; route and the eco rounds stop on any routing violation (`make check-route-fault`) |
+| `make synth floorplan place cts route eco eco2 eco3 vt final` | the flow, each stage redone only when its inputs' content changes; cts builds the tree and orders the chains along it; eco balances the clock tree again on the extracted routed design, repairs slew, setup and hold, and routes the changed nets in a session of its own; eco2 does the same once more on eco's routed result, and eco3 repairs setup by sizing only and hold, leaving the clock tree alone; vt swaps LVT cells with setup slack to spare to RVT in place; route and the eco rounds stop on any routing violation (`make check-route-fault`) |
 | `make signoff-own` | slices, SLVT, utilization, chains, scan shift, four-state reset and clock tree on the final design |
 | `make handoff` | GDS, DEF, LEF, SS, TT and FF Liberty and SPEF, the full and the simulation netlist, SDC for func and shift, and the slice check, in build/handoff (doc/handoff.rst) |
 | `make integration-tables` | the layout figures of doc/integration.rst from a final database and its sign-off report |
