@@ -130,7 +130,9 @@ On the final database of route-4 it passed with 9,816 lane registers in 24 bands
 release 1.0 were written from the final database of ``R1`` (the clean build of 49678bf); see
 runs/release.rst for their check. The views of release 1.1 were written from the final
 database of ``C12``, the clean build of eeb6e53 that sign-off passed (runs/release.rst), and
-``make handoff-check`` passed on its 13 views. C4's views had passed the same check before.
+``make handoff-check`` passed on its 13 views. The views of release 1.2 were written from the
+final database of ``C13``, the clean build of 1da158a, and ``make handoff`` passed its check on
+the 13 views (runs/release.rst). C4's views had passed the same check before.
 
 GDS merge
 ---------

@@ -199,10 +199,14 @@ Estimates and open items
   and static drop above are estimates.
 - Review finding R6 (:doc:`design_review`) is open: the front end's scaling of the LLRs by gain
   over norm is to be settled with the far end's coefficient convention before tape-out.
-- The tables come from run ``C12``, the clean build of eeb6e53, on which one ``make signoff``
-  gave SIGNOFF PASS, and which release 1.1 rests on (runs/release.rst). Its clock tree is built
+- The tables come from run ``C13``, the clean build of 1da158a, on which one ``make signoff``
+  gave SIGNOFF PASS, and which release 1.2 rests on (runs/release.rst). Against release 1.1
+  (``C12``) the pins and the tree are unchanged, the mean insertion delay of ``clk`` at SS reads
+  343.5 ps against 343.9 ps, and most logic is RVT, so the outputs' delays in the timing models
+  are later (the first rise entry of ``m_dec_tvalid`` at SS reads 760.5 ps against 693.8 ps).
+  Against earlier releases: the clock tree is built
   to equal delay (doc/plan.rst, Clock tree), and two changes from release 1.0 (``R1``) and from
   ``C4`` matter to the chip: ``clk`` has moved from the south edge to the notch's west edge, at
   (182.262, 143.292) um on M4, beside the tree's root; and the mean insertion delay of ``clk``
-  at SS is 343.9 ps in mode func, against 379.7 ps in ``C4``. A chip balanced to earlier tables
+  at SS is 343.5 ps in mode func, against 379.7 ps in ``C4``. A chip balanced to earlier tables
   must be balanced again to these, and route ``clk`` to its new pin.

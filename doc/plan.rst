@@ -591,6 +591,11 @@ The clean build C12 (eeb6e53), with a closing eco round that leaves the tree alo
 sign-off and is release 1.1. It reads the same tree as C10: skew 50.3 / 46.5 / 45.4 ps at SS /
 TT / FF, the latest register at 388.3 ps at SS, SRAM leads of 13.1 and 18.6 ps at FF and 61.1 ps
 of slew at one gate clone's clock pin at SS (runs/clock_tree_equal.rst, Clean build C12).
+The clean build C13 (1da158a), which orders the chains along the tree and adds the Vt recovery
+stage, passed sign-off and is release 1.2. Its tree stage builds C12's tree, and the eco rounds'
+balance then gives skew 58.5 / 47.6 / 43.8 ps, the latest register at 396.9 ps at SS, SRAM leads
+of 22.0 to 37.1 ps at FF, inside the window, and 66.7 ps of slew at the same gate clone's clock
+pin at SS (runs/recovery.rst, Clean build C13).
 
 Steps
 ~~~~~

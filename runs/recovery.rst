@@ -264,7 +264,9 @@ Vt stage kept. The worst slew against the Liberty limit is at a clock gate's ena
 ``u_dec.g_lane[0].u_lane.g_msg[7].u_gate.u_icg/ENA``, 0.3199 ns against 0.32 at SS. The Vt
 stage checks slew violations only, and it let that pin come within 0.1 ps of its limit.
 
-The project's scripts all pass except check-clocks. Its figures on C13's final database
+The project's scripts all pass except check-clocks: ``make netsim-scan`` shifted the 16 chains of
+the new order in gate-level simulation ("SCAN PASS 16 chains"), and check-scan traced them at
+their old lengths (15 of 997 flops and one of 87). Its figures on C13's final database
 against C12's:
 
 ============================================  ======================  ======================
