@@ -1,8 +1,120 @@
 Releases
 ========
 
-A release is named by its commit. Release 1.1 is b0c2dc4, the commit that added the record
-below; release 1.0 is a14d010.
+A release is named by its commit. Release 1.2 is the commit that adds the section below,
+release 1.1 is b0c2dc4 and release 1.0 is a14d010.
+
+Release 1.2: the clean build C13
+--------------------------------
+
+Release 1.2 rests on C13, a fresh clone of 1da158a run once as ``make signoff THREADS=7
+SIGNOFF_FLAGS=--record`` with an empty build folder and the locked files beside the clone, beside
+measurements on other builds that used at most 4 more threads (runs/recovery.rst, Clean build
+C13). Against release 1.1 it orders the scan chains along the clock tree and adds the Vt recovery
+stage; the RTL, the testbench and the test cases are unchanged. The commits after 1da158a change
+records, the README and signoff/pending only: ``git diff --stat 1da158a`` lists nothing under rtl/,
+constraints/, flow/, mk/, scripts/, tb/, tests/, formal/, model/ or models/, nor the Makefile,
+design.json or .ci/. C13 is signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS ldpc_dec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The build
+~~~~~~~~~
+
+==============================  ============  ===============================================
+stage                           time          result
+==============================  ============  ===============================================
+synthesis, floorplan, place     12 min        byte-identical to C12's
+clock tree                      17 min        C12's tree, chains along it, 1,770 hold buffers
+route, global and detailed      40 min        111 hold buffers, 0 violations
+eco (balance, repair, route)    41 min        154 hold buffers, routed clean in its first run
+eco2                            33 min        40 hold buffers, routed clean in its first run
+eco3 (the closing round)        21 min        26 cells sized, 39 hold buffers, routed clean
+vt                              8 min         55,908 cells to RVT, setup +20.20 ps on the flow's extraction
+final and GDS                   3 min         68,675 placed cells
+own scripts and sign-off        53 min        see below
+==============================  ============  ===============================================
+
+The whole run took 228 minutes (05:09 to 08:57).
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+======================================  ==========  ==========  ==========
+func                                    SS          TT          FF
+======================================  ==========  ==========  ==========
+setup slack (ps)                        +20.2       +142.5      +201.1
+hold slack (ps)                         +20.1       +18.0       +10.4
+clk port band (ps, limit 50)            18.0        13.1        13.7
+clk_reg port band (ps, limit 250)       7.9         5.0         4.3
+======================================  ==========  ==========  ==========
+
+Shift reads +118.0 ps of setup and +20.1 ps of hold at SS. The worst setup path at SS runs from
+``u_dec.g_lane[7].u_lane.q_reg[1]`` into ``u_dec.u_post_mem.write_word[58]``, at the Vt stage's
+floor (runs/C13_worst_paths.txt). Other figures: clock-pin slew 34.2 ps at TT (limit 60), no pin
+over a slew or capacitance limit (worst 0.3199 ns against 0.32 at
+``u_dec.g_lane[0].u_lane.g_msg[7].u_gate.u_icg/ENA`` at SS, 16.05 fF against 23.04), IR drop 2.29%
+(16.0 mV) on VDD and 1.42% on VSS, power 65.4 mW of which 48.5 mW is the SRAMs' stated power and
+leakage 1.179 mW of which 1,160.1 uW is the SRAMs' stated leakage, so all are estimates, 0 DRC
+violations, 0 router markers, 668,387 um of wire on M2 to M7, cell area 11,393.1 um2.
+
+The project's scripts
+~~~~~~~~~~~~~~~~~~~~~
+
+================  ==========================================================  ===============
+script            figure                                                      result
+================  ==========================================================  ===============
+check-slices      10,152 lane registers in their 24 bands                     pass
+check-slvt        134 of 68,675 cells SLVT (0.2%)                             pass
+check-floorplan   53.4% of the L core (74,000 cells), 418 pins, 9 macros      pass
+check-scan        16 chains, 15 of 997 flops and one of 87                    pass
+check-clocks      insertion 396.9 ps and slew 66.7 ps at SS; skew 58.5 /      fail
+                  47.6 / 43.8 ps, SRAM leads 22.0 to 73.0 ps
+netsim-scan       ``SCAN PASS 16 chains`` (163 s of simulation)               pass
+netsim-reset      ``RESET PASS 1958 checks`` from an all-X start              pass
+================  ==========================================================  ===============
+
+check-clocks holds the tree to the plan's budget, which C13 meets on skew and the SRAM leads and
+misses on insertion and one pin's slew, both worse than in C12; signoff/pending gives them with
+their causes, and ``make signoff`` exits with an error after SIGNOFF PASS for that reason alone.
+
+Hand-off
+~~~~~~~~
+
+``make handoff HANDOFF_THREADS=2 -j 3`` on C13's final database wrote the 13 views of
+doc/handoff.rst, and its check passed (``check_views: 13 views in build/handoff passed``). The
+first entry of the rise delay table of ``m_dec_tvalid`` reads 760.5, 541.9 and 416.5 ps in the SS,
+TT and FF models (the same entry of C12's SS model read 693.8 ps in release 1.1's record); the
+logic behind the outputs is now RVT where its slack allowed. ``make integration-tables
+INTEGRATION_RUN=C13 INTEGRATION_SIGNOFF_RUN=C13`` wrote doc/integration_tables.rst from C13's
+final database and its sign-off report.
+
+Release verdict
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/ldpc_dec.toml --release -j 8`` ran on C13's clone after the build, with its
+own ``--out``, 1da158a's pending list (the one check_clocks row with C12's figures; the release
+commit gives it C13's and adds the leakage_tt row) and runs/signoff.csv as C13's run wrote it (43
+minutes, beside ``make integration-tables``). The release bars count an open item as a failure;
+none was open. The record check compared C13's figures with the file and passed 20 of 20 items.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 1419 s
+   PASS  clocks       16 of 16 items passed, 1972 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ldpc_dec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The pending rows check_clocks and leakage_tt name a project script and a target of the
+recovery, and no sign-off check, so they hold nothing open in sign-off. Release 1.2 goes out with
+the plan's clock budget missed on insertion and one pin's slew, both worse than in release 1.1,
+and with the leakage target missed, as signoff/pending and the README say. It meets the hold
+buffer targets of the recovery (runs/recovery.rst).
+
+
 
 Release 1.1: the clean build C12
 --------------------------------
