@@ -1,8 +1,8 @@
 Releases
 ========
 
-A release is named by its commit. Release 1.2 is the commit that adds the section below,
-release 1.1 is b0c2dc4 and release 1.0 is a14d010.
+A release is named by its commit. Release 1.2 is ef606cb, the commit that added the section
+below, release 1.1 is b0c2dc4 and release 1.0 is a14d010.
 
 Release 1.2: the clean build C13
 --------------------------------

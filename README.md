@@ -24,7 +24,8 @@ Its placement database is byte-identical to C12's, and its tree stage builds C12
 the new chain order.
 `make signoff` still exits with an error after the sign-off run, since the project's own
 clock-tree check holds the tree to the plan's budget, which it misses on two figures (below and
-signoff/pending). Release 1.2 is the commit that adds its release record (runs/release.rst);
+signoff/pending). Release 1.2 is commit ef606cb, which adds its release record (runs/release.rst,
+with the verdict of `signoff run --release`: "SIGNOFF PASS ldpc_dec: 29 passed", record 20 of 20);
 release 1.1 (b0c2dc4, from C12 of eeb6e53) stays buildable from its commit.
 
 C13 carries two changes against C12 (runs/recovery.rst). The scan chains are restitched along
