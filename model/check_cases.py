@@ -31,12 +31,13 @@ def main():
     cases, lanes = arguments.cases, arguments.lanes
     gains = {"": words(os.path.join(cases, "gain.hex"))[0], ".g2": words(os.path.join(cases, "gain2.hex"))[0]}
     checked, failed = 0, []
+    reached = {}
 
     # DECISIONS
     for path in sorted(glob.glob(os.path.join(cases, "*.dec.hex"))):
         match = re.match(r"(\w+)\.i(\d+)(\.g2)?\.dec\.hex", os.path.basename(path))
         name, iterations, gain = match.group(1), int(match.group(2)), match.group(3) or ""
-        table = "small" if name.startswith("s") else "code"
+        table = "small" if name.startswith(("s", "edge")) else "code"
         table_words = words(os.path.join(cases, f"{table}.table.hex"))
         count = words(os.path.join(cases, f"{table}.count.hex"))[0]
         syndrome_words = words(os.path.join(cases, f"{name}.syndrome.hex"))
@@ -49,6 +50,14 @@ def main():
             failed.append(f"{os.path.basename(path)}: input files of the wrong size")
             continue
         result = model.run_frame(table_words, count, samples, coeffs, syndrome, gains[gain], iterations, lanes)
+        if name.startswith("edge") and name not in reached:
+            # the edge frame must reach every boundary of the front end
+            reached[name] = gen_cases.edge_reach(samples, coeffs, gains[gain], lanes)
+            for label, number in reached[name].items():
+                print(f"{name} {label}: {number}")
+                if not number:
+                    failed.append(f"{name}: never reaches {label}")
+            checked += 1
         if result["beats"] != words(path):
             failed.append(f"{os.path.basename(path)}: decisions differ from the model")
         checked += 1
@@ -66,6 +75,9 @@ def main():
     for line in failed:
         print("FAIL " + line)
     print(f"{checked - len(failed)} passed, {len(failed)} failed")
+    if not reached:
+        print("FAIL no edge frame found")
+        return 1
     return 1 if failed or not checked else 0
 
 

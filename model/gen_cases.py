@@ -26,13 +26,32 @@ HIGH_DEGREE = 30
 LOW_DEGREE = 22
 
 # CHANNEL
+# The far end holds y = SCALE x with x of unit variance per component, and sends
+# c = K u y^-1, so that |c|^2 = K^2 / |y|^2 and c y = K u.
 SNR_DB = 1.0
 SCALE = 256
-GAIN = 0x1800
-GAIN2 = 0x0400
-WEAK_COEFF_SCALE = 1.0 / 16.0
+K = 1 << 18
+WEAK_Y_SCALE = 0.25
 ROUND_STEP = 1 << 23
 EDGE_SEED = 300
+
+
+def noise_variance(snr_db=SNR_DB, scale=SCALE):
+    """Noise variance of one quadrature in sample units squared."""
+    return scale * scale * 10.0 ** (-snr_db / 10.0)
+
+
+def noise_gain(snr_db=SNR_DB, scale=SCALE, k=K):
+    """NOISE_GAIN on the quarter-nat scale: LLR_k = 8 K p_k / (sqrt(8) sigma^2 M) = p_k G / (2^8 M)."""
+    return int(round(2.0 ** 11 * k / (math.sqrt(8.0) * noise_variance(snr_db, scale))))
+
+
+GAIN = noise_gain()
+GAIN2 = 0x0100
+GAIN_V1 = 0x1800
+# frame0 is drawn 2 dB below the operating point, so that its decisions still change after
+# the first iteration
+FRAME0_SNR_DB = -1.0
 
 
 def layer_degree_sequence(generator):
@@ -189,22 +208,37 @@ def syndrome_bits(layers, bits, lanes):
     return syndrome.reshape(-1)
 
 
-def make_frame(layers, lanes, generator, snr_db=SNR_DB, scale=SCALE, core_coeff_scale=1.0):
-    """Random frame bits, Bob's rotation coefficients and Alice's noisy quadratures."""
+def far_end_coefficients(u, y, k=K):
+    """c = K u y^-1, rounded half away from zero and saturated to 12 bits."""
+    conjugate = y * np.array([1, -1, -1, -1, -1, -1, -1, -1])
+    exact = k * octonion_float(u, conjugate) / np.sum(y * y, axis=1, keepdims=True)
+    rounded = np.sign(exact) * np.floor(np.abs(exact) + 0.5)
+    return np.clip(rounded, -2047, 2047).astype(np.int64)
+
+
+def make_frame(layers, lanes, generator, snr_db=SNR_DB, scale=SCALE, weak=False):
+    """Random frame bits, the far end's coefficients and the noisy quadratures.
+
+    One draw of bits, x and noise gives both coefficient conventions: "coeffs" carry the far
+    end's squared norm, "coeffs_v1" are the first version's unit rotations times 2047.
+    """
     vectors = 64 * lanes
     bits = generator.integers(0, 2, size=8 * vectors)
     x = generator.normal(size=(vectors, 8))
     noise = generator.normal(size=(vectors, 8)) * 10.0 ** (-snr_db / 20.0)
+    # weak core vectors: the far end's vector a quarter of its size, so core LLRs near 0
+    if weak:
+        x[: 8 * lanes] *= WEAK_Y_SCALE
 
     u = (1.0 - 2.0 * bits.reshape(vectors, 8)) / math.sqrt(8.0)
+    y = scale * x
+    coeffs = far_end_coefficients(u, y)
     conjugate = x * np.array([1, -1, -1, -1, -1, -1, -1, -1])
     rotation = octonion_float(u, conjugate) / np.linalg.norm(x, axis=1, keepdims=True)
-    # a smaller core coefficient gives core LLRs near 0
-    amplitude = np.full((vectors, 1), 2047.0)
-    amplitude[: 8 * lanes] *= core_coeff_scale
-    coeffs = np.clip(np.round(amplitude * rotation), -2047, 2047).astype(np.int64)
+    coeffs_v1 = np.clip(np.round(2047.0 * rotation), -2047, 2047).astype(np.int64)
     samples = np.clip(np.round(scale * (x + noise)), -2047, 2047).astype(np.int64)
-    return {"bits": bits, "syndrome": syndrome_bits(layers, bits, lanes), "samples": samples, "coeffs": coeffs}
+    return {"bits": bits, "syndrome": syndrome_bits(layers, bits, lanes), "samples": samples, "coeffs": coeffs,
+            "coeffs_v1": coeffs_v1, "y": y}
 
 
 # EDGE FRAME
@@ -217,54 +251,141 @@ def right_matrix(q):
     return matrix
 
 
-def step_products(divisor, spacing):
-    """Magnitudes of p_k, multiples of spacing, just below and at or above the step of
-    rnd(p_k D, 24) from 0 to 1."""
-    below = (ROUND_STEP - 1) // (divisor * spacing) * spacing
-    return below, below + spacing
+def negative_targets(q, magnitudes):
+    """Coefficients with p = c q = -s m for a quadrature vector q with one nonzero entry of size s."""
+    size = int(np.abs(q).max())
+    targets = -size * np.asarray(magnitudes, dtype=np.int64)
+    return right_matrix(q).T @ targets // (size * size)
+
+
+def sum_of_squares(total, generator):
+    """Eight integers whose squares add up to total."""
+    while True:
+        values = []
+        rest = total
+        for k in range(7):
+            top = int(math.isqrt(rest))
+            value = int(generator.integers(0, top + 1)) if k < 4 else top
+            values.append(value)
+            rest -= value * value
+        root = math.isqrt(rest)
+        if root * root == rest:
+            values.append(root)
+            return np.array(values) * generator.choice([-1, 1], size=8)
 
 
 def edge_vector(kind, generator, gain):
-    """Quadratures and coefficients of one core vector whose components sit on a rounding step."""
-    if kind == "signs":
-        # q of +-1, so D saturates; c = A^T t / 8 is exact for targets that are multiples of 8
-        q = generator.choice([-1, 1], size=8)
-        targets = generator.choice([-128, -136], size=8)
-        return q, right_matrix(q).T @ targets // 8
+    """Quadratures and coefficients of one core vector at a boundary of the front end."""
+    if kind == "step":
+        # one quadrature of size s and p_k = -s m_k, with m_k on both sides of the step of
+        # rnd(p_k D, 24) between 0 and -1 for the D that m itself gives
+        size = int(generator.choice([8, 16, 32, 96, 128, 256]))
+        q = np.zeros(8, dtype=np.int64)
+        q[generator.integers(0, 8)] = size * generator.choice([-1, 1])
+        for _ in range(10000):
+            base = int(round(size * gain / 1024.0)) + int(generator.integers(-8, 9))
+            magnitudes = base + generator.integers(0, 2, size=8)
+            coeffs = negative_targets(q, magnitudes)
+            llr = model.front_end_llr(q[None], coeffs[None], gain)[0]
+            if np.any(llr == 0) and np.any(llr == -1) and np.all(llr >= -1):
+                return q, coeffs
+        raise RuntimeError(f"no step vector for a quadrature of {size}")
+    if kind == "saturate":
+        # |c|^2 at most G, so D = 65535, and every term of p_0 adds: the largest p_k D of the
+        # operating gain, clipped at +-127
+        limit = int(math.isqrt(gain // 8))
+        q = generator.choice([-2048, 2047], size=8)
+        sign = generator.choice([-1, 1])
+        coeffs = -sign * limit * np.sign(q)
+        coeffs[0] = -coeffs[0]
+        return q, coeffs
+    if kind in ("at_gain", "above_gain"):
+        # |c|^2 = G gives D = 65535, and |c|^2 = G + 1 the largest D below it
+        coeffs = sum_of_squares(gain + (kind == "above_gain"), generator)
+        return generator.integers(-400, 401, size=8), coeffs
     if kind == "extreme":
         q = generator.choice([-2048, 2047, 0], size=8, p=[0.45, 0.45, 0.1])
         return q, generator.choice([-2048, 2047], size=8)
-    if kind == "large":
-        # N stays below the gain, so D saturates and the LLRs clip at 127
-        return generator.integers(-27, 28, size=8), generator.choice([-2048, -2047, 2047], size=8)
+    if kind == "blank":
+        # M = 0, so D = 65535 and every LLR is 0
+        return generator.integers(-2047, 2048, size=8), np.zeros(8, dtype=np.int64)
     if kind == "zero":
         return np.zeros(8, dtype=np.int64), generator.integers(-2047, 2048, size=8)
+    raise ValueError(kind)
 
-    # one quadrature of size s, so each component is s times a signed coefficient
-    size = int(generator.choice([1, 2, 8, 96, 128, 256, 2047]))
-    q = np.zeros(8, dtype=np.int64)
-    q[generator.integers(0, 8)] = size * generator.choice([-1, 1])
-    divisor = model.scale_divisor(size * size, gain)
-    targets = -np.array([generator.choice(step_products(int(divisor), size)) for _ in range(8)])
-    return q, right_matrix(q).T @ targets // (size * size)
+
+EDGE_KINDS = ["step"] * 10 + ["saturate"] * 2 + ["at_gain", "above_gain", "extreme", "blank", "zero"]
+EDGE_CLIP_COLUMNS = (60, 61, 62, 63)
 
 
 def edge_frame(layers, lanes, generator, gain=GAIN):
-    """Core LLRs on the step between 0 and -1, degree-one LLRs all 0.
+    """Core LLRs on the boundaries of the front end, degree-one LLRs 0 or clipped.
 
-    With every degree-one LLR 0 each check sends R = 0, so the posteriors stay at the core LLRs
-    and the decisions show the sign of every core LLR, whatever the table or iteration count.
+    The small table has one circulant a layer, so a layer whose degree-one LLRs are 0 sends
+    R = 0, and a column reached only by such layers keeps its core LLR as its posterior: its
+    decisions show the sign of every core LLR for any iteration count. The layers of the
+    columns in EDGE_CLIP_COLUMNS get degree-one LLRs that clip at +-31, and those columns get
+    ordinary core vectors.
     """
     vectors = 64 * lanes
-    kinds = ["signs"] * 8 + ["single"] * 4 + ["extreme"] * 2 + ["large", "zero"]
+    core_vectors = 8 * lanes
     samples = np.zeros((vectors, 8), dtype=np.int64)
     coeffs = np.zeros((vectors, 8), dtype=np.int64)
-    for v in range(8 * lanes):
-        samples[v], coeffs[v] = edge_vector(kinds[v % len(kinds)], generator, gain)
-    samples[8 * lanes:] = np.clip(np.round(SCALE * generator.normal(size=(vectors - 8 * lanes, 8))), -2047, 2047)
     bits = generator.integers(0, 2, size=8 * vectors)
+    u = (1.0 - 2.0 * bits.reshape(vectors, 8)) / math.sqrt(8.0)
+    x = generator.normal(size=(vectors, 8))
+    ordinary = far_end_coefficients(u, SCALE * x)
+    noisy = np.clip(np.round(SCALE * (x + generator.normal(size=(vectors, 8)) * 10.0 ** (-SNR_DB / 20.0))),
+                    -2047, 2047).astype(np.int64)
+
+    clip_layers = {number for number, layer in enumerate(layers) if any(column in EDGE_CLIP_COLUMNS for column, _ in layer)}
+    index = np.arange(8 * vectors).reshape(vectors, 8)
+    clip_core = np.any(np.isin(index // lanes, EDGE_CLIP_COLUMNS), axis=1) & (np.arange(vectors) < core_vectors)
+    degree_one_layer = (index - 8 * core_vectors) // lanes
+    clip_degree_one = np.any(np.isin(degree_one_layer, list(clip_layers)), axis=1) & (np.arange(vectors) >= core_vectors)
+
+    kind_number = 0
+    for v in range(vectors):
+        if clip_core[v]:
+            samples[v], coeffs[v] = noisy[v], ordinary[v]
+        elif v < core_vectors:
+            samples[v], coeffs[v] = edge_vector(EDGE_KINDS[kind_number % len(EDGE_KINDS)], generator, gain)
+            kind_number += 1
+        elif clip_degree_one[v]:
+            # |c|^2 under G and full-scale quadratures: D = 65535 and |LLR| far above 31
+            samples[v] = generator.choice([-2047, 2047], size=8)
+            coeffs[v] = generator.choice([-8, 8], size=8)
+        else:
+            samples[v] = noisy[v]
     assert np.abs(coeffs).max() <= 2048 and np.abs(samples).max() <= 2048
     return {"bits": bits, "syndrome": syndrome_bits(layers, bits, lanes), "samples": samples, "coeffs": coeffs}
+
+
+def edge_reach(samples, coeffs, gain, lanes):
+    """Counts of the front-end boundaries that a frame reaches."""
+    samples = np.asarray(samples, dtype=np.int64)
+    coeffs = np.asarray(coeffs, dtype=np.int64)
+    norm = np.sum(coeffs * coeffs, axis=1)
+    divisor = model.scale_divisor(norm, gain)
+    product = model.octonion_product(coeffs, samples)
+    raw = model.front_end_llr(samples, coeffs, gain)
+    scaled = np.abs(product * divisor[:, None])
+    core = np.arange(len(samples)) < 8 * lanes
+    near = ROUND_STEP >> 4
+    step_zero = (product < 0) & (scaled >= ROUND_STEP - near) & (scaled < ROUND_STEP)
+    step_one = (product < 0) & (scaled >= ROUND_STEP) & (scaled < ROUND_STEP + near)
+    return {
+        "M = 0": int(np.sum(norm == 0)),
+        "M = G, D = 65535": int(np.sum((norm == gain) & (divisor == 65535))),
+        "M = G + 1, D < 65535": int(np.sum((norm == gain + 1) & (divisor < 65535))),
+        "D = 65535, p != 0": int(np.sum((divisor == 65535) & np.any(product != 0, axis=1))),
+        "core LLR 0, |p_k D| within 2^19 below 2^23": int(np.sum(step_zero[core])),
+        "core LLR -1, |p_k D| within 2^19 from 2^23": int(np.sum(step_one[core])),
+        "core LLR clipped at +127": int(np.sum(raw[core] > 127)),
+        "core LLR clipped at -127": int(np.sum(raw[core] < -127)),
+        "degree-one LLR clipped at +31": int(np.sum(raw[~core] > 31)),
+        "degree-one LLR clipped at -31": int(np.sum(raw[~core] < -31)),
+    }
 
 
 # SMALL TABLE
@@ -348,10 +469,17 @@ def decode_frame(layers, frame, gain, iterations, lanes):
     return model.run_frame(words, len(words), frame["samples"], frame["coeffs"], frame["syndrome"], gain, iterations, lanes)
 
 
+def result_posterior(layers, frame, iterations, lanes):
+    core, degree_one = model.front_end(frame["samples"], frame["coeffs"], GAIN, frame["syndrome"], lanes)
+    words = code_words(layers)
+    posterior, _ = model.decode(core, degree_one, model.table_layers(words, len(words)), iterations, lanes)
+    return posterior
+
+
 def first_slow_seed(layers, lanes):
     """First frame seed whose decisions change after the first iteration and with the second gain."""
     for seed in range(1000, 1100):
-        frame = make_frame(layers, lanes, np.random.default_rng([FRAME_SEED, seed]))
+        frame = make_frame(layers, lanes, np.random.default_rng([FRAME_SEED, seed]), snr_db=FRAME0_SNR_DB)
         five = decode_frame(layers, frame, GAIN, 5, lanes)["beats"]
         if decode_frame(layers, frame, GAIN, 1, lanes)["beats"] != five != decode_frame(layers, frame, GAIN2, 5, lanes)["beats"]:
             return seed
@@ -400,11 +528,11 @@ def main():
     summary = [f"frame0 seed {frame0_seed}"]
     for name, code, seed, counts in frames:
         generator = np.random.default_rng([FRAME_SEED, seed])
-        scale = WEAK_COEFF_SCALE if name.startswith("weak") else 1.0
         if name.startswith("edge"):
             frame = edge_frame(code, lanes, generator)
         else:
-            frame = make_frame(code, lanes, generator, core_coeff_scale=scale)
+            snr_db = FRAME0_SNR_DB if name == "frame0" else SNR_DB
+            frame = make_frame(code, lanes, generator, snr_db=snr_db, weak=name.startswith("weak"))
         beats, samples, coeffs = frame_lines(frame, lanes)
         write_lines(out, f"{name}.syndrome.hex", beats)
         write_lines(out, f"{name}.samples.hex", samples)
@@ -412,13 +540,21 @@ def main():
         truth = model.decision_beats(frame["bits"][: model.CORE_COLUMNS * lanes])
         core, _ = model.front_end(frame["samples"], frame["coeffs"], GAIN, frame["syndrome"], lanes)
         summary.append(f"{name}: core LLRs 0 {np.sum(core == 0)}, +-1 {np.sum(np.abs(core) == 1)} of {core.size}")
+        if name.startswith("edge"):
+            reach = edge_reach(frame["samples"], frame["coeffs"], GAIN, lanes)
+            summary.extend(f"{name} reaches {label}: {count}" for label, count in reach.items())
+            if not all(reach.values()):
+                print("\n".join(summary)); sys.exit(f"{name} misses a front-end boundary")
         for iterations in counts:
             result = decode_frame(code, frame, GAIN, iterations, lanes)
             write_lines(out, f"{name}.i{iterations}.dec.hex", [f"{beat:016x}" for beat in result["beats"]])
             errors = sum(bin(a ^ b).count("1") for a, b in zip(result["beats"], truth))
             summary.append(f"{name} i{iterations}: {errors} core bit errors")
-            if name.startswith("edge") and result["beats"] != model.decision_beats((core < 0).reshape(-1)):
-                sys.exit(f"{name}: the decisions are not the signs of the core LLRs")
+            if name.startswith("edge"):
+                decided = np.array(model.decisions(np.array(result_posterior(code, frame, iterations, lanes))))
+                kept = ~np.isin(np.arange(core.size) // lanes, EDGE_CLIP_COLUMNS)
+                if np.any(decided[kept] != (core.reshape(-1) < 0)[kept]):
+                    sys.exit(f"{name}: the decisions of the unclipped columns are not the signs of the core LLRs")
         if name == "frame0":
             result = decode_frame(code, frame, GAIN2, 5, lanes)
             write_lines(out, "frame0.i5.g2.dec.hex", [f"{beat:016x}" for beat in result["beats"]])

@@ -61,19 +61,24 @@ def scale_divisor(norm, gain):
     return np.where(gain >= norm, 65535, quotient)
 
 
-def front_end_llr(samples, coeffs, gain):
-    """Per-vector LLRs before saturation: rnd(p_k D, 24), shape (vectors, 8)."""
+def front_end_llr(samples, coeffs, gain, norm_of="coeffs"):
+    """Per-vector LLRs before saturation: rnd(p_k D, 24), shape (vectors, 8).
+
+    M is the coefficients' squared norm; norm_of="samples" gives the first version, which
+    took the quadratures' squared norm instead.
+    """
     samples = np.asarray(samples, dtype=np.int64)
     coeffs = np.asarray(coeffs, dtype=np.int64)
     product = octonion_product(coeffs, samples)
-    norm = np.sum(samples * samples, axis=-1)
+    source = {"coeffs": coeffs, "samples": samples}[norm_of]
+    norm = np.sum(source * source, axis=-1)
     divisor = scale_divisor(norm, gain)
     return rnd(product * divisor[..., None], 24)
 
 
-def front_end(samples, coeffs, gain, syndrome, lanes):
+def front_end(samples, coeffs, gain, syndrome, lanes, norm_of="coeffs"):
     """Core LLRs (64, Z) and signed degree-one LLRs (448, Z) of one frame."""
-    raw = front_end_llr(samples, coeffs, gain).reshape(-1)
+    raw = front_end_llr(samples, coeffs, gain, norm_of).reshape(-1)
     core_bits = CORE_COLUMNS * lanes
     core = sat(raw[:core_bits], 8).reshape(CORE_COLUMNS, lanes)
     degree_one = sat(raw[core_bits:], 6).reshape(LAYERS, lanes)

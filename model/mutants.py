@@ -56,6 +56,31 @@ MODEL_MUTANTS = [
     ("decisions kept on error", "beats = [0] * lanes\n", "beats = [1] * lanes\n"),
     ("iterations reported on error", '"iterations": 0}', '"iterations": iterations}'),
     ("status layer field at bit 31", 'word |= result["layer"] << 32', 'word |= result["layer"] << 31'),
+    ("norm of the samples", 'def front_end_llr(samples, coeffs, gain, norm_of="coeffs"):',
+     'def front_end_llr(samples, coeffs, gain, norm_of="samples"):'),
+    ("frame norm of the samples", 'def front_end(samples, coeffs, gain, syndrome, lanes, norm_of="coeffs"):',
+     'def front_end(samples, coeffs, gain, syndrome, lanes, norm_of="samples"):'),
+    ("D not capped at 65535", "return np.where(gain >= norm, 65535, quotient)", "return quotient"),
+]
+
+# WRONG FAR END
+CASE_MUTANTS = [
+    ("gain in nats", "2.0 ** 11 * k", "2.0 ** 9 * k"),
+    ("noise variance from amplitude dB", "10.0 ** (-snr_db / 10.0)", "10.0 ** (-snr_db / 20.0)"),
+    ("coefficients rounded toward zero", "rounded = np.sign(exact) * np.floor(np.abs(exact) + 0.5)",
+     "rounded = np.trunc(exact)"),
+    ("coefficients clipped at -2048", "np.clip(rounded, -2047, 2047)", "np.clip(rounded, -2048, 2047)"),
+    ("coefficients K y^-1 u", "exact = k * octonion_float(u, conjugate)", "exact = k * octonion_float(conjugate, u)"),
+    ("coefficients K u conj(y)", " / np.sum(y * y, axis=1, keepdims=True)\n", "\n"),
+]
+
+# RTL WIDTHS SEEN BY THE MODEL TESTS
+RTL_MUTANTS = [
+    ("fe_scale.sv", "scaled product 36 bits", "logic [41:0]       total;", "logic [35:0]       total;"),
+    ("fe_scale.sv", "rounded LLR 12 bits", "logic [17:0]       rounded;", "logic [11:0]       rounded;"),
+    ("fe_scale.sv", "factor 15 bits", "input  logic [15:0]        factor,", "input  logic [14:0]        factor,"),
+    ("fe_oct.sv", "octonion product 26 bits", "output logic signed [26:0] product", "output logic signed [25:0] product"),
+    ("reg_file.sv", "gain reset 0x0100", "GAIN_RESET         = 16'h0e3e;", "GAIN_RESET         = 16'h0100;"),
 ]
 
 CYCLE_MUTANTS = [
@@ -76,13 +101,17 @@ CYCLE_MUTANTS = [
 ]
 
 MUTANTS = [("ldpc_model.py",) + mutant for mutant in MODEL_MUTANTS] + \
+          [("gen_cases.py",) + mutant for mutant in CASE_MUTANTS] + \
+          [("rtl/" + name,) + tuple(mutant) for name, *mutant in RTL_MUTANTS] + \
           [("cycle_model.py",) + mutant for mutant in CYCLE_MUTANTS]
-SOURCES = ("ldpc_model.py", "cycle_model.py")
+SOURCES = ("ldpc_model.py", "gen_cases.py", "cycle_model.py")
+RTL = os.path.join(HERE, "..", "rtl")
 TESTS = ("test_model.py", "test_cycle_model.py")
 
 
-def run_tests(directory):
-    environment = dict(os.environ, OMP_NUM_THREADS="1", OPENBLAS_NUM_THREADS="1", MKL_NUM_THREADS="1")
+def run_tests(directory, rtl=RTL):
+    environment = dict(os.environ, OMP_NUM_THREADS="1", OPENBLAS_NUM_THREADS="1", MKL_NUM_THREADS="1",
+                       LDPC_DEC_RTL=os.path.abspath(rtl))
     failed, names, code = set(), set(), 0
     for test in TESTS:
         process = subprocess.run([sys.executable, test, "-v"], cwd=directory, env=environment,
@@ -102,6 +131,8 @@ def main():
     arguments = parser.parse_args()
 
     sources = {name: open(os.path.join(HERE, name)).read() for name in SOURCES}
+    for target in sorted({mutant[0] for mutant in MUTANTS if mutant[0].startswith("rtl/")}):
+        sources[target] = open(os.path.join(RTL, os.path.basename(target))).read()
     code, failed, names = run_tests(HERE)
     if code != 0 or failed or not names:
         print("unit tests fail on the model itself")
@@ -116,12 +147,19 @@ def main():
             return 1
         directory = os.path.join(arguments.work, f"m{number:02d}")
         os.makedirs(directory, exist_ok=True)
+        rtl = RTL
+        if target.startswith("rtl/"):
+            # the tests read a damaged copy of the whole RTL folder
+            rtl = os.path.join(directory, "rtl")
+            shutil.copytree(RTL, rtl, dirs_exist_ok=True)
         for name, text in sources.items():
+            if name.startswith("rtl/") and rtl == RTL:
+                continue
             with open(os.path.join(directory, name), "w") as handle:
                 handle.write(text.replace(old, new) if name == target else text)
         for test in TESTS:
             shutil.copy(os.path.join(HERE, test), directory)
-        code, failed, _ = run_tests(directory)
+        code, failed, _ = run_tests(directory, rtl)
         print(f"{number:2d} {label:34s} {len(failed):2d} failing  {' '.join(sorted(failed))}")
         if code == 0:
             escaped.append(label)

@@ -1,13 +1,46 @@
 import math
 import os
+import re
 import sys
 import unittest
 
 import numpy as np
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
 
+import gen_cases
 import ldpc_model as model
+
+# copies run outside model/ (mutants) set LDPC_DEC_RTL
+RTL = os.environ.get("LDPC_DEC_RTL", os.path.join(HERE, "..", "rtl"))
+CONJUGATE = np.array([1, -1, -1, -1, -1, -1, -1, -1])
+
+
+def inverse(y):
+    return y * CONJUGATE / np.sum(y * y, axis=-1, keepdims=True)
+
+
+def code_points(bits):
+    return (1.0 - 2.0 * np.asarray(bits)) / math.sqrt(8.0)
+
+
+def rtl_text(name):
+    with open(os.path.join(RTL, name)) as handle:
+        return handle.read()
+
+
+def declared_width(name, signal):
+    match = re.search(r"logic\s+(?:signed\s+)?\[(\d+):0\]\s+" + signal + r"\b", rtl_text(name))
+    if match is None:
+        raise AssertionError(f"no declaration of {signal} in {name}")
+    return int(match.group(1)) + 1
+
+
+def scaled_llr(product, divisor):
+    """rnd(p D, 24) on Python integers."""
+    magnitude = (abs(int(product)) * int(divisor) + (1 << 23)) >> 24
+    return -magnitude if product < 0 else magnitude
 
 
 def float_boxplus(a, b):
@@ -102,22 +135,23 @@ class Octonions(unittest.TestCase):
         np.testing.assert_allclose(rotated, u * norm ** 2, atol=1e-4)
 
     def test_front_end_scaling(self):
-        samples = np.array([[100, 0, 0, 0, 0, 0, 0, 0], [0, 0, 0, 0, 0, 0, 0, 0], [3, 4, 0, 0, 0, 0, 0, 0]])
-        coeffs = np.array([[2047, 0, 0, 0, 0, 0, 0, 0], [5, 0, 0, 0, 0, 0, 0, 0], [-1000, 0, 0, 0, 0, 0, 0, 0]])
+        samples = np.array([[2047, 0, 0, 0, 0, 0, 0, 0], [5, -700, 0, 30, 0, 0, 2047, -2048], [-1000, 0, 0, 0, 0, 0, 0, 0]])
+        coeffs = np.array([[100, 0, 0, 0, 0, 0, 0, 0], [0, 0, 0, 0, 0, 0, 0, 0], [3, 4, 0, 0, 0, 0, 0, 0]])
         self.assertEqual(model.scale_divisor(10000, 5000).tolist(), 32768)
         self.assertEqual(model.scale_divisor(0, 0).tolist(), 65535)
         self.assertEqual(model.scale_divisor(25, 25).tolist(), 65535)
         self.assertEqual(model.scale_divisor(26, 25).tolist(), 63015)
         self.assertEqual(model.scale_divisor(3, 2).tolist(), 43690)
+
+        # M = 10000, 0 and 25 from the coefficients, whatever the samples' norm
         raw = model.front_end_llr(samples, coeffs, 5000)
         self.assertEqual(raw[0].tolist(), [int(model.rnd(204700 * 32768, 24)), 0, 0, 0, 0, 0, 0, 0])
         self.assertEqual(raw[1].tolist(), [0] * 8)
         self.assertEqual(raw[2, :2].tolist(), [int(model.rnd(-3000 * 65535, 24)), int(model.rnd(-4000 * 65535, 24))])
 
-
     def test_coefficients_multiply_from_the_left(self):
-        samples = np.array([[0, 0, 100, 0, 0, 0, 0, 0]])
-        coeffs = np.array([[0, 1000, 0, 0, 0, 0, 0, 0]])
+        samples = np.array([[0, 0, 1000, 0, 0, 0, 0, 0]])
+        coeffs = np.array([[0, 100, 0, 0, 0, 0, 0, 0]])
         raw = model.front_end_llr(samples, coeffs, 0xFFFF)
         self.assertEqual(raw[0].tolist(), [0, 0, 0, int(model.rnd(100000 * 65535, 24)), 0, 0, 0, 0])
 
@@ -125,7 +159,7 @@ class Octonions(unittest.TestCase):
         lanes = 24
         samples = np.full((64 * lanes, 8), 700, dtype=np.int64)
         coeffs = np.zeros((64 * lanes, 8), dtype=np.int64)
-        coeffs[:, 0] = 1000
+        coeffs[:, 0] = 2000
         samples[4, 5] = -700
         samples[198, 5] = -700
         syndrome = np.zeros(448 * lanes, dtype=np.int64)
@@ -133,8 +167,9 @@ class Octonions(unittest.TestCase):
         syndrome[3 * lanes] = 1
         core, degree_one = model.front_end(samples, coeffs, 0xFFFF, syndrome, lanes)
 
-        divisor = (0xFFFF << 16) // (8 * 700 * 700)
-        llr = (700000 * divisor + (1 << 23)) >> 24
+        divisor = (0xFFFF << 16) // (2000 * 2000)
+        llr = (1400000 * divisor + (1 << 23)) >> 24
+        self.assertLess(llr, 127)
         self.assertEqual(core.shape, (64, lanes))
         self.assertEqual(degree_one.shape, (448, lanes))
         self.assertEqual(int(core[0, 0]), llr)
@@ -145,6 +180,252 @@ class Octonions(unittest.TestCase):
         self.assertEqual(int(degree_one[2, 5]), 31)
         self.assertEqual(int(degree_one[3, 0]), -31)
         self.assertEqual(int(np.sum(degree_one < 0)), 1)
+
+
+class CoefficientNorm(unittest.TestCase):
+
+    def far_end_coefficients(self, count, seed):
+        """Coefficients of random code words and far-end vectors with |c|^2 <= 65535 (|x| >= 4)."""
+        generator = np.random.default_rng(seed)
+        x = generator.normal(size=(20000, 8))
+        u = code_points(generator.integers(0, 2, size=(20000, 8)))
+        coeffs = gen_cases.far_end_coefficients(u, gen_cases.SCALE * x)
+        chosen = coeffs[np.sum(coeffs * coeffs, axis=1) <= 0xFFFF][:count]
+        self.assertEqual(len(chosen), count)
+        return chosen
+
+    def test_blank_coefficients(self):
+        for gain in (0, 1, gen_cases.GAIN, 0xFFFF):
+            self.assertEqual(int(model.scale_divisor(0, gain)), 65535, gain)
+
+        generator = np.random.default_rng(31)
+        lanes = 24
+        samples = generator.integers(-2048, 2048, size=(64 * lanes, 8))
+        coeffs = np.zeros((64 * lanes, 8), dtype=np.int64)
+        for gain in (0, gen_cases.GAIN, 0xFFFF):
+            self.assertFalse(np.any(model.front_end_llr(samples, coeffs, gain)), gain)
+        syndrome = generator.integers(0, 2, size=448 * lanes)
+        core, degree_one = model.front_end(samples, coeffs, gen_cases.GAIN, syndrome, lanes)
+        self.assertFalse(np.any(core))
+        self.assertFalse(np.any(degree_one))
+
+    def test_divisor_at_gain(self):
+        coeffs = self.far_end_coefficients(100, 32)
+        samples = np.random.default_rng(33).integers(-2047, 2048, size=(100, 8))
+        products = model.octonion_product(coeffs, samples)
+        visible = {0: 0, 1: 0}
+        for vector, product in enumerate(products):
+            norm = int(np.sum(coeffs[vector] ** 2))
+            for below in (0, 1):
+                gain = norm - below
+                divisor = ((gain << 16) // norm) if below else 65535
+                self.assertEqual(int(model.scale_divisor(norm, gain)), divisor, (norm, gain))
+                raw = model.front_end_llr(samples[vector:vector + 1], coeffs[vector:vector + 1], gain)[0]
+                self.assertEqual(raw.tolist(), [scaled_llr(p, divisor) for p in product], (norm, gain))
+
+                # the LLRs must be able to tell D from its neighbours
+                rounded = ((gain << 16) + norm // 2) // norm if below else 65536
+                visible[below] += sum(scaled_llr(p, divisor) != scaled_llr(p, rounded) for p in product)
+        self.assertGreater(visible[0], 0)
+        self.assertGreater(visible[1], 0)
+
+
+class RtlWidths(unittest.TestCase):
+
+    def aligned(self, samples, component, magnitudes):
+        """Coefficients that make every term of p_k = (c q)_k positive."""
+        coeffs = np.zeros(8, dtype=np.int64)
+        for i in range(8):
+            j = int(np.flatnonzero(model.OCT_INDEX[i] == component)[0])
+            coeffs[i] = magnitudes[i] * model.OCT_SIGN[i][j] * np.sign(samples[j])
+        return coeffs
+
+    def test_largest_scaled_product_fits(self):
+        product_bits = declared_width("fe_oct.sv", "product")
+        self.assertEqual(declared_width("fe_scale.sv", "product"), product_bits)
+        magnitude_bits = declared_width("fe_scale.sv", "magnitude")
+        factor_bits = declared_width("fe_scale.sv", "factor")
+        total_bits = declared_width("fe_scale.sv", "total")
+        rounded_bits = declared_width("fe_scale.sv", "rounded")
+        norm_bits = declared_width("fe_norm.sv", "norm")
+
+        # p and M over the whole 12-bit range
+        self.assertLess(8 * 2048 * 2048, 1 << (product_bits - 1))
+        self.assertLess(8 * 2048 * 2048, 1 << magnitude_bits)
+        self.assertLess(8 * 2048 * 2048, 1 << norm_bits)
+        full = np.full(8, -2048)
+        for component in range(8):
+            coeffs = np.clip(self.aligned(full, component, np.full(8, 2048)), -2048, 2047)
+            product = model.octonion_product(coeffs, full)[component]
+            self.assertEqual(int(product), 2048 * int(np.sum(np.abs(coeffs))))
+            self.assertLess(abs(int(product)), 1 << magnitude_bits)
+
+        # D over the norm range
+        generator = np.random.default_rng(34)
+        norms = np.concatenate([np.arange(0, 70000), generator.integers(0, 8 * 2048 * 2048 + 1, size=20000)])
+        for gain in (0, 1, gen_cases.GAIN, 0xFFFF):
+            divisor = model.scale_divisor(norms, gain)
+            self.assertTrue(np.all((divisor >= 0) & (divisor < 1 << factor_bits)), gain)
+
+        # |p_k| <= |c| |q| and D <= min(65535, G 2^16 / M), so |p_k| D <= |q| sqrt(G) 2^16
+        gain = 0xFFFF
+        bound = math.sqrt(8) * 2048 * math.sqrt(gain) * 65536
+        self.assertLess(int(bound) + (1 << 23), 1 << total_bits)
+        self.assertLess((int(bound) + (1 << 23)) >> 24, 1 << rounded_bits)
+
+        # the bound is reached with |c|^2 just under G, every term of p_k adding
+        magnitudes = np.array([91] * 4 + [90] * 4)
+        self.assertLessEqual(int(np.sum(magnitudes ** 2)), gain)
+        largest = 0
+        for component in range(8):
+            for samples in [full] + [generator.choice([-2048, 2047], size=8) for _ in range(20)]:
+                coeffs = self.aligned(samples, component, generator.permutation(magnitudes))
+                norm = int(np.sum(coeffs ** 2))
+                divisor = int(model.scale_divisor(norm, gain))
+                self.assertEqual(divisor, 65535)
+                product = int(model.octonion_product(coeffs, samples)[component])
+                partners = [int(np.flatnonzero(model.OCT_INDEX[i] == component)[0]) for i in range(8)]
+                self.assertEqual(product, int(np.sum(np.abs(coeffs) * np.abs(samples[partners]))))
+                self.assertLessEqual(abs(product) * divisor, bound)
+                largest = max(largest, abs(product) * divisor)
+                raw = model.front_end_llr(samples[None], coeffs[None], gain)[0, component]
+                self.assertEqual(int(raw), scaled_llr(product, divisor))
+        self.assertEqual(largest, 724 * 2048 * 65535)
+        self.assertGreater(largest, 0.999 * bound)
+
+    def test_gain_reset_is_the_operating_gain(self):
+        match = re.search(r"GAIN_RESET\s*=\s*16'h([0-9a-fA-F_]+)", rtl_text("reg_file.sv"))
+        self.assertIsNotNone(match)
+        self.assertEqual(int(match.group(1).replace("_", ""), 16), gen_cases.GAIN)
+
+
+class FarEnd(unittest.TestCase):
+
+    def test_noise_gain(self):
+        variance = (256 * 10 ** (-1 / 20)) ** 2
+        self.assertAlmostEqual(variance, 52057.1, delta=0.05)
+        self.assertAlmostEqual(gen_cases.noise_variance(), variance, delta=1e-6)
+        self.assertEqual(gen_cases.K, 1 << 18)
+        self.assertEqual(gen_cases.SCALE, 256)
+        self.assertEqual(gen_cases.noise_gain(), 0x0E3E)
+        self.assertEqual(gen_cases.GAIN, 0x0E3E)
+        self.assertEqual(gen_cases.noise_gain(0.0), 2896)
+        self.assertEqual(gen_cases.noise_gain(1.5), 4091)
+        for snr in np.linspace(-3.0, 13.0, 33):
+            variance = (256 * 10 ** (-snr / 20)) ** 2
+            self.assertEqual(gen_cases.noise_gain(snr), round(2 ** 11 * 2 ** 18 / (math.sqrt(8) * variance)), snr)
+
+        # G fits its 16 bits down to sigma^2 = 2^29 / (sqrt(8) 65535) = 2896.35 (sigma 53.8 LSB)
+        floor = 2 ** 29 / (math.sqrt(8) * 0xFFFF)
+        self.assertAlmostEqual(math.sqrt(floor), 53.8, delta=0.05)
+        snr = 10 * math.log10(256 * 256 / floor)
+        self.assertLessEqual(gen_cases.noise_gain(snr - 0.01), 0xFFFF)
+        self.assertGreater(gen_cases.noise_gain(snr + 0.01), 0xFFFF)
+
+    def test_inverse_undoes_the_vector(self):
+        generator = np.random.default_rng(41)
+        u = generator.normal(size=(5000, 8)) * 10.0 ** generator.uniform(-3, 3, size=(5000, 1))
+        y = generator.normal(size=(5000, 8)) * 10.0 ** generator.uniform(-3, 3, size=(5000, 1))
+        left = gen_cases.octonion_float(gen_cases.octonion_float(u, inverse(y)), y)
+        right = gen_cases.octonion_float(y, gen_cases.octonion_float(inverse(y), u))
+        for result in (left, right):
+            error = np.linalg.norm(result - u, axis=1) / np.linalg.norm(u, axis=1)
+            self.assertLess(float(error.max()), 1e-9)
+
+    def test_coefficient_rounding_and_saturation(self):
+        # y on the real axis at 256 gives c = 1024 u exactly
+        targets = [1.5, -1.5, 2.5, -2.5, 0.49, -0.5, 7.5, 0.0,
+                   2046.5, -2046.5, 2047.5, -2047.5, 3000.25, -5000.0, 2047.0, -2047.0]
+        expected = [2, -2, 3, -3, 0, -1, 8, 0, 2047, -2047, 2047, -2047, 2047, -2047, 2047, -2047]
+        y = np.zeros((2, 8))
+        y[:, 0] = 256.0
+        coeffs = gen_cases.far_end_coefficients(np.array(targets).reshape(2, 8) / 1024, y)
+        self.assertEqual(coeffs.reshape(-1).tolist(), expected)
+
+        # far-end vectors with |y| under 128 sample units, where components saturate
+        generator = np.random.default_rng(42)
+        x = generator.normal(size=(4000, 8))
+        x *= generator.uniform(0.05, 0.6, size=(4000, 1)) / np.linalg.norm(x, axis=1, keepdims=True)
+        u = code_points(generator.integers(0, 2, size=(4000, 8)))
+        y = gen_cases.SCALE * x
+        coeffs = gen_cases.far_end_coefficients(u, y)
+        exact = gen_cases.K * gen_cases.octonion_float(u, inverse(y))
+        over = np.abs(exact) > 2047
+        self.assertGreater(int(np.sum(exact > 2047)), 100)
+        self.assertGreater(int(np.sum(exact < -2047)), 100)
+        np.testing.assert_array_equal(coeffs[over], 2047 * np.sign(exact[over]))
+        self.assertLessEqual(float(np.abs(coeffs - exact)[~over].max()), 0.5)
+
+    def test_coefficients_undo_the_far_end_vector(self):
+        # c y = K u up to c's rounding, |c y - K u| = |c - c_exact| |y| <= sqrt(8) / 2 |y|
+        generator = np.random.default_rng(43)
+        x = generator.normal(size=(20000, 8))
+        u = code_points(generator.integers(0, 2, size=(20000, 8)))
+        y = gen_cases.SCALE * x
+        coeffs = gen_cases.far_end_coefficients(u, y)
+        self.assertLess(int(np.abs(coeffs).max()), 2047)
+        error = np.linalg.norm(gen_cases.octonion_float(coeffs.astype(float), y) - gen_cases.K * u, axis=1)
+        self.assertTrue(np.all(error <= math.sqrt(8) / 2 * np.linalg.norm(y, axis=1)))
+        self.assertLess(float(np.mean(error / np.linalg.norm(y, axis=1))), 1.0)
+
+
+class FloatReference(unittest.TestCase):
+    """Model LLRs at 1.0 dB against L = 8 |y|^2 p_k / (sqrt(8) sigma^2 K) with the unrounded c."""
+
+    @classmethod
+    def setUpClass(cls):
+        layers = gen_cases.small_code(24)
+        frames = [gen_cases.make_frame(layers, 24, np.random.default_rng([50, seed]), snr_db=1.0) for seed in range(8)]
+        cls.samples = np.concatenate([frame["samples"] for frame in frames])
+        cls.coeffs = np.concatenate([frame["coeffs"] for frame in frames])
+        y = np.concatenate([frame["y"] for frame in frames])
+        u = code_points(np.concatenate([frame["bits"] for frame in frames]).reshape(-1, 8))
+
+        cls.variance = (256 * 10 ** (-1 / 20)) ** 2
+        cls.exact = gen_cases.K * gen_cases.octonion_float(u, inverse(y))
+        cls.product = gen_cases.octonion_float(cls.exact, cls.samples.astype(float))
+        squared = np.sum(y * y, axis=1, keepdims=True)
+        cls.reference = 8 * squared * cls.product / (math.sqrt(8) * cls.variance * gen_cases.K)
+        cls.gain = gen_cases.noise_gain()
+        cls.llr = model.front_end_llr(cls.samples, cls.coeffs, cls.gain)
+
+    def test_llrs_follow_float_reference(self):
+        # the bound below holds for unsaturated coefficients and D under 65535
+        norm = np.sum(self.coeffs * self.coeffs, axis=1, keepdims=True)
+        self.assertLess(int(np.abs(self.coeffs).max()), 2047)
+        self.assertTrue(np.all(norm > self.gain))
+
+        # |L - L_f| <= 0.5 + (|c - c_f| |q| D + |p_f| |D - D_f|) / 2^24 with D_f = g 2^16 / M_f, where
+        # |c - c_f| <= sqrt(8) / 2, |M - M_f| <= |c - c_f| (|c| + |c_f|) and D's floor adds 1
+        exact_gain = 2.0 ** 29 / (math.sqrt(8) * self.variance)
+        exact_norm = np.sum(self.exact ** 2, axis=1, keepdims=True)
+        divisor = model.scale_divisor(norm[:, 0], self.gain)[:, None]
+        rounding = math.sqrt(8) / 2
+        norm_error = rounding * (2 * np.sqrt(exact_norm) + rounding)
+        spread = 1 + 2 ** 16 * (abs(self.gain - exact_gain) / norm + exact_gain * norm_error / (norm * exact_norm))
+        samples_norm = np.linalg.norm(self.samples, axis=1, keepdims=True)
+        bound = 0.5 + (rounding * samples_norm * divisor + np.abs(self.product) * spread) / 2 ** 24
+        difference = self.llr - self.reference
+        self.assertTrue(np.all(np.abs(difference) <= bound), float(np.max(np.abs(difference) / bound)))
+
+        # the LLR's rounding alone gives 0.25 on average, and c's rounding moves p and M by about 1/|c|
+        self.assertLess(float(np.mean(np.abs(difference))), 0.3)
+        large = np.abs(self.reference) >= 32
+        self.assertGreater(int(np.sum(large)), 1000)
+        self.assertLess(float(np.max(np.abs(difference[large]) / np.abs(self.reference[large]))), 0.03)
+
+        # Systematic gain error: D's floor loses half an LSB on average and G is rounded, while c's
+        # rounding is symmetric. A one-sided rounding of c shows up here at about 3e-3.
+        weight = self.reference ** 2
+        slope = np.sum(difference * self.reference) / np.sum(weight)
+        expected = (self.gain - exact_gain) / exact_gain - np.sum(weight * norm / (2 * self.gain * 2 ** 16)) / np.sum(weight)
+        self.assertLess(abs(slope - expected), 3e-4, (slope, expected))
+
+    def test_llr_statistics_at_operating_point(self):
+        core = np.abs(model.sat(self.llr, 8))
+        degree_one = np.abs(model.sat(self.llr, 6))
+        self.assertLess(abs(float(np.mean(core)) - 11.2), 0.3)
+        self.assertLess(abs(float(np.mean(degree_one == 31)) - 0.038), 0.004)
 
 
 class BoxPlus(unittest.TestCase):

@@ -1,18 +1,18 @@
-// Squared norm of the quadratures and the gain-over-norm division.
+// Squared norm of the coefficients and the gain-over-norm division.
 module fe_norm (
   input  logic        clk,
   input  logic        rst,
   input  logic        start,
-  input  logic [95:0] samples,
+  input  logic [95:0] coefficients,
   input  logic [15:0] gain,
   output logic [15:0] factor
 );
 
   logic [2:0]         square_step;   // 1 to 4 select, 3 to 6 accumulate
   logic [4:0]         divide_step;   // 1 to 16
-  logic [3:0]         pick;          // one-hot pair of samples, steps 1 to 4
-  logic signed [11:0] q_even;
-  logic signed [11:0] q_odd;
+  logic [3:0]         pick;          // one-hot pair of coefficients, steps 1 to 4
+  logic signed [11:0] c_even;
+  logic signed [11:0] c_odd;
   logic signed [23:0] square_even;
   logic signed [23:0] square_odd;
   logic [25:0]        norm;
@@ -75,25 +75,25 @@ module fe_norm (
   end
 
   always_comb begin
-    q_even = '0;
-    q_odd  = '0;
+    c_even = '0;
+    c_odd  = '0;
     for (int k = 0; k < 4; k++) begin
-      q_even = q_even | (pick[k] ? samples[24*k +: 12] : 12'd0);
-      q_odd  = q_odd | (pick[k] ? samples[24*k + 12 +: 12] : 12'd0);
+      c_even = c_even | (pick[k] ? coefficients[24*k +: 12] : 12'd0);
+      c_odd  = c_odd | (pick[k] ? coefficients[24*k + 12 +: 12] : 12'd0);
     end
   end
 
   fe_mul u_square_even (
     .clk     (clk),
-    .a       (q_even),
-    .b       ({q_even[11], q_even}),
+    .a       (c_even),
+    .b       ({c_even[11], c_even}),
     .product (square_even)
   );
 
   fe_mul u_square_odd (
     .clk     (clk),
-    .a       (q_odd),
-    .b       ({q_odd[11], q_odd}),
+    .a       (c_odd),
+    .b       ({c_odd[11], c_odd}),
     .product (square_odd)
   );
 

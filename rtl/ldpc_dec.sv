@@ -231,12 +231,12 @@ module ldpc_dec #(
 
   // LLR PIPELINE
   fe_norm u_fe_norm (
-    .clk     (fe_clk),
-    .rst     (rst),
-    .start   (vector_take),
-    .samples (samples),
-    .gain    (frame_gain),
-    .factor  (factor)
+    .clk          (fe_clk),
+    .rst          (rst),
+    .start        (vector_take),
+    .coefficients (coefficients),
+    .gain         (frame_gain),
+    .factor       (factor)
   );
 
   fe_oct u_fe_oct (

@@ -34,6 +34,7 @@ module reg_file #(
   localparam logic [15:0] GAIN_ADDRESS       = 16'h0003;
   localparam logic [15:0] CIRCULANTS_ADDRESS = 16'h0004;
   localparam logic [15:0] STATUS_ADDRESS     = 16'h0005;
+  localparam logic [15:0] GAIN_RESET         = 16'h0e3e;   // 1.0 dB, sigma 228.2 LSB, K = 2^18
 
   logic [8:0]  iterations;
   logic [15:0] gain;
@@ -64,7 +65,7 @@ module reg_file #(
     if (rst) begin
       enable     <= 1'b0;
       iterations <= 9'd50;
-      gain       <= 16'h0100;
+      gain       <= GAIN_RESET;
       circulants <= 12'd1536;
     end else if (register_write) begin
       if (access_address == CONTROL_ADDRESS) begin
@@ -129,7 +130,7 @@ module reg_file #(
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_iterations <= 9'd50;
-      frame_gain       <= 16'h0100;
+      frame_gain       <= GAIN_RESET;
       frame_circulants <= 12'd1536;
       frame_dropped    <= 1'b0;
     end else begin

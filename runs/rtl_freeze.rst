@@ -44,3 +44,29 @@ The ports see the same cycles: ``make bench`` passes every run with the same cyc
 sign-off's design, bench, coverage (989 of 989 lines, 449 of 449 branches) and mutants (28 of
 30, 17 of 20) checks pass. Synthesis gives 63,535 standard cells (15,054 flops, 928 clock
 gates). The outline stays at the frozen netlist's L, so the floorplan starts at 52.1%.
+
+Front-end scaling, revision 2
+-----------------------------
+
+The freeze is lifted for the front end and the register file's reset value alone. The reason
+is review finding R6, from the model's convergence run at 84a078c::
+
+    python3 model/convergence.py --frames 1024 --iterations 50
+      1.0 dB: 12 of 1,024 frames with core bit errors; with --norm-weighted: 1
+
+The first version divided each product by the quadratures' squared norm, so the least
+reliable vectors got the largest LLRs. Revision 2 (doc/plan.rst, Front-end scaling) moves the
+far end's squared norm into the coefficients, c = K u y^-1, and makes two RTL changes:
+
+- ``fe_norm``'s squarers take the captured coefficient beat instead of the samples. The side
+  beat is captured in the same cycle as the sample beat and held for the 16-cycle slot, so the
+  sequence, the divider and the factor's timing are unchanged;
+- ``reg_file`` resets ``NOISE_GAIN`` (and the frame's latched copy) to 0x0E3E, the gain of the
+  operating point on the quarter-nat scale, in place of 0x0100.
+
+``make bench`` passes all 10 runs on the regenerated cases with the same cycle figures
+(iteration_cycles 3277, frame_cycles 41324). Sign-off's design, bench, coverage and mutants
+checks (``signoff run --only design,bench,coverage,mutants``) pass, with the same mutant draw
+and verdicts as before: 28 of 30 and 17 of 20. The survivor in ``fe_norm`` (m10) is still
+settled by ``formal/mutants/m10.sby``, whose miter now feeds the coefficients, and the
+``m103_frontend`` job proves again after the same port change.

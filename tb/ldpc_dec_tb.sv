@@ -22,7 +22,7 @@ module ldpc_dec_tb;
   localparam logic [15:0] ADDR_TABLE = 16'h8000;
 
   localparam logic [31:0] RESET_ITERATIONS = 32'd50;
-  localparam logic [31:0] RESET_GAIN = 32'h0100;
+  localparam logic [31:0] RESET_GAIN = 32'h0e3e;
   localparam logic [31:0] RESET_CIRCULANTS = 32'd1536;
 
   // RESET AND HANDSHAKE LIMITS

@@ -40,6 +40,88 @@ proc vt_twin {master} {
     return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
+# Every pin at SS whose slew or capacitance is at least vt_limit_share of its limit, as
+# {pin kind ratio}. The listing is sorted by slack, not by share, so it takes every pin.
+set vt_limit_share 0.95
+if {[info exists ::env(FLOW_VT_LIMIT_SHARE)]} {
+    # only to show the check failing
+    set vt_limit_share $::env(FLOW_VT_LIMIT_SHARE)
+}
+proc vt_near_limit_pins {} {
+    global vt_limit_share
+    set pins {}
+    set text [capture {report_check_types -max_slew -max_capacitance -corner slow -max_count 1000000}]
+    set kind ""
+    set rows 0
+    foreach line [split $text \n] {
+        if {[regexp {^max slew} $line]} {
+            set kind slew
+        } elseif {[regexp {^max capacitance} $line]} {
+            set kind capacitance
+        }
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit value slack]} {
+            continue
+        }
+        if {$kind eq ""} {
+            error "vt: limit listing row before its heading: $line"
+        }
+        incr rows
+        if {$limit > 0 && $value >= $vt_limit_share * $limit} {
+            lappend pins [list $pin $kind [expr {$value / $limit}]]
+        }
+    }
+    if {$rows == 0} {
+        error "vt: no rows in the slew and capacitance listing"
+    }
+    return $pins
+}
+
+# The swapped cells on a pin's net and on the input nets of its driver, depth levels up.
+proc vt_pin_net_swaps {pin depth} {
+    upvar swapped swapped
+    set slash [string last / $pin]
+    if {$slash < 0} {
+        return {}
+    }
+    set inst [[flow_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        return {}
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return {}
+    }
+    # the net's driver and loads, and the cells on the driver's input nets, whose swaps slow
+    # the driver's input slew
+    set nets [list [$iterm getNet]]
+    set level [list [$iterm getNet]]
+    for {set step 0} {$step < $depth} {incr step} {
+        set next {}
+        foreach net $level {
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} continue
+                foreach input [[$other getInst] getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        lappend nets {*}$next
+        set level $next
+    }
+    set names {}
+    foreach net $nets {
+        foreach other [$net getITerms] {
+            set name [[$other getInst] getName]
+            if {[dict exists $swapped $name]} {
+                lappend names $name
+            }
+        }
+    }
+    return $names
+}
+
 # The clock tree: every buffer, inverter and gate from the clock ports to the clock pins.
 proc vt_clock_cells {} {
     set cells [dict create]
@@ -146,6 +228,11 @@ set hold_floor [expr {min($vt_hold_floor, $hold_before)}]
 set setup_floor [expr {min($vt_setup_floor, $setup_before)}]
 set slew_before [sta::max_slew_violation_count]
 set cap_before [sta::max_capacitance_violation_count]
+set near_before_list [vt_near_limit_pins]
+set near_before [dict create]
+foreach entry $near_before_list {
+    dict set near_before [lindex $entry 0]/[lindex $entry 1] [lindex $entry 2]
+}
 puts "vt: $lvt LVT cells with an RVT twin, [dict size $clock_cells] clock tree cells, [llength $candidates] candidates"
 puts [format "vt: before: setup %.2f ps, hold %.2f ps, slew violations %d, capacitance violations %d" \
     $setup_before $hold_before $slew_before $cap_before]
@@ -223,33 +310,60 @@ for {set round 0} {$round < 20} {incr round} {
         set wide 1
     }
 }
-proc vt_limit_pins {} {
-    set pins {}
-    set text [capture {report_check_types -max_slew -max_capacitance -violators}]
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
+# Pins new within the limit share, or nearer than before the stage.
+proc vt_offending {near_after} {
+    upvar near_before near_before
+    set offending {}
+    foreach entry $near_after {
+        lassign $entry pin kind ratio
+        set key $pin/$kind
+        if {![dict exists $near_before $key] || $ratio > [dict get $near_before $key] + 0.0005} {
+            lappend offending $entry
         }
     }
-    return $pins
+    return $offending
 }
+
+# Every pin near its limit takes back the swaps on its net and its driver's input nets; a pin
+# that is still new or nearer than before then reaches one level further up, to four.
 set limit_back 0
-foreach pin [vt_limit_pins] {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} continue
-    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-    if {$net eq "NULL"} continue
-    # The net's driver and the cells that it drives.
-    foreach iterm [$net getITerms] {
-        set name [[$iterm getInst] getName]
-        if {[dict exists $swapped $name]} {
-            lassign [dict get $swapped $name] cell master
-            vt_swap $cell $master
-            dict unset swapped $name
-            incr limit_back
+set near_after {}
+set depth 1
+for {set round 0} {$round < 12} {incr round} {
+    set near_after [vt_near_limit_pins]
+    set offending [vt_offending $near_after]
+    set targets [expr {$depth == 1 ? $near_after : $offending}]
+    set back 0
+    foreach entry $targets {
+        foreach name [vt_pin_net_swaps [lindex $entry 0] $depth] {
+            if {[dict exists $swapped $name]} {
+                lassign [dict get $swapped $name] cell master
+                vt_swap $cell $master
+                dict unset swapped $name
+                incr back
+            }
         }
     }
+    incr limit_back $back
+    puts "vt: limits: [llength $near_after] pins at [format %.0f [expr {100 * $vt_limit_share}]]% or more of their limit at SS, [llength $offending] new or nearer, $back swaps taken back at depth $depth"
+    if {$back == 0} {
+        if {[llength $offending] == 0 || $depth == 4} break
+        incr depth
+    }
+}
+
+foreach entry $near_after {
+    lassign $entry pin kind ratio
+    set key $pin/$kind
+    set before_text "new"
+    if {[dict exists $near_before $key]} {
+        set before_text [format %.4f [dict get $near_before $key]]
+    }
+    puts [format "vt: near its limit: %s %s %.4f of the limit, before the stage %s" $pin $kind $ratio $before_text]
+}
+set near_new [vt_offending $near_after]
+if {[llength $near_new] > 0} {
+    error "vt: [llength $near_new] pins brought nearer than [format %.0f [expr {100 * (1 - $vt_limit_share)}]]% of their limit: [lrange $near_new 0 9]"
 }
 set slew_after [sta::max_slew_violation_count]
 set cap_after [sta::max_capacitance_violation_count]
@@ -278,6 +392,10 @@ flow_report timing {
 flow_report vt {
     puts "LVT cells with an RVT twin: $lvt; clock tree cells: [dict size $clock_cells]; candidates: [llength $candidates]"
     puts "swapped to RVT: $rvt_swapped"
+    puts "pins at [format %.0f [expr {100 * $vt_limit_share}]]% or more of their slew or capacitance limit at SS: [llength $near_before_list] before, [llength $near_after] after"
+    foreach entry $near_after {
+        puts [format "  %s %s %.4f" {*}$entry]
+    }
     puts [format "setup at SS: %.2f ps before, %.2f ps after; hold: %.2f ps before, %.2f ps after" \
         $setup_before $setup_after $hold_before $hold_after]
     report_cell_usage

@@ -117,7 +117,7 @@ module m103_frontend #(
     .clk     (fe_clk),
     .rst,
     .start   (vector_take),
-    .samples,
+    .coefficients,
     .gain    (frame_gain),
     .factor
   );

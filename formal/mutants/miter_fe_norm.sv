@@ -3,7 +3,7 @@ module miter_fe_norm (
   input logic        clk,
   input logic        rst,
   input logic        start,
-  input logic [95:0] samples,
+  input logic [95:0] coefficients,
   input logic [15:0] gain
 );
 
@@ -15,9 +15,9 @@ module miter_fe_norm (
   logic [25:0] gold_norm;
   logic [25:0] gate_norm;
 
-  fe_norm gold (.clk, .rst, .start, .samples, .gain, .factor (gold_factor));
+  fe_norm gold (.clk, .rst, .start, .coefficients, .gain, .factor (gold_factor));
 
-  fe_norm_mutant gate (.clk, .rst, .start, .samples, .gain, .factor (gate_factor));
+  fe_norm_mutant gate (.clk, .rst, .start, .coefficients, .gain, .factor (gate_factor));
 
   state_equal u_state_equal (.clk);
 
