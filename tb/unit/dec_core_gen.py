@@ -13,6 +13,8 @@ import ldpc_model as model  # noqa: E402
 
 LAYERS = model.LAYERS
 CASES = os.path.join(ROOT, "tests", "cases")
+DEGREE_ONE_MEAN = (5.0, 20.0)
+DEGREE_ONE_CLIPPED = 0.15
 
 
 # TABLES
@@ -195,6 +197,17 @@ def case_frame(name, lanes):
     core, signed = model.front_end(quadratures, coefficients, gain, syndrome, lanes)
     syndrome = np.array(syndrome).reshape(LAYERS, lanes)
     degree_one = np.where(syndrome == 1, -signed, signed)
+
+    # The degree-one vectors of the channel frames (not edge0) are ordinary, so their LLRs show
+    # whether the coefficients and the gain follow one convention. At 1.0 dB they average about
+    # 11 with a few percent at +-31, and a gain or coefficient set of another convention moves
+    # them far from that (near 1 for the first version's coefficients, near 30 at G = 0xFFFF).
+    mean = float(np.abs(degree_one).mean())
+    clipped = float(np.mean(np.abs(degree_one) == 31))
+    print("{}: G = {}, mean |core LLR| {:.2f}, mean |degree-one LLR| {:.2f}, {:.1%} at +-31".format(
+        name, gain, float(np.abs(core).mean()), mean, clipped))
+    if not (DEGREE_ONE_MEAN[0] <= mean <= DEGREE_ONE_MEAN[1] and clipped <= DEGREE_ONE_CLIPPED):
+        raise SystemExit("{}: degree-one LLRs out of the range of the channel".format(name))
     return core, degree_one, syndrome
 
 

@@ -14,6 +14,7 @@ module top_reg_tb;
   localparam logic [15:0] CIRCULANTS = 16'h0004;
   localparam logic [15:0] STATUS     = 16'h0005;
   localparam logic [15:0] TABLE      = 16'h8000;
+  localparam logic [31:0] GAIN_RESET = 32'h0e3e;
 
   logic        clk = 1'b0;
   logic        clk_reg = 1'b0;
@@ -177,7 +178,7 @@ module top_reg_tb;
     join
     want = value;
     if (core && acked_first && !use_table) begin
-      want = 32'h0100;
+      want = GAIN_RESET;
     end
     expect_read(address, want);
     if (use_table) begin
@@ -197,7 +198,7 @@ module top_reg_tb;
     expect_read(ID, {16'h4c44, 8'h01, 8'(LANES)});
     expect_read(CONTROL, 32'd0);
     expect_read(ITERATIONS, 32'd50);
-    expect_read(GAIN, 32'h0100);
+    expect_read(GAIN, GAIN_RESET);
     expect_read(CIRCULANTS, 32'd1536);
     expect_read(STATUS, 32'd0);
     expect_read(16'h0006, 32'd0);
