@@ -2,9 +2,10 @@ Design review
 =============
 
 The architecture was reviewed before any design work by reading the requirements and the plan
-against concrete cases, and a second reading of the plan added R1 to R5. Each finding below
-names the case that fails, the fix that the specification now carries, and the test or run
-that covers it. The status column says where that test or run stands on the current commit.
+against concrete cases, and a second reading of the plan added R1 to R5. FE1 to FE4 concern
+revision 2 of the front-end scaling, which closes R6. Each finding below names the case that
+fails, the fix that the specification now carries, and the test or run that covers it. The
+status column says where that test or run stands on the current commit.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ that covers it. The status column says where that test or run stands on the curr
      - high
      - Exact forward-backward box-plus with a per-lane edge stack, no box-minus anywhere.
      - model unit test with a zero and a near-zero Q; the bench's workload run decodes the frame
-       ``weak0`` (428 of 1,536 core LLRs zero) and compares it with the model bit for bit
+       ``weak0`` (301 of 1,536 core LLRs zero) and compares it with the model bit for bit
      - see :doc:`verification`
    * - DR2
      - A 12-circulant layer followed by a 2-circulant layer returns the short layer's first
@@ -156,14 +157,73 @@ that covers it. The status column says where that test or run stands on the curr
      - bench reset runs check that the master completes
      - see :doc:`verification`
    * - R6
-     - Found by the model's convergence run, not by a reading. The front end divides the
-       product by the squared norm of the quadratures, so a low-norm vector, whose bits are the
-       least reliable, gets the largest LLRs. At 1.0 dB about one frame in 40 keeps one or two
-       wrong core bits for good, while a floating-point weighting by the norm itself clears
-       the same 128 frames.
+     - Found by the model's convergence run, not by a reading. The first version's front end
+       divided the product by the squared norm of the quadratures, so a low-norm vector, whose
+       bits are the least reliable, got the largest LLRs. At 1.0 dB about one frame in 40 kept
+       one or two wrong core bits for good, while a floating-point weighting by the norm itself
+       cleared the same 128 frames.
      - medium
-     - None yet. The requirements and the plan fix gain over norm, and the design follows
-       them bit for bit. The scaling should be settled with the far end's coefficient
-       convention before tape-out.
-     - ``model/convergence.py`` (the figures in :doc:`model`)
-     - open
+     - Revision 2 of the front-end scaling. The far end sends c = K u y^-1, and the front end
+       divides by M = ``|c|^2`` = K^2 / ``|y|^2``, so every LLR grows with ``|y|^2`` as the
+       likelihood does (:doc:`plan`, Front end).
+     - ``model/convergence.py``, which decodes the same frames with the revised front end, the
+       first version, the quadratures' norm and the floating-point reference (:doc:`model`)
+     - closed by the convergence comparison in :doc:`model`. On 8,192 frames at 1.0 dB, 2
+       frames keep core bit errors after 50 iterations against 92 for the first version, 54
+       with N = ``|q|^2`` and 2 for the reference, and 4.28e-4 of the LLRs have the wrong sign
+       at ``|L|`` >= 20, as for the reference, against 2.11e-2 for the first version. These
+       figures and those of FE1 to FE3 come from the model of the revision-2 commit ea7251d,
+       run by ``model/convergence.py``, which was committed after it in e346749.
+   * - FE1
+     - The quadratures' squared norm keeps the floor. Weighting the new product by
+       N = ``|q|^2`` in place of ``|y|^2`` would keep ``fe_norm`` on the samples, but N is
+       about ``|y|^2`` + 8 σ², and at 1.0 dB 8 σ² is 79% of the mean ``|y|^2``. A vector with
+       a small ``|y|`` still gets a weight set by its noise, and the error floor stays.
+     - medium
+     - M is taken from the coefficients, which carry K^2 / ``|y|^2``. Only the far end knows y.
+     - the model's comparison of the four front ends in :doc:`model`
+     - closed. With N = ``|q|^2``, 54 frames of 8,192 keep core bit errors and 1.54e-2 of the
+       LLRs have the wrong sign at ``|L|`` >= 20.
+   * - FE2
+     - The LLR scale was defined twice. The number formats put every LLR in quarter nats, while
+       the first version's LLRs took their scale from the far end's amplitude 2047 and a
+       ``NOISE_GAIN`` of 0x1800 tuned on the model. Nothing tied the two, so a link at another
+       noise level had no rule for the register.
+     - medium
+     - G = round(2^11 K / (sqrt(8) σ²)) follows from the channel, so LLRk = pk G / (2^8 M) is
+       the quarter-nat LLR, and the driver computes G from σ² (:doc:`plan`, Noise gain).
+     - model unit test of G's formula against floating-point LLRs (``model/test_model.py``);
+       the mean magnitudes and saturation shares printed by ``model/convergence.py``
+     - closed. The mean core magnitude at 1.0 dB is 11.26, as for the reference, and 3.84% of
+       the degree-one LLRs saturate.
+   * - FE3
+     - The acceptance criterion was decided by chance. The first version was judged by the
+       frames of 128 that kept core bit errors, 3 against none for the floating-point
+       weighting. Counts that small move by about their square root from one draw of frames to
+       the next, so a comparison of front ends on them could go either way.
+     - medium
+     - The revised front end is compared with the floating-point reference on the same frames.
+       Its shares of wrong-sign LLRs with ``|L|`` >= 20 and >= 40, which count many events,
+       must stay within 1.5 times the reference's (10^-5 where the reference has none), and
+       its frames with core bit errors after the last iteration within the reference's count
+       plus 2 (``model/convergence.py --check``).
+     - the convergence run's shares of wrong-sign LLRs with ``|L|`` >= 20 and >= 40 and its
+       frame errors on 8,192 frames
+     - closed. All three lines pass at 1.0 dB and in the 0 dB, 1.5 dB and weak runs. At twice
+       the derived gain both share lines fail.
+   * - FE4
+     - The edge frame and the divider's unit tests lose their meaning. Both set their corners
+       through the quadratures (N = 0, G >= N, the rounding step). With M from the
+       coefficients, the first version's edge0 puts 40 core LLRs near the step and clips none
+       (72 before), and the unit bench's 360 planted vectors reach no M = 0, no G >= M and no
+       rounding tie.
+     - medium
+     - edge0 is rebuilt on M, with vector kinds at the step between 0 and -1, at D = 65535,
+       at M = G and G + 1, at full scale, with c = 0 and with q = 0, and degree-one LLRs
+       clipping at ±31 on columns 60 to 63 (``tests/cases/README``). The unit bench's
+       generator plants its corners by M.
+     - the regenerated edge0, with the check in ``model/check_cases.py`` that prints the
+       boundaries reached and fails when one is missed; the front-end unit bench
+       (``tb/unit/top_fe_tb.sv``)
+     - ``check_cases.py`` finds all ten boundaries in edge0, each at least 10 times (counts
+       in ``tests/cases/README``). For the unit bench see :doc:`frontend`.

@@ -23,7 +23,7 @@ below follows from ``LANES`` (Z), and the gearboxes work for any even Z from 24 
      - sample capture
    * - ``fe_norm``
      - front-end gate
-     - squared norm and the 16-step division
+     - squared norm of the coefficients and the 16-step division
    * - ``fe_oct``
      - front-end gate
      - octonion product, one component every two cycles
@@ -131,9 +131,9 @@ flops and lets the components stream straight into the scaling without a buffer.
    * - T
      - sample and coefficient beats taken and captured
    * - T + 1 to T + 4
-     - two squares a cycle from the captured samples
+     - two squares a cycle from the captured coefficient beat
    * - T + 3 to T + 6
-     - squares summed into N; at T + 6 the gain and N are loaded into the divider
+     - squares summed into M; at T + 6 the gain and M are loaded into the divider
    * - T + 7 to T + 22
      - 16 restoring steps, D registered at the end of T + 22
    * - T + 16
@@ -158,11 +158,15 @@ because the synthesis maps a plain ``+`` and the final sum of a Booth multiplier
 chains: a 27-bit sum took 1.3 ns at the SS corner. ``fe_add`` is a Kogge-Stone adder whose
 prefix levels carry ``keep``, so the mapper cannot fold them back into a chain.
 
-``fe_norm`` uses two of the same multipliers as squarers and sums N in carry-save form. The
-divider runs D = floor(G 2^16 / N) as 16 restoring steps of a 28-bit subtraction, with
-D = 65535 when G >= N, which covers N = 0. Gain and norm are loaded in the cycle in which N is
-summed, which is also the last step of the previous division. That step only needs its quotient
-bit, so the step has no input mux, and back-to-back vectors share the one divider.
+``fe_norm`` uses two of the same multipliers as squarers and sums M = ``|c|^2`` in carry-save
+form. The squarers take the coefficient beat, which ``side_in`` captures in the same cycle T as
+the samples and holds for the same 16 cycles, so revision 2 of the scaling moved only their
+operands. The pipeline, the 16-cycle slot, the divider, ``fe_scale`` and the syndrome sign are
+those of the first version. The formulas and widths are in :doc:`plan` (Front end). The divider
+runs D = floor(G 2^16 / M) as 16 restoring steps of a 28-bit subtraction, with D = 65535 when
+G >= M, which covers M = 0. Gain and norm are loaded in the cycle in which M is summed, which is
+also the last step of the previous division. That step only needs its quotient bit, so the step
+has no input mux, and back-to-back vectors share the one divider.
 
 ``fe_scale`` has four stages: the magnitude of p_k and a copy of D (the next vector's division
 replaces D right after the product stage of the last component), the 26 x 16 product in
@@ -295,6 +299,10 @@ Verification
 The unit benches run with Verilator 5.046 (``--binary --timing``) and Icarus 13, with the real
 ``dec_core``, through ``make rtl-unit``.
 
+``tb/unit/top_gen.py`` draws three frames from the revision-2 channel over one random code
+table: G = 3646 from the reset value, G = 0xFFFF, and G = 2896 at 0 dB. Each frame carries 35
+boundary vectors at random places (FE4 in :doc:`design_review`).
+
 .. list-table::
    :header-rows: 1
 
@@ -302,13 +310,15 @@ The unit benches run with Verilator 5.046 (``--binary --timing``) and Icarus 13,
      - what it checks
      - result
    * - ``top_fe_tb`` at Z = 32, 26 and 24, full rate and with random gaps
-     - two frames through the ports; every syndrome, posterior and degree-one write against the
-       model, bit for bit, over 64 Z vectors with 360 planted ones (N = 0, G >= N, 960 rounding
-       ties, full-scale inputs); decisions after 2 and 3 iterations and both status words
-       against the model; a table write and read dropped during a frame; ``ITERATIONS``
-       latched at frame start; ``STATUS``; a misplaced syndrome ``tlast`` setting only the
-       framing bit; vectors never closer than 16 cycles
-     - pass
+     - three frames through the ports; the factor D of ``fe_norm`` and the product at every
+       component, the LLRs after rounding and clipping, every syndrome, posterior and
+       degree-one write against the model, bit for bit; the boundary vectors (M = 0, M = G,
+       G + 1 and G + 2, coefficients at ±2047 and -2048, the largest ``|p_k D|``, ``p_k D`` at
+       and next to ±2^23, the ±127 and ±31 clips); the ``NOISE_GAIN`` reset value and the gain
+       latched at frame start; decisions and status words against the model; a table write
+       and read dropped during a frame; ``ITERATIONS`` latched at frame start; a misplaced
+       syndrome ``tlast`` setting only the framing bit; vectors never closer than 16 cycles
+     - pass (36,864 products and LLRs checked at Z = 24)
    * - ``top_reg_tb`` at ``LANES`` (24 and 32 run), ``clk_reg`` half period 2.5 and 2.37 ns
      - register map and reset values, ``ITERATIONS`` range and ``BAD_WRITE``, W1C, table while
        idle; ``rst_n``, ``rst_reg_n`` and both at minimum length, started 0 to 79 ``clk`` cycles
@@ -332,7 +342,10 @@ overflow) that fires before the core reset has reached ``u_dec``, which takes tw
 by design. The workload run printed 3,277 cycles per iteration (2.13 per circulant) and 41,324
 cycles per frame at 5 iterations, which gives 680,339 cycles for a 200-iteration frame.
 
-``top_fe_tb`` also passed once at Z = 28 and 30 (``RTL_LANES_LIST="28 30"``). Not covered
+``top_fe_tb`` passed once at Z = 28 and 30 (``RTL_LANES_LIST="28 30"``) on the first version and
+was not run there on revision 2. ``tb/unit/faults/run.sh`` shows the front-end and register
+benches failing on 19 planted faults (flipped expected values, model mutants, RTL mutants).
+Not covered
 here: ``scan_en`` and ``test_mode`` at 1, gate-level simulation, and a frame ended by a table
 error, which the top-level bench covers.
 
@@ -391,6 +404,9 @@ takes 0.52 ns before sizing.
    * - ``ldpc_dec`` without ``dec_core``
      - 18,258
      - 18,267
+
+These counts are from the first version and were not rerun for revision 2, which changes
+only the operands of the squarers in ``fe_norm`` and the reset value of ``NOISE_GAIN``.
 
 The gearboxes cost more at Z = 24 than at Z = 32, because g falls from 64 to 16 in ``side_in``
 and from 32 to 8 in ``dec_out``, so their shifters have more offsets.

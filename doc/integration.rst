@@ -183,6 +183,23 @@ The chains are reordered by clock arrival inside the block and need no lockup la
 ends. Between chains of two instances, or between a ``clk`` chain and the ``clk_reg`` chain,
 the chip must add its own lockup stage if it concatenates them.
 
+Changes from release 1.x
+------------------------
+
+Release 2.0 carries revision 2 of the front-end scaling (:doc:`plan`, Front end). The ports,
+the stream and register protocols, the register map and the timing of a frame are those of
+release 1.x. Two things change outside the block:
+
+- The far end sends c = K u y^-1 for each vector, in place of the unit rotation
+  2047 u conj(y) / ``|y|`` of release 1.x.
+- The register driver computes ``NOISE_GAIN`` from the link's noise variance with the formula
+  of the plan, in place of the tuned value 0x1800 of release 1.x. The reset value changes from
+  0x0100 to 0x0E3E.
+
+Releases 1.x expect the first convention. The block cannot tell the two apart, and ``ID`` reads
+the same in both, so a far end or a driver of one release gives wrongly scaled LLRs on the
+other without any error flag.
+
 Estimates and open items
 ------------------------
 
@@ -197,8 +214,9 @@ Estimates and open items
 
 - The SRAMs' power is what their Liberty and the sign-off configuration state, so the power
   and static drop above are estimates.
-- Review finding R6 (:doc:`design_review`) is open: the front end's scaling of the LLRs by gain
-  over norm is to be settled with the far end's coefficient convention before tape-out.
+- Review finding R6 (:doc:`design_review`) is closed in release 2.0 by revision 2 of the
+  front-end scaling. The tables on this page come from a build of release 1.2, before that
+  revision.
 - The tables come from run ``C13``, the clean build of 1da158a, on which one ``make signoff``
   gave SIGNOFF PASS, and which release 1.2 rests on (runs/release.rst). Against release 1.1
   (``C12``) the pins and the tree are unchanged, the mean insertion delay of ``clk`` at SS reads

@@ -56,7 +56,7 @@ Ports
      - 128
      - ``clk``
      - syndrome bits, then one coefficient beat per vector (c_k in bits 12k+11:12k, bits
-       127:96 ignored)
+       127:96 ignored), in the convention c = K u y^-1
    * - ``s_side_tvalid``, ``s_side_tlast``
      - in
      - 1
@@ -209,8 +209,9 @@ with each other. Reads have no side effects.
    * - 0x0003
      - ``NOISE_GAIN``
      - RW
-     - 0x0100
-     - 15:0 G, unsigned
+     - 0x0E3E
+     - 15:0 G, unsigned, the noise gain on the quarter-nat scale:
+       round(2^11 K / (sqrt(8) σ²)) for a noise variance of σ² LSB², latched at frame start
    * - 0x0004
      - ``CIRCULANTS``
      - RW
@@ -229,6 +230,11 @@ with each other. Reads have no side effects.
      - 5:0 column, 10:6 shift, 11 end-of-layer mark
 
 Unused bits read as 0. Other addresses read as 0 and ignore writes, and are acknowledged.
+
+The LLRs are in quarter nats only if the far end and the register driver keep to the block's
+convention: the far end sends c = K u y^-1 for each vector, and the driver writes G for the
+link's noise variance. :doc:`plan` (Front end) gives K, the rounding and saturation of c, the
+range of σ that G can serve and the operating point of the reset value.
 
 Outcomes where requests meet
 ----------------------------

@@ -22,7 +22,8 @@ decodes those cases again from their own files, and a cycle model of the decoder
      - unit tests of the cycle model
      - ``make model-test``
    * - ``model/mutants.py``
-     - the unit tests rerun on 45 deliberately wrong models
+     - the unit tests rerun on 59 deliberately wrong copies of the models, the case generator
+       and the RTL
      - ``make model-mutants``
    * - ``model/gen_cases.py``
      - test code, small table, frames, expected decisions, malformed tables
@@ -31,8 +32,10 @@ decodes those cases again from their own files, and a cycle model of the decoder
      - decodes ``tests/cases`` from its files as the testbench reads them
      - ``make cases``
    * - ``model/convergence.py``
-     - core bit errors of the test code against the iteration count
-     - ``python3 model/convergence.py``
+     - four front ends compared on the same frames of the test code, with LLR statistics, core
+       bit errors against the iteration count and the acceptance lines
+     - ``python3 model/convergence.py`` with ``--frames``, ``--snr``, ``--gain``,
+       ``--iterations``, ``--weak``, ``--variants``, ``--batch``, ``--processes`` and ``--check``
    * - ``model/cycle_model.py``
      - cycle count of the decoder pipeline
      - ``make cycles``
@@ -41,12 +44,14 @@ Model
 -----
 
 The front end forms the octonion product p = c q from a multiplication table built from the
-seven triples of the specification, the squared norm N, the divisor D and the rounded and
-saturated LLRs, all in 64-bit integers. The decoder keeps the posteriors as a (64, Z) array in
-the unrotated order P[c][j], so the rotation table of ``dec_ctrl`` is not modelled. This is
-enough because the rotation changes only where a value is stored, never its value. Every lane
-of a circulant is computed at once, and a leading batch axis lets the convergence runs decode
-many frames together.
+seven triples of the specification, the squared norm M = ``|c|^2`` of the coefficients, the
+divisor D and the rounded and saturated LLRs, all in 64-bit integers. ``front_end_llr`` and
+``front_end`` take ``norm_of="samples"`` for the first version, which divided by the squared
+norm N = ``|q|^2`` of the quadratures instead. The decoder keeps the posteriors as a (64, Z)
+array in the unrotated order P[c][j], so the rotation table of ``dec_ctrl`` is not modelled.
+This is enough because the rotation changes only where a value is stored, never its value.
+Every lane of a circulant is computed at once, and leading batch axes let the convergence
+runs decode many frames and front ends together.
 
 A layer is decoded exactly as the specification lists it. Q is saturated to 8 bits, the
 forward totals start from the signed degree-one LLR, the backward totals run from the last
@@ -68,39 +73,73 @@ specification in the following way, and the testbench should do the same.
 Unit tests
 ----------
 
-``make model-test`` runs the 29 tests of the model below and the 12 tests of the cycle model
-(see the cycle model section), in under a second.
+``make model-test`` runs the 39 tests of the model below and the 12 tests of the cycle model
+(see the cycle model section), in about a second.
 
 .. list-table::
    :header-rows: 1
 
-   * - group
+   * - class
+     - tests
      - what is checked
-   * - number formats
+   * - ``NumberFormats``
+     - 3
      - rnd() rounds half away from zero at k = 1, 2 and 24, sat() is symmetric for 8, 6 and 5
        bits, and full-scale LLRs saturate to +127 and -127
-   * - octonions
+   * - ``Octonions``
+     - 7
      - e_i e_j for every triple and its rotations and reversals, e_i e_i = -1, every row and
        column of the table is a permutation, the norm of a product is the product of the
-       norms (exactly, for 2,000 random 12-bit pairs), and c x = 2047 ``|x|`` u for the channel's
-       coefficients
-   * - front end
-     - D at G = N, G = N - 1, N = 0 and an inexact quotient, coefficients on the left, the
-       frame layout of core and degree-one variables, the syndrome sign
-   * - box-plus
+       norms (exactly, for 2,000 random 12-bit pairs), (u conj(x)) x = ``|x|^2`` u, D at
+       G = M, G = M - 1, M = 0 and an inexact quotient, M taken from the coefficients whatever
+       the quadratures, coefficients on the left, the frame layout of core and degree-one
+       variables, the syndrome sign
+   * - ``CoefficientNorm``
+     - 2
+     - c = 0 gives D = 65535 at every gain and LLRs of 0 over a whole frame. For 100 far-end
+       coefficient vectors, G = M and G = M - 1 give the D and the LLRs of a plain integer
+       computation, and LLRs that differ from those of a rounded D or of D = 65536.
+   * - ``RtlWidths``
+     - 2
+     - the widths declared in ``fe_oct.sv``, ``fe_scale.sv`` and ``fe_norm.sv`` hold p, M, D
+       and p_k D over the whole 12-bit range, with the largest p_k D (724 x 2048 x 65535)
+       reached at ``|c|^2`` just under G = 65535 and every term of p_k adding, and
+       ``GAIN_RESET`` in ``reg_file.sv`` equals ``gen_cases.GAIN``
+   * - ``FarEnd``
+     - 4
+     - σ² = 52,057.1 LSB² and G = 0x0E3E at 1.0 dB, 2896 at 0 dB and 4091 at 1.5 dB, the
+       formula of G from -3 to 13 dB and its 16-bit limit at σ = 53.8 LSB, (u y^-1) y = u and
+       y (y^-1 u) = u, c rounded half away from zero and saturated at ±2047 for ``|y|`` under
+       128 LSB, and c y = K u within sqrt(8) ``|y|`` / 2 for 20,000 vectors, none saturated
+   * - ``FloatReference``
+     - 2
+     - the LLRs of 8 frames at 1.0 dB against L = 8 ``|y|^2`` p_k / (sqrt(8) σ² K) from the
+       unrounded coefficients: every LLR within its error bound, a mean difference under 0.3,
+       under 3% at ``|L|`` >= 32, and a gain slope within 3e-4 of the one that D's floor and
+       G's rounding give. The mean core magnitude must be 11.2 ± 0.3 and the degree-one
+       saturation 3.8 ± 0.4%.
+   * - ``BoxPlus``
+     - 4
      - the table f against round(4 ln(1 + exp(-x/4))), worked examples, symmetry, the bound by
        the weaker operand, and a distance of at most 1.5 from the exact box-plus
-   * - weak edge (DR1)
+   * - ``WeakEdge`` (DR1)
+     - 3
      - a layer with L1 = 12 and Q = 9, w, -14, 20 for w = 0, 1 and -1
-   * - decoder
+   * - ``Decoder``
+     - 5
      - the second iteration subtracts the stored message, Q and P saturate, the shift runs in
        the direction (t + s) mod Z, decision packing
-   * - reference
+   * - ``Reference``
+     - 2
      - three iterations of a random 448-layer table at Z = 6 against a plain loop over checks
        written from the specification, and a batch of two frames against each frame alone
-   * - frames and tables
+   * - ``Frames``, ``TableChecks``
+     - 2, 3
      - zero decisions and 0 iterations on a table error, status word packing, every table error
        code and layer, and the lowest code winning
+
+``RtlWidths`` reads the RTL from ``rtl/``, or from the folder in ``LDPC_DEC_RTL``, so a
+narrowed width in the front end or a changed reset gain fails ``make model-test`` as well.
 
 The weak-edge test compares the message of the edge with w against the direct box-plus of the
 other edges in the same grouping, (L1 ⊞ 9) ⊞ (-14 ⊞ 20). It gets -6 whatever w is, within 1.5
@@ -108,13 +147,23 @@ of the exact value. The serial total of the layer, which a box-minus decoder wou
 is 0 for w = 0 and ∓1 for w = ±1, so no box-minus can recover -6 from it.
 A second test shows that the strong edges see the weak one: with w = 0 all their messages are 0.
 
-Every test has been seen to fail. ``make model-mutants`` copies both models to
-``build/model/mutants``, applies one wrong change at a time (36 to the model, from rounding half
-down to a layer field moved to bit 31, and 9 to the cycle model), and reruns both test files
-on each copy. It fails unless every mutant fails at least one test and every test fails on at
-least one mutant. Its last run ended with::
+Every test has been seen to fail. ``make model-mutants`` copies the model, the case generator
+and the cycle model to ``build/model/mutants``, applies one wrong change at a time, and reruns
+both test files on each copy. The 59 mutants are placed as follows.
 
-    45 mutants, 45 caught; 41 tests, 41 seen to fail
+- 39 in the model, from rounding half down to a layer field moved to bit 31, the norm taken
+  from the quadratures and D not capped at 65535.
+- 6 in the generator's far end, among them G in nats, σ² from the SNR read as an amplitude
+  ratio, coefficients rounded toward zero or clipped at -2048, and K u conj(y) without the
+  division by ``|y|^2``.
+- 5 in a copy of ``rtl/``, four widths narrowed in ``fe_scale.sv`` and ``fe_oct.sv`` and the
+  reset gain put back to 0x0100.
+- 9 in the cycle model.
+
+The script fails unless every mutant fails at least one test and every test fails on at least
+one mutant. Its last run (``OMP_NUM_THREADS=1 python3 model/mutants.py``, 50 s) ended with::
+
+    59 mutants, 59 caught; 51 tests, 51 seen to fail
 
 The weak-edge test fails on three of them: the extrinsic taken from the layer total, the
 backward total that misses Q, and the box-plus without its sign product.
@@ -164,79 +213,426 @@ three iterations at the SNR below.
 Channel and gain
 ----------------
 
-A frame is made as follows.
+``gen_cases.make_frame`` makes a frame as follows.
 
 1. Random bits b for all 512 Z variables, and the syndrome bit of each check as the XOR of its
    degree-one bit and its core bits.
-2. Per vector, Bob's Gaussian x (8 components of unit variance) and u_k = (-1)^b / sqrt(8)
-   for the vector's bits.
-3. ``c = round(2047 u conj(x) / |x|)``, so that ``c x = 2047 |x| u``.
-4. Alice's quadratures q = round(256 (x + n)), clipped to 12 bits, with Gaussian noise n of
-   variance 10^(-SNR/10).
+2. Per vector, the far end's vector y = 256 x, with x Gaussian (8 components of unit
+   variance), and u_k = (-1)^b_k / sqrt(8) for the vector's bits.
+3. ``c = K u y^-1 = K u conj(y) / |y|^2`` with K = 2^18, each component rounded half away
+   from zero and saturated to ±2047, so that c y = K u up to the rounding.
+4. The quadratures q = y + n, rounded and clipped to ±2047, with Gaussian noise n of variance
+   σ² = 256^2 10^(-SNR/10) LSB² per component.
 
-We use SNR = 1.0 dB and G = 0x1800. At this point the core LLRs have a mean magnitude of 16.8
-(1.5% zero, under 0.01% saturated) and the degree-one LLRs 15.6 (12% saturated). No
-quadrature was clipped in 20 frames. The second gain G2 = 0x0400 scales every LLR by 1/6.
+The same draw of bits, x and noise also gives the first version's coefficients
+``coeffs_v1 = round(2047 u conj(x) / |x|)``, which the convergence comparison needs. With
+``weak=True`` the core vectors' x is scaled by ``WEAK_Y_SCALE`` = 1/4.
 
-Convergence
------------
+We use SNR = 1.0 dB (σ = 228.2 LSB) and G = ``noise_gain()`` = 3646 = 0x0E3E, the reset value
+of ``NOISE_GAIN`` (:doc:`plan`, Noise gain). Only frame0 is drawn at ``FRAME0_SNR_DB`` =
+-1.0 dB, so that its decisions still change after the first iteration. At the operating point
+the convergence run gives a mean core LLR magnitude of 11.26 with no core LLR saturated, and
+3.84% of the degree-one LLRs saturate at ±31. The second gain G2 = 0x0100 scales every LLR by 256/3646, about 1/14.
 
-``python3 model/convergence.py --frames 128`` decodes 128 frames of the test code that are not
-in ``tests/cases`` (262,144 core bits, 38,649 of them with a wrong LLR sign).
+Front-end comparison
+--------------------
 
-.. list-table::
-   :header-rows: 1
+``model/convergence.py`` decodes frames of the test code at Z = 32 through four front ends and
+compares their LLRs and decisions. Each frame is drawn once by ``gen_cases.make_frame`` (bits,
+the far end's vectors y and the noise), so every front end sees the same channel. The frame
+seeds are [``FRAME_SEED``, 2000 + n], apart from those of ``tests/cases``. The four variants of
+a batch of frames are decoded together by ``model.decode``, and the batches are spread over
+four processes with one thread each.
 
-   * - iterations
-     - 1
-     - 2
-     - 3
-     - 5
-     - 10
-     - 50
-   * - frames with core bit errors
-     - 36
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
-   * - core bit errors
-     - 48
-     - 4
-     - 4
-     - 4
-     - 4
-     - 4
+- revised: ``model.front_end`` of revision 2, with M taken from the captured coefficients and
+  G = ``noise_gain(SNR)`` (3646 at 1.0 dB) unless ``--gain`` is given.
+- first version: the release 1.x front end, with the unit-rotation coefficients
+  ``coeffs_v1``, the quadratures' squared norm in place of M and G = ``GAIN_V1`` (0x1800).
+- ``N = |q|^2``: the rejected weighting, the revision-2 product p scaled in floating point by
+  the quadratures' squared norm, ``L = 8 N p_k / (sqrt(8) σ² K)``.
+- reference: floating-point LLRs from the far end's true vector,
+  ``L = 8 |y|^2 p_k / (sqrt(8) σ² K)``, with p formed from the unrounded coefficients
+  ``K u y^-1`` and the integer samples.
 
-Frames converge in two iterations, but about one frame in 40 keeps one or two wrong bits for
-ever. The same run gives 2 such frames of 128 at 1.5 dB (``--snr 1.5``) and 1 at 1.0 dB with
-G = 0x1000 (``--gain 0x1000``), so the floor moves little with the SNR or the gain.
+``--variants`` takes a subset of ``revised,v1,norm,reference``. ``--batch`` sets the frames
+per decode batch (32 by default), which bounds the memory, because the decoder's messages take
+about 400 kB a frame and variant.
 
-The floor comes from the front end's weighting. It divides by N, so a vector with a small norm
-gets large LLRs, while its bits are the least reliable ones because ``|x|`` is small too. The
-likelihood ratio grows with ``|x|`` instead. ``--norm-weighted`` replaces the front end by
-floating-point LLRs ``8 |q| p_k / (sqrt(8) σ²)``, with q and p divided by their scale factors
-and ``|q|`` standing in for Bob's ``|x|``, rounded and saturated in the same way. With those,
-none of the same 128 frames keeps an error from two iterations on, at 1.0 dB or at 0 dB. The
-test frames in ``tests/cases`` all reach b, and the model follows the specification, but the
-scaling deserves a second look before the block is used on a link.
+The two floating-point variants are rounded half away from zero, saturated to 8 bits (core)
+and 6 bits (degree-one), and their degree-one signs are flipped by the syndrome as in the
+hardware. A wrong-sign LLR is one whose sign disagrees with the transmitted bit, taken before
+the syndrome flip for the degree-one LLRs. An LLR of 0 is never counted as wrong. Degree-one
+LLRs saturate at 31, so the rows at magnitude 40 count core LLRs only.
 
-With ``--weak`` the core coefficients are scaled by 1/16 as in ``weak0``. Then 26% of the core
-LLRs are 0 and their mean magnitude is 1.0. All 32 frames of that run have 886 core bit errors
-in total after one iteration and none after two.
+We accept the revised front end when all three lines below hold. With ``--check`` the script
+exits 1 when one fails, or when the revised or the reference variant is left out.
+
+- The share of wrong-sign LLRs over all LLRs (core and degree-one) at magnitude 20 and up is at
+  most 1.5 times that of the reference, or at most 1e-5 where the reference has none.
+- The same holds at magnitude 40 and up.
+- The number of frames with core bit errors after the last iteration count is at most that of
+  the reference plus 2.
+
+Results
+~~~~~~~
+
+All figures below come from the model of ea7251d, run by ``model/convergence.py`` as committed in
+e346749. The 8,192-frame run
+took 847 s with four processes and batches of 64 frames, and each 256-frame run took about
+35 s. The revised front end passes every acceptance line in all four runs.
+
+- The revised front end tracks the reference closely. At 1.0 dB it has 57,396 wrong-sign
+  LLRs at magnitude 20 and up against the reference's 57,505 (4.28e-4 of 134,217,728 LLRs
+  each), 3 core LLRs at 40 and up against 3, and the same 2 frames of 8,192 (frames 1820 and
+  7553, one bit each) with errors after 50 iterations.
+- The mean core magnitude at 1.0 dB is 11.26 and 3.84 % of the degree-one LLRs saturate, for
+  the revised front end and the reference alike.
+- The first version and ``N = |q|^2`` both keep an error floor. At 1.0 dB, 92 and 54 frames of
+  8,192 still have errors after 50 iterations, and their wrong-sign shares at 20 and up are
+  2.11e-2 and 1.54e-2, about 50 times the reference's.
+- With weak core vectors the revised front end gives the core a mean magnitude of 1.79, as the
+  reference does, and both leave one frame of 256 (frame 192, one bit) after 50 iterations.
+  The first version and ``N = |q|^2`` give the same vectors their largest LLRs (mean 23.6
+  and 29.8, with 17 % of the core LLRs wrong at 20 and up), and 242 and 246 of the 256
+  frames end with about half of their core bits wrong.
+- Frame 192 is also the one frame left at 0 dB, for both the revised front end and the
+  reference. No frame is left at 1.5 dB.
+
+The acceptance lines were seen to fail. ``python3 model/convergence.py --frames 64 --gain
+0x1c7c --check``, at twice the derived gain, exits 1 with::
+
+    FAIL wrong sign, magnitude 20 and up: revised 1.13e-02 <= 1.5 x reference 3.78e-04 = 5.66e-04
+    FAIL wrong sign, magnitude 40 and up: revised 4.01e-05 <= 1e-05 (reference has none) = 1.00e-05
+    PASS frames with core bit errors after 50 iterations: revised 0 <= reference 0 + 2
+
+Note that the line at magnitude 40 rests on few LLRs. At 1.0 dB the reference has 3 of them,
+so 5 would fail it, and in the 256-frame runs the reference has none, so the 1e-5 floor
+(about 40 LLRs) applies.
+
+1.0 dB, 8,192 frames
+~~~~~~~~~~~~~~~~~~~~
+
+``python3 model/convergence.py --frames 8192 --snr 1.0 --iterations 1,2,3,5,10,50 --batch 64``
+
+8192 frames at 32 lanes, SNR 1.0 dB, σ² 52057.1 LSB², revised gain 3646 (0x0e3e), first-version gain 0x1800.
+
+LLR magnitudes (quarter nats)
+
+==============  =======  =============  =============  =========
+mean magnitude  revised  first version  ``N = |q|^2``  reference
+==============  =======  =============  =============  =========
+core            11.26    16.76          22.51          11.26
+degree-one      11.03    15.63          17.20          11.03
+==============  =======  =============  =============  =========
+
+Saturated LLRs
+
+================  =======  =============  =============  =========
+saturated         revised  first version  ``N = |q|^2``  reference
+================  =======  =============  =============  =========
+core at 127       0.000 %  0.004 %        0.281 %        0.000 %
+degree-one at 31  3.839 %  12.136 %       26.145 %       3.843 %
+================  =======  =============  =============  =========
+
+Wrong-sign LLRs, share of the LLRs of each group (count)
+
+===============================  ===================  ===================  ===================  ===================
+wrong sign                       revised              first version        ``N = |q|^2``        reference
+===============================  ===================  ===================  ===================  ===================
+core, magnitude 1 and up         1.33e-01 (2228107)   1.40e-01 (2344867)   1.38e-01 (2307746)   1.33e-01 (2228253)
+degree-one, magnitude 1 and up   1.33e-01 (15600458)  1.40e-01 (16414412)  1.38e-01 (16156139)  1.33e-01 (15601132)
+all, magnitude 1 and up          1.33e-01 (17828565)  1.40e-01 (18759279)  1.38e-01 (18463885)  1.33e-01 (17829385)
+core, magnitude 20 and up        4.28e-04 (7182)      2.10e-02 (352979)    1.54e-02 (257552)    4.28e-04 (7187)
+degree-one, magnitude 20 and up  4.28e-04 (50214)     2.11e-02 (2479672)   1.54e-02 (1809749)   4.28e-04 (50318)
+all, magnitude 20 and up         4.28e-04 (57396)     2.11e-02 (2832651)   1.54e-02 (2067301)   4.28e-04 (57505)
+core, magnitude 40 and up        1.79e-07 (3)         3.55e-03 (59493)     2.49e-03 (41810)     1.79e-07 (3)
+degree-one, magnitude 40 and up  0                    0                    0                    0
+all, magnitude 40 and up         2.24e-08 (3)         4.43e-04 (59493)     3.12e-04 (41810)     2.24e-08 (3)
+===============================  ===================  ===================  ===================  ===================
+
+Frames with core bit errors (of 8192)
+
+==========  =======  =============  =============  =========
+iterations  revised  first version  ``N = |q|^2``  reference
+==========  =======  =============  =============  =========
+1           73       2208           893            72
+2           2        92             55             2
+3           2        92             54             2
+5           2        92             54             2
+10          2        92             54             2
+50          2        92             54             2
+==========  =======  =============  =============  =========
+
+Core bit errors
+
+==========  =======  =============  =============  =========
+iterations  revised  first version  ``N = |q|^2``  reference
+==========  =======  =============  =============  =========
+1           73       2717           960            72
+2           2        94             55             2
+3           2        94             54             2
+5           2        94             54             2
+10          2        94             54             2
+50          2        94             54             2
+==========  =======  =============  =============  =========
+
+::
+
+    frames with core bit errors after 50 iterations (frame: errors)
+      revised: 1820: 1, 7553: 1
+      first version: 25: 1, 98: 1, 113: 2, 246: 1, 281: 1, 368: 1, 430: 1, 471: 1, 518: 1, 773: 1, 888: 1, 931: 1, ...
+      ``N = |q|^2``: 7: 1, 246: 1, 281: 1, 367: 1, 702: 1, 898: 1, 1057: 1, 1348: 1, 1366: 1, 1820: 1, 1951: 1, 2222: 1, ...
+      reference: 1820: 1, 7553: 1
+    acceptance (revised against reference, wrong-sign shares over all LLRs, core and degree-one)
+    PASS wrong sign, magnitude 20 and up: revised 4.28e-04 <= 1.5 x reference 4.28e-04 = 6.43e-04
+    PASS wrong sign, magnitude 40 and up: revised 2.24e-08 <= 1.5 x reference 2.24e-08 = 3.35e-08
+    PASS frames with core bit errors after 50 iterations: revised 2 <= reference 2 + 2
+
+0 dB, 256 frames
+~~~~~~~~~~~~~~~~
+
+``python3 model/convergence.py --frames 256 --snr 0 --batch 64``
+
+256 frames at 32 lanes, SNR 0.0 dB, σ² 65536.0 LSB², revised gain 2896 (0x0b50), first-version gain 0x1800.
+
+LLR magnitudes (quarter nats)
+
+==============  =======  =============  =============  =========
+mean magnitude  revised  first version  ``N = |q|^2``  reference
+==============  =======  =============  =============  =========
+core            9.31     15.76          21.05          9.31
+degree-one      9.23     14.84          16.34          9.24
+==============  =======  =============  =============  =========
+
+Saturated LLRs
+
+================  =======  =============  =============  =========
+saturated         revised  first version  ``N = |q|^2``  reference
+================  =======  =============  =============  =========
+core at 127       0.000 %  0.002 %        0.260 %        0.000 %
+degree-one at 31  1.654 %  10.427 %       23.495 %       1.657 %
+================  =======  =============  =============  =========
+
+Wrong-sign LLRs, share of the LLRs of each group (count)
+
+===============================  =================  =================  =================  =================
+wrong sign                       revised            first version      ``N = |q|^2``      reference
+===============================  =================  =================  =================  =================
+core, magnitude 1 and up         1.56e-01 (81792)   1.65e-01 (86723)   1.63e-01 (85503)   1.56e-01 (81776)
+degree-one, magnitude 1 and up   1.56e-01 (571318)  1.65e-01 (605488)  1.63e-01 (596712)  1.56e-01 (571374)
+all, magnitude 1 and up          1.56e-01 (653110)  1.65e-01 (692211)  1.63e-01 (682215)  1.56e-01 (653150)
+core, magnitude 20 and up        2.92e-04 (153)     2.44e-02 (12788)   2.03e-02 (10645)   2.90e-04 (152)
+degree-one, magnitude 20 and up  2.89e-04 (1061)    2.47e-02 (90586)   2.03e-02 (74387)   2.92e-04 (1072)
+all, magnitude 20 and up         2.89e-04 (1214)    2.46e-02 (103374)  2.03e-02 (85032)   2.92e-04 (1224)
+core, magnitude 40 and up        0                  3.76e-03 (1969)    3.68e-03 (1930)    0
+degree-one, magnitude 40 and up  0                  0                  0                  0
+all, magnitude 40 and up         0                  4.69e-04 (1969)    4.60e-04 (1930)    0
+===============================  =================  =================  =================  =================
+
+Frames with core bit errors (of 256)
+
+==========  =======  =============  =============  =========
+iterations  revised  first version  ``N = |q|^2``  reference
+==========  =======  =============  =============  =========
+1           31       239            191            31
+2           1        17             7              1
+3           1        17             7              1
+5           1        17             7              1
+10          1        17             7              1
+50          1        17             7              1
+==========  =======  =============  =============  =========
+
+Core bit errors
+
+==========  =======  =============  =============  =========
+iterations  revised  first version  ``N = |q|^2``  reference
+==========  =======  =============  =============  =========
+1           31       906            407            32
+2           1        18             8              1
+3           1        18             8              1
+5           1        18             8              1
+10          1        18             8              1
+50          1        18             8              1
+==========  =======  =============  =============  =========
+
+::
+
+    frames with core bit errors after 50 iterations (frame: errors)
+      revised: 192: 1
+      first version: 5: 1, 25: 1, 87: 1, 98: 1, 113: 2, 131: 1, 140: 1, 143: 1, 158: 1, 183: 1, 192: 1, 205: 1, ...
+      ``N = |q|^2``: 7: 1, 65: 1, 113: 2, 141: 1, 143: 1, 208: 1, 246: 1
+      reference: 192: 1
+    acceptance (revised against reference, wrong-sign shares over all LLRs, core and degree-one)
+    PASS wrong sign, magnitude 20 and up: revised 2.89e-04 <= 1.5 x reference 2.92e-04 = 4.38e-04
+    PASS wrong sign, magnitude 40 and up: revised 0.00e+00 <= 1e-05 (reference has none) = 1.00e-05
+    PASS frames with core bit errors after 50 iterations: revised 1 <= reference 1 + 2
+
+1.5 dB, 256 frames
+~~~~~~~~~~~~~~~~~~
+
+``python3 model/convergence.py --frames 256 --snr 1.5 --batch 64``
+
+256 frames at 32 lanes, SNR 1.5 dB, σ² 46395.9 LSB², revised gain 4091 (0x0ffb), first-version gain 0x1800.
+
+LLR magnitudes (quarter nats)
+
+==============  =======  =============  =============  =========
+mean magnitude  revised  first version  ``N = |q|^2``  reference
+==============  =======  =============  =============  =========
+core            12.41    17.25          23.44          12.41
+degree-one      12.04    16.02          17.72          12.04
+==============  =======  =============  =============  =========
+
+Saturated LLRs
+
+================  =======  =============  =============  =========
+saturated         revised  first version  ``N = |q|^2``  reference
+================  =======  =============  =============  =========
+core at 127       0.000 %  0.005 %        0.291 %        0.000 %
+degree-one at 31  5.548 %  12.942 %       27.861 %       5.552 %
+================  =======  =============  =============  =========
+
+Wrong-sign LLRs, share of the LLRs of each group (count)
+
+===============================  =================  =================  =================  =================
+wrong sign                       revised            first version      ``N = |q|^2``      reference
+===============================  =================  =================  =================  =================
+core, magnitude 1 and up         1.22e-01 (63898)   1.28e-01 (67044)   1.26e-01 (65961)   1.22e-01 (63906)
+degree-one, magnitude 1 and up   1.22e-01 (446554)  1.28e-01 (468060)  1.26e-01 (460657)  1.22e-01 (446528)
+all, magnitude 1 and up          1.22e-01 (510452)  1.28e-01 (535104)  1.26e-01 (526618)  1.22e-01 (510434)
+core, magnitude 20 and up        4.65e-04 (244)     1.92e-02 (10056)   1.33e-02 (6982)    4.65e-04 (244)
+degree-one, magnitude 20 and up  4.75e-04 (1743)    1.93e-02 (70829)   1.33e-02 (48755)   4.75e-04 (1745)
+all, magnitude 20 and up         4.74e-04 (1987)    1.93e-02 (80885)   1.33e-02 (55737)   4.74e-04 (1989)
+core, magnitude 40 and up        0                  3.32e-03 (1742)    2.05e-03 (1073)    0
+degree-one, magnitude 40 and up  0                  0                  0                  0
+all, magnitude 40 and up         0                  4.15e-04 (1742)    2.56e-04 (1073)    0
+===============================  =================  =================  =================  =================
+
+Frames with core bit errors (of 256)
+
+==========  =======  =============  =============  =========
+iterations  revised  first version  ``N = |q|^2``  reference
+==========  =======  =============  =============  =========
+1           1        23             5              1
+2           0        3              1              0
+3           0        3              1              0
+5           0        3              1              0
+10          0        3              1              0
+50          0        3              1              0
+==========  =======  =============  =============  =========
+
+Core bit errors
+
+==========  =======  =============  =============  =========
+iterations  revised  first version  ``N = |q|^2``  reference
+==========  =======  =============  =============  =========
+1           1        24             5              1
+2           0        3              1              0
+3           0        3              1              0
+5           0        3              1              0
+10          0        3              1              0
+50          0        3              1              0
+==========  =======  =============  =============  =========
+
+::
+
+    frames with core bit errors after 50 iterations (frame: errors)
+      revised: none
+      first version: 98: 1, 113: 1, 246: 1
+      ``N = |q|^2``: 7: 1
+      reference: none
+    acceptance (revised against reference, wrong-sign shares over all LLRs, core and degree-one)
+    PASS wrong sign, magnitude 20 and up: revised 4.74e-04 <= 1.5 x reference 4.74e-04 = 7.11e-04
+    PASS wrong sign, magnitude 40 and up: revised 0.00e+00 <= 1e-05 (reference has none) = 1.00e-05
+    PASS frames with core bit errors after 50 iterations: revised 0 <= reference 0 + 2
+
+Weak core vectors, 1.0 dB, 256 frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 model/convergence.py --frames 256 --weak --batch 64``
+
+256 frames at 32 lanes, SNR 1.0 dB, weak core vectors, σ² 52057.1 LSB², revised gain 3646 (0x0e3e), first-version gain 0x1800.
+
+LLR magnitudes (quarter nats)
+
+==============  =======  =============  =============  =========
+mean magnitude  revised  first version  ``N = |q|^2``  reference
+==============  =======  =============  =============  =========
+core            1.79     23.61          29.82          1.79
+degree-one      11.02    15.63          17.20          11.03
+==============  =======  =============  =============  =========
+
+Saturated LLRs
+
+================  =======  =============  =============  =========
+saturated         revised  first version  ``N = |q|^2``  reference
+================  =======  =============  =============  =========
+core at 127       0.000 %  0.065 %        2.929 %        0.000 %
+degree-one at 31  3.832 %  12.129 %       26.156 %       3.835 %
+================  =======  =============  =============  =========
+
+Wrong-sign LLRs, share of the LLRs of each group (count)
+
+===============================  =================  =================  =================  =================
+wrong sign                       revised            first version      ``N = |q|^2``      reference
+===============================  =================  =================  =================  =================
+core, magnitude 1 and up         3.02e-01 (158238)  3.87e-01 (202923)  3.84e-01 (201498)  3.02e-01 (158430)
+degree-one, magnitude 1 and up   1.33e-01 (487828)  1.40e-01 (513289)  1.38e-01 (505356)  1.33e-01 (487814)
+all, magnitude 1 and up          1.54e-01 (646066)  1.71e-01 (716212)  1.69e-01 (706854)  1.54e-01 (646244)
+core, magnitude 20 and up        0                  1.75e-01 (91494)   1.68e-01 (88180)   0
+degree-one, magnitude 20 and up  4.15e-04 (1522)    2.12e-02 (77760)   1.54e-02 (56386)   4.15e-04 (1522)
+all, magnitude 20 and up         3.63e-04 (1522)    4.04e-02 (169254)  3.45e-02 (144566)  3.63e-04 (1522)
+core, magnitude 40 and up        0                  5.67e-02 (29747)   8.19e-02 (42944)   0
+degree-one, magnitude 40 and up  0                  0                  0                  0
+all, magnitude 40 and up         0                  7.09e-03 (29747)   1.02e-02 (42944)   0
+===============================  =================  =================  =================  =================
+
+Frames with core bit errors (of 256)
+
+==========  =======  =============  =============  =========
+iterations  revised  first version  ``N = |q|^2``  reference
+==========  =======  =============  =============  =========
+1           256      256            256            256
+2           49       256            256            60
+3           2        256            256            1
+5           1        250            252            1
+10          1        242            246            1
+50          1        242            246            1
+==========  =======  =============  =============  =========
+
+Core bit errors
+
+==========  =======  =============  =============  =========
+iterations  revised  first version  ``N = |q|^2``  reference
+==========  =======  =============  =============  =========
+1           106183   196607         193132         105404
+2           722      191383         185960         561
+3           11       194550         189217         1
+5           1        222691         224040         1
+10          1        239845         242025         1
+50          1        244377         246625         1
+==========  =======  =============  =============  =========
+
+::
+
+    frames with core bit errors after 50 iterations (frame: errors)
+      revised: 192: 1
+      first version: 0: 997, 1: 1000, 2: 1011, 3: 1042, 4: 1052, 5: 1021, 6: 998, 7: 974, 8: 1083, 9: 1019, 10: 987, 11: 1027, ...
+      ``N = |q|^2``: 0: 1035, 1: 1016, 2: 1028, 3: 1052, 4: 1037, 5: 967, 6: 992, 7: 953, 8: 997, 9: 982, 10: 979, 11: 1001, ...
+      reference: 192: 1
+    acceptance (revised against reference, wrong-sign shares over all LLRs, core and degree-one)
+    PASS wrong sign, magnitude 20 and up: revised 3.63e-04 <= 1.5 x reference 3.63e-04 = 5.44e-04
+    PASS wrong sign, magnitude 40 and up: revised 0.00e+00 <= 1e-05 (reference has none) = 1.00e-05
+    PASS frames with core bit errors after 50 iterations: revised 1 <= reference 1 + 2
 
 Test cases
 ----------
 
-``tests/cases/README`` lists every file and its format. ``make cases`` regenerates the set,
-decodes every frame again from the written files with ``check_cases.py``, and fails if the
-result differs from the committed files. The committed set is for Z = 24, the lane count of
-the RTL (``LANES`` in ``model/gen_cases.py``), and adds the code-3 table ``err_shift``. The
-figures below were printed by the generator for the Z = 32 set, written before the lane count
-was chosen. At Z = 24 the generator prints 17 / 47 zero and ±1 core LLRs for frame0 with 2 core
-bit errors after 1 iteration and 0 after 5, 7 errors for s0 at every count, and 428 / 735 for
-weak0 with 19 errors after 1 iteration and 0 after 5.
+``tests/cases/README`` lists every file and its format, and describes how weak0 and edge0 are
+built. ``make cases`` regenerates the set, decodes every frame again from the written files
+with ``check_cases.py``, and fails if the result differs from the committed files. The
+committed set is for Z = 24, the lane count of the RTL (``LANES`` in ``model/gen_cases.py``),
+and includes the code-3 table ``err_shift``. The generator prints the figures below for it.
 
 .. list-table::
    :header-rows: 1
@@ -247,27 +643,33 @@ weak0 with 19 errors after 1 iteration and 0 after 5.
      - core bit errors
    * - frame0
      - code
-     - 24 / 63
-     - 1 after 1 iteration, 0 after 5 and 50, 1 after 5 with G2
+     - 44 / 56
+     - 1 after 1 iteration, 0 after 5 and 50, 156 after 5 with G2
    * - frame1 to frame3
      - code
-     - 37 / 71, 17 / 72, 28 / 55
+     - 61 / 97, 46 / 82, 42 / 98
      - 0 after 5
    * - s0
      - small
-     - 26 / 56
-     - 12 after 1, 50 and 500
+     - 44 / 117
+     - 2 after 1, 50 and 500
    * - weak0
      - code
-     - 542 / 1040
-     - 36 after 1, 0 after 5
+     - 301 / 518
+     - 351 after 1, 0 after 5
+   * - edge0
+     - small
+     - 801 / 395
+     - 786 after 1, since the decisions follow the core LLRs' signs and not the bits
 
-Frame 0 is the first seed from 1000 on whose decisions change between one and five iterations
-and between the two gains (seed 1035), so that the iteration count and the gain can both be
+frame0 is the first seed from 1000 on whose decisions change between one and five iterations
+and between the two gains (seed 1002), so that the iteration count and the gain can both be
 seen in the decisions. The small table has one circulant a layer on column 9 l mod 64, so each
-core bit has only seven checks. s0 keeps 12 wrong bits, which suits its use in resets and long
-runs. ``python3 model/gen_cases.py --lanes 32`` writes the Z = 32 set to
-``build/model/cases_z32``.
+core bit has only seven checks. s0 keeps 2 wrong bits, which suits its use in resets and long
+runs. edge0 places its core vectors at the front end's boundaries and clips its degree-one LLRs
+on columns 60 to 63, as the README describes. ``check_cases.py`` prints the ten boundaries that
+edge0 reaches and fails when one of them is missed. ``python3 model/gen_cases.py --lanes 32``
+writes the Z = 32 set to ``build/model/cases_z32``.
 
 Cycle model
 -----------
@@ -394,8 +796,9 @@ stack rule applied to the previous layer, and a write port that ignores bank rea
 
 The limits were also seen to fail from the command line. ``--sequence 8,2`` exits with
 ``FAIL 3.203 cycles per circulant exceeds 2.4``, and ``--sequence 8,1 --shared early`` also
-prints ``FAIL first-posterior return of 21 cycles exceeds 13``. Changing ``GAIN2`` in the
-generator made ``make cases`` fail on eight changed files, and ``check_cases.py`` failed on a
+prints ``FAIL first-posterior return of 21 cycles exceeds 13``. A copy of the generator with
+``GAIN2`` = 0x0180 writes eight files that differ from the committed set (frame0 moves to seed
+1003), which is the difference that ``make cases`` fails on. ``check_cases.py`` exits 1 on a
 copy of the cases with one decision digit and one expected error code changed.
 
 Not modelled

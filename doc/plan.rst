@@ -2,7 +2,7 @@ ldpc_dec specification
 ======================
 
 ``ldpc_dec`` decodes one reverse-reconciliation frame of a continuous-variable QKD link at a
-time. A front end turns received quadratures and the far end's rotation coefficients into
+time. A front end turns received quadratures and the far end's coefficients into
 log-likelihood ratios (LLRs), a layered decoder runs a fixed number of iterations over a
 quasi-cyclic multi-edge-type LDPC code, and the hard decisions of the core variables leave on a
 stream. The block is hardened flat on ASAP7 at 1.0 GHz with nine fakeram7 macros. Ports and
@@ -96,26 +96,130 @@ away from zero: ``sign(x) * floor((|x| + 2^(k-1)) / 2^k)``.
 Front end
 ---------
 
-Each vector carries eight quadratures q0 to q7 and arrives together with its eight coefficients
-c0 to c7. The front end forms the octonion product p = c q (coefficients on the left). The basis
-is e0 = 1 and e1 to e7, with ei ei = -1 for i > 0, and for each triple (i, j, k) of the list
-below ei ej = ek, ej ek = ei, ek ei = ej, and the reversed products negated.
+Each vector carries eight quadratures q0 to q7 and arrives together with eight coefficients c0
+to c7 from the far end. The front end forms the octonion product p = c q (coefficients on the
+left). The basis is e0 = 1 and e1 to e7, with ei ei = -1 for i > 0, and for each triple
+(i, j, k) of the list below ei ej = ek, ej ek = ei, ek ei = ej, and the reversed products
+negated.
 
     (1, 2, 3), (1, 4, 5), (1, 7, 6), (2, 4, 6), (2, 5, 7), (3, 4, 7), (3, 6, 5)
 
 So p is the sum over i and j of ci qj (ei ej). Each pk is an exact 27-bit sum of eight 24-bit
-products. The scaling then uses the squared norm of the quadratures and the noise gain G of the
-register ``NOISE_GAIN`` (16 bits, unsigned, latched at frame start).
+products. Component k of vector v is variable 8 v + k of the frame. The first 8 Z vectors
+therefore carry the core variables, column by column, and the rest the degree-one variables,
+layer by layer. A degree-one LLR is stored negated when the syndrome bit of its check is 1.
 
-- N = q0^2 + ... + q7^2, unsigned, 26 bits.
-- D = 65535 if G >= N (this covers N = 0), else floor(G 2^16 / N). D is computed by a 16-cycle
+The scaling below is revision 2. The first version divided by the quadratures' squared norm
+instead, which left an error floor (R6 and FE1 in :doc:`design_review`).
+
+Coefficient convention
+~~~~~~~~~~~~~~~~~~~~~~
+
+The far end holds its vector y in sample units, y = 256 x with x of unit variance per
+component, and the code point u of the vector's eight bits, uk = (-1)^bk / sqrt(8), so that
+``|u|`` = 1. For every vector it sends::
+
+    c = K u y^-1 = K u conj(y) / |y|^2,   K = 2^18
+
+with each component rounded half away from zero and saturated to ±2047. Octonions are
+alternative, so (u y^-1) y = u. This gives c y = K u and ``|c|`` = K / ``|y|``.
+
+K is capped by saturation. No component of c is larger than ``|c|``, so a component can
+saturate only when ``|y|`` < K / 2047, about 128 LSB (``|x|`` < 0.5). About 9 vectors in a
+million come that close to 0. With K = 2^19 the bound would be 256 LSB (``|x|`` < 1), reached
+by about 1.8 vectors in a thousand. A smaller K leaves fewer bits in c, so M is known more
+coarsely.
+
+Scaling
+~~~~~~~
+
+The quadratures are q = y + n, with noise n of variance σ² LSB² per component. Left
+multiplication by c scales every vector by ``|c|`` and keeps angles, so
+
+    p = c q = K u + c n,
+
+where c n is again isotropic, with variance M σ² per component and M = ``|c|^2``. Component
+pk is K uk = ±K / sqrt(8) plus Gaussian noise of variance M σ², so its LLR is
+2 K pk / (sqrt(8) σ² M) nats. In quarter nats
+
+    LLRk = 8 K pk / (sqrt(8) σ² M) = pk G / (2^8 M),   G = 2^11 K / (sqrt(8) σ²).
+
+The hardware forms this quotient from the coefficients and the gain G of ``NOISE_GAIN``:
+
+- M = c0^2 + ... + c7^2.
+- D = 65535 if G >= M (this covers M = 0), else floor(G 2^16 / M). D is computed by a 16-cycle
   restoring division, once per vector.
 - The LLR of component k is ``sat_w(rnd(pk D, 24))``, with w = 8 for core variables and w = 6
   for degree-one variables.
 
-Component k of vector v is variable 8 v + k of the frame. The first 8 Z vectors therefore
-carry the core variables, column by column, and the rest the degree-one variables, layer by
-layer. A degree-one LLR is stored negated when the syndrome bit of its check is 1.
+rnd(pk D, 24) is pk G / (2^8 M), up to the truncation of D, rounded half away from zero. The
+widths follow from the 12-bit inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - format
+     - range
+   * - ck
+     - 12 bits, signed
+     - ±2047 from the far end, -2048 accepted
+   * - M
+     - 26 bits, unsigned
+     - up to 8 x 2047^2 = 33,521,672, and 2^25 with components of -2048
+   * - G
+     - 16 bits, unsigned
+     - 0 to 65535
+   * - D
+     - 16 bits, unsigned
+     - 0 to 65535
+   * - pk
+     - 27 bits, signed
+     - up to 8 x 2048^2 = 2^25 in magnitude
+   * - pk D
+     - 42 bits, signed
+     - below 2^41 in magnitude
+   * - core LLR
+     - 8 bits
+     - clipped at ±127
+   * - degree-one LLR
+     - 6 bits
+     - clipped at ±31
+
+Noise gain
+~~~~~~~~~~
+
+``NOISE_GAIN`` holds G, 16 bits unsigned, and is latched at frame start. The register driver
+computes it from the noise variance σ² of one quadrature in LSB²:
+
+    G = round(2^11 K / (sqrt(8) σ²)) = round(189,812,531 / σ²)
+
+The reset value is the operating point of the test cases, 1.0 dB at 256 LSB per unit of the
+far end's component. The model computes G with ``gen_cases.noise_gain()``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SNR, 10 log10(256^2 / σ²)
+     - σ (LSB)
+     - σ² (LSB²)
+     - G
+   * - 0 dB
+     - 256.0
+     - 65,536.0
+     - 2896 (0x0B50)
+   * - 1.0 dB
+     - 228.2
+     - 52,057.1
+     - 3646 (0x0E3E), reset value
+   * - 1.5 dB
+     - 215.4
+     - 46,395.9
+     - 4091 (0x0FFB)
+
+G fits its 16 bits for σ² >= 2,896.4 LSB² (σ >= 53.8 LSB, 13.5 dB at 256 LSB per unit). A
+larger σ only makes G smaller, and the rounding of G moves every LLR by at most 0.5 / G of
+its value (0.014% at the reset value).
 
 Decoder
 -------
@@ -652,7 +756,9 @@ RTL freeze
 The RTL is frozen at commit 381f50e, after the first pass to GDS and through the whole
 sign-off run, which called for no RTL change. From there an RTL change needs a reason from a
 report, a review finding or a failing test. The synthesized cells and area at freeze are in
-``runs/rtl_freeze.rst``.
+``runs/rtl_freeze.rst``. Revision 2 of the front-end scaling is such a change, for R6:
+``fe_norm`` squares the coefficients instead of the quadratures, and ``NOISE_GAIN`` resets to
+0x0E3E.
 
 Units
 -----
@@ -667,7 +773,8 @@ Units
    * - ``fe_oct``
      - octonion product with four 12 x 12 multipliers over the 16-cycle slot
    * - ``fe_norm``, ``fe_scale``
-     - squared norm, 16-cycle division of gain over norm, eight rounded scalings per vector
+     - squared norm of the coefficients, 16-cycle division of gain over norm, eight rounded
+       scalings per vector
    * - ``fe_pack``
      - core LLRs into posterior words, degree-one LLRs into degree-one words with the syndrome
        sign applied

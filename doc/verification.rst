@@ -316,7 +316,9 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 in control 
 the bench must catch 26 and 14. Most survivors of the first draw were small LLR and message
 errors that five iterations of a converging decoder hide, so we added frames where such
 errors reach the decisions. weak0 at one iteration follows its first messages closely, and
-edge0 shows the sign of every core LLR with its components set on the rounding step. A
+edge0 shows the sign of every core LLR outside columns 60 to 63, with its vectors set on the
+boundaries of the front end (``tests/cases/README``). The draws below ran on the first
+version's edge0, which had its components on the rounding step of the quadratures' norm. A
 register-port reset check covers the request held only inside ``rst_reg_n``.
 
 .. list-table::
