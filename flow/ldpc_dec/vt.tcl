@@ -43,9 +43,14 @@ proc vt_twin {master} {
 # Every pin at SS whose slew or capacitance is at least vt_limit_share of its limit, as
 # {pin kind ratio}. The listing is sorted by slack, not by share, so it takes every pin.
 set vt_limit_share 0.95
+# A pin near its limit before the stage may end at most this share of its limit higher.
+set vt_limit_tolerance 0.0005
+# only to show the check failing
 if {[info exists ::env(FLOW_VT_LIMIT_SHARE)]} {
-    # only to show the check failing
     set vt_limit_share $::env(FLOW_VT_LIMIT_SHARE)
+}
+if {[info exists ::env(FLOW_VT_LIMIT_TOLERANCE)]} {
+    set vt_limit_tolerance $::env(FLOW_VT_LIMIT_TOLERANCE)
 }
 proc vt_near_limit_pins {} {
     global vt_limit_share
@@ -286,70 +291,105 @@ foreach threshold $vt_thresholds {
 }
 flow_mark "setup passes"
 
-# HOLD, SLEW AND CAPACITANCE
-# A slower cell only delays its paths, but an RVT flop has its own hold time; a weaker driver
-# can pass a slew or capacitance limit. Swaps on such paths and pins are taken back.
-set wide 0
-for {set round 0} {$round < 20} {incr round} {
-    lassign [vt_path_insts min $hold_floor $wide] ends insts
-    if {$ends == 0} break
-    set back 0
-    dict for {name _} $insts {
-        if {[dict exists $swapped $name]} {
-            lassign [dict get $swapped $name] inst master
-            vt_swap $inst $master
-            dict unset swapped $name
-            incr back
-        }
-    }
-    puts "vt: hold: $ends paths below [format %.2f $hold_floor] ps, $back swaps taken back"
-    if {$back == 0} {
-        if {$wide} {
-            error "vt: $ends hold paths end below [format %.2f $hold_floor] ps and no swap lies on them or loads them"
-        }
-        set wide 1
-    }
-}
 # Pins new within the limit share, or nearer than before the stage.
 proc vt_offending {near_after} {
+    global vt_limit_tolerance
     upvar near_before near_before
     set offending {}
     foreach entry $near_after {
         lassign $entry pin kind ratio
         set key $pin/$kind
-        if {![dict exists $near_before $key] || $ratio > [dict get $near_before $key] + 0.0005} {
+        if {![dict exists $near_before $key] || $ratio > [dict get $near_before $key] + $vt_limit_tolerance} {
             lappend offending $entry
         }
     }
     return $offending
 }
 
-# Every pin near its limit takes back the swaps on its net and its driver's input nets; a pin
-# that is still new or nearer than before then reaches one level further up, to four.
+# HOLD, SLEW AND CAPACITANCE
+# A slower cell only delays its paths, but an RVT flop has its own hold time; a weaker driver
+# can pass a slew or capacitance limit. Swaps on such paths and pins are taken back.
+# Taking back a swap for a limit speeds its paths up and can cost hold, and taking one back
+# for hold can load a net, so the two passes alternate until the limits take nothing back.
 set limit_back 0
 set near_after {}
-set depth 1
-for {set round 0} {$round < 12} {incr round} {
-    set near_after [vt_near_limit_pins]
-    set offending [vt_offending $near_after]
-    set targets [expr {$depth == 1 ? $near_after : $offending}]
-    set back 0
-    foreach entry $targets {
-        foreach name [vt_pin_net_swaps [lindex $entry 0] $depth] {
+for {set pass 0} {$pass < 4} {incr pass} {
+    set limit_back_before $limit_back
+    set wide 0
+    for {set round 0} {$round < 20} {incr round} {
+        lassign [vt_path_insts min $hold_floor $wide] ends insts
+        if {$ends == 0} break
+        set back 0
+        dict for {name _} $insts {
             if {[dict exists $swapped $name]} {
-                lassign [dict get $swapped $name] cell master
-                vt_swap $cell $master
+                lassign [dict get $swapped $name] inst master
+                vt_swap $inst $master
                 dict unset swapped $name
                 incr back
             }
         }
+        puts "vt: hold: $ends paths below [format %.2f $hold_floor] ps, $back swaps taken back"
+        if {$back == 0} {
+            if {$wide} {
+                error "vt: $ends hold paths end below [format %.2f $hold_floor] ps and no swap lies on them or loads them"
+            }
+            set wide 1
+        }
     }
-    incr limit_back $back
-    puts "vt: limits: [llength $near_after] pins at [format %.0f [expr {100 * $vt_limit_share}]]% or more of their limit at SS, [llength $offending] new or nearer, $back swaps taken back at depth $depth"
-    if {$back == 0} {
-        if {[llength $offending] == 0 || $depth == 4} break
-        incr depth
+    # Every pin near its limit takes back the swaps on its net and its driver's input nets; a pin
+    # that is still new or nearer than before then reaches one level further up, to eight, and
+    # last takes back every swap in its fan-in cone. A slew rises through long buffer strings,
+    # such as the enable broadcasts, so a few levels are not always enough.
+    set depth 1
+    for {set round 0} {$round < 16} {incr round} {
+        set near_after [vt_near_limit_pins]
+        set offending [vt_offending $near_after]
+        set targets [expr {$depth == 1 ? $near_after : $offending}]
+        set back 0
+        foreach entry $targets {
+            foreach name [vt_pin_net_swaps [lindex $entry 0] $depth] {
+                if {[dict exists $swapped $name]} {
+                    lassign [dict get $swapped $name] cell master
+                    vt_swap $cell $master
+                    dict unset swapped $name
+                    incr back
+                }
+            }
+        }
+        incr limit_back $back
+        puts "vt: limits: [llength $near_after] pins at [format %.0f [expr {100 * $vt_limit_share}]]% or more of their limit at SS, [llength $offending] new or nearer, $back swaps taken back at depth $depth"
+        if {$back == 0} {
+            if {[llength $offending] == 0 || $depth == 8} break
+            incr depth
+        }
     }
+    set offending [vt_offending $near_after]
+    if {[llength $offending] > 0} {
+        # slews again from a full timing update, in case the incremental one left some behind
+        sta::find_timing 1
+        set near_after [vt_near_limit_pins]
+        set offending [vt_offending $near_after]
+        puts "vt: limits: [llength $offending] pins new or nearer after a full timing update"
+    }
+    if {[llength $offending] > 0} {
+        set back 0
+        foreach entry $offending {
+            foreach inst [get_fanin -to [get_pins [lindex $entry 0]] -flat -only_cells] {
+                set name [get_full_name $inst]
+                if {[dict exists $swapped $name]} {
+                    lassign [dict get $swapped $name] cell master
+                    vt_swap $cell $master
+                    dict unset swapped $name
+                    incr back
+                }
+            }
+        }
+        incr limit_back $back
+        set near_after [vt_near_limit_pins]
+        puts "vt: limits: [llength $offending] pins new or nearer took back $back swaps in their fan-in cones"
+    }
+
+    if {$limit_back == $limit_back_before} break
 }
 
 foreach entry $near_after {

@@ -1,0 +1,93 @@
+Front-end scaling, revision 2
+=============================
+
+The first version divided each octonion product by the quadratures' squared norm, so the
+vectors with the smallest norm, whose bits are the least reliable, got the largest LLRs
+(review finding R6). At 84a078c the model's convergence run left 12 of 1,024 frames with core
+bit errors at 1.0 dB and 50 iterations. Revision 2 (ea7251d) makes the far end send
+c = K u y^-1, so that the coefficients carry the far end's squared norm, and ``fe_norm`` squares
+the coefficients instead of the samples. ``NOISE_GAIN`` is derived on the decoder's quarter-nat
+scale and resets to 0x0E3E. The derivation is in doc/plan.rst (Front end).
+
+Convergence
+-----------
+
+``model/convergence.py`` (e346749) decodes the same frames through four front ends. Both
+coefficient conventions come from one draw of bits, y and n. The full tables are in
+doc/model.rst (Front-end comparison). At 1.0 dB, 8,192 frames, 50 iterations, Z = 32::
+
+    python3 model/convergence.py --frames 8192 --snr 1.0 --iterations 1,2,3,5,10,50 --batch 64
+
+=========================================  ========  =============  =============  =========
+                                           revised   first version  N = |q|^2      reference
+=========================================  ========  =============  =============  =========
+mean core LLR magnitude                    11.26     16.76          22.51          11.26
+degree-one LLRs at ±31                     3.84%     12.14%         26.15%         3.84%
+wrong sign, \|L\| >= 20, all LLRs          4.28e-4   2.11e-2        1.54e-2        4.28e-4
+wrong sign, \|L\| >= 40, all LLRs          2.24e-8   4.43e-4        3.12e-4        2.24e-8
+frames with core bit errors, 1 iteration   73        2,208          893            72
+frames with core bit errors, 50            2         92             54             2
+=========================================  ========  =============  =============  =========
+
+The acceptance lines pass: 4.28e-4 against at most 6.43e-4, 2.24e-8 against at most 3.35e-8,
+and 2 frames against at most 4. The two frames left (1820 and 7553, one bit each) are the same
+for the revised front end and the reference. The runs at 0 dB, 1.5 dB and with ``--weak``
+(256 frames each) pass as well. With twice the gain (``--gain 0x1c7c --check``) both share
+lines fail, so the check can fail. The 40-and-up line rests on 3 LLRs of the reference, so it
+resolves little. A scratch comparison on 64 frames found every revised LLR within ±1 of the
+reference, almost all of the difference from the rounding of c to integers.
+
+RTL and cases
+-------------
+
+Two RTL changes, quoted in runs/rtl_freeze.rst: ``fe_norm`` takes the captured coefficient
+beat, and ``reg_file`` resets ``NOISE_GAIN`` to 0x0E3E. ``make cases`` regenerates every case.
+frame0 is drawn at -1.0 dB, because at 1.0 dB every candidate seed decodes in one iteration
+with the revised LLRs, and the case must show the iteration count. edge0 is rebuilt on the
+coefficients' norm and reaches every boundary that ``model/check_cases.py`` lists (M = 0,
+M = G, M = G + 1, D = 65535, the 0/-1 step, the ±127 and ±31 clips). ``make bench`` passes its
+10 runs with unchanged cycle figures (iteration_cycles 3277, frame_cycles 41324), and sign-off's
+design, bench, coverage and mutants checks pass with the draw and verdicts of C13 (28 of 30,
+17 of 20). The mutant proofs m10 and m103_frontend, whose miters feed ``fe_norm``, prove again.
+
+Vt stage and the limits at SS
+-----------------------------
+
+The Vt stage now lists every pin's slew and capacitance against its limit at SS and keeps no
+swap that brings a pin to 95% of its limit or nearer than it was before the stage. On C13's
+eco3 database the stage reads the 7 pins above 95% as already there before it:
+
+.. code-block:: none
+
+    vt: limits: 7 pins at 95% or more of their limit at SS, 0 new or nearer, 0 swaps taken back at depth 1
+    vt: near its limit: u_dec.g_lane[0].u_lane.g_msg[7].u_gate.u_icg/ENA slew 0.9996 of the limit, before the stage 0.9996
+    vt: near its limit: u_dec.g_lane[5].u_lane.g_msg[7].u_gate.u_icg/ENA slew 0.9568 of the limit, before the stage 0.9568
+
+So C13's worst slew (0.3199 ns against 0.32 ns at a clock-gate enable) comes from the eco
+rounds, not from the Vt stage, which moved it by at most 0.0001 of the limit. These enables are
+the ends of the message-entry enable broadcast in lanes 0 to 5.
+
+The check of ea7251d walked four levels of fan-in. Run on C13's eco3 database with the share
+lowered to 60% (``FLOW_VT_LIMIT_SHARE=0.6``), 32 pins stayed new after every swap within
+eight levels was taken back, and the stage stopped. A probe that swapped all 58,695 candidates
+and took them all back read every pin as before, so the timing update is exact; the slews come
+from swaps further up long strings, such as the entry-enable broadcasts. The stage now takes
+back every swap in the fan-in cone of a pin that is still new or nearer, and alternates the hold
+and limit passes, because taking a swap back for a limit cost hold (8.63 ps against the 10 ps
+floor in that run). Both runs on C13's eco3 database, 2 threads each:
+
+=============================================  ==========================================================
+run                                            result
+=============================================  ==========================================================
+``FLOW_VT_LIMIT_SHARE=0.6``                    32 pins new after eight levels; 72 swaps taken back in
+                                               their cones; hold passes again; 44,065 swaps kept,
+                                               setup 20.28 ps, hold 10.03 ps
+``FLOW_VT_LIMIT_TOLERANCE=-0.01`` (bad input)  ``Error: vt: 7 pins brought nearer than 5% of their
+                                               limit``, as it must
+default (95%, 0.0005 of the limit)             7 pins, 0 new or nearer, 55,908 swaps kept, setup
+                                               20.20 ps, hold 10.42 ps, as with ea7251d
+=============================================  ==========================================================
+
+With nothing new or nearer at the first level, the stage's steps are those of ea7251d, so a
+build that logs "0 new or nearer, 0 swaps taken back at depth 1" gives the same database with
+either script.
