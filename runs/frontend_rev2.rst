@@ -91,3 +91,86 @@ default (95%, 0.0005 of the limit)             7 pins, 0 new or nearer, 55,908 s
 With nothing new or nearer at the first level, the stage's steps are those of ea7251d, so a
 build that logs "0 new or nearer, 0 swaps taken back at depth 1" gives the same database with
 either script.
+
+Clean build C14
+---------------
+
+C14 is a fresh clone of ea7251d with an empty build folder and the locked files beside it, run
+once as ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` (15:31 to 19:20). The commits after
+ea7251d change vt.tcl (ee079ad), the convergence script, the unit benches, documents and records;
+C14's vt stage logged ``0 new or nearer, 0 swaps taken back at depth 1``, so ee079ad's script
+takes the same steps on it.
+
+==============================  ============  ================================================
+stage                           time          result
+==============================  ============  ================================================
+synthesis, floorplan, place     16 min        new netlist from the revision-2 RTL
+clock tree                      18 min        2,057 hold buffers; front-end gate displaced (below)
+route, global and detailed      33 min        97 hold buffers, 0 violations
+eco (balance, repair, route)    39 min        168 hold buffers
+eco2                            33 min        62 hold buffers
+eco3 (the closing round)        23 min        49 hold buffers
+vt                              11 min        55,951 cells to RVT, setup +20.02 ps, hold +10.15 ps
+final and GDS                   4 min
+==============================  ============  ================================================
+
+The front end's clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-clocks`` on C14's final design reads a register skew of 168.5 ps at SS (limit 60),
+an insertion of 496.3 ps and 314.9 ps of slew at ``u_smp_in.samples[9]_reg/CLK``:
+
+.. code-block:: none
+
+    FAIL clk: register skew 168.5 ps exceeds 60.0 ps
+    FAIL clk: insertion 496.3 ps at the latest register exceeds 350.0 ps
+    FAIL clk: slew 314.9 ps at u_smp_in.samples[9]_reg/CLK exceeds 60.0 ps
+
+The skew, the insertion and the slew come from one cell. ``fe_clk``, the output of the front end's gate
+``u_fe_gate.u_icg``, still drives 12 registers after the gate is cloned (10 sample registers
+and 2 of ``fe_oct``'s working copy, at x 5 to 11 um, y 183 to 193 um, by the west edge). The
+tree stage places the gate at their centre and sizes it to ICGx5, and its database
+(cts/tree.odb) has it at (7.9, 189.6). The legalization that follows in the same stage moves it
+to (126.2, 117.5), about 140 um away:
+
+.. code-block:: none
+
+    [INFO DPL-0005] Max displacement: +/- 2777 sites horizontally, +/- 370 rows vertically.
+    max displacement          190.5 u
+
+C13's tree legalization moved no cell more than 36.6 um. No later stage moves the gate back: it
+stays at (126.2, 117.5) in the route, eco, eco2 and eco3 databases. The 12 registers hang on a
+wire of about 200 um. Timing accounts for it, so sign-off still closes (below), but the tree
+misses the plan's budget by far more than C13.
+
+The cause is the lane bands' groups. Global placement put the gate at (222.4, 114.8), inside the
+band area, and ``slice_adopt`` made it a member of group ``lane_20``, as it does for every cell
+that lies in a band, so that legalization keeps band cells in their band. When the tree moved
+the gate out to its registers, it stayed in the group, and the legalizer took it back into the
+band's region. In C13 global placement had the gate at (239.3, 116.4), east of the bands, in no
+group. A first trial held the gate FIRM at a free span beside its registers (the second
+legalization moved it 0.0 um), but the legalization after hold repair took it back to
+(126.2, 117.5) once it was released, which is how the group was found.
+
+``slice_adopt`` now takes a cell that lies outside the bands out of its band's group; lane
+registers, which join their band by name, are not affected.
+
+The fix was tried on C14's placement database, with the tree stage run by hand at 4 threads
+(C14 used 7; the tree stage's counts of clones, resized gates and balance steps came out the
+same). The gate stays at (7.9, 189.5) in no group after the stage, and the largest displacement
+of the tree legalization falls from 190.5 to 36.1 um. ``make check-clocks`` on the stage's
+database, with placement estimates for the wires, as for every tree-stage reading:
+
+==================================  ===================  ===================
+tree stage, placement estimates     C14 (ea7251d)        with the fix
+==================================  ===================  ===================
+register skew at SS / FF, ps        373.8 / 331.6        within 60 / 61.2
+insertion at SS, ps                 714.0                396.8
+worst tree-pin slew at SS, ps       466.7 (fe_clk load)  102.8 (a tree buffer)
+setup / hold at the stage, ps       -224.8 / -413.7      -218.2 / -87.4
+hold buffers of the stage           2,057                2,122
+==================================  ===================  ===================
+
+The SRAM leads at FF and the 102.8 ps at a tree buffer read outside the budget on the placement
+estimates in both columns; the eco rounds balance the tree on the extracted wires. No clean
+build with the fix was run.

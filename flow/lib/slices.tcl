@@ -192,15 +192,21 @@ proc slice_adopt {} {
     foreach inst [$block getInsts] {
         if {![is_movable_cell $inst]} continue
         set lane [expr {[is_register $inst] ? [lane_of_name [$inst getName]] : -1}]
+        set current [$inst getGroup]
         if {$lane < 0} {
             lassign [$inst getLocation] x y
             set x [um $x]
             set y [um $y]
-            if {$x < $x0 || $x >= $x1 || $y < $y0} continue
-            set lane [expr {int(floor(($y - $y0) / $height))}]
-            if {$lane >= $lanes} continue
+            set lane [expr {$y < $y0 ? -1 : int(floor(($y - $y0) / $height))}]
+            if {$x < $x0 || $x >= $x1 || $lane < 0 || $lane >= $lanes} {
+                # A cell that the clock tree moved out of the bands leaves its band, or the
+                # legalizer would take it back into the band's region (C14's front-end gate).
+                if {$current ne "NULL" && [string match lane_* [$current getName]]} {
+                    $current removeInst $inst
+                }
+                continue
+            }
         }
-        set current [$inst getGroup]
         if {$current eq $group($lane)} continue
         if {$current ne "NULL"} {
             $current removeInst $inst
