@@ -164,7 +164,7 @@ database, with placement estimates for the wires, as for every tree-stage readin
 ==================================  ===================  ===================
 tree stage, placement estimates     C14 (ea7251d)        with the fix
 ==================================  ===================  ===================
-register skew at SS / FF, ps        373.8 / 331.6        within 60 / 61.2
+register skew at SS / FF, ps        373.8 / 331.6        56.6 / 61.2
 insertion at SS, ps                 714.0                396.8
 worst tree-pin slew at SS, ps       466.7 (fe_clk load)  102.8 (a tree buffer)
 setup / hold at the stage, ps       -224.8 / -413.7      -218.2 / -87.4
@@ -174,3 +174,43 @@ hold buffers of the stage           2,057                2,122
 The SRAM leads at FF and the 102.8 ps at a tree buffer read outside the budget on the placement
 estimates in both columns; the eco rounds balance the tree on the extracted wires. No clean
 build with the fix was run.
+
+Sign-off of C14
+~~~~~~~~~~~~~~~
+
+.. code-block:: none
+
+    FAIL  clocks       11 of 16 items passed, 1944 s
+            fail port_skew/func/SS/clk: 0.11221 ns (at most 0.05), u_smp_in.samples[9]_reg/CLK at 0.4617, mean 0.3495; 11 of 403 port registers over
+            fail slew/func/TT: 302.37 ps (at most 60), u_smp_in.samples[9]_reg/CLK; 12 of 15054 pins over
+    SIGNOFF FAIL ldpc_dec (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, timing included. Against C13, from each build's sign-off report,
+``make signoff-own`` and runs/clock_tree_equal/hold_ends.tcl on its final design (power
+figures are estimates, since they rest on the SRAMs' typical-only views):
+
+===============================================  ======================  ======================
+figure                                           C13 (1da158a)           C14 (ea7251d)
+===============================================  ======================  ======================
+sign-off                                         PASS, 28 passed         FAIL on clocks
+setup at SS, TT, FF, ps                          +20.2, +142.5, +201.1   +20.0, +145.5, +205.4
+hold at SS, TT, FF, ps                           +20.1, +18.0, +10.4     +29.6, +18.2, +10.1
+shift setup at SS, ps                            +118.0                  +23.5
+synthesized, placed cells                        63,535, 68,675          63,622, 69,404
+cell area, um2                                   11,393.1                11,455.2
+hold buffers, of them ending on SI pins          2,114, 426              2,712, 447
+cells moved to RVT, SLVT cells                   55,908, 134             55,951, 376
+power, without the SRAMs' stated part, mW        65.4, 16.9              65.5, 17.0
+clock tree power, mW                             7.5                     7.5
+leakage at TT, of it standard cells              1.179 mW, 18.7 uW       1.181 mW, 21.0 uW
+front-end cells (unit synthesis, 7 units)        16,832                  16,832
+register skew, insertion, worst slew at SS, ps   58.5, 396.9, 66.7       168.5, 496.3, 314.9
+===============================================  ======================  ======================
+
+The front-end cell count comes from ``make rtl-synth`` of ``fe_norm``, ``fe_oct``,
+``fe_scale``, ``fe_pack``, ``smp_in``, ``side_in`` and ``reg_file`` at both commits (2,914,
+6,360, 2,769, 2,314, 293, 1,599 and 583 cells in each); only ``reg_file``'s area moves, by the
+reset value's bits. The standard-cell leakage is over the 20.6 uW that C13 allows with 10%,
+and C14 has more SLVT cells from repair; this was not traced. The shift setup fell with the
+front end's late clock. C14's revision-2 RTL is therefore not signed off, and no release is
+made from it.

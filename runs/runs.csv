@@ -65,3 +65,5 @@ recovery,cts1,cts,3.5,0,9.9,,,37156,,"tree stage of 1da158a on C12's placed data
 recovery,hold-need,final,,,,,,,,"C12's final database on its extraction (runs/scan_hold/hold_need.tcl): 6045 of 8900 hold buffers in strings that sign-off does not need at 0 ps, 1149 with 10 ps kept; tree stage 4704 and 909 of 7124"
 recovery,vt1,vt,20.1,0,10.1,,,,,"Vt recovery stage by hand on C12's eco3 database at 4 threads: 55959 of 58687 candidate LVT cells to RVT, setup 51.75 to 20.05 ps, hold 9.91 to 10.08 ps, no slew or capacitance violation; standard-cell leakage by Liberty value 104.7 to 22.8 uW; netsim-scan passed"
 recovery,C13,signoff,20.2,0,10.4,0,0,11393,68675,"clean clone of 1da158a (chains along the tree, Vt recovery stage; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 228 min): SIGNOFF PASS 28 passed; place and cts databases byte-identical to C12's and cts1's; hold buffers 1770/111/154/40/39 (2114), SI pins fed 426; 55908 cells to RVT; setup +20.2/+142.5/+201.1 ps and hold +20.1/+18.0/+10.4 ps; power 65.4 mW (16.9 without the SRAMs' stated part), leakage 1.179 mW (18.7 uW standard cells); check-clocks skew 58.5/47.6/43.8 ps, SRAM leads within window, fails insertion 396.9 ps and slew 66.7 ps; release 1.2"
+frontend,C14,signoff,20.0,0,10.1,0,0,11455,69404,"clean clone of ea7251d (revision 2 of the front end; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 234 min): SIGNOFF FAIL 27 passed, failed clocks (port skew 112/126/133 ps at SS/TT/FF, 302 ps clock slew at TT, at the 12 registers of u_fe_gate.u_icg, which the tree legalization took 140 um back into lane band 20's region); setup +20.0/+145.5/+205.4 ps, hold +29.6/+18.2/+10.1 ps, shift setup +23.5 ps; hold buffers 2339/94/168/62/49 (2712), SI pins fed 447; 55951 cells to RVT; power 65.5 mW (17.0 without the SRAMs' stated part), leakage 1.181 mW (21.0 uW standard cells); check-clocks skew 168.5 ps, insertion 496.3 ps, slew 314.9 ps"
+frontend,cts-fix,cts,-218.2,-12081.8,-87.4,,,,,"tree stage by hand at 4 threads on C14's place database with slice_adopt releasing cells outside the bands (0f76459): front-end gate stays at (7.9, 189.5) in no group; legalizer's largest move 36.1 um (C14 190.5); check-clocks on placement estimates skew 56.6/61.2 ps at SS/FF, insertion 396.8 ps (C14 373.8/331.6 and 714.0); 2122 hold buffers"

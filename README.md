@@ -1,12 +1,53 @@
 # ldpc_dec
 
 `ldpc_dec` is the reverse-reconciliation decoder of a continuous-variable QKD post-processing
-chip. An octonion front end rotates each vector of eight received quadratures by the far end's
-coefficients and scales it to LLRs, and a layered sum-product decoder with a table-corrected
-box-plus runs a quasi-cyclic multi-edge-type LDPC code of rate 1/8 (64 core block-columns, 448
-layers, 24 lanes) for 1 to 500 iterations. Core decisions and a status word leave on an
-AXI4-Stream port. The block is hardened flat on ASAP7 at 1.0 GHz with nine fakeram7 macros in an
-L-shaped outline.
+chip. For each vector of eight received quadratures q the far end sends eight coefficients
+c = K u y^-1, which carry its own vector y and the code point u of the vector's bits
+(K = 2^18). An octonion front end forms p = c q and scales it to LLRs on the decoder's
+quarter-nat scale, LLR_k = p_k G / (2^8 |c|^2), with the noise gain G of `NOISE_GAIN`
+(G = round(2^11 K / (sqrt(8) sigma^2)), reset 0x0E3E for 1.0 dB). A layered sum-product decoder
+with a table-corrected box-plus runs a quasi-cyclic multi-edge-type LDPC code of rate 1/8 (64
+core block-columns, 448 layers, 24 lanes) for 1 to 500 iterations. Core decisions and a status
+word leave on an AXI4-Stream port. The block is hardened flat on ASAP7 at 1.0 GHz with nine
+fakeram7 macros in an L-shaped outline. doc/plan.rst is the specification.
+
+Revision 2 of the front end, at ea7251d and after, changes the function at the ports. Releases
+1.x scaled the product by the quadratures' own squared norm, expected the far end to send the unit rotation
+2047 u conj(y) / |y|, and reset `NOISE_GAIN` to 0x0100; that scaling gave the least reliable
+vectors the largest LLRs (review finding R6). A far end and a register driver written for
+releases 1.x must change as doc/integration.rst (Changes from release 1.x) says. The ports,
+the protocols, the register map and the frame timing are unchanged. On the same 8,192 frames at
+1.0 dB and 50 iterations, revision 2 leaves 2 frames with core bit errors, as many as
+floating-point LLRs from the far end's true |y|, against 92 for the first version
+(doc/model.rst, Front-end comparison; runs/frontend_rev2.rst).
+
+**Revision 2 is not signed off yet, and release 2.0 is not made.** Its clean build `C14` (a fresh
+clone of ea7251d, `make signoff THREADS=7 SIGNOFF_FLAGS=--record`) fails sign-off's clock check:
+the front end's clock gate was taken 140 um from its 12 registers by the legalizer, because
+placement had made it a member of a lane band's group, and those registers read 302 ps of clock
+slew at TT and up to 133 ps of port skew. The fix (`slice_adopt` releases a cell that lies outside
+the bands) is committed and tried at the tree stage only (runs/frontend_rev2.rst). The newest
+signed-off design is still C13, release 1.2, which has the first version's front end; releases
+1.x expect the first coefficient convention and stay buildable from their commits.
+
+| C13 against C14 | C13 (1da158a), release 1.2 | C14 (ea7251d), revision 2 |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL on clocks, 27 passed |
+| setup at SS, TT, FF, ps | +20.2, +142.5, +201.1 | +20.0, +145.5, +205.4 |
+| hold at SS, TT, FF, ps | +20.1, +18.0, +10.4 | +29.6, +18.2, +10.1 |
+| placed cells, cell area um2 | 68,675, 11,393.1 | 69,404, 11,455.2 |
+| hold buffers, of them ending on SI pins | 2,114, 426 | 2,712, 447 |
+| power, without the SRAMs' stated part, clock tree, mW (estimates) | 65.4, 16.9, 7.5 | 65.5, 17.0, 7.5 |
+| leakage at TT, of it standard cells | 1.179 mW, 18.7 uW | 1.181 mW, 21.0 uW |
+| front-end cells (`make rtl-synth`, 7 units) | 16,832 | 16,832 |
+| register skew, insertion, worst tree-pin slew at SS, ps | 58.5, 396.9, 66.7 | 168.5, 496.3, 314.9 |
+| frames with core bit errors, 8,192 at 1.0 dB, 50 iterations | 92 (first version) | 2 (reference: 2) |
+| wrong-sign LLRs with \|L\| >= 20 | 2.11e-2 | 4.28e-4 (reference: 4.28e-4) |
+
+Figures from each build's sign-off report, `make check-clocks`, runs/clock_tree_equal/hold_ends.tcl
+and `model/convergence.py` (runs/frontend_rev2.rst). The standard-cell leakage of C14 is 12%
+over C13's, beyond the 10% it may grow, with more SLVT cells from repair (376 against 134); this
+was not traced.
 
 ![routed ldpc_dec](runs/C13_layout.png)
 
@@ -14,9 +55,10 @@ The picture is the routed design of run `C13` before fill, with its cells drawn 
 message macros in the west arm, the 24 lane bands east of them, the front end above the macros,
 and the posterior and degree-one macros in the south arm. The north-east quarter is the notch
 for the neighbouring engine, and `clk` enters at the notch's corner. runs/C13_density.png shows
-the cell density.
+the cell density; runs/C14_layout.png and runs/C14_density.png show C14.
 
-**`ldpc_dec` is signed off on the clean build `C13`, and release 1.2 is made from it.** C13 is a
+**The first version of `ldpc_dec` is signed off on the clean build `C13`, and release 1.2 is made
+from it.** C13 is a
 fresh clone of 1da158a with an empty build folder, run once as `make signoff THREADS=7
 SIGNOFF_FLAGS=--record` (228 minutes), and it gave "SIGNOFF PASS ldpc_dec: 28 passed", with
 runs/signoff.csv written from its figures (runs/recovery.rst, Clean build C13; runs/release.rst).
@@ -83,7 +125,8 @@ at 381f50e and changed once since, at 520d5a0, for two reasons quoted from sign-
 
 ## Targets and results
 
-Figures are from run `C13` at 1da158a unless the row says otherwise. Figures that involve the
+Figures are from run `C13` at 1da158a, the newest signed-off build, whose front end is the first
+version, unless the row says otherwise; C14's are in the table above. Figures that involve the
 fakeram macros rest on their typical-only timing views and are estimates.
 
 | target | limit | measured | where |
@@ -114,7 +157,14 @@ fakeram macros rest on their typical-only timing views and are estimates.
 
 Closed:
 - the specification (doc/plan.rst), the interface (doc/interface.rst) and the review table
-  (doc/design_review.rst);
+  (doc/design_review.rst), at revision 2 of the front-end scaling, with R6 and FE1 to FE4 closed
+  by their runs;
+- revision 2 in the model, the cases and the RTL: the convergence comparison of four front ends
+  passes its acceptance lines at 0, 1.0 and 1.5 dB and with weak vectors (doc/model.rst), the
+  edge case reaches every front-end boundary that model/check_cases.py lists, the model's unit
+  tests and 59 model mutants pass, the front-end unit bench checks D and the LLRs on the
+  boundaries (tb/unit/faults/run.sh shows its checks failing on 19 planted faults), and sign-off's
+  design, bench, coverage and mutants checks pass on it (28 of 30, 17 of 20);
 - the bit-exact Python model, its test cases and the cycle model (doc/model.rst);
 - the RTL at 24 lanes with every lane register behind one clock gate and a step-select copy in
   each lane, its self-checking testbench, 100% line and branch coverage and the mutant bars, and
@@ -162,7 +212,8 @@ Closed:
   tree; beside two flow runs), in 893 s at efac958, in 870 s at 93be66f (the eco balance), in 1,144 s at 215b1b4 (the
   closing eco round; beside two flow runs) and in 1,055 s at 609aa59 (C12's records, one commit
   before release 1.1, which changes records only; beside the release's sign-off run) and in
-  985 s at 1da158a (the flow of C13; beside C13), each in a fresh clone with an empty HOME;
+  985 s at 1da158a (the flow of C13; beside C13) and in 990 s at ee079ad (revision 2 and the Vt
+stage's limit check; beside C14), each in a fresh clone with an empty HOME;
   with FLOW_HOME unset, `.ci/run` and every flow stage stop at once and say so.
 
 Open (each with its figure in `signoff/pending` where it has one):
@@ -180,10 +231,17 @@ Open (each with its figure in `signoff/pending` where it has one):
   matches sign-off, and 1,775 of C13's 2,114 hold buffers are in strings that sign-off no longer
   needs once the Vt stage has slowed the data paths (runs/scan_hold/hold_need_C13.txt); a smaller
   eco margin, removal of those buffers, and the kit's hold cells were not tried;
-- the Vt stage lets a pin come to 0.1 ps of its Liberty slew limit (0.3199 ns against 0.32 at a
-  clock gate's enable at SS), since it checks only that no violation is added;
-- the front end's gain-over-norm scaling leaves an error floor at 1.0 dB (doc/design_review.rst,
-  R6).
+- revision 2 of the front end is not signed off: C14 fails sign-off's clock check at the 12
+  registers of the front end's clock gate, which the tree legalization took back into a lane
+  band's region; the fix in `slice_adopt` (0f76459) was tried at the tree stage on C14's
+  placement only, and no clean build has it (runs/frontend_rev2.rst). Release 2.0 waits for
+  that build;
+- C14's standard-cell leakage (21.0 uW) is 12% over C13's 18.7 uW, with 376 SLVT cells against
+  134; not traced;
+- C13's worst slew, 0.3199 ns against 0.32 at a clock gate's enable at SS, comes from the eco
+  rounds: the Vt stage, which now keeps no swap that brings a pin within 5% of its slew or
+  capacitance limit at SS or nearer than before, reads those pins at the same share before and
+  after it (runs/frontend_rev2.rst).
 
 ## Tools
 
