@@ -186,7 +186,8 @@ the chip must add its own lockup stage if it concatenates them.
 Changes from release 1.x
 ------------------------
 
-Release 2.0 carries revision 2 of the front-end scaling (:doc:`plan`, Front end). The ports,
+Release 2.0 will carry revision 2 of the front-end scaling (:doc:`plan`, Front end), which is in
+the RTL from ea7251d on; no build of it is signed off yet. The ports,
 the stream and register protocols, the register map and the timing of a frame are those of
 release 1.x. Two things change outside the block:
 
@@ -214,9 +215,8 @@ Estimates and open items
 
 - The SRAMs' power is what their Liberty and the sign-off configuration state, so the power
   and static drop above are estimates.
-- Review finding R6 (:doc:`design_review`) is closed in release 2.0 by revision 2 of the
-  front-end scaling. The tables on this page come from a build of release 1.2, before that
-  revision.
+- Review finding R6 (:doc:`design_review`) is closed by revision 2 of the front-end scaling.
+  The tables on this page come from a build of release 1.2, before that revision.
 - The tables come from run ``C13``, the clean build of 1da158a, on which one ``make signoff``
   gave SIGNOFF PASS, and which release 1.2 rests on (runs/release.rst). Against release 1.1
   (``C12``) the pins and the tree are unchanged, the mean insertion delay of ``clk`` at SS reads
