@@ -5,7 +5,7 @@ import sys
 
 import numpy as np
 
-ROOT = "/work/main"
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "tb", "unit"))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 import ldpc_model as model
