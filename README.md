@@ -212,8 +212,9 @@ Closed:
   tree; beside two flow runs), in 893 s at efac958, in 870 s at 93be66f (the eco balance), in 1,144 s at 215b1b4 (the
   closing eco round; beside two flow runs) and in 1,055 s at 609aa59 (C12's records, one commit
   before release 1.1, which changes records only; beside the release's sign-off run) and in
-  985 s at 1da158a (the flow of C13; beside C13) and in 990 s at ee079ad (revision 2 and the Vt
-stage's limit check; beside C14), each in a fresh clone with an empty HOME;
+  985 s at 1da158a (the flow of C13; beside C13) in 990 s at ee079ad (revision 2 and the Vt
+stage's limit check; beside C14) and in 981 s at 0f76459 (the slice_adopt fix), each in a fresh
+clone with an empty HOME;
   with FLOW_HOME unset, `.ci/run` and every flow stage stop at once and say so.
 
 Open (each with its figure in `signoff/pending` where it has one):
