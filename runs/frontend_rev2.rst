@@ -211,6 +211,22 @@ The front-end cell count comes from ``make rtl-synth`` of ``fe_norm``, ``fe_oct`
 ``fe_scale``, ``fe_pack``, ``smp_in``, ``side_in`` and ``reg_file`` at both commits (2,914,
 6,360, 2,769, 2,314, 293, 1,599 and 583 cells in each); only ``reg_file``'s area moves, by the
 reset value's bits. The standard-cell leakage is over the 20.6 uW that C13 allows with 10%,
-and C14 has more SLVT cells from repair; this was not traced. The shift setup fell with the
-front end's late clock. C14's revision-2 RTL is therefore not signed off, and no release is
+and C14 has 376 SLVT cells against C13's 134. runs/frontend_rev2/slvt_fanin.tcl, run on each
+build's vt database, sorts them by whether they lie in the fan-in of the 12 registers on
+``fe_clk``:
+
+================================================  ==========  ==========
+SLVT cells (slvt_fanin.tcl on vt/ldpc_dec.odb)    C13         C14
+================================================  ==========  ==========
+in the fan-in of the 12 ``fe_clk`` registers      0           199
+of them hold buffers                              0           157
+elsewhere                                         134         177
+of them hold buffers                              2           31
+================================================  ==========  ==========
+
+Over half of C14's SLVT cells are hold repair and resizing on the paths into the registers
+whose clock comes 140 um late, so the leakage excess follows from the same displaced gate. The
+31 other SLVT hold buffers end at ``u_side_in.beat`` and its two handshake registers, which
+have none in C13; they were not traced further. The shift setup fell with the front end's late
+clock. C14's revision-2 RTL is therefore not signed off, and no release is
 made from it.

@@ -46,8 +46,8 @@ signed-off design is still C13, release 1.2, which has the first version's front
 
 Figures from each build's sign-off report, `make check-clocks`, runs/clock_tree_equal/hold_ends.tcl
 and `model/convergence.py` (runs/frontend_rev2.rst). The standard-cell leakage of C14 is 12%
-over C13's, beyond the 10% it may grow, with more SLVT cells from repair (376 against 134); this
-was not traced.
+over C13's, beyond the 10% it may grow, with more SLVT cells from repair (376 against 134); 199
+of them lie in the fan-in of the 12 registers behind the displaced gate (runs/frontend_rev2.rst).
 
 ![routed ldpc_dec](runs/C13_layout.png)
 
