@@ -238,7 +238,8 @@ Open (each with its figure in `signoff/pending` where it has one):
   placement only, and no clean build has it (runs/frontend_rev2.rst). Release 2.0 waits for
   that build;
 - C14's standard-cell leakage (21.0 uW) is 12% over C13's 18.7 uW, with 376 SLVT cells against
-  134; not traced;
+  134, of which 199 lie in the fan-in of the 12 registers behind the displaced gate (157 of them
+  hold buffers); 31 other SLVT hold buffers end at `u_side_in.beat` and were not traced further;
 - C13's worst slew, 0.3199 ns against 0.32 at a clock gate's enable at SS, comes from the eco
   rounds: the Vt stage, which now keeps no swap that brings a pin within 5% of its slew or
   capacitance limit at SS or nearer than before, reads those pins at the same share before and
