@@ -46,7 +46,7 @@ define flow_run
 	|| { tail -n 30 $(FLOW_DIR)/$(1)/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/$(1)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route eco eco2 eco3 vt final flow-checks ci-place check-slices check-slvt check-floorplan \
+.PHONY: synth floorplan place cts route eco eco2 eco3 limits vt final flow-checks ci-place check-slices check-slvt check-floorplan \
 	check-scan check-placed check-placed-impl check-placed-func check-placed-shift check-faults \
 	flow-pictures place-congestion flow-clean FORCE
 FORCE:
@@ -198,17 +198,53 @@ $(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco3/eco_placed.odb
 
 eco3: $(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb
 
+# LIMIT REPAIR
+# Nets with a pin still over its slew or capacitance limit on the extraction of the closing
+# round's routed result get buffers for their far clusters of loads, then sizing for setup and
+# hold repair, and their changed nets are routed as in the eco rounds
+# (flow/ldpc_dec/limits.tcl). With no pin over a limit the design passes through unchanged.
+FLOW_LIMITS_INPUTS = $(FLOW_DIR)/eco3/inputs.sha flow/ldpc_dec/extract.tcl flow/ldpc_dec/limits.tcl \
+	flow/ldpc_dec/eco_route.tcl flow/ldpc_dec/eco_drc.tcl $(FLOW_BACKEND)
+$(FLOW_DIR)/limits/inputs.sha: $(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb FORCE
+	$(call flow_stamp,limits,$(FLOW_LIMITS_INPUTS),)
+
+$(FLOW_DIR)/limits/eco_placed.odb: $(FLOW_DIR)/limits/inputs.sha
+	$(call flow_run,limits,FLOW_INPUT_DB=$(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/extract.tcl)
+	@mv $(FLOW_DIR)/limits/limits.log $(FLOW_DIR)/limits/extract.log
+	$(call flow_run,limits,FLOW_INPUT_DB=$(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/limits.tcl)
+	@mv $(FLOW_DIR)/limits/limits.log $(FLOW_DIR)/limits/repair.log
+
+$(FLOW_DIR)/limits/$(FLOW_DESIGN).odb: $(FLOW_DIR)/limits/eco_placed.odb
+	@rm -f $(FLOW_DIR)/limits/reroute_nets.txt $(FLOW_DIR)/limits/route_*.log
+	@if [ -f $(FLOW_DIR)/limits/unchanged ]; then \
+		echo "flow: limits: $$(cat $(FLOW_DIR)/limits/unchanged), nothing to route"; \
+		cp $(FLOW_DIR)/limits/eco_placed.odb $@; exit 0; \
+	fi; \
+	for run in $$(seq $(FLOW_ECO_ROUTE_RUNS)); do \
+		echo "flow: limits route, run $$run"; \
+		$(FLOW_ENV) FLOW_STAGE=limits FLOW_STAGE_DIR=$(FLOW_DIR)/limits FLOW_ECO_REROUTE=$(FLOW_ECO_REROUTE) \
+			$(FLOW_OPENROAD) flow/ldpc_dec/eco_route.tcl \
+			> $(FLOW_DIR)/limits/route_$$run.log 2>&1; \
+		status=$$?; \
+		[ $$status -eq 0 ] && exit 0; \
+		tail -n 30 $(FLOW_DIR)/limits/route_$$run.log; \
+		[ $$status -eq 3 ] || break; \
+	done; \
+	echo "flow: limits route failed, see $(FLOW_DIR)/limits/route_*.log"; exit 1
+
+limits: $(FLOW_DIR)/limits/$(FLOW_DESIGN).odb
+
 # VT RECOVERY
-# LVT cells with setup slack to spare become RVT in place, on the extraction of the closing
-# round's routed result; no wire changes (flow/ldpc_dec/vt.tcl).
-FLOW_VT_INPUTS = $(FLOW_DIR)/eco3/inputs.sha flow/ldpc_dec/extract.tcl flow/ldpc_dec/vt.tcl $(FLOW_BACKEND)
-$(FLOW_DIR)/vt/inputs.sha: $(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb FORCE
+# LVT cells with setup slack to spare become RVT in place, on the extraction of the limit
+# repair's routed result; no wire changes (flow/ldpc_dec/vt.tcl).
+FLOW_VT_INPUTS = $(FLOW_DIR)/limits/inputs.sha flow/ldpc_dec/extract.tcl flow/ldpc_dec/vt.tcl $(FLOW_BACKEND)
+$(FLOW_DIR)/vt/inputs.sha: $(FLOW_DIR)/limits/$(FLOW_DESIGN).odb FORCE
 	$(call flow_stamp,vt,$(FLOW_VT_INPUTS),)
 
 $(FLOW_DIR)/vt/$(FLOW_DESIGN).odb: $(FLOW_DIR)/vt/inputs.sha
-	$(call flow_run,vt,FLOW_INPUT_DB=$(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/extract.tcl)
+	$(call flow_run,vt,FLOW_INPUT_DB=$(FLOW_DIR)/limits/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/extract.tcl)
 	@mv $(FLOW_DIR)/vt/vt.log $(FLOW_DIR)/vt/extract.log
-	$(call flow_run,vt,FLOW_INPUT_DB=$(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/vt.tcl)
+	$(call flow_run,vt,FLOW_INPUT_DB=$(FLOW_DIR)/limits/$(FLOW_DESIGN).odb $(FLOW_OPENROAD) flow/ldpc_dec/vt.tcl)
 
 vt: $(FLOW_DIR)/vt/$(FLOW_DESIGN).odb
 
@@ -290,4 +326,4 @@ flow-pictures: place
 	python3 scripts/flow_picture.py $(FLOW_DIR)/place/picture.txt $(FLOW_DIR)/place
 
 flow-clean:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/eco2 $(FLOW_DIR)/eco3 $(FLOW_DIR)/vt $(FLOW_DIR)/final
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/eco2 $(FLOW_DIR)/eco3 $(FLOW_DIR)/limits $(FLOW_DIR)/vt $(FLOW_DIR)/final

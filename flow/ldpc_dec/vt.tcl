@@ -411,6 +411,12 @@ puts "vt: slew and capacitance: $limit_back swaps taken back"
 if {$slew_after > $slew_before || $cap_after > $cap_before} {
     error "vt: slew violations $slew_before to $slew_after, capacitance violations $cap_before to $cap_after"
 }
+# The limit repair before this stage (flow/ldpc_dec/limits.tcl) leaves no pin over a limit, and
+# sign-off allows none: a violation that is still there stops the flow here, before the final
+# stage and sign-off spend an hour on it.
+if {$slew_after > 0 || $cap_after > 0} {
+    error "vt: $slew_after slew and $cap_after capacitance violations remain (before the stage: $slew_before and $cap_before)"
+}
 set setup_after [vt_worst max]
 set hold_after [vt_worst min]
 if {$setup_after < $setup_floor - 0.005 || $hold_after < $hold_floor - 0.005} {

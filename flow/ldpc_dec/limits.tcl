@@ -1,0 +1,288 @@
+# LIMIT REPAIR
+# A last ECO on the closing round's routed design, for nets that still have a pin over its
+# slew or capacitance limit on the extracted wires. repair_design in the eco rounds builds its
+# buffer trees from global routes and can give up on a net: in the clean build C15 the first
+# two rounds logged "makeBufferedNet failed" for the driver of one broadcast net of 38 loads
+# (the shifter's and lanes' gate enables, with two clones that the first round's setup repair
+# added), and the closing round found the violation and left it, so that 8 pins read up to
+# 1.23 times the 0.32 ns slew limit at SS after routing (runs/frontend_rev2.rst).
+#
+# Here each such net keeps the cluster of loads nearest its driver, and every other cluster
+# (at most limits_cluster loads within limits_diameter um, split as the clock tree splits its
+# sinks) gets a buffer of its own at its centroid. Setup is then repaired by sizing only and
+# hold as in the eco rounds, and the new and resized cells are legalized with every other cell
+# locked. The changed nets are routed by flow/ldpc_dec/eco_route.tcl. A design with no pin over
+# a limit passes through unchanged, and the stage says so.
+set ::env(FLOW_STAGE) route
+source $::env(FLOW_ROOT)/flow/ldpc_dec/setup.tcl
+source $::env(FLOW_ROOT)/flow/lib/clocks.tcl
+source $::env(FLOW_ROOT)/flow/lib/clock_tree.tcl
+source $::env(FLOW_ROOT)/flow/lib/extract.tcl
+source $::env(FLOW_ROOT)/flow/ldpc_dec/backend.tcl
+
+set limits_cluster 12
+set limits_diameter 30.0
+set limits_buffer BUFx8_ASAP7_75t_L
+# The same margins as the eco rounds (flow/ldpc_dec/eco.tcl).
+set limits_setup_margin 50
+set limits_hold_margin 10
+
+read_db [flow_env FLOW_INPUT_DB]
+flow_dont_use
+set ::clock_tree_built 1
+flow_read_sdc impl
+flow_set_rc
+set stage_dir [flow_env FLOW_STAGE_DIR]
+set block [flow_block]
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_top_layer
+read_spef_all_corners $stage_dir/extracted.spef
+flow_read_sdc impl
+read_spef_all_corners $stage_dir/extracted.spef
+
+# Every pin over its slew or capacitance limit at a corner of the stage, as
+# {pin kind value limit corner}.
+proc limit_violations {} {
+    set rows {}
+    foreach corner [dict get $::stage_corners route] {
+        set text [capture {report_check_types -max_slew -max_capacitance -violators -corner $corner}]
+        set kind ""
+        foreach line [split $text \n] {
+            if {[regexp {^max slew} $line]} {
+                set kind slew
+            } elseif {[regexp {^max capacitance} $line]} {
+                set kind capacitance
+            }
+            if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
+                if {$kind eq ""} {
+                    error "limits: violation row before its heading: $line"
+                }
+                lappend rows [list $pin $kind $value $limit $corner]
+            } elseif {[regexp {VIOLATED} $line]} {
+                error "limits: unparsed violation row: $line"
+            }
+        }
+    }
+    return $rows
+}
+proc limit_report {name rows} {
+    set channel [open [file join $::stage_dir $name] w]
+    puts $channel "pin kind value limit corner"
+    foreach row $rows {
+        puts $channel $row
+    }
+    close $channel
+}
+
+set violations [limit_violations]
+limit_report violations_before.txt $violations
+# The net of each pin: an input pin belongs to the net it loads, an output to the net it drives.
+set nets {}
+foreach row $violations {
+    set pin [lindex $row 0]
+    set slash [string last / $pin]
+    # The database keeps the brackets of a flattened name escaped.
+    set inst_name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "limits: pin $pin is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "limits: pin $pin has no net"
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+        error "limits: pin $pin is on clock net [$net getName]; the clock tree is the eco rounds' to balance"
+    }
+    lappend nets [$net getName]
+}
+set nets [lsort -unique $nets]
+puts "limits: [llength $violations] pins over a limit on [llength $nets] nets: $nets"
+
+if {[llength $nets] == 0} {
+    block_property eco_changed_nets {}
+    flow_save eco_placed.odb
+    set channel [open $stage_dir/unchanged w]
+    puts $channel "no pin over a slew or capacitance limit"
+    close $channel
+    puts "limits: no pin over a limit, the design passes through unchanged"
+    exit 0
+}
+file delete $stage_dir/unchanged
+
+# GLOBAL ROUTES, as in the eco rounds
+set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
+global_route -congestion_iterations 50
+flow_mark "global route"
+
+proc cell_state {} {
+    set state [dict create]
+    foreach inst [[flow_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+proc cell_touched {before inst} {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    return [expr {![dict exists $before $name] || [dict get $before $name] ne $now}]
+}
+proc net_state {} {
+    set state [dict create]
+    foreach net [[flow_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set state [$net getName] [lsort $pins]
+    }
+    return $state
+}
+set before [cell_state]
+set nets_before [net_state]
+set groups [dict create]
+foreach inst [$block getInsts] {
+    dict set groups [$inst getName] [$inst getGroup]
+}
+global_route -start_incremental
+
+# SPLIT
+set buffer_master [[ord::get_db] findMaster $limits_buffer]
+if {$buffer_master eq "NULL"} {
+    error "limits: no master $limits_buffer"
+}
+set added 0
+foreach name $nets {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+        error "limits: net $name has no cell driver or has a port; not split"
+    }
+    lassign [iterm_center $driver] dx dy
+    set clusters [split_items [items_of [net_loads $net]] $limits_cluster $limits_diameter]
+    # The cluster with the load nearest the driver stays on it.
+    set nearest -1
+    set best 1e18
+    set index 0
+    foreach cluster $clusters {
+        foreach item $cluster {
+            set distance [expr {abs([lindex $item 1] - $dx) + abs([lindex $item 2] - $dy)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+        }
+        incr index
+    }
+    set index 0
+    foreach cluster $clusters {
+        if {$index != $nearest} {
+            lassign [group_centroid $cluster] cx cy
+            set buffer_name "limits_buf_${added}"
+            set new_net_name "limits_net_${added}"
+            set inst [odb::dbInst_create $block $buffer_master $buffer_name]
+            set new_net [odb::dbNet_create $block $new_net_name]
+            foreach item $cluster {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $new_net
+            }
+            [$inst findITerm A] connect $net
+            [$inst findITerm Y] connect $new_net
+            place_at $inst $cx $cy
+            puts [format "limits: %s drives %d loads of %s at (%.1f, %.1f), %.1f um from the driver" \
+                $buffer_name [llength $cluster] $name $cx $cy [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+            incr added
+        }
+        incr index
+    }
+    puts "limits: net $name, [llength $clusters] clusters, [expr {[llength $clusters] - 1}] buffered"
+}
+global_connect
+flow_mark "split ($added buffers)"
+
+# REPAIR, as in the closing eco round
+if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $limits_setup_margin -skip_buffering \
+        -skip_gate_cloning -skip_buffer_removal} message]} {
+    puts "flow: setup repair by sizing stopped ($message); no setup repair in this stage"
+}
+if {[catch {repair_timing -hold -hold_margin $limits_hold_margin} message]} {
+    puts "flow: hold repair stopped ($message); no further hold repair in this stage"
+}
+
+# LEGALIZATION, as in the eco rounds
+slice_adopt
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $groups $name]} continue
+    set old [dict get $groups $name]
+    set now [$inst getGroup]
+    if {$now eq $old} continue
+    $now removeInst $inst
+    if {$old ne "NULL"} {
+        $old addInst $inst
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [cell_touched $before $inst]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+if {[catch {detailed_placement -max_displacement {60 20}} message]} {
+    puts "flow: limits legalization failed ($message), changed cells leave their slices"
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![cell_touched $before $inst] || [is_register $inst]} continue
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+        }
+    }
+    detailed_placement -max_displacement {150 60}
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# CHANGED NETS
+set touched 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [cell_touched $before $inst]} {
+        incr touched
+    }
+}
+set changed {}
+dict for {name pins} [net_state] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        lappend changed $name
+    }
+}
+block_property eco_changed_nets $changed
+global_route -end_incremental
+flow_mark "repair ($touched cells touched, [llength $changed] nets changed)"
+
+# On the repair's estimates for the changed nets; the next stage reads the routed result.
+limit_report violations_repaired.txt [limit_violations]
+flow_report timing_repaired {
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -violators
+}
+flow_save eco_placed.odb
