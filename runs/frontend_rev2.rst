@@ -230,3 +230,104 @@ whose clock comes 140 um late, so the leakage excess follows from the same displ
 have none in C13; they were not traced further. The shift setup fell with the front end's late
 clock. C14's revision-2 RTL is therefore not signed off, and no release is
 made from it.
+
+Clean build C15
+~~~~~~~~~~~~~~~
+
+C15 is a fresh clone of 93938c5 (revision 2 with the ``slice_adopt`` fix 0f76459 and the Vt
+stage of ee079ad) with an empty build folder and the locked files beside it, run once as ``make
+signoff THREADS=7 SIGNOFF_FLAGS=--record`` (235 minutes, 20:08 to 00:03):
+
+==============================  ============  ================================================
+stage                           time          result
+==============================  ============  ================================================
+synthesis, floorplan, place     14 min        front-end gate placed at (222.4, 114.8), as in C14
+clock tree                      21 min        byte-identical to the tree-stage trial above
+route, global and detailed      41 min        hold +10.02 ps after repair (C14 -27.61)
+eco (balance, repair, route)    48 min        setup repair clones two buffers onto one enable net
+eco2                            34 min
+eco3 (the closing round)        20 min        16 hold buffers, 21 cells resized
+vt                              7 min         55,918 cells to RVT, setup +20.12 ps, hold +10.50 ps
+final and GDS                   3 min         69,132 placed cells
+own scripts and sign-off        47 min
+==============================  ============  ================================================
+
+The tree stage's database is byte-identical to the trial on C14's placement at 4 threads, and
+the front end's gate stays at (7.9, 189.5) beside its registers. Sign-off's clock check passes
+(port skew 30.8 / 16.5 / 18.3 ps at SS / TT / FF, clock-pin slew 34.2 ps at TT), and so do
+timing, power, IR drop, DRC and the rest. One check fails:
+
+.. code-block:: none
+
+    FAIL  electrical   7 of 13 items passed, 1094 s
+            fail slew/func/SS: 8 pins over; worst clone12955/A 0.3928 ns (at most 0.32), clone12954/A 0.3914 ns (at most 0.32)
+            fail slew/func/FF: 8 pins over; worst clone12955/A 0.4011 ns (at most 0.32), clone12954/A 0.3997 ns (at most 0.32)
+    SIGNOFF FAIL ldpc_dec (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 8 pins are loads of one net, ``net10449``: a BUFx16f at (174.0, 29.7) drives 38 loads up to
+67 um away, the enables of the shifter's gate clones and of lane gates, and two BUFx8 clones that
+the first eco round's setup repair added to it. The first two rounds' ``repair_design`` logged
+``makeBufferedNet failed`` for the drivers on this net and inserted nothing there, and the
+closing round found the violation ("Found 1 slew violations") and left it. The Vt stage listed
+the pins at up to 1.23 times the limit before and after its swaps, and stopped only where a swap
+made a pin worse, so the flow went on to sign-off.
+
+Other figures of C15 against C13 and C14 (the sign-off report; ``make signoff-own``;
+runs/clock_tree_equal/hold_ends.tcl; runs/frontend_rev2/slvt_fanin.tcl):
+
+===============================================  ====================  ====================  ====================
+figure                                           C13 (1da158a)         C14 (ea7251d)         C15 (93938c5)
+===============================================  ====================  ====================  ====================
+sign-off                                         PASS                  FAIL on clocks        FAIL on electrical
+setup at SS, TT, FF, ps                          +20.2, +142.5, +201.1 +20.0, +145.5, +205.4 +20.1, +149.9, +205.0
+hold at SS, TT, FF, ps                           +20.1, +18.0, +10.4   +29.6, +18.2, +10.1   +29.7, +19.1, +10.5
+shift setup at SS, ps                            +118.0                +23.5                 +25.4
+placed cells, cell area um2                      68,675, 11,393.1      69,404, 11,455.2      69,132, 11,437.6
+hold buffers, of them ending on SI pins          2,114, 426            2,712, 447            2,436, 417
+SLVT cells                                       134                   376                   192
+leakage at TT, of it standard cells              1.179 mW, 18.7 uW     1.181 mW, 21.0 uW     1.180 mW, 19.8 uW
+power, clock tree, mW (estimates)                65.4, 7.5             65.5, 7.5             65.5, 7.5
+register skew SS/TT/FF, ps (check-clocks)        58.5, 47.6, 43.8      168.5, -, 165.5       62.2, 54.4, 51.2
+insertion at SS, worst tree-pin slew, ps         396.9, 66.7           496.3, 314.9          394.2, 78.2
+===============================================  ====================  ====================  ====================
+
+With the gate beside its registers, the hold buffers, the SLVT cells and the standard-cell
+leakage fall back within their bounds (at most 3,500 and 600, 28%, and 20.6 uW). The shift
+setup stays near C14's, so its fall does not come from the front end's clock, as C14's record
+supposed: the worst shift path at SS runs from ``u_reg_port.access_address[12]`` to
+``u_reg_file.access_rdata[0]`` in both C14 and C15, and from ``u_reg_port.access_wdata[2]`` to
+``u_reg_file.iterations[4]`` in C13; it was not traced further. ``make check-clocks`` reads a
+register skew of 62.2 ps at SS, 2.2 ps over the plan's 60 ps, with the latest register at 394.2
+ps and the earliest at 332.0 ps, 78.2 ps of slew at
+``u_dec.g_lane[21].u_lane.g_entry[3].u_gate.u_icg_clone_1/CLK`` (C13: 66.7 ps at another gate
+clone), and SRAM leads of 15.5 to 19.6 ps at FF at five macros, under the window's 20 ps; the
+tree is the eco rounds' balance of the same tree stage as the trial, and the causes were not
+traced.
+
+The limit repair stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+A new stage, ``limits`` (flow/ldpc_dec/limits.tcl), runs between eco3 and vt. On the extraction
+of the closing round's routed design it lists every pin over its slew or capacitance limit at
+the stage's corners, splits the loads of each such net into clusters of at most 12 loads within
+30 um, as the clock tree splits its sinks, keeps the cluster nearest the driver on it, and gives
+every other cluster a BUFx8 at its centroid. Setup is then repaired by sizing only and hold as in
+the eco rounds, the changed cells are legalized with every other cell locked, and the changed
+nets are routed by the eco rounds' routing script. A design with no pin over a limit passes
+through unchanged. The Vt stage now stops the flow if any slew or capacitance violation is left
+at its end, so that a miss of this kind no longer reaches sign-off.
+
+Trial by hand at 4 threads on C15's eco3 database (build folder seeded with C15's stages):
+
+.. code-block:: none
+
+    limits: 16 pins over a limit on 1 nets: net10449
+    limits: net net10449, 10 clusters, 9 buffered
+    flow: repair (9 cells touched, 12 nets changed) done at 178 s
+    flow: detailed route clean (0 violations in build/flow/limits/eco_drc.rpt)
+
+The 16 pins are the 8 pins at SS and at FF. On a new extraction of the routed result the
+design has 0 slew and 0 capacitance violations, setup +39.18 ps and hold +10.01 ps at the flow's
+worst (eco3's routed design: +44.54 and +10.01 before the Vt stage), and the slew at the farthest
+new buffer's input is 98.2 ps at SS. The stage took 4 minutes to its placed database and 25 to
+route beside sign-off's run of C15.

@@ -67,3 +67,5 @@ recovery,vt1,vt,20.1,0,10.1,,,,,"Vt recovery stage by hand on C12's eco3 databas
 recovery,C13,signoff,20.2,0,10.4,0,0,11393,68675,"clean clone of 1da158a (chains along the tree, Vt recovery stage; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 228 min): SIGNOFF PASS 28 passed; place and cts databases byte-identical to C12's and cts1's; hold buffers 1770/111/154/40/39 (2114), SI pins fed 426; 55908 cells to RVT; setup +20.2/+142.5/+201.1 ps and hold +20.1/+18.0/+10.4 ps; power 65.4 mW (16.9 without the SRAMs' stated part), leakage 1.179 mW (18.7 uW standard cells); check-clocks skew 58.5/47.6/43.8 ps, SRAM leads within window, fails insertion 396.9 ps and slew 66.7 ps; release 1.2"
 frontend,C14,signoff,20.0,0,10.1,0,0,11455,69404,"clean clone of ea7251d (revision 2 of the front end; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 234 min): SIGNOFF FAIL 27 passed, failed clocks (port skew 112/126/133 ps at SS/TT/FF, 302 ps clock slew at TT, at the 12 registers of u_fe_gate.u_icg, which the tree legalization took 140 um back into lane band 20's region); setup +20.0/+145.5/+205.4 ps, hold +29.6/+18.2/+10.1 ps, shift setup +23.5 ps; hold buffers 2339/94/168/62/49 (2712), SI pins fed 447; 55951 cells to RVT; power 65.5 mW (17.0 without the SRAMs' stated part), leakage 1.181 mW (21.0 uW standard cells); check-clocks skew 168.5 ps, insertion 496.3 ps, slew 314.9 ps"
 frontend,cts-fix,cts,-218.2,-12081.8,-87.4,,,,,"tree stage by hand at 4 threads on C14's place database with slice_adopt releasing cells outside the bands (0f76459): front-end gate stays at (7.9, 189.5) in no group; legalizer's largest move 36.1 um (C14 190.5); check-clocks on placement estimates skew 56.6/61.2 ps at SS/FF, insertion 396.8 ps (C14 373.8/331.6 and 714.0); 2122 hold buffers"
+frontend,C15,signoff,20.1,0,10.5,0,0,11438,69132,"clean clone of 93938c5 (revision 2 with slice_adopt fix; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 235 min): SIGNOFF FAIL 27 passed, failed electrical (8 pins of net10449, a 38-load enable net that eco repair_design gave up on, at up to 0.3928/0.4011 ns slew at SS/FF against 0.32); clocks pass (port skew 30.8/16.5/18.3 ps); front-end gate at (7.9, 189.5); setup +20.1/+149.9/+205.0 ps, hold +29.7/+19.1/+10.5 ps, shift setup +25.4 ps at SS; hold buffers 2055/136/135/94/16 (2436), 417 on SI; SLVT 192; leakage 1.180 mW, 19.8 uW standard cells; check-clocks skew 62.2/54.4/51.2 ps, insertion 394.2 ps, slew 78.2 ps (runs/frontend_rev2.rst)"
+frontend,limits-trial,limits,39.2,,10.0,,0,,,"limit repair stage (flow/ldpc_dec/limits.tcl) by hand at 4 threads on C15's eco3 database: 16 pins over the slew limit on 1 net, 9 buffers, 12 nets rerouted clean; then 0 slew and 0 capacitance violations on extraction, setup +39.18 ps and hold +10.01 ps before vt"

@@ -21,33 +21,40 @@ the protocols, the register map and the frame timing are unchanged. On the same 
 floating-point LLRs from the far end's true |y|, against 92 for the first version
 (doc/model.rst, Front-end comparison; runs/frontend_rev2.rst).
 
-**Revision 2 is not signed off yet, and release 2.0 is not made.** Its clean build `C14` (a fresh
-clone of ea7251d, `make signoff THREADS=7 SIGNOFF_FLAGS=--record`) fails sign-off's clock check:
-the front end's clock gate was taken 140 um from its 12 registers by the legalizer, because
-placement had made it a member of a lane band's group, and those registers read 302 ps of clock
-slew at TT and up to 133 ps of port skew. The fix (`slice_adopt` releases a cell that lies outside
-the bands) is committed and tried at the tree stage only (runs/frontend_rev2.rst). The newest
-signed-off design is still C13, release 1.2, which has the first version's front end; releases
-1.x expect the first coefficient convention and stay buildable from their commits.
+**Revision 2 is not signed off yet, and release 2.0 is not made.** Its first clean build `C14`
+(a fresh clone of ea7251d, `make signoff THREADS=7 SIGNOFF_FLAGS=--record`) failed sign-off's
+clock check: the legalizer took the front end's clock gate 140 um from its 12 registers, because
+placement had made it a member of a lane band's group. With that fixed (`slice_adopt`, 0f76459),
+the clean build `C15` (a fresh clone of 93938c5, run the same way) passes the clock check and
+every other check but one: sign-off's electrical check finds 8 pins of one 38-load enable net
+over the 0.32 ns slew limit (0.3928 ns at SS), which the eco rounds' `repair_design` gave up on.
+A new flow stage, `limits` (flow/ldpc_dec/limits.tcl), buffers such nets on the routed design
+before the Vt stage, and the Vt stage now stops the flow on any violation left; on C15's eco3
+database it leaves no pin over a limit (runs/frontend_rev2.rst). No clean build has that stage
+yet. The newest signed-off design is still C13, release 1.2, which has the first version's front
+end; releases 1.x expect the first coefficient convention and stay buildable from their commits.
 
-| C13 against C14 | C13 (1da158a), release 1.2 | C14 (ea7251d), revision 2 |
-|---|---|---|
-| sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL on clocks, 27 passed |
-| setup at SS, TT, FF, ps | +20.2, +142.5, +201.1 | +20.0, +145.5, +205.4 |
-| hold at SS, TT, FF, ps | +20.1, +18.0, +10.4 | +29.6, +18.2, +10.1 |
-| placed cells, cell area um2 | 68,675, 11,393.1 | 69,404, 11,455.2 |
-| hold buffers, of them ending on SI pins | 2,114, 426 | 2,712, 447 |
-| power, without the SRAMs' stated part, clock tree, mW (estimates) | 65.4, 16.9, 7.5 | 65.5, 17.0, 7.5 |
-| leakage at TT, of it standard cells | 1.179 mW, 18.7 uW | 1.181 mW, 21.0 uW |
-| front-end cells (`make rtl-synth`, 7 units) | 16,832 | 16,832 |
-| register skew, insertion, worst tree-pin slew at SS, ps | 58.5, 396.9, 66.7 | 168.5, 496.3, 314.9 |
-| frames with core bit errors, 8,192 at 1.0 dB, 50 iterations | 92 (first version) | 2 (reference: 2) |
-| wrong-sign LLRs with \|L\| >= 20 | 2.11e-2 | 4.28e-4 (reference: 4.28e-4) |
+| figure | C13 (1da158a), release 1.2 | C14 (ea7251d), revision 2 | C15 (93938c5), revision 2 |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL on clocks, 27 passed | SIGNOFF FAIL on electrical, 27 passed |
+| setup at SS, TT, FF, ps | +20.2, +142.5, +201.1 | +20.0, +145.5, +205.4 | +20.1, +149.9, +205.0 |
+| hold at SS, TT, FF, ps | +20.1, +18.0, +10.4 | +29.6, +18.2, +10.1 | +29.7, +19.1, +10.5 |
+| placed cells, cell area um2 | 68,675, 11,393.1 | 69,404, 11,455.2 | 69,132, 11,437.6 |
+| hold buffers, of them ending on SI pins | 2,114, 426 | 2,712, 447 | 2,436, 417 |
+| power, without the SRAMs' stated part, clock tree, mW (estimates) | 65.4, 16.9, 7.5 | 65.5, 17.0, 7.5 | 65.5, 17.0, 7.5 |
+| leakage at TT, of it standard cells | 1.179 mW, 18.7 uW | 1.181 mW, 21.0 uW | 1.180 mW, 19.8 uW |
+| SLVT cells | 134 | 376 | 192 |
+| front-end cells (`make rtl-synth`, 7 units) | 16,832 | 16,832 | 16,832 |
+| register skew, insertion, worst tree-pin slew at SS, ps | 58.5, 396.9, 66.7 | 168.5, 496.3, 314.9 | 62.2, 394.2, 78.2 |
+| frames with core bit errors, 8,192 at 1.0 dB, 50 iterations | 92 (first version) | 2 (reference: 2) | 2 (reference: 2) |
+| wrong-sign LLRs with \|L\| >= 20 | 2.11e-2 | 4.28e-4 (reference: 4.28e-4) | 4.28e-4 (reference: 4.28e-4) |
 
-Figures from each build's sign-off report, `make check-clocks`, runs/clock_tree_equal/hold_ends.tcl
-and `model/convergence.py` (runs/frontend_rev2.rst). The standard-cell leakage of C14 is 12%
-over C13's, beyond the 10% it may grow, with more SLVT cells from repair (376 against 134); 199
-of them lie in the fan-in of the 12 registers behind the displaced gate (runs/frontend_rev2.rst).
+Figures from each build's sign-off report, `make check-clocks`, runs/clock_tree_equal/hold_ends.tcl,
+runs/frontend_rev2/slvt_fanin.tcl and `model/convergence.py` (runs/frontend_rev2.rst); C14 and
+C15 have the same RTL. C14's excess SLVT cells and leakage came from repair on the paths into the
+12 registers behind the displaced gate (199 of its 376 SLVT cells), and C15 is back within the
+bounds. C15's register skew at SS is 2.2 ps over the plan's 60 ps and its worst tree-pin slew is
+11.5 ps over C13's; both come from the eco rounds' balance of the tree and were not traced.
 
 ![routed ldpc_dec](runs/C13_layout.png)
 
@@ -55,7 +62,8 @@ The picture is the routed design of run `C13` before fill, with its cells drawn 
 message macros in the west arm, the 24 lane bands east of them, the front end above the macros,
 and the posterior and degree-one macros in the south arm. The north-east quarter is the notch
 for the neighbouring engine, and `clk` enters at the notch's corner. runs/C13_density.png shows
-the cell density; runs/C14_layout.png and runs/C14_density.png show C14.
+the cell density; runs/C14_layout.png and runs/C14_density.png show C14, runs/C15_layout.png and
+runs/C15_density.png C15 (the routed design before fill, drawn by scripts/flow_picture.tcl).
 
 **The first version of `ldpc_dec` is signed off on the clean build `C13`, and release 1.2 is made
 from it.** C13 is a
@@ -232,14 +240,15 @@ Open (each with its figure in `signoff/pending` where it has one):
   matches sign-off, and 1,775 of C13's 2,114 hold buffers are in strings that sign-off no longer
   needs once the Vt stage has slowed the data paths (runs/scan_hold/hold_need_C13.txt); a smaller
   eco margin, removal of those buffers, and the kit's hold cells were not tried;
-- revision 2 of the front end is not signed off: C14 fails sign-off's clock check at the 12
-  registers of the front end's clock gate, which the tree legalization took back into a lane
-  band's region; the fix in `slice_adopt` (0f76459) was tried at the tree stage on C14's
-  placement only, and no clean build has it (runs/frontend_rev2.rst). Release 2.0 waits for
-  that build;
-- C14's standard-cell leakage (21.0 uW) is 12% over C13's 18.7 uW, with 376 SLVT cells against
-  134, of which 199 lie in the fan-in of the 12 registers behind the displaced gate (157 of them
-  hold buffers); 31 other SLVT hold buffers end at `u_side_in.beat` and were not traced further;
+- revision 2 of the front end is not signed off: C14 failed sign-off's clock check (the front
+  end's gate displaced; fixed by 0f76459), and C15 fails its electrical check on 8 pins of one
+  enable net that the eco rounds left over the slew limit. The `limits` stage repairs that net on
+  C15's routed design (runs/frontend_rev2.rst); no clean build has it yet, and release 2.0 waits
+  for one that is signed off;
+- C15's register skew at SS is 62.2 ps against the plan's 60 ps, its worst tree-pin slew 78.2 ps
+  (C13 66.7 ps) and five SRAM leads at FF 15.5 to 19.6 ps, under the window's 20 ps; not traced;
+- the shift-mode setup at SS fell from +118.0 ps (C13) to +23.5 ps (C14) and +25.4 ps (C15) on a
+  path from `u_reg_port.access_address[12]` to `u_reg_file.access_rdata[0]`; not traced;
 - C13's worst slew, 0.3199 ns against 0.32 at a clock gate's enable at SS, comes from the eco
   rounds: the Vt stage, which now keeps no swap that brings a pin within 5% of its slew or
   capacitance limit at SS or nearer than before, reads those pins at the same share before and
