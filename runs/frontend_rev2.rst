@@ -227,8 +227,8 @@ of them hold buffers                              2           31
 Over half of C14's SLVT cells are hold repair and resizing on the paths into the registers
 whose clock comes 140 um late, so the leakage excess follows from the same displaced gate. The
 31 other SLVT hold buffers end at ``u_side_in.beat`` and its two handshake registers, which
-have none in C13; they were not traced further. The shift setup fell with the front end's late
-clock. C14's revision-2 RTL is therefore not signed off, and no release is
+have none in C13; they were not traced further. The shift setup fell too; C15 shows that this is
+not from the front end's clock (below). C14's revision-2 RTL is therefore not signed off, and no release is
 made from it.
 
 Clean build C15

@@ -271,7 +271,7 @@ No kit file is copied into the repository.
 | `make check-clocks` | the plan's clock-tree budget on the final design (or `CHECK_DB=`), at every corner and mode; `check-clocks-slew-fault` and `check-clocks-insertion-fault` show it failing on a tightened limit |
 | `make bench` | the top-level testbench on RTL with Verilator |
 | `make model-test cases cycles` | model unit tests, the case generator against the committed cases, the cycle model |
-| `make synth floorplan place cts route eco eco2 eco3 vt final` | the flow, each stage redone only when its inputs' content changes; cts builds the tree and orders the chains along it; eco balances the clock tree again on the extracted routed design, repairs slew, setup and hold, and routes the changed nets in a session of its own; eco2 does the same once more on eco's routed result, and eco3 repairs setup by sizing only and hold, leaving the clock tree alone; vt swaps LVT cells with setup slack to spare to RVT in place; route and the eco rounds stop on any routing violation (`make check-route-fault`) |
+| `make synth floorplan place cts route eco eco2 eco3 limits vt final` | the flow, each stage redone only when its inputs' content changes; cts builds the tree and orders the chains along it; eco balances the clock tree again on the extracted routed design, repairs slew, setup and hold, and routes the changed nets in a session of its own; eco2 does the same once more on eco's routed result, and eco3 repairs setup by sizing only and hold, leaving the clock tree alone; limits buffers the far loads of any net still over a slew or capacitance limit and routes them (a design with none passes through unchanged); vt swaps LVT cells with setup slack to spare to RVT in place and stops the flow if any slew or capacitance violation is left; route and the eco rounds stop on any routing violation (`make check-route-fault`) |
 | `make signoff-own` | slices, SLVT, utilization, chains, scan shift, four-state reset and clock tree on the final design |
 | `make handoff` | GDS, DEF, LEF, SS, TT and FF Liberty and SPEF, the full and the simulation netlist, SDC for func and shift, and the slice check, in build/handoff (doc/handoff.rst) |
 | `make integration-tables` | the layout figures of doc/integration.rst from a final database and its sign-off report |
