@@ -300,9 +300,12 @@ supposed: the worst shift path at SS runs from ``u_reg_port.access_address[12]``
 register skew of 62.2 ps at SS, 2.2 ps over the plan's 60 ps, with the latest register at 394.2
 ps and the earliest at 332.0 ps, 78.2 ps of slew at
 ``u_dec.g_lane[21].u_lane.g_entry[3].u_gate.u_icg_clone_1/CLK`` (C13: 66.7 ps at another gate
-clone), and SRAM leads of 15.5 to 19.6 ps at FF at five macros, under the window's 20 ps; the
-tree is the eco rounds' balance of the same tree stage as the trial, and the causes were not
-traced.
+clone), and SRAM leads of 15.5 to 19.6 ps at FF at five macros, under the window's 20 ps. The
+tree is the eco rounds' balance of the same tree stage as the trial. The check's listing of the
+clock gates' pins at SS spreads from 300.0 ps (``u_fe_gate.u_icg_clone_117``) to 347.5 ps
+(``u_fe_gate.u_icg_clone_14``), 47.5 ps, against 303.0 to 342.8 ps, 39.8 ps, in C13, so the
+skew grows one level above the registers; why the balance left the front end's gate clones that
+far apart was not traced.
 
 The limit repair stage
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -331,3 +334,10 @@ design has 0 slew and 0 capacitance violations, setup +39.18 ps and hold +10.01 
 worst (eco3's routed design: +44.54 and +10.01 before the Vt stage), and the slew at the farthest
 new buffer's input is 98.2 ps at SS. The stage took 4 minutes to its placed database and 25 to
 route beside sign-off's run of C15.
+
+The Vt stage's new stop was seen to fail on a bad input: run by hand at 4 threads on C15's eco3
+database, which has the 8 violations, it ended with
+
+.. code-block:: none
+
+    Error: vt.tcl, 419 vt: 8 slew and 0 capacitance violations remain (before the stage: 8 and 0)
