@@ -341,3 +341,39 @@ database, which has the 8 violations, it ended with
 .. code-block:: none
 
     Error: vt.tcl, 419 vt: 8 slew and 0 capacitance violations remain (before the stage: 8 and 0)
+
+Build C16: C15 continued with the limit repair stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C16 is a fresh clone of 79b4158 (the limits stage and the Vt stage's stop) with the locked files
+beside it, whose build folder was seeded with copies of C15's synthesis to eco3 folders before
+``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` ran (79 minutes, 00:15 to 01:34). Make compares
+each stage's inputs by content, found synthesis to eco3 unchanged and began at ``limits``. C16 is
+therefore not a clean build: its stages up to eco3 are C15's, which a clean build of 79b4158 at 7
+threads would repeat only if the stages repeat exactly, as C13's placement and tree did C12's.
+
+The limits stage at 7 threads took the same steps as the trial (16 pins on ``net10449``, 9
+buffers, 12 nets changed, routed clean in its first run); the Vt stage read 0 violations and 0
+pins at 95% of a limit before and after, and swapped 55,942 cells to RVT (setup 39.18 to 20.12 ps
+on the flow's extraction). Sign-off:
+
+.. code-block:: none
+
+    PASS  electrical   13 of 13 items passed, 1030 s
+    PASS  slack        42 of 42 items passed, 1037 s
+    PASS  clocks       16 of 16 items passed, 1619 s
+    SIGNOFF PASS ldpc_dec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst slew at SS is now 0.2996 ns against 0.32 at ``u_dec.u_dec_ctrl.g_rot[42].value[4]_reg/SI``,
+and the worst capacitance 15.29 fF against 23.04. Setup reads +20.1 / +150.4 / +204.6 ps and hold
++29.7 / +19.1 / +10.5 ps at SS / TT / FF, shift setup +25.5 ps at SS; 69,141 placed cells with
+11,439.2 um2 of cell area; 2,436 hold buffers, 417 of them ending on SI pins (the stage added no
+hold buffer); 192 SLVT cells; power 65.5 mW, clock tree 7.5 mW, leakage 1.180 mW of which 19.8 uW
+is the standard cells' (estimates, on the SRAMs' typical-only views); IR drop 2.31%. The clock tree
+is C15's: ``make check-clocks`` reads register skew 62.1 ps at SS, insertion 394.2 ps and 78.2 ps
+of slew at the same gate clone, so ``make signoff`` exits with an error after SIGNOFF PASS.
+
+C16's ``--record`` wrote its figures into the clone's runs/signoff.csv; the repository keeps
+C13's, since release 1.2 is the signed-off release and no release is made from C16. Release 2.0
+needs a clean build of 79b4158 or later that is signed off, then the hand-off views, the
+integration tables and the release run; none of these was run for C16.

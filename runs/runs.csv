@@ -69,3 +69,4 @@ frontend,C14,signoff,20.0,0,10.1,0,0,11455,69404,"clean clone of ea7251d (revisi
 frontend,cts-fix,cts,-218.2,-12081.8,-87.4,,,,,"tree stage by hand at 4 threads on C14's place database with slice_adopt releasing cells outside the bands (0f76459): front-end gate stays at (7.9, 189.5) in no group; legalizer's largest move 36.1 um (C14 190.5); check-clocks on placement estimates skew 56.6/61.2 ps at SS/FF, insertion 396.8 ps (C14 373.8/331.6 and 714.0); 2122 hold buffers"
 frontend,C15,signoff,20.1,0,10.5,0,0,11438,69132,"clean clone of 93938c5 (revision 2 with slice_adopt fix; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 235 min): SIGNOFF FAIL 27 passed, failed electrical (8 pins of net10449, a 38-load enable net that eco repair_design gave up on, at up to 0.3928/0.4011 ns slew at SS/FF against 0.32); clocks pass (port skew 30.8/16.5/18.3 ps); front-end gate at (7.9, 189.5); setup +20.1/+149.9/+205.0 ps, hold +29.7/+19.1/+10.5 ps, shift setup +25.4 ps at SS; hold buffers 2055/136/135/94/16 (2436), 417 on SI; SLVT 192; leakage 1.180 mW, 19.8 uW standard cells; check-clocks skew 62.2/54.4/51.2 ps, insertion 394.2 ps, slew 78.2 ps (runs/frontend_rev2.rst)"
 frontend,limits-trial,limits,39.2,,10.0,,0,,,"limit repair stage (flow/ldpc_dec/limits.tcl) by hand at 4 threads on C15's eco3 database: 16 pins over the slew limit on 1 net, 9 buffers, 12 nets rerouted clean; then 0 slew and 0 capacitance violations on extraction, setup +39.18 ps and hold +10.01 ps before vt"
+frontend,C16,signoff,20.1,0,10.5,0,0,11439,69141,"fresh clone of 79b4158 (limits stage, Vt stop) with its build folder seeded with C15's synthesis to eco3 (make found them unchanged by content and began at limits; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 79 min); not a clean build: SIGNOFF PASS 28 passed; limits: 9 buffers on net10449, 12 nets rerouted clean; worst slew 0.2996 ns at SS (limit 0.32); setup +20.1/+150.4/+204.6 ps, hold +29.7/+19.1/+10.5 ps, shift setup +25.5 ps; 2436 hold buffers, 417 on SI; SLVT 192; leakage 1.180 mW, 19.8 uW standard cells; check-clocks skew 62.1 ps at SS, insertion 394.2 ps, slew 78.2 ps (C15's tree)"

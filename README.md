@@ -21,37 +21,40 @@ the protocols, the register map and the frame timing are unchanged. On the same 
 floating-point LLRs from the far end's true |y|, against 92 for the first version
 (doc/model.rst, Front-end comparison; runs/frontend_rev2.rst).
 
-**Revision 2 is not signed off yet, and release 2.0 is not made.** Its first clean build `C14`
-(a fresh clone of ea7251d, `make signoff THREADS=7 SIGNOFF_FLAGS=--record`) failed sign-off's
-clock check: the legalizer took the front end's clock gate 140 um from its 12 registers, because
-placement had made it a member of a lane band's group. With that fixed (`slice_adopt`, 0f76459),
-the clean build `C15` (a fresh clone of 93938c5, run the same way) passes the clock check and
-every other check but one: sign-off's electrical check finds 8 pins of one 38-load enable net
-over the 0.32 ns slew limit (0.3928 ns at SS), which the eco rounds' `repair_design` gave up on.
-A new flow stage, `limits` (flow/ldpc_dec/limits.tcl), buffers such nets on the routed design
-before the Vt stage, and the Vt stage now stops the flow on any violation left; on C15's eco3
-database it leaves no pin over a limit (runs/frontend_rev2.rst). No clean build has that stage
-yet. The newest signed-off design is still C13, release 1.2, which has the first version's front
-end; releases 1.x expect the first coefficient convention and stay buildable from their commits.
+**Revision 2 passes sign-off on build `C16`, which is not a clean build, so release 2.0 is not
+made yet.** Its first clean build `C14` (a fresh clone of ea7251d, `make signoff THREADS=7
+SIGNOFF_FLAGS=--record`) failed sign-off's clock check: the legalizer took the front end's clock
+gate 140 um from its 12 registers, because placement had made it a member of a lane band's
+group. With that fixed (`slice_adopt`, 0f76459), the clean build `C15` (a fresh clone of 93938c5,
+run the same way) passed the clock check and every other check but one: sign-off's electrical
+check found 8 pins of one 38-load enable net over the 0.32 ns slew limit (0.3928 ns at SS), which
+the eco rounds' `repair_design` gave up on. A new flow stage, `limits` (flow/ldpc_dec/limits.tcl),
+buffers such nets on the routed design before the Vt stage, and the Vt stage now stops the flow
+on any violation left. `C16` is a fresh clone of 79b4158 whose build folder was seeded with C15's
+stages up to eco3; make found them unchanged by content, ran `limits`, `vt`, `final` and
+sign-off, and gave "SIGNOFF PASS ldpc_dec: 28 passed" (runs/frontend_rev2.rst). Release 2.0
+waits for a clean build of 79b4158 or later that is signed off. The newest release is 1.2 (C13),
+which has the first version's front end; releases 1.x expect the first coefficient convention and
+stay buildable from their commits.
 
-| figure | C13 (1da158a), release 1.2 | C14 (ea7251d), revision 2 | C15 (93938c5), revision 2 |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL on clocks, 27 passed | SIGNOFF FAIL on electrical, 27 passed |
-| setup at SS, TT, FF, ps | +20.2, +142.5, +201.1 | +20.0, +145.5, +205.4 | +20.1, +149.9, +205.0 |
-| hold at SS, TT, FF, ps | +20.1, +18.0, +10.4 | +29.6, +18.2, +10.1 | +29.7, +19.1, +10.5 |
-| placed cells, cell area um2 | 68,675, 11,393.1 | 69,404, 11,455.2 | 69,132, 11,437.6 |
-| hold buffers, of them ending on SI pins | 2,114, 426 | 2,712, 447 | 2,436, 417 |
-| power, without the SRAMs' stated part, clock tree, mW (estimates) | 65.4, 16.9, 7.5 | 65.5, 17.0, 7.5 | 65.5, 17.0, 7.5 |
-| leakage at TT, of it standard cells | 1.179 mW, 18.7 uW | 1.181 mW, 21.0 uW | 1.180 mW, 19.8 uW |
-| SLVT cells | 134 | 376 | 192 |
-| front-end cells (`make rtl-synth`, 7 units) | 16,832 | 16,832 | 16,832 |
-| register skew, insertion, worst tree-pin slew at SS, ps | 58.5, 396.9, 66.7 | 168.5, 496.3, 314.9 | 62.2, 394.2, 78.2 |
-| frames with core bit errors, 8,192 at 1.0 dB, 50 iterations | 92 (first version) | 2 (reference: 2) | 2 (reference: 2) |
-| wrong-sign LLRs with \|L\| >= 20 | 2.11e-2 | 4.28e-4 (reference: 4.28e-4) | 4.28e-4 (reference: 4.28e-4) |
+| figure | C13 (1da158a), release 1.2 | C14 (ea7251d), revision 2 | C15 (93938c5), revision 2 | C16 (79b4158 on C15's stages to eco3) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL on clocks, 27 passed | SIGNOFF FAIL on electrical, 27 passed | SIGNOFF PASS, 28 passed |
+| setup at SS, TT, FF, ps | +20.2, +142.5, +201.1 | +20.0, +145.5, +205.4 | +20.1, +149.9, +205.0 | +20.1, +150.4, +204.6 |
+| hold at SS, TT, FF, ps | +20.1, +18.0, +10.4 | +29.6, +18.2, +10.1 | +29.7, +19.1, +10.5 | +29.7, +19.1, +10.5 |
+| placed cells, cell area um2 | 68,675, 11,393.1 | 69,404, 11,455.2 | 69,132, 11,437.6 | 69,141, 11,439.2 |
+| hold buffers, of them ending on SI pins | 2,114, 426 | 2,712, 447 | 2,436, 417 | 2,436, 417 |
+| power, without the SRAMs' stated part, clock tree, mW (estimates) | 65.4, 16.9, 7.5 | 65.5, 17.0, 7.5 | 65.5, 17.0, 7.5 | 65.5, 17.0, 7.5 |
+| leakage at TT, of it standard cells | 1.179 mW, 18.7 uW | 1.181 mW, 21.0 uW | 1.180 mW, 19.8 uW | 1.180 mW, 19.8 uW |
+| SLVT cells | 134 | 376 | 192 | 192 |
+| front-end cells (`make rtl-synth`, 7 units) | 16,832 | 16,832 | 16,832 | 16,832 |
+| register skew, insertion, worst tree-pin slew at SS, ps | 58.5, 396.9, 66.7 | 168.5, 496.3, 314.9 | 62.2, 394.2, 78.2 | 62.1, 394.2, 78.2 |
+| frames with core bit errors, 8,192 at 1.0 dB, 50 iterations | 92 (first version) | 2 (reference: 2) | 2 (reference: 2) | 2 (reference: 2) |
+| wrong-sign LLRs with \|L\| >= 20 | 2.11e-2 | 4.28e-4 (reference: 4.28e-4) | 4.28e-4 (reference: 4.28e-4) | 4.28e-4 (reference: 4.28e-4) |
 
 Figures from each build's sign-off report, `make check-clocks`, runs/clock_tree_equal/hold_ends.tcl,
 runs/frontend_rev2/slvt_fanin.tcl and `model/convergence.py` (runs/frontend_rev2.rst); C14 and
-C15 have the same RTL. C14's excess SLVT cells and leakage came from repair on the paths into the
+C15 have the same RTL, and C16 is C15 with the limits stage. C14's excess SLVT cells and leakage came from repair on the paths into the
 12 registers behind the displaced gate (199 of its 376 SLVT cells), and C15 is back within the
 bounds. C15's register skew at SS is 2.2 ps over the plan's 60 ps and its worst tree-pin slew is
 11.5 ps over C13's; both come from the eco rounds' balance of the tree and were not traced.
@@ -221,7 +224,8 @@ Closed:
   closing eco round; beside two flow runs) and in 1,055 s at 609aa59 (C12's records, one commit
   before release 1.1, which changes records only; beside the release's sign-off run) and in
   985 s at 1da158a (the flow of C13; beside C13) in 990 s at ee079ad (revision 2 and the Vt
-stage's limit check; beside C14) and in 981 s at 0f76459 (the slice_adopt fix), each in a fresh
+stage's limit check; beside C14) and in 981 s at 0f76459 (the slice_adopt fix), in 1,112 s at ca6ab01 (beside C15) and in
+927 s at 0b70790 (the limits stage; beside C16), each in a fresh
 clone with an empty HOME;
   with FLOW_HOME unset, `.ci/run` and every flow stage stop at once and say so.
 
@@ -240,13 +244,13 @@ Open (each with its figure in `signoff/pending` where it has one):
   matches sign-off, and 1,775 of C13's 2,114 hold buffers are in strings that sign-off no longer
   needs once the Vt stage has slowed the data paths (runs/scan_hold/hold_need_C13.txt); a smaller
   eco margin, removal of those buffers, and the kit's hold cells were not tried;
-- revision 2 of the front end is not signed off: C14 failed sign-off's clock check (the front
-  end's gate displaced; fixed by 0f76459), and C15 fails its electrical check on 8 pins of one
-  enable net that the eco rounds left over the slew limit. The `limits` stage repairs that net on
-  C15's routed design (runs/frontend_rev2.rst); no clean build has it yet, and release 2.0 waits
-  for one that is signed off;
-- C15's register skew at SS is 62.2 ps against the plan's 60 ps, its worst tree-pin slew 78.2 ps
-  (C13 66.7 ps) and five SRAM leads at FF 15.5 to 19.6 ps, under the window's 20 ps; not traced;
+- release 2.0: revision 2 passes sign-off on C16, which continued C15's build folder from eco3
+  with the `limits` stage, and is not a clean build; a clean build of 79b4158 or later, the
+  hand-off views, the integration tables and the release run were not run (runs/frontend_rev2.rst);
+- C15's and C16's register skew at SS is 62.2 and 62.1 ps against the plan's 60 ps, from clock gate
+  pins spread over 47.5 ps (C13 39.8 ps); the worst tree-pin slew is 78.2 ps (C13 66.7 ps) and five
+  SRAM leads at FF are 15.5 to 19.6 ps, under the window's 20 ps; the eco rounds' balance that
+  leaves them was not traced;
 - the shift-mode setup at SS fell from +118.0 ps (C13) to +23.5 ps (C14) and +25.4 ps (C15) on a
   path from `u_reg_port.access_address[12]` to `u_reg_file.access_rdata[0]`; not traced;
 - C13's worst slew, 0.3199 ns against 0.32 at a clock gate's enable at SS, comes from the eco
