@@ -187,7 +187,8 @@ Changes from release 1.x
 ------------------------
 
 Release 2.0 will carry revision 2 of the front-end scaling (:doc:`plan`, Front end), which is in
-the RTL from ea7251d on; no build of it is signed off yet. The ports,
+the RTL from ea7251d on; it passes sign-off on the build C16, which is not a clean build, and
+no release is made from it yet. The ports,
 the stream and register protocols, the register map and the timing of a frame are those of
 release 1.x. Two things change outside the block:
 
