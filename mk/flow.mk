@@ -202,7 +202,10 @@ eco3: $(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb
 # Nets with a pin still over its slew or capacitance limit on the extraction of the closing
 # round's routed result get buffers for their far clusters of loads, then sizing for setup and
 # hold repair, and their changed nets are routed as in the eco rounds
-# (flow/ldpc_dec/limits.tcl). With no pin over a limit the design passes through unchanged.
+# (flow/ldpc_dec/limits.tcl). Before that, registers more than 55 ps before the tree's latest at
+# SS get the tree cell above them swapped in place to its RVT twin. With no pin over a limit and
+# no register to trim the design passes through unchanged; with only swaps it is copied on
+# without routing.
 FLOW_LIMITS_INPUTS = $(FLOW_DIR)/eco3/inputs.sha flow/ldpc_dec/extract.tcl flow/ldpc_dec/limits.tcl \
 	flow/ldpc_dec/eco_route.tcl flow/ldpc_dec/eco_drc.tcl $(FLOW_BACKEND)
 $(FLOW_DIR)/limits/inputs.sha: $(FLOW_DIR)/eco3/$(FLOW_DESIGN).odb FORCE
@@ -216,8 +219,8 @@ $(FLOW_DIR)/limits/eco_placed.odb: $(FLOW_DIR)/limits/inputs.sha
 
 $(FLOW_DIR)/limits/$(FLOW_DESIGN).odb: $(FLOW_DIR)/limits/eco_placed.odb
 	@rm -f $(FLOW_DIR)/limits/reroute_nets.txt $(FLOW_DIR)/limits/route_*.log
-	@if [ -f $(FLOW_DIR)/limits/unchanged ]; then \
-		echo "flow: limits: $$(cat $(FLOW_DIR)/limits/unchanged), nothing to route"; \
+	@if [ -f $(FLOW_DIR)/limits/no_route ]; then \
+		echo "flow: limits: $$(cat $(FLOW_DIR)/limits/no_route), nothing to route"; \
 		cp $(FLOW_DIR)/limits/eco_placed.odb $@; exit 0; \
 	fi; \
 	for run in $$(seq $(FLOW_ECO_ROUTE_RUNS)); do \

@@ -11,8 +11,16 @@
 # (at most limits_cluster loads within limits_diameter um, split as the clock tree splits its
 # sinks) gets a buffer of its own at its centroid. Setup is then repaired by sizing only and
 # hold as in the eco rounds, and the new and resized cells are legalized with every other cell
-# locked. The changed nets are routed by flow/ldpc_dec/eco_route.tcl. A design with no pin over
-# a limit passes through unchanged, and the stage says so.
+# locked. The changed nets are routed by flow/ldpc_dec/eco_route.tcl.
+#
+# Before that, the clock skew is trimmed (trim_clock_skew below): the clean build C15 and C16,
+# which continues it, read 62.1 ps of register skew at SS against the plan's 60 ps. The eco
+# rounds' balance had stepped the cells above the earliest registers down to the smallest
+# master of their family, so it could slow them no further, and the closing round and this
+# stage move the tree's loads after the last balance (runs/frontend_rev2.rst).
+#
+# A design with no pin over a limit and no register to trim passes through unchanged, and the
+# stage says so; one whose only change is the trim's in-place swaps is saved without routing.
 set ::env(FLOW_STAGE) route
 source $::env(FLOW_ROOT)/flow/ldpc_dec/setup.tcl
 source $::env(FLOW_ROOT)/flow/lib/clocks.tcl
@@ -26,6 +34,13 @@ set limits_buffer BUFx8_ASAP7_75t_L
 # The same margins as the eco rounds (flow/ldpc_dec/eco.tcl).
 set limits_setup_margin 50
 set limits_hold_margin 10
+# The trim aims 5 ps inside the plan's skew limit: it reads the stage's multi-corner
+# extraction, and sign-off's clock check and make check-clocks extract again, one corner at a
+# time. The swapped cells keep the eco rounds' 5 ps of slew margin under the tree's limit.
+set limits_skew_margin 5.0
+set limits_trim_slew [expr {$cts_balance_slew - 5.0}]
+set limits_trim_passes 4
+set limits_trim_levels 3
 
 read_db [flow_env FLOW_INPUT_DB]
 flow_dont_use
@@ -38,6 +53,123 @@ set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_cl
 read_spef_all_corners $stage_dir/extracted.spef
 flow_read_sdc impl
 read_spef_all_corners $stage_dir/extracted.spef
+
+# SKEW TRIM
+# After the last balance, the closing round's repair still moves the tree's loads, and the
+# balance steps a cell down only within its family of sizes. A register whose arrival lies
+# more than `target` ps before the tree's latest is slowed here by swapping the tree cell
+# above it to its RVT twin, which has the same footprint and pins, so no wire changes. The cell tried first is the register's own driver; where that is already RVT (the
+# gates are) or has no twin, its parent, up to `levels` cells above the register. A swap stays
+# only if the latest register under the cell stays at or before the tree's latest and the slew
+# at every pin that it drives stays within slew_limit. A cell with an SRAM tap below it keeps
+# its master: the SRAMs' leads at FF already lie at the low edge of their window, and a later
+# SRAM would lower them further. Returns {passes swaps earliest latest}.
+proc trim_clock_skew {port target slew_limit passes levels} {
+    set db [ord::get_db]
+    lassign [clock_tree_cells $port] order children below tap_drivers
+    set parent [dict create]
+    dict for {up kids} $children {
+        foreach kid $kids {
+            if {$up ne ""} {
+                dict set parent $kid $up
+            }
+        }
+    }
+    # Cells with an SRAM tap below them, from the tap drivers upwards.
+    set tapped [dict create]
+    foreach inst [dict keys $tap_drivers] {
+        while {$inst ne "" && ![dict exists $tapped $inst]} {
+            dict set tapped $inst 1
+            set inst [expr {[dict exists $parent $inst] ? [dict get $parent $inst] : ""}]
+        }
+    }
+    # Registers that hang directly from each cell.
+    set direct [dict create]
+    foreach inst $order {
+        set own [dict get $below $inst]
+        if {[dict exists $children $inst]} {
+            set under [dict create]
+            foreach kid [dict get $children $inst] {
+                foreach pin [dict get $below $kid] {
+                    dict set under $pin 1
+                }
+            }
+            set own [lmap pin $own {expr {[dict exists $under $pin] ? [continue] : $pin}}]
+        }
+        if {[llength $own]} {
+            dict set direct $inst $own
+        }
+    }
+    set all_pins {}
+    dict for {inst pins} $direct {
+        lappend all_pins {*}$pins
+    }
+    set swaps 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set latest -1e9
+        set earliest 1e9
+        foreach pin $all_pins {
+            set value [pin_arrival $pin]
+            set latest [expr {max($latest, $value)}]
+            set earliest [expr {min($earliest, $value)}]
+        }
+        set threshold [expr {$latest - $target}]
+        # Drivers of early registers, earliest first.
+        set early {}
+        dict for {inst pins} $direct {
+            set first 1e9
+            foreach pin $pins {
+                set first [expr {min($first, [pin_arrival $pin])}]
+            }
+            if {$first < $threshold} {
+                lappend early [list $inst $first]
+            }
+        }
+        puts [format "clock skew trim: %s pass %d, earliest %.1f ps, latest %.1f ps, %d drivers of registers before %.1f ps" \
+            $port $pass $earliest $latest [llength $early] $threshold]
+        if {[llength $early] == 0} break
+        set done [dict create]
+        set changed 0
+        foreach row [lsort -real -index 1 $early] {
+            set cell [lindex $row 0]
+            for {set level 0} {$level < $levels && $cell ne ""} {incr level} {
+                if {[dict exists $done $cell]} break
+                dict set done $cell 1
+                set master [[$cell getMaster] getName]
+                set twin [regsub {_75t_L$} $master {_75t_R}]
+                if {$twin ne $master && ![dict exists $tapped $cell] && [$db findMaster $twin] ne "NULL"} {
+                    resize_tree_cell $cell $twin
+                    if {[latest_of [dict get $below $cell]] <= $latest && [driven_slew $cell] <= $slew_limit} {
+                        puts [format "clock skew trim: %s %s -> %s" [$cell getName] $master $twin]
+                        incr swaps
+                        incr changed
+                        break
+                    }
+                    resize_tree_cell $cell $master
+                }
+                set cell [expr {[dict exists $parent $cell] ? [dict get $parent $cell] : ""}]
+            }
+        }
+        if {$changed == 0} break
+    }
+    set latest -1e9
+    set earliest 1e9
+    foreach pin $all_pins {
+        set value [pin_arrival $pin]
+        set latest [expr {max($latest, $value)}]
+        set earliest [expr {min($earliest, $value)}]
+    }
+    puts [format "clock skew trim: %s after %d passes and %d swaps: earliest %.1f ps, latest %.1f ps" \
+        $port [expr {$pass + 1}] $swaps $earliest $latest]
+    return [list [expr {$pass + 1}] $swaps $earliest $latest]
+}
+
+set ::clock_tree_extracted 1
+lassign [trim_clock_skew clk [expr {1000.0 * $clock_skew_max_ns - $limits_skew_margin}] $limits_trim_slew \
+    $limits_trim_passes $limits_trim_levels] trim_passes trim_swaps trim_earliest trim_latest
+set ::clock_tree_extracted 0
+flow_mark [format "clock skew trim (%d swaps, %.1f ps from the earliest to the latest register)" \
+    $trim_swaps [expr {$trim_latest - $trim_earliest}]]
 
 # Every pin over its slew or capacitance limit at a corner of the stage, as
 # {pin kind value limit corner}.
@@ -99,16 +231,16 @@ foreach row $violations {
 set nets [lsort -unique $nets]
 puts "limits: [llength $violations] pins over a limit on [llength $nets] nets: $nets"
 
-if {[llength $nets] == 0} {
+if {[llength $nets] == 0 && $trim_swaps == 0} {
     block_property eco_changed_nets {}
     flow_save eco_placed.odb
-    set channel [open $stage_dir/unchanged w]
-    puts $channel "no pin over a slew or capacitance limit"
+    set channel [open $stage_dir/no_route w]
+    puts $channel "no pin over a slew or capacitance limit and no register to trim"
     close $channel
-    puts "limits: no pin over a limit, the design passes through unchanged"
+    puts "limits: no pin over a limit and no register to trim, the design passes through unchanged"
     exit 0
 }
-file delete $stage_dir/unchanged
+file delete $stage_dir/no_route
 
 # GLOBAL ROUTES, as in the eco rounds
 set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
@@ -275,6 +407,13 @@ dict for {name pins} [net_state] {
 }
 block_property eco_changed_nets $changed
 global_route -end_incremental
+# With no cell moved or added and no net changed, the trim's swaps keep every wire, and the
+# design is saved without routing (the make rule copies it on).
+if {$touched == 0 && [llength $changed] == 0} {
+    set channel [open $stage_dir/no_route w]
+    puts $channel "$trim_swaps clock tree cells swapped in place and no net changed"
+    close $channel
+}
 flow_mark "repair ($touched cells touched, [llength $changed] nets changed)"
 
 # On the repair's estimates for the changed nets; the next stage reads the routed result.
