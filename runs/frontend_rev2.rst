@@ -377,3 +377,107 @@ C16's ``--record`` wrote its figures into the clone's runs/signoff.csv; the repo
 C13's, since release 1.2 is the signed-off release and no release is made from C16. Release 2.0
 needs a clean build of 79b4158 or later that is signed off, then the hand-off views, the
 integration tables and the release run; none of these was run for C16.
+
+The clock skew trim
+~~~~~~~~~~~~~~~~~~~
+
+C15 and C16 share one tree and read 62.1 to 62.2 ps of register skew at SS against the plan's 60
+ps. runs/frontend_rev2/register_arrivals.tcl lists every register's clock arrival as
+``make check-clocks`` measures it, with the tree cells above it. On C16's final database at SS:
+
+.. code-block:: none
+
+    register_arrivals: 14961 registers at slow, earliest 332.0 ps, latest 394.2 ps, skew 62.1 ps
+    register_arrivals: 8 registers within 5 ps of the earliest
+    register_arrivals: 18 registers within 10 ps of the earliest
+
+The skew rests on a handful of early registers. The earliest, ``u_fe_oct.token_core[2]`` at
+332.0 ps, hangs from the front end's gate clone ``u_fe_gate.u_icg_clone_54`` (ICGx1) below the
+cluster node ``clkbuf_clk_H3_60`` (BUFx2); ``u_reg_file.gain[12]``, ``gain[14]``, ``gain[15]``
+and ``u_dec.u_dec_ctrl.load_column[3]`` at 332.5 ps hang from the leaf buffer
+``clkbuf_clk_leaf_160`` (BUFx2). The latest, ``u_dec.g_lane[8].u_lane.u_extrinsic.stage_minimum[2]``
+at 394.2 ps, hangs from lane 8's gate clone ``u_lane_gate.u_icg_clone_3`` (ICGx5). The eco rounds'
+balance (flow/lib/clock_tree.tcl, balance_clock_tree) slows an early branch only by stepping a
+cell down within its family of sizes, and it had already taken the cells above the earliest
+registers down to BUFx2 and ICGx1, the smallest of their families; the closing round and the limit
+repair then move the tree's loads once more without a balance.
+
+The limits stage (9e86fdc) therefore trims the skew on the extraction of the closing round's
+routed design before its repair: a register more than 55 ps (the plan's 60 less 5 ps of margin
+for the stage's multi-corner reading) before the tree's latest gets the tree cell above it
+swapped in place to its RVT twin, which the kit draws with the same outline and pins, so that no
+wire changes; where that cell is already RVT, as the gates are, its parent is tried, up to three
+cells above the register. A swap stays only if the latest register under the cell stays at or
+before the tree's latest and the slew at every pin that it drives stays within 45 ps, and a cell
+with an SRAM tap below it keeps its master, since five SRAMs' leads at FF already lie under their
+window. Run by hand on C16's final database at SS alone, the trim swapped five BUFx2 cells
+(``clkbuf_clk_H3_60``, ``clkbuf_clk_leaf_160``, ``clkbuf_clk_H3_68``, ``clkbuf_clk_leaf_163`` and
+``clkbuf_clk_H3_35``) and took the earliest register from 332.0 to 339.3 ps, 54.9 ps before the
+latest.
+
+The worst tree-pin slew has another cause, which the trim does not touch. runs/frontend_rev2/
+register_arrivals.tcl with ``ARRIVALS_CELL=clkbuf_clk_H3_59_3`` shows the cluster buffer
+``clkbuf_clk_H3_59_3``, a BUFx24 (the largest of its family), at (212, 128), 10 to 19 um east of
+the 16 gate clones of lanes 21 to 23 that it drives. Its net has 8.16 fF of wire and 21.1 to
+32.9 fF of pins; the slew is 37.9 ps at the buffer's output and 50.2 to 78.2 ps at the clones'
+clock pins, the worst at ``u_dec.g_lane[21].u_lane.g_entry[3].u_gate.u_icg_clone_1/CLK``, so the
+wire's resistance between the buffer and its far clones makes it, and no larger driver exists.
+
+The worst shift-mode setup path at SS (+25.5 ps in C16, +118.0 in C13) is the register crossing
+from ``u_reg_port.access_address[12]`` (clk_reg) to ``u_reg_file.access_rdata[0]`` (clk) under the
+SDC's 1.0 ns ``set_max_delay -ignore_clock_latency``. Func mode reads the same path with the same
+slack, above the clk paths' worst of +20.1 ps, so only shift mode, where the clk paths have more
+slack, shows it as its worst. The path crosses from the register port to the
+register file through four repeaters (``place8886``, ``wire10565``, ``place8885``, ``place8884``,
+0.24 ns of its 0.95 ns) in C16's sign-off report (timing/shift/SS/setup.rpt). It is not traced further.
+
+Build C18: C15 continued with the skew trim
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C18 is a fresh clone of 9e86fdc with the locked files beside it, whose build folder was seeded
+with copies of C15's synthesis to eco3 folders, as C16's was, before ``make signoff THREADS=7
+SIGNOFF_FLAGS=--record`` ran (87 minutes, 02:03 to 03:30). Make began at ``limits``, so C18 is
+not a clean build either; it shows what the limits stage of 9e86fdc makes of C15's eco3
+database. A clean build of 85a88ac (C17), started before the trim was written, was stopped in its
+route stage once the trim was committed, since it could not give the skew.
+
+.. code-block:: none
+
+    clock skew trim: clk pass 0, earliest 332.1 ps, latest 394.4 ps, 7 drivers of registers before 339.4 ps
+    clock skew trim: clk after 2 passes and 6 swaps: earliest 340.8 ps, latest 394.4 ps
+    flow: clock skew trim (6 swaps, 53.6 ps from the earliest to the latest register) done at 118 s
+    limits: 16 pins over a limit on 1 nets: net10449
+    flow: repair (11 cells touched, 16 nets changed) done at 167 s
+    flow: detailed route clean (0 violations in build/flow/limits/eco_drc.rpt)
+
+The six swaps are the five of the trial by hand and ``clkbuf_clk_leaf_151``, all BUFx2 to their
+RVT twins; the split of ``net10449`` is C16's (9 buffers), and the repair touched two more cells
+than C16's. The Vt stage read 0 violations and 0 pins at 95% of a limit after its swaps, and left
+setup at +20.12 ps and hold at +10.50 ps on the flow's extraction. Sign-off:
+
+.. code-block:: none
+
+    PASS  electrical   13 of 13 items passed, 1343 s
+    PASS  slack        42 of 42 items passed, 1349 s
+    PASS  clocks       16 of 16 items passed, 2692 s
+    SIGNOFF PASS ldpc_dec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make check-clocks`` on C18's final database, against C16's:
+
+===============================================  ====================  ====================
+figure                                           C16                   C18
+===============================================  ====================  ====================
+register skew SS / TT / FF, ps                   62.1 / 54.4 / 51.2    53.5 / 48.6 / 48.2
+earliest, latest register at SS, ps              332.0, 394.2          340.7, 394.2
+worst tree-pin slew at SS, ps                    78.2                  78.2
+SRAM leads at FF, ps                             15.5 to 35.0          15.5 to 35.1
+===============================================  ====================  ====================
+
+The skew is within the plan's 60 ps at every corner. The insertion (394.2 ps), the slew at
+``clkbuf_clk_H3_59_3``'s far clones and the five SRAM leads at FF are as before, and the check
+still fails on them, so ``make signoff`` exits with an error after SIGNOFF PASS. Other figures:
+setup +20.1 / +151.4 / +204.4 ps and hold +29.7 / +19.1 / +10.5 ps at SS / TT / FF, shift setup
++25.5 ps at SS; 69,143 placed cells with 11,439.4 um2 of cell area; 192 SLVT cells (0.3%); power
+65.5 mW, clock tree 7.5 mW, leakage 1.180 mW of which 19.8 uW is the standard cells' (estimates,
+on the SRAMs' typical-only views); worst slew 0.2984 ns against 0.32 at SS; IR drop 2.31%; the
+project's slice, floorplan, scan, netsim-scan and netsim-reset checks passed.

@@ -70,3 +70,6 @@ frontend,cts-fix,cts,-218.2,-12081.8,-87.4,,,,,"tree stage by hand at 4 threads 
 frontend,C15,signoff,20.1,0,10.5,0,0,11438,69132,"clean clone of 93938c5 (revision 2 with slice_adopt fix; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 235 min): SIGNOFF FAIL 27 passed, failed electrical (8 pins of net10449, a 38-load enable net that eco repair_design gave up on, at up to 0.3928/0.4011 ns slew at SS/FF against 0.32); clocks pass (port skew 30.8/16.5/18.3 ps); front-end gate at (7.9, 189.5); setup +20.1/+149.9/+205.0 ps, hold +29.7/+19.1/+10.5 ps, shift setup +25.4 ps at SS; hold buffers 2055/136/135/94/16 (2436), 417 on SI; SLVT 192; leakage 1.180 mW, 19.8 uW standard cells; check-clocks skew 62.2/54.4/51.2 ps, insertion 394.2 ps, slew 78.2 ps (runs/frontend_rev2.rst)"
 frontend,limits-trial,limits,39.2,,10.0,,0,,,"limit repair stage (flow/ldpc_dec/limits.tcl) by hand at 4 threads on C15's eco3 database: 16 pins over the slew limit on 1 net, 9 buffers, 12 nets rerouted clean; then 0 slew and 0 capacitance violations on extraction, setup +39.18 ps and hold +10.01 ps before vt"
 frontend,C16,signoff,20.1,0,10.5,0,0,11439,69141,"fresh clone of 79b4158 (limits stage, Vt stop) with its build folder seeded with C15's synthesis to eco3 (make found them unchanged by content and began at limits; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 79 min); not a clean build: SIGNOFF PASS 28 passed; limits: 9 buffers on net10449, 12 nets rerouted clean; worst slew 0.2996 ns at SS (limit 0.32); setup +20.1/+150.4/+204.6 ps, hold +29.7/+19.1/+10.5 ps, shift setup +25.5 ps; 2436 hold buffers, 417 on SI; SLVT 192; leakage 1.180 mW, 19.8 uW standard cells; check-clocks skew 62.1 ps at SS, insertion 394.2 ps, slew 78.2 ps (C15's tree)"
+frontend,C17,route,,,,,,,,"clean clone of 85a88ac (make signoff THREADS=7 SIGNOFF_FLAGS=--record), stopped by hand in its route stage once the skew trim (9e86fdc) was committed, since it could not meet the skew; its floorplan and place databases are byte-identical to C15's"
+frontend,trim-probe,final,,,,,,,,"clock skew trim of 9e86fdc run by hand on C16's final database at SS alone (OpenSTA, no routing): 5 BUFx2 cells swapped to RVT, earliest register 332.0 -> 339.3 ps, latest 394.2 ps, skew 54.9 ps; runs/frontend_rev2/register_arrivals.tcl on C16: 62.1/51.2 ps at SS/FF, 8 registers within 5 ps of the earliest; clkbuf_clk_H3_59_3 (BUFx24) slew 37.9 ps at its output, 50.2-78.2 ps at its 16 gate clones (8.16 fF wire)"
+frontend,C18,signoff,20.1,0,10.5,0,0,11439,69143,"fresh clone of 9e86fdc (skew trim in the limits stage) with its build folder seeded with C15's synthesis to eco3 (make began at limits; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 87 min); not a clean build: SIGNOFF PASS 28 passed; trim 6 BUFx2 swaps to RVT, 53.6 ps on the stage's extraction; limits 9 buffers on net10449, 16 nets rerouted clean; setup +20.1/+151.4/+204.4 ps, hold +29.7/+19.1/+10.5 ps, shift setup +25.5 ps; SLVT 192; leakage 1.180 mW, 19.8 uW standard cells; check-clocks skew 53.5/48.6/48.2 ps, insertion 394.2 ps, slew 78.2 ps, SRAM leads at FF from 15.5 ps"
