@@ -132,7 +132,10 @@ runs/release.rst for their check. The views of release 1.1 were written from the
 database of ``C12``, the clean build of eeb6e53 that sign-off passed (runs/release.rst), and
 ``make handoff-check`` passed on its 13 views. The views of release 1.2 were written from the
 final database of ``C13``, the clean build of 1da158a, and ``make handoff`` passed its check on
-the 13 views (runs/release.rst). C4's views had passed the same check before.
+the 13 views (runs/release.rst). The views of release 2.0 were written from the final
+database of ``C19``, the clean build of 9e86fdc, and ``make handoff HANDOFF_THREADS=2 -j 3``
+passed its check on the 13 views ("check_views: 13 views in build/handoff passed";
+runs/release.rst). C4's views had passed the same check before.
 
 GDS merge
 ---------

@@ -186,9 +186,8 @@ the chip must add its own lockup stage if it concatenates them.
 Changes from release 1.x
 ------------------------
 
-Release 2.0 will carry revision 2 of the front-end scaling (:doc:`plan`, Front end), which is in
-the RTL from ea7251d on; it passes sign-off on the build C16, which is not a clean build, and
-no release is made from it yet. The ports,
+Release 2.0 carries revision 2 of the front-end scaling (:doc:`plan`, Front end), which is in
+the RTL from ea7251d on; it rests on the clean build C19 of 9e86fdc (runs/release.rst). The ports,
 the stream and register protocols, the register map and the timing of a frame are those of
 release 1.x. Two things change outside the block:
 
@@ -216,13 +215,15 @@ Estimates and open items
 
 - The SRAMs' power is what their Liberty and the sign-off configuration state, so the power
   and static drop above are estimates.
-- Review finding R6 (:doc:`design_review`) is closed by revision 2 of the front-end scaling.
-  The tables on this page come from a build of release 1.2, before that revision.
-- The tables come from run ``C13``, the clean build of 1da158a, on which one ``make signoff``
-  gave SIGNOFF PASS, and which release 1.2 rests on (runs/release.rst). Against release 1.1
-  (``C12``) the pins and the tree are unchanged, the mean insertion delay of ``clk`` at SS reads
-  343.5 ps against 343.9 ps, and most logic is RVT, so the outputs' delays in the timing models
-  are later (the first rise entry of ``m_dec_tvalid`` at SS reads 760.5 ps against 693.8 ps).
+- Review finding R6 (:doc:`design_review`) is closed by revision 2 of the front-end scaling,
+  which release 2.0 carries.
+- The tables come from run ``C19``, the clean build of 9e86fdc, on which one ``make signoff``
+  gave SIGNOFF PASS, and which release 2.0 rests on (runs/release.rst). Against release 1.2
+  (``C13``) the pins are unchanged, the tree is built by the same steps, with six cells
+  swapped to RVT by the skew trim, the mean insertion delay of ``clk`` at SS reads 346.6 ps
+  against 343.5 ps; the timing models' output delays were not compared with release 1.2's.
+  Against release 1.1 (``C12``), release 1.2 had made most logic
+  RVT, so the outputs' delays in the timing models became later (760.5 ps against 693.8 ps).
   Against earlier releases: the clock tree is built
   to equal delay (doc/plan.rst, Clock tree), and two changes from release 1.0 (``R1``) and from
   ``C4`` matter to the chip: ``clk`` has moved from the south edge to the notch's west edge, at

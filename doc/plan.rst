@@ -700,6 +700,13 @@ stage, passed sign-off and is release 1.2. Its tree stage builds C12's tree, and
 balance then gives skew 58.5 / 47.6 / 43.8 ps, the latest register at 396.9 ps at SS, SRAM leads
 of 22.0 to 37.1 ps at FF, inside the window, and 66.7 ps of slew at the same gate clone's clock
 pin at SS (runs/recovery.rst, Clean build C13).
+The clean build C19 (9e86fdc), with revision 2 of the front end, the limit repair stage and its
+skew trim, passed sign-off and is release 2.0. Its eco rounds' balance left register skew of 62.2
+ps at SS (C15, the same build without the trim); the trim's six swaps give 53.5 / 48.6 / 48.2 ps at SS /
+TT / FF, with the latest register at 394.2 ps at SS, five SRAM leads of 15.5 to 19.6 ps
+at FF, under the window, and 78.2 ps of slew at a gate clone's clock pin at SS, from the wire
+between a BUFx24 cluster buffer and its far clones (runs/frontend_rev2.rst, The clock skew trim
+and Clean build C19).
 
 Steps
 ~~~~~
@@ -715,6 +722,12 @@ Two steps follow the tree.
   at a time, to bring its lead inside 20 to 80 ps at SS and FF (``macro_tap_trim``); a stronger
   master makes no tap measurably earlier, so the trim only takes back leads that came out over
   the window. The closing eco round leaves the tree alone.
+- The limit repair stage after the closing round trims the skew on its extraction: a register
+  more than 55 ps (the 60 ps budget less 5 ps of margin) before the tree's latest gets the tree
+  cell above it, or one of that cell's two parents, swapped in place to its RVT twin, which has
+  the same outline and pins, so no wire changes; a swap stays only if no register under the cell
+  becomes later than the tree's latest and the cell's driven slew stays within 45 ps, and a cell
+  with an SRAM tap below it keeps its master (flow/ldpc_dec/limits.tcl, trim_clock_skew).
 - Every scan chain keeps its flops and is reordered by clock arrival, latest first, in buckets
   of 20 ps, so a shift never passes to a flop clocked later by more than a bucket and the
   chains need no hold buffers for the tree's skew.

@@ -477,7 +477,31 @@ The skew is within the plan's 60 ps at every corner. The insertion (394.2 ps), t
 ``clkbuf_clk_H3_59_3``'s far clones and the five SRAM leads at FF are as before, and the check
 still fails on them, so ``make signoff`` exits with an error after SIGNOFF PASS. Other figures:
 setup +20.1 / +151.4 / +204.4 ps and hold +29.7 / +19.1 / +10.5 ps at SS / TT / FF, shift setup
-+25.5 ps at SS; 69,143 placed cells with 11,439.4 um2 of cell area; 192 SLVT cells (0.3%); power
++25.4 ps at SS (0.02545 ns); 69,143 placed cells with 11,439.4 um2 of cell area; 192 SLVT cells (0.3%); power
 65.5 mW, clock tree 7.5 mW, leakage 1.180 mW of which 19.8 uW is the standard cells' (estimates,
 on the SRAMs' typical-only views); worst slew 0.2984 ns against 0.32 at SS; IR drop 2.31%; the
 project's slice, floorplan, scan, netsim-scan and netsim-reset checks passed.
+
+Clean build C19
+~~~~~~~~~~~~~~~
+
+C19 is a fresh clone of 9e86fdc with an empty build folder and the locked files beside the clone,
+run once as ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` (243 minutes, 02:06 to 06:09), beside
+C18, a CI run and, for its first hour, the stopped clean build C17. ``sha1sum`` shows its
+floorplan, placement, tree, route, eco, eco2 and eco3 databases byte-identical to C15's, and its
+limits, vt and final databases byte-identical to C18's, so its figures are C18's:
+
+.. code-block:: none
+
+    SIGNOFF PASS ldpc_dec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +20.1 / +151.4 / +204.4 ps and hold +29.7 / +19.1 / +10.5 ps at SS / TT / FF, shift setup
++25.4 ps at SS; 69,143 placed cells, 11,439.4 um2; 2,438 hold buffers (2,436 after eco3, 2 added
+by the limits stage's hold repair), 417 of them ending on SI pins
+(runs/clock_tree_equal/hold_ends.tcl); 192 SLVT cells; leakage 1.180 mW of which 19.8 uW is the
+standard cells' (estimates); ``make check-clocks``: register skew 53.5 / 48.6 / 48.2 ps, insertion
+394.2 ps and 78.2 ps of slew at SS, SRAM leads at FF from 15.5 ps. ``make handoff`` passed on its
+13 views, and ``signoff run --release`` gave "SIGNOFF PASS ldpc_dec: 29 passed" with the record at
+20 of 20 (runs/release.rst, Release 2.0). runs/scan_hold/hold_need.tcl, run on
+C19, stopped on a hold buffer that the limits stage added ("hold buffer hold13171 is in none of
+the stage lists"), since the stage lists given to it ended at eco3; it gave no figure.

@@ -1,8 +1,120 @@
 Releases
 ========
 
-A release is named by its commit. Release 1.2 is ef606cb, the commit that added the section
-below, release 1.1 is b0c2dc4 and release 1.0 is a14d010.
+A release is named by its commit. Release 2.0 is the commit that added the first section below,
+release 1.2 is ef606cb, release 1.1 is b0c2dc4 and release 1.0 is a14d010.
+
+Release 2.0: the clean build C19
+--------------------------------
+
+Release 2.0 carries revision 2 of the front-end scaling (doc/plan.rst, Front end; review finding
+R6) and rests on C19, a fresh clone of 9e86fdc run once as ``make signoff THREADS=7
+SIGNOFF_FLAGS=--record`` with an empty build folder and the locked files beside the clone
+(runs/frontend_rev2.rst, Clean build C19). Against release 1.2 the front end's ``fe_norm``
+squares the captured coefficients and ``NOISE_GAIN`` resets to 0x0E3E; the flow adds
+``slice_adopt`` (0f76459), the ``limits`` stage with the Vt stage's stop (79b4158) and the
+clock skew trim in the ``limits`` stage (9e86fdc). A far end and a register driver of release
+1.x must change as doc/integration.rst (Changes from release 1.x) says. The commits after
+9e86fdc change records, documents, the README and signoff/pending only: ``git diff --stat
+9e86fdc`` lists nothing under rtl/, constraints/, flow/, mk/, scripts/, tb/, tests/, formal/,
+model/ or models/, nor the Makefile, design.json or .ci/. C19 is signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS ldpc_dec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The build
+~~~~~~~~~
+
+==============================  ============  ===============================================
+stage                           time          result
+==============================  ============  ===============================================
+synthesis, floorplan, place     11 min        byte-identical to C15's
+clock tree                      19 min        byte-identical to C15's
+route, global and detailed      39 min        byte-identical to C15's
+eco, eco2, eco3                 84 min        byte-identical to C15's
+limits                          26 min        6 trim swaps, 9 buffers, 16 nets routed clean
+vt                              10 min        55,929 cells to RVT
+final and GDS                   3 min         69,143 placed cells
+own scripts and sign-off        50 min        see below
+==============================  ============  ===============================================
+
+The whole run took 243 minutes (02:06 to 06:09), beside C18, a CI run and, for its first hour,
+the stopped clean build C17. The limits, vt and final databases are byte-identical to C18's.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+======================================  ==========  ==========  ==========
+func                                    SS          TT          FF
+======================================  ==========  ==========  ==========
+setup slack (ps)                        +20.1       +151.4      +204.4
+hold slack (ps)                         +29.7       +19.1       +10.5
+clk port band (ps, limit 50)            21.7        16.5        18.3
+======================================  ==========  ==========  ==========
+
+Shift reads +25.4 ps of setup at SS, on the register crossing under its 1.0 ns max delay. The
+worst setup path at SS runs from ``u_fe_oct.g_mul[1].operand_q[8]`` into
+``u_fe_oct.g_mul[1].u_mul.sum_q[10]`` (runs/C19_worst_paths.txt). Other figures: clock-pin slew
+34.2 ps at TT (limit 60), no pin over a slew or capacitance limit (worst 0.2984 ns against 0.32
+at SS, 15.29 fF against 23.04), IR drop 2.31% (16.1 mV) on VDD and 1.43% on VSS, power 65.5 mW
+of which 48.5 mW is the SRAMs' stated power and leakage 1.180 mW of which 1,160.1 uW is the
+SRAMs' stated leakage, so all are estimates, 0 DRC violations, cell area 11,439.4 um2, 2,438 hold
+buffers of which 417 end on SI pins (runs/clock_tree_equal/hold_ends.tcl).
+
+The project's scripts
+~~~~~~~~~~~~~~~~~~~~~
+
+================  ==========================================================  ===============
+script            figure                                                      result
+================  ==========================================================  ===============
+check-slices      10,152 lane registers in their 24 bands                     pass
+check-slvt        192 of 69,143 cells SLVT (0.3%)                             pass
+check-floorplan   53.4% of the L core, 418 pins, 9 macros                     pass
+check-scan        16 chains, 15 of 997 flops and one of 87                    pass
+check-clocks      skew 53.5 / 48.6 / 48.2 ps; insertion 394.2 ps and slew     fail
+                  78.2 ps at SS; five SRAM leads of 15.5 to 19.6 ps at FF
+netsim-scan       ``SCAN PASS 16 chains``                                     pass
+netsim-reset      ``RESET PASS 1958 checks`` from an all-X start              pass
+================  ==========================================================  ===============
+
+check-clocks holds the tree to the plan's budget, which C19 meets on skew and misses on the
+insertion (no worse than C13's 396.9 ps), one gate clone's slew (worse than C13's 66.7 ps) and
+five SRAM leads at FF; signoff/pending gives them with their causes, and ``make signoff`` exits
+with an error after SIGNOFF PASS for that reason alone.
+
+Hand-off
+~~~~~~~~
+
+``make handoff HANDOFF_THREADS=2 -j 3`` on C19's final database wrote the 13 views of
+doc/handoff.rst, and its check passed (``check_views: 13 views in build/handoff passed``).
+``make integration-tables INTEGRATION_RUN=C19 INTEGRATION_SIGNOFF_RUN=C19`` wrote
+doc/integration_tables.rst from C19's final database and its sign-off report.
+
+Release verdict
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/ldpc_dec.toml --release -j 8`` ran on C19's clone after the build, with its
+own ``--out``, 9e86fdc's pending list and runs/signoff.csv as C19's run wrote it (44 minutes,
+06:09 to 06:53, beside ``make integration-tables``). The release bars count an open item as a
+failure; none was open. The record check compared C19's figures with the file and passed 20 of
+20 items.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1417 s
+   PASS  clocks       16 of 16 items passed, 2036 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ldpc_dec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 2.0 goes out with the plan's clock budget missed on insertion, one pin's slew and five
+SRAM leads at FF, and with the leakage target of the recovery missed, as signoff/pending and the
+README say. It keeps the held figures of release 1.2 otherwise: setup and hold >= 0 at every
+corner and in shift mode, skew within 60 ps at every corner, 2,438 hold buffers (at most 3,500)
+with 417 on SI pins (at most 600), 192 SLVT cells and 19.8 uW of standard-cell leakage (at most
+20.6).
+
+
 
 Release 1.2: the clean build C13
 --------------------------------

@@ -73,3 +73,4 @@ frontend,C16,signoff,20.1,0,10.5,0,0,11439,69141,"fresh clone of 79b4158 (limits
 frontend,C17,route,,,,,,,,"clean clone of 85a88ac (make signoff THREADS=7 SIGNOFF_FLAGS=--record), stopped by hand in its route stage once the skew trim (9e86fdc) was committed, since it could not meet the skew; its floorplan and place databases are byte-identical to C15's"
 frontend,trim-probe,final,,,,,,,,"clock skew trim of 9e86fdc run by hand on C16's final database at SS alone (OpenSTA, no routing): 5 BUFx2 cells swapped to RVT, earliest register 332.0 -> 339.3 ps, latest 394.2 ps, skew 54.9 ps; runs/frontend_rev2/register_arrivals.tcl on C16: 62.1/51.2 ps at SS/FF, 8 registers within 5 ps of the earliest; clkbuf_clk_H3_59_3 (BUFx24) slew 37.9 ps at its output, 50.2-78.2 ps at its 16 gate clones (8.16 fF wire)"
 frontend,C18,signoff,20.1,0,10.5,0,0,11439,69143,"fresh clone of 9e86fdc (skew trim in the limits stage) with its build folder seeded with C15's synthesis to eco3 (make began at limits; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 87 min); not a clean build: SIGNOFF PASS 28 passed; trim 6 BUFx2 swaps to RVT, 53.6 ps on the stage's extraction; limits 9 buffers on net10449, 16 nets rerouted clean; setup +20.1/+151.4/+204.4 ps, hold +29.7/+19.1/+10.5 ps, shift setup +25.5 ps; SLVT 192; leakage 1.180 mW, 19.8 uW standard cells; check-clocks skew 53.5/48.6/48.2 ps, insertion 394.2 ps, slew 78.2 ps, SRAM leads at FF from 15.5 ps"
+frontend,C19,signoff,20.1,0,10.5,0,0,11439,69143,"clean clone of 9e86fdc (skew trim in the limits stage; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 243 min): SIGNOFF PASS 28 passed; databases byte-identical to C15's up to eco3 and to C18's from limits to final; setup +20.1/+151.4/+204.4 ps, hold +29.7/+19.1/+10.5 ps, shift setup +25.4 ps; 2438 hold buffers, 417 on SI; SLVT 192; leakage 1.180 mW, 19.8 uW standard cells; check-clocks skew 53.5/48.6/48.2 ps, insertion 394.2 ps, slew 78.2 ps; make handoff 13 views passed; signoff run --release: SIGNOFF PASS 29 passed, record 20 of 20; release 2.0"

@@ -21,52 +21,64 @@ the protocols, the register map and the frame timing are unchanged. On the same 
 floating-point LLRs from the far end's true |y|, against 92 for the first version
 (doc/model.rst, Front-end comparison; runs/frontend_rev2.rst).
 
-**Revision 2 passes sign-off on build `C16`, which is not a clean build, so release 2.0 is not
-made yet.** Its first clean build `C14` (a fresh clone of ea7251d, `make signoff THREADS=7
-SIGNOFF_FLAGS=--record`) failed sign-off's clock check: the legalizer took the front end's clock
-gate 140 um from its 12 registers, because placement had made it a member of a lane band's
-group. With that fixed (`slice_adopt`, 0f76459), the clean build `C15` (a fresh clone of 93938c5,
-run the same way) passed the clock check and every other check but one: sign-off's electrical
-check found 8 pins of one 38-load enable net over the 0.32 ns slew limit (0.3928 ns at SS), which
-the eco rounds' `repair_design` gave up on. A new flow stage, `limits` (flow/ldpc_dec/limits.tcl),
-buffers such nets on the routed design before the Vt stage, and the Vt stage now stops the flow
-on any violation left. `C16` is a fresh clone of 79b4158 whose build folder was seeded with C15's
-stages up to eco3; make found them unchanged by content, ran `limits`, `vt`, `final` and
-sign-off, and gave "SIGNOFF PASS ldpc_dec: 28 passed" (runs/frontend_rev2.rst). Release 2.0
-waits for a clean build of 79b4158 or later that is signed off. The newest release is 1.2 (C13),
-which has the first version's front end; releases 1.x expect the first coefficient convention and
-stay buildable from their commits.
+**Release 2.0 carries revision 2 and is signed off on the clean build `C19`.** C19 is a fresh
+clone of 9e86fdc with an empty build folder, run once as `make signoff THREADS=7
+SIGNOFF_FLAGS=--record` (243 minutes), and it gave "SIGNOFF PASS ldpc_dec: 28 passed", with
+runs/signoff.csv written from its figures; `signoff run --release` then gave "SIGNOFF PASS ldpc_dec: 29 passed"
+(runs/release.rst, Release 2.0). Release 2.0 is the commit that adds that section of
+runs/release.rst. Three changes to the flow led there from revision 2's first clean build `C14`
+(runs/frontend_rev2.rst):
+- `slice_adopt` (0f76459) keeps the front end's clock gate out of the lane bands' groups; in C14
+  the legalizer had taken it 140 um from its 12 registers, and sign-off's clock check failed;
+- a flow stage `limits` (79b4158) buffers, on the routed design, nets that the eco rounds leave
+  over a slew or capacitance limit, and the Vt stage stops the flow on any violation left; the
+  clean build `C15` had failed sign-off's electrical check on 8 pins of one enable net;
+- the `limits` stage also trims the clock skew (9e86fdc): a register more than 55 ps before the
+  tree's latest gets the tree cell above it swapped in place to its RVT twin; C15 read 62.2 ps of
+  register skew at SS against the plan's 60, and C19 reads 53.5 ps.
 
-| figure | C13 (1da158a), release 1.2 | C14 (ea7251d), revision 2 | C15 (93938c5), revision 2 | C16 (79b4158 on C15's stages to eco3) |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL on clocks, 27 passed | SIGNOFF FAIL on electrical, 27 passed | SIGNOFF PASS, 28 passed |
-| setup at SS, TT, FF, ps | +20.2, +142.5, +201.1 | +20.0, +145.5, +205.4 | +20.1, +149.9, +205.0 | +20.1, +150.4, +204.6 |
-| hold at SS, TT, FF, ps | +20.1, +18.0, +10.4 | +29.6, +18.2, +10.1 | +29.7, +19.1, +10.5 | +29.7, +19.1, +10.5 |
-| placed cells, cell area um2 | 68,675, 11,393.1 | 69,404, 11,455.2 | 69,132, 11,437.6 | 69,141, 11,439.2 |
-| hold buffers, of them ending on SI pins | 2,114, 426 | 2,712, 447 | 2,436, 417 | 2,436, 417 |
-| power, without the SRAMs' stated part, clock tree, mW (estimates) | 65.4, 16.9, 7.5 | 65.5, 17.0, 7.5 | 65.5, 17.0, 7.5 | 65.5, 17.0, 7.5 |
-| leakage at TT, of it standard cells | 1.179 mW, 18.7 uW | 1.181 mW, 21.0 uW | 1.180 mW, 19.8 uW | 1.180 mW, 19.8 uW |
-| SLVT cells | 134 | 376 | 192 | 192 |
-| front-end cells (`make rtl-synth`, 7 units) | 16,832 | 16,832 | 16,832 | 16,832 |
-| register skew, insertion, worst tree-pin slew at SS, ps | 58.5, 396.9, 66.7 | 168.5, 496.3, 314.9 | 62.2, 394.2, 78.2 | 62.1, 394.2, 78.2 |
-| frames with core bit errors, 8,192 at 1.0 dB, 50 iterations | 92 (first version) | 2 (reference: 2) | 2 (reference: 2) | 2 (reference: 2) |
-| wrong-sign LLRs with \|L\| >= 20 | 2.11e-2 | 4.28e-4 (reference: 4.28e-4) | 4.28e-4 (reference: 4.28e-4) | 4.28e-4 (reference: 4.28e-4) |
+The newest release of the first front end is 1.2 (C13). Releases 1.x expect the first
+coefficient convention and stay buildable from their commits.
 
-Figures from each build's sign-off report, `make check-clocks`, runs/clock_tree_equal/hold_ends.tcl,
-runs/frontend_rev2/slvt_fanin.tcl and `model/convergence.py` (runs/frontend_rev2.rst); C14 and
-C15 have the same RTL, and C16 is C15 with the limits stage. C14's excess SLVT cells and leakage came from repair on the paths into the
-12 registers behind the displaced gate (199 of its 376 SLVT cells), and C15 is back within the
-bounds. C15's register skew at SS is 2.2 ps over the plan's 60 ps and its worst tree-pin slew is
-11.5 ps over C13's; both come from the eco rounds' balance of the tree and were not traced.
+| figure | C13 (1da158a), release 1.2 | C19 (9e86fdc), release 2.0 |
+|---|---|---|
+| front end | first version | revision 2 |
+| sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
+| setup at SS, TT, FF, ps | +20.2, +142.5, +201.1 | +20.1, +151.4, +204.4 |
+| hold at SS, TT, FF, ps | +20.1, +18.0, +10.4 | +29.7, +19.1, +10.5 |
+| shift setup at SS, ps | +118.0 | +25.4 |
+| placed cells, cell area um2 | 68,675, 11,393.1 | 69,143, 11,439.4 |
+| hold buffers, of them ending on SI pins | 2,114, 426 | 2,438, 417 |
+| power, without the SRAMs' stated part, clock tree, mW (estimates) | 65.4, 16.9, 7.5 | 65.5, 17.0, 7.5 |
+| leakage at TT, of it standard cells | 1.179 mW, 18.7 uW | 1.180 mW, 19.8 uW |
+| SLVT cells | 134 | 192 |
+| front-end cells (`make rtl-synth`, 7 units) | 16,832 | 16,832 |
+| register skew at SS / TT / FF, ps | 58.5 / 47.6 / 43.8 | 53.5 / 48.6 / 48.2 |
+| insertion, worst tree-pin slew at SS, ps | 396.9, 66.7 | 394.2, 78.2 |
+| SRAM leads at FF, ps | 22.0 to 37.1 | 15.5 to 35.1 |
+| frames with core bit errors, 8,192 at 1.0 dB, 50 iterations | 92 (first version) | 2 (reference: 2) |
+| wrong-sign LLRs with \|L\| >= 20, at 1.0 dB | 2.11e-2 | 4.28e-4 (reference: 4.28e-4); 3 core LLRs at 40 and up (reference: 3) |
 
-![routed ldpc_dec](runs/C13_layout.png)
+Figures from each build's sign-off report, `make check-clocks`, runs/clock_tree_equal/hold_ends.tcl
+and `model/convergence.py` (doc/model.rst, runs/frontend_rev2.rst); power and leakage rest on the
+SRAMs' typical-only views and are estimates. The front end's cell count is the same in both,
+since revision 2 changes only what `fe_norm` squares. Two clock figures of the plan's budget are
+worse than C13's and are listed in signoff/pending with their cause: the worst tree-pin slew,
+78.2 ps at SS at a gate clone under the cluster buffer `clkbuf_clk_H3_59_3`, a BUFx24 (the
+largest buffer) 10 to 19 um from the 16 gate clones that it drives, whose wire resistance takes
+the slew from 37.9 ps at its output to up to 78.2 ps; and five SRAM leads at FF of 15.5 to 19.6
+ps, under the window's 20 ps, which the eco rounds' tap trim could not raise. The insertion,
+394.2 ps at SS, is no worse than C13's, and the skew is within 60 ps at every corner.
 
-The picture is the routed design of run `C13` before fill, with its cells drawn by kind: the five
+![routed ldpc_dec](runs/C19_layout.png)
+
+The picture is the routed design of run `C19` before fill, with its cells drawn by kind: the five
 message macros in the west arm, the 24 lane bands east of them, the front end above the macros,
 and the posterior and degree-one macros in the south arm. The north-east quarter is the notch
-for the neighbouring engine, and `clk` enters at the notch's corner. runs/C13_density.png shows
-the cell density; runs/C14_layout.png and runs/C14_density.png show C14, runs/C15_layout.png and
-runs/C15_density.png C15 (the routed design before fill, drawn by scripts/flow_picture.tcl).
+for the neighbouring engine, and `clk` enters at the notch's corner. runs/C19_density.png shows
+the cell density; runs/C13_layout.png and runs/C13_density.png show release 1.2's C13, and
+runs/C14_*.png and runs/C15_*.png the failed clean builds C14 and C15 (the routed design before
+fill, drawn by scripts/flow_picture.tcl).
 
 **The first version of `ldpc_dec` is signed off on the clean build `C13`, and release 1.2 is made
 from it.** C13 is a
@@ -126,42 +138,42 @@ worse than C12's; the Vt stage moved them by at most 0.3 ps, and the change come
 rounds' clock balance on the new design. Earlier trees are compared in
 runs/clock_tree_equal.rst (C4 against C12).
 
-Release 1.2 is C13's: the figures below, the layout picture, runs/C13_worst_paths.txt, the
-hand-off views written and checked by `make handoff` on its final database, the integration
-tables in doc/integration_tables.rst, and the verdict of `signoff run --release`
-(runs/release.rst). Release 1.1 was C12's, with the same records. Release 1.0 (commit a14d010, from the clean build `R1` of 49678bf) was not
+Release 1.2 is C13's: its layout picture, runs/C13_worst_paths.txt, the hand-off views written
+and checked by `make handoff` on its final database, the integration tables of that release and
+the verdict of `signoff run --release` (runs/release.rst); release 2.0 has the same records from
+C19. Release 1.1 was C12's, with the same records. Release 1.0 (commit a14d010, from the clean build `R1` of 49678bf) was not
 signed off: setup at SS missed by 21.4 ps and the port band at SS by 9.2 ps. The RTL was frozen
 at 381f50e and changed once since, at 520d5a0, for two reasons quoted from sign-off reports
 (runs/rtl_freeze.rst, doc/decoder.rst).
 
 ## Targets and results
 
-Figures are from run `C13` at 1da158a, the newest signed-off build, whose front end is the first
-version, unless the row says otherwise; C14's are in the table above. Figures that involve the
-fakeram macros rest on their typical-only timing views and are estimates.
+Figures are from run `C19` at 9e86fdc, the clean build of release 2.0, unless the row says
+otherwise; release 1.2's C13 is in the tables above. Figures that involve the fakeram macros rest
+on their typical-only timing views and are estimates.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | +20.2 ps at SS (`u_dec.g_lane[7].u_lane.q_reg[1]` into `u_dec.u_post_mem.write_word[58]`), the Vt recovery stage's floor, +142.5 ps at TT, +201.1 ps at FF; shift +118.0 ps at SS | sign-off slack, runs/C13_worst_paths.txt |
-| hold | >= 0 at every corner | +20.1 ps at SS, +18.0 ps at TT, +10.4 ps at FF | sign-off slack |
+| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | +20.1 ps at SS (`u_fe_oct.g_mul[1].operand_q[8]` into `u_fe_oct.g_mul[1].u_mul.sum_q[10]`), the Vt recovery stage's floor, +151.4 ps at TT, +204.4 ps at FF; shift +25.4 ps at SS, on the register crossing under its 1.0 ns max delay | sign-off slack, runs/C19_worst_paths.txt |
+| hold | >= 0 at every corner | +29.7 ps at SS, +19.1 ps at TT, +10.5 ps at FF | sign-off slack |
 | register clock | 5.0 ns, asynchronous | met; every crossing has its scheme (crossings, 8 of 8 items) | sign-off crossings |
 | cycles per core circulant per iteration | <= 2.4 | 2.13 (iteration_cycles 3,277 / 1,536) | bench workload run, sign-off goals |
 | 200-iteration frame | <= 800,000 cycles | 680,339 (41,324 + 195 x 3,277) | bench workload run (5 iterations), sign-off goals |
 | first posterior return per layer | <= 13 cycles | assertion holds in every bench run; 5 in the cycle model | model/cycle_model.py, rtl/dec_ctrl.sv |
-| lanes | 24 to 32, nearest 48,000 cells | 24 (63,535 synthesized standard cells) | runs/lanes.rst, doc/decoder.rst |
+| lanes | 24 to 32, nearest 48,000 cells | 24 (63,622 synthesized standard cells) | runs/lanes.rst, doc/decoder.rst |
 | outline | die at most 98,300 um2 | 98,285 um2 (356.184 x 275.940 um), held at the frozen netlist's L | sign-off goals |
 | utilization of the L | 52% at the floorplan | 52.1% at the floorplan (an L core of 69,674 um2 against 69,831 um2 for 52%), 53.4% on the final design | floorplan report, scripts/check_floorplan.tcl |
-| SLVT share of cells | <= 28% | 0.2% (134 of 68,675 cells) | scripts/check_slvt.tcl |
+| SLVT share of cells | <= 28% | 0.3% (192 of 69,143 cells) | scripts/check_slvt.tcl |
 | lane and shifter registers in their bands | all, after routing | all 10,152 | scripts/check_slices.tcl |
 | signal layers | M1 to M7 | M2 to M7 used, nothing above | sign-off routing |
 | DRC, routing markers | 0 | 0 DRC violations, 0 router markers | sign-off drc, routing |
-| static IR drop per rail | <= 3% | 2.29% (16.0 mV) on VDD and 1.42% on VSS at 65.4 mW; an estimate, since 48.5 mW of it is the SRAMs' stated power | sign-off ir, power |
-| slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 0.3199 ns against 0.32 at a clock gate's enable at SS, 16.05 fF against 23.04) | sign-off electrical |
+| static IR drop per rail | <= 3% | 2.31% (16.1 mV) on VDD and 1.43% on VSS at 65.5 mW; an estimate, since 48.5 mW of it is the SRAMs' stated power | sign-off ir, power |
+| slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 0.2984 ns against 0.32 at wire9963/A at SS, 15.29 fF against 23.04); the limits stage buffered 9 far clusters of one enable net that the eco rounds had left over the limit | sign-off electrical, runs/frontend_rev2.rst |
 | coverage | >= 90% of lines and branches | 100% and 100% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
-| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at every tree pin and corner, SRAM lead 20 to 80 ps; sign-off's port band 50 ps | port band 18.0 ps at SS (0 of 402 port registers over), 13.1 ps at TT, 13.7 ps at FF; clock-pin slew 34.2 ps at TT. The plan's budget (own check) is met on skew, 58.5 / 47.6 / 43.8 ps at SS / TT / FF (C12: 50.3 / 46.5 / 45.4), and on the SRAM leads, 57.1 to 73.0 ps at SS and 22.0 to 37.1 ps at FF (C12: 13.1 ps at FF), and missed on two figures: insertion 396.9 ps at the latest register at SS (C12: 388.3) and 66.7 ps of slew at one gate clone's clock pin at SS, 61.5 at TT and 62.3 at FF (C12: 61.1 at SS; clk_reg 50.4 ps at SS) | sign-off clocks, make check-clocks, signoff/pending, runs/recovery.rst, runs/clock_tree_equal.rst |
-| hold buffers | at most 3,500, at most 600 ending on SI pins (the recovery's targets) | 2,114, feeding 426 SI pins and 1,048 other pins (C12: 8,900, feeding 6,167 and 1,030) | runs/clock_tree_equal/hold_ends.tcl, runs/recovery.rst |
-| leakage at TT | at most 0.63 mW (the recovery's target) | 1.179 mW, missed: 1,160.1 uW is the nine SRAMs' stated leakage (an estimate), 18.7 uW the standard cells' (C12: 1.255 mW and 95.3 uW) | sign-off power, signoff/pending, runs/recovery.rst |
+| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at every tree pin and corner, SRAM lead 20 to 80 ps; sign-off's port band 50 ps | port band 21.7 ps at SS (0 of 403 port registers over), 16.5 ps at TT, 18.3 ps at FF; clock-pin slew 34.2 ps at TT. The plan's budget (own check) is met on skew, 53.5 / 48.6 / 48.2 ps at SS / TT / FF (C13: 58.5 / 47.6 / 43.8), with the skew trim of the limits stage, and missed on three figures: insertion 394.2 ps at the latest register at SS (C13: 396.9), 78.2 ps of slew at a gate clone's clock pin at SS (C13: 66.7), and five SRAM leads at FF of 15.5 to 19.6 ps (C13: 22.0 to 37.1) | sign-off clocks, make check-clocks, signoff/pending, runs/frontend_rev2.rst |
+| hold buffers | at most 3,500, at most 600 ending on SI pins (the recovery's targets) | 2,438, 417 of them ending on SI pins, 2 added by the limits stage (C13: 2,114, feeding 426 SI pins) | runs/clock_tree_equal/hold_ends.tcl, runs/recovery.rst |
+| leakage at TT | at most 0.63 mW (the recovery's target); release 2.0: at most 10% over C13's 18.7 uW of standard-cell leakage | 1.180 mW, missed against 0.63 mW: 1,160.1 uW is the nine SRAMs' stated leakage (an estimate); 19.8 uW the standard cells', within 10% of C13's 18.7 uW | sign-off power, signoff/pending, runs/recovery.rst |
 | scan | every chain shifts | 16 chains (15 of 997 flops, one of 87) shift in gate-level simulation | make netsim-scan |
 
 ## Status
@@ -189,26 +201,32 @@ Closed:
   routing violation. C4 was built with two eco rounds; the flow now runs two that balance the
   clock and a closing one (eco3) that only sizes and repairs hold, and C12 was built so; the
   chains are ordered along the clock tree, and a Vt recovery stage (vt) follows the closing
-  round, and C13 was built so (runs/recovery.rst);
+  round, and C13 was built so (runs/recovery.rst); a limit repair stage (limits) between the
+  closing round and vt buffers nets still over a slew or capacitance limit and trims the clock
+  skew by in-place RVT swaps, and the Vt stage stops the flow on any violation left, and C19 was
+  built so (runs/frontend_rev2.rst);
 - repeatable builds at a fixed thread count, as far as shown: two clean builds of 69f0b11 at
   `THREADS=7` (`C1`, `C2`) gave byte-identical databases at every stage, but a third (`C3`)
   mirrored one cell more in placement; 2080c5c takes that call out, and two clean builds of it
   (`C4`, `C5`) gave identical placement and tree databases (runs/closure_C3.rst); C12 of eeb6e53
   and C10 of 5bf2353, whose flows differ by the closing round and a procedure written anew in
   the same form, gave byte-identical databases up to the second eco round; C13 of 1da158a gave
-  C12's placement database byte for byte;
-- sign-off of the clean build `C13`, one `make signoff` in a fresh clone: SIGNOFF PASS, 28
-  passed (runs/recovery.rst, Clean build C13), and runs/signoff.csv written from it; before it,
+  C12's placement database byte for byte; C19 of 9e86fdc gave C15's (93938c5) databases byte for
+  byte up to eco3, and C18's (C15 continued with the trim) from the limits stage to the final database;
+- sign-off of the clean build `C19` of revision 2, one `make signoff` in a fresh clone: SIGNOFF
+  PASS, 28 passed (runs/frontend_rev2.rst, Clean build C19), and runs/signoff.csv written from
+  it; of the clean build `C13` of the first version the same way (runs/recovery.rst); before it,
   `C12` of the same tree without the recovery (runs/clock_tree_equal.rst), `C4` of the earlier tree passed the same way
   (runs/closure_C3.rst), as did C3 (6350556), and C1 after its record was written
   (runs/closure_C1.rst);
-- the project's own checks on C13's final design (`make signoff-own`): slices, SLVT,
+- the project's own checks on C19's final design (`make signoff-own`): slices, SLVT,
   utilization, chains traced and shifted in gate-level simulation and a four-state reset pass;
   check-clocks fails (below);
-- release 1.2 from C13 (runs/release.rst): the hand-off views and their check (`make handoff`,
+- release 2.0 from C19 (runs/release.rst): the hand-off views and their check (`make handoff`,
   doc/handoff.rst), the integration notes (doc/integration.rst) with their tables generated from
-  `C13`, and the verdict of `signoff run --release`; release 1.1 from C12 the same way;
-- the hold buffers: 2,114 in C13 against C12's 8,900, with 426 SI pins fed against 6,167, from
+  `C19`, and the verdict of `signoff run --release`; release 1.2 from C13 and release 1.1 from
+  C12 the same way;
+- the hold buffers: 2,438 in C19 and 2,114 in C13 against C12's 8,900, with 417 and 426 SI pins fed against 6,167, from
   the chain order along the tree; the tree stage's 10 ps hold margin set against the correlation
   of its estimates with sign-off for the SI and the functional endpoints (6.9 and 9.0 ps needed
   for 99% of those estimated under 30 ps; runs/recovery.rst);
@@ -225,38 +243,32 @@ Closed:
   before release 1.1, which changes records only; beside the release's sign-off run) and in
   985 s at 1da158a (the flow of C13; beside C13) in 990 s at ee079ad (revision 2 and the Vt
 stage's limit check; beside C14) and in 981 s at 0f76459 (the slice_adopt fix), in 1,112 s at ca6ab01 (beside C15) and in
-927 s at 0b70790 (the limits stage; beside C16), each in a fresh
+927 s at 0b70790 (the limits stage; beside C16), in 893 s at 7f215fe (the skew trim; beside C19), each in a fresh
 clone with an empty HOME;
   with FLOW_HOME unset, `.ci/run` and every flow stage stop at once and say so.
 
 Open (each with its figure in `signoff/pending` where it has one):
 - the clock tree's own budget from the plan, which `make check-clocks` holds: skew is met at
-  every corner in C9, C10, C12 and C13, and the SRAM leads are in their window in C13 (22.0 to
-  37.1 ps at FF), but the insertion at SS is 396.9 ps in C13 (388.3 ps in C12, 384.8 ps in C9)
-  against 350, set by the nine cells that every register shares, and one gate clone's clock pin
-  reads 66.7 ps of slew at SS (61.1 ps in C12), under a cluster buffer that the second eco
-  round grows and moves. C13's figures are worse than C12's on both, from the eco rounds'
-  clock balance on the new design; that was not traced further. `make signoff` therefore exits
-  with an error after SIGNOFF PASS. A slew step-up that keeps the cell in place was not tried;
-- the leakage target of the recovery, 0.63 mW at TT: C13 reads 1.179 mW, of which the SRAMs'
+  every corner in C19 (53.5 / 48.6 / 48.2 ps at SS / TT / FF), but the insertion at SS is 394.2 ps
+  (396.9 ps in C13) against 350, set by the nine cells that every register shares; a gate clone's
+  clock pin reads 78.2 ps of slew at SS (66.7 ps in C13), from the wire between the BUFx24
+  cluster buffer `clkbuf_clk_H3_59_3` and its far gate clones, for which no larger driver exists;
+  and five SRAM leads at FF are 15.5 to 19.6 ps, under the window's 20 ps (22.0 to 37.1 ps in
+  C13), which the eco rounds' tap trim could not raise. `make signoff` therefore exits with an
+  error after SIGNOFF PASS. Moving or splitting that cluster buffer was not tried;
+- the leakage target of the recovery, 0.63 mW at TT: C19 reads 1.180 mW, of which the SRAMs'
   stated leakage is 1,160.1 uW, so no standard-cell change can meet it (signoff/pending);
 - the hold margins of the routed stages: the eco rounds repair with 10 ps on an extraction that
   matches sign-off, and 1,775 of C13's 2,114 hold buffers are in strings that sign-off no longer
   needs once the Vt stage has slowed the data paths (runs/scan_hold/hold_need_C13.txt); a smaller
   eco margin, removal of those buffers, and the kit's hold cells were not tried;
-- release 2.0: revision 2 passes sign-off on C16, which continued C15's build folder from eco3
-  with the `limits` stage, and is not a clean build; a clean build of 79b4158 or later, the
-  hand-off views, the integration tables and the release run were not run (runs/frontend_rev2.rst);
-- C15's and C16's register skew at SS is 62.2 and 62.1 ps against the plan's 60 ps, from clock gate
-  pins spread over 47.5 ps (C13 39.8 ps); the worst tree-pin slew is 78.2 ps (C13 66.7 ps) and five
-  SRAM leads at FF are 15.5 to 19.6 ps, under the window's 20 ps; the eco rounds' balance that
-  leaves them was not traced;
-- the shift-mode setup at SS fell from +118.0 ps (C13) to +23.5 ps (C14) and +25.4 ps (C15) on a
-  path from `u_reg_port.access_address[12]` to `u_reg_file.access_rdata[0]`; not traced;
-- C13's worst slew, 0.3199 ns against 0.32 at a clock gate's enable at SS, comes from the eco
-  rounds: the Vt stage, which now keeps no swap that brings a pin within 5% of its slew or
-  capacitance limit at SS or nearer than before, reads those pins at the same share before and
-  after it (runs/frontend_rev2.rst).
+- the shift-mode setup at SS fell from +118.0 ps (C13) to +25.4 ps (C19); its worst path is the
+  register crossing from `u_reg_port.access_address[12]` to `u_reg_file.access_rdata[0]` under the
+  SDC's 1.0 ns max delay, which func mode reads with the same slack and which runs through four
+  repeaters between the register port and the register file; why revision 2's placement
+  lengthened it was not traced;
+- the `limits` stage splits a net's loads into clusters of at most 12 within 30 um; on the one
+  net it buffers in C19 that gives 9 buffers, some for one or two loads, and fewer were not tried.
 
 ## Tools
 
@@ -270,12 +282,12 @@ No kit file is copied into the repository.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: model tests, case check, cycle model, sign-off lock, design, bench, coverage and mutants, then the flow to placement with its checks and `signoff run --early` |
-| `make signoff THREADS=7` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails. runs/signoff.csv holds the figures of the clean build C13 at 7 threads, written by `SIGNOFF_FLAGS=--record`; the release's `signoff run --release` compared C13 with them |
+| `make signoff THREADS=7` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails. runs/signoff.csv holds the figures of the clean build C19 at 7 threads, written by `SIGNOFF_FLAGS=--record`; release 2.0's `signoff run --release` compared C19 with them |
 | `make clock-stage-table` | the clock tree's stage table at SS on the fitted RC (runs/clock_stage_table.txt), from which the tree's settings are chosen |
 | `make check-clocks` | the plan's clock-tree budget on the final design (or `CHECK_DB=`), at every corner and mode; `check-clocks-slew-fault` and `check-clocks-insertion-fault` show it failing on a tightened limit |
 | `make bench` | the top-level testbench on RTL with Verilator |
 | `make model-test cases cycles` | model unit tests, the case generator against the committed cases, the cycle model |
-| `make synth floorplan place cts route eco eco2 eco3 limits vt final` | the flow, each stage redone only when its inputs' content changes; cts builds the tree and orders the chains along it; eco balances the clock tree again on the extracted routed design, repairs slew, setup and hold, and routes the changed nets in a session of its own; eco2 does the same once more on eco's routed result, and eco3 repairs setup by sizing only and hold, leaving the clock tree alone; limits buffers the far loads of any net still over a slew or capacitance limit and routes them (a design with none passes through unchanged); vt swaps LVT cells with setup slack to spare to RVT in place and stops the flow if any slew or capacitance violation is left; route and the eco rounds stop on any routing violation (`make check-route-fault`) |
+| `make synth floorplan place cts route eco eco2 eco3 limits vt final` | the flow, each stage redone only when its inputs' content changes; cts builds the tree and orders the chains along it; eco balances the clock tree again on the extracted routed design, repairs slew, setup and hold, and routes the changed nets in a session of its own; eco2 does the same once more on eco's routed result, and eco3 repairs setup by sizing only and hold, leaving the clock tree alone; limits trims the clock skew by swapping the tree cells above registers more than 55 ps before the latest to their RVT twins in place, buffers the far loads of any net still over a slew or capacitance limit, and routes the changed nets (a design with neither passes through unchanged); vt swaps LVT cells with setup slack to spare to RVT in place and stops the flow if any slew or capacitance violation is left; route and the eco rounds stop on any routing violation (`make check-route-fault`) |
 | `make signoff-own` | slices, SLVT, utilization, chains, scan shift, four-state reset and clock tree on the final design |
 | `make handoff` | GDS, DEF, LEF, SS, TT and FF Liberty and SPEF, the full and the simulation netlist, SDC for func and shift, and the slice check, in build/handoff (doc/handoff.rst) |
 | `make integration-tables` | the layout figures of doc/integration.rst from a final database and its sign-off report |
