@@ -146,6 +146,9 @@ module reg_file #(
   end
 
   // READ DATA
+  // STATUS is one moment: last_error and frame_number load in the cycle after the acceptance
+  // (frame_done), one cycle after busy falls, so BUSY reads 1 in that cycle beside the old code
+  // and count, the moment before the acceptance.
   always_comb begin
     case (access_address)
       ID_ADDRESS:         register_data = {16'h4c44, 8'h01, 8'(LANES)};
@@ -154,7 +157,7 @@ module reg_file #(
       GAIN_ADDRESS:       register_data = {16'd0, gain};
       CIRCULANTS_ADDRESS: register_data = {20'd0, circulants};
       STATUS_ADDRESS:     register_data = {frame_number, 8'd0, last_error, 1'b0, bad_write,
-                                       table_dropped, busy};
+                                       table_dropped, busy | frame_done};
       default:            register_data = 32'd0;
     endcase
   end
