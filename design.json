@@ -72,8 +72,7 @@
       "+test=core_reset +seed=1 +reg_period_ns=1.8",
       "+test=core_reset +seed=2",
       "+test=reg_reset +seed=2",
-      "+test=reset_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=status_moment"
+      "+test=reset_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -30,7 +30,6 @@ define BENCH_RUNS
 +test=core_reset +seed=2
 +test=reg_reset +seed=2
 +test=reset_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3
-+test=status_moment
 endef
 export BENCH_RUNS
 

@@ -1192,12 +1192,15 @@ module ldpc_dec_tb;
   endtask
 
   // TEST: MALFORMED TABLES
+  // Each frame ends on a table error (the last on none), and each status beat is accepted around
+  // a STATUS read (status_read_around).
   string names [$];
 
   task automatic test_malformed();
     logic [15:0] gain;
     string tables;
     int start;
+    int prev_code;
     power_on(1'b0);
     tables = {"err_repeat,err_long,err_repeat9,err_marks447,err_marks449,err_nomark,",
               "err_short,err_count0,err_count2049"};
@@ -1212,6 +1215,9 @@ module ldpc_dec_tb;
     gain = read_gain("gain.hex");
     configure(1, gain, 448);
     reg_write(ADDR_CONTROL, 32'd1);
+    // Frame n's status beat is accepted n clk cycles after a STATUS read's reg_req rises.
+    status_hold = 1'b1;
+    prev_code = 0;
     foreach (names[n]) begin
       int code;
       int layer;
@@ -1222,13 +1228,22 @@ module ldpc_dec_tb;
       layer = int'(word[8:0]);
       load_table(names[n]);
       queue_frame("s0", "", 1, 0, 0, code, layer);
+      status_read_around(n, prev_code, code);
       wait_frames(n + 1, 1, 2048);
       check_status_reg(n + 1, code, 1'b0, 1'b0);
+      prev_code = code;
     end
     load_table("small");
     queue_frame("s0", "s0.i1.dec.hex", 1);
+    status_read_around(names.size(), prev_code, 0);
+    status_hold = 1'b0;
     wait_frames(names.size() + 1, 1, table_count);
     check_status_reg(names.size() + 1, 0, 1'b0, 1'b0);
+    $display("INFO STATUS reads around the acceptance: %0d of the moment before, %0d after",
+             status_seen_before, status_seen_after);
+    checks++;
+    if (status_seen_before == 0 || status_seen_after == 0)
+      fail("the STATUS reads did not span a status acceptance");
   endtask
 
   // TEST: WRITES DURING A FRAME
@@ -1290,83 +1305,49 @@ module ldpc_dec_tb;
     void'(expect_name.pop_back());
   endtask
 
-  // TEST: STATUS READ AROUND A STATUS ACCEPTANCE
+  // STATUS READ AROUND A STATUS ACCEPTANCE
   // A STATUS word is of one moment: before the acceptance of a frame's status beat it reads
   // BUSY 1 with the previous frame's code and count, after it BUSY 0 with this frame's code
-  // and the count that includes it. Each frame's status beat waits with m_dec_tready low while
-  // a STATUS read is raised, and is accepted k clk cycles after reg_req rises, k = 0 to 17, so
-  // that the read is performed in each cycle from before to after the acceptance. The frames
-  // alternate between the small table (code 0) and CIRCULANTS 0 (code 4), so that the code
-  // changes at every acceptance as well as the count.
-  task automatic test_status_moment();
-    logic [15:0] gain;
-    logic [127:0] word;
-    int bad_code;
-    int prev_code;
-    int seen_before;
-    int seen_after;
-    power_on(1'b0);
-    gain = read_gain("gain.hex");
-    read_hex("err_count0.expect.hex", 1, 16);
-    word = hex_words[0];
-    bad_code = int'(word[15:12]);
-    load_table("small");
-    configure(1, gain, table_count);
-    reg_write(ADDR_CONTROL, 32'd1);
-    queue_frame("s0", "s0.i1.dec.hex", 1);
-    wait_frames(1, 1, table_count);
-    check_status_reg(1, 0, 1'b0, 1'b0);
-    prev_code = 0;
-    seen_before = 0;
-    seen_after = 0;
-    status_hold = 1'b1;
-    for (int k = 0; k <= 17; k++) begin
-      int code;
-      int frames;
-      longint start;
-      logic [31:0] data;
-      logic [31:0] word_before;
-      logic [31:0] word_after;
-      code = k % 2 == 0 ? bad_code : 0;
-      reg_write(ADDR_CIRCULANTS, code != 0 ? 32'd0 : 32'(table_count));
-      if (code != 0) queue_frame("s0", "", 1, 0, 0, code, int'(word[8:0]));
-      else queue_frame("s0", "s0.i1.dec.hex", 1);
-      start = cycle;
-      do begin
-        @(posedge clk);
+  // and the count that includes it. With status_hold set, the frame's status beat waits with
+  // m_dec_tready low while a STATUS read is raised, and is accepted k clk cycles after reg_req
+  // rises; over k = 0, 1, 2 and so on the read is performed in each cycle from after to before
+  // the acceptance.
+  int status_seen_before = 0;
+  int status_seen_after = 0;
+
+  task automatic status_read_around(int k, int prev_code, int code);
+    longint start;
+    int frames;
+    logic [31:0] data;
+    logic [31:0] word_before;
+    logic [31:0] word_after;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      #(guard);
+      if (cycle - start > frame_limit(1, 2048))
+        fatal($sformatf("time-out: no held status beat for k = %0d", k));
+    end while (!(m_dec_tvalid === 1'b1 && m_dec_tlast === 1'b1 && m_dec_tready === 1'b0));
+    wait_clocks(4);
+    frames = frames_since_reset;
+    fork
+      reg_read(ADDR_STATUS, data);
+      begin
+        @(posedge reg_req);
+        repeat (k) @(posedge clk);
         #(guard);
-        if (cycle - start > frame_limit(1, table_count))
-          fatal($sformatf("time-out: no held status beat for k = %0d", k));
-      end while (!(m_dec_tvalid === 1'b1 && m_dec_tlast === 1'b1 && m_dec_tready === 1'b0));
-      wait_clocks(4);
-      frames = frames_since_reset;
-      fork
-        reg_read(ADDR_STATUS, data);
-        begin
-          @(posedge reg_req);
-          repeat (k) @(posedge clk);
-          #(guard);
-          status_release = 1'b1;
-        end
-      join
-      wait_until(UNTIL_DONE, frames_done + (frames_since_reset == frames ? 1 : 0), 100,
-                 $sformatf("acceptance of the held status beat for k = %0d", k));
-      word_before = {16'(frames), 8'd0, 4'(prev_code), 4'b0001};
-      word_after = {16'(frames + 1), 8'd0, 4'(code), 4'b0000};
-      checks++;
-      if (data === word_before) seen_before++;
-      else if (data === word_after) seen_after++;
-      else fail($sformatf("STATUS read with the acceptance %0d clk cycles after reg_req: %h, neither %h (before) nor %h (after)",
-                          k, data, word_before, word_after));
-      prev_code = code;
-    end
-    status_hold = 1'b0;
-    $display("INFO STATUS reads around the acceptance: %0d before, %0d after", seen_before,
-             seen_after);
+        status_release = 1'b1;
+      end
+    join
+    wait_until(UNTIL_DONE, frames_done + (frames_since_reset == frames ? 1 : 0), 100,
+               $sformatf("acceptance of the held status beat for k = %0d", k));
+    word_before = {16'(frames), 8'd0, 4'(prev_code), 4'b0001};
+    word_after = {16'(frames + 1), 8'd0, 4'(code), 4'b0000};
     checks++;
-    if (seen_before == 0 || seen_after == 0)
-      fail("the reads did not span the acceptance (a STATUS word of each moment expected)");
-    check_status_reg(19, 0, 1'b0, 1'b0);
+    if (data === word_before) status_seen_before++;
+    else if (data === word_after) status_seen_after++;
+    else fail($sformatf("STATUS read, acceptance %0d clk cycles after reg_req: %h, not %h or %h",
+                        k, data, word_before, word_after));
   endtask
 
   // TEST: CORE RESET IN TRAFFIC
@@ -1644,7 +1625,6 @@ module ldpc_dec_tb;
     else if (test_name == "core_reset") test_core_reset();
     else if (test_name == "reg_reset") test_reg_reset();
     else if (test_name == "reset_start") test_reset_start();
-    else if (test_name == "status_moment") test_status_moment();
     else fatal($sformatf("unknown test %s", test_name));
     wait_clocks(20);
     if (expect_status.size() != 0)
