@@ -223,8 +223,8 @@ Unload
 After the last write has issued and the message queue is empty, the unload reads columns 0
 to 63 into the shifter with rotation -rot[c], and the sign bits enter a two-column queue that
 drives ``column_valid``. Reads are issued against credits, so back-pressure can stop the
-unload at any column. With the output ready it delivers a column every two cycles, so the
-unload takes about 130 cycles rather than the plan's 100, to save two columns of registers.
+unload at any column. With the output ready it delivers a column every two cycles, to save two
+columns of registers; :doc:`plan` (Frame sequence) gives the unload's length.
 
 Interface details
 -----------------

@@ -74,7 +74,8 @@ output packer takes columns while ``decoding`` is still high.
      - ``decode_start``
      - acceptance of the status beat
 
-``BUSY`` is every phase but idle. At frame start ``reg_file`` copies ``ITERATIONS``,
+``BUSY`` is every phase but idle, and ``STATUS.BUSY`` also the cycle after the acceptance of a
+status beat (Output packer). At frame start ``reg_file`` copies ``ITERATIONS``,
 ``NOISE_GAIN`` and ``CIRCULANTS`` into the frame latches that feed ``u_dec`` and ``fe_norm``,
 clears the frame's table-dropped bit, and ``frame_seq`` clears the framing flag. A drop or a
 ``tlast`` mismatch in the start cycle itself counts for the new frame.
@@ -198,12 +199,14 @@ gcd(Z, 64) bits, 64 + Z - gcd bits deep). A column is taken while less than one 
 and a beat is pushed into a two-entry output FIFO whenever the FIFO is not full. The port data
 come from a two-way select on the FIFO's read pointer, so ``m_dec_tready`` reaches only that
 pointer and the entry count. The free entry is written in every cycle and counts once the write
-pointer moves. At Z = 32 this moves two columns every three cycles, about 96 cycles for the
-unload. After Z beats the status word is pushed with ``tlast``. Its fields are read from
+pointer moves. At Z = 32 this moves two columns every three cycles. After Z beats the status
+word is pushed with ``tlast``. Its fields are read from
 ``u_dec`` (code, layer, iterations), ``frame_seq`` (framing), ``reg_file`` (table-dropped bit and
 frame number), and the frame number is the count of status beats accepted since the core reset.
-That count and ``STATUS`` bits 7:4 follow the acceptance one cycle later, so ``m_dec_tready``
-does not reach them.
+That count and ``STATUS`` bits 7:4 are loaded in the cycle after the acceptance, from a register
+of it, so ``m_dec_tready`` does not reach them. ``STATUS.BUSY`` reads 1 in that cycle too, so
+that a ``STATUS`` word gives BUSY, code and count of one moment: a read performed up to that
+cycle returns the moment before the acceptance, a later one the moment after it.
 
 Register port
 -------------

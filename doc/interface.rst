@@ -118,6 +118,9 @@ Ports
      - 
      - chains 0 to 14 on ``clk``, chain 15 on ``clk_reg``
 
+Either clock may run slower than its rated frequency, in any ratio and any phase; the 16-cycle
+acknowledge bound of the register port holds at the nominal periods.
+
 Streams
 -------
 
@@ -178,7 +181,10 @@ An access is a four-phase handshake on ``clk_reg``. The master raises ``reg_req`
 block performs the access and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The
 master then lowers ``reg_req``, and the block lowers ``reg_ack``. The master raises the next
 request only after ``reg_ack`` has fallen. An access is acknowledged within 16 ``clk_reg``
-cycles of ``reg_req`` rising when both clocks run at their nominal periods.
+cycles of ``reg_req`` rising when both clocks run at their nominal periods. ``clk_reg`` may stop
+between accesses, once ``reg_ack`` has fallen. During a reset the master may lower ``reg_req``
+without an acknowledge; the access is then performed or not, and a ``TABLE`` write lands whole
+or not at all.
 
 Every access is executed in the ``clk`` domain, one at a time, so register accesses are ordered
 with each other. Reads have no side effects.
@@ -250,13 +256,18 @@ Outcomes where requests meet
      - performed; the frame uses the values latched at its start, and the next frame the new ones
    * - ``TABLE[i]`` written while ``BUSY`` (from the first syndrome beat of a frame to the
        acceptance of its status beat)
-     - acknowledged and dropped; ``STATUS.TABLE_DROPPED`` and the frame's status bit 5 are set
+     - acknowledged and dropped; ``STATUS.TABLE_DROPPED`` is set; the frame's status bit 5 is
+       set for a drop performed up to the acceptance of the second-last decision beat, and may be
+       clear for a later one
    * - ``TABLE[i]`` read while ``BUSY``
      - acknowledged with data 0
    * - ``TABLE[i]`` written while idle
      - the message word i is written with these fields and zero messages
    * - ``STATUS`` W1C in the cycle in which the block sets the same bit
      - the bit is set
+   * - ``STATUS`` read in the cycle in which a status beat is accepted, or in the cycle after
+     - returns ``BUSY``, the last frame's code and the frames completed of one moment, before or
+       after the acceptance
    * - ``CONTROL.ENABLE`` cleared during a frame
      - the frame completes; no new frame starts
    * - a frame's first syndrome beat in the same cycle as a table write
@@ -267,10 +278,12 @@ Outcomes where requests meet
      - no acknowledge while ``rst_reg_n`` is asserted; an access already performed in ``clk``
        stays done, one not yet performed is not performed
    * - ``reg_req`` still high when the resets are released
-     - the access is performed again as a new access and acknowledged; since every access is
-       safe to repeat, the master sees the outcome of one access
+     - the access is performed again as a new access and acknowledged within 16 ``clk_reg``
+       cycles of the release of the last reset (at most 9 in ``make rtl-top-reg``); since every
+       access is safe to repeat, the master sees the outcome of one access
    * - ``reg_req`` raised in the first ``clk_reg`` cycle after a reset is released
-     - performed and acknowledged normally
+     - performed, and acknowledged within 16 ``clk_reg`` cycles of the later of ``reg_req``
+       rising and the release of the last reset
 
 Resets and scan
 ---------------

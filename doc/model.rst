@@ -755,8 +755,8 @@ the previous layer's first write in the bypass (1,110 such reads in five iterati
 wait 545 cycles in all for a read of their bank and 1,049 for the write port, but no read waits
 for them. At most two posterior writes and four messages are queued.
 
-A 200-iteration frame then takes 224 + 32,768 + 200 x 3,528 + about 100 = 738,692 cycles,
-against 800,000.
+A 200-iteration frame then takes 224 + 32,768 + 200 x 3,528 + 156 (the unload that the bench
+measures at Z = 32, :doc:`plan`, Throughput) = 738,748 cycles, against 800,000.
 
 Layer orders with large drops in degree miss 2.4, as the 8, 2 alternation shows. The smallest
 change that we found is a third half in the edge stack (8 more Q and F entries a lane), with

@@ -63,7 +63,12 @@ exactly 448 end-of-layer marks, the last on its final entry.
 
 The decoder is correct for any well-formed table. Its throughput figures assume the ordering
 that the test code follows: within a layer, a column shared with the next layer comes last, and
-a column shared with the previous layer does not come first.
+a column shared with the previous layer does not come first. They hold for the test code's layer
+degrees. A table that keeps the rule but whose layer degree drops sharply from one layer to the
+next misses 2.4 cycles per circulant, since each circulant by which a layer is shorter than the
+one before costs about two stall cycles of the edge stack (:doc:`model`, Cycle model): for layers
+alternating 6 and 1, ``python3 model/cycle_model.py --sequence 6,1 --repeat 219`` gives 3.43, where
+the model counts 2.297 on the test code and the RTL 2.13.
 
 Number formats
 --------------
@@ -264,7 +269,7 @@ round(4 ln(1 + exp(-x/4))) in quarter nats:
 The magnitude of a ⊞ b never exceeds ``min(|a|, |b|)``, so every forward total fits in 6 bits.
 Posteriors start as the core LLRs. After the last iteration, the decision of core variable j is
 1 when its posterior is negative and 0 otherwise. There is no early stop, so a frame's length
-depends only on the table and the iteration count.
+depends only on the table and the iteration count, within one cycle.
 
 Memories
 --------
@@ -305,9 +310,10 @@ front end writes rotation 0, and the unload rotates each column back by -rot[c].
 Frame sequence
 --------------
 
-A frame starts when ``CONTROL.ENABLE`` is 1 and the first syndrome beat is accepted.
-``ITERATIONS``, ``NOISE_GAIN`` and ``CIRCULANTS`` are latched then. The frame runs four phases,
-and the next frame can start as soon as the status beat has been accepted.
+A frame starts when its first syndrome beat is accepted. In idle ``s_side_tready`` rises only
+while ``CONTROL.ENABLE`` is 1, so ``ENABLE`` counts in the cycle before that beat.
+``ITERATIONS``, ``NOISE_GAIN`` and ``CIRCULANTS`` are latched at the start. The frame runs four
+phases, and the next frame can start as soon as the status beat has been accepted.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +337,8 @@ and the next frame can start as soon as the status beat has been accepted.
    * - unload
      - each column read, rotated back and reduced to sign bits, packed into Z decision beats of
        64 bits, then the status beat with ``tlast``
-     - about 100
+     - 153 from the first decision beat to the acceptance of the status beat, with
+       ``m_dec_tready`` high
 
 Table errors
 ------------
@@ -438,12 +445,16 @@ Throughput
    * - decode, 200 iterations x 1,536 circulants x 2.4
      - 737,280
      - 737,280
-   * - unload
-     - about 100
-     - about 100
+   * - unload, first decision beat to status acceptance with ``m_dec_tready`` high
+     - 156
+     - 153
    * - total, against 800,000
-     - 770,372
-     - 762,180
+     - 770,428
+     - 762,233
+
+The unload figures are the bench's workload run (each frame's first decision beat to its status
+acceptance, from the run's ``INFO frame`` lines); the one at Z = 32 is that run with ``LANES`` 32
+and the cases that ``model/gen_cases.py --lanes 32`` writes.
 
 The requirement is at most 2.4 cycles per core circulant per iteration, stalls included, and a
 200-iteration frame within 800,000 cycles. The testbench's workload run decodes back-to-back

@@ -34,7 +34,7 @@ rtl-top-reg:
 	for half in 2.5 2.37; do \
 	  $(RTL_VERILATOR) --top-module top_reg_tb -GLANES=$(LANES) -GREG_HALF=$$half --Mdir $(RTL_DIR)/obj_top_reg$$half \
 	    tb/unit/top_reg_tb.sv $(RTL_SOURCES) > $(RTL_DIR)/build_top_reg$$half.log 2>&1 || exit 1; \
-	  $(RTL_DIR)/obj_top_reg$$half/Vtop_reg_tb | tee $(RTL_DIR)/top_reg$$half.log | grep -E '^(PASS|FAIL|ERROR|[0-9]+ accesses)'; \
+	  $(RTL_DIR)/obj_top_reg$$half/Vtop_reg_tb | tee $(RTL_DIR)/top_reg$$half.log | grep -E '^(PASS|FAIL|ERROR|[0-9]+ accesses|worst acknowledge)'; \
 	  grep -q '^PASS' $(RTL_DIR)/top_reg$$half.log || exit 1; done
 
 # Four-state reset from an unknown power-up state (Icarus)

@@ -36,11 +36,15 @@ module top_reg_tb;
   int errors = 0;
   int accesses = 0;
   int worst_ack = 0;
+  int worst_after_reset = 0;            // from the release of the last reset, for cut accesses
+  int reg_edges = 0;
+  int release_edge = 0;
   int runs = 0;
   int resets = 0;
   bit acknowledged;
 
   always #0.5 clk = ~clk;
+  always @(negedge clk_reg) reg_edges++;
   initial begin
     #0.37;
     forever #(REG_HALF) clk_reg = ~clk_reg;
@@ -119,6 +123,9 @@ module top_reg_tb;
     if (cycles > worst_ack && resets == resets_before) begin
       worst_ack = cycles;
     end
+    if (resets != resets_before && reg_edges - release_edge > worst_after_reset) begin
+      worst_after_reset = reg_edges - release_edge;
+    end
     accesses++;
     @(posedge clk_reg);
     #0.1;
@@ -149,6 +156,7 @@ module top_reg_tb;
     #0.2;
     rst_n     = 1'b1;
     rst_reg_n = 1'b1;
+    release_edge = reg_edges;
     resets++;
   endtask
 
@@ -253,8 +261,15 @@ module top_reg_tb;
 
     $display("%0d accesses, %0d cut by a reset, worst acknowledge %0d clk_reg cycles", accesses, runs,
              worst_ack);
+    $display("worst acknowledge of a cut access %0d clk_reg cycles after the reset's release",
+             worst_after_reset);
     if (worst_ack > 16) begin
       $display("ERROR acknowledge later than 16 clk_reg cycles");
+      errors++;
+    end
+    if (worst_after_reset > 16 || worst_after_reset == 0) begin
+      $display("ERROR acknowledge of a cut access %0d clk_reg cycles after the release",
+               worst_after_reset);
       errors++;
     end
     if (errors == 0) begin

@@ -157,7 +157,7 @@ on their typical-only timing views and are estimates.
 | core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | +20.1 ps at SS (`u_fe_oct.g_mul[1].operand_q[8]` into `u_fe_oct.g_mul[1].u_mul.sum_q[10]`), the Vt recovery stage's floor, +151.4 ps at TT, +204.4 ps at FF; shift +25.4 ps at SS, on the register crossing under its 1.0 ns max delay | sign-off slack, runs/C19_worst_paths.txt |
 | hold | >= 0 at every corner | +29.7 ps at SS, +19.1 ps at TT, +10.5 ps at FF | sign-off slack |
 | register clock | 5.0 ns, asynchronous | met; every crossing has its scheme (crossings, 8 of 8 items) | sign-off crossings |
-| cycles per core circulant per iteration | <= 2.4 | 2.13 (iteration_cycles 3,277 / 1,536) | bench workload run, sign-off goals |
+| cycles per core circulant per iteration | <= 2.4 | 2.13 (iteration_cycles 3,277 / 1,536) on the test code; it holds for the test code's layer degrees, and a table whose layer degree drops sharply misses 2.4 (doc/plan.rst, Code) | bench workload run, sign-off goals |
 | 200-iteration frame | <= 800,000 cycles | 680,339 (41,324 + 195 x 3,277) | bench workload run (5 iterations), sign-off goals |
 | first posterior return per layer | <= 13 cycles | assertion holds in every bench run; 5 in the cycle model | model/cycle_model.py, rtl/dec_ctrl.sv |
 | lanes | 24 to 32, nearest 48,000 cells | 24 (63,622 synthesized standard cells) | runs/lanes.rst, doc/decoder.rst |
