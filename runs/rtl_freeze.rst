@@ -70,3 +70,32 @@ checks (``signoff run --only design,bench,coverage,mutants``) pass, with the sam
 and verdicts as before: 28 of 30 and 17 of 20. The survivor in ``fe_norm`` (m10) is still
 settled by ``formal/mutants/m10.sby``, whose miter now feeds the coefficients, and the
 ``m103_frontend`` job proves again after the same port change.
+
+STATUS word of one moment (984630d)
+-----------------------------------
+
+One change to ``reg_file``, for a failing read: a ``STATUS`` read performed in the cycle after
+the acceptance of a status beat returned ``BUSY`` 0 beside the previous frame's code and count,
+since ``frame_seq``'s phase turns idle at the edge that ends the acceptance cycle, while
+``last_error`` and ``frame_number`` load from ``frame_done``, a register of the acceptance that
+keeps ``m_dec_tready`` off their inputs, one edge later. The read multiplexer now gives ``BUSY``
+as ``busy | frame_done``, so that word is of the moment before the acceptance. No other
+``STATUS`` field comes from a register of the acceptance or the frame start: ``TABLE_DROPPED``
+and ``BAD_WRITE`` follow register accesses. The frame sequence, the stream ports and the
+acceptance of table accesses are unchanged.
+
+The bench's malformed run holds each of its 11 status beats with ``m_dec_tready`` low and
+accepts it k = 0 to 10 ``clk`` cycles after a ``STATUS`` read's ``reg_req`` rises
+(``status_read_around``); every word must be that of the moment before or after the acceptance,
+and both must be seen. On the previous ``reg_file`` the run fails::
+
+    BENCH FAIL cycle 50759, 50758.55 ns: STATUS read, acceptance 1 clk cycles after reg_req: 00010010, not 00010011 or 00020020
+
+and with the change it passes, with 10 words of the moment before and 1 after. ``make bench``
+passes all 10 runs with the same cycle figures (iteration_cycles 3277, frame_cycles 41324), and
+``make rtl-top-reg`` passes at both ``clk_reg`` periods. ``signoff run --only
+design,bench,coverage,mutants`` on ebb39c0 passes its four checks: the bench's 10 runs take 56 s
+in all, coverage is 989 of 989 lines and 449 of 449 branches, and the mutant draw is the same as
+before, 28 of 30 and 17 of 20, with the same five survivors (m10, m22, m90, m103, m104).
+``make mutant-proofs`` proves every job again once formal/mutants/prepare.py takes m90's edit
+from line 176 of ``reg_file.sv``, where the change moved it (m90 proved in 3 s, m104 in 438 s).

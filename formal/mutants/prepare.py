@@ -28,7 +28,7 @@ MUTANTS = {
     "90": {
         "file": "rtl/reg_file.sv",
         "module": "reg_file",
-        "edits": [(172, "!table_blocked", "!1'b0")],
+        "edits": [(176, "!table_blocked", "!1'b0")],
         "differ": ["table_wait"],
     },
     "103": {
