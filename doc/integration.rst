@@ -217,8 +217,10 @@ Estimates and open items
   and static drop above are estimates.
 - Review finding R6 (:doc:`design_review`) is closed by revision 2 of the front-end scaling,
   which release 2.0 carries.
-- The tables come from run ``C19``, the clean build of 9e86fdc, on which one ``make signoff``
-  gave SIGNOFF PASS, and which release 2.0 rests on (runs/release.rst). Against release 1.2
+- The tables come from run ``C21``, the clean build of cdfcd06 with the ``STATUS`` mend, on
+  which one ``make signoff`` gave SIGNOFF PASS (runs/status_mend.rst); they were not compared
+  with release 2.0's. Release 2.0 rests on ``C19``, the clean build of 9e86fdc
+  (runs/release.rst), and the rest of this item compares C19. Against release 1.2
   (``C13``) the pins are unchanged, the tree is built by the same steps, with six cells
   swapped to RVT by the skew trim, the mean insertion delay of ``clk`` at SS reads 346.6 ps
   against 343.5 ps; the timing models' output delays were not compared with release 1.2's.

@@ -21,6 +21,17 @@ the protocols, the register map and the frame timing are unchanged. On the same 
 floating-point LLRs from the far end's true |y|, against 92 for the first version
 (doc/model.rst, Front-end comparison; runs/frontend_rev2.rst).
 
+**This commit is signed off on the clean build `C21`, which carries one RTL change after release
+2.0.** C21 is a fresh clone of cdfcd06 with an empty build folder, run once as `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` (264 minutes), and it gave "SIGNOFF PASS ldpc_dec: 28 passed",
+with runs/signoff.csv written from its figures (runs/status_mend.rst). `C20`, the same commit
+run beside it at `THREADS=7`, gave byte-identical databases from placement to the final one. The change (984630d) mends the
+`STATUS` register: a read performed in the cycle after a status beat's acceptance returned BUSY
+0 beside the previous frame's code and count, and now returns BUSY 1 with them, the moment
+before the acceptance, so a driver that polls `STATUS` until BUSY is 0 takes the finished
+frame's code from the same word (doc/interface.rst, Outcomes where requests meet). Release 2.0
+has the flaw. No release has been made from C21: `signoff run --release` was not run on it.
+
 **Release 2.0 carries revision 2 and is signed off on the clean build `C19`.** C19 is a fresh
 clone of 9e86fdc with an empty build folder, run once as `make signoff THREADS=7
 SIGNOFF_FLAGS=--record` (243 minutes), and it gave "SIGNOFF PASS ldpc_dec: 28 passed", with
@@ -40,24 +51,24 @@ runs/release.rst. Three changes to the flow led there from revision 2's first cl
 The newest release of the first front end is 1.2 (C13). Releases 1.x expect the first
 coefficient convention and stay buildable from their commits.
 
-| figure | C13 (1da158a), release 1.2 | C19 (9e86fdc), release 2.0 |
-|---|---|---|
-| front end | first version | revision 2 |
-| sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
-| setup at SS, TT, FF, ps | +20.2, +142.5, +201.1 | +20.1, +151.4, +204.4 |
-| hold at SS, TT, FF, ps | +20.1, +18.0, +10.4 | +29.7, +19.1, +10.5 |
-| shift setup at SS, ps | +118.0 | +25.4 |
-| placed cells, cell area um2 | 68,675, 11,393.1 | 69,143, 11,439.4 |
-| hold buffers, of them ending on SI pins | 2,114, 426 | 2,438, 417 |
-| power, without the SRAMs' stated part, clock tree, mW (estimates) | 65.4, 16.9, 7.5 | 65.5, 17.0, 7.5 |
-| leakage at TT, of it standard cells | 1.179 mW, 18.7 uW | 1.180 mW, 19.8 uW |
-| SLVT cells | 134 | 192 |
-| front-end cells (`make rtl-synth`, 7 units) | 16,832 | 16,832 |
-| register skew at SS / TT / FF, ps | 58.5 / 47.6 / 43.8 | 53.5 / 48.6 / 48.2 |
-| insertion, worst tree-pin slew at SS, ps | 396.9, 66.7 | 394.2, 78.2 |
-| SRAM leads at FF, ps | 22.0 to 37.1 | 15.5 to 35.1 |
-| frames with core bit errors, 8,192 at 1.0 dB, 50 iterations | 92 (first version) | 2 (reference: 2) |
-| wrong-sign LLRs with \|L\| >= 20, at 1.0 dB | 2.11e-2 | 4.28e-4 (reference: 4.28e-4); 3 core LLRs at 40 and up (reference: 3) |
+| figure | C13 (1da158a), release 1.2 | C19 (9e86fdc), release 2.0 | C21 (cdfcd06), this commit |
+|---|---|---|---|
+| front end | first version | revision 2 | revision 2 |
+| sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
+| setup at SS, TT, FF, ps | +20.2, +142.5, +201.1 | +20.1, +151.4, +204.4 | +20.0, +144.1, +202.3 |
+| hold at SS, TT, FF, ps | +20.1, +18.0, +10.4 | +29.7, +19.1, +10.5 | +26.6, +16.0, +10.6 |
+| shift setup at SS, ps | +118.0 | +25.4 | +42.4 |
+| placed cells, cell area um2 | 68,675, 11,393.1 | 69,143, 11,439.4 | 69,645, 11,487.8 |
+| hold buffers, of them ending on SI pins | 2,114, 426 | 2,438, 417 | 2,724, 455 |
+| power, without the SRAMs' stated part, clock tree, mW (estimates) | 65.4, 16.9, 7.5 | 65.5, 17.0, 7.5 | 65.7, 17.2, 7.7 |
+| leakage at TT, of it standard cells | 1.179 mW, 18.7 uW | 1.180 mW, 19.8 uW | 1.181 mW, 20.5 uW |
+| SLVT cells | 134 | 192 | 248 |
+| front-end cells (`make rtl-synth`, 7 units) | 16,832 | 16,832 | not rerun (front-end RTL unchanged) |
+| register skew at SS / TT / FF, ps | 58.5 / 47.6 / 43.8 | 53.5 / 48.6 / 48.2 | 68.2 / 56.1 / 49.6 |
+| insertion, worst tree-pin slew at SS, ps | 396.9, 66.7 | 394.2, 78.2 | 414.4, 61.6 |
+| SRAM leads at FF, ps | 22.0 to 37.1 | 15.5 to 35.1 | -6.7 to 38.7 |
+| frames with core bit errors, 8,192 at 1.0 dB, 50 iterations | 92 (first version) | 2 (reference: 2) | as C19 (front end unchanged) |
+| wrong-sign LLRs with \|L\| >= 20, at 1.0 dB | 2.11e-2 | 4.28e-4 (reference: 4.28e-4); 3 core LLRs at 40 and up (reference: 3) | as C19 |
 
 Figures from each build's sign-off report, `make check-clocks`, runs/clock_tree_equal/hold_ends.tcl
 and `model/convergence.py` (doc/model.rst, runs/frontend_rev2.rst); power and leakage rest on the
@@ -70,13 +81,13 @@ the slew from 37.9 ps at its output to up to 78.2 ps; and five SRAM leads at FF 
 ps, under the window's 20 ps, which the eco rounds' tap trim could not raise. The insertion,
 394.2 ps at SS, is no worse than C13's, and the skew is within 60 ps at every corner.
 
-![routed ldpc_dec](runs/C19_layout.png)
+![routed ldpc_dec](runs/C21_layout.png)
 
-The picture is the routed design of run `C19` before fill, with its cells drawn by kind: the five
+The picture is the routed design of run `C21` before fill, with its cells drawn by kind: the five
 message macros in the west arm, the 24 lane bands east of them, the front end above the macros,
 and the posterior and degree-one macros in the south arm. The north-east quarter is the notch
-for the neighbouring engine, and `clk` enters at the notch's corner. runs/C19_density.png shows
-the cell density; runs/C13_layout.png and runs/C13_density.png show release 1.2's C13, and
+for the neighbouring engine, and `clk` enters at the notch's corner. runs/C21_density.png shows
+the cell density; runs/C19_layout.png and runs/C19_density.png show release 2.0's C19; runs/C13_layout.png and runs/C13_density.png show release 1.2's C13, and
 runs/C14_*.png and runs/C15_*.png the failed clean builds C14 and C15 (the routed design before
 fill, drawn by scripts/flow_picture.tcl).
 
@@ -149,7 +160,8 @@ at 381f50e and changed once since, at 520d5a0, for two reasons quoted from sign-
 ## Targets and results
 
 Figures are from run `C19` at 9e86fdc, the clean build of release 2.0, unless the row says
-otherwise; release 1.2's C13 is in the tables above. Figures that involve the fakeram macros rest
+otherwise; this table was not yet rewritten for C21, whose figures are in the table at the top,
+runs/signoff.csv and runs/status_mend.rst; release 1.2's C13 is in the tables above. Figures that involve the fakeram macros rest
 on their typical-only timing views and are estimates.
 
 | target | limit | measured | where |
@@ -213,13 +225,16 @@ Closed:
   the same form, gave byte-identical databases up to the second eco round; C13 of 1da158a gave
   C12's placement database byte for byte; C19 of 9e86fdc gave C15's (93938c5) databases byte for
   byte up to eco3, and C18's (C15 continued with the trim) from the limits stage to the final database;
-- sign-off of the clean build `C19` of revision 2, one `make signoff` in a fresh clone: SIGNOFF
-  PASS, 28 passed (runs/frontend_rev2.rst, Clean build C19), and runs/signoff.csv written from
-  it; of the clean build `C13` of the first version the same way (runs/recovery.rst); before it,
+  C20 of cdfcd06 at `THREADS=7` and C21 of the same commit at `THREADS=8` gave byte-identical
+  databases at every stage from placement to the final database;
+- sign-off of the clean build `C21` of cdfcd06 (the STATUS mend), one `make signoff` in a fresh
+  clone: SIGNOFF PASS, 28 passed (runs/status_mend.rst), with runs/signoff.csv written from it;
+  of the clean build `C19` of revision 2 before the mend the same way: SIGNOFF PASS, 28 passed
+  (runs/frontend_rev2.rst, Clean build C19); of the clean build `C13` of the first version the same way (runs/recovery.rst); before it,
   `C12` of the same tree without the recovery (runs/clock_tree_equal.rst), `C4` of the earlier tree passed the same way
   (runs/closure_C3.rst), as did C3 (6350556), and C1 after its record was written
   (runs/closure_C1.rst);
-- the project's own checks on C19's final design (`make signoff-own`): slices, SLVT,
+- the project's own checks on C21's final design (`make signoff-own`): slices, SLVT,
   utilization, chains traced and shifted in gate-level simulation and a four-state reset pass;
   check-clocks fails (below);
 - release 2.0 from C19 (runs/release.rst): the hand-off views and their check (`make handoff`,
@@ -243,19 +258,21 @@ Closed:
   before release 1.1, which changes records only; beside the release's sign-off run) and in
   985 s at 1da158a (the flow of C13; beside C13) in 990 s at ee079ad (revision 2 and the Vt
 stage's limit check; beside C14) and in 981 s at 0f76459 (the slice_adopt fix), in 1,112 s at ca6ab01 (beside C15) and in
-927 s at 0b70790 (the limits stage; beside C16), in 893 s at 7f215fe (the skew trim; beside C19) and in 1,052 s at 44bfc23 (release 2.0), each in a fresh
+927 s at 0b70790 (the limits stage; beside C16), in 893 s at 7f215fe (the skew trim; beside C19), in 1,052 s at 44bfc23 (release 2.0) and in 1,162 s at
+ebb39c0 (the STATUS mend, its bench check and the documents; beside C20 and C21), each in a fresh
 clone with an empty HOME;
   with FLOW_HOME unset, `.ci/run` and every flow stage stop at once and say so.
 
 Open (each with its figure in `signoff/pending` where it has one):
-- the clock tree's own budget from the plan, which `make check-clocks` holds: skew is met at
-  every corner in C19 (53.5 / 48.6 / 48.2 ps at SS / TT / FF), but the insertion at SS is 394.2 ps
-  (396.9 ps in C13) against 350, set by the nine cells that every register shares; a gate clone's
-  clock pin reads 78.2 ps of slew at SS (66.7 ps in C13), from the wire between the BUFx24
-  cluster buffer `clkbuf_clk_H3_59_3` and its far gate clones, for which no larger driver exists;
-  and five SRAM leads at FF are 15.5 to 19.6 ps, under the window's 20 ps (22.0 to 37.1 ps in
-  C13), which the eco rounds' tap trim could not raise. `make signoff` therefore exits with an
-  error after SIGNOFF PASS. Moving or splitting that cluster buffer was not tried;
+- the clock tree's own budget from the plan, which `make check-clocks` holds, misses on four
+  figures in C21 (and C20): register skew 68.2 / 56.1 / 49.6 ps at SS / TT / FF (53.5 ps at SS in C19),
+  over 60 ps at SS; insertion 414.4 ps at SS against 350 (394.2 ps in C19), set by the nine
+  cells that every register shares; 61.6 ps of slew at `macro_clock_tap_4/Y` at SS; and SRAM
+  leads outside the 20 to 80 ps window, from -6.7 ps at FF (post-memory bank 0, whose clock
+  comes after the registers' mean) to 84.1 ps at SS (message macro 1), which the eco rounds'
+  tap sizing could not bring in. The one-gate RTL change gave a new placement and tree; why that
+  tree is later was not traced, and no tree change was tried (runs/status_mend.rst).
+  `make signoff` therefore exits with an error after the sign-off run;
 - the leakage target of the recovery, 0.63 mW at TT: C19 reads 1.180 mW, of which the SRAMs'
   stated leakage is 1,160.1 uW, so no standard-cell change can meet it (signoff/pending);
 - the hold margins of the routed stages: the eco rounds repair with 10 ps on an extraction that
@@ -282,7 +299,7 @@ No kit file is copied into the repository.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: model tests, case check, cycle model, sign-off lock, design, bench, coverage and mutants, then the flow to placement with its checks and `signoff run --early` |
-| `make signoff THREADS=7` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails. runs/signoff.csv holds the figures of the clean build C19 at 7 threads, written by `SIGNOFF_FLAGS=--record`; release 2.0's `signoff run --release` compared C19 with them |
+| `make signoff THREADS=7` | the flow to GDS from whatever is not yet built, every sign-off check, and the project's own scripts on the final design; fails if any of them fails. runs/signoff.csv holds the figures of the clean build C21 at 8 threads (C20 at 7 threads gave the same databases), written by `SIGNOFF_FLAGS=--record`; release 2.0's `signoff run --release` compared C19 with the figures of its own commit |
 | `make clock-stage-table` | the clock tree's stage table at SS on the fitted RC (runs/clock_stage_table.txt), from which the tree's settings are chosen |
 | `make check-clocks` | the plan's clock-tree budget on the final design (or `CHECK_DB=`), at every corner and mode; `check-clocks-slew-fault` and `check-clocks-insertion-fault` show it failing on a tightened limit |
 | `make bench` | the top-level testbench on RTL with Verilator |
