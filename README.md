@@ -159,33 +159,32 @@ at 381f50e and changed once since, at 520d5a0, for two reasons quoted from sign-
 
 ## Targets and results
 
-Figures are from run `C19` at 9e86fdc, the clean build of release 2.0, unless the row says
-otherwise; this table was not yet rewritten for C21, whose figures are in the table at the top,
-runs/signoff.csv and runs/status_mend.rst; release 1.2's C13 is in the tables above. Figures that involve the fakeram macros rest
+Figures are from run `C21` at cdfcd06, the clean build of this commit, unless the row says
+otherwise; release 2.0's C19 and release 1.2's C13 are in the tables above. Figures that involve the fakeram macros rest
 on their typical-only timing views and are estimates.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | +20.1 ps at SS (`u_fe_oct.g_mul[1].operand_q[8]` into `u_fe_oct.g_mul[1].u_mul.sum_q[10]`), the Vt recovery stage's floor, +151.4 ps at TT, +204.4 ps at FF; shift +25.4 ps at SS, on the register crossing under its 1.0 ns max delay | sign-off slack, runs/C19_worst_paths.txt |
-| hold | >= 0 at every corner | +29.7 ps at SS, +19.1 ps at TT, +10.5 ps at FF | sign-off slack |
+| core clock at SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | +20.0 ps at SS (`u_dec.g_lane[13].step_select_lane[11]` into `u_dec.g_lane[13].u_lane.u_backward.stage_reduction[0]`), the Vt recovery stage's floor, +144.1 ps at TT, +202.3 ps at FF; shift +42.4 ps at SS, on the register crossing under its 1.0 ns max delay | sign-off slack, runs/C21_worst_paths.txt |
+| hold | >= 0 at every corner | +26.6 ps at SS, +16.0 ps at TT, +10.6 ps at FF | sign-off slack |
 | register clock | 5.0 ns, asynchronous | met; every crossing has its scheme (crossings, 8 of 8 items) | sign-off crossings |
 | cycles per core circulant per iteration | <= 2.4 | 2.13 (iteration_cycles 3,277 / 1,536) on the test code; it holds for the test code's layer degrees, and a table whose layer degree drops sharply misses 2.4 (doc/plan.rst, Code) | bench workload run, sign-off goals |
 | 200-iteration frame | <= 800,000 cycles | 680,339 (41,324 + 195 x 3,277) | bench workload run (5 iterations), sign-off goals |
 | first posterior return per layer | <= 13 cycles | assertion holds in every bench run; 5 in the cycle model | model/cycle_model.py, rtl/dec_ctrl.sv |
-| lanes | 24 to 32, nearest 48,000 cells | 24 (63,622 synthesized standard cells) | runs/lanes.rst, doc/decoder.rst |
+| lanes | 24 to 32, nearest 48,000 cells | 24 (63,527 synthesized standard cells) | runs/lanes.rst, doc/decoder.rst, sign-off size |
 | outline | die at most 98,300 um2 | 98,285 um2 (356.184 x 275.940 um), held at the frozen netlist's L | sign-off goals |
-| utilization of the L | 52% at the floorplan | 52.1% at the floorplan (an L core of 69,674 um2 against 69,831 um2 for 52%), 53.4% on the final design | floorplan report, scripts/check_floorplan.tcl |
-| SLVT share of cells | <= 28% | 0.3% (192 of 69,143 cells) | scripts/check_slvt.tcl |
+| utilization of the L | 52% at the floorplan | 52.1% at the floorplan (an L core of 69,674 um2 against 69,831 um2 for 52%), 53.5% on the final design | floorplan report, scripts/check_floorplan.tcl |
+| SLVT share of cells | <= 28% | 0.4% (248 of 69,645 cells) | scripts/check_slvt.tcl |
 | lane and shifter registers in their bands | all, after routing | all 10,152 | scripts/check_slices.tcl |
-| signal layers | M1 to M7 | M2 to M7 used, nothing above | sign-off routing |
+| signal layers | M1 to M7 | 0 nets above M7 | sign-off routing |
 | DRC, routing markers | 0 | 0 DRC violations, 0 router markers | sign-off drc, routing |
-| static IR drop per rail | <= 3% | 2.31% (16.1 mV) on VDD and 1.43% on VSS at 65.5 mW; an estimate, since 48.5 mW of it is the SRAMs' stated power | sign-off ir, power |
-| slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 0.2984 ns against 0.32 at wire9963/A at SS, 15.29 fF against 23.04); the limits stage buffered 9 far clusters of one enable net that the eco rounds had left over the limit | sign-off electrical, runs/frontend_rev2.rst |
+| static IR drop per rail | <= 3% | 2.30% (16.1 mV) on VDD and 1.45% on VSS at 65.7 mW; an estimate, since 48.5 mW of it is the SRAMs' stated power | sign-off ir, power |
+| slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 0.3035 ns against 0.32 at _060310_/A at SS, 11.6 fF against 23.04 at FF) | sign-off electrical |
 | coverage | >= 90% of lines and branches | 100% and 100% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
-| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at every tree pin and corner, SRAM lead 20 to 80 ps; sign-off's port band 50 ps | port band 21.7 ps at SS (0 of 403 port registers over), 16.5 ps at TT, 18.3 ps at FF; clock-pin slew 34.2 ps at TT. The plan's budget (own check) is met on skew, 53.5 / 48.6 / 48.2 ps at SS / TT / FF (C13: 58.5 / 47.6 / 43.8), with the skew trim of the limits stage, and missed on three figures: insertion 394.2 ps at the latest register at SS (C13: 396.9), 78.2 ps of slew at a gate clone's clock pin at SS (C13: 66.7), and five SRAM leads at FF of 15.5 to 19.6 ps (C13: 22.0 to 37.1) | sign-off clocks, make check-clocks, signoff/pending, runs/frontend_rev2.rst |
-| hold buffers | at most 3,500, at most 600 ending on SI pins (the recovery's targets) | 2,438, 417 of them ending on SI pins, 2 added by the limits stage (C13: 2,114, feeding 426 SI pins) | runs/clock_tree_equal/hold_ends.tcl, runs/recovery.rst |
-| leakage at TT | at most 0.63 mW (the recovery's target); release 2.0: at most 10% over C13's 18.7 uW of standard-cell leakage | 1.180 mW, missed against 0.63 mW: 1,160.1 uW is the nine SRAMs' stated leakage (an estimate); 19.8 uW the standard cells', within 10% of C13's 18.7 uW | sign-off power, signoff/pending, runs/recovery.rst |
+| clock tree | the plan's budget: skew 60 ps, insertion 350 ps at SS, slew 60 ps at every tree pin and corner, SRAM lead 20 to 80 ps; sign-off's port band 50 ps | port band 26.4 ps at SS (0 of 402 port registers over), 20.6 ps at TT, 18.0 ps at FF; clock-pin slew 33.3 ps at TT. The plan's budget (own check) is missed on four figures: skew 68.2 / 56.1 / 49.6 ps at SS / TT / FF (C19: 53.5 / 48.6 / 48.2), insertion 414.4 ps at the latest register at SS (C19: 394.2), 61.6 ps of slew at `macro_clock_tap_4/Y` at SS (C19: 78.2 at a gate clone), and SRAM leads from -6.7 ps at FF to 84.1 ps at SS (C19: five at FF of 15.5 to 19.6 ps) | sign-off clocks, make check-clocks, signoff/pending, runs/status_mend.rst |
+| hold buffers | at most 3,500, at most 600 ending on SI pins (the recovery's targets) | 2,724, 455 of them ending on SI pins (C19: 2,438, 417) | runs/clock_tree_equal/hold_ends.tcl, runs/recovery.rst |
+| leakage at TT | at most 0.63 mW (the recovery's target); release 2.0: at most 10% over C13's 18.7 uW of standard-cell leakage | 1.181 mW, missed against 0.63 mW: 1,160.1 uW is the nine SRAMs' stated leakage (an estimate); 20.5 uW the standard cells', 9.6% over C13's 18.7 uW | sign-off power, signoff/pending, runs/recovery.rst |
 | scan | every chain shifts | 16 chains (15 of 997 flops, one of 87) shift in gate-level simulation | make netsim-scan |
 
 ## Status
@@ -241,7 +240,7 @@ Closed:
   doc/handoff.rst), the integration notes (doc/integration.rst) with their tables generated from
   `C19`, and the verdict of `signoff run --release`; release 1.2 from C13 and release 1.1 from
   C12 the same way;
-- the hold buffers: 2,438 in C19 and 2,114 in C13 against C12's 8,900, with 417 and 426 SI pins fed against 6,167, from
+- the hold buffers: 2,724 in C21 (455 on SI pins), 2,438 in C19 and 2,114 in C13 against C12's 8,900, with 417 and 426 SI pins fed against 6,167, from
   the chain order along the tree; the tree stage's 10 ps hold margin set against the correlation
   of its estimates with sign-off for the SI and the functional endpoints (6.9 and 9.0 ps needed
   for 99% of those estimated under 30 ps; runs/recovery.rst);
@@ -273,19 +272,20 @@ Open (each with its figure in `signoff/pending` where it has one):
   tap sizing could not bring in. The one-gate RTL change gave a new placement and tree; why that
   tree is later was not traced, and no tree change was tried (runs/status_mend.rst).
   `make signoff` therefore exits with an error after the sign-off run;
-- the leakage target of the recovery, 0.63 mW at TT: C19 reads 1.180 mW, of which the SRAMs'
+- the leakage target of the recovery, 0.63 mW at TT: C21 reads 1.181 mW, of which the SRAMs'
   stated leakage is 1,160.1 uW, so no standard-cell change can meet it (signoff/pending);
 - the hold margins of the routed stages: the eco rounds repair with 10 ps on an extraction that
   matches sign-off, and 1,775 of C13's 2,114 hold buffers are in strings that sign-off no longer
   needs once the Vt stage has slowed the data paths (runs/scan_hold/hold_need_C13.txt); a smaller
   eco margin, removal of those buffers, and the kit's hold cells were not tried;
-- the shift-mode setup at SS fell from +118.0 ps (C13) to +25.4 ps (C19); its worst path is the
-  register crossing from `u_reg_port.access_address[12]` to `u_reg_file.access_rdata[0]` under the
-  SDC's 1.0 ns max delay, which func mode reads with the same slack and which runs through four
-  repeaters between the register port and the register file; why revision 2's placement
-  lengthened it was not traced;
+- the shift-mode setup at SS fell from +118.0 ps (C13) to +25.4 ps (C19) and reads +42.4 ps in
+  C21; its worst path is the register crossing from the register port's captured address to the
+  register file's read data (`u_reg_port.access_address[6]` to `u_reg_file.access_rdata[5]` in
+  C21) under the SDC's 1.0 ns max delay; in C19 it ran through four repeaters between the register
+  port and the register file, and why revision 2's placement lengthened it was not traced;
 - the `limits` stage splits a net's loads into clusters of at most 12 within 30 um; on the one
-  net it buffers in C19 that gives 9 buffers, some for one or two loads, and fewer were not tried.
+  net it buffered in C19 that gave 9 buffers, some for one or two loads, and fewer were not tried;
+  in C21 it buffers no net.
 
 ## Tools
 
