@@ -74,5 +74,5 @@ frontend,C17,route,,,,,,,,"clean clone of 85a88ac (make signoff THREADS=7 SIGNOF
 frontend,trim-probe,final,,,,,,,,"clock skew trim of 9e86fdc run by hand on C16's final database at SS alone (OpenSTA, no routing): 5 BUFx2 cells swapped to RVT, earliest register 332.0 -> 339.3 ps, latest 394.2 ps, skew 54.9 ps; runs/frontend_rev2/register_arrivals.tcl on C16: 62.1/51.2 ps at SS/FF, 8 registers within 5 ps of the earliest; clkbuf_clk_H3_59_3 (BUFx24) slew 37.9 ps at its output, 50.2-78.2 ps at its 16 gate clones (8.16 fF wire)"
 frontend,C18,signoff,20.1,0,10.5,0,0,11439,69143,"fresh clone of 9e86fdc (skew trim in the limits stage) with its build folder seeded with C15's synthesis to eco3 (make began at limits; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 87 min); not a clean build: SIGNOFF PASS 28 passed; trim 6 BUFx2 swaps to RVT, 53.6 ps on the stage's extraction; limits 9 buffers on net10449, 16 nets rerouted clean; setup +20.1/+151.4/+204.4 ps, hold +29.7/+19.1/+10.5 ps, shift setup +25.5 ps; SLVT 192; leakage 1.180 mW, 19.8 uW standard cells; check-clocks skew 53.5/48.6/48.2 ps, insertion 394.2 ps, slew 78.2 ps, SRAM leads at FF from 15.5 ps"
 frontend,C19,signoff,20.1,0,10.5,0,0,11439,69143,"clean clone of 9e86fdc (skew trim in the limits stage; make signoff THREADS=7 SIGNOFF_FLAGS=--record; 243 min): SIGNOFF PASS 28 passed; databases byte-identical to C15's up to eco3 and to C18's from limits to final; setup +20.1/+151.4/+204.4 ps, hold +29.7/+19.1/+10.5 ps, shift setup +25.4 ps; 2438 hold buffers, 417 on SI; SLVT 192; leakage 1.180 mW, 19.8 uW standard cells; check-clocks skew 53.5/48.6/48.2 ps, insertion 394.2 ps, slew 78.2 ps; make handoff 13 views passed; signoff run --release: SIGNOFF PASS 29 passed, record 20 of 20; release 2.0"
-status,C20,signoff,,,,,,,,"clean clone of cdfcd06 (STATUS mend 984630d; make signoff THREADS=7 SIGNOFF_FLAGS=--record, from 23:09): databases byte-identical to C21's from placement to final; its sign-off run was still going when the records were written; a first start from 984630d was stopped in placement"
+status,C20,signoff,,,,,,,,"clean clone of cdfcd06 (STATUS mend 984630d; make signoff THREADS=7 SIGNOFF_FLAGS=--record, from 23:09): databases byte-identical to C21's from placement to final; SIGNOFF PASS 28 passed (281 min); a first start from 984630d was stopped in placement"
 status,C21,signoff,20.0,0,10.6,0,0,11488,69645,"clean clone of cdfcd06 (STATUS mend 984630d; make signoff THREADS=8 SIGNOFF_FLAGS=--record; 264 min, beside C20): SIGNOFF PASS 28 passed; setup +20.0/+144.1/+202.3 ps, hold +26.6/+16.0/+10.6 ps, shift setup +42.4 ps; 2724 hold buffers, 455 on SI; SLVT 248; leakage 1.181 mW, 20.5 uW standard cells; check-clocks fails: skew 68.2/56.1/49.6 ps, insertion 414.4 ps, slew 61.6 ps, SRAM leads -6.7 to 84.1 ps; make handoff 13 views passed; no release run"

@@ -20,7 +20,7 @@ folder and the locked files beside the clone, run as ``make signoff SIGNOFF_FLAG
 ========  =======  =========================================================================
 run       threads  outcome
 ========  =======  =========================================================================
-C20       7        byte-identical databases to C21; its sign-off run was still going when these records were written
+C20       7        byte-identical databases to C21; SIGNOFF PASS, 28 passed (23:09 to 03:49)
 C21       8        264 minutes (23:09 to 03:33): SIGNOFF PASS, 28 passed; ``make signoff`` exits 2 on the project's check-clocks
 ========  =======  =========================================================================
 

@@ -25,7 +25,8 @@ floating-point LLRs from the far end's true |y|, against 92 for the first versio
 2.0.** C21 is a fresh clone of cdfcd06 with an empty build folder, run once as `make signoff
 THREADS=8 SIGNOFF_FLAGS=--record` (264 minutes), and it gave "SIGNOFF PASS ldpc_dec: 28 passed",
 with runs/signoff.csv written from its figures (runs/status_mend.rst). `C20`, the same commit
-run beside it at `THREADS=7`, gave byte-identical databases from placement to the final one. The change (984630d) mends the
+run beside it at `THREADS=7`, gave byte-identical databases from placement to the final one and
+the same verdict. The change (984630d) mends the
 `STATUS` register: a read performed in the cycle after a status beat's acceptance returned BUSY
 0 beside the previous frame's code and count, and now returns BUSY 1 with them, the moment
 before the acceptance, so a driver that polls `STATUS` until BUSY is 0 takes the finished
