@@ -259,7 +259,8 @@ Closed:
   985 s at 1da158a (the flow of C13; beside C13) in 990 s at ee079ad (revision 2 and the Vt
 stage's limit check; beside C14) and in 981 s at 0f76459 (the slice_adopt fix), in 1,112 s at ca6ab01 (beside C15) and in
 927 s at 0b70790 (the limits stage; beside C16), in 893 s at 7f215fe (the skew trim; beside C19), in 1,052 s at 44bfc23 (release 2.0) and in 1,162 s at
-ebb39c0 (the STATUS mend, its bench check and the documents; beside C20 and C21), each in a fresh
+ebb39c0 (the STATUS mend, its bench check and the documents; beside C20 and C21) and in 1,106 s at
+3833a63 (C21's records), each in a fresh
 clone with an empty HOME;
   with FLOW_HOME unset, `.ci/run` and every flow stage stop at once and say so.
 
